@@ -1,0 +1,6 @@
+# SLC BLOCK BUILD
+
+.PHONY: model
+
+model:
+	$(MAKE) -C model
