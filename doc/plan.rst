@@ -1,0 +1,846 @@
+Specification of slc
+====================
+
+The slc block is the system cache of the radar processor, and the only one on the chip. It holds 16 KB in four ways of 256 sets with 16-byte lines and serves the DSP cluster over a 64-bit AXI4 slave port on the 117 MHz core clock clk. Misses and writebacks go to the memory controller over valid/ready channels with 64-bit beats, and software sets the block up over AHB-Lite on the 50 MHz fabric clock hclk. The block is built flat on IHP SG13G2 from about 30,000 standard cells and nine SRAM macros, in an L-shaped outline whose missing north-east quarter holds the safety island.
+
+Hits stream one 64-bit beat per cycle, which is 8 B x 117 MHz = 936 MB/s. The cache is write-back and write-allocate. A normal read hit returns its first beat at most seven cycles after acceptance while no locked traffic is present. Up to four lock windows of 256 B to 4 KB hold preloaded safety code and chirp tables. A read from an ID in the locked-ID set whose whole burst lies in one active window is locked. It skips the normal queue and the tag compare, finds its way in the lock map, takes the data-bank slot whenever it asks, and returns its first beat exactly six cycles after acceptance under any normal load.
+
+What the ports and registers show, including every ordering rule and both resets, is given in the interface specification. Here we describe how the block is built and derive its sizes, budgets and floorplan.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - top module and level
+     - slc, and slc_eco for the kit-update ECO
+   * - clocks (SDC name equals the port)
+     - clk, 8.55 ns, and hclk, 20 ns, asynchronous to each other
+   * - resets
+     - rst_n (core) and hresetn (fabric), both active low
+   * - modes
+     - func, and shift (test_mode = 1, scan_en = 1, both clocks 40 ns)
+   * - port prefixes
+     - s_axi\_ (AXI4, clk), mem\_ (miss, fill and writeback, clk), ahb\_ (AHB-Lite, hclk), and cfg_irq (hclk)
+   * - test ports
+     - test_mode, scan_en, scan_in[8:0], scan_out[8:0]
+   * - sizing parameter
+     - QUEUE_DEPTH, 8 planned, 4 to 12 accepted
+
+Capture uses the func paths with the clock gates' test enable low, and the reset bypass that test_mode selects is timed in shift, so these two modes are the only ones signed off.
+
+Units and pipelines
+-------------------
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 16 8 62
+
+   * - unit
+     - module
+     - clock
+     - content
+   * - front end
+     - slc_front
+     - clk
+     - AXI4 slave with registered AW, W and AR stages. Each AR is classified in its acceptance cycle (four window comparators and the locked-ID set). Bursts are split into line requests, write data is collected, and B and R are returned in ID order.
+   * - normal queue
+     - slc_queue
+     - clk
+     - QUEUE_DEPTH entries of one line request each (line address, beat mask, ID, write flag, two 64-bit beats with strobes). Issue is in order, with a same-line hazard check.
+   * - lock map
+     - slc_lockmap
+     - clk
+     - one 256x16 SRAM. Each set holds four lock bits, four 2-bit window numbers, a parity bit and three unused bits. Locked requests read it, the tag pipeline reads it in free cycles for a miss's victim mask, and preload and unlock write it.
+   * - tag pipeline
+     - slc_tagpipe
+     - clk
+     - two 256x48 SRAMs of 24 bits a way (20-bit tag, valid, dirty, lock, parity). Four-way compare, tree pseudo-LRU of 3 bits a set in flip-flops, victim choice among ways unlocked in both the tag and the lock map. It sequences misses, fills, writebacks, preload, unlock and the reset sweep.
+   * - slot arbiter
+     - slc_arb
+     - clk
+     - one data-bank slot a cycle. A locked request wins, then the tag pipeline's hit beats, fills, writeback reads and read-modify-writes. Read slots follow the R return buffer's credits.
+   * - data banks
+     - slc_bank
+     - clk
+     - four 512x64 data and two 512x16 check SRAMs addressed by {set, beat}. Read registers sit at the macro pins. Way select, SEC-DED (72,64) correction and check-byte encoding, partial-write merge and the R return buffer.
+   * - configuration
+     - slc_cfg
+     - hclk
+     - AHB-Lite registers for the windows, the locked-ID set, preload, error status and counts, and the interrupt enable. Commands and status cross by request and acknowledge.
+   * - wrappers
+     - slc_sram\_\*, slc_clock_gate, slc_sync, slc_reset_sync
+     -
+     - every kit SRAM, clock gate (sg13g2_slgcp_1) and synchronizer is instantiated behind one of these
+
+The units as built are described in the microarchitecture notes.
+
+Pipelines
+~~~~~~~~~
+
+Cycle n runs from edge E(n-1) to En, and the AR handshake is at E0. During the acceptance cycle the front end classifies the AR from the raw port inputs, so the locked read has no spare stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - cycle
+     - locked read
+     - normal read hit
+   * - 1
+     - AR register, lock-map address
+     - AR register, queue bypass, tag address
+   * - 2
+     - lock-map read, registered at the macro
+     - tag read, registered at the macros
+   * - 3
+     - way find, grant, bank address to the six bank macros
+     - compare, parity, PLRU, hit way registered
+   * - 4
+     - bank read, registered at each macro
+     - grant, bank address
+   * - 5
+     - way select, SEC-DED, R register
+     - bank read, registered
+   * - 6
+     - beat taken on R at E6
+     - way select, SEC-DED, R register
+   * - 7
+     -
+     - beat taken on R at E7
+
+Each bank slot moves one 64-bit beat, and a line takes one lookup and two slots. Every following beat of a burst leaves one cycle after the one before while RREADY is high.
+
+Rules and stalls
+~~~~~~~~~~~~~~~~
+
+- After a locked read of N beats is accepted, ARREADY stays low for N - 1 cycles, so the next read's slots never collide with its beats and same-ID order holds. The hold counts granted beats rather than cycles, so it grows by every cycle in which one of the read's beats waits at the grant.
+- While a normal read from an ID in the locked-ID set is outstanding, ARREADY stays low. A locked read therefore never waits behind an older read of its own ID. Normal reads from other IDs are not held.
+- The six cycles assume RREADY is high when the beat is presented. With RREADY low, beats wait in the R return buffer, which queues locked beats apart from normal ones, reserves entries for locked beats in flight, and loads a locked beat onto R ahead of every normal or forwarded fill beat. A locked request waits at the grant only when back-pressure has used that reserve. While it waits, no normal read slot is granted, and a normal read slot needs a free unreserved entry.
+- A write's B response is sent only after its last bank slot, so a read accepted after B sees the data.
+- The normal path is blocking, with one miss at a time while locked traffic goes on. A miss starts its writeback reads or its fill only after every older hit has had its last bank slot, the write slot of a read-modify-write included.
+- Fills and writebacks leave on one in-order request channel, and the memory controller must serve requests to one line in that order. A miss in a set whose four ways are locked or excluded is served without allocation. A read then forwards the fill beats, and a write fills, merges and writes the line back before its B.
+- A partial write is a read-modify-write in two slots. When the old beat has an uncorrectable error, the merge write is cancelled and B returns SLVERR.
+- A dirty victim's two beats are both checked before its writeback is requested. If either is uncorrectable, the line is kept in place, nothing is written back, and the miss returns SLVERR.
+- Preload allocates each line of a window like a miss and then sets its tag lock bit and lock-map entry. The window becomes active when its last line is in.
+- Disabling a window ends locked service for it at once. The 256-set sweep that clears its lock bits starts only after a running preload of it has stopped and every locked read of it accepted before the disable has had its last bank slot. A new enable or preload of that window waits until the sweep ends.
+- LOCK_IDS can be written only while every window is disabled. The new set crosses by handshake and is loaded in the core with ARREADY low and no read outstanding.
+- A way with a tag parity error is left unchanged and excluded from allocation, so a locked line is never overwritten and a dirty line is never dropped.
+- After rst_n the tag pipeline clears every tag and lock-map entry in 256 cycles, and no AXI channel is ready until it ends.
+
+Memories
+--------
+
+.. list-table:: Macros (sizes from the kit's LEF)
+   :header-rows: 1
+   :widths: 10 34 16 14 26
+
+   * - instance
+     - kit macro
+     - size (um)
+     - area (um2)
+     - content
+   * - D0 to D3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 150,102 each
+     - data of ways 0 to 3
+   * - C0, C1
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - 45,309 each
+     - check bytes of ways 0-1 and 2-3, written under bit mask
+   * - T0, T1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 70,850 each
+     - tags of ways 0-1 and 2-3
+   * - L
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.80 x 118.78
+     - 28,127
+     - lock map
+   * - all nine
+     -
+     -
+     - 860,855
+     -
+
+Every signal pin lies on Metal2 along the macro's south edge in R0. The address, clock and control pins sit in a 31 um group at mid-edge (x = 376 to 408 um on a 512x64). The supply pins run north-south on Metal4, 2.81 um wide. VSS! runs the full height. VDD! runs the full height in four places and otherwise only in the 38.8 um band next to the pin edge, and VDDARRAY! covers the rest of the height above 45.5 um. Each macro blocks Metal1 to Metal4. The BIST inputs are tied inactive and A_DLY is tied to 1.
+
+The table gives the Liberty figures at the slow corner (1.08 V, 125 C) and the fast one. The kit's fast SRAM view is characterized at 1.32 V and -55 C, against -40 C for the cells, and we use it for the fast corner as it stands. The first range in each cell is at the slews we expect (clock 0.1 to 0.2 ns at the macro pin, data 0.03 to 0.2 ns, 5 to 20 fF on A_DOUT). The range in parentheses covers the whole table.
+
+.. list-table:: Macro timing (ns)
+   :header-rows: 1
+   :widths: 10 8 22 20 20 20
+
+   * - macro
+     - corner
+     - clock to A_DOUT
+     - address setup / hold
+     - A_DIN, A_BM setup / hold
+     - A_MEN, A_WEN, A_REN setup / hold
+   * - 512x64
+     - slow
+     - 6.35 to 6.52 (6.31 to 6.73)
+     - -0.90 to -0.50 / 0.61 to 1.01
+     - -0.97 to -0.67 / 0.78 to 1.09
+     - -0.23 to 0.54 / 0.27 to 0.57
+   * - 512x64
+     - fast
+     - 2.34 to 2.41 (2.32 to 2.48)
+     - -0.38 to -0.10 / 0.20 to 0.48
+     - -0.32 to -0.12 / 0.23 to 0.43
+     - -0.14 to 0.29 / 0.08 to 0.33
+   * - 512x16
+     - slow
+     - 6.18 to 6.35 (6.14 to 6.56)
+     - as 512x64
+     - -0.66 to -0.42 / 0.52 to 0.77
+     - as 512x64
+   * - 512x16
+     - fast
+     - 2.29 to 2.36 (2.26 to 2.42)
+     - as 512x64
+     - -0.21 to -0.03 / 0.13 to 0.31
+     - as 512x64
+   * - 256x48
+     - slow
+     - 5.20 to 5.37 (5.15 to 5.57)
+     - as 512x64
+     - -1.00 to -0.77 / 0.87 to 1.11
+     - as 512x64
+   * - 256x48
+     - fast
+     - 1.91 to 1.98 (1.89 to 2.05)
+     - as 512x64
+     - -0.33 to -0.15 / 0.25 to 0.44
+     - as 512x64
+   * - 256x16
+     - slow
+     - 4.93 to 5.11 (4.88 to 5.30)
+     - as 512x64
+     - -0.66 to -0.42 / 0.53 to 0.77
+     - as 512x64
+   * - 256x16
+     - fast
+     - 1.82 to 1.90 (1.80 to 1.96)
+     - as 512x64
+     - -0.21 to -0.03 / 0.13 to 0.31
+     - as 512x64
+
+Hold grows with the clock slew and shrinks with the data slew. Over the whole slow table it reaches 1.38 ns on the address and 1.25 ns on data and mask, at a 0.6 ns clock edge and an 8 ps data edge. We therefore keep the macro clock slew at or below 0.2 ns at slow, and the hold padding that remains is budgeted from these tables at the expected slews.
+
+Read budgets
+~~~~~~~~~~~~
+
+Every read is registered by a scan flip-flop (sg13g2_sdfrbpq_1) within about 100 um of the macro's pins. At slow, with 5% OCV and 0.26 ns of uncertainty, the path leaves
+
+   8.55 - 0.26 - 1.05 t(clock to A_DOUT)
+
+for wire and the register's setup, which is 0.29 to 0.39 ns at slow. The clock branches count as well. With 1.0 ns of register branch below the point where the macro branch leaves the tree, the early macro branch of Δ gains 1.05 Δ - 0.10 ns (see Clocking). The table uses the worst clock-to-output at the expected slews and 0.39 ns of setup.
+
+.. list-table:: SRAM read paths at slow (ns)
+   :header-rows: 1
+   :widths: 18 14 14 18 18 18
+
+   * - path
+     - 1.05 t(CK to Q)
+     - left after it
+     - for wire, Δ = 0
+     - for wire, Δ = 0.5
+     - for wire, Δ = 0.9
+   * - D0 to D3 to read registers
+     - 6.84
+     - 1.45
+     - 0.95
+     - 1.48
+     - 1.90
+   * - C0, C1 to read registers
+     - 6.67
+     - 1.62
+     - 1.13
+     - 1.65
+     - 2.07
+   * - T0, T1 to tag read registers
+     - 5.64
+     - 2.65
+     - 2.16
+     - 2.68
+     - 3.10
+   * - L to map read register
+     - 5.36
+     - 2.93
+     - 2.43
+     - 2.96
+     - 3.38
+
+At the corner of the Liberty table (0.6 ns clock slew, 64 fF) the 512x64 path still leaves 0.74 ns with Δ = 0. A 100 um Metal2 or Metal3 wire adds about 17 fF and under 1 ps of RC, so the margin stays with the register. The budget of the cycles after the read registers (compare, way find, way select and SEC-DED) is the path's own and is closed by placement and logic depth, never by a new register.
+
+Clocking
+--------
+
+clk enters on the south edge in the spine and hclk on the notch's north-facing edge. The two are asynchronous. Every crossing goes through slc_sync or a request and acknowledge handshake, and is bounded by set_max_delay of at most 8.55 ns.
+
+.. list-table:: Clock tree plan (figures are estimates until the tree is built)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - plan
+   * - clk sinks
+     - about 4,200 flip-flops, the clock gates and the nine macros
+   * - clk register tree
+     - fanout of at most 8 at every level, so 4,200 sinks need five buffer levels (8^4 = 4,096). The trunk runs north up the spine from the pin to the crossing of channel AB and splits there toward the bank, the hub and NW arm, and the east part.
+   * - clk insertion
+     - about 1.6 to 2.0 ns at slow, 0.8 to 1.0 ns at fast
+   * - macro branch
+     - leaves the trunk in the spine. One part starts near the centroid of the six bank macros' clock pins, at about (1,033, 456) um, and reaches D0 to D3, C0 and C1 with a buffer for each macro row. A second part in the hub reaches L, T0 and T1.
+   * - hclk tree
+     - about 250 flip-flops in the configuration strip, three levels (8^3 = 512)
+   * - clock gates
+     - sg13g2_slgcp_1 behind slc_clock_gate, for the queue entries, groups of PLRU rows, the configuration registers and the read registers. Their test enable is scan_en.
+
+The kit's Liberty limits every net to a fanout of 8, clock nets included, and the sign-off holds the clock trees to it. A gate that clocks a whole queue entry (about 180 flip-flops) therefore has two buffer levels below it. The platform lists sg13g2_slgcp_1 as a cell not to use, so the tools never insert one and every gate comes from the wrapper. Clock-pin slew stays at or below 150 ps at typical, which is the sign-off's limit, and at or below 0.2 ns at slow, which keeps the macro hold tables in the range used above.
+
+Port budgets count from the mean clock arrival at the port registers, and the sign-off holds each port register within 0.5 ns of that mean. Port registers therefore stay on the register tree and never on the macro branch.
+
+Macro branch
+~~~~~~~~~~~~
+
+The macro clock pins are clocked Δ ahead of their registers. With b the register branch below the split and the 5% derates early and late, the hold slack at a macro input is
+
+   1.05 Δ - 0.1 b + 0.95 t(clock to Q, min) - hold - 0.05
+
+and the setup of each register-to-macro path loses 0.95 Δ + 0.1 b, while each read path gains 1.05 Δ - 0.1 b. We take b = 1.0 ns at slow, the flip-flop's minimum clock to Q of 0.30 ns (slow) and 0.13 ns (fast), and clock delays at fast of half those at slow, as the buf_1 tables give (0.10 to 0.19 ns at slow, 0.05 to 0.10 ns at fast). The hold is the worst of the expected range above.
+
+.. list-table:: Hold slack at macro inputs before padding, slow / fast (ns)
+   :header-rows: 1
+   :widths: 10 16 16 16 16 13 13
+
+   * - Δ at slow
+     - 512x64 data, mask
+     - 256x48 data, mask
+     - address
+     - 16-bit data, mask
+     - read path gain
+     - input path cost
+   * - 0
+     - -0.95 / -0.40
+     - -0.98 / -0.41
+     - -0.87 / -0.45
+     - -0.64 / -0.29
+     - -0.10
+     - 0.10
+   * - 0.5
+     - -0.43 / -0.14
+     - -0.45 / -0.15
+     - -0.35 / -0.19
+     - -0.11 / -0.02
+     - 0.43
+     - 0.58
+   * - 0.75
+     - -0.16 / -0.01
+     - -0.19 / -0.02
+     - -0.08 / -0.06
+     - +0.15 / +0.11
+     - 0.69
+     - 0.81
+   * - 1.0
+     - +0.10 / +0.12
+     - +0.07 / +0.11
+     - +0.18 / +0.07
+     - +0.41 / +0.24
+     - 0.95
+     - 1.05
+
+The window is 0.5 to 1.0 ns at slow, and we aim at 0.9 ns.
+
+- Below 0.5 ns the 704 data and mask pins of D0 to D3, T0 and T1 each need more than 0.4 ns of padding at slow, which is three buf_1 a pin and about 2,400 buffers over all 905 macro inputs.
+- At 0.9 ns the model leaves the worst input (a 256x48 data pin at slow) 0.03 ns short, and every other one at or above zero at every corner. The hold-buffer count after the tree shows how far the built tree departs from the model.
+- Above 1.0 ns the macro branch would have to be shorter than one buffer and its wire (about 0.3 ns) below a register branch of 1.0 to 1.2 ns, so the register tree would need added delay on 4,200 sinks.
+- At 0.9 ns every path into a macro loses 0.96 ns. The map-to-address path keeps 7.84 ns to the address pins and 6.80 ns to A_MEN, against about 3.3 ns planned (see Floorplan).
+
+Resets
+------
+
+rst_n is asserted asynchronously and released through slc_reset_sync, two flip-flops on clk. hresetn is asserted asynchronously and released by the fabric synchronously to hclk. It is used without a synchronizer, so the first AHB transfer after release is taken. With test_mode = 1 both internal resets follow their ports directly. Each reset is synchronized into the other domain and clears both sides of every handshake between them.
+
+A core reset alone drops AXI transfers in flight, loses the cache content, and runs the 256-cycle sweep with every AXI channel not ready. On the fabric side it clears every window enable, sets LOCK_LOST with cfg_irq where a window was not disabled, and answers commands with ERROR until the core is ready. A fabric reset alone returns the registers to their reset values, and the core sees every window disabled, sweeps them and empties its locked-ID set while normal traffic goes on. The interface specification, section Resets, gives what each port shows.
+
+rst_n reaches the synchronizer and the test bypass under set_max_delay 8.55 ns. The synchronized reset tree is timed as recovery and removal on clk and has 8.55 - 0.26 - 0.41 (clock to Q) - 0.27 (recovery) = 7.6 ns to reach every RESET_B pin. hresetn is timed against hclk like the AHB inputs, which leaves 20 - 9.0 - 0.6 - 0.27 = 10.1 ns for its tree.
+
+Timing budgets
+--------------
+
+.. list-table:: Port budgets at slow (ns)
+   :header-rows: 1
+   :widths: 16 10 14 16 16 14 14
+
+   * - ports
+     - period
+     - delay outside, max
+     - left in the cycle
+     - input to register
+     - register to output
+     - input to output
+   * - s_axi\_
+     - 8.55
+     - 4.3 in, 4.3 out
+     - 3.99
+     - 3.35
+     - 3.33
+     - -0.31
+   * - mem\_
+     - 8.55
+     - 3.4 in, 3.4 out
+     - 4.89
+     - 4.21
+     - 4.19
+     - 1.49
+   * - ahb\_
+     - 20
+     - 9.0 in, 9.0 out
+     - 10.40
+     - 9.46
+     - 9.44
+     - 1.40
+   * - cfg_irq
+     - 20
+     - 4.3 out
+     - 15.1
+     -
+     -
+     -
+   * - hresetn
+     - 20
+     - 9.0 in
+     - 10.4
+     -
+     -
+     -
+   * - every port, shift
+     - 40
+     - 10
+     - 28.8
+     -
+     -
+     - 18.8
+
+The column "left in the cycle" is the period less the delay outside and the setup uncertainty, for example 8.55 - 4.3 - 0.26 = 3.99 ns. An input path also loses the register's setup (0.39 ns) and the 5% early derate on a capture clock of about 1.6 ns (0.08 ns), and its own delay carries the 5% late derate, so s_axi\_ inputs get (3.99 - 0.39 - 0.08) / 1.05 = 3.35 ns of slow-corner delay. An output path loses the clock to Q (0.41 ns) and the late derate on the launch clock (0.08 ns). Minimum port delays are 0 ns against the mean clock arrival at the port registers, and the ports are driven by sg13g2_buf_4 and load 10 fF.
+
+- AXI. The input and output budgets add up to 4.3 + 4.3 = 8.6 ns, more than the 8.55 ns period before any logic or uncertainty. No AXI input can reach an AXI output in one cycle, so every ready and valid, and all R and B payload, is a flip-flop output.
+- Classification. The locked decision is made in the acceptance cycle from the raw AR inputs: four masked compares of s_axi_araddr against the window bases, a short add for the burst's last beat, a 16-to-1 select of LOCK_IDS by s_axi_arid, and their combination into the AR register. That logic has the 3.35 ns derived above, and 3.99 ns is the raw figure.
+- mem\_. Inputs and outputs keep 4.2 ns each. A combinational path could fit in 1.49 ns, but every mem\_ ready and valid is a flip-flop output as well, as the interface specification requires.
+- ahb\_. The slave has no wait states. hrdata, hreadyout and hresp are driven from registers in the data phase, so the 1.40 ns input-to-output budget is never used.
+- cfg_irq and hresetn fall under the specification's general port entry of 4.3 ns on hclk. We give hresetn the AHB input budget of 9.0 ns because the fabric releases it like an AHB input.
+- rst_n, test_mode and scan_en have no clocked budget in func. rst_n is bounded by set_max_delay 8.55 ns, and test_mode and scan_en are held by case analysis.
+
+Floorplan
+---------
+
+The core is a square of side S with its north-east quarter removed, so its area is 0.75 S^2. The grid has no ring, and the core fills the die. S follows from the starting utilization of 52%:
+
+   0.75 S^2 = (cell area + 860,855 um2) / 0.52
+
+With the planned 440,000 um2 of synthesized cells, which is an estimate until the first synthesis at the chosen QUEUE_DEPTH, this gives 0.75 S^2 = 2,501,644 um2 and S = 1,826.3 um. The floorplan script rounds S up to a multiple of 7.56 um (two rows), so that the notch edge at S/2 falls on a row boundary, which gives S = 242 x 7.56 = 1,829.52 um, S/2 = 914.76 um and 51.8% utilization. S is fixed at RTL freeze. The figures below are for this S, and the floorplan script computes them from S and the macro sizes that it reads from the LEF.
+
+::
+
+   y=S    +--------------------+
+          | T0 (R0)            |
+          |  tag channel       |   NW arm: tag pipeline, PLRU, queue
+          | T1 (MX)   | column |
+          |                    |
+   y=S/2  | hub: front end,    +---------------------------+ <- ahb_ pins
+          | queue    L (MX)    | config strip  C0 C1 (MX)  |
+   AXI    | D2 (R0)   | spine  |           D3 (R0)         |
+   pins   | channel AB: read registers, hold padding, buses|
+          | D0 (MX)   | spine  |           D1 (MX)         |
+   y=0    +-----------+--------+---------------------------+
+                      mem_, clk, rst_n, scan pins
+
+Three facts set the plan. Every macro pin is on Metal2 along one edge. Macros block Metal1 to Metal4, Metal5 runs east-west and TopMetal1 is the grid's, so a signal can cross a macro east-west on Metal5 and never north-south. Macros are placed R0 or MX only, so the pins face north or south.
+
+Every macro has a 10 um halo. Where two macros face each other with no pins between them (row B below C0, C1 and L, and C0 beside C1) they stand 10 um apart, so their halos overlap and no cells sit between them. The floorplan script snaps each origin to the 0.48 um site grid and the 3.78 um rows, which moves a macro by less than one row.
+
+.. list-table:: Macro placement (lower-left corner of the placed macro, um)
+   :header-rows: 1
+   :widths: 10 8 20 20 42
+
+   * - macro
+     - orient
+     - x
+     - y
+     - reason
+   * - D0
+     - MX
+     - 0
+     - 0
+     - row A on the south edge, west end, pins north into channel AB
+   * - D1
+     - MX
+     - S - 784.48 = 1,045.04
+     - 0
+     - row A, east end
+   * - D2
+     - R0
+     - 0
+     - 191.34 + 200 = 391.34
+     - row B, pins south into channel AB
+   * - D3
+     - R0
+     - 1,045.04
+     - 391.34
+     - row B, east end
+   * - C0
+     - MX
+     - 1,045.04
+     - 582.68 + 10 = 592.68
+     - east of the spine above D3, pins north, reaches y = 784.02
+   * - C1
+     - MX
+     - 1,045.04 + 236.80 + 10 = 1,291.84
+     - 592.68
+     - beside C0
+   * - L
+     - MX
+     - 784.48 - 236.80 = 547.68
+     - 592.68
+     - in the hub on D2, flush with the spine's west side, pins north
+   * - T0
+     - R0
+     - 0
+     - S - 118.78 = 1,710.74
+     - NW arm's north edge, pins south
+   * - T1
+     - MX
+     - 0
+     - 1,710.74 - 100 - 118.78 = 1,491.96
+     - below T0, pins north across the tag channel
+
+Channel AB
+~~~~~~~~~~
+
+Channel AB lies between row A (top edge at 191.34 um) and row B (bottom edge at 391.34 um). It holds the 256 data read registers, the write-data and mask fan-out, the hold padding of the four data macros, and the east-west buses between the west macros, the spine and the R and B pins. Its width is set by the signals that cross the spine's west boundary inside it.
+
+.. list-table:: Signals across the spine's west boundary in channel AB
+   :header-rows: 1
+   :widths: 70 30
+
+   * - group
+     - signals
+   * - D0 and D2 read data, registered
+     - 128
+   * - merged write data to D0 and D2
+     - 64
+   * - byte masks, expanded to bit masks in the channel
+     - 16
+   * - shared address, and A_MEN, A_WEN, A_REN of D0 and D2
+     - 15
+   * - corrected beat and R control to the west edge
+     - 73
+   * - B channel
+     - 8
+   * - sum
+     - 304
+   * - with clock, reset, scan and a 15% allowance
+     - about 350
+
+Through-signals may use half the Metal3 and Metal5 tracks, and the other half stays for local wiring and the grid's via stacks. Then 350 signals need 350 tracks on each of the two layers, which is 350 x 0.42 = 147 um at the LEF's horizontal pitch, or 168 um if the platform's 0.48 um horizontal tracks were kept. With two halos the channel needs 167 to 188 um, and we make it 200 um. It then offers 2 x 180 / 0.42 = 857 tracks, of which 350 signals use 41%. The rows hold 180 x 2 x 784.48 = 282,000 um2, so the channel's estimated 30,500 um2 of registers, fan-out and hold buffers fill 11% of them, and the rest is room for buffer chains (see Kit update).
+
+Spine, hub and arms
+~~~~~~~~~~~~~~~~~~~
+
+- The spine is the gap between the west and east macros, S - 2 x 784.48 = 260.56 um wide and 240.56 um between halos. It carries every north-south connection to the bank on Metal2 and Metal4 (501 tracks a layer), the arbiter's output stage, way select and SEC-DED, the miss unit at its south end, and the mem\_ pins below it.
+- C0 and C1 stand above row B east of the spine and reach y = 784.02 um. Their read registers sit at their north pins, and the registered 16-bit buses come down the spine.
+- L stands in the hub on D2, just west of the spine's north end, so the spine stays open.
+- T0 and T1 are flush west in the NW arm with a 100 um tag channel between them, which carries their 96 registered read bits, the shared write data, masks and address (about 170 signals, 71 um of tracks at half use plus halos). East of them a column of S/2 - 596.48 = 318.28 um stays open north-south.
+- The front end lies along the west edge. The AR, AW and W pins sit above row B and the R and B pins at channel AB's west end, so read data never crosses a macro north-south. The queue, tag pipeline and PLRU fill the hub and the NW arm.
+- The configuration strip lies along the notch's north-facing edge at y = S/2, between C0 and C1 (top halo at 794.02 um) and the edge, 120 um high and S/2 = 914.76 um long, with the ahb\_, hclk, hresetn, cfg_irq and chain 8 pins.
+
+Pins
+~~~~
+
+Pins on the west edge use Metal3 (0.42 um pitch) and pins on the south and notch edges use Metal2 (0.48 um pitch). Only the parts of an edge that no macro covers can take pins, because a macro blocks Metal1 to Metal4 up to its edge.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 22 26 14 20 18
+
+   * - edge
+     - ports
+     - pins
+     - free span (um)
+     - pitch used
+   * - west, channel AB
+     - s_axi_r\*, s_axi_b\*
+     - 81
+     - 180 (201.3 to 381.3)
+     - 0.84 um, 68 um used
+   * - west, hub
+     - s_axi_ar\*, s_axi_aw\*, s_axi_w\*
+     - 177
+     - 889 (592.7 to 1,482.0)
+     - 0.84 um, 149 um used
+   * - south, spine only
+     - mem\_, clk, rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+     - 186
+     - 240.56 (794.5 to 1,035.0)
+     - 0.96 um, 179 um used
+   * - notch, north-facing
+     - ahb\_, hclk, hresetn, cfg_irq, scan_in[8], scan_out[8]
+     - 87
+     - 914.76
+     - 1.92 um, 167 um used
+
+The south edge is the tight one. Its 501 Metal2 tracks take the 186 pins at every second track, which uses 74% of the span and leaves 129 spare tracks, some of them on both sides of the clock pin.
+
+Long paths
+~~~~~~~~~~
+
+The map-to-address path runs from L's read register through way find and grant to the address pins of the six bank macros. The address pins lie mid-edge, and the path must enter the spine to turn south, because no wire crosses D2 north-south.
+
+.. list-table:: Map-to-address wire, Manhattan from L's read registers at (666, 711) um
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - target
+     - pins at (um)
+     - length (um)
+     - route
+   * - D3
+     - (1,436, 391)
+     - about 1,100
+     - down the spine, east along the top of channel AB
+   * - D1
+     - (1,436, 191)
+     - about 1,300
+     - as D3, across the channel
+   * - D0, D2
+     - (391, 191), (391, 391)
+     - about 1,050
+     - down the spine, west along channel AB
+   * - C0, C1
+     - (1,163, 784), (1,409, 784)
+     - 570 and 820
+     - east above C0 and C1
+
+At slow a 1.3 mm route repeated every 300 um with sg13g2_buf_4 takes about 1.1 ns, and the fan-out to six macros about 0.3 ns more. With about 1.5 ns of logic and 0.4 ns of clock to Q the path is planned at about 3.3 ns, against 6.8 ns to A_MEN and 7.8 ns to the address pins. It is one of the long-wire paths that keep the ECO's setup margin.
+
+The other known risks are met as follows.
+
+- The grant fans out to the six bank macros from the spine, near their centroid, and each macro row has its own buffer tree.
+- The four 72-bit read buses stay in channel AB and the spine. The corrected 64-bit beat goes west along channel AB, or over D0 and D2 on Metal5.
+- The six cycles leave no stage to add, so these paths are closed by placement and logic depth, never by a new register.
+
+Power grid
+----------
+
+The block has one supply, VDD, and one ground, VSS. The macros' VDD! and VDDARRAY! join VDD and their VSS! joins VSS.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - east-west
+     - cell rails, 0.44 um, on every row boundary (3.78 um)
+   * - Metal5
+     - east-west
+     - straps over the macros only, 4.0 um wide, crossing the macros' Metal4 supply pins
+   * - TopMetal1
+     - north-south
+     - VDD and VSS straps, 14 um wide, VDD at x = 25.2 + 100.8 k um and VSS at x = 75.6 + 100.8 k um. They are the block's supply pins.
+   * - TopMetal2
+     - east-west
+     - the chip's. It feeds the TopMetal1 straps at their crossings, as the integration notes state.
+
+The Metal1 rails join the TopMetal1 straps through via stacks 2 um wide at every crossing, which costs 4% of the Metal2 and Metal4 tracks. In the cell area there are no Metal5 straps, because they would run beside the rails and add nothing, and Metal5 stays free for signals.
+
+Over each macro the Metal5 straps are placed where they cross the right pins. Two VDD straps and one VSS strap lie in the 38.8 um band next to the pin edge, where the short VDD! stripes run, and VDD and VSS straps alternate every 20.16 um over the rest, where VDDARRAY! runs. A 4.0 um strap with its spacing blocks 12 Metal5 tracks, so a 512-word macro (455 tracks, ten straps) keeps 74% of its tracks free, and a 256-word macro (282 tracks, six straps) keeps 74%. Both are above the half that the plan requires.
+
+The TopMetal1 width is set by the layer's minimum density of 25% in any 200 um window, not by current. Straps of 14 um at 50.4 um spacing cover 27.8%, and at least 27.2% of any window.
+
+IR budget
+~~~~~~~~~
+
+The sign-off's power and drop checks run at the typical corner (typ_1p20V_25C), the default while the configuration names no power corner, so the limit of 3% is 36 mV on each of VDD and VSS. The block and the chip's TopMetal2 grid are in series, so their drops add. We give the chip two thirds and the block one third.
+
+.. list-table:: Drop budget at 1.20 V
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - level
+     - share
+     - mV
+   * - chip, from its supply to the TopMetal2 crossings over the block
+     - 2%
+     - 24
+   * - block, from the crossings to the cell and macro pins
+     - 1%
+     - 12
+   * - total
+     - 3%
+     - 36
+
+Should the power corner be set to slow, the same shares give 21.6 mV and 10.8 mV of 32.4 mV.
+
+The current is an estimate for the sustained hit workload, from the typical Liberty at 117 MHz with all six bank macros read every cycle, which is an upper bound.
+
+.. list-table:: Power estimate (typical)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - energy
+     - mW
+   * - D0 to D3, one read a cycle each
+     - 68.9 pJ
+     - 32.2
+   * - C0, C1, one read a cycle each
+     - 19.6 pJ
+     - 4.6
+   * - T0, T1, one lookup a line
+     - 37.8 pJ
+     - 4.4
+   * - L, one read a line
+     - 14.2 pJ
+     - 0.8
+   * - clock (about 2,300 flip-flops clocked a cycle, 680 tree buffers)
+     -
+     - 15
+   * - logic and flip-flop data
+     -
+     - 5
+   * - total, 52 mA at 1.20 V
+     -
+     - 62
+
+The expected drop follows from three paths, each fed from both ends.
+
+.. list-table:: Expected drop on VDD (estimate)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - path
+     - drop
+   * - TopMetal1 over a data macro between feeds 201.6 um apart (4.5 uA/um, 1.5 mohm/um)
+     - 0.03 mV, 0.09 mV at a strap end
+   * - Metal5 strap in a data macro's pin band, carrying all of its 6.7 mA over two straps (4.3 uA/um, 25.8 mohm/um, 100.8 um between TopMetal1 straps)
+     - 0.14 mV
+   * - cell rail at twice the mean current density (0.15 uA/um, 0.31 ohm/um, 100.8 um) and its 10 ohm via stack (15 uA)
+     - 0.06 mV and 0.15 mV
+
+The worst pin therefore sees about 0.3 mV, far inside the block's 12 mV, and the grid keeps that margin wherever the chip's straps fall within the pitch given in the integration notes. The current density stays below the LEF's limits by more than a factor of ten on every layer and cut. The figure from the sign-off's drop check with the chip's feed points replaces this estimate.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq_1). The flops are swapped after the floorplan and stitched by location after global placement. There are eight chains on clk and one on hclk, and no chain crosses a clock domain or ends on a synchronizer's first stage. The eight clk chains are balanced to within one flop, about 525 each for the estimated 4,200, and the hclk chain holds about 250. Shift runs at 25 MHz (40 ns on both clocks), so loading the clk chains takes about 525 x 40 ns = 21 us. scan_en also opens every clock gate, and test_mode makes both resets follow their ports. The macros are not scanned. The registers that drive their inputs and the read registers that take their outputs are on the chains.
+
+Size
+----
+
+.. list-table:: Planned cells (estimate)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - cells
+     - flip-flops
+   * - front end
+     - 3,000
+     - 400
+   * - queue, 8 entries
+     - 4,000
+     - 1,440
+   * - tag pipeline with PLRU
+     - 5,000
+     - 1,050
+   * - arbiter
+     - 1,000
+     - 50
+   * - data banks with R return buffer
+     - 4,000
+     - 900
+   * - miss unit
+     - 1,500
+     - 200
+   * - configuration, both domains
+     - 2,000
+     - 400
+   * - buffers, clock tree, hold
+     - 7,000
+     -
+   * - total as placed
+     - 27,500
+     - about 4,450
+
+Of the 20,500 synthesized cells, the 4,450 scan flip-flops take 4,450 x 63.5 = 283,000 um2 and the other 16,000 cells at about 9.7 um2 take 156,000 um2, which gives the planned 440,000 um2. The clock tree, hold padding and repair add the 7,000 buffers after synthesis.
+
+Queue depth from the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+QUEUE_DEPTH is set after the first synthesis, within the accepted 4 to 12, to come nearest 30,000 placed cells. S is then derived from the synthesized cell area at that depth, as in Floorplan. If the count is still off at 4 or 12, the planned size is corrected here, and no logic is added or removed for it. Each queue entry is about 500 cells and 14,500 um2, so the accepted range moves S, before rounding, from about 1,785 um (4 entries) to 1,867 um (12 entries). The depth changes no function.
+
+The table is completed with the first synthesis. Until then the planned figures stand.
+
+.. list-table:: Queue depth and outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - planned
+     - from synthesis
+   * - QUEUE_DEPTH
+     - 8
+     - not yet synthesized
+   * - synthesized cells
+     - 20,500
+     - not yet synthesized
+   * - synthesized cell area
+     - 440,000 um2
+     - not yet synthesized
+   * - S
+     - 1,829.52 um
+     - not yet synthesized
+   * - placed cells
+     - 27,500
+     - not yet placed
+
+Kit update
+----------
+
+After first closure the foundry bans three kinds of cells, and the process retarget raises the Metal1 to Metal5 capacitance per length by 10% in the technology LEF and the extraction rules. A build-time script writes the updated kit from the installed one into the build folder. The ECO runs on the frozen routed database with macros, pins, outline and clock root unmoved, leaves no banned instance, and signs off under the same limits.
+
+.. list-table:: Banned cells
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - banned
+     - rebuilt from
+     - area (um2)
+   * - sg13g2_mux2_1
+     - sg13g2_mux2_2
+     - 18.1 to 20.0
+   * - sg13g2_nand4_1
+     - two sg13g2_nand2_1 and an sg13g2_or2_1, since the kit has no drive-2 NAND4
+     - 10.9 to 23.6
+   * - sg13g2_nor4_1
+     - sg13g2_nor4_2
+     - 10.9 to 21.8
+   * - sg13g2_dlygate4sd1_1, sd2_1 and sd3_1
+     - chains of sg13g2_buf_1, about two for an sd1 and four for an sd3 at fast (0.05 to 0.10 ns each, against 0.26 to 0.34 ns for an sd3)
+     - 16.3 to 29.0 for an sd3
+
+Two things are designed in from the start.
+
+- The frozen layout keeps at least 0.2 ns of setup slack at slow on the long-wire paths: map to address, grant to the six bank macros, read buses to SEC-DED, and R to the west edge. On these paths nearly all the load is wire (43 fF of wire against 5 fF of pin on a 250 um stage), so 10% more capacitance adds up to 10% of their load-dependent delay, and 0.2 ns covers 2 ns of it. The longest of them, map to address, has about 1.4 ns. The macro branch has the longer wires, so it slows by a few hundredths of a nanosecond more than the register tree and Δ shrinks by as much, which the 0.9 ns target absorbs.
+- The area beside each macro input cluster has room for buffer chains. Rebuilding an sd3 from four buf_1 needs 1.8 times its area. Channel AB's rows are 11% full with the frozen design's estimated cells, and the tag channel and the areas at C0, C1 and L are kept under 30%.
+
+The ECO runs with its own sign-off configuration and the same locked limits.
