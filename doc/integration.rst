@@ -1,0 +1,187 @@
+Integration notes for slc
+=========================
+
+The slc block is the system cache between the DSP cluster's interconnect and the memory controller. It is a flat hard block on IHP SG13G2 with an L-shaped outline, a square of side S whose north-east quarter is left to the safety island. The planned S is 1,829.52 um, which holds until RTL freeze and is confirmed by the first synthesis (see the specification, section Floorplan). The hand-off views are the GDS, a LEF abstract, Liberty timing models at the slow, typical and fast corners, the netlist, SPEF and the SDC.
+
+The chip connects three interfaces, the interrupt and the test ports to the block, feeds its grid from TopMetal2, and provides two clocks and two resets.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - ports
+   * - west
+     - s_axi\_ (AR, AW and W above the lower macros, R and B between them)
+   * - south, below the spine only
+     - mem\_, clk, rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+   * - notch, north-facing edge at y = S/2
+     - ahb\_, hclk, hresetn, cfg_irq, scan_in[8], scan_out[8]
+
+Signal pins are on Metal3 (west edge) and Metal2 (south and notch edges). The block routes signals on Metal1 to Metal5 and its grid on Metal5 and TopMetal1. TopMetal2 is the chip's, and the chip routes nothing over the block on the lower layers.
+
+Supply
+------
+
+The block has one supply net, VDD, and one ground net, VSS, at 1.20 V nominal (1.08 V at the slow corner and 1.32 V at the fast one). Its supply pins are the TopMetal1 straps, which run north-south over the whole height of each arm.
+
+.. list-table:: Supply pins (TopMetal1, 14 um wide)
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - net
+     - strap centres
+     - extent
+   * - VDD
+     - x = 25.2 + 100.8 k um, k = 0 to 17
+     - y = 0 to S for x < S/2 (k = 0 to 8), y = 0 to S/2 east of it
+   * - VSS
+     - x = 75.6 + 100.8 k um, k = 0 to 17
+     - as VDD (k = 0 to 8 full height)
+
+The block draws about 62 mW at typical under a sustained hit workload, which is about 52 mA on each net. This is an estimate from the Liberty. The sign-off's power figure for the workload run replaces it.
+
+TopMetal2 feed
+~~~~~~~~~~~~~~
+
+The chip feeds the block with TopMetal2 straps running east-west at a pitch of 201.6 um for each net, at least 10 um wide, at these positions in the block's coordinates.
+
+.. list-table:: TopMetal2 straps over the block
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - net
+     - strap centres
+     - straps crossing the block
+   * - VDD
+     - y = 50.4 + 201.6 k um
+     - k = 0 to 8 (y = 50.4 to 1,663.2)
+   * - VSS
+     - y = 151.2 + 201.6 k um
+     - k = 0 to 8 (y = 151.2 to 1,764.0)
+
+A feed point is every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, joined by a TopVia2 array (35 cuts for a 10 um strap). That gives 126 VDD and 117 VSS feed points, about 0.4 mA each. The block's sign-off feeds its grid only at these crossings, so a chip that moves or thins its straps must have the block's drop checked again with the new points.
+
+The drop limit of 3% (36 mV at 1.20 V) is shared between the levels because their drops add.
+
+- The chip's grid, from its supply to the feed points, may drop at most 24 mV (2%).
+- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The specification estimates about 0.3 mV for it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - clock
+     - frequency
+     - requirement
+   * - clk
+     - 117 MHz (8.55 ns)
+     - three times the receive ADCs' 39 MS/s. Jitter and the chip's share of skew must fit in the block's 0.26 ns setup and 0.05 ns hold uncertainty.
+   * - hclk
+     - 50 MHz (20 ns)
+     - the fabric clock, asynchronous to clk. Jitter must fit in 0.6 ns setup and 0.05 ns hold uncertainty.
+
+The block's own insertion delay is in its Liberty views. Port budgets count from the mean clock arrival at the block's port registers, so the chip times its side against the views as they are. In shift mode both clocks run at 25 MHz (40 ns).
+
+Resets
+------
+
+- rst_n may be asserted and released at any time, with no relation to clk. The block synchronizes its release.
+- hresetn must be asserted asynchronously and released synchronously to hclk by the fabric, within the AHB-Lite input budget (at most 9.0 ns after the rising hclk edge and no sooner than 0 ns). The block uses it without a synchronizer so that it sees the first AHB transfer after release, and it times the release as an AHB input.
+- Either reset may be asserted alone. The interface specification, section Resets, gives what the ports show.
+- The AXI master must be reset with the core, because a core reset drops every AXI transfer in flight without a response.
+- The memory controller must also be reset with the core. After a core reset the block expects no fill beat and owes no writeback beat for requests sent before it.
+
+AXI4 slave
+----------
+
+.. list-table:: Supported AXI4 subset
+   :header-rows: 1
+   :widths: 34 66
+
+   * - feature
+     - support
+   * - data and address width
+     - 64-bit data, 32-bit address
+   * - IDs
+     - 4 bits on AR, AW, R and B
+   * - bursts
+     - INCR of 1 to 16 beats of 8 bytes (AxBURST = 1, AxLEN = 0 to 15, AxSIZE = 3), not crossing a 4 KB boundary
+   * - other bursts and sizes
+     - answered with SLVERR, in order, without touching the cache (a read returns AxLEN + 1 zero beats, a write takes its W beats)
+   * - write strobes
+     - any pattern. A partial beat is a read-modify-write.
+   * - W before AW
+     - allowed
+   * - AxLOCK, AxCACHE, AxPROT, AxQOS, AxREGION, user signals
+     - no ports. Exclusive access is not supported.
+   * - response order
+     - B in AW order and normal R in AR order, for every ID. Locked R beats may fall between the beats of another ID's normal read.
+   * - locked reads
+     - first beat exactly six cycles after the AR handshake when RREADY is high from E5 on
+
+The interconnect must tolerate ARREADY low for the cycles that the interface specification states, for example N - 1 cycles after a locked read of N beats.
+
+Memory controller
+-----------------
+
+The block sends fill and writeback requests on one request channel and expects the controller to keep these rules.
+
+- Requests to one line are served in the order they were sent. A fill that follows a writeback of the same line must return the written data. Requests to different lines may be reordered.
+- Each fill request is answered with exactly two beats on mem_fill, beat 0 first, with mem_fill_last on beat 1. Fills return in the order of their requests.
+- mem_fill_err is set on a beat that the controller could not read correctly. The block then returns SLVERR for the line and does not allocate it.
+- Each writeback request is followed by two beats on mem_wdata, beat 0 first, with mem_wdata_last on beat 1. The block may present the data before or after the request handshake, so the controller must take each of the two without waiting for the other.
+- Every channel follows the usual valid/ready rule. A valid, once high, stays high with its payload stable until ready is high at a clock edge. The block may hold mem_fill_ready low.
+
+AHB-Lite and interrupt
+----------------------
+
+The configuration port is an AHB-Lite slave with 8 address bits (256 bytes), word accesses only and no wait states. An unsupported or refused access gets the two-cycle ERROR response. cfg_irq is a level interrupt, active high, on hclk.
+
+Port timing
+-----------
+
+The chip's side of each port must meet these budgets at the slow corner. Delays are against the mean clock arrival at the block's port registers, and the minimum is 0 ns in every case. The block's timing assumes each input driven by an sg13g2_buf_4 and each output loaded with 10 fF. A larger load needs a buffer on the chip's side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - ports
+     - clock
+     - input valid after the edge, at most
+     - output path outside the block, at most
+   * - s_axi\_
+     - clk
+     - 4.3 ns
+     - 4.3 ns
+   * - mem\_
+     - clk
+     - 3.4 ns
+     - 3.4 ns
+   * - ahb\_
+     - hclk
+     - 9.0 ns
+     - 9.0 ns
+   * - hresetn
+     - hclk
+     - 9.0 ns
+     -
+   * - cfg_irq
+     - hclk
+     -
+     - 4.3 ns
+   * - every port, shift mode
+     - clk or hclk, 40 ns
+     - 10 ns
+     - 10 ns
+
+Every ready and valid output of the block is a flip-flop output, and no input reaches an output of the same interface without a register. rst_n, test_mode and scan_en are not timed against a clock in functional use.
+
+Scan
+----
+
+The block has nine chains. Chains 0 to 7 are on clk, with about 525 flip-flops each (an estimate until they are stitched), and chain 8 is on hclk with about 250. In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and drives rst_n and hresetn from the tester, since with test_mode = 1 both resets follow their ports. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
