@@ -360,11 +360,16 @@ module slc_cfg_core (
   // ERROR COLLECTION
 
   logic        capture;
+  logic        kind_found;
+  logic [2:0]  kind_now;
+  logic [10:0] where_now;
+  logic        corrected_in;
+  logic [4:0]  valid_in;
+  logic [2:0]  kind_in;
+  logic [10:0] where_in;
   logic [5:0]  new_events;
   logic [2:0]  logged_now;
   logic        log_now;
-  logic [2:0]  kind_now;
-  logic [10:0] where_now;
   logic [5:0]  events;
   logic [15:0] corrected;
   logic [15:0] logged;
@@ -382,42 +387,60 @@ module slc_cfg_core (
 
   assign capture = (snapshot_request_sync != snapshot_acknowledge);
 
-  // A dirty victim error is uncorrectable data, so it sets DATA_ERROR
-  assign new_events[0] = err_corrected;
-  assign new_events[1] = err_valid[0] | err_valid[4];
-  assign new_events[2] = err_valid[1];
-  assign new_events[3] = err_valid[2];
-  assign new_events[4] = err_valid[3];
-  assign new_events[5] = preload_fail != 4'd0;
-
-  always_comb begin
-    logged_now = '0;
-    for (int k = 0; k < 5; k++) begin
-      logged_now = logged_now + 3'(err_valid[k]);
-    end
-  end
-
   // Lowest kind wins a tie
   always_comb begin
-    log_now = err_valid != 5'd0;
+    kind_found = 1'b0;
     kind_now = '0;
     where_now = '0;
-    for (int k = 4; k >= 0; k--) begin
-      if (err_valid[k]) begin
+    for (int k = 0; k < 5; k++) begin
+      if (err_valid[k] && !kind_found) begin
+        kind_found = 1'b1;
         kind_now = 3'(k + 1);
         where_now = err_where[k];
       end
     end
   end
 
+  // Error inputs registered once, so the counters start from flip-flops
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      corrected_in <= 1'b0;
+      valid_in <= '0;
+      kind_in <= '0;
+      where_in <= '0;
+    end else begin
+      corrected_in <= err_corrected;
+      valid_in <= err_valid;
+      kind_in <= kind_now;
+      where_in <= where_now;
+    end
+  end
+
+  // A dirty victim error is uncorrectable data, so it sets DATA_ERROR
+  assign new_events[0] = corrected_in;
+  assign new_events[1] = valid_in[0] | valid_in[4];
+  assign new_events[2] = valid_in[1];
+  assign new_events[3] = valid_in[2];
+  assign new_events[4] = valid_in[3];
+  assign new_events[5] = preload_fail != 4'd0;
+
+  always_comb begin
+    logged_now = '0;
+    for (int k = 0; k < 5; k++) begin
+      logged_now = logged_now + 3'(valid_in[k]);
+    end
+  end
+
+  assign log_now = valid_in != 5'd0;
+
   assign events_next = events | new_events;
-  assign corrected_sum = {1'b0, corrected} + 17'(err_corrected);
+  assign corrected_sum = {1'b0, corrected} + 17'(corrected_in);
   assign logged_sum = {1'b0, logged} + 17'(logged_now);
   assign corrected_next = corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
   assign logged_next = logged_sum[16] ? 16'hFFFF : logged_sum[15:0];
   assign log_valid_next = log_now | log_valid;
-  assign log_kind_next = log_now ? kind_now : log_kind;
-  assign log_where_next = log_now ? where_now : log_where;
+  assign log_kind_next = log_now ? kind_in : log_kind;
+  assign log_where_next = log_now ? where_in : log_where;
 
   // Gathered since the last snapshot
   always_ff @(posedge clk or negedge link_rst_n) begin
