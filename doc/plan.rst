@@ -74,7 +74,7 @@ Units and pipelines
      -
      - every kit SRAM, clock gate (sg13g2_slgcp_1) and synchronizer is instantiated behind one of these
 
-The units as built are described in the microarchitecture notes.
+The units as built are described in the microarchitecture notes, and the configuration unit in *Configuration unit*.
 
 Pipelines
 ~~~~~~~~~
@@ -304,7 +304,7 @@ clk enters on the south edge in the spine and hclk on the notch's north-facing e
 
 The kit's Liberty limits every net to a fanout of 8, clock nets included, and the sign-off holds the clock trees to it. A gate that clocks a whole queue entry (about 180 flip-flops) therefore has two buffer levels below it. The platform lists sg13g2_slgcp_1 as a cell not to use, so the tools never insert one and every gate comes from the wrapper. Clock-pin slew stays at or below 150 ps at typical, which is the sign-off's limit, and at or below 0.2 ns at slow, which keeps the macro hold tables in the range used above.
 
-Port budgets count from the mean clock arrival at the port registers, and the sign-off holds each port register within 0.5 ns of that mean. Port registers therefore stay on the register tree and never on the macro branch.
+Port budgets count from the mean clock arrival at the port registers, and the sign-off allows a block with macros to clock each port register within 3% of the period or 0.5 ns of that mean. Port registers therefore stay on the register tree and never on the macro branch.
 
 Macro branch
 ~~~~~~~~~~~~
@@ -433,7 +433,7 @@ The column "left in the cycle" is the period less the delay outside and the setu
 - AXI. The input and output budgets add up to 4.3 + 4.3 = 8.6 ns, more than the 8.55 ns period before any logic or uncertainty. No AXI input can reach an AXI output in one cycle, so every ready and valid, and all R and B payload, is a flip-flop output.
 - Classification. The locked decision is made in the acceptance cycle from the raw AR inputs: four masked compares of s_axi_araddr against the window bases, a short add for the burst's last beat, a 16-to-1 select of LOCK_IDS by s_axi_arid, and their combination into the AR register. That logic has the 3.35 ns derived above, and 3.99 ns is the raw figure.
 - mem\_. Inputs and outputs keep 4.2 ns each. A combinational path could fit in 1.49 ns, but every mem\_ ready and valid is a flip-flop output as well, as the interface specification requires.
-- ahb\_. The slave has no wait states. hrdata, hreadyout and hresp are driven from registers in the data phase, so the 1.40 ns input-to-output budget is never used.
+- ahb\_. The slave has no wait states, and hrdata comes from registers in the data phase. The ERROR for a WIN_SIZE code above 4 depends on write data, which the slave sees only in the data phase, so ahb_hwdata reaches hreadyout and hresp through two gates within the cycle. That path has the 1.40 ns input-to-output budget. It departs from the interface specification's rule that every ready output comes from a flip-flop, which cannot hold together with a zero-wait-state slave that refuses a write by its data.
 - cfg_irq and hresetn fall under the specification's general port entry of 4.3 ns on hclk. We give hresetn the AHB input budget of 9.0 ns because the fabric releases it like an AHB input.
 - rst_n, test_mode and scan_en have no clocked budget in func. rst_n is bounded by set_max_delay 8.55 ns, and test_mode and scan_en are held by case analysis.
 
@@ -662,9 +662,9 @@ The block has one supply, VDD, and one ground, VSS. The macros' VDD! and VDDARRA
 
 The Metal1 rails join the TopMetal1 straps through via stacks 2 um wide at every crossing, which costs 4% of the Metal2 and Metal4 tracks. In the cell area there are no Metal5 straps, because they would run beside the rails and add nothing, and Metal5 stays free for signals.
 
-Over each macro the Metal5 straps are placed where they cross the right pins. Two VDD straps and one VSS strap lie in the 38.8 um band next to the pin edge, where the short VDD! stripes run, and VDD and VSS straps alternate every 20.16 um over the rest, where VDDARRAY! runs. A 4.0 um strap with its spacing blocks 12 Metal5 tracks, so a 512-word macro (455 tracks, ten straps) keeps 74% of its tracks free, and a 256-word macro (282 tracks, six straps) keeps 74%. Both are above the half that the plan requires.
+Over each macro the Metal5 straps are placed where they cross the right pins. Two VDD straps and one VSS strap lie in the 38.8 um band next to the pin edge, where the short VDD! stripes run, and VDD and VSS straps alternate every 20.16 um over the rest, where VDDARRAY! runs. A 4.0 um strap with its spacing blocks 12 Metal5 tracks, so a 512-word macro (455 tracks, ten straps) keeps 74% of its tracks free, and a 256-word macro (282 tracks, six straps) keeps 74%, so both keep more than half free.
 
-The TopMetal1 width is set by the layer's minimum density of 25% in any 200 um window, not by current. Straps of 14 um at 50.4 um spacing cover 27.8%, and at least 27.2% of any window.
+The TopMetal1 width is set by the layer's minimum density of 25% in any 200 um window, not by current. Straps of 14 um, with VDD and VSS alternating every 50.4 um, cover 27.8% on average and at least 27.2% of any window.
 
 IR budget
 ~~~~~~~~~
