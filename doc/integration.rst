@@ -39,6 +39,8 @@ The block has one supply net, VDD, and one ground net, VSS, at 1.20 V nominal (1
      - x = 75.6 + 100.8 k um, k = 0 to 17
      - as VDD (k = 0 to 8 full height)
 
+The positions count from the block's origin and hold for the final S, with k running to the last strap that fits inside the outline.
+
 The block draws about 62 mW at typical under a sustained hit workload, which is about 52 mA on each net. This is an estimate from the Liberty. The sign-off's power figure for the workload run replaces it.
 
 TopMetal2 feed
