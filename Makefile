@@ -4,3 +4,90 @@
 
 model:
 	$(MAKE) -C model
+
+# SOURCES
+QUEUE_DEPTH ?= 8
+DESIGN_FILES := $(shell test -f design.json && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(wildcard rtl/*.sv))
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+NETLIST := $(SYNTH_DIR)/slc.v
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+include tools/tools.mk
+
+.PHONY: synth counts floorplan place placed eqcheck early check-floorplan check-floorplan-bad picture ci-flow
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$@,$(SYNTH_DIR)/stages,$(QUEUE_DEPTH),$(SYNTH_DIR)/synth.log)
+	python3 scripts/cell_counts.py $@ > $(SYNTH_DIR)/counts.txt
+	cat $(SYNTH_DIR)/counts.txt
+
+# Cells at the accepted queue depths, for the choice of QUEUE_DEPTH.
+COUNT_DEPTHS := 4 8 12
+counts: tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES)
+	for depth in $(COUNT_DEPTHS); do \
+	  mkdir -p $(SYNTH_DIR)/depth_$$depth; \
+	  $(call synthesize,$(SYNTH_DIR)/depth_$$depth/slc.v,$(SYNTH_DIR)/depth_$$depth/stages,$$depth,$(SYNTH_DIR)/depth_$$depth/synth.log) || exit 1; \
+	  echo "QUEUE_DEPTH $$depth: $$(python3 scripts/cell_counts.py --summary $(SYNTH_DIR)/depth_$$depth/slc.v)"; \
+	done | tee $(SYNTH_DIR)/depths.txt
+
+# LAYOUT
+# The stock flow runs in build/flow and starts from this synthesis. The netlist and SDC are handed over as its
+# synthesis results, and -o keeps it from synthesizing again.
+ORFS_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/base
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+  SLC_NETLIST=$(abspath $(NETLIST)) $(FLOW_TOOL_VARS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+FLOW_NETLIST := $(FLOW_DIR)/placed.v
+PLACED_DEF := $(FLOW_DIR)/placed.def
+
+$(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(ORFS_RESULTS)
+	cp $< $@
+	rm -f $(ORFS_RESULTS)/1_synth.odb
+
+$(ORFS_RESULTS)/1_2_yosys.sdc: constraints/slc_func.sdc
+	mkdir -p $(ORFS_RESULTS)
+	cp $< $@
+	rm -f $(ORFS_RESULTS)/1_synth.odb
+
+floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan
+
+place: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) place
+
+$(PLACED_DEF) $(FLOW_NETLIST) &: $(ORFS_RESULTS)/3_place.odb
+	STAGE_ODB=$< STAGE_DEF=$(PLACED_DEF) STAGE_NETLIST=$(FLOW_NETLIST) \
+	  $(call pnr_script,flow/write_stage.tcl,$(FLOW_DIR)/write_stage.log)
+
+placed: place $(PLACED_DEF)
+
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/picture.log; false; }
+
+# CHECKS
+eqcheck: placed equivalence
+
+early: placed
+	signoff run signoff/slc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/slc.early
+
+check-floorplan: placed
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+
+check-floorplan-bad:
+	! openroad -exit -no_init -python scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk \
+	  > $(BUILD)/check_floorplan_bad.log 2>&1
+	grep -q "CHECK FLOORPLAN FAIL" $(BUILD)/check_floorplan_bad.log
+	@echo "the floorplan check fails on tests/cases/floorplan_bad.def, as it must"
+
+ci-flow: synth placed equivalence early check-floorplan check-floorplan-bad

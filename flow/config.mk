@@ -1,0 +1,63 @@
+# DESIGN
+export DESIGN_NAME = slc
+export DESIGN_NICKNAME = slc
+export PLATFORM = ihp-sg13g2
+
+SLC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export WORK_HOME ?= $(SLC_ROOT)/build/flow
+export FLOW_VARIANT ?= base
+SLC_FLOW := $(SLC_ROOT)/flow
+SLC_NETLIST ?= $(SLC_ROOT)/build/synth/slc.v
+
+export SYNTH_NETLIST_FILES = $(SLC_NETLIST)
+export SDC_FILE = $(SLC_ROOT)/constraints/slc_func.sdc
+export SLC_TEST_FREE = 1
+
+# MACROS
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The hook sets DIE_AREA and CORE_AREA from the synthesized area before the floorplan is made.
+export PRE_FLOORPLAN_TCL = $(SLC_FLOW)/floorplan.tcl
+export MAKE_TRACKS = $(SLC_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(SLC_FLOW)/routing_layers.tcl
+export POST_FLOORPLAN_TCL = $(SLC_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(SLC_FLOW)/keepouts.tcl
+export PDN_TCL = $(SLC_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SLC_FLOW)/supplies.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+# Timing-driven placement stays off: its buffer removal and repair run before the chains are complete.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLC_FLOW)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(SLC_FLOW)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/report_placed.tcl
+export SKIP_REPORT_METRICS = 1
+
+# STAGE INPUTS
+# The stock rules know only their own scripts, so a changed hook restarts its stage here.
+SLC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/floorplan.tcl $(SLC_FLOW)/scan_swap.tcl $(SLC_FLOW)/tracks.tcl $(SLC_FLOW)/routing_layers.tcl
+$(SLC_RESULTS)/2_3_floorplan_tapcell.odb: $(SLC_FLOW)/keepouts.tcl
+$(SLC_RESULTS)/2_4_floorplan_pdn.odb: $(SLC_FLOW)/supplies.tcl
+$(SLC_RESULTS)/3_1_place_gp_skip_io.odb: $(SLC_FLOW)/scan_stitch.tcl
+$(SLC_RESULTS)/2_2_floorplan_macro.odb: $(SLC_FLOW)/plan.tcl
+$(SLC_RESULTS)/3_2_place_iop.odb: $(SLC_FLOW)/pins.tcl $(SLC_FLOW)/plan.tcl
+$(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/report_placed.tcl
