@@ -214,7 +214,7 @@ Every gate is an ``slc_clock_gate`` with ``scan_en`` as its test enable. No sync
 Crossings
 ---------
 
-Every signal that crosses between hclk and clk is listed here with its scheme, by its name inside ``slc_cfg``. Each name must be prefixed with the path of the ``slc_cfg`` instance in the ``[[crossing]]`` entries. The sign-off crossings check accepted this structure on a netlist of ``slc_cfg`` alone, with the entries below and ``test_mode`` and ``scan_en`` held at 0.
+Every signal that crosses between hclk and clk is listed here with its scheme, by its name inside ``slc_cfg``. Each name must be prefixed with the path of the ``slc_cfg`` instance in the ``[[crossing]]`` entries. The functional mode holds ``test_mode`` and ``scan_en`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ Every signal that crosses between hclk and clk is listed here with its scheme, b
      - static
      - constant in each mode
 
-The entries used for that check were these, with names relative to ``slc_cfg``:
+With names relative to ``slc_cfg``, the entries read:
 
 .. code-block:: toml
 

@@ -51,7 +51,7 @@ module slc_cfg_regs (
 
   logic ids_acknowledge_sync;
   logic snapshot_acknowledge_sync;
-  logic core_ready_sync;
+  logic core_ready;                // STATUS.CORE_READY
 
   slc_sync #(.WIDTH(2)) u_handshake_sync (
     .clk   (hclk),
@@ -66,11 +66,8 @@ module slc_cfg_regs (
     .clk   (hclk),
     .rst_n (core_rst_n),
     .d     (core_ready_level),
-    .q     (core_ready_sync)
+    .q     (core_ready)
   );
-
-  logic core_ready;
-  assign core_ready = core_ready_sync;
 
   logic snapshot_done;
   assign snapshot_done = (snapshot_request == snapshot_acknowledge_sync);
