@@ -13,7 +13,7 @@ The slave has no wait states. An address phase is taken when ``ahb_hsel``, ``ahb
 - Writes to STATUS and WIN_STATUS are taken with OKAY and ignored, because the specification lists no refusal for them.
 - Read data is a multiplexer of the registers, selected by the registered address of the data phase.
 
-A WIN_SIZE code above 4 is the one refusal that depends on write data, which the slave sees only in the data phase. For that case alone the first ERROR cycle is formed from ``ahb_hwdata[2:0]`` through two gates into ``ahb_hreadyout`` and ``ahb_hresp``. This is a path from input to output within the hclk cycle, against 9 ns of input and 9 ns of output delay, and it must be watched in timing.
+A WIN_SIZE code above 4 is the one refusal that depends on write data, which the slave sees only in the data phase. That write is dropped with OKAY and the register keeps its value, so ``ahb_hreadyout`` and ``ahb_hresp`` stay flip-flop outputs and no path runs from an AHB input to an AHB output.
 
 Register storage
 ~~~~~~~~~~~~~~~~

@@ -289,7 +289,7 @@ Registers are 32 bits wide and accessed as words (HSIZE = 2). The slave has no w
    * - 0x24 + 0x10 w
      - WIN_SIZE(w)
      - RW
-     - [2:0] size code, the size is 256 bytes shifted left by the code (0 to 4, so 256 B to 4 KB). A code above 4 gets ERROR. Written under the same rule as WIN_BASE.
+     - [2:0] size code, the size is 256 bytes shifted left by the code (0 to 4, so 256 B to 4 KB). A write of a code above 4 leaves the register unchanged, with OKAY, because the code is seen only in the data phase. Written under the same rule as WIN_BASE.
    * - 0x28 + 0x10 w
      - WIN_CTRL(w)
      - RW

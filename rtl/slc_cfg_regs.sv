@@ -160,7 +160,7 @@ module slc_cfg_regs (
     end else if (error_start) begin
       ready_q <= 1'b0;
       response_q <= 1'b1;
-    end else if (!ready_q || bad_code) begin
+    end else if (!ready_q) begin
       ready_q <= 1'b1;
       response_q <= 1'b1;
     end else begin
@@ -169,11 +169,11 @@ module slc_cfg_regs (
     end
   end
 
-  // A size code above 4 is seen only with its write data, so this one
-  // refusal starts the ERROR from the data phase through two gates.
+  // A size code above 4 is seen only with its write data. It is dropped
+  // with OKAY, so that ready and response stay flip-flop outputs.
   assign bad_code = size_check & ahb_hwdata[2] & (ahb_hwdata[1] | ahb_hwdata[0]);
-  assign ahb_hreadyout = ready_q & ~bad_code;
-  assign ahb_hresp = response_q | bad_code;
+  assign ahb_hreadyout = ready_q;
+  assign ahb_hresp = response_q;
 
   // Write strobes
   logic       data_window;
