@@ -82,10 +82,11 @@ early: placed
 	signoff run signoff/slc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/slc.early
 
 check-floorplan: placed
-	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
 
 check-floorplan-bad:
 	! openroad -exit -no_init -python scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk \
+	  tests/cases/floorplan_bad.v \
 	  > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep -q "CHECK FLOORPLAN FAIL" $(BUILD)/check_floorplan_bad.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.def, as it must"

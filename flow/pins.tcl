@@ -40,6 +40,7 @@ proc spread {names edge low high fixed layers} {
   set index 0
   foreach name $names {
     set along [expr {round(($low + ($index + 0.5) * $step) / $pitch) * $pitch}]
+    set along [expr {min(max($along, ceil(($low + 0.1) / $pitch) * $pitch), floor(($high - 0.1) / $pitch) * $pitch)}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     if {$edge eq "west"} {
       place_pin -pin_name $name -layer $layer -location [list [expr {$fixed + 0.5}] $along] -pin_size {1.0 0.2}

@@ -1,0 +1,455 @@
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+UTILIZATION = 0.52
+HALO_UM = 10.0
+CHANNEL_AB_UM = 200.0
+TAG_CHANNEL_UM = 100.0
+CORE_CHAINS = 8
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_PIN_LAYER = "TopMetal1"
+SRAM = {
+    "RM_IHPSG13_1P_512x64_c2_bm_bist": ["D0", "D1", "D2", "D3"],
+    "RM_IHPSG13_1P_512x16_c2_bm_bist": ["C0", "C1"],
+    "RM_IHPSG13_1P_256x48_c2_bm_bist": ["T0", "T1"],
+    "RM_IHPSG13_1P_256x16_c2_bm_bist": ["L"],
+}
+ORIENTATION = {"D0": "MX", "D1": "MX", "D2": "R0", "D3": "R0", "C0": "MX", "C1": "MX", "L": "MX", "T0": "R0", "T1": "MX"}
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d$")
+PLAIN_FLOP = re.compile(r"sg13g2_(dfrbp|dfrbpq|sdfbbp|dlh|dll)")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d$")
+BUFFER = re.compile(r"sg13g2_buf_\d+$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.notes = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+    def note(self, message):
+        self.notes.append(message)
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part.lower() for part in re.split(r"(\d+)", name.replace("\\", ""))]
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def expand(value, settings, folder):
+    value = value.replace("$(SLC_FLOW)", folder)
+    if "$(" in value:
+        raise ValueError(f"cannot resolve {value}")
+    return value
+
+
+def load(def_path):
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    tech = Tech()
+    tech.readLef(os.path.join(platform, "sg13g2_tech.lef"))
+    tech.readLef(os.path.join(platform, "sg13g2_stdcell.lef"))
+    for cell in SRAM:
+        tech.readLef(os.path.join(sram, cell + ".lef"))
+    design = Design(tech)
+    design.readDef(def_path)
+    block = design.getBlock()
+    if block is None or not block.getInsts():
+        raise ValueError(f"{def_path} holds no placed design")
+    return tech, block
+
+
+def um(value, dbu):
+    return value / dbu
+
+
+def check_outline(check, block, dbu):
+    points = [(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()]
+    if points and points[0] == points[-1]:
+        points = points[:-1]
+    die = block.getDieArea()
+    width, height = die.dx(), die.dy()
+    expected = {(0, 0), (width, 0), (width, height // 2), (width // 2, height // 2), (width // 2, height), (0, height)}
+    check.expect(len(points) == 6 and set(points) == expected,
+                 f"outline: die is not a square without its north-east quarter: {points}")
+    check.expect(abs(width - height) <= 0.48 * dbu + 1,
+                 f"outline: die is {um(width, dbu):.2f} x {um(height, dbu):.2f} um, not square within a site")
+    rows = [row.getBBox() for row in block.getRows()]
+    if check.expect(rows, "outline: no rows"):
+        south = [row for row in rows if row.yMax() <= height // 2]
+        north = [row for row in rows if row.yMin() >= height // 2]
+        check.expect(len(south) + len(north) == len(rows), "outline: a row crosses the notch's edge")
+        check.expect(min(row.xMin() for row in rows) == 0 and min(row.yMin() for row in rows) == 0
+                     and max(row.yMax() for row in rows) == height and max(row.xMax() for row in south) == width
+                     and all(row.xMax() <= width // 2 for row in north),
+                     "outline: the rows do not fill the die's L (the grid has no ring, so the core is the die)")
+    area = 0.75 * um(width, dbu) * um(height, dbu)
+    return width, height, area
+
+
+def cell_area(tech, netlist):
+    db = tech.getDB()
+    area = 0.0
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    found = 0
+    with open(netlist) as text:
+        for line in text:
+            match = instance.match(line)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+                continue
+            master = db.findMaster(match.group(1))
+            if master is None:
+                raise ValueError(f"{netlist}: unknown cell {match.group(1)}")
+            area += master.getWidth() * master.getHeight()
+            found += 1
+    if not found:
+        raise ValueError(f"{netlist}: no cells")
+    return area
+
+
+def check_utilization(check, tech, block, dbu, core_area, netlist):
+    start = um(um(cell_area(tech, netlist), dbu), dbu) / core_area
+    check.expect(0.50 <= start <= UTILIZATION + 0.0005,
+                 f"utilization: {100 * start:.2f}% of the core at the start, not 50 to 52%")
+    placed = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    placed = um(um(placed, dbu), dbu) / core_area
+    check.note(f"utilization: {100 * start:.2f}% synthesized, {100 * placed:.2f}% placed, "
+               f"of {core_area:.0f} um2 of L-shaped core")
+
+
+def macro_roles(check, block):
+    found = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            found.setdefault(inst.getMaster().getName(), []).append(inst)
+    roles = {}
+    for cell, names in SRAM.items():
+        insts = sorted(found.pop(cell, []), key=lambda inst: natural(inst.getName()))
+        if check.expect(len(insts) == len(names), f"macros: {len(insts)} of {cell}, the plan has {len(names)}"):
+            roles.update(zip(names, insts))
+    check.expect(not found, f"macros: not in the plan: {sorted(found)}")
+    return roles
+
+
+def check_macros(check, block, dbu, width, height, roles):
+    if len(roles) != 9:
+        return
+    box = {role: inst.getBBox() for role, inst in roles.items()}
+    row = 3.78 * dbu
+    site = 0.48 * dbu
+    for role, inst in roles.items():
+        check.expect(inst.getOrient() == ORIENTATION[role],
+                     f"macros: {role} ({inst.getName()}) is {inst.getOrient()}, the plan has {ORIENTATION[role]}")
+        check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
+                     f"macros: {role} is not fixed ({inst.getPlacementStatus()})")
+        x, y = inst.getLocation()
+        check.expect(x % 5 == 0 and y % 5 == 0, f"macros: {role} is off the manufacturing grid")
+        check.expect(x % round(site) == 0 and y % round(row) == 0, f"macros: {role} is off the site and row grid")
+        b = box[role]
+        inside = b.xMin() >= 0 and b.yMin() >= 0 and b.xMax() <= width and b.yMax() <= height
+        if b.xMax() > width // 2:
+            inside = inside and b.yMax() <= height // 2
+        check.expect(inside, f"macros: {role} lies outside the L")
+    names = list(roles)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = box[first], box[second]
+            check.expect(not (a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()),
+                         f"macros: {first} overlaps {second}")
+
+    def near(value, target, tolerance):
+        return abs(value - target) <= tolerance
+
+    check.expect(box["D0"].xMin() == 0 and box["D0"].yMin() == 0 and box["D1"].yMin() == 0,
+                 "macros: row A (D0 west, D1 east) is not on the south edge")
+    check.expect(near(box["D1"].xMax(), width, site) and near(box["D3"].xMax(), width, site),
+                 "macros: D1 and D3 are not flush with the east edge")
+    check.expect(box["D2"].xMin() == 0 and near(box["D2"].yMin(), box["D3"].yMin(), 0),
+                 "macros: row B (D2 west, D3 east) is not one row")
+    channel = um(box["D2"].yMin() - box["D0"].yMax(), dbu)
+    check.expect(near(channel, CHANNEL_AB_UM, 3.78), f"macros: channel AB is {channel:.1f} um, the plan has {CHANNEL_AB_UM}")
+    spine = um(box["D1"].xMin() - box["D0"].xMax(), dbu)
+    check.expect(spine >= 2 * HALO_UM + 200, f"macros: the spine is {spine:.1f} um wide")
+    for role in ("C0", "C1"):
+        check.expect(box[role].yMin() >= box["D3"].yMax() and box[role].xMin() >= box["D1"].xMin()
+                     and box[role].yMax() <= height // 2, f"macros: {role} is not east of the spine above row B")
+    check.expect(box["C1"].xMin() > box["C0"].xMax(), "macros: C1 is not east of C0")
+    check.expect(box["L"].yMin() >= box["D2"].yMax() and near(box["L"].xMax(), box["D2"].xMax(), site)
+                 and box["L"].yMax() <= height // 2, "macros: L is not on D2 at the spine's west side")
+    check.expect(box["T0"].xMin() == 0 and box["T1"].xMin() == 0, "macros: T0 and T1 are not flush west")
+    check.expect(near(box["T0"].yMax(), height, row), "macros: T0 is not on the north edge")
+    tag = um(box["T0"].yMin() - box["T1"].yMax(), dbu)
+    check.expect(near(tag, TAG_CHANNEL_UM, 3.78), f"macros: the tag channel is {tag:.1f} um, the plan has {TAG_CHANNEL_UM}")
+    check.expect(box["T1"].yMin() > height // 2, "macros: T1 is not in the NW arm")
+
+
+def check_keepouts(check, block, dbu, roles):
+    halo = round(HALO_UM * dbu) - 1
+    boxes = [(role, inst.getBBox()) for role, inst in roles.items()]
+    crowded = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        b = inst.getBBox()
+        for role, m in boxes:
+            if b.xMin() < m.xMax() + halo and m.xMin() - halo < b.xMax() and b.yMin() < m.yMax() + halo \
+                    and m.yMin() - halo < b.yMax():
+                crowded.setdefault(role, []).append(inst.getName())
+    for role, names in sorted(crowded.items()):
+        check.expect(False, f"keep-outs: {len(names)} cells within {HALO_UM} um of {role}, such as {names[0]}")
+
+
+def pin_boxes(bterm):
+    return [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+
+
+def check_pins(check, block, dbu, width, height, roles):
+    if len(roles) != 9:
+        return
+    box = {role: inst.getBBox() for role, inst in roles.items()}
+    halo = round(HALO_UM * dbu)
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        boxes = pin_boxes(bterm)
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {b.getTechLayer().getName() for b in boxes}
+            check.expect(layers == {SUPPLY_PIN_LAYER}, f"pins: supply {name} has pins on {sorted(layers)}")
+            continue
+        if not check.expect(len(boxes) == 1, f"pins: {name} has {len(boxes)} shapes"):
+            continue
+        b = boxes[0]
+        layer = b.getTechLayer().getName()
+        check.expect(layer in SIGNAL_LAYERS, f"pins: {name} is on {layer}")
+        if name.startswith("s_axi_r") or name.startswith("s_axi_b"):
+            ok = b.xMin() == 0 and b.yMin() >= box["D0"].yMax() + halo and b.yMax() <= box["D2"].yMin() - halo
+            check.expect(ok, f"pins: {name} is not on the west edge at channel AB")
+        elif name.startswith("s_axi_"):
+            ok = b.xMin() == 0 and b.yMin() >= box["D2"].yMax() + halo and b.yMax() <= box["T1"].yMin() - halo
+            check.expect(ok, f"pins: {name} is not on the west edge above row B")
+        elif name.startswith("mem_") or name in ("clk", "rst_n", "test_mode", "scan_en") or name.startswith("scan_"):
+            ok = b.yMin() == 0 and b.xMin() >= box["D0"].xMax() + halo and b.xMax() <= box["D1"].xMin() - halo
+            check.expect(ok, f"pins: {name} is not on the south edge below the spine")
+        elif name.startswith("ahb_") or name in ("hclk", "hresetn", "cfg_irq"):
+            ok = b.yMax() == height // 2 and b.xMin() >= width // 2
+            check.expect(ok, f"pins: {name} is not on the notch's north-facing edge")
+        else:
+            check.expect(False, f"pins: {name} has no planned side")
+
+
+def drivers(net):
+    return [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+
+
+def clock_root(iterm):
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        sources = drivers(net)
+        if len(sources) != 1:
+            return None
+        inst = sources[0].getInst()
+        iterm = inst.findITerm("CLK") or inst.findITerm("A")
+        if iterm is None:
+            return None
+    return None
+
+
+def source_of(iterm):
+    """The driver of a pin through buffers: ('port', name), (inst, pin) or None."""
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm.getName())
+        sources = drivers(net)
+        if len(sources) != 1:
+            return None
+        inst = sources[0].getInst()
+        if not BUFFER.match(inst.getMaster().getName()):
+            return (inst, sources[0].getMTerm().getName())
+        iterm = inst.findITerm("A")
+    return None
+
+
+def loads(net):
+    """Input pins fed by a net through buffers, and the output ports that it reaches."""
+    pins, ports = [], []
+    if net is None:
+        return pins, ports
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            ports.append(bterm.getName())
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if BUFFER.match(inst.getMaster().getName()):
+            more_pins, more_ports = loads(inst.findITerm("X").getNet())
+            pins += more_pins
+            ports += more_ports
+        else:
+            pins.append(iterm)
+    return pins, ports
+
+
+def check_chains(check, block):
+    flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    plain = [inst.getName() for inst in block.getInsts() if PLAIN_FLOP.match(inst.getMaster().getName())]
+    check.expect(not plain, f"scan: {len(plain)} flops have no scan twin, such as {plain[:1]}")
+    if not check.expect(flops, "scan: no scan flops"):
+        return
+    domain = {inst.getName(): clock_root(inst.findITerm("CLK")) for inst in flops}
+    for inst in flops:
+        enable = source_of(inst.findITerm("SCE"))
+        if enable != ("port", "scan_en"):
+            check.expect(False, f"scan: {inst.getName()} takes SCE from {enable}, not from scan_en")
+            break
+
+    first_stage = {}
+    for inst in flops:
+        source = source_of(inst.findITerm("D"))
+        foreign = source is None or source[0] == "port"
+        if not foreign:
+            cell = source[0].getMaster().getName()
+            other = domain.get(source[0].getName())
+            foreign = TIE.match(cell) is not None or (other is not None and other != domain[inst.getName()])
+        if not foreign:
+            continue
+        pins, ports = loads(inst.findITerm("Q").getNet())
+        functional = [pin for pin in pins if pin.getMTerm().getName() != "SCD"]
+        if len(functional) == 1 and not ports and functional[0].getMTerm().getName() == "D":
+            follower = functional[0].getInst().getName()
+            if domain.get(follower) == domain[inst.getName()]:
+                first_stage[inst.getName()] = follower
+
+    chained = {}
+    lengths = []
+    for index in range(CORE_CHAINS + 1):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        if not check.expect(scan_in is not None and scan_out is not None, f"scan: chain {index} has no scan ports"):
+            continue
+        chain = []
+        net = scan_in.getNet()
+        end = None
+        while True:
+            pins, ports = loads(net)
+            scan = [pin for pin in pins if pin.getMTerm().getName() == "SCD"]
+            outputs = [port for port in ports if port.startswith("scan_out")]
+            if outputs and not scan:
+                end = outputs
+                break
+            if not check.expect(len(scan) == 1 and not outputs, f"scan: chain {index} forks after {len(chain)} flops"):
+                break
+            inst = scan[0].getInst()
+            if not check.expect(inst.getName() not in chained, f"scan: {inst.getName()} is in two chains or a loop"):
+                break
+            chained[inst.getName()] = index
+            chain.append(inst.getName())
+            net = inst.findITerm("Q").getNet()
+        check.expect(end == [f"scan_out[{index}]"], f"scan: chain {index} ends at {end}, not scan_out[{index}]")
+        clocks = {domain[name] for name in chain}
+        wanted = "clk" if index < CORE_CHAINS else "hclk"
+        check.expect(clocks == {wanted}, f"scan: chain {index} has flops on {sorted(map(str, clocks))}, not {wanted} alone")
+        if chain:
+            check.expect(chain[-1] not in first_stage, f"scan: chain {index} ends on the synchronizer stage {chain[-1]}")
+        for position, name in enumerate(chain[:-1]):
+            if name in first_stage:
+                check.expect(chain[position + 1] == first_stage[name],
+                             f"scan: the synchronizer stage {name} feeds another flop than its next stage")
+        lengths.append(len(chain))
+    missing = [inst.getName() for inst in flops if inst.getName() not in chained]
+    check.expect(not missing, f"scan: {len(missing)} scan flops are in no chain, such as {missing[:1]}")
+    core = lengths[:CORE_CHAINS]
+    if len(core) == CORE_CHAINS and min(core) > 0:
+        check.expect(max(core) - min(core) <= max(2, max(core) // 100),
+                     f"scan: clk chains are not balanced: {core}")
+    check.note(f"scan: chains of {lengths} flops, {len(first_stage)} synchronizer stages kept with their next stage")
+
+
+def check_settings(check, settings, folder):
+    low = settings.get("MIN_ROUTING_LAYER")
+    high = settings.get("MAX_ROUTING_LAYER")
+    check.expect(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS,
+                 f"settings: routing layers {low} to {high}, not within Metal1 to Metal5")
+    script = expand(settings["FASTROUTE_TCL"], settings, folder)
+    with open(script) as text:
+        ranges = re.findall(r"set_routing_layers\s+-signal\s+(\w+)-(\w+)", text.read())
+    check.expect(ranges and all(a in SIGNAL_LAYERS and b in SIGNAL_LAYERS for a, b in ranges),
+                 f"settings: {script} routes signals on {ranges}")
+    halo = settings.get("MACRO_PLACE_HALO", "").split()
+    check.expect(halo and all(float(value) == HALO_UM for value in halo), f"settings: MACRO_PLACE_HALO is {halo}")
+    with open(expand(settings["TAPCELL_TCL"], settings, folder)) as text:
+        halos = re.findall(r"set halo ([\d.]+)", text.read())
+    check.expect(halos and all(float(value) == HALO_UM for value in halos), f"settings: the keep-out script has halos {halos}")
+    with open(expand(settings["PDN_TCL"], settings, folder)) as text:
+        grid = text.read()
+    layers = set(re.findall(r"-layer\s+(\w+)", grid))
+    check.expect(layers <= {"Metal1", "Metal5", "TopMetal1"}, f"settings: the grid uses {sorted(layers)}")
+    check.expect(re.search(r"-pins\s+TopMetal1\b", grid) is not None, "settings: the grid's pins are not on TopMetal1")
+
+
+def check_wiring(check, block):
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                layer = wire.getTechLayer().getName() if wire.getTechLayer() else None
+                check.expect(layer != "TopMetal2", f"grid: {net.getName()} has wires on TopMetal2")
+
+
+def main():
+    if len(sys.argv) != 4:
+        print("usage: check_floorplan.py PLACED.def CONFIG.mk SYNTH.v")
+        print("CHECK FLOORPLAN FAIL")
+        sys.exit(1)
+    def_path, config_path, netlist = sys.argv[1:]
+    check = Check()
+    try:
+        settings = read_settings(config_path)
+        check_settings(check, settings, os.path.dirname(os.path.abspath(config_path)))
+        tech, block = load(def_path)
+        dbu = block.getDbUnitsPerMicron()
+        width, height, core_area = check_outline(check, block, dbu)
+        check_utilization(check, tech, block, dbu, core_area, netlist)
+        roles = macro_roles(check, block)
+        check_macros(check, block, dbu, width, height, roles)
+        check_keepouts(check, block, dbu, roles)
+        check_pins(check, block, dbu, width, height, roles)
+        check_chains(check, block)
+        check_wiring(check, block)
+    except Exception as error:
+        check.failures.append(f"could not finish: {type(error).__name__}: {error}")
+    for line in check.notes:
+        print(line)
+    for line in check.failures:
+        print("FAIL", line)
+    print("CHECK FLOORPLAN", "FAIL" if check.failures else "PASS")
+    sys.exit(1 if check.failures else 0)
+
+
+main()
