@@ -141,7 +141,7 @@ The block sends fill and writeback requests on one request channel and expects t
 AHB-Lite and interrupt
 ----------------------
 
-The configuration port is an AHB-Lite slave with 8 address bits (256 bytes), word accesses only and no wait states. An unsupported or refused access gets the two-cycle ERROR response. cfg_irq is a level interrupt, active high, driven by a flip-flop on hclk.
+The configuration port is an AHB-Lite slave with 8 address bits (256 bytes), word accesses only and no wait states. An unsupported or refused access gets the two-cycle ERROR response, and a WIN_SIZE write with a code above 4 is dropped with OKAY. cfg_irq is a level interrupt, active high, driven by a flip-flop on hclk.
 
 Port timing
 -----------
@@ -181,7 +181,7 @@ The chip's side of each port must meet these budgets at the slow corner. Delays 
      - 10 ns
      - 10 ns
 
-Every ready and valid output of the block is a flip-flop output, with one exception. The first ERROR cycle for a WIN_SIZE write with a code above 4 is formed from ahb_hwdata, so ahb_hreadyout and ahb_hresp follow ahb_hwdata within the hclk cycle and use the 20 - 9.0 - 9.0 - 0.6 = 1.4 ns left between the AHB budgets. rst_n, test_mode and scan_en are not timed against a clock in functional use.
+Every ready and valid output of the block is a flip-flop output, and no input reaches an output of the same interface without a register. rst_n, test_mode and scan_en are not timed against a clock in functional use.
 
 Scan
 ----

@@ -433,7 +433,7 @@ The column "left in the cycle" is the period less the delay outside and the setu
 - AXI. The input and output budgets add up to 4.3 + 4.3 = 8.6 ns, more than the 8.55 ns period before any logic or uncertainty. No AXI input can reach an AXI output in one cycle, so every ready and valid, and all R and B payload, is a flip-flop output.
 - Classification. The locked decision is made in the acceptance cycle from the raw AR inputs: four masked compares of s_axi_araddr against the window bases, a short add for the burst's last beat, a 16-to-1 select of LOCK_IDS by s_axi_arid, and their combination into the AR register. That logic has the 3.35 ns derived above, and 3.99 ns is the raw figure.
 - mem\_. Inputs and outputs keep 4.2 ns each. A combinational path could fit in 1.49 ns, but every mem\_ ready and valid is a flip-flop output as well, as the interface specification requires.
-- ahb\_. The slave has no wait states, and hrdata comes from registers in the data phase. The ERROR for a WIN_SIZE code above 4 depends on write data, which the slave sees only in the data phase, so ahb_hwdata reaches hreadyout and hresp through two gates within the cycle. That path has the 1.40 ns input-to-output budget. It departs from the interface specification's rule that every ready output comes from a flip-flop, which cannot hold together with a zero-wait-state slave that refuses a write by its data.
+- ahb\_. The slave has no wait states, and hrdata, hreadyout and hresp come from registers in the data phase. A WIN_SIZE code above 4, which the slave sees only in the data phase, is dropped with OKAY rather than refused, so no AHB input reaches an AHB output and the 1.40 ns input-to-output budget stays unused.
 - cfg_irq and hresetn fall under the specification's general port entry of 4.3 ns on hclk. We give hresetn the AHB input budget of 9.0 ns because the fabric releases it like an AHB input.
 - rst_n, test_mode and scan_en have no clocked budget in func. rst_n is bounded by set_max_delay 8.55 ns, and test_mode and scan_en are held by case analysis.
 
