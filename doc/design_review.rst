@@ -3,7 +3,7 @@ Design review of slc
 
 The plan was reviewed before any design work, and the revised plan was reviewed again. Every finding came with a case that fails, worked through the plan step by step. The tables give that case, its severity, the fix now in the specification or the interface specification, and what covers it.
 
-The testbench and its list of runs are not written yet. Where the last column names a testbench case, it is the case that the testbench must cover, not a run that exists today. Likewise the placement, clock-tree and routing runs named there have not been made.
+The testbench's list of runs is not written down yet. Where the last column names a testbench case, it is the case that the testbench must cover, not a run that is known to exist. The model runs named there are those of *Protocol models*. The placement, clock-tree and routing runs named there have not been made.
 
 Review of the plan
 ------------------
@@ -21,7 +21,7 @@ Review of the plan
      - Locked four-beat bursts of one ID are accepted at E0 and E2. The second one wants the bank slot in the cycle that carries the first one's third beat, slips behind it, and delivers its first beat at E10, eight cycles after its acceptance.
      - high
      - Each AR is classified in its acceptance cycle from the raw inputs, and ARREADY stays low for N - 1 cycles after a locked read of N beats.
-     - Testbench case to be written: back-to-back locked bursts of one ID and of two IDs, each beat checked at six cycles. The pipeline model should show the same.
+     - Testbench case to be written: back-to-back locked bursts of one ID and of two IDs, each first beat checked at six cycles. The pipeline model (*Protocol models*) covers it and has not been run yet.
    * - R2
      - A four-beat INCR read at 0x0002_03F0 straddles the lower edge of a 1 KB window at 0x0002_0400. Its first line would take the normal path and its second the locked one, and the beats could leave out of address order.
      - medium
@@ -41,7 +41,7 @@ Review of the plan
      - A miss on Y evicts dirty X, and the next request reads X. The plan only put X's writeback ahead of Y's fill, which does not matter, and a controller that lets the fill of X pass the writeback of X returns the old X.
      - medium
      - Fills and writebacks leave on one in-order request channel, and the memory controller must serve the requests to one line in order. A write that does not allocate sends B only after its writeback.
-     - The message model, and a testbench case to be written: evict X and read it back at once, with a memory model that reorders requests to different lines.
+     - Message model runs in *Protocol models*: messages holds, and messages-split-request-channel and messages-memory-reorders-line give this counterexample without the rule. Testbench case to be written: evict X and read it back at once, with a memory model that reorders requests to different lines.
    * - R6
      - A bit upset in T1 clears the lock bit of a locked way. A normal miss in that set then sees the way as free and refills it, and the next locked read, steered by the lock map, returns the new line with OKAY.
      - high
@@ -99,7 +99,7 @@ Review of the revised plan
      - A partial write hits line X and is waiting for its write slot when a younger miss to the same set picks X's way, writes X back and fills the new line. The late merge then lands in the new line, or X's update is lost.
      - high
      - A miss starts its writeback reads or its fill only after every older hit has had its last bank slot, the write slot of a read-modify-write included.
-     - Testbench case to be written: a partial write that hits, followed at once by a miss in the same set that evicts that way, then reads of both lines.
+     - Message model runs in *Protocol models*: messages holds, and messages-miss-no-wait and messages-miss-waits-for-writes give the counterexamples without the rule. Testbench case to be written: a partial write that hits, followed at once by a miss in the same set that evicts that way, then reads of both lines.
    * - 2
      - A window is disabled just after a locked read of it is accepted. The sweep clears the lock and a miss reuses the way before the read's bank slots, so the accepted locked read returns another line's data.
      - high
@@ -124,4 +124,4 @@ Review of the revised plan
      - A partial write merges new bytes into a beat with an uncorrectable error and writes new check bits, or a dirty line with such a beat is written back, and the bad data then reads as valid.
      - high
      - The merge write is cancelled on an uncorrectable error and B returns SLVERR. Both beats of a dirty victim are checked before its writeback, and the line is kept in place if either fails.
-     - Testbench case to be written: a double-bit upset injected through the SRAM model, then a partial write to that beat and a read of it, and a miss that evicts a dirty line holding such a beat.
+     - Message model runs in *Protocol models*: messages holds, and messages-merge-uncorrectable and messages-writeback-uncorrectable give the counterexamples without the rule. Testbench case to be written: a double-bit upset injected through the SRAM model, then a partial write to that beat and a read of it, and a miss that evicts a dirty line holding such a beat.
