@@ -52,11 +52,11 @@ Units and pipelines
    * - lock map
      - slc_lockmap
      - clk
-     - one 256x16 SRAM. Each set holds four lock bits, four 2-bit window numbers, a parity bit and three unused bits. Locked requests read it, the tag pipeline reads it in free cycles for a miss's victim mask, and preload and unlock write it.
+     - one 256x16 SRAM. Each set holds four lock bits, four 2-bit window numbers, a parity bit and three unused bits. Locked requests read it, the miss unit reads it in free cycles for a victim mask, and preload and unlock write it.
    * - tag pipeline
      - slc_tagpipe
      - clk
-     - two 256x48 SRAMs of 24 bits a way (20-bit tag, valid, dirty, lock, parity). Four-way compare, tree pseudo-LRU of 3 bits a set in flip-flops, victim choice among ways unlocked in both the tag and the lock map. It sequences misses, fills, writebacks, preload, unlock and the reset sweep.
+     - two 256x48 SRAMs of 24 bits a way (20-bit tag, valid, dirty, lock, parity). Four-way compare and parity check, the tree pseudo-LRU of 3 bits a set in flip-flops (slc_plru), dirty-bit writes, the hit queue, and the reset sweep.
    * - slot arbiter
      - slc_arb
      - clk
@@ -64,17 +64,25 @@ Units and pipelines
    * - data banks
      - slc_bank
      - clk
-     - four 512x64 data and two 512x16 check SRAMs addressed by {set, beat}. Read registers sit at the macro pins. Way select, SEC-DED (72,64) correction and check-byte encoding, partial-write merge and the R return buffer.
+     - four 512x64 data and two 512x16 check SRAMs addressed by {set, beat}. Read registers sit at the macro pins. Way select, SEC-DED (72,64) correction and check-byte encoding.
+   * - miss unit
+     - slc_miss
+     - clk
+     - victim choice among the ways unlocked in both the tag and the lock map, writeback, fill, forwarding and partial-write merge, the preload and sweep steps, and the memory channels
+   * - R return buffer
+     - slc_rbuf
+     - clk
+     - separate queues for locked and normal beats, and the R register
    * - configuration
      - slc_cfg
-     - hclk
-     - AHB-Lite registers for the windows, the locked-ID set, preload, error status and counts, and the interrupt enable. Commands and status cross by request and acknowledge.
+     - hclk, clk
+     - AHB-Lite registers for the windows, the locked-ID set, preload, error status and counts, and the interrupt enable, on hclk (slc_cfg_regs). The core's copies of the window settings and the window state machines run on clk (slc_cfg_core). Commands and status cross by request and acknowledge.
    * - wrappers
      - slc_sram\_\*, slc_clock_gate, slc_sync, slc_reset_sync
      -
      - every kit SRAM, clock gate (sg13g2_slgcp_1) and synchronizer is instantiated behind one of these
 
-The units as built are described in the microarchitecture notes, and the configuration unit in *Configuration unit*.
+The top module slc holds the units and the core reset synchronizer. The units on clk as built are described in *Microarchitecture of the slc core*, and the configuration unit in *Configuration unit*.
 
 Pipelines
 ~~~~~~~~~
