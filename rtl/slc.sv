@@ -159,6 +159,7 @@ module slc #(
 
   logic              read_done;
   logic              r_locked;
+  logic              locked_held;
 
   logic              clear_active;
   logic [7:0]        clear_set;
@@ -331,6 +332,7 @@ module slc #(
     .read_done        (read_done),
     .read_done_normal (~r_locked),
     .read_done_id     (s_axi_rid),
+    .locked_held      (locked_held),
     .win_active       (win_active),
     .win_base         (win_base),
     .win_size         (win_size),
@@ -679,6 +681,7 @@ module slc #(
     .s_axi_rvalid (s_axi_rvalid),
     .s_axi_rready (s_axi_rready),
     .r_locked     (r_locked),
+    .locked_held  (locked_held),
     .locked_count (locked_count),
     .normal_count (normal_count)
   );

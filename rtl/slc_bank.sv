@@ -67,7 +67,7 @@ module slc_bank (
   end
 
   // DATA MACROS
-  slc_sram_512x64 u_d0 (
+  slc_sram_512x64 u_data0 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (data_enable[0]),
@@ -79,7 +79,7 @@ module slc_bank (
     .read_data  (data_out[0])
   );
 
-  slc_sram_512x64 u_d1 (
+  slc_sram_512x64 u_data1 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (data_enable[1]),
@@ -91,7 +91,7 @@ module slc_bank (
     .read_data  (data_out[1])
   );
 
-  slc_sram_512x64 u_d2 (
+  slc_sram_512x64 u_data2 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (data_enable[2]),
@@ -103,7 +103,7 @@ module slc_bank (
     .read_data  (data_out[2])
   );
 
-  slc_sram_512x64 u_d3 (
+  slc_sram_512x64 u_data3 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (data_enable[3]),
@@ -116,7 +116,7 @@ module slc_bank (
   );
 
   // CHECK MACROS, ONE BYTE A WAY
-  slc_sram_512x16 u_c0 (
+  slc_sram_512x16 u_check0 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (check_enable[0]),
@@ -128,7 +128,7 @@ module slc_bank (
     .read_data  (check_out[0])
   );
 
-  slc_sram_512x16 u_c1 (
+  slc_sram_512x16 u_check1 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (check_enable[1]),

@@ -41,6 +41,7 @@ module slc_front
   input  logic              read_done,        // last beat of a read transferred
   input  logic              read_done_normal, // ... of a normal read
   input  logic [3:0]        read_done_id,
+  input  logic              locked_held,      // back-pressure holds a locked beat in the R return buffer
 
   // CONFIGURATION
   input  logic [3:0]        win_active,
@@ -268,8 +269,10 @@ module slc_front
         read_unsupported <= ~ar_supported;
         read_length <= s_axi_arlen;
       end else if (read_push) begin
+        // A push ends its line, and a burst never crosses 4 KB
         read_valid <= ~read_last_line;
-        read_pointer <= read_pointer + {24'h0, read_taken};
+        read_pointer[8:1] <= read_pointer[8:1] + 8'd1;
+        read_pointer[0] <= 1'b0;
         read_remaining <= read_remaining - read_taken;
       end
     end
@@ -283,7 +286,7 @@ module slc_front
       read_lines_after_one = ar_single_line;
     end else if (read_valid) begin
       read_empty_after = read_push & read_last_line;
-      read_lines_after_one = read_push ? ({4'h0, read_pointer[0] ^ read_taken[0]} + read_remaining - read_taken <= 5'd2)
+      read_lines_after_one = read_push ? (read_remaining - read_taken <= 5'd2)
                                        : ({4'h0, read_pointer[0]} + read_remaining <= 5'd2) | read_unsupported;
     end else begin
       read_empty_after = 1'b1;
@@ -355,7 +358,7 @@ module slc_front
         write_unsupported <= aw_stage_unsupported;
       end else if (w_accept) begin
         write_valid <= ~w_final;
-        write_pointer <= write_pointer + 29'd1;
+        write_pointer[8:0] <= write_pointer[8:0] + 9'd1;
         write_remaining <= write_remaining - 9'd1;
       end
     end
@@ -448,6 +451,26 @@ module slc_front
   end
 
   assign reads_full = (reads_outstanding >= 6'd60);
+
+  // Once back-pressure has held a locked beat, its read stays behind its six
+  // cycles to the end, so ARREADY waits until every locked read is done.
+  logic [4:0] locked_reads;
+  logic [4:0] locked_reads_after;
+  logic       locked_late;
+  logic       locked_late_after;
+
+  assign locked_reads_after = locked_reads + {4'h0, ar_accept & ar_locked} - {4'h0, read_done & ~read_done_normal};
+  assign locked_late_after = locked_held | (locked_late & (locked_reads_after != 5'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      locked_reads <= '0;
+      locked_late <= 1'b0;
+    end else begin
+      locked_reads <= locked_reads_after;
+      locked_late <= locked_late_after;
+    end
+  end
   assign reads_idle = ids_hold & ~s_axi_arready & (reads_outstanding == 6'd0);
 
   // ---------------------------------------------------------------------------
@@ -459,7 +482,7 @@ module slc_front
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
     end else begin
-      s_axi_arready <= core_ready & ~ids_hold & ~lock_id_read_after & ~reads_full & locked_ok & read_ok;
+      s_axi_arready <= core_ready & ~ids_hold & ~lock_id_read_after & ~reads_full & ~locked_late_after & locked_ok & read_ok;
       s_axi_awready <= core_ready & ~ids_hold & ~(aw_accept | (aw_stage_valid & ~aw_take));
       s_axi_wready <= core_ready & ~ids_hold & write_valid_after & ~line_full_after;
     end
@@ -467,12 +490,13 @@ module slc_front
 
   // ---------------------------------------------------------------------------
   // WINDOWS WITH LOCKED READS NOT YET AT THE LOCK MAP
+  // A read accepted at an edge is counted from the next cycle. The window's
+  // command logic reaches its sweep at least one edge after win_active falls.
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int window = 0; window < 4; window = window + 1) begin
       locked_busy[window] = (locked_valid & (locked_window == 2'(window)))
-                          | (spare_valid & (spare_window == 2'(window)))
-                          | (ar_accept & ar_locked & (ar_window == 2'(window)));
+                          | (spare_valid & (spare_window == 2'(window)));
     end
   end
 

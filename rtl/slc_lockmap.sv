@@ -138,7 +138,7 @@ module slc_lockmap
 
   assign read_load = (first_valid & first_advance) | miss_read_late;
 
-  slc_sram_256x16 u_l (
+  slc_sram_256x16 u_map (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (macro_enable),

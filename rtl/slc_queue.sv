@@ -131,7 +131,8 @@ module slc_queue #(
       end
       count <= count + {4'h0, push_valid} - {4'h0, retire};
       if (rewind) begin
-        waiting <= ((tail >= rewind_index) ? {1'b0, tail - rewind_index} : {1'b0, tail - rewind_index} + 5'(QUEUE_DEPTH))
+        waiting <= ((tail >= rewind_index) ? ({1'b0, tail} - {1'b0, rewind_index})
+                                           : ({1'b0, tail} + 5'(QUEUE_DEPTH) - {1'b0, rewind_index}))
                  + {4'h0, push_valid};
       end else begin
         waiting <= waiting + {4'h0, push_valid} - {4'h0, issue_take};
@@ -143,18 +144,50 @@ module slc_queue #(
   assign bypass = (waiting == 5'd0);
   assign issue_valid = bypass ? push_valid : 1'b1;
   assign issue_index = issue_pointer;
-  assign issue_line = bypass ? push_line : entry_line[issue_pointer];
-  assign issue_write = bypass ? push_write : entry_write[issue_pointer];
-  assign issue_unsupported = bypass ? push_unsupported : entry_unsupported[issue_pointer];
+  logic [27:0] waiting_line;
+  logic        waiting_write;
+  logic        waiting_unsupported;
+
+  // Reads by index stop at the last entry, so a depth that is no power of two reads nothing past the end
+  always_comb begin
+    waiting_line = '0;
+    waiting_write = 1'b0;
+    waiting_unsupported = 1'b0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+      if (issue_pointer == 4'(entry)) begin
+        waiting_line = entry_line[entry];
+        waiting_write = entry_write[entry];
+        waiting_unsupported = entry_unsupported[entry];
+      end
+    end
+  end
+
+  assign issue_line = bypass ? push_line : waiting_line;
+  assign issue_write = bypass ? push_write : waiting_write;
+  assign issue_unsupported = bypass ? push_unsupported : waiting_unsupported;
 
   // HEAD
-  assign head_line = entry_line[head];
-  assign head_mask = entry_mask[head];
-  assign head_id = entry_id[head];
-  assign head_write = entry_write[head];
-  assign head_length = entry_length[head];
-  assign head_last = entry_last[head];
-  assign head_data = entry_data[head];
-  assign head_strobe = entry_strobe[head];
+  always_comb begin
+    head_line = '0;
+    head_mask = '0;
+    head_id = '0;
+    head_write = 1'b0;
+    head_length = '0;
+    head_last = 1'b0;
+    head_data = '0;
+    head_strobe = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
+      if (head == 4'(entry)) begin
+        head_line = entry_line[entry];
+        head_mask = entry_mask[entry];
+        head_id = entry_id[entry];
+        head_write = entry_write[entry];
+        head_length = entry_length[entry];
+        head_last = entry_last[entry];
+        head_data = entry_data[entry];
+        head_strobe = entry_strobe[entry];
+      end
+    end
+  end
 
 endmodule

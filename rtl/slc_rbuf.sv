@@ -21,6 +21,7 @@ module slc_rbuf
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
   output logic        r_locked,               // the R register holds a locked beat
+  output logic        locked_held,            // back-pressure holds a locked beat
 
   // OCCUPANCY FOR THE SLOT CREDITS
   output logic [1:0]  locked_count,
@@ -77,7 +78,8 @@ module slc_rbuf
 
   // QUEUES
   for (genvar queue = 0; queue < 2; queue = queue + 1) begin : g_queue
-    assign head[queue] = store[queue][read_pointer[queue]];
+    assign head[queue] = (read_pointer[queue] == 2'd2) ? store[queue][2]
+                       : (read_pointer[queue] == 2'd1) ? store[queue][1] : store[queue][0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -103,6 +105,7 @@ module slc_rbuf
   end
 
   assign locked_count = count[0];
+  assign locked_held = (count[0] != 2'd0) | (s_axi_rvalid & r_locked & ~s_axi_rready);
   assign normal_count = count[1];
 
   // R REGISTER

@@ -235,7 +235,7 @@ module slc_tagpipe
     end
   end
 
-  slc_sram_256x48 u_t0 (
+  slc_sram_256x48 u_tag0 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (macro_enable[0]),
@@ -247,7 +247,7 @@ module slc_tagpipe
     .read_data  ({tag_read_data[1], tag_read_data[0]})
   );
 
-  slc_sram_256x48 u_t1 (
+  slc_sram_256x48 u_tag1 (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (macro_enable[1]),
@@ -375,8 +375,17 @@ module slc_tagpipe
   logic [1:0]      head_way;
   logic            hit_pop;
 
-  assign head_kind = hit_store[hit_read][3:2];
-  assign head_way = hit_store[hit_read][1:0];
+  always_comb begin
+    head_kind = hit_store[0][3:2];
+    head_way = hit_store[0][1:0];
+    if (hit_read == 2'd1) begin
+      head_kind = hit_store[1][3:2];
+      head_way = hit_store[1][1:0];
+    end else if (hit_read == 2'd2) begin
+      head_kind = hit_store[2][3:2];
+      head_way = hit_store[2][1:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
