@@ -1,0 +1,206 @@
+Verification of slc
+===================
+
+The block is verified by one self-checking testbench, ``slc_tb``, written from the interface specification (*Interface of slc*), the plan and the design review. It drives the AXI4 port, plays the memory controller behind the ``mem_`` port and the AHB-Lite master of the configuration registers, and checks every output against a transaction-level reference model. Errors are injected through the project's own models of the kit SRAMs. The testbench never looks inside the design.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - file
+     - content
+   * - ``tb/slc_tb.sv``
+     - top module ``slc_tb``: clocks, resets, the design as ``dut``, the drivers and monitors, the memory controller and AHB models, and the runs
+   * - ``tb/slc_ref_pkg.sv``
+     - reference model: memory image, backing store, request classes, random numbers
+   * - ``tb/models/RM_IHPSG13_1P_*.sv``
+     - behavioural models of the four kit macros, with the kit's module and port names
+   * - ``tb/models/slc_sram_fault_pkg.sv``
+     - the upset list that the SRAM models apply
+   * - ``tb/slc_tb.f``
+     - file list of the testbench, to be given after the RTL file list
+
+The SRAM models are also the macros' models in the sign-off configuration. The bench file list therefore names the fault package first and the models after it, and a file list of the design must not name the models again.
+
+Running
+-------
+
+Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns, and both resets are applied at their stated level at the start of every run. A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
+
+With Verilator, from the repository root::
+
+   verilator --binary --timing --top slc_tb -Mdir build/tb/vl <RTL files> -f tb/slc_tb.f
+   build/tb/vl/Vslc_tb +test=locked +period_ns=8.55
+
+The same file lists also run in the four-state simulator. The kit's clock-gating cell needs its simulation model in both. Two extra plusargs help with debugging: ``+seed=N`` and ``+trace_line=ADDRESS``, which prints every request, beat, fill and writeback that touches one line.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 15 15
+
+   * - run
+     - what it covers
+     - review cases
+     - second review
+   * - ``test=basic``
+     - register reset values, read and write of every register, every AHB ERROR case (unmapped offsets, HSIZE other than word, settings of an enabled window, LOCK_IDS with a window enabled), writes to read-only registers, back-to-back AHB transfers, read misses and hits with the seven-cycle limit, bursts across lines, full and partial writes, misses with clean and dirty victims, every kind of unsupported request and its place in the normal order, W before AW, then mixed traffic with back-pressure on every channel
+     -
+     -
+   * - ``test=locked``
+     - preload of a 1 KB and a 256 B window, every line read locked, back-to-back locked bursts of one ID and of two IDs, bursts that start before, end after and lie inside a window, writes to window lines seen by later locked reads, window lines read from IDs outside the set, a locked read behind a normal miss of its ID and of another ID, a 16-beat locked read held by RREADY for 40 cycles followed by a normal hit of the same ID, single-beat locked reads one a cycle while fill beats arrive, LOCK_IDS changed with a read outstanding, a window disabled and enabled again under mixed traffic
+     - R1, R2, R3, R4
+     - 3, 4, 5
+   * - ``test=backpressure``
+     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID
+     - R4
+     - 2
+   * - ``test=reorder``
+     - the memory controller serves fills ahead of earlier writebacks of other lines, a dirty line evicted and read straight back in four sets, many dirty victims in four sets, three locked ways with a dirty line in the fourth and a partial write hit to it behind a 16-beat locked burst, then a miss that needs its way
+     - R5
+     - 1
+   * - ``test=full_lock``
+     - lines cached before a preload are locked where they are, four 4 KB windows that lock every way, non-allocating read and write misses, normal hits and writes on locked lines, window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked, a preload over another window's lines that fails
+     - R7
+     -
+   * - ``test=errors``
+     - correctable and uncorrectable data errors in ways 0, 2 and 3, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, a tag parity error on a dirty line, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, ERR_LOG, ERR_COUNT, IRQ_STATUS and cfg_irq
+     - R6
+     - 6
+   * - ``test=core_reset``
+     - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty
+     - R8
+     -
+   * - ``test=fabric_reset``
+     - hresetn alone, twice, in mid-traffic with locked reads running, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset
+     - R9
+     -
+   * - ``test=random``
+     - constrained-random mix of everything above with random window moves, stall patterns, queue limits and memory reordering, chosen by ``+seed``
+     - R1 to R5
+     -
+   * - ``test=workload``
+     - the sustained workload for the figures and the power activity: about 1,400 mixed operations with RREADY high (locked reads from the locked-ID set, normal hits, misses with dirty victims, partial writes) and AHB status reads, then a phase of streaming 16-beat hits, then isolated hits
+     - R3
+     -
+
+The sign-off configuration should list ``+test=random +seed=1`` and ``+test=random +seed=2`` beside the other nine, which makes eleven runs. R10 to R13 are layout and timing findings and are not covered here.
+
+Reference model
+---------------
+
+The model keeps what the masters can see, not how the cache holds it.
+
+- Memory image. Each beat has a base value and the list of writes that touched it since, in AW order. A write enters the list when its AW is accepted and counts as committed at its B. A read accepted after a write's B must return that write's data. Where the specification leaves the order free (a read and a write both outstanding, a locked read and a write whose B was not yet sent), a beat may hold the committed value at the read's acceptance or that value with any longer prefix of the later writes, and never a mix within a beat. Writes refused with SLVERR are dropped from the list.
+- Backing store. Beats never written read as a fixed hash of their address. The memory controller model updates the store at each complete writeback, and after a core reset the image falls back to the store, because the cache content is lost.
+- Windows and the locked-ID set. The testbench knows the core's view only through the registers, so each window has a phase (disabled, enabling, active, failed, disabling) that the WIN_STATUS reads advance, and each read is classed at its acceptance as surely locked, surely normal, or either. A read is surely locked only when its ID is in the locked-ID set that STATUS shows taken and its whole burst lies in a window that WIN_STATUS shows ACTIVE with no disable written since. Reads of the third kind occur only around enables and disables.
+- Responses. A beat expects OKAY unless the model holds an uncorrectable upset for it, a directed case sets its response, or the set carries a tag or lock-map parity error, where either response is taken. Unsupported reads must return AxLEN + 1 beats of zero data with SLVERR and unsupported writes SLVERR. A partial write over an uncorrectable beat must return SLVERR and leave the beat's error in place.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - what
+     - rule checked
+   * - R data
+     - every beat's data, RRESP and RLAST against the model
+   * - R order
+     - beats of one ID in AR order, normal reads across IDs in AR order with each burst contiguous, a beat with no read of its ID outstanding
+   * - B
+     - BID and BRESP in AW order, no B before the last W beat
+   * - locked latency
+     - first beat exactly six cycles after acceptance when RREADY was high from the fifth cycle of the oldest locked read still open, never fewer than six, then one beat a cycle while RREADY stays high
+   * - normal hit latency
+     - at most seven cycles for hits with nothing else in progress, then one beat a cycle
+   * - ARREADY
+     - no AR taken in the N - 1 cycles after a locked read of N beats, none while RREADY holds back a locked read's beats, none while a normal read of a locked-set ID is outstanding
+   * - memory requests
+     - a fill only for a line that an outstanding request or a running preload needs, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
+   * - stability
+     - R, B, memory request and writeback beat unchanged while stalled, mem_wdata_last on the second beat only
+   * - resets
+     - no ready or valid high from the second edge of rst_n low until 256 cycles after its release, cfg_irq low and HREADYOUT high with OKAY during hresetn, an access presented in the first cycle after each release taken
+   * - unknown values
+     - every handshake output, and the payload of every valid output, known after reset (effective in the four-state simulator)
+   * - registers
+     - read values against the written settings, ERROR as two cycles with HREADYOUT low then high, no wait states, window states in a legal order, IRQ_STATUS bits only with a cause, cfg_irq high while an enabled bit is known set and low while no enabled bit can be set, ERR_LOG kind, set, way and beat after each injected error, ERR_COUNT exact for corrected errors
+   * - end of run
+     - every written line read back, ERR_LOG and ERR_COUNT zero in runs without injected errors, STATUS reads CORE_READY only, every upset applied once, a watchdog that fails a run with no progress for 20,000 cycles or longer than 20 ms
+
+Memory controller model
+-----------------------
+
+The model accepts fill and writeback requests with random back-pressure, pairs writeback data with writeback requests in order (data may arrive before its request), and answers each fill with two beats from the backing store after a random latency of 1 to 20 cycles, with optional gaps between beats and an error flag on either beat for lines that a test names. Fills are answered in request order. In normal runs a fill waits until every earlier writeback is complete. With reordering on (``test=reorder``, and ``test=random`` with an odd seed) only earlier writebacks of the same line hold a fill back, and writeback data are held off for long stretches, so fills of other lines overtake them, as R5 needs. A core reset ends every transfer on the memory side.
+
+Error injection
+---------------
+
+The SRAM models behave as the kit's behavioural model: a write under bit mask, read data registered at the clock edge and held until the next read, write-through when WEN and REN are both high, and the BIST port selected by A_BIST_EN. Each model registers its own ``%m`` name with ``slc_sram_fault_pkg`` at time zero. The testbench calls ``flip_bits(pattern, address, mask)``, and every model whose name contains the pattern inverts the masked bits of that word at its next clock edge, before the access of that edge. The testbench checks that each pattern matches exactly one model and that each upset was applied once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - pattern
+     - address
+     - bits flipped
+   * - data of way w
+     - ``u_data<w>.``
+     - {set, beat}
+     - bit 0 (correctable) or bits 0 and 1 (uncorrectable)
+   * - check byte of way w
+     - ``u_check<w/2>.``
+     - {set, beat}
+     - bit 0 or bits 0 and 1 of byte w mod 2
+   * - tag of way w
+     - ``u_tag<w/2>.``
+     - set
+     - bit 0 of the way's 24-bit entry, low half for even ways
+   * - lock map
+     - ``u_map.``
+     - set
+     - bit 0
+
+The placement of check bytes and tag entries within a word follows the plan's table of memories (ways 0 and 2 in the low half). Tests place a line in a known way by using sets not touched since reset, where the lowest invalid way is taken first.
+
+Figures
+-------
+
+The workload run prints these lines, which sign-off turns into figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - definition
+   * - ``FIGURE hit_mbps``
+     - 936 times the beats of the streaming-hit phase divided by the core cycles from its first beat to its last, inclusive. The phase reads a 2 KB working set, already cached, in 48 back-to-back normal 16-beat reads with RREADY high and no locked traffic.
+   * - ``FIGURE locked_read_cycles_max``, ``FIGURE locked_read_cycles_min``
+     - cycles from AR acceptance to the first R handshake, over every locked read of the mixed phase that met the RREADY condition of the latency check (all of them, as RREADY stays high)
+   * - ``FIGURE normal_hit_cycles_max``
+     - the same for the isolated normal hits, with no locked traffic
+   * - ``FIGURE cycles``
+     - core cycles of the whole run
+
+Results
+-------
+
+On the RTL of the current main branch, in Verilator 5.046 with +period_ns=8.55, all eleven runs pass and take 6.8 s together (0.1 to 1.3 s each). The workload run gives hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7 over 105,541 core cycles. The same runs pass in the four-state simulator. From a random initial state of the design the runs fail, as the section below records.
+
+Open items
+----------
+
+- From a random initial state (Verilator with ``+verilator+rand+reset+2``, or the four-state simulator's random two-state start of ``slc``), ERR_COUNT reads 0xFFFFFFFF or 0xC7ECFFFF right after both resets, and IRQ_STATUS shows CORRECTED, FILL_ERROR or TAG_PARITY with no error injected. The specification clears the counters on a fabric reset, and no error happened, so these are design failures. Gate-level sign-off runs start from such states.
+- The tag and check-byte bit placement above is an assumption about the design's word layout. A design with another layout still shows the error, but ERR_LOG may name the other way of the pair.
+- The locked latency is owed only when RREADY was high from the fifth cycle of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
+- Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
+- Reads accepted while a window is being enabled or disabled are checked for data and order but not for latency.
