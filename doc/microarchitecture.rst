@@ -240,7 +240,7 @@ Miss unit
 
 The miss unit serves one job at a time: a miss at the head of the normal path, or one step of a preload (one line) or of a sweep (one set). It reads the tags and the lock-map entry of the set itself, because the compare stage's registers have moved on by then.
 
-Victim choice. A way is allowed when its tag has good parity and both its tag lock bit and its lock-map lock bit are clear. The lowest-numbered invalid allowed way is taken first. Otherwise the tree is followed, turning to the other half or way when the one it points at is not allowed.
+Victim choice. A way is allowed when its tag has good parity, both its tag lock bit and its lock-map lock bit are clear, and it is not the way last kept in place after an uncorrectable victim beat (one register of set and way, so that later misses of that set do not all end in SLVERR). The lowest-numbered invalid allowed way is taken first. Otherwise the tree is followed, turning to the other half or way when the one it points at is not allowed.
 
 Sequence of a miss:
 

@@ -150,6 +150,7 @@ module slc #(
   logic              head_last;
   logic [1:0][63:0]  head_data;
   logic [1:0][7:0]   head_strobe;
+  logic [1:0]        head_full;
   logic              retire;
 
   logic              b_push;
@@ -400,6 +401,7 @@ module slc #(
     .head_last         (head_last),
     .head_data         (head_data),
     .head_strobe       (head_strobe),
+    .head_full         (head_full),
     .retire            (retire)
   );
 
@@ -466,6 +468,7 @@ module slc #(
     .head_last           (head_last),
     .head_data           (head_data),
     .head_strobe         (head_strobe),
+    .head_full           (head_full),
     .head_set            (head_line[7:0]),
     .retire              (retire),
     .miss_start          (miss_start),

@@ -136,6 +136,7 @@ module slc_front
   logic [1:0]  spare_window;
   logic        locked_advance;
   logic        locked_empties;
+  logic        main_free;
   logic        locked_into_main;
   logic        locked_into_spare;
   logic        spare_promote;
@@ -151,8 +152,11 @@ module slc_front
 
   assign locked_advance = locked_valid & beat_ready;
   assign locked_empties = ~locked_valid | (locked_advance & beat_last);
-  assign locked_into_main = ar_accept & ar_locked & locked_empties & ~spare_valid;
-  assign locked_into_spare = ar_accept & ar_locked & ~(locked_empties & ~spare_valid);
+  // The registers take every AR that comes while they are free, and only the
+  // valid bits wait for the classification, which keeps its fanout small.
+  assign main_free = locked_empties & ~spare_valid;
+  assign locked_into_main = ar_accept & main_free;
+  assign locked_into_spare = ar_accept & ~main_free & ~spare_valid;
   assign spare_promote = spare_valid & ~locked_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,7 +173,7 @@ module slc_front
       spare_window <= '0;
     end else begin
       if (locked_into_main) begin
-        locked_valid <= 1'b1;
+        locked_valid <= ar_locked;
         locked_pointer <= s_axi_araddr[11:3];
         locked_remaining <= {1'b0, s_axi_arlen[3:0]} + 5'd1;
         locked_id <= s_axi_arid;
@@ -186,7 +190,7 @@ module slc_front
         locked_remaining <= locked_remaining - 5'd1;
       end
       if (locked_into_spare) begin
-        spare_valid <= 1'b1;
+        spare_valid <= ar_locked;
         spare_pointer <= s_axi_araddr[11:3];
         spare_remaining <= {1'b0, s_axi_arlen[3:0]} + 5'd1;
         spare_id <= s_axi_arid;
@@ -199,7 +203,8 @@ module slc_front
 
   // Beats still to be handed to the lock map after this cycle. A new locked
   // read may be accepted once at most one remains, so its first grant falls
-  // after the last grant of the one before.
+  // after the last grant of the one before. An AR accepted in this cycle is
+  // counted as locked, so ARREADY does not wait for the classification.
   always_comb begin
     if (locked_into_main) begin
       locked_beats_after = {1'b0, s_axi_arlen[3:0]} + 5'd1;
@@ -261,8 +266,9 @@ module slc_front
       read_unsupported <= 1'b0;
       read_length <= '0;
     end else begin
-      if (ar_accept & ar_normal) begin
-        read_valid <= 1'b1;
+      // ARREADY rose only with this register free at the edge
+      if (ar_accept) begin
+        read_valid <= ar_normal;
         read_pointer <= s_axi_araddr[31:3];
         read_remaining <= ar_supported ? ({1'b0, s_axi_arlen[3:0]} + 5'd1) : 5'd1;
         read_id <= s_axi_arid;
@@ -281,7 +287,7 @@ module slc_front
   // Lines left after this cycle: the next AR may come when at most one is
   // left and the queue is sure to take it in the next cycle.
   always_comb begin
-    if (ar_accept & ar_normal) begin
+    if (ar_accept) begin
       read_empty_after = 1'b0;
       read_lines_after_one = ar_single_line;
     end else if (read_valid) begin
@@ -437,8 +443,14 @@ module slc_front
   logic [5:0] reads_outstanding;
   logic       reads_full;
 
-  assign lock_id_read_after = (lock_id_read & ~(read_done & read_done_normal & lock_ids[read_done_id]))
-                            | (ar_accept & ar_normal & ar_lock_id);
+  logic lock_id_read_kept;
+  logic lock_id_read_hold;
+
+  assign lock_id_read_kept = lock_id_read & ~(read_done & read_done_normal & lock_ids[read_done_id]);
+  assign lock_id_read_after = lock_id_read_kept | (ar_accept & ar_normal & ar_lock_id);
+
+  // ARREADY drops after any AR of a locked ID, so it does not wait for the classification
+  assign lock_id_read_hold = lock_id_read_kept | (ar_accept & ar_lock_id);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,15 +470,22 @@ module slc_front
   logic [4:0] locked_reads_after;
   logic       locked_late;
   logic       locked_late_after;
+  logic       locked_accepted;                // counted one cycle late, off the classification path
 
-  assign locked_reads_after = locked_reads + {4'h0, ar_accept & ar_locked} - {4'h0, read_done & ~read_done_normal};
+  assign locked_reads_after = locked_reads + {4'h0, locked_accepted} - {4'h0, read_done & ~read_done_normal};
   assign locked_late_after = locked_held | (locked_late & (locked_reads_after != 5'd0));
+
+  logic locked_late_hold;
+
+  assign locked_late_hold = locked_held | locked_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked_reads <= '0;
       locked_late <= 1'b0;
+      locked_accepted <= 1'b0;
     end else begin
+      locked_accepted <= ar_accept & ar_locked;
       locked_reads <= locked_reads_after;
       locked_late <= locked_late_after;
     end
@@ -482,7 +501,7 @@ module slc_front
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
     end else begin
-      s_axi_arready <= core_ready & ~ids_hold & ~lock_id_read_after & ~reads_full & ~locked_late_after & locked_ok & read_ok;
+      s_axi_arready <= core_ready & ~ids_hold & ~lock_id_read_hold & ~reads_full & ~locked_late_hold & locked_ok & read_ok;
       s_axi_awready <= core_ready & ~ids_hold & ~(aw_accept | (aw_stage_valid & ~aw_take));
       s_axi_wready <= core_ready & ~ids_hold & write_valid_after & ~line_full_after;
     end
@@ -508,24 +527,26 @@ module slc_front
   logic            b_take;
   logic            b_load;
   logic [4:0]      b_next;
+  logic            b_error;
 
   assign b_take = s_axi_bvalid & s_axi_bready;
   assign b_load = ~s_axi_bvalid | b_take;
   assign b_space = (b_count < 2'd2);
   assign b_next = (b_count != 2'd0) ? b_fifo[0] : {b_push_id, b_push_error};
+  assign s_axi_bresp = b_error ? RESP_SLVERR : RESP_OKAY;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_bid <= '0;
-      s_axi_bresp <= RESP_OKAY;
+      b_error <= 1'b0;
       b_fifo <= '0;
       b_count <= '0;
     end else begin
       if (b_load) begin
         s_axi_bvalid <= (b_count != 2'd0) | b_push;
         s_axi_bid <= b_next[4:1];
-        s_axi_bresp <= b_next[0] ? RESP_SLVERR : RESP_OKAY;
+        b_error <= b_next[0];
       end
       if (b_load & (b_count != 2'd0)) begin
         b_fifo[0] <= (b_count == 2'd2) ? b_fifo[1] : {b_push_id, b_push_error};

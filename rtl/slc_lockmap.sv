@@ -164,17 +164,24 @@ module slc_lockmap
   assign grant_error = ~parity_good | ~one_match;
 
   // ERROR LOG
+  logic       error_beat;
+  logic [7:0] error_set;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
-      error_where <= '0;
+      error_beat <= 1'b0;
+      error_set <= '0;
     end else begin
       error_valid <= grant_taken & grant_error;
       if (grant_taken & grant_error) begin
-        error_where <= {grant_beat, 2'b00, grant_set};
+        error_beat <= grant_beat;
+        error_set <= grant_set;
       end
     end
   end
+
+  assign error_where = {error_beat, 2'b00, error_set};
 
   // WINDOWS WITH BEATS IN THE STAGES
   always_comb begin

@@ -184,8 +184,20 @@ module slc_miss
     end
   end
 
+  // A dirty line whose beat could not be written back stays where it is, and
+  // later misses of its set choose another way
+  logic       kept_valid_line;
+  logic [7:0] kept_set;
+  logic [1:0] kept_way;
+  logic [3:0] kept_mask;
+
+  always_comb begin
+    kept_mask = 4'h0;
+    kept_mask[kept_way] = kept_valid_line & (kept_set == line[7:0]);
+  end
+
   assign map_good = ~^map_entry[MAP_PARITY:0];
-  assign allowed = parity_good & ~way_lock & ~map_lock;
+  assign allowed = parity_good & ~way_lock & ~map_lock & ~kept_mask;
   assign allowed_invalid = allowed & ~way_valid;
   assign hit = |way_match;
   assign hit_way = way_match[3] ? 2'd3 : way_match[2] ? 2'd2 : way_match[1] ? 2'd1 : 2'd0;
@@ -664,23 +676,46 @@ module slc_miss
 
   assign mem_wdata = line_buffer[wdata_beat];
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid_line <= 1'b0;
+      kept_set <= '0;
+      kept_way <= '0;
+    end else if (((state == VICTIM_READ) | (state == VICTIM_WAIT)) & kept_valid & kept_uncorrectable) begin
+      kept_valid_line <= 1'b1;
+      kept_set <= line[7:0];
+      kept_way <= victim;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // ERROR LOG
   // ---------------------------------------------------------------------------
+  // The set and way stay in their registers for the rest of the job, and the
+  // tag read register is not read again before the job ends
+  logic       victim_beat;
+  logic [1:0] bad_way;
+
+  assign bad_way = (~parity_good[0]) ? 2'd0 : (~parity_good[1]) ? 2'd1 : (~parity_good[2]) ? 2'd2 : 2'd3;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= '0;
-      error_where <= '0;
+      victim_beat <= 1'b0;
     end else begin
       error_valid[ERR_TAG] <= (state == DECIDE) & (job == JOB_PRELOAD) & map_good & ~hit & (parity_good != 4'hf);
-      error_where[ERR_TAG] <= {1'b0, (~parity_good[0]) ? 2'd0 : (~parity_good[1]) ? 2'd1 : (~parity_good[2]) ? 2'd2 : 2'd3, line[7:0]};
       error_valid[ERR_MAP] <= (state == DECIDE) & (job != JOB_SWEEP) & ~map_good;
-      error_where[ERR_MAP] <= {3'b000, line[7:0]};
       error_valid[ERR_FILL] <= (state == FILL_DATA) & fill_accept & mem_fill_last & (fill_error | mem_fill_err);
-      error_where[ERR_FILL] <= {1'b0, victim, line[7:0]};
       error_valid[ERR_VICTIM] <= ((state == VICTIM_READ) | (state == VICTIM_WAIT)) & kept_valid & kept_uncorrectable;
-      error_where[ERR_VICTIM] <= {beats_back[0], victim, line[7:0]};
+      if (kept_valid) begin
+        victim_beat <= beats_back[0];
+      end
     end
   end
+
+  assign error_where[ERR_TAG] = {1'b0, bad_way, line[7:0]};
+  assign error_where[ERR_MAP] = {3'b000, line[7:0]};
+  assign error_where[ERR_FILL] = {1'b0, victim, line[7:0]};
+  assign error_where[ERR_VICTIM] = {victim_beat, victim, line[7:0]};
 
 endmodule

@@ -38,6 +38,7 @@ module slc_queue #(
   output logic             head_last,
   output logic [1:0][63:0] head_data,
   output logic [1:0][7:0]  head_strobe,
+  output logic [1:0]       head_full,         // beats with every strobe set
   input  logic             retire
 );
 
@@ -52,10 +53,11 @@ module slc_queue #(
   logic [QUEUE_DEPTH-1:0]            entry_last;
   logic [QUEUE_DEPTH-1:0][1:0][63:0] entry_data;
   logic [QUEUE_DEPTH-1:0][1:0][7:0]  entry_strobe;
+  logic [QUEUE_DEPTH-1:0][1:0]       entry_full;
+  logic [QUEUE_DEPTH-1:0]            head_select;    // one-hot head of the queue
 
   logic [3:0] tail;
   logic [3:0] issue_pointer;
-  logic [3:0] head;
   logic [4:0] waiting;                        // pushed and not yet issued
   logic       bypass;
 
@@ -76,6 +78,7 @@ module slc_queue #(
     logic             stored_last;
     logic [1:0][63:0] stored_data;
     logic [1:0][7:0]  stored_strobe;
+    logic [1:0]       stored_full;
 
     assign entry_load = push_valid & (tail == 4'(entry));
 
@@ -96,6 +99,8 @@ module slc_queue #(
       stored_last <= push_last;
       stored_data <= push_data;
       stored_strobe <= push_strobe;
+      stored_full[0] <= (push_strobe[0] == 8'hff);
+      stored_full[1] <= (push_strobe[1] == 8'hff);
     end
 
     assign entry_line[entry] = stored_line;
@@ -107,6 +112,7 @@ module slc_queue #(
     assign entry_last[entry] = stored_last;
     assign entry_data[entry] = stored_data;
     assign entry_strobe[entry] = stored_strobe;
+    assign entry_full[entry] = stored_full;
   end
 
   // POINTERS
@@ -114,7 +120,7 @@ module slc_queue #(
     if (!rst_n) begin
       tail <= '0;
       issue_pointer <= '0;
-      head <= '0;
+      head_select <= QUEUE_DEPTH'(1);
       count <= '0;
       waiting <= '0;
     end else begin
@@ -127,7 +133,7 @@ module slc_queue #(
         issue_pointer <= next_index(issue_pointer);
       end
       if (retire) begin
-        head <= next_index(head);
+        head_select <= {head_select[QUEUE_DEPTH-2:0], head_select[QUEUE_DEPTH-1]};
       end
       count <= count + {4'h0, push_valid} - {4'h0, retire};
       if (rewind) begin
@@ -176,16 +182,18 @@ module slc_queue #(
     head_last = 1'b0;
     head_data = '0;
     head_strobe = '0;
+    head_full = '0;
     for (int entry = 0; entry < QUEUE_DEPTH; entry = entry + 1) begin
-      if (head == 4'(entry)) begin
-        head_line = entry_line[entry];
-        head_mask = entry_mask[entry];
-        head_id = entry_id[entry];
-        head_write = entry_write[entry];
-        head_length = entry_length[entry];
-        head_last = entry_last[entry];
-        head_data = entry_data[entry];
-        head_strobe = entry_strobe[entry];
+      if (head_select[entry]) begin
+        head_line = head_line | entry_line[entry];
+        head_mask = head_mask | entry_mask[entry];
+        head_id = head_id | entry_id[entry];
+        head_write = head_write | entry_write[entry];
+        head_length = head_length | entry_length[entry];
+        head_last = head_last | entry_last[entry];
+        head_data = head_data | entry_data[entry];
+        head_strobe = head_strobe | entry_strobe[entry];
+        head_full = head_full | entry_full[entry];
       end
     end
   end

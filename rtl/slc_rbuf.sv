@@ -41,6 +41,7 @@ module slc_rbuf
   logic                  load;
   logic                  take_in;
   logic                  next_valid;
+  logic                  r_error;
   logic                  next_locked;
   logic [WIDTH-1:0]      next_beat;
 
@@ -97,13 +98,16 @@ module slc_rbuf
       end
     end
 
+    // The free entry at the write pointer takes every arriving beat of its
+    // kind, so RREADY reaches only the pointers and not the data enables
     always_ff @(posedge clk) begin
-      if (push[queue]) begin
+      if (in_valid & (in_locked == (queue == 0))) begin
         store[queue][write_pointer[queue]] <= in_beat;
       end
     end
   end
 
+  assign s_axi_rresp = r_error ? RESP_SLVERR : RESP_OKAY;
   assign locked_count = count[0];
   assign locked_held = (count[0] != 2'd0) | (s_axi_rvalid & r_locked & ~s_axi_rready);
   assign normal_count = count[1];
@@ -114,13 +118,13 @@ module slc_rbuf
       s_axi_rvalid <= 1'b0;
       r_locked <= 1'b0;
       s_axi_rlast <= 1'b0;
-      s_axi_rresp <= RESP_OKAY;
+      r_error <= 1'b0;
       s_axi_rid <= '0;
     end else if (load) begin
       s_axi_rvalid <= next_valid;
       r_locked <= next_locked;
       s_axi_rlast <= next_beat[0];
-      s_axi_rresp <= next_beat[1] ? RESP_SLVERR : RESP_OKAY;
+      r_error <= next_beat[1];
       s_axi_rid <= next_beat[5:2];
     end
   end

@@ -31,6 +31,7 @@ module slc_tagpipe
   input  logic              head_last,
   input  logic [1:0][63:0]  head_data,
   input  logic [1:0][7:0]   head_strobe,
+  input  logic [1:0]        head_full,
   input  logic [7:0]        head_set,
   output logic              retire,
 
@@ -305,9 +306,13 @@ module slc_tagpipe
 
   // A miss replays every younger request. A dirty-bit write replays the
   // younger ones of the same set, whose tag reads came before the write.
-  logic miss_found;
-  logic read_same_set;
-  logic issue_same_set;
+  logic       miss_found;
+  logic       read_same_set;
+  logic       issue_same_set;
+  logic [1:0] error_way;
+  logic [7:0] error_set;
+
+  assign error_where = {1'b0, error_way, error_set};
 
   assign miss_found = compare_valid & (compare_kind == KIND_MISS);
   assign read_same_set = read_valid & (read_line[7:0] == compare_line[7:0]);
@@ -325,7 +330,8 @@ module slc_tagpipe
       dirty_entry <= '0;
       miss_pending <= 1'b0;
       error_valid <= 1'b0;
-      error_where <= '0;
+      error_way <= '0;
+      error_set <= '0;
     end else begin
       dirty_pending <= sets_dirty;
       if (sets_dirty) begin
@@ -339,7 +345,8 @@ module slc_tagpipe
         miss_pending <= 1'b0;
       end
       error_valid <= compare_valid & (compare_kind == KIND_ERROR);
-      error_where <= {1'b0, bad_way, compare_line[7:0]};
+      error_way <= bad_way;
+      error_set <= compare_line[7:0];
     end
   end
 
@@ -438,7 +445,7 @@ module slc_tagpipe
   assign beats_left = head_mask & ~beats_done;
   assign current_beat = ~beats_left[0];
   assign final_beat = ~(beats_left[0] & beats_left[1]);
-  assign full_strobe = (head_strobe[current_beat] == 8'hff);
+  assign full_strobe = head_full[current_beat];
 
   always_comb begin
     slot_request = 1'b0;
