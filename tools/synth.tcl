@@ -1,4 +1,4 @@
-# Arguments: netlist, stages folder, QUEUE_DEPTH, SDC, then the RTL files.
+# Arguments: netlist, stages folder, QUEUE_DEPTH (or "default" for the RTL's own), SDC, then the RTL files.
 lassign $argv netlist stages depth sdc
 set sources [lrange $argv 4 end]
 set platform $::env(PLATFORM_DIR)
@@ -39,7 +39,11 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
-read_rtl -top slc -parameter QUEUE_DEPTH=$depth {*}$sources
+if {$depth eq "default"} {
+  read_rtl -top slc {*}$sources
+} else {
+  read_rtl -top slc -parameter QUEUE_DEPTH=$depth {*}$sources
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $stages

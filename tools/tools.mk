@@ -26,7 +26,7 @@ EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 
 equivalence: $(FLOW_NETLIST) $(NETLIST)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_EXE) ref --top slc -G QUEUE_DEPTH=$(QUEUE_DEPTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(SYNTH_EXE) ref --top slc $(if $(filter-out default,$(QUEUE_DEPTH)),-G QUEUE_DEPTH=$(QUEUE_DEPTH)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --threads $(TOOL_THREADS) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; false; }
 	python3 scripts/remove_ports.py $(FLOW_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
