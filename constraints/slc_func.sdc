@@ -13,10 +13,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST INPUTS
-# The layout flow sets SLC_TEST_FREE and leaves both inputs free, so that it also times and repairs the shift paths.
-if {![info exists ::env(SLC_TEST_FREE)]} {
-  # Functional use holds test_mode and scan_en low: the reset synchronizer is in use and every flop takes D.
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+# Functional use holds test_mode low, so the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+# The layout flow sets SLC_SCAN_FREE and leaves scan_en free, so that it also times and repairs the shift paths.
+if {![info exists ::env(SLC_SCAN_FREE)]} {
+  # Functional use holds scan_en low: every flop takes D and every clock gate follows its enable.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -55,11 +55,5 @@ set_max_delay 8.55 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # CROSSINGS
-# The tester runs clk and hclk from separate sources, so paths between them are bounded as in functional use.
-set_max_delay 8.55 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Same bound from the fabric side.
-set_max_delay 8.55 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# A hold check between unrelated tester clocks has no meaning; the bounds above stay.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Same for the paths from the fabric side.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The tester drives clk and hclk in phase at the same period, so paths between them are timed as synchronous. In
+# shift they are the reset bypasses of the other domain's reset synchronizer; the chains never cross.
