@@ -6,7 +6,8 @@ model:
 	$(MAKE) -C model
 
 # SOURCES
-QUEUE_DEPTH ?= 8
+# The RTL's own QUEUE_DEPTH serves every step, so that synthesis, sign-off and the bench agree.
+QUEUE_DEPTH ?= default
 DESIGN_FILES := $(shell test -f design.json && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(wildcard rtl/*.sv))
 

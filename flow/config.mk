@@ -11,7 +11,7 @@ SLC_NETLIST ?= $(SLC_ROOT)/build/synth/slc.v
 
 export SYNTH_NETLIST_FILES = $(SLC_NETLIST)
 export SDC_FILE = $(SLC_ROOT)/constraints/slc_func.sdc
-export SLC_TEST_FREE = 1
+export SLC_SCAN_FREE = 1
 
 # MACROS
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -48,7 +48,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLC_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(SLC_FLOW)/pins.tcl
-export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/report_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # STAGE INPUTS
@@ -60,4 +60,4 @@ $(SLC_RESULTS)/2_4_floorplan_pdn.odb: $(SLC_FLOW)/supplies.tcl
 $(SLC_RESULTS)/3_1_place_gp_skip_io.odb: $(SLC_FLOW)/scan_stitch.tcl
 $(SLC_RESULTS)/2_2_floorplan_macro.odb: $(SLC_FLOW)/plan.tcl
 $(SLC_RESULTS)/3_2_place_iop.odb: $(SLC_FLOW)/pins.tcl $(SLC_FLOW)/plan.tcl
-$(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/report_placed.tcl
+$(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair.tcl $(SLC_FLOW)/report_placed.tcl

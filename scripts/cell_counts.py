@@ -2,6 +2,7 @@
 """Counts the cells of a flat netlist by kind, with buffers and macros apart."""
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -19,6 +20,22 @@ def count(path):
     return cells
 
 
+def areas():
+    lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_stdcell.lef")
+    sizes = {}
+    cell = None
+    with open(lef) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                cell = words[1]
+            elif words[:1] == ["SIZE"] and cell:
+                sizes[cell] = float(words[1]) * float(words[3])
+    if not sizes:
+        sys.exit(f"{lef}: no cell sizes")
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -32,8 +49,14 @@ def main():
     flops = sum(n for cell, n in cells.items() if re.match(r"sg13g2_s?dfrbp", cell))
     gates = sum(n for cell, n in cells.items() if cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"))
     total = sum(cells.values()) - macros
-    summary = (f"{total} cells ({total - buffers} without buffers), {flops} flops, {gates} clock gates, "
-               f"{buffers} buffers, {macros} macros")
+    sizes = areas()
+    unknown = [cell for cell in cells if not cell.startswith("RM_IHPSG13") and cell not in sizes]
+    if unknown:
+        sys.exit(f"{args.netlist}: cells without a size: {unknown}")
+    area = sum(sizes[cell] * n for cell, n in cells.items() if cell in sizes)
+    buffer_area = sum(sizes[cell] * n for cell, n in cells.items() if cell.startswith("sg13g2_buf_"))
+    summary = (f"{total} cells ({total - buffers} without buffers), {area:.0f} um2 ({area - buffer_area:.0f} without "
+               f"buffers), {flops} flops, {gates} clock gates, {buffers} buffers, {macros} macros")
     if args.summary:
         print(summary)
         return

@@ -23,6 +23,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d$")
 PLAIN_FLOP = re.compile(r"sg13g2_(dfrbp|dfrbpq|sdfbbp|dlh|dll)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d$")
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
+INVERTER = re.compile(r"sg13g2_inv_\d+$")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 
 
@@ -276,42 +277,48 @@ def clock_root(iterm):
 
 
 def source_of(iterm):
-    """The driver of a pin through buffers: ('port', name), (inst, pin) or None."""
+    """The driver of a pin through buffers and inverters: (('port', name) or (inst, pin), inversions) or None."""
+    inversions = 0
     for _ in range(64):
         net = iterm.getNet()
         if net is None:
             return None
         for bterm in net.getBTerms():
             if bterm.getIoType() == "INPUT":
-                return ("port", bterm.getName())
+                return ("port", bterm.getName()), inversions
         sources = drivers(net)
         if len(sources) != 1:
             return None
         inst = sources[0].getInst()
-        if not BUFFER.match(inst.getMaster().getName()):
-            return (inst, sources[0].getMTerm().getName())
+        cell = inst.getMaster().getName()
+        if not (BUFFER.match(cell) or INVERTER.match(cell)):
+            return (inst, sources[0].getMTerm().getName()), inversions
+        inversions += 1 if INVERTER.match(cell) else 0
         iterm = inst.findITerm("A")
     return None
 
 
-def loads(net):
-    """Input pins fed by a net through buffers, and the output ports that it reaches."""
+def loads(net, inversions=0):
+    """Input pins fed by a net through buffers and inverters, and the output ports that it reaches, each with the
+    number of inversions on the way."""
     pins, ports = [], []
     if net is None:
         return pins, ports
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT":
-            ports.append(bterm.getName())
+            ports.append((bterm.getName(), inversions))
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if BUFFER.match(inst.getMaster().getName()):
-            more_pins, more_ports = loads(inst.findITerm("X").getNet())
+        cell = inst.getMaster().getName()
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            output = inst.findITerm("X") or inst.findITerm("Y")
+            more_pins, more_ports = loads(output.getNet(), inversions + (1 if INVERTER.match(cell) else 0))
             pins += more_pins
             ports += more_ports
         else:
-            pins.append(iterm)
+            pins.append((iterm, inversions))
     return pins, ports
 
 
@@ -324,13 +331,16 @@ def check_chains(check, block):
     domain = {inst.getName(): clock_root(inst.findITerm("CLK")) for inst in flops}
     for inst in flops:
         enable = source_of(inst.findITerm("SCE"))
-        if enable != ("port", "scan_en"):
-            check.expect(False, f"scan: {inst.getName()} takes SCE from {enable}, not from scan_en")
+        if enable is None or enable[0] != ("port", "scan_en") or enable[1] % 2:
+            origin = enable and (enable[0][1] if enable[0][0] == "port" else enable[0][0].getName())
+            inverted = " inverted" if enable and enable[1] % 2 else ""
+            check.expect(False, f"scan: {inst.getName()} takes SCE from {origin}{inverted}, not from scan_en")
             break
 
     first_stage = {}
     for inst in flops:
         source = source_of(inst.findITerm("D"))
+        source = source and source[0]
         foreign = source is None or source[0] == "port"
         if not foreign:
             cell = source[0].getMaster().getName()
@@ -339,7 +349,7 @@ def check_chains(check, block):
         if not foreign:
             continue
         pins, ports = loads(inst.findITerm("Q").getNet())
-        functional = [pin for pin in pins if pin.getMTerm().getName() != "SCD"]
+        functional = [pin for pin, _ in pins if pin.getMTerm().getName() != "SCD"]
         if len(functional) == 1 and not ports and functional[0].getMTerm().getName() == "D":
             follower = functional[0].getInst().getName()
             if domain.get(follower) == domain[inst.getName()]:
@@ -357,8 +367,11 @@ def check_chains(check, block):
         end = None
         while True:
             pins, ports = loads(net)
-            scan = [pin for pin in pins if pin.getMTerm().getName() == "SCD"]
-            outputs = [port for port in ports if port.startswith("scan_out")]
+            scan = [pin for pin, _ in pins if pin.getMTerm().getName() == "SCD"]
+            outputs = [port for port, _ in ports if port.startswith("scan_out")]
+            inverted = [port for port, inversions in ports if port.startswith("scan_out") and inversions % 2]
+            inverted += [pin for pin, inversions in pins if pin.getMTerm().getName() == "SCD" and inversions % 2]
+            check.expect(not inverted, f"scan: chain {index} is inverted after {len(chain)} flops")
             if outputs and not scan:
                 end = outputs
                 break
