@@ -3,7 +3,7 @@ Design review of slc
 
 The plan was reviewed before any design work, and the revised plan was reviewed again. Every finding came with a case that fails, worked through the plan step by step. The tables give that case, its severity, the fix now in the specification or the interface specification, and what covers it.
 
-The testbench's list of runs is not written down yet. Where the last column names a testbench case, it is the case that the testbench must cover, not a run that is known to exist. The model runs named there are those of *Protocol models*. The placement, clock-tree and routing runs named there have not been made.
+Testbench runs are named as the plusarg that selects them (+test=NAME) and are described in *Verification of slc*, which records all of them passing on the RTL. Model runs are those of *Protocol models*. The placement, clock-tree and routing runs named for R10, R11 and R13 have not been made yet.
 
 Review of the plan
 ------------------
@@ -21,67 +21,67 @@ Review of the plan
      - Locked four-beat bursts of one ID are accepted at E0 and E2. The second one wants the bank slot in the cycle that carries the first one's third beat, slips behind it, and delivers its first beat at E10, eight cycles after its acceptance.
      - high
      - Each AR is classified in its acceptance cycle from the raw inputs, and ARREADY stays low for N - 1 cycles after a locked read of N beats.
-     - Testbench case to be written: back-to-back locked bursts of one ID and of two IDs, each first beat checked at six cycles. The pipeline model (*Protocol models*) covers it and has not been run yet.
+     - test=locked (back-to-back locked bursts of one ID and of two IDs, every first beat checked at six cycles) and test=random. The pipeline model covers it too and has not been run yet.
    * - R2
      - A four-beat INCR read at 0x0002_03F0 straddles the lower edge of a 1 KB window at 0x0002_0400. Its first line would take the normal path and its second the locked one, and the beats could leave out of address order.
      - medium
      - A read is locked only if its whole burst lies in one active window. Windows are powers of two aligned to their size, so the test is a masked compare and a short add. Every other burst takes the normal path, where window lines hit.
-     - Testbench case to be written: bursts that start before a window, end after it, and lie inside it.
+     - test=locked (bursts that start before a window, end after it, and lie inside it)
    * - R3
      - ARREADY is a register output set before the AR's ID is known, so a locked read of an ID whose normal miss is outstanding is accepted and returns long after six cycles. Holding ARREADY for every outstanding normal read would cut hits to about 210 MB/s.
      - medium
      - Reads can be locked only for IDs in the configured locked-ID set, and ARREADY stays low only while a normal read from one of those IDs is outstanding.
-     - Testbench case to be written: a normal miss from a locked-set ID followed by a locked read of that ID. The sustained workload run measures the 936 MB/s.
+     - test=locked (a locked read behind a normal miss of its own ID and of another ID), and test=workload for the 936 MB/s
    * - R4
      - A normal beat stalled on R by RREADY low at E5 pushes the next locked beat to E7. Under a longer stall the return buffer fills with streaming hits, and a locked read granted its slot then has no entry for its beats.
      - medium
      - The six cycles are specified with RREADY high. The R return buffer reserves entries for locked beats in flight, and a locked request waits at the grant only once back-pressure has used that reserve.
-     - Testbench case to be written: RREADY low in bursts during mixed traffic, with no beat lost or reordered within an ID.
+     - test=backpressure (RREADY low in bursts during mixed locked and normal traffic, long stalls with locked and normal reads of one ID) and test=locked
    * - R5
      - A miss on Y evicts dirty X, and the next request reads X. The plan only put X's writeback ahead of Y's fill, which does not matter, and a controller that lets the fill of X pass the writeback of X returns the old X.
      - medium
      - Fills and writebacks leave on one in-order request channel, and the memory controller must serve the requests to one line in order. A write that does not allocate sends B only after its writeback.
-     - Message model runs in *Protocol models*: messages holds, and messages-split-request-channel and messages-memory-reorders-line give this counterexample without the rule. Testbench case to be written: evict X and read it back at once, with a memory model that reorders requests to different lines.
+     - test=reorder (a dirty line evicted and read straight back, with fills served ahead of other lines' writebacks). Model runs: messages holds, and messages-split-request-channel and messages-memory-reorders-line show the counterexample without the rule.
    * - R6
      - A bit upset in T1 clears the lock bit of a locked way. A normal miss in that set then sees the way as free and refills it, and the next locked read, steered by the lock map, returns the new line with OKAY.
      - high
      - The victim mask takes both the tag lock bits and the lock map. A way with a tag parity error is left unchanged and never allocated, and the access returns SLVERR, is logged and raises cfg_irq.
-     - Testbench case to be written: an upset injected through the SRAM model into a locked way's tag, then a miss to that set and a locked read.
+     - test=errors (a tag parity error on a locked way, then misses to that set and locked reads)
    * - R7
      - Software disables a window, rewrites its base and enables it again within a few tens of cycles. The sweep of the old window is still running and unlocks lines that the new preload has just locked.
      - high
      - The sweep starts only after any preload of the window has stopped, and a new enable or preload waits until the sweep ends. The window reads busy meanwhile.
-     - Testbench case to be written: disable, move and enable a window during its sweep, then read every line locked.
+     - test=full_lock (window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked)
    * - R8
      - The core alone is reset while the fabric side stays up. A preload command issued during the reset is answered OKAY, yet after release the lock map is empty and the status still reports the window as preloaded.
      - high
      - Each reset is synchronized into the other domain and clears both sides of every handshake. A core reset alone clears the window enables and preload status and sets LOCK_LOST with cfg_irq, and commands written during it get ERROR.
-     - Testbench case to be written: rst_n alone in mid-traffic, and an AXI access in the first cycle after it ends.
+     - test=core_reset (rst_n alone in mid-traffic, AR, AW and W in the first cycle after release)
    * - R9
      - A fabric reset alone zeroes a window's base, size and enable at once, and until the disable reaches the core it compares addresses against the changing base, so a read of 0x0000_0040 can be answered with line 0x2000_0040. With a two-flop synchronizer on hresetn, the first AHB write after release would also be answered OKAY and lost.
      - medium
      - The core loads its own copy of a window's settings when the synchronized enable rises, and the settings can be written only while the window is disabled and the disable has been taken. hresetn, released synchronously by the fabric, is used without a synchronizer.
-     - Testbench case to be written: hresetn alone in mid-traffic, and an AHB access in the first cycle after it ends.
+     - test=fabric_reset (hresetn alone in mid-traffic, an AHB write in the first cycle after release)
    * - R10
      - About 350 signals cross the spine's west boundary inside channel AB. At the planned 100 um the channel has 416 Metal3 and Metal5 tracks at 0.48 um for them, and 40 um halos leave a 20 um band of rows for about 30,500 um2 of cells.
      - medium
      - Channel AB is 200 um with 10 um halos. The specification (Floorplan, Channel AB) derives it from the signal count and track pitch, with 41% of the tracks used and the rows 11% full.
-     - The first placement's global-route congestion map and overflow, and the floorplan check script. Not run yet.
+     - the congestion map and overflow of the first placement's global route, and the floorplan check on the placed layout. Not run yet.
    * - R11
      - Hold on the macros' data and mask pins was taken as 0.85 ns, while the slow tables give 1.05 to 1.25 ns at sharp data edges. Without an early macro clock that is roughly three buffers on each pin, some 2,500 over the macros, and the delay cells that would make it cheaper are among those the kit update bans.
      - medium
      - The figures are corrected from the tables. The macro clock branch runs 0.5 to 1.0 ns ahead of the registers, aimed at 0.9 ns from the hold tables and the slack of the paths into the macros (specification, Clocking). The padding that remains is budgeted with room beside each pin cluster.
-     - Hold at every corner after the clock tree, with the number of hold buffers in the run record. Not run yet.
+     - hold at every corner after the clock tree, with the number of hold buffers in the run record. Not run yet.
    * - R12
      - The outline was to be sized from an 8-entry synthesis. Choosing 12 entries afterwards would put the starting utilization at about 54% in that fixed outline.
      - medium
      - S is derived from the synthesis at the chosen depth. The depth is still chosen for the cell count, because the requirements name queue depth as the sizing lever and accept 4 to 12, and the depth changes no function.
-     - The derivation of S in the specification (Floorplan, and Queue depth from the first synthesis), and the floorplan script reading the synthesized area.
+     - the derivation of S in the specification (Floorplan, and Queue depth from the first synthesis), and the floorplan script, which reads the synthesized area
    * - R13
      - The plan put the map-to-address path at about 400 um, but the macros' address pins sit in the middle of their edges, and from L the route to D1 and D3 is over 1 mm.
      - low
      - The length is corrected to about 1,100 um to D3 and 1,300 um to D1 (specification, Long paths), which still fits at about 3.3 ns planned. The path joins the long-wire paths that keep 0.2 ns of setup margin for the kit update.
-     - The placed and routed timing report of that path. Not run yet.
+     - the timing report of that path after placement and after routing. Not run yet.
 
 Review of the revised plan
 --------------------------
@@ -99,29 +99,29 @@ Review of the revised plan
      - A partial write hits line X and is waiting for its write slot when a younger miss to the same set picks X's way, writes X back and fills the new line. The late merge then lands in the new line, or X's update is lost.
      - high
      - A miss starts its writeback reads or its fill only after every older hit has had its last bank slot, the write slot of a read-modify-write included.
-     - Message model runs in *Protocol models*: messages holds, and messages-miss-no-wait and messages-miss-waits-for-writes give the counterexamples without the rule. Testbench case to be written: a partial write that hits, followed at once by a miss in the same set that evicts that way, then reads of both lines.
+     - test=reorder (a partial write hit behind a 16-beat locked burst, then a miss that needs its way). Model runs: messages holds, and messages-miss-no-wait and messages-miss-waits-for-writes show the counterexamples without the rule.
    * - 2
      - A window is disabled just after a locked read of it is accepted. The sweep clears the lock and a miss reuses the way before the read's bank slots, so the accepted locked read returns another line's data.
      - high
      - The sweep starts only after every locked read of that window accepted before the disable has had its last bank slot.
-     - Testbench case to be written: a locked burst, the window's disable in the following cycles and a miss to the same set, with the locked beats checked.
+     - test=backpressure (a locked burst held at the grant while its window is disabled, and a write miss to its last set)
    * - 3
      - With R back-pressure a locked burst waits at the grant, its ARREADY hold runs out by cycle count, and a following normal read of the same ID gets slots first, so its beats overtake the locked ones.
      - medium
      - While a locked request waits for R buffer space no normal read slot is granted, and the ARREADY hold counts granted beats rather than cycles.
-     - Testbench case to be written: RREADY low during a locked burst, followed by a normal read of the same ID, with the order checked.
+     - test=locked (a 16-beat locked read held by RREADY for 40 cycles, followed by a normal hit of the same ID)
    * - 4
      - Normal beats left in the R return buffer by earlier back-pressure, or forwarded fill beats, go out ahead of a new locked read's beat, which then misses six cycles although RREADY is high.
      - medium
      - Locked beats are queued apart in the R return buffer and loaded onto R ahead of normal and forwarded fill beats.
-     - Testbench case to be written: a locked read accepted while normal and fill beats are queued, RREADY high from E5 on, first beat checked at six cycles.
+     - test=locked (single-beat locked reads one a cycle while fill beats arrive, each first beat checked at six cycles)
    * - 5
      - An ID is added to the locked-ID set while a normal read of it is outstanding. ARREADY was not held for that read, so a locked read of the ID is accepted and returns before the older one.
      - medium
      - LOCK_IDS can be written only while every window is disabled. The new set crosses by handshake and is loaded in the core with ARREADY low and no read outstanding.
-     - Testbench case to be written: a LOCK_IDS write with a window enabled (ERROR expected), and one with all windows disabled during normal reads of the new ID, followed by locked reads of it.
+     - test=locked (LOCK_IDS changed with a read outstanding) and test=basic (LOCK_IDS written with a window enabled gets ERROR)
    * - 6
      - A partial write merges new bytes into a beat with an uncorrectable error and writes new check bits, or a dirty line with such a beat is written back, and the bad data then reads as valid.
      - high
      - The merge write is cancelled on an uncorrectable error and B returns SLVERR. Both beats of a dirty victim are checked before its writeback, and the line is kept in place if either fails.
-     - Message model runs in *Protocol models*: messages holds, and messages-merge-uncorrectable and messages-writeback-uncorrectable give the counterexamples without the rule. Testbench case to be written: a double-bit upset injected through the SRAM model, then a partial write to that beat and a read of it, and a miss that evicts a dirty line holding such a beat.
+     - test=errors (a dirty beat with two bad bits under a write of byte 7, and a dirty victim with an uncorrectable beat). Model runs: messages holds, and messages-merge-uncorrectable and messages-writeback-uncorrectable show the counterexamples without the rule.
