@@ -155,8 +155,8 @@ module slc_front
   // The registers take every AR that comes while they are free, and only the
   // valid bits wait for the classification, which keeps its fanout small.
   assign main_free = locked_empties & ~spare_valid;
-  assign locked_into_main = ar_accept & main_free;
-  assign locked_into_spare = ar_accept & ~main_free & ~spare_valid;
+  assign locked_into_main = s_axi_arready & main_free;
+  assign locked_into_spare = s_axi_arready & ~main_free & ~spare_valid;
   assign spare_promote = spare_valid & ~locked_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,7 +173,7 @@ module slc_front
       spare_window <= '0;
     end else begin
       if (locked_into_main) begin
-        locked_valid <= ar_locked;
+        locked_valid <= ar_accept & ar_locked;
         locked_pointer <= s_axi_araddr[11:3];
         locked_remaining <= {1'b0, s_axi_arlen[3:0]} + 5'd1;
         locked_id <= s_axi_arid;
@@ -190,7 +190,7 @@ module slc_front
         locked_remaining <= locked_remaining - 5'd1;
       end
       if (locked_into_spare) begin
-        spare_valid <= ar_locked;
+        spare_valid <= ar_accept & ar_locked;
         spare_pointer <= s_axi_araddr[11:3];
         spare_remaining <= {1'b0, s_axi_arlen[3:0]} + 5'd1;
         spare_id <= s_axi_arid;
@@ -206,7 +206,7 @@ module slc_front
   // after the last grant of the one before. An AR accepted in this cycle is
   // counted as locked, so ARREADY does not wait for the classification.
   always_comb begin
-    if (locked_into_main) begin
+    if (ar_accept & main_free) begin
       locked_beats_after = {1'b0, s_axi_arlen[3:0]} + 5'd1;
     end else if (locked_valid) begin
       locked_beats_after = locked_remaining - {4'h0, locked_advance};
@@ -215,7 +215,7 @@ module slc_front
     end
   end
 
-  assign locked_ok = (locked_beats_after <= 5'd1) & ~locked_into_spare & ~(spare_valid & ~spare_promote);
+  assign locked_ok = (locked_beats_after <= 5'd1) & ~(ar_accept & ~main_free) & ~(spare_valid & ~spare_promote);
 
   // ---------------------------------------------------------------------------
   // NORMAL READ SPLIT
@@ -266,9 +266,9 @@ module slc_front
       read_unsupported <= 1'b0;
       read_length <= '0;
     end else begin
-      // ARREADY rose only with this register free at the edge
-      if (ar_accept) begin
-        read_valid <= ar_normal;
+      // ARREADY rises only with this register free at the edge
+      if (s_axi_arready) begin
+        read_valid <= ar_accept & ar_normal;
         read_pointer <= s_axi_araddr[31:3];
         read_remaining <= ar_supported ? ({1'b0, s_axi_arlen[3:0]} + 5'd1) : 5'd1;
         read_id <= s_axi_arid;
@@ -336,8 +336,8 @@ module slc_front
       aw_stage_id <= '0;
       aw_stage_unsupported <= 1'b0;
     end else begin
-      if (aw_accept) begin
-        aw_stage_valid <= 1'b1;
+      if (s_axi_awready) begin
+        aw_stage_valid <= s_axi_awvalid;
         aw_stage_pointer <= s_axi_awaddr[31:3];
         aw_stage_length <= s_axi_awlen;
         aw_stage_id <= s_axi_awid;
@@ -395,13 +395,13 @@ module slc_front
       line_last <= 1'b0;
       line_unsupported <= 1'b0;
     end else begin
-      if (w_accept) begin
-        line_full <= w_completes;
+      if (s_axi_wready) begin
+        line_full <= s_axi_wvalid & w_completes;
         line_address <= write_pointer[28:1];
         line_id <= write_id;
         line_last <= w_final;
         line_unsupported <= write_unsupported;
-        if (!write_unsupported) begin
+        if (s_axi_wvalid & ~write_unsupported) begin
           line_mask[write_pointer[0]] <= 1'b1;
         end
       end else if (line_push) begin
@@ -411,8 +411,9 @@ module slc_front
     end
   end
 
+  // WREADY is high only with the slot free, so the slot may load without WVALID
   always_ff @(posedge clk) begin
-    if (w_accept & ~write_unsupported) begin
+    if (s_axi_wready & ~write_unsupported) begin
       line_data[write_pointer[0]] <= s_axi_wdata;
       line_strobe[write_pointer[0]] <= s_axi_wstrb;
     end
