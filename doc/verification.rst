@@ -49,11 +49,11 @@ Runs
      - review cases
      - second review
    * - ``test=basic``
-     - register reset values, read and write of every register, every AHB ERROR case (unmapped offsets, HSIZE other than word, settings of an enabled window, LOCK_IDS with a window enabled), writes to read-only registers, back-to-back AHB transfers, read misses and hits with the seven-cycle limit, bursts across lines, full and partial writes, misses with clean and dirty victims, every kind of unsupported request and its place in the normal order, W before AW, then mixed traffic with back-pressure on every channel
+     - register reset values, read and write of every register, every AHB ERROR case (unmapped offsets, HSIZE other than word, settings of an enabled window, LOCK_IDS with a window enabled), writes to read-only registers, back-to-back AHB transfers, read misses and hits with the seven-cycle limit, bursts across lines, full and partial writes, misses with clean and dirty victims, the victim order of the pseudo-LRU, every kind of unsupported request and its place in the normal order, W before AW, then mixed traffic with back-pressure on every channel
      -
      -
    * - ``test=locked``
-     - preload of a 1 KB and a 256 B window, every line read locked, back-to-back locked bursts of one ID and of two IDs, bursts that start before, end after and lie inside a window, writes to window lines seen by later locked reads, window lines read from IDs outside the set, a locked read behind a normal miss of its ID and of another ID, a 16-beat locked read held by RREADY for 40 cycles followed by a normal hit of the same ID, single-beat locked reads one a cycle while fill beats arrive, LOCK_IDS changed with a read outstanding, a window disabled and enabled again under mixed traffic
+     - preload of a 1 KB and a 256 B window, every line read locked, base bits below the window size ignored, back-to-back locked bursts of one ID and of two IDs, bursts that start before, end after and lie inside a window, writes to window lines seen by later locked reads, window lines read from IDs outside the set, a locked read behind a normal miss of its ID and of another ID, a 16-beat locked read held by RREADY for 40 cycles followed by a normal hit of the same ID, single-beat locked reads one a cycle while fill beats arrive, LOCK_IDS changed with a read outstanding, a window disabled and enabled again under mixed traffic
      - R1, R2, R3, R4
      - 3, 4, 5
    * - ``test=backpressure``
@@ -69,7 +69,7 @@ Runs
      - R7
      -
    * - ``test=errors``
-     - correctable and uncorrectable data errors in ways 0, 2 and 3, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, a tag parity error on a dirty line, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, ERR_LOG, ERR_COUNT, IRQ_STATUS and cfg_irq
+     - correctable and uncorrectable data errors in ways 0, 2 and 3, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, a tag parity error on a dirty line, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
      - R6
      - 6
    * - ``test=core_reset``
@@ -122,6 +122,8 @@ Checks
      - at most seven cycles for hits with nothing else in progress, then one beat a cycle
    * - ARREADY
      - no AR taken in the N - 1 cycles after a locked read of N beats, none while RREADY holds back a locked read's beats, none while a normal read of a locked-set ID is outstanding
+   * - victims
+     - the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill, seen through the writebacks of dirty lines (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1)
    * - memory requests
      - a fill only for a line that an outstanding request or a running preload needs, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
    * - stability
