@@ -21,12 +21,17 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
 
 include tools/tools.mk
 
-.PHONY: synth counts floorplan place placed eqcheck early check-floorplan check-floorplan-bad picture ci-flow
+.PHONY: synth counts floorplan place placed congestion eqcheck early check-floorplan check-floorplan-bad picture ci-flow
 
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES)
+# A change of QUEUE_DEPTH on the command line synthesizes again.
+SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
+$(shell mkdir -p $(SYNTH_DIR); echo "QUEUE_DEPTH=$(QUEUE_DEPTH)" | cmp -s - $(SYNTH_SETTINGS) \
+  || echo "QUEUE_DEPTH=$(QUEUE_DEPTH)" > $(SYNTH_SETTINGS))
+
+$(NETLIST): tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES) $(SYNTH_SETTINGS)
 	rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$@,$(SYNTH_DIR)/stages,$(QUEUE_DEPTH),$(SYNTH_DIR)/synth.log)
 	python3 scripts/cell_counts.py $@ > $(SYNTH_DIR)/counts.txt
@@ -71,6 +76,12 @@ $(PLACED_DEF) $(FLOW_NETLIST) &: $(ORFS_RESULTS)/3_place.odb
 	  $(call pnr_script,flow/write_stage.tcl,$(FLOW_DIR)/write_stage.log)
 
 placed: place $(PLACED_DEF)
+
+# Global route of the placed design for its overflow; it leaves the database as it was.
+congestion: $(ORFS_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/trial_route.tcl) > $(FLOW_DIR)/congestion.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/congestion.log; false; }
+	grep -A9 "Final congestion report" $(FLOW_DIR)/congestion.log | tail -8
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \

@@ -1,5 +1,5 @@
-# LAYOUT PICTURE
-# The placed DEF with the kit's views, drawn to a small PNG.
+# LAYOUT PICTURES
+# The placed DEF with the kit's views: the cells without the grid, and the estimated congestion (RUDY).
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
@@ -8,6 +8,5 @@ foreach macro {512x64 512x16 256x48 256x16} {
   read_lef $sram/lef/RM_IHPSG13_1P_${macro}_c2_bm_bist.lef
 }
 read_def build/flow/placed.def
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 2.5 build/flow/placed.png
+save_image -resolution 4.0 -display_option [list {Nets/Power} false] build/flow/placed.png
+save_image -resolution 4.0 -display_option [list {Heat Maps/Estimated Congestion (RUDY)} true] build/flow/rudy.png
