@@ -57,7 +57,7 @@ Runs
      - R1, R2, R3, R4
      - 3, 4, 5
    * - ``test=backpressure``
-     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID
+     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, BREADY held low behind five writes, locked beats passing buffered normal beats, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID
      - R4
      - 2
    * - ``test=reorder``
@@ -65,11 +65,11 @@ Runs
      - R5
      - 1
    * - ``test=full_lock``
-     - lines cached before a preload are locked where they are, four 4 KB windows that lock every way, non-allocating read and write misses, normal hits and writes on locked lines, window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked, a preload over another window's lines that fails
+     - a window disabled during its preload, lines cached before a preload locked where they are, four 4 KB windows that lock every way, non-allocating read and write misses, normal hits and writes on locked lines, window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked, a preload over another window's lines that fails
      - R7
      -
    * - ``test=errors``
-     - correctable and uncorrectable data errors in ways 0, 2 and 3, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, a tag parity error on a dirty line, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
+     - correctable and uncorrectable data errors in ways 0, 2 and 3, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
      - R6
      - 6
    * - ``test=core_reset``
