@@ -196,13 +196,81 @@ The workload run prints these lines, which sign-off turns into figures.
 Results
 -------
 
-On the RTL of the current main branch, in Verilator 5.046 with +period_ns=8.55, all eleven runs pass and take 6.8 s together (0.1 to 1.3 s each). The workload run gives hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7 over 105,541 core cycles. The same runs pass in the four-state simulator. From a random initial state of the design the runs fail, as the section below records.
+The table gives the runs on the RTL of the main branch in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator, and in Verilator from a random initial state of every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - reads and writes checked
+     - core cycles
+     - time (s)
+   * - test=basic
+     - pass
+     - 380 and 149
+     - 23,227
+     - 0.3
+   * - test=locked
+     - pass
+     - 682 and 197
+     - 47,379
+     - 0.6
+   * - test=backpressure
+     - pass
+     - 731 and 293
+     - 58,507
+     - 0.8
+   * - test=reorder
+     - pass
+     - 406 and 305
+     - 51,959
+     - 0.6
+   * - test=full_lock
+     - pass
+     - 694 and 90
+     - 68,205
+     - 0.8
+   * - test=errors
+     - pass
+     - 63 and 11
+     - 9,908
+     - 0.1
+   * - test=core_reset
+     - pass
+     - 64 and 5
+     - 8,750
+     - 0.1
+   * - test=fabric_reset
+     - pass
+     - 331 and 85
+     - 48,881
+     - 0.6
+   * - test=random +seed=1
+     - pass
+     - 1,174 and 614
+     - 137,487
+     - 1.8
+   * - test=random +seed=2
+     - pass
+     - 1,476 and 595
+     - 187,199
+     - 2.2
+   * - test=workload
+     - pass
+     - 1,753 and 478
+     - 135,129
+     - 1.0
+
+The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7. Sign-off's bench check passes all eleven runs in 6.8 s, and its coverage over them is 98.9% of lines and 97.3% of branches.
 
 Open items
 ----------
 
-- From a random initial state (Verilator with ``+verilator+rand+reset+2``, or the four-state simulator's random two-state start of ``slc``), ERR_COUNT reads 0xFFFFFFFF or 0xC7ECFFFF right after both resets, and IRQ_STATUS shows CORRECTED, FILL_ERROR or TAG_PARITY with no error injected. The specification clears the counters on a fabric reset, and no error happened, so these are design failures. Gate-level sign-off runs start from such states.
-- The tag and check-byte bit placement above is an assumption about the design's word layout. A design with another layout still shows the error, but ERR_LOG may name the other way of the pair.
+- Mutants cannot be counted yet. On the RTL as the mutant flow reads it (read_slang and proc), test=locked, test=backpressure and test=reorder fail with no mutant on: a window's second preload fails, and locked reads return SLVERR. A lockstep comparison of ``slc_miss`` alone shows the cause. Its ``map_data`` output, the lock-map entry it writes, differs from the same RTL in Verilator (0x0A7B against 0x0A4B in the first differing cycle, with victim 0 and window 3), so the window number written by ``new_map[4 + 2*victim +: 2]`` is lost in that reading. The RTL has to be written so that both readings agree.
+- The saturation of the ERR_COUNT counters is not reached, since it needs 65,535 errors.
+- The tag and check-byte bit placement above is an assumption about the design's word layout. The ERR_LOG way checks of ways 1 and 3 confirm it for the current RTL.
 - The locked latency is owed only when RREADY was high from the fifth cycle of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
 - Reads accepted while a window is being enabled or disabled are checked for data and order but not for latency.
+- The sequence of a seed is the same from run to run in one simulator, but the two simulators order the testbench's parallel threads differently, so their cycle counts differ slightly.
