@@ -12,8 +12,9 @@ DESIGN_FILES := $(shell test -f design.json && python3 -c "import json; print(' 
 RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(wildcard rtl/*.sv))
 
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+SYNTH_DIR ?= $(BUILD)/synth
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_CONFIG ?= flow/config.mk
 NETLIST := $(SYNTH_DIR)/slc.v
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
@@ -50,7 +51,7 @@ counts: tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES)
 # The stock flow runs in build/flow and starts from this synthesis. The netlist and SDC are handed over as its
 # synthesis results, and -o keeps it from synthesizing again.
 ORFS_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/base
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) SLC_ROOT=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) \
   SLC_NETLIST=$(abspath $(NETLIST)) $(FLOW_TOOL_VARS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 FLOW_NETLIST := $(FLOW_DIR)/placed.v
 PLACED_DEF := $(FLOW_DIR)/placed.def
@@ -84,7 +85,7 @@ congestion: $(ORFS_RESULTS)/3_place.odb
 	grep -A9 "Final congestion report" $(FLOW_DIR)/congestion.log | tail -8
 
 picture: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; false; }
 
 # CHECKS
@@ -94,7 +95,7 @@ early: placed
 	signoff run signoff/slc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/slc.early
 
 check-floorplan: placed
-	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(NETLIST)
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_CONFIG) $(NETLIST)
 
 check-floorplan-bad:
 	! openroad -exit -no_init -python scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk \

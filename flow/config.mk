@@ -3,10 +3,10 @@ export DESIGN_NAME = slc
 export DESIGN_NICKNAME = slc
 export PLATFORM = ihp-sg13g2
 
-SLC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+SLC_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+SLC_ROOT ?= $(abspath $(SLC_FLOW)/..)
 export WORK_HOME ?= $(SLC_ROOT)/build/flow
 export FLOW_VARIANT ?= base
-SLC_FLOW := $(SLC_ROOT)/flow
 SLC_NETLIST ?= $(SLC_ROOT)/build/synth/slc.v
 
 export SYNTH_NETLIST_FILES = $(SLC_NETLIST)

@@ -8,7 +8,8 @@ report_worst_slack -min -digits 3 >> $report
 report_tns -min -digits 3 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $report
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 2 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 utl::info FLW 950 "placed timing: WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns, TNS [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
 
