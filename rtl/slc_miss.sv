@@ -561,8 +561,14 @@ module slc_miss
         end
       end
     end else begin
-      new_map[{2'b00, victim}] = 1'b1;
-      new_map[4 + 2*victim +: 2] = command_window;
+      // Written by constant index, because one Verilog reader narrowed the
+      // variable part-select base and wrote window 0.
+      for (int way = 0; way < 4; way = way + 1) begin
+        if (victim == 2'(way)) begin
+          new_map[way] = 1'b1;
+          new_map[4 + 2*way +: 2] = command_window;
+        end
+      end
     end
     new_map[MAP_PARITY] = ^new_map[11:0];
     new_map[15:13] = 3'b000;
