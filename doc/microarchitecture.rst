@@ -175,7 +175,11 @@ AR side. The front end has two registers behind ARREADY: the locked burst regist
 
 A normal read of an ID in lock_ids holds ARREADY low from its acceptance until its last beat is taken on R. Only one such read can be outstanding, so one flag is enough. reads_idle is high while ids_hold is high, ARREADY is low and no read is outstanding (a counter of accepted reads less last beats taken).
 
+The burst registers load their data fields whenever ARREADY is high, because ARREADY rises only when both are free at the next edge. Only their valid bits wait for the handshake and the classification. ARREADY itself does not wait for the classification either: an AR accepted in this cycle is counted as a locked read of its length, and an AR of an ID in lock_ids as a normal read of a locked ID. Both are pessimistic and can only lower ARREADY for a cycle.
+
 AW and W side. An AW stage of one entry feeds the write split, which takes W beats for the current burst only. Each beat goes into the line buffer at its beat slot. The line is pushed when it is complete: its second beat, the last beat of the burst, or a burst that starts on beat 1. The normal read split has priority at the queue's single push port. WREADY for the next cycle needs a burst in the write split and room in the line buffer, so a full line costs one idle W cycle. An unsupported write takes all its W beats until WLAST, drops them, and pushes one entry that only returns SLVERR on B. W beats are never taken before their AW.
+
+The AW stage and the line buffer also load on their ready registers, so AWVALID and WVALID reach only valid bits and the slot mask.
 
 B side. B events come from the normal path in order. The B register is loaded from a two-entry queue, and the normal path ends the last line of a burst only when that queue has room.
 
@@ -189,6 +193,8 @@ The queue holds QUEUE_DEPTH line requests: line address, beat mask, ID, write fl
 - the tail, where the front end pushes,
 - the issue pointer, the next entry for the tag pipeline,
 - the head, the oldest entry, which the normal path serves and then retires.
+
+Each entry also keeps a flag per beat for strobes that are all set, made at the push. The head is a one-hot register, so the head port is an AND-OR of the entries without a decoder.
 
 Issue is in order. When no entry waits to be issued, the entry being pushed is issued in the same cycle (the bypass). A rewind moves the issue pointer back to an older entry, whose lookup is then repeated. The head port gives every field of the oldest entry, and the hit sequencer and the miss unit read the write data from it, so the data stay in the queue until the line's last slot.
 
@@ -284,7 +290,7 @@ Assertions in the arbiter check that a locked beat with a credit is always grant
 R return buffer
 ---------------
 
-The R register loads whenever it is empty or its beat is taken. Its source, in order of priority, is the head of the locked queue, the locked beat arriving from the bank, the head of the normal queue, the normal beat arriving from the bank or the normal path. A beat that arrives and is not loaded goes into its own queue. A locked beat therefore reaches R ahead of every buffered normal beat and forwarded fill beat, and leaves at E6 whenever the R register is free at E5.
+The R register loads whenever it is empty or its beat is taken. Its source, in order of priority, is the head of the locked queue, the locked beat arriving from the bank, the head of the normal queue, the normal beat arriving from the bank or the normal path. A beat that arrives and is not loaded goes into its own queue. The free entry at each queue's write pointer takes every arriving beat of its kind, and only the pointers depend on RREADY, which keeps RREADY off the data enables. A locked beat therefore reaches R ahead of every buffered normal beat and forwarded fill beat, and leaves at E6 whenever the R register is free at E5.
 
 Errors
 ------
@@ -313,6 +319,16 @@ Errors
      - {beat, way, set}
 
 err_corrected pulses for every corrected beat that is read, whatever its target. The events are registered once before they reach the configuration unit.
+
+Timing notes
+------------
+
+The figures in this section come from a trial synthesis of the whole block with the project's synthesis script at the slow corner, before placement, and are estimates.
+
+- Every SRAM output goes straight into its read register. The tag compare, the way find, the way select with SEC-DED, and the victim checks all start from read registers.
+- The acceptance-cycle logic is one masked compare of 24 bits, a 10-bit add and a 5-bit masked compare for each window, and a 16:1 select of lock_ids. Its result drives only a few valid bits, the lock-ID flag and a delayed count, which met the 3.9 ns after the AXI input delay in the trial synthesis.
+- The grant cycle drives the address, enables and write data of six bank macros. Its request comes from the hit queue, the queue's one-hot head and the credit counts, all registers. The trial synthesis missed this path by 0.6 ns, of which most was the unbuffered fanout of the enables to the macro pins, which the placement's repair buffers. It is one of the long-wire paths of the floorplan.
+- The path from the SEC-DED decoder into the R register is the longest in the bank: the way select, the syndrome, the correction and the R source select.
 
 Rules from the second review
 ----------------------------
