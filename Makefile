@@ -88,6 +88,10 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; false; }
 
+# The committed picture of the placement, in 16 colours.
+runs/placed.png: picture
+	convert $(FLOW_DIR)/placed.png -colors 16 $@
+
 # CHECKS
 eqcheck: placed equivalence
 

@@ -1,0 +1,33 @@
+Runs
+====
+
+runs.csv holds one line for each layout run that decided something, and each has a record beside it. Every run
+here stops after detailed placement, so the clocks are ideal and nothing is routed. WNS and TNS are setup at the
+slow corner with 5% OCV and the setup uncertainty, and clk_wns_ns is the clk group alone. Hold is the worst hold
+slack at the fast corner, before any hold repair. Overflow counts the gcell edges over capacity in a trial global
+route of the placed design (``make congestion``). Cell area and cells are the standard cells of the placed netlist.
+
+The runs used the RTL as committed at the run's commit, unpacked into the build folder, so that edits in progress
+elsewhere in the checkout did not enter them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changed
+     - record
+   * - place-1
+     - first placement of the RTL, no timing repair
+     - place-1.rst
+   * - place-2
+     - setup repair after detailed placement
+     - place-2.rst
+   * - place-3
+     - soft blockage in channel AB at the spine's west side (the flow as committed)
+     - place-3.rst
+   * - place-4
+     - place-3 at QUEUE_DEPTH = 12, with the cell counts at 4, 8 and 12
+     - place-4.rst
+
+placed.png shows the cells of place-3, with the macros, the pins and no grid. It is drawn by ``make picture`` and
+reduced to 16 colours by ``make runs/placed.png``.
