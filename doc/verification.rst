@@ -125,7 +125,7 @@ Checks
    * - victims
      - the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill, seen through the writebacks of dirty lines (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1)
    * - memory requests
-     - a fill only for a line that an outstanding request or a running preload needs, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
+     - a fill only for a line that an outstanding request or a running preload needs, a victim's writeback followed by the fill of its own set, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
    * - stability
      - R, B, memory request and writeback beat unchanged while stalled, mem_wdata_last on the second beat only
    * - resets
@@ -262,7 +262,7 @@ The table gives the runs on the RTL of the main branch in Verilator 5.046 with +
      - 135,129
      - 1.0
 
-The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7. Sign-off's bench check passes all eleven runs in 6.8 s, and its coverage over them is 98.9% of lines and 97.3% of branches.
+The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7. Sign-off's bench check passes all eleven runs in 6.4 s, and its coverage over them is 98.9% of lines and 97.3% of branches. Its gate-level check passes all eleven runs on the synthesized netlist from three random starts and from all ones. The final netlist did not exist yet, so that half of the gate-level check was not run.
 
 Open items
 ----------
