@@ -40,3 +40,57 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# CROSSINGS
+# Every crossing between clk and hclk is bounded to 8.55 ns in the SDC. The handshakes cross as single-bit levels,
+# and the words behind them are held while the other side loads them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_core.core_ready_level", "u_cfg.u_core.ids_acknowledge", "u_cfg.u_core.snapshot_acknowledge", "u_cfg.u_regs.ids_request", "u_cfg.u_regs.snapshot_request", "u_cfg.u_regs.window_enable"]
+reason = "request, acknowledge, window enable and core ready levels, each into its own two-flop slc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_core.snapshot_state", "u_cfg.u_core.snapshot_enable", "u_cfg.u_core.snapshot_events", "u_cfg.u_core.snapshot_corrected", "u_cfg.u_core.snapshot_logged", "u_cfg.u_core.snapshot_log_valid", "u_cfg.u_core.snapshot_log_kind", "u_cfg.u_core.snapshot_log_where"]
+reason = "the core holds its status snapshot from the acknowledge on, and the fabric loads it only when the synchronized acknowledge matches its request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_regs.ids_value"]
+reason = "LOCK_IDS is held while its request is open, and the core loads it when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.u_regs.g_window[*].held_base", "u_cfg.u_regs.g_window[*].held_size"]
+reason = "a window's base and size are writable only while it is disabled, and the core copies them when the synchronized enable rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.released"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_sync.released"]
+reason = "the core reset enters the fabric domain through its own reset synchronizer u_cfg.u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_cfg.u_fabric_reset_sync.meta", "u_cfg.u_fabric_reset_sync.released"]
+reason = "hresetn enters the core domain through the reset synchronizer u_cfg.u_fabric_reset_sync"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_araddr[2]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "ahb_htrans[0]"]
+reason = "AXI address bits 2 to 0 are ignored, as the write strobes select the bytes, and the AHB slave takes SEQ like NONSEQ"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so bit 0 of BRESP and RRESP is always 0"
