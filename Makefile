@@ -68,6 +68,7 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: constraints/slc_func.sdc
 
 floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
+	$(MAKE) $(ORFS_RESULTS)/2_floorplan.def
 
 place: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) place
@@ -76,7 +77,11 @@ $(PLACED_DEF) $(FLOW_NETLIST) &: $(ORFS_RESULTS)/3_place.odb
 	STAGE_ODB=$< STAGE_DEF=$(PLACED_DEF) STAGE_NETLIST=$(FLOW_NETLIST) \
 	  $(call pnr_script,flow/write_stage.tcl,$(FLOW_DIR)/write_stage.log)
 
+$(ORFS_RESULTS)/2_floorplan.def: $(ORFS_RESULTS)/2_floorplan.odb
+	STAGE_ODB=$< STAGE_DEF=$@ $(call pnr_script,flow/write_stage.tcl,$(FLOW_DIR)/write_floorplan.log)
+
 placed: place $(PLACED_DEF)
+	$(MAKE) $(ORFS_RESULTS)/2_floorplan.def
 
 # Global route of the placed design for its overflow; it leaves the database as it was.
 congestion: $(ORFS_RESULTS)/3_place.odb

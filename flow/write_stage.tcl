@@ -1,5 +1,8 @@
 # STAGE EXPORT
-# The placed database goes out as DEF for sign-off and the pictures, and as Verilog for the equivalence check.
+# A stage's database goes out as DEF for sign-off, the checks and the pictures, and the placed one also as Verilog
+# for the equivalence check.
 read_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
-write_verilog $::env(STAGE_NETLIST)
+if {[info exists ::env(STAGE_NETLIST)]} {
+  write_verilog $::env(STAGE_NETLIST)
+}
