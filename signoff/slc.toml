@@ -94,3 +94,8 @@ reason = "AXI address bits 2 to 0 are ignored, as the write strobes select the b
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the block answers OKAY or SLVERR only, so bit 0 of BRESP and RRESP is always 0"
+
+# DECKS
+# The block has over 10,000 cells, so the kit's extra DRC rules are left out, as at a release; the main rules run.
+[decks]
+extra_rules = false
