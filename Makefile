@@ -22,7 +22,8 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
 
 include tools/tools.mk
 
-.PHONY: synth counts floorplan place placed congestion eqcheck early check-floorplan check-floorplan-bad picture ci-flow
+.PHONY: synth counts floorplan place placed congestion eqcheck early check-floorplan check-floorplan-bad \
+  check-supplies-bad picture ci-flow
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -113,4 +114,10 @@ check-floorplan-bad:
 	grep -q "CHECK FLOORPLAN FAIL" $(BUILD)/check_floorplan_bad.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.def, as it must"
 
-ci-flow: synth placed equivalence early check-floorplan check-floorplan-bad
+# The supply check of the flow must stop on a floorplan with a macro supply pin off its net.
+check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
+	! FLOORPLAN_DEF=$< openroad -exit -no_init tests/cases/unconnected_supply.tcl > $(BUILD)/check_supplies_bad.log 2>&1
+	grep -q "supply pins are on no net" $(BUILD)/check_supplies_bad.log
+	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
+
+ci-flow: synth placed equivalence early check-floorplan check-floorplan-bad check-supplies-bad
