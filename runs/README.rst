@@ -28,6 +28,9 @@ elsewhere in the checkout did not enter them.
    * - place-4
      - place-3 at QUEUE_DEPTH = 12, with the cell counts at 4, 8 and 12
      - place-4.rst
+   * - place-5
+     - place-3 with the synthesis buffers removed at the floorplan (rejected)
+     - place-5.rst
 
 placed.png shows the cells of place-3, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``.
