@@ -26,7 +26,6 @@ with that one setting, on the same netlist.
      - 25,225
 
 Setup gained 0.1 ns, but the trial route overflowed on 754 gcell edges, 393 of them on Metal2 and 277 on Metal3,
-with the tightest area at (878, 360) um in the spine at channel AB. Without its buffers the netlist went into
-global placement with nets of high fanout, which the placer spread along the spine and the channel, and the repair
-after placement did not pull them back. We keep the stock sizing at the floorplan. Its delay cells on hold paths
+with the tightest area at (878, 360) um in the spine at channel AB, where place-2 had its overflow too. We did not
+trace the cause further, since the change bought little setup. We keep the stock sizing at the floorplan. Its delay cells on hold paths
 are few, and the hold repair after the clock tree and the kit update's ECO replace them in any case.
