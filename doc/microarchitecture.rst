@@ -115,7 +115,7 @@ Locked read
    * - 6
      - The beat is taken at E6 when RREADY is high.
 
-A read is locked when its ID is in lock_ids, the request is supported (AxLEN up to 15, AxSIZE 3, INCR), and the first and the last beat lie in one window with win_active set. A window of size code s covers address bits 7+s:0, so the base compare masks the low s bits of address bits 31:8, and the last beat address is bits 11:3 plus AxLEN. The burst stays inside the window when the sum carries no further than bit 7+s, which is a compare of sum bits 9:5 against the first beat's bits 12:8 above s. This is one 24-bit masked compare, a 10-bit add and a 5-bit masked compare for each window, about the depth that 3.9 ns allows.
+A read is locked when its ID is in lock_ids, the request is supported (AxLEN up to 15, AxSIZE 3, INCR), and the first and the last beat lie in one window with win_active set. A window of size code s covers address bits 7+s:0, so the base compare masks the low s bits of address bits 31:8. The burst stays inside the window when address bits 11:3 plus AxLEN carry no further than bit 7+s. Instead of the add, we use the fact that a window of size code s holds 32 << s beats: unless address bits 7+s:7 are all ones, at least 16 beats are left in the window, and otherwise 16 minus address bits 6:3 are left. So the test is a 24-bit masked compare and a 5-bit masked all-ones test for each window, and one 4-bit compare of AxLEN against the inverted address bits 6:3, about the depth that 3.9 ns allows. This form gives the same answer as adding AxLEN to address bits 11:3 for every start, length and size (checked by an exhaustive simulation during bring-up).
 
 The locked burst register hands one beat a cycle to the lock map, which holds two stages: the beat whose entry is being read, and the beat at the grant with its entry in the read register. Every beat of a burst reads the lock map again, because a burst of up to 16 beats spans up to nine sets.
 
@@ -326,8 +326,9 @@ Timing notes
 The figures in this section come from a trial synthesis of the whole block with the project's synthesis script at the slow corner, before placement, and are estimates.
 
 - Every SRAM output goes straight into its read register. The tag compare, the way find, the way select with SEC-DED, and the victim checks all start from read registers.
-- The acceptance-cycle logic is one masked compare of 24 bits, a 10-bit add and a 5-bit masked compare for each window, and a 16:1 select of lock_ids. Its result drives only a few valid bits, the lock-ID flag and a delayed count, which met the 3.9 ns after the AXI input delay in the trial synthesis.
-- The grant cycle drives the address, enables and write data of six bank macros. Its request comes from the hit queue, the queue's one-hot head and the credit counts, all registers. The trial synthesis missed this path by 0.6 ns, of which most was the unbuffered fanout of the enables to the macro pins, which the placement's repair buffers. It is one of the long-wire paths of the floorplan.
+- The acceptance-cycle logic is one masked compare of 24 bits and one 5-bit all-ones test for each window, a 4-bit compare shared by all windows, and a 16:1 select of lock_ids. Its result drives only a few valid bits, the lock-ID flag and a delayed count. A first form with a 10-bit add missed the clock by 0.47 ns in the trial synthesis, and the form as built has positive slack there.
+- The grant cycle drives the address, enables and write data of six bank macros. Its request comes from the hit queue, the queue's one-hot head and the credit counts, all registers. The trial synthesis gives it 0.23 ns of slack before placement, and it is one of the long-wire paths of the floorplan.
+- The tightest core path in the trial synthesis (0.09 ns) runs from the tag read registers through the compare and the rewind into the queue's count of waiting entries.
 - The path from the SEC-DED decoder into the R register is the longest in the bank: the way select, the syndrome, the correction and the R source select.
 
 Rules from the second review

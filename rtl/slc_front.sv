@@ -88,7 +88,6 @@ module slc_front
   // ---------------------------------------------------------------------------
   logic        ar_accept;
   logic        ar_supported;
-  logic [9:0]  ar_end;
   logic [3:0]  ar_in_window;
   logic        ar_locked;
   logic [1:0]  ar_window;
@@ -98,20 +97,25 @@ module slc_front
 
   assign ar_accept = s_axi_arvalid & s_axi_arready;
   assign ar_supported = (s_axi_arlen[7:4] == 4'h0) & (s_axi_arsize == 3'd3) & (s_axi_arburst == 2'b01);
-  assign ar_end = {1'b0, s_axi_araddr[11:3]} + {6'h00, s_axi_arlen[3:0]};
 
   // Windows are aligned powers of two, so the burst lies in window w when the
-  // first beat matches its base above the size and the last beat carries no
-  // further than the size.
+  // first beat matches its base above the size and the beats of the burst
+  // fit in what is left of the window. A window of size code s holds 32 << s
+  // beats. Unless address bits 7+s:7 are all ones, at least 16 beats are left,
+  // and otherwise 16 - address bits 6:3, so one 4-bit compare serves every size.
+  logic last_sixteen_fit;
+
+  assign last_sixteen_fit = (~s_axi_araddr[6:3] >= s_axi_arlen[3:0]);
+
   always_comb begin
     for (int window = 0; window < 4; window = window + 1) begin
       logic [23:0] base_mask;
-      logic [4:0]  end_mask;
+      logic [4:0]  top_mask;
       base_mask = ~((24'h1 << win_size[window]) - 24'h1);
-      end_mask = ~((5'h1 << win_size[window]) - 5'h1);
+      top_mask = (5'h2 << win_size[window]) - 5'h1;
       ar_in_window[window] = win_active[window]
                            & (((s_axi_araddr[31:8] ^ win_base[window]) & base_mask) == 24'h0)
-                           & (((ar_end[9:5] ^ {1'b0, s_axi_araddr[11:8]}) & end_mask) == 5'h00);
+                           & (((s_axi_araddr[11:7] & top_mask) != top_mask) | last_sixteen_fit);
     end
   end
 
