@@ -22,7 +22,7 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
 
 include tools/tools.mk
 
-.PHONY: synth counts floorplan place placed congestion eqcheck early check-floorplan check-floorplan-bad \
+.PHONY: synth counts floorplan place placed congestion equiv early check-floorplan check-floorplan-bad \
   check-supplies-bad picture ci-flow
 
 # SYNTHESIS
@@ -99,7 +99,7 @@ runs/placed.png: picture
 	convert $(FLOW_DIR)/placed.png -colors 16 $@
 
 # CHECKS
-eqcheck: placed equivalence
+equiv: placed equivalence
 
 early: placed
 	signoff run signoff/slc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/slc.early
