@@ -16,7 +16,7 @@ Units and files
    * - top
      - rtl/slc.sv
      - instances, the core reset synchronizer, error events by kind, scan outputs tied low
-   * - shared constants
+   * - package
      - rtl/slc_pkg.sv
      - tag and lock-map layouts, response codes, the Hsiao check matrix
    * - front end
@@ -326,13 +326,15 @@ Timing notes
 The figures in this section come from a trial synthesis of the whole block with the project's synthesis script at the slow corner, before placement, and are estimates.
 
 - Every SRAM output goes straight into its read register. The tag compare, the way find, the way select with SEC-DED, and the victim checks all start from read registers.
-- The acceptance-cycle logic is one masked compare of 24 bits and one 5-bit all-ones test for each window, a 4-bit compare shared by all windows, and a 16:1 select of lock_ids. Its result drives only a few valid bits, the lock-ID flag and a delayed count. A first form with a 10-bit add missed the clock by 0.47 ns in the trial synthesis, and the form as built has positive slack there.
+- The acceptance-cycle logic is one masked compare of 24 bits and one 5-bit all-ones test for each window, one 4-bit compare for all windows, and a 16:1 select of lock_ids. Its result drives only a few valid bits, the lock-ID flag and a delayed count. A first form with a 10-bit add missed the clock by 0.47 ns in the trial synthesis, and the form as built has positive slack there.
 - The grant cycle drives the address, enables and write data of six bank macros. Its request comes from the hit queue, the queue's one-hot head and the credit counts, all registers. The trial synthesis gives it 0.23 ns of slack before placement, and it is one of the long-wire paths of the floorplan.
 - The tightest core path in the trial synthesis (0.09 ns) runs from the tag read registers through the compare and the rewind into the queue's count of waiting entries.
 - The path from the SEC-DED decoder into the R register is the longest in the bank: the way select, the syndrome, the correction and the R source select.
 
-Rules from the second review
-----------------------------
+Rules from the review of the revised plan
+-----------------------------------------
+
+*Design review of slc*, section Review of the revised plan, lists six findings. Each holds in the units as follows, numbered as there.
 
 #. A miss is a hit-queue entry and starts only at its head, so every older hit has had its last slot, the write slot of a read-modify-write included. A read hit waiting for an R credit is still at the head, so no fill of its way can start.
 #. win_locked_busy covers every locked read from its acceptance to its last grant, and the configuration unit starts the sweep only when it is low.

@@ -1,4 +1,4 @@
-// Shared constants and check-code helpers of the slc core.
+// Constants and check-code functions of the slc core.
 package slc_pkg;
 
   // TAG ENTRY LAYOUT (24 BITS A WAY)
