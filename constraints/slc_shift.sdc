@@ -28,8 +28,7 @@ set core_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bid* s_axi_bresp* 
   s_axi_rid* s_axi_rdata* s_axi_rresp* s_axi_rlast s_axi_rvalid
   mem_req_addr* mem_req_write mem_req_valid mem_wdata[*] mem_wdata_last mem_wdata_valid mem_fill_ready
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn
-  scan_in[8]}]
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[8]}]
 set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp cfg_irq scan_out[8]}]
 
 # PORT BUDGETS
@@ -47,13 +46,20 @@ set_input_delay {*}$fabric -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
-# CORE RESET
-# With test_mode high rst_n clears every core register straight from its port and has no clock. The bypass is
-# bounded to one core period, as in functional use.
-set_max_delay 8.55 -ignore_clock_latency -from [get_ports rst_n]
+# RESETS
+# With test_mode high both resets clear their registers straight from the ports, and the tester holds them still
+# while it shifts. Both are taken as asynchronous here, hresetn too, and each path from them is bounded to one core
+# period, as rst_n is in functional use.
+set_max_delay 8.55 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # The bound above replaces the hold check of an asynchronous input.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CROSSINGS
-# The tester drives clk and hclk in phase at the same period, so paths between them are timed as synchronous. In
-# shift they are the reset bypasses of the other domain's reset synchronizer; the chains never cross.
+# The tester runs clk and hclk from separate sources, so paths between them are bounded as in functional use.
+set_max_delay 8.55 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Same bound from the fabric side.
+set_max_delay 8.55 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# A hold check between unrelated tester clocks has no meaning; the bounds above stay.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Same for the paths from the fabric side.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
