@@ -31,6 +31,9 @@ elsewhere in the checkout did not enter them.
    * - place-5
      - place-3 with the synthesis buffers removed at the floorplan (rejected)
      - place-5.rst
+   * - place-6
+     - place-3 with timing-driven global placement (rejected)
+     - place-6.rst
 
 placed.png shows the cells of place-3, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``.
