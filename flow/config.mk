@@ -43,7 +43,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 # Timing-driven placement stays off, as the scan flows on this kit run. Turned on it gained 0.1 ns of setup and
-# raised trial-route overflow from 15 to 79 edges (runs/place-6.rst), and setup is repaired after placement anyway.
+# raised trial-route overflow from 15 to 79 edges (run place-6), and setup is repaired after placement anyway.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
