@@ -7,19 +7,15 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }] \
+    x0 y0 x1 y1
   set region [list \
-    [expr {max([$box xMin], [$core xMin]) / double($dbu) - $halo}] \
-    [expr {max([$box yMin], [$core yMin]) / double($dbu) - $halo}] \
-    [expr {[$box xMax] / double($dbu) + $halo}] \
-    [expr {[$box yMax] / double($dbu) + $halo}]]
-  set region [list \
-    [expr {max([lindex $region 0], [$core xMin] / double($dbu))}] \
-    [expr {max([lindex $region 1], [$core yMin] / double($dbu))}] \
-    [expr {min([lindex $region 2], [$core xMax] / double($dbu))}] \
-    [expr {min([lindex $region 3], [$core yMax] / double($dbu))}]]
+    [expr {max($x0 - $halo, [lindex $core_box 0])}] [expr {max($y0 - $halo, [lindex $core_box 1])}] \
+    [expr {min($x1 + $halo, [lindex $core_box 2])}] [expr {min($y1 + $halo, [lindex $core_box 3])}]]
   create_blockage -region $region -inst [$inst getName]
 }
 

@@ -19,7 +19,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # MACRO GRID
 # Each SRAM has its supply pins upright on Metal4 over its whole height. Metal5 straps cross them at a pitch that
-# leaves 85% of the Metal5 tracks free for signals across the macro, and join TopMetal1 above.
+# leaves about 80% of the Metal5 tracks free for signals across the macro, and join TopMetal1 above.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo 1.0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 1.80 -pitch 25.20 -offset 6.30 -spacing 1.80
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -425,14 +425,31 @@ def check_settings(check, settings, folder):
     check.expect(re.search(r"-pins\s+TopMetal1\b", grid) is not None, "settings: the grid's pins are not on TopMetal1")
 
 
-def check_wiring(check, block):
+def check_wiring(check, block, roles):
+    straps = []
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
         for swire in net.getSWires():
             for wire in swire.getWires():
-                layer = wire.getTechLayer().getName() if wire.getTechLayer() else None
+                if wire.isVia():
+                    continue
+                layer = wire.getTechLayer().getName()
                 check.expect(layer != "TopMetal2", f"grid: {net.getName()} has wires on TopMetal2")
+                if layer == "Metal5":
+                    straps.append((wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax()))
+    spacing = round(0.21 * block.getDbUnitsPerMicron())
+    for role, inst in sorted(roles.items()):
+        box = inst.getBBox()
+        width = box.xMax() - box.xMin()
+        over = [(y0, y1) for x0, y0, x1, y1 in straps
+                if min(x1, box.xMax()) - max(x0, box.xMin()) >= 0.9 * width and y0 < box.yMax() and y1 > box.yMin()]
+        taken = sum(min(y1, box.yMax()) - max(y0, box.yMin()) + 2 * spacing for y0, y1 in over)
+        free = 1 - taken / (box.yMax() - box.yMin())
+        check.expect(over, f"grid: no Metal5 strap crosses {role}")
+        check.expect(free >= 0.5, f"grid: Metal5 straps leave {100 * free:.0f}% of the tracks over {role} free")
+        if role == "D0":
+            check.note(f"grid: {len(over)} Metal5 straps cross D0 and leave {100 * free:.0f}% of its tracks free")
 
 
 def main():
@@ -454,7 +471,7 @@ def main():
         check_keepouts(check, block, dbu, roles)
         check_pins(check, block, dbu, width, height, roles)
         check_chains(check, block)
-        check_wiring(check, block)
+        check_wiring(check, block, roles)
     except Exception as error:
         check.failures.append(f"could not finish: {type(error).__name__}: {error}")
     for line in check.notes:
