@@ -12,6 +12,8 @@ DESIGN_FILES := $(shell test -f design.json && python3 -c "import json; print(' 
 RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(wildcard rtl/*.sv))
 
 BUILD := build
+# Every step runs on 8 threads, so that a run repeats and leaves the machine's other cores free.
+THREADS := 8
 SYNTH_DIR ?= $(BUILD)/synth
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_CONFIG ?= flow/config.mk
@@ -102,7 +104,7 @@ runs/placed.png: picture
 equiv: placed equivalence
 
 early: placed
-	signoff run signoff/slc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/slc.early
+	signoff run signoff/slc.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/slc.early
 
 check-floorplan: placed
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_CONFIG) $(NETLIST)
