@@ -2,7 +2,7 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
-TOOL_THREADS := 8
+TOOL_THREADS := $(THREADS)
 
 # SYNTHESIS
 # $(call synthesize,netlist,stages folder,QUEUE_DEPTH,log)
