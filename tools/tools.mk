@@ -18,20 +18,17 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 
 # EQUIVALENCE
 # The reference is the RTL as read, without the scan outputs; the candidate is the last netlist of the flow with
-# its scan outputs taken off. The checker refuses links and inputs in its own folder, so it runs in the real
-# build folder with the inputs one level below.
-EQUIV_DIR = $(realpath $(BUILD))/eqcheck
-EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+# its scan outputs taken off.
+EQUIV_DIR = $(BUILD)/eqcheck
 
 equivalence: $(FLOW_NETLIST) $(NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_EXE) ref --top slc $(if $(filter-out default,$(QUEUE_DEPTH)),-G QUEUE_DEPTH=$(QUEUE_DEPTH)) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --threads $(TOOL_THREADS) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/ref.log; false; }
-	python3 scripts/remove_ports.py $(FLOW_NETLIST) $(EQUIV_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'"'"'$(lib)'"'"',)|; s|,\]|]|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
-	  tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_EXE) --config job.yaml > check.log 2>&1; status=$$?; tail -5 check.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+	tools/equivalence.sh $(FLOW_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(QUEUE_DEPTH) $(TOOL_THREADS) $(RTL_FILES)
+
+# A copy of the netlist with one gate changed must fail the proof.
+equivalence-bad: $(FLOW_NETLIST) $(NETLIST)
+	mkdir -p $(BUILD)/eqcheck_bad
+	python3 tests/cases/swap_gate.py $(FLOW_NETLIST) $(BUILD)/eqcheck_bad/changed.v
+	! tools/equivalence.sh $(BUILD)/eqcheck_bad/changed.v $(BUILD)/eqcheck_bad/run $(SYNTH_DIR)/stages $(QUEUE_DEPTH) \
+	  $(TOOL_THREADS) $(RTL_FILES) > $(BUILD)/eqcheck_bad/check.log 2>&1
+	grep -q "NOT-EQUIVALENT" $(BUILD)/eqcheck_bad/check.log
+	@echo "the equivalence check fails on a netlist with one gate changed, as it must"
