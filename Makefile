@@ -122,4 +122,4 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	grep -q "supply pins are on no net" $(BUILD)/check_supplies_bad.log
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
-ci-flow: synth placed equivalence early check-floorplan check-floorplan-bad check-supplies-bad
+ci-flow: synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad check-supplies-bad
