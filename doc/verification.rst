@@ -282,7 +282,7 @@ Sign-off's function checks over the eleven runs gave these results.
    * - gate-level, final netlist
      - not run, as the routed design does not exist yet
 
-The two control survivors are a lost reset of ``response_error`` in the miss unit, which its idle state clears before any use, and an inverted condition in the victim-read wait that changes only ``wdata_sent`` in a cycle the pipeline's timing does not reach. Neither changes an output in the runs, and no test was found that separates them.
+The two control survivors are a lost reset of ``response_error`` in the miss unit, which its idle state clears before any use, and an inverted condition in the victim-read wait that changes only ``wdata_sent`` in a cycle the pipeline's timing does not reach. Neither is aimed at by a test yet.
 
 Open items
 ----------
