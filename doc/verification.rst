@@ -35,7 +35,7 @@ With Verilator, from the repository root::
    verilator --binary --timing --top slc_tb -Mdir build/tb/vl <RTL files> -f tb/slc_tb.f
    build/tb/vl/Vslc_tb +test=locked +period_ns=8.55
 
-The same file lists also run in the four-state simulator. The kit's clock-gating cell needs its simulation model in both. Two extra plusargs help with debugging: ``+seed=N`` and ``+trace_line=ADDRESS``, which prints every request, beat, fill and writeback that touches one line.
+The same file lists also run in the four-state simulator. The kit's clock-gating cell needs its simulation model in both. Two plusargs help with debugging. ``+trace_line=ADDRESS`` prints every request, beat, fill and writeback that touches one line, and ``+trace_windows`` prints every window command and WIN_STATUS value.
 
 Runs
 ----
@@ -49,7 +49,7 @@ Runs
      - review cases
      - second review
    * - ``test=basic``
-     - the victim order of the pseudo-LRU in 16 empty sets 17 apart, register reset values, read and write of every register, every AHB ERROR case (unmapped offsets, HSIZE other than word, settings of an enabled window, LOCK_IDS with a window enabled), writes to read-only registers, back-to-back AHB transfers, read misses and hits with the seven-cycle limit, bursts across lines, full and partial writes, misses with clean and dirty victims, every kind of unsupported request and its place in the normal order, W before AW, then mixed traffic with back-pressure on every channel
+     - the victim order of the pseudo-LRU in 16 empty sets 17 apart, register reset values, read and write of every register, every AHB ERROR case (unmapped offsets, HSIZE other than word, settings of an enabled window, LOCK_IDS with a window enabled), a WIN_SIZE code above 4 dropped with OKAY, writes to read-only registers, back-to-back AHB transfers, read misses and hits with the seven-cycle limit, bursts across lines, full and partial writes, misses with clean and dirty victims, every kind of unsupported request and its place in the normal order, W before AW, then mixed traffic with back-pressure on every channel
      -
      -
    * - ``test=locked``
