@@ -19,6 +19,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SLC_SCAN_FREE)]} {
   # Functional use holds scan_en low: every flop takes D and every clock gate follows its enable.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Both signed-off modes hold scan_en still, so neither times its own paths. In the flow they would ask a 4 ns
+  # tree across the die; its buffer tree is built for fanout and slew alone.
+  set_false_path -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
