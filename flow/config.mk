@@ -32,7 +32,7 @@ export CORNERS = slow fast
 export PRE_FLOORPLAN_TCL = $(SLC_FLOW)/floorplan.tcl
 export MAKE_TRACKS = $(SLC_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(SLC_FLOW)/routing_layers.tcl
-export POST_FLOORPLAN_TCL = $(SLC_FLOW)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(SLC_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLC_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(SLC_FLOW)/keepouts.tcl
@@ -55,7 +55,7 @@ export SKIP_REPORT_METRICS = 1
 # STAGE INPUTS
 # The stock rules know only their own scripts, so a changed hook restarts its stage here.
 SLC_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/floorplan.tcl $(SLC_FLOW)/scan_swap.tcl $(SLC_FLOW)/tracks.tcl $(SLC_FLOW)/routing_layers.tcl
+$(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/floorplan.tcl $(SLC_FLOW)/post_floorplan.tcl $(SLC_FLOW)/scan_swap.tcl $(SLC_FLOW)/tracks.tcl $(SLC_FLOW)/routing_layers.tcl
 $(SLC_RESULTS)/2_3_floorplan_tapcell.odb: $(SLC_FLOW)/keepouts.tcl
 $(SLC_RESULTS)/2_4_floorplan_pdn.odb: $(SLC_FLOW)/supplies.tcl
 $(SLC_RESULTS)/3_1_place_gp_skip_io.odb: $(SLC_FLOW)/scan_stitch.tcl
