@@ -9,6 +9,7 @@ UTILIZATION = 0.52
 HALO_UM = 10.0
 CHANNEL_AB_UM = 200.0
 TAG_CHANNEL_UM = 100.0
+READ_REGISTER_UM = 100.0
 CORE_CHAINS = 8
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -216,6 +217,33 @@ def check_keepouts(check, block, dbu, roles):
                 crowded.setdefault(role, []).append(inst.getName())
     for role, names in sorted(crowded.items()):
         check.expect(False, f"keep-outs: {len(names)} cells within {HALO_UM} um of {role}, such as {names[0]}")
+
+
+def check_read_registers(check, block, dbu, roles):
+    far, odd = {}, {}
+    for role, inst in sorted(roles.items()):
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("A_DOUT") or iterm.getNet() is None:
+                continue
+            pins, _ = loads(iterm.getNet())
+            if not pins:
+                continue
+            registers = [pin for pin, _ in pins if pin.getMTerm().getName() == "D"
+                         and SCAN_FLOP.match(pin.getInst().getMaster().getName())]
+            if len(registers) != 1 or len(pins) != 1:
+                odd.setdefault(role, []).append(iterm.getMTerm().getName())
+                continue
+            box, pin = registers[0].getInst().getBBox(), iterm.getBBox()
+            distance = (abs(box.xMin() + box.xMax() - pin.xMin() - pin.xMax())
+                        + abs(box.yMin() + box.yMax() - pin.yMin() - pin.yMax())) / 2 / dbu
+            if distance > READ_REGISTER_UM:
+                far.setdefault(role, []).append(distance)
+    for role, names in sorted(odd.items()):
+        check.expect(False, f"read registers: {len(names)} outputs of {role} feed more than one register input, "
+                            f"such as {names[0]}")
+    for role, distances in sorted(far.items()):
+        check.expect(False, f"read registers: {len(distances)} of {role} lie over {READ_REGISTER_UM:.0f} um from their "
+                            f"pins, up to {max(distances):.0f} um")
 
 
 def pin_boxes(bterm):
@@ -469,6 +497,7 @@ def main():
         roles = macro_roles(check, block)
         check_macros(check, block, dbu, width, height, roles)
         check_keepouts(check, block, dbu, roles)
+        check_read_registers(check, block, dbu, roles)
         check_pins(check, block, dbu, width, height, roles)
         check_chains(check, block)
         check_wiring(check, block, roles)
