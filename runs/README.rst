@@ -23,7 +23,7 @@ elsewhere in the checkout did not enter them.
      - setup repair after detailed placement
      - place-2.rst
    * - place-3
-     - soft blockage in channel AB at the spine's west side (the flow as committed)
+     - soft blockage in channel AB at the spine's west side
      - place-3.rst
    * - place-4
      - place-3 at QUEUE_DEPTH = 12, with the cell counts at 4, 8 and 12
@@ -34,6 +34,18 @@ elsewhere in the checkout did not enter them.
    * - place-6
      - place-3 with timing-driven global placement (rejected)
      - place-6.rst
+   * - place-7
+     - early hold cells removed, scan_en's own paths out of the flow, the macro placer's blockages removed
+     - place-7.rst
+   * - place-8
+     - read registers fixed by their pins (the flow as committed, at QUEUE_DEPTH = 8)
+     - place-8.rst
+   * - place-9
+     - place-8 at QUEUE_DEPTH = 12
+     - place-9.rst
+   * - place-10
+     - place-7 at QUEUE_DEPTH = 12, for comparison with place-9
+     - place-10.rst
 
-placed.png shows the cells of place-3, with the macros, the pins and no grid. It is drawn by ``make picture`` and
+placed.png shows the cells of place-8, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``.

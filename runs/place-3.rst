@@ -1,5 +1,5 @@
-place-3: the flow as committed
-==============================
+place-3: the flow of commit 8e57319
+===================================
 
 This is the flow of commit 8e57319 on the RTL of that commit at QUEUE_DEPTH = 8: the L outline with
 S = 1,791.36 x 1,791.72 um from 381,712 um2 of synthesized cells (51.62% at the start, 56.40% placed), the nine

@@ -5,3 +5,7 @@ place-3,8e57319,8,placement,-1.018,-2.034,0.660,0.002,15,not routed,496745,25265
 place-4,8e57319,12,placement,-0.976,-1.953,0.550,-0.280,18,not routed,559082,27296
 place-5,e7459da,8,placement,-0.915,-1.830,0.760,-0.280,754,not routed,497902,25225
 place-6,e7459da,8,placement,-0.884,-1.769,0.760,-0.180,79,not routed,494830,25174
+place-7,d4bf1d9,8,placement,-0.986,-1.972,0.770,-0.561,183,not routed,494050,25153
+place-8,d4bf1d9,8,placement,-0.802,-1.604,0.470,-0.516,403,not routed,488355,24815
+place-9,d4bf1d9,12,placement,-1.411,-2.821,1.020,-0.541,16,not routed,554537,27108
+place-10,d4bf1d9,12,placement,-0.973,-1.944,0.700,-0.589,8,not routed,554493,27070
