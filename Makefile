@@ -122,4 +122,8 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	grep -q "supply pins are on no net" $(BUILD)/check_supplies_bad.log
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
-ci-flow: synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad check-supplies-bad
+# The CI flow: synthesis, the layout through placement, then the checks on its results, in this order.
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) placed
+	$(MAKE) equivalence equivalence-bad early check-floorplan check-floorplan-bad check-supplies-bad
