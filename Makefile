@@ -123,7 +123,6 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
 # The CI flow: synthesis, the layout through placement, then the checks on its results, in this order.
+CI_STEPS := synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad check-supplies-bad
 ci-flow:
-	$(MAKE) synth
-	$(MAKE) placed
-	$(MAKE) equivalence equivalence-bad early check-floorplan check-floorplan-bad check-supplies-bad
+	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
