@@ -2,7 +2,7 @@ BUILD = ../build/model
 THREADS = 4
 LIMIT = 300
 
-RUMUR = rumur --threads $(THREADS)
+RUMUR = rumur --threads $(THREADS) --set-capacity 1073741824
 CC = gcc
 CFLAGS = -O2 -mcx16
 LDLIBS = -lpthread
@@ -19,7 +19,8 @@ MESSAGES_RUNS = \
 	messages-merge-uncorrectable \
 	messages-writeback-uncorrectable \
 	messages-split-request-channel \
-	messages-memory-reorders-line
+	messages-memory-reorders-line \
+	messages-no-end-rule
 
 messages:                         SETTINGS =
 messages:                         EXPECT = holds
@@ -37,11 +38,71 @@ messages-split-request-channel:   SETTINGS = SPLIT_REQUEST_CHANNEL=1
 messages-split-request-channel:   EXPECT = cached copy holds the latest data
 messages-memory-reorders-line:    SETTINGS = SAME_LINE_ORDER=0
 messages-memory-reorders-line:    EXPECT = cached copy holds the latest data
+messages-no-end-rule:             SETTINGS = END_RULE=0
+messages-no-end-rule:             EXPECT = deadlock
 
 $(MESSAGES_RUNS): MODEL = messages
 $(MESSAGES_RUNS): DEADLOCK = stuck
 
-RUNS = $(MESSAGES_RUNS)
+PIPELINE_RUNS = \
+	pipeline \
+	pipeline-lock-ids \
+	pipeline-locked-stream \
+	pipeline-one-r-fifo \
+	pipeline-no-reserve \
+	pipeline-sweep-at-disable \
+	pipeline-sweep-after-lock-map \
+	pipeline-hold-cycles \
+	pipeline-hold-granted-beats \
+	pipeline-no-grant-credit \
+	pipeline-ids-at-once \
+	pipeline-stale-lookup \
+	pipeline-b-at-lookup \
+	pipeline-six-from-e5 \
+	pipeline-locked-stream-six-from-e1 \
+	pipeline-no-normal-entries
+
+STREAM = LOCKED_READS=4 NORMAL_REQUESTS=1
+
+pipeline:                           SETTINGS =
+pipeline:                           EXPECT = holds
+pipeline-lock-ids:                  SETTINGS = DISABLES=0 IDS_CHANGES=1
+pipeline-lock-ids:                  EXPECT = holds
+pipeline-locked-stream:             SETTINGS = $(STREAM)
+pipeline-locked-stream:             EXPECT = holds
+pipeline-one-r-fifo:                SETTINGS = ONE_R_FIFO=1
+pipeline-one-r-fifo:                EXPECT = not served in six cycles
+pipeline-no-reserve:                SETTINGS = RESERVE=0
+pipeline-no-reserve:                EXPECT = not served in six cycles
+pipeline-sweep-at-disable:          SETTINGS = SWEEP_AT_DISABLE=1
+pipeline-sweep-at-disable:          EXPECT = finds no locked way
+pipeline-sweep-after-lock-map:      SETTINGS = SWEEP_AT_DISABLE=1 DISABLE_WHEN_MAPPED=1
+pipeline-sweep-after-lock-map:      EXPECT = read returns another line
+pipeline-hold-cycles:               SETTINGS = GRANT_QUEUE=1 GRANT_CREDIT=0
+pipeline-hold-cycles:               EXPECT = R order within an ID
+pipeline-hold-granted-beats:        SETTINGS = GRANT_QUEUE=1 GRANT_CREDIT=0 LOCKED_HOLD=1
+pipeline-hold-granted-beats:        EXPECT = R order within an ID
+pipeline-no-grant-credit:           SETTINGS = $(STREAM) GRANT_CREDIT=0
+pipeline-no-grant-credit:           EXPECT = R order within an ID
+pipeline-ids-at-once:               SETTINGS = DISABLES=0 IDS_CHANGES=1 IDS_AT_ONCE=1
+pipeline-ids-at-once:               EXPECT = R order within an ID
+pipeline-stale-lookup:              SETTINGS = STALE_LOOKUP=1
+pipeline-stale-lookup:              EXPECT = read returns another line
+pipeline-b-at-lookup:               SETTINGS = B_AT_LOOKUP=1
+pipeline-b-at-lookup:               EXPECT = older than a write whose B came first
+pipeline-six-from-e5:               SETTINGS = SIX_RULE=1
+pipeline-six-from-e5:               EXPECT = not served in six cycles
+pipeline-locked-stream-six-from-e1: SETTINGS = $(STREAM) SIX_RULE=2
+pipeline-locked-stream-six-from-e1: EXPECT = not served in six cycles
+pipeline-no-normal-entries:         SETTINGS = NORMAL_ENTRIES=0 RESERVE=2
+pipeline-no-normal-entries:         EXPECT = no progress
+
+# The pipeline model runs every cycle, so it finds deadlocks with its own
+# progress counter rather than by states without a successor.
+$(PIPELINE_RUNS): MODEL = pipeline
+$(PIPELINE_RUNS): DEADLOCK = off
+
+RUNS = $(MESSAGES_RUNS) $(PIPELINE_RUNS)
 
 .PHONY: model $(RUNS)
 

@@ -13,6 +13,10 @@ const
   -- 0 models a set whose other ways are all locked
   ALLOCATE: 1;
 
+  -- 0 drops the rule that ends the traffic, so every finished state reads as
+  -- a deadlock and shows that the check is live
+  END_RULE: 1;
+
   -- size
   IDS: 2;
   LINES: 2;
@@ -846,7 +850,7 @@ end;
 
 -- Keeps finished states from being taken for deadlocks.
 rule "traffic finished"
-  all_done()
+  END_RULE = 1 & all_done()
 ==>
 begin
 end;
