@@ -23,7 +23,7 @@ ORIENTATION = {"D0": "MX", "D1": "MX", "D2": "R0", "D3": "R0", "C0": "MX", "C1":
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d$")
 PLAIN_FLOP = re.compile(r"sg13g2_(dfrbp|dfrbpq|sdfbbp|dlh|dll)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d$")
-BUFFER = re.compile(r"sg13g2_buf_\d+$")
+BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 
