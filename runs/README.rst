@@ -38,7 +38,7 @@ elsewhere in the checkout did not enter them.
      - early hold cells removed, scan_en's own paths out of the flow, the macro placer's blockages removed
      - place-7.rst
    * - place-8
-     - read registers fixed by their pins (the flow as committed, at QUEUE_DEPTH = 8)
+     - read registers fixed by their pins
      - place-8.rst
    * - place-9
      - place-8 at QUEUE_DEPTH = 12
@@ -46,6 +46,9 @@ elsewhere in the checkout did not enter them.
    * - place-10
      - place-7 at QUEUE_DEPTH = 12, for comparison with place-9
      - place-10.rst
+   * - place-11
+     - the grid as planned (the flow as committed, at QUEUE_DEPTH = 8)
+     - place-11.rst
 
-placed.png shows the cells of place-8, with the macros, the pins and no grid. It is drawn by ``make picture`` and
+placed.png shows the cells of place-11, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``.

@@ -9,3 +9,4 @@ place-7,d4bf1d9,8,placement,-0.986,-1.972,0.770,-0.561,183,not routed,494050,251
 place-8,d4bf1d9,8,placement,-0.802,-1.604,0.470,-0.516,403,not routed,488355,24815
 place-9,d4bf1d9,12,placement,-1.411,-2.821,1.020,-0.541,16,not routed,554537,27108
 place-10,d4bf1d9,12,placement,-0.973,-1.944,0.700,-0.589,8,not routed,554493,27070
+place-11,30abb42,8,placement,-0.818,-1.635,0.550,-0.509,306,not routed,488536,24839
