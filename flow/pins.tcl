@@ -1,8 +1,8 @@
 # PIN PLAN
 # AXI takes the west edge: AR, AW and W above row B, and R and B at the west end of channel AB. The memory
-# interface, clk, rst_n and the test pins sit on the south edge below the spine. AHB, hclk, hresetn and cfg_irq
-# sit on the notch's north-facing edge over the configuration strip. Neighbouring pins alternate between two
-# layers of the edge's direction.
+# interface, clk, rst_n, the test inputs and the eight clk chains sit on the south edge below the spine. AHB, hclk,
+# hresetn, cfg_irq and the hclk chain sit on the notch's north-facing edge over the configuration strip. West pins
+# are on Metal3, south and notch pins on Metal2.
 source [file join [file dirname [info script]] plan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,24 +66,24 @@ lassign [box [dict get $macro T1]] t1_x0 t1_y0 t1_x1 t1_y1
 # WEST EDGE
 set return_pins [ports {s_axi_rvalid s_axi_rready s_axi_rlast s_axi_rresp* s_axi_rid* s_axi_rdata*
   s_axi_bvalid s_axi_bready s_axi_bresp* s_axi_bid*}]
-spread $return_pins west [expr {$d0_y1 + $halo}] [expr {$d2_y0 - $halo}] $die_x0 {Metal3 Metal5}
+spread $return_pins west [expr {$d0_y1 + $halo}] [expr {$d2_y0 - $halo}] $die_x0 Metal3
 
 set request_pins [ports {s_axi_arvalid s_axi_arready s_axi_arid* s_axi_araddr* s_axi_arlen* s_axi_arsize* s_axi_arburst*
   s_axi_awvalid s_axi_awready s_axi_awid* s_axi_awaddr* s_axi_awlen* s_axi_awsize* s_axi_awburst*
   s_axi_wvalid s_axi_wready s_axi_wlast s_axi_wstrb* s_axi_wdata*}]
-spread $request_pins west [expr {$d2_y1 + $halo}] [expr {$t1_y0 - $halo}] $die_x0 {Metal3 Metal5}
+spread $request_pins west [expr {$d2_y1 + $halo}] [expr {$t1_y0 - $halo}] $die_x0 Metal3
 
 # SOUTH EDGE
 # The clock and reset sit mid-spine, with fill data to the west and requests and writeback data to the east.
 set south_pins [ports {mem_fill_valid mem_fill_ready mem_fill_last mem_fill_err mem_fill_data*
-  clk rst_n test_mode scan_en scan_in* scan_out*
+  clk rst_n test_mode scan_en {scan_in[[][0-7]]} {scan_out[[][0-7]]}
   mem_req_valid mem_req_ready mem_req_write mem_req_addr* mem_wdata_valid mem_wdata_ready mem_wdata_last {mem_wdata[[]*}}]
-spread $south_pins south [expr {$d0_x1 + $halo}] [expr {$d1_x0 - $halo}] $die_y0 {Metal2 Metal4}
+spread $south_pins south [expr {$d0_x1 + $halo}] [expr {$d1_x0 - $halo}] $die_y0 Metal2
 
 # NOTCH EDGE
 set fabric_pins [ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*
-  hclk hresetn cfg_irq ahb_hreadyout ahb_hresp ahb_hrdata*}]
-spread $fabric_pins notch [expr {$notch_x + $corner}] [expr {$die_x1 - $corner}] [expr {$notch_y - 1.0}] {Metal2 Metal4}
+  hclk hresetn {scan_in[[]8]} {scan_out[[]8]} cfg_irq ahb_hreadyout ahb_hresp ahb_hrdata*}]
+spread $fabric_pins notch [expr {$notch_x + $corner}] [expr {$die_x1 - $corner}] [expr {$notch_y - 1.0}] Metal2
 
 # Every port must have a place now.
 foreach bterm [$block getBTerms] {

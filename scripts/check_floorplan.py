@@ -273,10 +273,11 @@ def check_pins(check, block, dbu, width, height, roles):
         elif name.startswith("s_axi_"):
             ok = b.xMin() == 0 and b.yMin() >= box["D2"].yMax() + halo and b.yMax() <= box["T1"].yMin() - halo
             check.expect(ok, f"pins: {name} is not on the west edge above row B")
-        elif name.startswith("mem_") or name in ("clk", "rst_n", "test_mode", "scan_en") or name.startswith("scan_"):
+        elif name.startswith("mem_") or name in ("clk", "rst_n", "test_mode", "scan_en") \
+                or re.match(r"scan_(in|out)\[[0-7]\]$", name):
             ok = b.yMin() == 0 and b.xMin() >= box["D0"].xMax() + halo and b.xMax() <= box["D1"].xMin() - halo
             check.expect(ok, f"pins: {name} is not on the south edge below the spine")
-        elif name.startswith("ahb_") or name in ("hclk", "hresetn", "cfg_irq"):
+        elif name.startswith("ahb_") or name in ("hclk", "hresetn", "cfg_irq", "scan_in[8]", "scan_out[8]"):
             ok = b.yMax() == height // 2 and b.xMin() >= width // 2
             check.expect(ok, f"pins: {name} is not on the notch's north-facing edge")
         else:
