@@ -30,18 +30,22 @@ proc ports {patterns} {
   return $names
 }
 
-# Spreads the pins evenly over one stretch of an edge, on the tracks of their layers. A pin is 0.2 um wide and
-# 1 um long, inside the die with one end on its edge; the notch's edge is an inner one, which place_pin would not
-# find by itself.
-proc spread {names edge low high fixed layers} {
+# Puts the pins in order at a fixed pitch on one stretch of an edge, from its low end or centred on it, on the
+# layer's tracks. A pin is 0.2 um wide and 1 um long, inside the die with one end on its edge; the notch's edge is
+# an inner one, which place_pin would not find by itself.
+proc spread {names edge low high fixed layer pitch anchor} {
   set count [llength $names]
-  set step [expr {($high - $low) / $count}]
-  set pitch [expr {$edge eq "west" ? 0.42 : 0.48}]
+  set span [expr {$count * $pitch}]
+  if {$span > $high - $low} {
+    utl::error FLW 943 [format "pin plan: %d pins at %.2f um need %.1f um, the %s stretch has %.1f" \
+      $count $pitch $span $edge [expr {$high - $low}]]
+  }
+  set track [expr {$edge eq "west" ? 0.42 : 0.48}]
+  set start [expr {$anchor eq "low" ? $low : ($low + $high - $span) / 2}]
+  set start [expr {ceil(($start + $pitch / 2) / $track) * $track}]
   set index 0
   foreach name $names {
-    set along [expr {round(($low + ($index + 0.5) * $step) / $pitch) * $pitch}]
-    set along [expr {min(max($along, ceil(($low + 0.1) / $pitch) * $pitch), floor(($high - 0.1) / $pitch) * $pitch)}]
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set along [expr {$start + $index * $pitch}]
     if {$edge eq "west"} {
       place_pin -pin_name $name -layer $layer -location [list [expr {$fixed + 0.5}] $along] -pin_size {1.0 0.2}
     } else {
@@ -49,7 +53,8 @@ proc spread {names edge low high fixed layers} {
     }
     incr index
   }
-  utl::info FLW 941 [format "pins: %d on the %s edge from %.1f to %.1f um, %.2f um apart" $count $edge $low $high $step]
+  utl::info FLW 941 [format "pins: %d on the %s edge from %.1f to %.1f um, %.2f um apart" \
+    $count $edge $start [expr {$start + ($count - 1) * $pitch}] $pitch]
 }
 
 set die [$block getDieArea]
@@ -66,24 +71,24 @@ lassign [box [dict get $macro T1]] t1_x0 t1_y0 t1_x1 t1_y1
 # WEST EDGE
 set return_pins [ports {s_axi_rvalid s_axi_rready s_axi_rlast s_axi_rresp* s_axi_rid* s_axi_rdata*
   s_axi_bvalid s_axi_bready s_axi_bresp* s_axi_bid*}]
-spread $return_pins west [expr {$d0_y1 + $halo}] [expr {$d2_y0 - $halo}] $die_x0 Metal3
+spread $return_pins west [expr {$d0_y1 + $halo}] [expr {$d2_y0 - $halo}] $die_x0 Metal3 0.84 centre
 
 set request_pins [ports {s_axi_arvalid s_axi_arready s_axi_arid* s_axi_araddr* s_axi_arlen* s_axi_arsize* s_axi_arburst*
   s_axi_awvalid s_axi_awready s_axi_awid* s_axi_awaddr* s_axi_awlen* s_axi_awsize* s_axi_awburst*
   s_axi_wvalid s_axi_wready s_axi_wlast s_axi_wstrb* s_axi_wdata*}]
-spread $request_pins west [expr {$d2_y1 + $halo}] [expr {$t1_y0 - $halo}] $die_x0 Metal3
+spread $request_pins west [expr {$d2_y1 + $halo}] [expr {$t1_y0 - $halo}] $die_x0 Metal3 0.84 low
 
 # SOUTH EDGE
 # The clock and reset sit mid-spine, with fill data to the west and requests and writeback data to the east.
 set south_pins [ports {mem_fill_valid mem_fill_ready mem_fill_last mem_fill_err mem_fill_data*
   clk rst_n test_mode scan_en {scan_in[[][0-7]]} {scan_out[[][0-7]]}
   mem_req_valid mem_req_ready mem_req_write mem_req_addr* mem_wdata_valid mem_wdata_ready mem_wdata_last {mem_wdata[[]*}}]
-spread $south_pins south [expr {$d0_x1 + $halo}] [expr {$d1_x0 - $halo}] $die_y0 Metal2
+spread $south_pins south [expr {$d0_x1 + $halo}] [expr {$d1_x0 - $halo}] $die_y0 Metal2 0.96 centre
 
 # NOTCH EDGE
 set fabric_pins [ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*
   hclk hresetn {scan_in[[]8]} {scan_out[[]8]} cfg_irq ahb_hreadyout ahb_hresp ahb_hrdata*}]
-spread $fabric_pins notch [expr {$notch_x + $corner}] [expr {$die_x1 - $corner}] [expr {$notch_y - 1.0}] Metal2
+spread $fabric_pins notch [expr {$notch_x + $corner}] [expr {$die_x1 - $corner}] [expr {$notch_y - 1.0}] Metal2 1.92 centre
 
 # Every port must have a place now.
 foreach bterm [$block getBTerms] {
