@@ -47,8 +47,11 @@ elsewhere in the checkout did not enter them.
      - place-7 at QUEUE_DEPTH = 12, for comparison with place-9
      - place-10.rst
    * - place-11
-     - the grid as planned (the flow as committed, at QUEUE_DEPTH = 8)
+     - the grid as planned
      - place-11.rst
+   * - place-12
+     - pin groups packed at the plan's pitch (the flow as committed, at QUEUE_DEPTH = 8)
+     - place-12.rst
 
-placed.png shows the cells of place-11, with the macros, the pins and no grid. It is drawn by ``make picture`` and
+placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``.
