@@ -52,6 +52,9 @@ elsewhere in the checkout did not enter them.
    * - place-12
      - pin groups packed at the plan's pitch (the flow as committed, at QUEUE_DEPTH = 8)
      - place-12.rst
+   * - place-13
+     - place-12 at QUEUE_DEPTH = 12
+     - place-13.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``.
