@@ -55,9 +55,24 @@ module slc_cfg (
     .rst_sync_n (core_rst_fabric_n)
   );
 
+  // hresetn is an AHB input with 9 ns of its cycle spent outside, so the core
+  // domain takes it from an hclk register that it clears, never from the port.
+  logic fabric_rst_held_n;
+  logic fabric_rst_cross_n;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_rst_held_n <= 1'b0;
+    end else begin
+      fabric_rst_held_n <= 1'b1;
+    end
+  end
+
+  assign fabric_rst_cross_n = test_mode ? hresetn : fabric_rst_held_n;
+
   slc_reset_sync u_fabric_reset_sync (
     .clk        (clk),
-    .rst_n      (hresetn),
+    .rst_n      (fabric_rst_cross_n),
     .test_mode  (test_mode),
     .rst_sync_n (fabric_rst_core_n)
   );

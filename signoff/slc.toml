@@ -80,9 +80,9 @@ reason = "the core reset enters the fabric domain through its own reset synchron
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["hresetn"]
+from = ["u_cfg.fabric_rst_held_n"]
 to = ["u_cfg.u_fabric_reset_sync.meta", "u_cfg.u_fabric_reset_sync.released"]
-reason = "hresetn enters the core domain through the reset synchronizer u_cfg.u_fabric_reset_sync"
+reason = "the fabric reset, held in an hclk register that hresetn clears, enters the core domain through the reset synchronizer u_cfg.u_fabric_reset_sync"
 
 # STRUCTURE
 [[allow]]
