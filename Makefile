@@ -126,3 +126,12 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 CI_STEPS := synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad check-supplies-bad
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
+
+# CI
+# The function checks run from the sources alone; the flow then runs through global placement with its own checks.
+.PHONY: ci ci-function
+ci-function:
+	signoff run signoff/slc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/slc.ci
+
+ci: ci-function
+	$(MAKE) ci-flow
