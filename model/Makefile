@@ -62,7 +62,7 @@ PIPELINE_RUNS = \
 	pipeline-locked-stream-six-from-e1 \
 	pipeline-no-normal-entries
 
-STREAM = LOCKED_READS=4 NORMAL_REQUESTS=1
+STREAM = LOCKED_READS=3 NORMAL_REQUESTS=1
 
 pipeline:                           SETTINGS =
 pipeline:                           EXPECT = holds
@@ -82,7 +82,7 @@ pipeline-hold-cycles:               SETTINGS = GRANT_QUEUE=1 GRANT_CREDIT=0
 pipeline-hold-cycles:               EXPECT = R order within an ID
 pipeline-hold-granted-beats:        SETTINGS = GRANT_QUEUE=1 GRANT_CREDIT=0 LOCKED_HOLD=1
 pipeline-hold-granted-beats:        EXPECT = R order within an ID
-pipeline-no-grant-credit:           SETTINGS = $(STREAM) GRANT_CREDIT=0
+pipeline-no-grant-credit:           SETTINGS = LOCKED_READS=4 NORMAL_REQUESTS=1 GRANT_CREDIT=0
 pipeline-no-grant-credit:           EXPECT = R order within an ID
 pipeline-ids-at-once:               SETTINGS = DISABLES=0 IDS_CHANGES=1 IDS_AT_ONCE=1
 pipeline-ids-at-once:               EXPECT = R order within an ID

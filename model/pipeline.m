@@ -18,9 +18,10 @@ const
   -- read the lock map, to show the sweep's other failure
   DISABLE_WHEN_MAPPED: 0;
 
-  -- when six cycles are owed: 0 RREADY high from the acceptance cycle on, or
-  -- from E5 on with no older locked read outstanding; 1 RREADY high from E5
-  -- on; 2 RREADY high from E1 on
+  -- when six cycles are owed: 0 RREADY high from the acceptance cycle on and
+  -- ever since every older outstanding locked read was accepted, or from E5
+  -- on with no older locked read outstanding; 1 RREADY high from E5 on;
+  -- 2 RREADY high from E1 on
   SIX_RULE: 0;
 
   -- size
@@ -102,6 +103,8 @@ type
     rready_all: boolean;
     rready_late: boolean;
     alone: boolean;
+    clean: boolean;         -- RREADY high in every cycle since acceptance
+    older_clean: boolean;
   end;
 
   window_t: enum { ACTIVE, DRAINING, SWEPT };
@@ -288,7 +291,7 @@ end;
 function six_owed(read: read_t): boolean;
 begin
   if SIX_RULE = 0 then
-    return read.rready_all | (read.rready_late & read.alone);
+    return (read.rready_all & read.older_clean) | (read.rready_late & read.alone);
   elsif SIX_RULE = 1 then
     return read.rready_late;
   else
@@ -563,6 +566,9 @@ ruleset next_offer: offer_t; rready: boolean; fill: boolean; disable: boolean;
     for i: id_t do
       for j: 0..OUTSTANDING-1 do
         if j < read_count[i] then
+          if reads[i][j].locked & !rready then
+            reads[i][j].clean := false;
+          end;
           if reads[i][j].locked & reads[i][j].done = 0 then
             if reads[i][j].age <= LATENCY then
               reads[i][j].age := reads[i][j].age + 1;
@@ -879,6 +885,10 @@ ruleset next_offer: offer_t; rready: boolean; fill: boolean; disable: boolean;
           read.rready_late := true;
           read.alone := forall j: 0..OUTSTANDING-1 do
               j >= read_count[LOCKED_ID] | !reads[LOCKED_ID][j].locked endforall;
+          read.clean := rready;
+          read.older_clean := forall j: 0..OUTSTANDING-1 do
+              j >= read_count[LOCKED_ID] | !reads[LOCKED_ID][j].locked
+              | reads[LOCKED_ID][j].clean endforall;
         end;
         if read.counted then
           locked_set_reads := locked_set_reads + 1;
