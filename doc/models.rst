@@ -396,7 +396,7 @@ Three points of the interface specification follow from the pipeline model:
 
 - Section Locked path: the six cycles are owed under the condition given above, not whenever RREADY is high from E5 on.
 - Section Locked path: ARREADY stays low after a locked read for N - 1 cycles, and also while the grant queue is full. This is the form that "longer while RREADY back-pressure holds the read's beats" takes.
-- Section Meeting on one address or resource: the core takes a new LOCK_IDS once no read is outstanding. The model keeps order with that alone, and the rule that LOCK_IDS is written only while every window is disabled is kept for other reasons.
+- Section Meeting on one address or resource: the core takes a new LOCK_IDS once no read is outstanding. The model keeps order with that alone, so the rule that LOCK_IDS is written only while every window is disabled is not needed for order.
 
 Decisions in the models
 -----------------------
