@@ -1,6 +1,6 @@
 // System cache top: the core units on clk and the configuration unit.
 module slc #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
