@@ -21,7 +21,7 @@ Review of the plan
      - Locked four-beat bursts of one ID are accepted at E0 and E2. The second one wants the bank slot in the cycle that carries the first one's third beat, slips behind it, and delivers its first beat at E10, eight cycles after its acceptance.
      - high
      - Each AR is classified in its acceptance cycle from the raw inputs, and ARREADY stays low for N - 1 cycles after a locked read of N beats.
-     - test=locked (back-to-back locked bursts of one ID and of two IDs, every first beat checked at six cycles) and test=random. The pipeline model covers it too and has not been run yet.
+     - test=locked (back-to-back locked bursts of one ID and of two IDs, every first beat checked at six cycles) and test=random. Model runs: pipeline and pipeline-locked-stream hold, with the six cycles as an invariant.
    * - R2
      - A four-beat INCR read at 0x0002_03F0 straddles the lower edge of a 1 KB window at 0x0002_0400. Its first line would take the normal path and its second the locked one, and the beats could leave out of address order.
      - medium
@@ -31,12 +31,12 @@ Review of the plan
      - ARREADY is a register output set before the AR's ID is known, so a locked read of an ID whose normal miss is outstanding is accepted and returns long after six cycles. Holding ARREADY for every outstanding normal read would cut hits to about 210 MB/s.
      - medium
      - Reads can be locked only for IDs in the configured locked-ID set, and ARREADY stays low only while a normal read from one of those IDs is outstanding.
-     - test=locked (a locked read behind a normal miss of its own ID and of another ID), and test=workload for the 936 MB/s
+     - test=locked (a locked read behind a normal miss of its own ID and of another ID), and test=workload for the 936 MB/s. Model run: pipeline holds.
    * - R4
      - A normal beat stalled on R by RREADY low at E5 pushes the next locked beat to E7. Under a longer stall the return buffer fills with streaming hits, and a locked read granted its slot then has no entry for its beats.
      - medium
      - The six cycles are specified with RREADY high. The R return buffer reserves entries for locked beats in flight, and a locked request waits at the grant only once back-pressure has used that reserve.
-     - test=backpressure (RREADY low in bursts during mixed locked and normal traffic, long stalls with locked and normal reads of one ID) and test=locked
+     - test=backpressure (RREADY low in bursts during mixed locked and normal traffic, long stalls with locked and normal reads of one ID) and test=locked. Model runs: pipeline holds, and pipeline-no-reserve shows the late locked beat without the reserve.
    * - R5
      - A miss on Y evicts dirty X, and the next request reads X. The plan only put X's writeback ahead of Y's fill, which does not matter, and a controller that lets the fill of X pass the writeback of X returns the old X.
      - medium
@@ -104,22 +104,22 @@ Review of the revised plan
      - A window is disabled just after a locked read of it is accepted. The sweep clears the lock and a miss reuses the way before the read's bank slots, so the accepted locked read returns another line's data.
      - high
      - The sweep starts only after every locked read of that window accepted before the disable has had its last bank slot.
-     - test=backpressure (a locked burst held at the grant while its window is disabled, and a write miss to its last set)
+     - test=backpressure (a locked burst held at the grant while its window is disabled, and a write miss to its last set). Model runs: pipeline holds, and pipeline-sweep-at-disable and pipeline-sweep-after-lock-map show the counterexamples without the rule.
    * - 3
      - With R back-pressure a locked burst waits at the grant, its ARREADY hold runs out by cycle count, and a following normal read of the same ID gets slots first, so its beats overtake the locked ones.
      - medium
-     - While a locked request waits for R buffer space no normal read slot is granted, and the ARREADY hold counts granted beats rather than cycles.
-     - test=locked (a 16-beat locked read held by RREADY for 40 cycles, followed by a normal hit of the same ID)
+     - While a locked request waits for R buffer space no normal read slot is granted. Counting granted beats in the ARREADY hold is not enough, because a younger locked read can still pass an older one held at the grant. Locked requests therefore wait at the grant in acceptance order, and once back-pressure has held a locked beat ARREADY stays low until every locked read in flight has had its last beat taken.
+     - test=locked (a 16-beat locked read held by RREADY for 40 cycles, followed by a normal hit of the same ID) and test=backpressure. Model runs: pipeline holds, and pipeline-hold-cycles, pipeline-hold-granted-beats and pipeline-no-grant-credit show the counterexamples of the weaker rules.
    * - 4
      - Normal beats left in the R return buffer by earlier back-pressure, or forwarded fill beats, go out ahead of a new locked read's beat, which then misses six cycles although RREADY is high.
      - medium
      - Locked beats are queued apart in the R return buffer and loaded onto R ahead of normal and forwarded fill beats.
-     - test=locked (single-beat locked reads one a cycle while fill beats arrive, each first beat checked at six cycles)
+     - test=locked (single-beat locked reads at the highest rate that ARREADY allows while fill beats arrive, each first beat checked at six cycles). Model runs: pipeline-locked-stream holds, and pipeline-one-r-fifo shows the late locked beat with one FIFO.
    * - 5
      - An ID is added to the locked-ID set while a normal read of it is outstanding. ARREADY was not held for that read, so a locked read of the ID is accepted and returns before the older one.
      - medium
      - LOCK_IDS can be written only while every window is disabled. The new set crosses by handshake and is loaded in the core with ARREADY low and no read outstanding.
-     - test=locked (LOCK_IDS changed with a read outstanding) and test=basic (LOCK_IDS written with a window enabled gets ERROR)
+     - test=locked (LOCK_IDS changed with a read outstanding) and test=basic (LOCK_IDS written with a window enabled gets ERROR). Model runs: pipeline-lock-ids holds, and pipeline-ids-at-once shows the overtaking read without the handshake.
    * - 6
      - A partial write merges new bytes into a beat with an uncorrectable error and writes new check bits, or a dirty line with such a beat is written back, and the bad data then reads as valid.
      - high

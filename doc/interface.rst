@@ -168,9 +168,9 @@ Locked path
 
 A read is locked when its ID is in the locked-ID set (LOCK_IDS) and its whole burst lies in one ACTIVE window, from the first beat's address to the last beat's. The test uses the AR's values in the cycle of its acceptance.
 
-- A locked read returns its first beat exactly six cycles after acceptance (AR handshake at edge E0, first R handshake at E6) when RREADY is high from E5 on. The following beats leave one a cycle while RREADY stays high.
+- A locked read returns its first beat exactly six cycles after acceptance (AR handshake at edge E0, first R handshake at E6) when RREADY is high from E0 to E6 and has been high since every older locked read still returning beats was accepted. The following beats leave one a cycle while RREADY stays high.
 - A locked read never waits for normal traffic. Its beats take the R channel ahead of any buffered normal beat, so they may fall between the beats of a normal read of another ID.
-- After a locked read of N beats is accepted, ARREADY stays low for at least N - 1 cycles, and longer while RREADY back-pressure holds the read's beats.
+- After a locked read of N beats is accepted, ARREADY stays low for at least N - 1 cycles. Once RREADY back-pressure has held a locked beat, ARREADY stays low until every locked read in flight has had its last beat taken, so a younger locked read never passes an older one.
 - While a normal read from an ID in LOCK_IDS is outstanding (accepted and its last beat not yet transferred), ARREADY stays low. Normal reads from other IDs are not held.
 - Writes to window lines take the normal path and update the locked line in place.
 

@@ -104,9 +104,15 @@ $(PIPELINE_RUNS): DEADLOCK = off
 
 RUNS = $(MESSAGES_RUNS) $(PIPELINE_RUNS)
 
-.PHONY: model $(RUNS)
+.PHONY: model checker $(RUNS)
 
 model: $(RUNS)
+
+# The checker comes from Debian's rumur package.
+checker:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur > /dev/null; }
+
+$(RUNS): checker
 
 # One run: copy the model with its constants set, generate and build the
 # verifier, run it with a time limit and compare the outcome with EXPECT.
