@@ -123,9 +123,9 @@ Each bank slot moves one 64-bit beat, and a line takes one lookup and two slots.
 Rules and stalls
 ~~~~~~~~~~~~~~~~
 
-- After a locked read of N beats is accepted, ARREADY stays low for N - 1 cycles, so the next read's slots never collide with its beats and same-ID order holds. The hold counts granted beats rather than cycles, so it grows by every cycle in which one of the read's beats waits at the grant.
+- After a locked read of N beats is accepted, ARREADY stays low for N - 1 cycles, so the next read's slots never collide with its beats and same-ID order holds. Locked requests take the grant in acceptance order. Once RREADY back-pressure has held a locked beat, ARREADY stays low until every locked read in flight has had its last beat taken, because the pipeline model showed a younger locked read passing an older one when the hold only counted cycles or granted beats.
 - While a normal read from an ID in the locked-ID set is outstanding, ARREADY stays low. A locked read therefore never waits behind an older read of its own ID. Normal reads from other IDs are not held.
-- The six cycles assume RREADY is high when the beat is presented. With RREADY low, beats wait in the R return buffer, which queues locked beats apart from normal ones, reserves entries for locked beats in flight, and loads a locked beat onto R ahead of every normal or forwarded fill beat. A locked request waits at the grant only when back-pressure has used that reserve. While it waits, no normal read slot is granted, and a normal read slot needs a free unreserved entry.
+- The six cycles assume RREADY high from acceptance to E6, and high since every older locked read still returning beats was accepted. With RREADY low, beats wait in the R return buffer, which queues locked beats apart from normal ones, reserves entries for locked beats in flight, and loads a locked beat onto R ahead of every normal or forwarded fill beat. A locked request waits at the grant only when back-pressure has used that reserve. While it waits, no normal read slot is granted, and a normal read slot needs a free unreserved entry.
 - A write's B response is sent only after its last bank slot, so a read accepted after B sees the data.
 - The normal path is blocking, with one miss at a time while locked traffic goes on. A miss starts its writeback reads or its fill only after every older hit has had its last bank slot, the write slot of a read-modify-write included.
 - Fills and writebacks leave on one in-order request channel, and the memory controller must serve requests to one line in that order. A miss in a set whose four ways are locked or excluded is served without allocation. A read then forwards the fill beats, and a write fills, merges and writes the line back before its B.
