@@ -26,7 +26,7 @@ What the ports and registers show, including every ordering rule and both resets
    * - test ports
      - test_mode, scan_en, scan_in[8:0], scan_out[8:0]
    * - sizing parameter
-     - QUEUE_DEPTH, 8 planned, 4 to 12 accepted
+     - QUEUE_DEPTH, 12 as chosen from the first synthesis, 4 to 12 accepted
 
 Capture uses the func paths with the clock gates' test enable low, and the reset bypass that test_mode selects is timed in shift, so these two modes are the only ones signed off.
 
@@ -796,7 +796,30 @@ Queue depth from the first synthesis
 
 QUEUE_DEPTH is set after the first synthesis, within the accepted 4 to 12, to come nearest 30,000 placed cells. S is then derived from the synthesized cell area at that depth, as in Floorplan. If the count is still off at 4 or 12, the planned size is corrected here, and no logic is added or removed for it. Each queue entry is about 500 cells and 14,500 um2, so the accepted range moves S, before rounding, from about 1,785 um (4 entries) to 1,867 um (12 entries). The depth changes no function.
 
-The table is completed with the first synthesis. Until then the planned figures stand.
+We synthesized the RTL at the three depths of the accepted range (``make counts``, commit 8e57319, before the RTL's default was set). Cells exclude the nine macros, and the counts without buffers leave out the buffers that synthesis adds for fanout.
+
+.. list-table:: Synthesis at each depth
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - QUEUE_DEPTH
+     - cells
+     - cells without buffers
+     - cell area (um2)
+   * - 4
+     - 18,450
+     - 17,213
+     - 337,513
+   * - 8
+     - 19,856
+     - 18,405
+     - 381,712
+   * - 12
+     - 21,481
+     - 19,843
+     - 430,196
+
+Placement adds scan, repair buffers and tie cells. At depth 8 the block placed at 24,976 cells (run place-12), and at depth 12 at 27,234 (place-13). No depth in the range reaches 30,000 placed cells, so we chose 12, the nearest, and the RTL's default is 12 from commit f4aef85. The clock tree and hold padding will add to the count, and the planned size of the size table is corrected here to about 27,000 cells as placed.
 
 .. list-table:: Queue depth and outline
    :header-rows: 1
@@ -804,22 +827,27 @@ The table is completed with the first synthesis. Until then the planned figures 
 
    * - figure
      - planned
-     - from synthesis
+     - from synthesis (place-14)
    * - QUEUE_DEPTH
      - 8
-     - not yet synthesized
+     - 12
    * - synthesized cells
      - 20,500
-     - not yet synthesized
+     - 21,449
    * - synthesized cell area
      - 440,000 um2
-     - not yet synthesized
-   * - S
+     - 428,766 um2
+   * - S from 52% utilization
+     - 1,826.3 um
+     - 1,818.44 um
+   * - core as placed (rounded to the site and row grid)
      - 1,829.52 um
-     - not yet synthesized
+     - 1,822.08 x 1,821.96 um, 51.80% at the start
    * - placed cells
      - 27,500
-     - not yet placed
+     - 27,080
+
+place-14 ran on commit 188102a with QUEUE_DEPTH = 12 given to synthesis, which is the same logic as the default set later. The outline is fixed at RTL freeze, which has not been declared.
 
 Kit update
 ----------
