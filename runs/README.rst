@@ -55,6 +55,9 @@ elsewhere in the checkout did not enter them.
    * - place-13
      - place-12 at QUEUE_DEPTH = 12
      - place-13.rst
+   * - place-14
+     - the fabric reset taken into the core domain from an hclk register, QUEUE_DEPTH = 12
+     - place-14.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``.

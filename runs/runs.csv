@@ -12,3 +12,4 @@ place-10,d4bf1d9,12,placement,-0.973,-1.944,0.700,-0.589,8,not routed,554493,270
 place-11,30abb42,8,placement,-0.818,-1.635,0.550,-0.509,306,not routed,488536,24839
 place-12,599c2da,8,placement,-1.191,-2.381,1.080,-0.528,1,not routed,492443,24976
 place-13,599c2da,12,placement,-0.993,-1.986,1.200,-0.549,0,not routed,556027,27234
+place-14,188102a,12,placement,0.953,0.000,0.953,-0.551,10,not routed,553514,27080
