@@ -3,7 +3,7 @@ Design review of slc
 
 The plan was reviewed before any design work, and the revised plan was reviewed again. Every finding came with a case that fails, worked through the plan step by step. The tables give that case, its severity, the fix now in the specification or the interface specification, and what covers it.
 
-Testbench runs are named as the plusarg that selects them (+test=NAME) and are described in *Verification of slc*, which records all of them passing on the RTL. Model runs are those of *Protocol models*. The placement, clock-tree and routing runs named for R10, R11 and R13 have not been made yet.
+Testbench runs are named as the plusarg that selects them (+test=NAME) and are described in *Verification of slc*, which records all of them passing on the RTL. Model runs are those of *Protocol models*. The placement run place-14 covers R10 and R13 before routing. The clock-tree and routing runs named for R10, R11 and R13 have not been made yet.
 
 Review of the plan
 ------------------
@@ -66,7 +66,7 @@ Review of the plan
      - About 350 signals cross the spine's west boundary inside channel AB. At the planned 100 um the channel has 416 Metal3 and Metal5 tracks at 0.48 um for them, and 40 um halos leave a 20 um band of rows for about 30,500 um2 of cells.
      - medium
      - Channel AB is 200 um with 10 um halos. The specification (Floorplan, Channel AB) derives it from the signal count and track pitch, with 41% of the tracks used and the rows 11% full.
-     - the congestion map and overflow of the first placement's global route, and the floorplan check on the placed layout. Not run yet.
+     - the overflow of the placement's trial global route and the floorplan check on the placed layout: place-14 overflows on 10 gcell edges of the whole block, with 23.7% of the tracks in use, and the floorplan check passes in CI. A congestion picture of channel AB is not drawn yet.
    * - R11
      - Hold on the macros' data and mask pins was taken as 0.85 ns, while the slow tables give 1.05 to 1.25 ns at sharp data edges. Without an early macro clock that is roughly three buffers on each pin, some 2,500 over the macros, and the delay cells that would make it cheaper are among those the kit update bans.
      - medium
@@ -81,7 +81,7 @@ Review of the plan
      - The plan put the map-to-address path at about 400 um, but the macros' address pins sit in the middle of their edges, and from L the route to D1 and D3 is over 1 mm.
      - low
      - The length is corrected to about 1,100 um to D3 and 1,300 um to D1 (specification, Long paths), which still fits at about 3.3 ns planned. The path joins the long-wire paths that keep 0.2 ns of setup margin for the kit update.
-     - the timing report of that path after placement and after routing. Not run yet.
+     - the timing report of that path after placement and after routing. After placement (place-14) it keeps 2.01 ns to D1 and 2.12 ns to D3 at slow, with ideal clocks. The routed report is not made yet.
 
 Review of the revised plan
 --------------------------

@@ -52,3 +52,15 @@ overflow sits on Metal2 (8 edges) and Metal3 and Metal4 (one each), at 23.7% of 
 
 Placed timing is met within the 5% that the placement target allows, with ideal clocks. Hold is not repaired
 before the clock tree. Nothing was routed.
+
+The map-to-address path (R13) runs from the lock map's read registers through the parity check and the way find
+into the bank macros' enables. With parasitics estimated from the placement and ideal clocks, at slow:
+
+::
+
+   Startpoint: u_lockmap.u_map.read_data[0]$_DFF_P_
+   Endpoint: u_bank.u_data1.u_sram (A_WEN)     arrival 5.788   required 7.798   slack 2.009 (MET)
+   Endpoint: u_bank.u_data3.u_sram (A_WEN)     arrival 5.660   required 7.780   slack 2.120 (MET)
+
+Both keep far more than the 0.2 ns that the kit update needs on the long-wire paths. The routed figure is still to
+come.
