@@ -57,11 +57,11 @@ Runs
      - R1, R2, R3, R4
      - 3, 4, 5
    * - ``test=backpressure``
-     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, BREADY held low behind five writes, locked beats passing buffered normal beats, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID
+     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, BREADY held low behind five writes, locked beats passing buffered normal beats, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID, then writebacks of dirty victims and of write misses in sets whose four ways are locked, with the memory request and each writeback beat held back by ten set patterns of cycles
      - R4
      - 2
    * - ``test=reorder``
-     - the memory controller serves fills ahead of earlier writebacks of other lines, a dirty line evicted and read straight back in four sets, many dirty victims in four sets, three locked ways with a dirty line in the fourth and a partial write hit to it behind a 16-beat locked burst, then a miss that needs its way
+     - the pseudo-LRU with locked ways in set 16g + 12 of every group g of 16 rows (ways 0 and 1, ways 2 and 3, way 0 or way 3 locked by 256-byte windows, so that misses turn to the other half or the other way of a pair), with dirty victims in groups 0 to 7 and clean ones in groups 8 to 15, the memory controller serving fills ahead of earlier writebacks of other lines, a dirty line evicted and read straight back in four sets, many dirty victims in four sets, three locked ways with a dirty line in the fourth and a partial write hit to it behind a 16-beat locked burst, then a miss that needs its way
      - R5
      - 1
    * - ``test=full_lock``
@@ -69,7 +69,7 @@ Runs
      - R7
      -
    * - ``test=errors``
-     - correctable and uncorrectable data errors in ways 0, 2 and 3, one bad bit at each of the 64 data and 16 check-bit positions of two ways, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
+     - correctable and uncorrectable data errors in ways 0, 2 and 3, one bad bit at each of the 72 positions of a beat (64 data and 8 check bits, in ways 0 to 3), each read on its own and counted as exactly one corrected error, two bad bits at eight pairs of positions within the data, within the check byte and across both, each giving SLVERR and one logged error, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, the same in 20 sets with single-beat locked reads taking every other bank slot from a later start in each set and the next miss of the set evicting way 1, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
      - R6
      - 6
    * - ``test=core_reset``
@@ -99,6 +99,7 @@ The model keeps what the masters can see, not how the cache holds it.
 - Memory image. Each beat has a base value and the list of writes that touched it since, in AW order. A write enters the list when its AW is accepted and counts as committed at its B. A read accepted after a write's B must return that write's data. Where the specification leaves the order free (a read and a write both outstanding, a locked read and a write whose B was not yet sent), a beat may hold the committed value at the read's acceptance or that value with any longer prefix of the later writes, and never a mix within a beat. Writes refused with SLVERR are dropped from the list.
 - Backing store. Beats never written read as a fixed hash of their address. The memory controller model updates the store at each complete writeback, and after a core reset the image falls back to the store, because the cache content is lost.
 - Windows and the locked-ID set. The testbench knows the core's view only through the registers, so each window has a phase (disabled, enabling, active, failed, disabling) that the WIN_STATUS reads advance, and each read is classed at its acceptance as surely locked, surely normal, or either. A read is surely locked only when its ID is in the locked-ID set that STATUS shows taken and its whole burst lies in a window that WIN_STATUS shows ACTIVE with no disable written since. Reads of the third kind occur only around enables and disables.
+- Victims. For each set the model holds the four ways (valid, dirty, tag, locked and by which window) and the three pseudo-LRU bits, and applies the rules of the interface specification (*Memory interface*): a hit and an allocation point the bits away from the way, and a miss takes the lowest invalid allowed way, else follows the tree and turns where the half or way pointed at has no allowed way. A preload that finds its line counts as a hit. The specification orders reads among reads and writes among writes, but not one against the other, nor against locked reads or the steps of each window, so the accesses of a set wait in separate streams and the model keeps every state that an interleaving of the streams gives. Every fill and writeback request must be the first request of the next access in one of those states, or the fill that a dirty victim's writeback owes. A finished read or write, and a WIN_STATUS value that ends a preload or sweep, drop every state in which that access would still have needed a request. A predicted victim therefore shows twice: a dirty one as the line of the writeback request, and a clean one because its line must miss, with a fill request, when it is read again.
 - Responses. A beat expects OKAY unless the model holds an uncorrectable upset for it, a directed case sets its response, or the set carries a tag or lock-map parity error, where either response is taken. Unsupported reads must return AxLEN + 1 beats of zero data with SLVERR and unsupported writes SLVERR. A partial write over an uncorrectable beat must return SLVERR and leave the beat's error in place.
 
 Checks
@@ -123,11 +124,13 @@ Checks
    * - ARREADY
      - no AR taken in the N - 1 cycles after a locked read of N beats, none while RREADY holds back a locked read's beats, none while a normal read of a locked-set ID is outstanding
    * - victims
-     - the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill, seen through the writebacks of dirty lines (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1)
+     - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), and turning away from locked ways
    * - memory requests
      - a fill only for a line that an outstanding request or a running preload needs, a victim's writeback followed by the fill of its own set, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
+   * - writeback data
+     - exactly two beats for each writeback request, in order, mem_wdata_last on the second only, the line's data, paired with the requests in order whether the beats come before, around or after the request handshake
    * - stability
-     - R, B, memory request and writeback beat unchanged while stalled, mem_wdata_last on the second beat only
+     - R, B, memory request and writeback beat unchanged while stalled
    * - resets
      - no ready or valid high from the second edge of rst_n low until 256 cycles after its release, cfg_irq low and HREADYOUT high with OKAY during hresetn, an access presented in the first cycle after each release taken
    * - unknown values
@@ -140,7 +143,7 @@ Checks
 Memory controller model
 -----------------------
 
-The model accepts fill and writeback requests with random back-pressure, pairs writeback data with writeback requests in order (data may arrive before its request), and answers each fill with two beats from the backing store after a random latency of 1 to 20 cycles, with optional gaps between beats and an error flag on either beat for lines that a test names. Fills are answered in request order. In normal runs a fill waits until every earlier writeback is complete. With reordering on (``test=reorder``, and ``test=random`` with an odd seed) only earlier writebacks of the same line hold a fill back, and writeback data are held off for long stretches, so fills of other lines overtake them, as R5 needs. A core reset ends every transfer on the memory side.
+The model accepts fill and writeback requests with random back-pressure, or in a directed phase with each ready held low until its valid has waited a set number of cycles, counted afresh for every request and for each of the two writeback beats, pairs writeback data with writeback requests in order (data may arrive before its request), and answers each fill with two beats from the backing store after a random latency of 1 to 20 cycles, with optional gaps between beats and an error flag on either beat for lines that a test names. Fills are answered in request order. In normal runs a fill waits until every earlier writeback is complete. With reordering on (``test=reorder``, and ``test=random`` with an odd seed) only earlier writebacks of the same line hold a fill back, and writeback data are held off for long stretches, so fills of other lines overtake them, as R5 needs. A core reset ends every transfer on the memory side.
 
 Error injection
 ---------------
