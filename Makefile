@@ -135,3 +135,36 @@ ci-function:
 
 ci: ci-function
 	$(MAKE) ci-flow
+
+# CLOCK TREE, ROUTING AND GDS
+# Each stage goes on from the last one's database; the routed design goes out as DEF for sign-off and pictures.
+FINAL_DEF := $(ORFS_RESULTS)/6_final.def
+FINAL_GDS := $(ORFS_RESULTS)/6_final.gds
+
+.PHONY: cts grt route final gds route-picture
+
+cts: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) cts
+
+grt: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) grt
+	STAGE_ODB=$(ORFS_RESULTS)/5_1_grt.odb STAGE_DEF=$(FLOW_DIR)/grt.def \
+	  $(call pnr_script,flow/write_stage.tcl,$(FLOW_DIR)/write_grt.log)
+
+route: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) route
+
+final: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) finish
+
+gds: final
+
+# Pictures of the global route (cells and RUDY, and channel AB at the spine) and of the routed design.
+CHANNEL_AB := 640 180 1080 420
+route-picture: $(FLOW_DIR)/grt.def $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/grt.def PICTURE_NAME=grt \
+	  PICTURE_AREA="$(CHANNEL_AB)" openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/grt_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/grt_picture.log; false; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_NAME=routed \
+	  openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_picture.log; false; }

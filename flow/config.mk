@@ -62,3 +62,37 @@ $(SLC_RESULTS)/3_1_place_gp_skip_io.odb: $(SLC_FLOW)/scan_stitch.tcl
 $(SLC_RESULTS)/2_2_floorplan_macro.odb: $(SLC_FLOW)/plan.tcl
 $(SLC_RESULTS)/3_2_place_iop.odb: $(SLC_FLOW)/pins.tcl $(SLC_FLOW)/plan.tcl
 $(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair.tcl $(SLC_FLOW)/report_placed.tcl
+
+# CLOCK TREE
+# Leaves drive at most 8 pins, the fanout limit of the kit's Liberty. The SRAM clock pins lead the flops by 0.7 ns:
+# the slow tables ask up to 1.38 ns of hold on the address and 1.22 ns on data and mask, and the worst setup slack
+# into a macro was 0.95 ns with ideal clocks (C0, C1), which keeps 0.25 ns of it.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(SLC_FLOW)/clock_tree.tcl
+export SLC_MACRO_LEAD = 0.7
+
+# TIMING REPAIR AFTER THE TREE
+# The stock repair at this stage would time the ports against ideal clocks, so the hook reads the SDC again with
+# the tree built and repairs setup and hold there. SDC_FILE is gone by then, so the path goes under another name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLC_FLOW)/cts_repair.tcl
+export SLC_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(SLC_FLOW)/route_spine.tcl
+export SLC_GRT_METAL2 ?= 0.50
+export SLC_GRT_METAL3 ?= 0.30
+export POST_GLOBAL_ROUTE_TCL = $(SLC_FLOW)/route_report.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+# Fill cells only: the decap cells break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+$(SLC_RESULTS)/4_1_cts.odb: $(SLC_FLOW)/clock_tree.tcl $(SLC_FLOW)/cts_repair.tcl $(SLC_FLOW)/report_clock.tcl $(SLC_FLOW)/report_timing.tcl
+$(SLC_RESULTS)/5_1_grt.odb: $(SLC_FLOW)/route_spine.tcl $(SLC_FLOW)/route_report.tcl $(SLC_FLOW)/report_clock.tcl $(SLC_FLOW)/report_timing.tcl

@@ -30,6 +30,14 @@ proc ports {patterns} {
   return $names
 }
 
+# The rails join the TopMetal1 straps through via stacks about 1.6 um wide, which reach Metal2 on the rows at the
+# south and notch edges. A Metal2 pin there would short them, so pins skip 1.2 um each side of a strap's centre.
+proc near_strap {along} {
+  set offset [expr {fmod($along - 25.2, 50.4)}]
+  if {$offset < 0} { set offset [expr {$offset + 50.4}] }
+  expr {$offset < 1.2 || $offset > 50.4 - 1.2}
+}
+
 # Puts the pins in order at a fixed pitch on one stretch of an edge, from its low end or centred on it, on the
 # layer's tracks. A pin is 0.2 um wide and 1 um long, inside the die with one end on its edge; the notch's edge is
 # an inner one, which place_pin would not find by itself.
@@ -43,18 +51,23 @@ proc spread {names edge low high fixed layer pitch anchor} {
   set track [expr {$edge eq "west" ? 0.42 : 0.48}]
   set start [expr {$anchor eq "low" ? $low : ($low + $high - $span) / 2}]
   set start [expr {ceil(($start + $pitch / 2) / $track) * $track}]
-  set index 0
+  set along [expr {$start - $pitch}]
   foreach name $names {
-    set along [expr {$start + $index * $pitch}]
+    set along [expr {$along + $pitch}]
+    if {$edge ne "west"} {
+      while {[near_strap $along]} { set along [expr {$along + $pitch}] }
+    }
     if {$edge eq "west"} {
       place_pin -pin_name $name -layer $layer -location [list [expr {$fixed + 0.5}] $along] -pin_size {1.0 0.2}
     } else {
       place_pin -pin_name $name -layer $layer -location [list $along [expr {$fixed + 0.5}]] -pin_size {0.2 1.0}
     }
-    incr index
+  }
+  if {$along > $high} {
+    utl::error FLW 944 [format "pin plan: the %s pins run to %.1f um, past the stretch's end at %.1f" $edge $along $high]
   }
   utl::info FLW 941 [format "pins: %d on the %s edge from %.1f to %.1f um, %.2f um apart" \
-    $count $edge $start [expr {$start + ($count - 1) * $pitch}] $pitch]
+    $count $edge $start $along $pitch]
 }
 
 set die [$block getDieArea]
@@ -88,7 +101,9 @@ spread $south_pins south [expr {$d0_x1 + $halo}] [expr {$d1_x0 - $halo}] $die_y0
 # NOTCH EDGE
 set fabric_pins [ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*
   hclk hresetn {scan_in[[]8]} {scan_out[[]8]} cfg_irq ahb_hreadyout ahb_hresp ahb_hrdata*}]
-spread $fabric_pins notch [expr {$notch_x + $corner}] [expr {$die_x1 - $corner}] [expr {$notch_y - 1.0}] Metal2 1.92 centre
+# The router takes the die's notch as an obstruction, and a pin touching it as a short, so these pins end 0.3 um
+# inside the core.
+spread $fabric_pins notch [expr {$notch_x + $corner}] [expr {$die_x1 - $corner}] [expr {$notch_y - 1.3}] Metal2 1.92 centre
 
 # Every port must have a place now.
 foreach bterm [$block getBTerms] {
