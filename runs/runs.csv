@@ -13,4 +13,4 @@ place-11,30abb42,8,placement,-0.818,-1.635,0.550,-0.509,306,not routed,488536,24
 place-12,599c2da,8,placement,-1.191,-2.381,1.080,-0.528,1,not routed,492443,24976
 place-13,599c2da,12,placement,-0.993,-1.986,1.200,-0.549,0,not routed,556027,27234
 place-14,188102a,12,placement,0.953,0.000,0.953,-0.551,10,not routed,553514,27080
-route-1,b21b306,12,routed and GDS,0.574,0.000,0.574,0.076,0,0,564087,28837
+route-1,b21b306,12,routed and GDS,0.574,0.000,0.574,0.076,0,0,579378,28828
