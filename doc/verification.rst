@@ -199,7 +199,7 @@ The workload run prints these lines, which sign-off turns into figures.
 Results
 -------
 
-The table gives the runs on the RTL of the main branch in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator, and in Verilator from a random initial state of every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``).
+The table gives the runs of sign-off's bench check (``--only design,bench,coverage,mutants -j 4``) on the RTL of the main branch, in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator, and in Verilator from two random initial states of every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``). A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 273, the rest in the 37 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with one set left after its fill error).
 
 .. list-table::
    :header-rows: 1
@@ -211,59 +211,59 @@ The table gives the runs on the RTL of the main branch in Verilator 5.046 with +
      - time (s)
    * - test=basic
      - pass
-     - 513 and 281
-     - 29,768
-     - 0.3
+     - 512 and 288
+     - 29,244
+     - 0.18
    * - test=locked
      - pass
-     - 682 and 197
-     - 47,379
-     - 0.3
+     - 681 and 198
+     - 49,148
+     - 0.29
    * - test=backpressure
      - pass
-     - 731 and 293
-     - 58,507
-     - 0.4
+     - 799 and 353
+     - 67,499
+     - 0.41
    * - test=reorder
      - pass
-     - 406 and 305
-     - 51,959
-     - 0.3
+     - 515 and 351
+     - 124,009
+     - 0.67
    * - test=full_lock
      - pass
-     - 694 and 90
-     - 68,205
-     - 0.4
+     - 673 and 85
+     - 67,384
+     - 0.38
    * - test=errors
      - pass
-     - 151 and 11
-     - 11,190
-     - 0.1
+     - 623 and 91
+     - 23,143
+     - 0.13
    * - test=core_reset
      - pass
-     - 64 and 5
-     - 8,750
-     - 0.1
+     - 65 and 6
+     - 8,743
+     - 0.05
    * - test=fabric_reset
      - pass
-     - 331 and 85
-     - 48,881
-     - 0.3
+     - 342 and 97
+     - 50,757
+     - 0.34
    * - test=random +seed=1
      - pass
-     - 1,174 and 614
-     - 137,487
-     - 1.4
+     - 1,220 and 581
+     - 138,238
+     - 0.83
    * - test=random +seed=2
      - pass
-     - 1,476 and 595
-     - 187,199
-     - 1.8
+     - 1,462 and 582
+     - 180,799
+     - 1.11
    * - test=workload
      - pass
-     - 1,753 and 478
-     - 135,129
-     - 0.9
+     - 1,743 and 477
+     - 126,696
+     - 0.77
 
 The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7.
 
@@ -275,17 +275,45 @@ Sign-off's function checks over the eleven runs gave these results.
    * - check
      - result
    * - bench
-     - all eleven runs pass, 6.4 to 8.5 s of simulation together depending on the machine's load
+     - all eleven runs pass, 5.1 s of simulation together
    * - coverage
-     - 98.9% of lines and 97.3% of branches
-   * - mutants
+     - 98.5% of lines and 97.3% of branches
+   * - mutants, first draw
      - 30 of 30 caught over all modules, 18 of 20 in control logic
+   * - mutants, second draw (``--seed 2``)
+     - 29 of 30 caught over all modules, 16 of 20 in control logic
    * - gate-level, synthesized netlist
-     - all eleven runs pass from three random starts and from all ones
+     - not run on this version of the testbench. The version before the victim predictor passed all eleven runs from three random starts and from all ones.
    * - gate-level, final netlist
      - not run, as the routed design does not exist yet
 
-The two control survivors are a lost reset of ``response_error`` in the miss unit, which its idle state clears before any use, and an inverted condition in the victim-read wait that changes only ``wdata_sent`` in a cycle the pipeline's timing does not reach. Neither is aimed at by a test yet.
+The victim predictor and the directed victim sequences were seen to fail on changed copies of the RTL, built outside the repository: the root bit of one group of pseudo-LRU rows stuck at 1 or at 0, the pair bit of ways 2 and 3 inverted in one group, no turn within either pair, no turn to the other half, no pseudo-LRU update on hits or on preloads. Each of these fails at least one run. A copy whose error register loads its set only in the victim wait fails ``test=errors``.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each survivor below changes no value at the ports under any input sequence that the specification allows, for the reason given, so no test is aimed at it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - ``u_miss.response_error`` never reset (first draw)
+     - The register is cleared in every cycle that the miss unit spends idle and is read only in the states of a job (the bank-slot error flag, the B error and the end of the victim read). A job starts only from the idle state, in the same edge that clears the register, and after a core reset the unit stays idle through the 256 cycles of the reset sweep. Its start value can therefore never reach an output, from any start state.
+   * - condition of the victim-read wait inverted for ``u_miss.wdata_sent`` (first draw)
+     - The mutant clears the register in the wait cycles where the condition is false, the design in the one where it is true. The victim's beats return exactly two cycles after their bank slots, because the arbiter's pipeline never stalls, so in the first wait cycle one beat at most is back and the second is not yet, and the condition is false there in every writeback. Both then enter the writeback state with the register clear, and it is read nowhere else. The back-pressure patterns of ``test=backpressure`` find no difference.
+   * - ``u_ready_sync.meta`` never reset (second draw)
+     - The synchronizer of the core's ready level is reset by the core reset on hclk, whose own synchronizer keeps it low for at least two hclk edges after rst_n is released. The core holds its ready level low through that time and the 256-cycle sweep, so the first flop has sampled 0 before its reset ends.
+   * - ``u_tagpipe.miss_started`` read as 0 by ``miss_start`` (second draw)
+     - miss_start is used only by the miss unit, and only while it is idle. A started miss keeps the unit busy until the cycle in which it also leaves the head of the hit queue, so the unit is never idle with a started miss at the head.
+   * - ``locked_waiting`` always low in the slot arbiter (second draw)
+     - Normal beats toward R may then take a bank slot while a locked beat waits for its reserve. The R return buffer keeps separate locked and normal queues and presents the locked one first, and a locked beat waits only while RREADY holds back older locked beats, when no latency is owed. Only the cycles of normal beats change, and the specification bounds those only without locked traffic.
+   * - ``queue_room_next`` in the front end stuck at 0 (second draw)
+     - ARREADY then rises only once the normal burst register is empty, one cycle later than with one line left. The specification fixes no AR rate. The 16-beat streaming phase of ``test=workload`` still measures 936 MB/s, since the queue holds the lines ahead. Back-to-back single-beat and odd-aligned two-beat hits are slower on the mutant, but no rate is specified for bursts that short.
+   * - ``mem_fill_ready`` high for one cycle after the last fill beat (second draw)
+     - At most one fill is outstanding, and the next fill request follows the end of the current job by many cycles, so a memory controller that keeps to the interface presents no fill beat while the extra ready is high. The interface does not require mem_fill_ready to be low while no fill is owed.
 
 Open items
 ----------
@@ -295,4 +323,6 @@ Open items
 - The locked latency is owed only when RREADY was high from the fifth cycle of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
 - Reads accepted while a window is being enabled or disabled are checked for data and order but not for latency.
-- The sequence of a seed is the same from run to run in one simulator, but the two simulators order the testbench's parallel threads differently, so their cycle counts differ slightly.
+- The specification says that a hit and an allocation update the pseudo-LRU, but not whether a locked read counts as a hit. The victim predictor accepts both. It also accepts a write whose strobes are all 0 in a line either setting or leaving its dirty bit, which the specification does not fix either.
+- The predictor leaves to the directed checks every set with an injected tag or lock-map upset, an uncorrectable data upset or a fill error, from that point to the next core reset, because the specification does not fix the state that such a set keeps (for example whether a victim written back before a fill error stays dirty).
+- The sequence of a seed is the same from run to run in one build, but the order of the testbench's parallel threads differs between the two simulators and between Verilator builds with other options or other testbench code, so cycle counts differ slightly from build to build. One such order brought a write's writeback ahead of its B, which the memory check on fills now accepts.
