@@ -7,6 +7,7 @@ from openroad import Design, Tech
 
 UTILIZATION = 0.52
 HALO_UM = 10.0
+NOTCH_PIN_INSET_UM = 0.3
 CHANNEL_AB_UM = 200.0
 TAG_CHANNEL_UM = 100.0
 READ_REGISTER_UM = 100.0
@@ -278,7 +279,9 @@ def check_pins(check, block, dbu, width, height, roles):
             ok = b.yMin() == 0 and b.xMin() >= box["D0"].xMax() + halo and b.xMax() <= box["D1"].xMin() - halo
             check.expect(ok, f"pins: {name} is not on the south edge below the spine")
         elif name.startswith("ahb_") or name in ("hclk", "hresetn", "cfg_irq", "scan_in[8]", "scan_out[8]"):
-            ok = b.yMax() == height // 2 and b.xMin() >= width // 2
+            # The notch pins end 0.3 um inside the core, because the router takes the notch as an obstruction.
+            inset = round(NOTCH_PIN_INSET_UM * dbu)
+            ok = height // 2 - inset <= b.yMax() <= height // 2 and b.xMin() >= width // 2
             check.expect(ok, f"pins: {name} is not on the notch's north-facing edge")
         else:
             check.expect(False, f"pins: {name} has no planned side")
