@@ -118,11 +118,11 @@ Checks
    * - B
      - BID and BRESP in AW order, no B before the last W beat
    * - locked latency
-     - first beat exactly six cycles after acceptance when RREADY was high from the fifth cycle of the oldest locked read still open, never fewer than six, then one beat a cycle while RREADY stays high
+     - first beat exactly six cycles after acceptance when RREADY was high from the acceptance of the oldest locked read still open to the sixth cycle, never fewer than six, then one beat a cycle while RREADY stays high
    * - normal hit latency
      - at most seven cycles for hits with nothing else in progress, then one beat a cycle
    * - ARREADY
-     - no AR taken in the N - 1 cycles after a locked read of N beats, none while RREADY holds back a locked read's beats, none while a normal read of a locked-set ID is outstanding
+     - no AR taken in the N - 1 cycles after a locked read of N beats, none from the edge after RREADY held a locked beat until no locked read is in flight, none while a normal read of a locked-set ID is outstanding
    * - victims
      - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), and turning away from locked ways
    * - memory requests
@@ -320,7 +320,7 @@ Open items
 
 - The saturation of the ERR_COUNT counters is not reached, since it needs 65,535 errors.
 - The tag and check-byte bit placement above is an assumption about the design's word layout. The ERR_LOG way checks of ways 1 and 3 confirm it for the current RTL.
-- The locked latency is owed only when RREADY was high from the fifth cycle of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
+- The locked latency is owed only when RREADY was high from the acceptance of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
 - Reads accepted while a window is being enabled or disabled are checked for data and order but not for latency.
 - The specification says that a hit and an allocation update the pseudo-LRU, but not whether a locked read counts as a hit. The victim predictor accepts both. It also accepts a write whose strobes are all 0 in a line either setting or leaving its dirty bit, which the specification does not fix either.
