@@ -213,7 +213,7 @@ The table gives the runs of sign-off's bench check (``--only design,bench,covera
      - pass
      - 512 and 288
      - 29,244
-     - 0.18
+     - 0.19
    * - test=locked
      - pass
      - 681 and 198
@@ -223,7 +223,7 @@ The table gives the runs of sign-off's bench check (``--only design,bench,covera
      - pass
      - 799 and 353
      - 67,499
-     - 0.41
+     - 0.43
    * - test=reorder
      - pass
      - 515 and 351
@@ -233,7 +233,7 @@ The table gives the runs of sign-off's bench check (``--only design,bench,covera
      - pass
      - 673 and 85
      - 67,384
-     - 0.38
+     - 0.39
    * - test=errors
      - pass
      - 623 and 91
@@ -243,27 +243,27 @@ The table gives the runs of sign-off's bench check (``--only design,bench,covera
      - pass
      - 65 and 6
      - 8,743
-     - 0.05
+     - 0.06
    * - test=fabric_reset
      - pass
      - 342 and 97
      - 50,757
-     - 0.34
+     - 0.31
    * - test=random +seed=1
      - pass
      - 1,220 and 581
      - 138,238
-     - 0.83
+     - 0.96
    * - test=random +seed=2
      - pass
      - 1,462 and 582
      - 180,799
-     - 1.11
+     - 1.22
    * - test=workload
      - pass
      - 1,743 and 477
      - 126,696
-     - 0.77
+     - 0.87
 
 The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7.
 
@@ -275,7 +275,7 @@ Sign-off's function checks over the eleven runs gave these results.
    * - check
      - result
    * - bench
-     - all eleven runs pass, 5.1 s of simulation together
+     - all eleven runs pass, 5.5 s of simulation together
    * - coverage
      - 98.5% of lines and 97.3% of branches
    * - mutants, first draw
