@@ -47,12 +47,8 @@ set_output_delay {*}$fabric -max 10.0 $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
 # RESETS
-# With test_mode high both resets clear their registers straight from the ports, and the tester holds them still
-# while it shifts. Both are taken as asynchronous here, hresetn too, and each path from them is bounded to one core
-# period, as rst_n is in functional use.
-set_max_delay 8.55 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# The bound above replaces the hold check of an asynchronous input.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# The tester holds both resets released for the whole shift, so they are constants in this mode.
+set_case_analysis 1 [get_ports {rst_n hresetn}]
 
 # CROSSINGS
 # The tester runs clk and hclk from separate sources, so paths between them are bounded as in functional use.

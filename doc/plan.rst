@@ -28,7 +28,7 @@ What the ports and registers show, including every ordering rule and both resets
    * - sizing parameter
      - QUEUE_DEPTH, 12 as chosen from the first synthesis, 4 to 12 accepted
 
-Capture uses the func paths with the clock gates' test enable low, and the reset bypass that test_mode selects is timed in shift, so these two modes are the only ones signed off.
+Capture uses the func paths with the clock gates' test enable low, so these two modes are the only ones signed off. The tester holds both resets released through shift, so the shift mode holds them by case analysis, and the reset bypass that test_mode selects is not timed at speed. It is used only to clear the flops from the ports with the clocks stopped.
 
 Units and pipelines
 -------------------
@@ -377,7 +377,7 @@ rst_n is asserted asynchronously and released through slc_reset_sync, two flip-f
 
 A core reset alone drops AXI transfers in flight, loses the cache content, and runs the 256-cycle sweep with every AXI channel not ready. On the fabric side it clears every window enable, sets LOCK_LOST with cfg_irq where a window was not disabled, and answers commands with ERROR until the core is ready. A fabric reset alone returns the registers to their reset values, and the core sees every window disabled, sweeps them and empties its locked-ID set while normal traffic goes on. The interface specification, section Resets, gives what each port shows.
 
-rst_n reaches the synchronizer and the test bypass under set_max_delay 8.55 ns. The synchronized reset tree is timed as recovery and removal on clk and has 8.55 - 0.26 - 0.41 (clock to Q) - 0.27 (recovery) = 7.6 ns to reach every RESET_B pin. hresetn is timed against hclk like the AHB inputs, which leaves 20 - 9.0 - 0.6 - 0.27 = 10.1 ns for its tree.
+rst_n reaches the synchronizer under set_max_delay 8.55 ns. The synchronized reset tree is timed as recovery and removal on clk and has 8.55 - 0.26 - 0.41 (clock to Q) - 0.27 (recovery) = 7.6 ns to reach every RESET_B pin. hresetn is timed against hclk like the AHB inputs, which leaves 20 - 9.0 - 0.6 - 0.27 = 10.1 ns for its tree.
 
 Timing budgets
 --------------
@@ -443,7 +443,7 @@ The column "left in the cycle" is the period less the delay outside and the setu
 - mem\_. Inputs and outputs keep 4.2 ns each. A combinational path could fit in 1.49 ns, but every mem\_ ready and valid is a flip-flop output as well, as the interface specification requires.
 - ahb\_. The slave has no wait states, and hrdata, hreadyout and hresp come from registers in the data phase. A WIN_SIZE code above 4, which the slave sees only in the data phase, is dropped with OKAY rather than refused, so no AHB input reaches an AHB output and the 1.40 ns input-to-output budget stays unused.
 - cfg_irq and hresetn fall under the specification's general port entry of 4.3 ns on hclk. We give hresetn the AHB input budget of 9.0 ns because the fabric releases it like an AHB input.
-- rst_n, test_mode and scan_en have no clocked budget in func. rst_n is bounded by set_max_delay 8.55 ns, and test_mode and scan_en are held by case analysis.
+- rst_n, test_mode and scan_en have no clocked budget in func. rst_n is bounded by set_max_delay 8.55 ns, and test_mode and scan_en are held by case analysis. In shift all four test and reset inputs are held by case analysis.
 
 Floorplan
 ---------
