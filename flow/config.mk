@@ -38,7 +38,7 @@ export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(SLC_FLOW)/keepouts.tcl
 export PDN_TCL = $(SLC_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(SLC_FLOW)/supplies.tcl
-export MIN_ROUTING_LAYER = Metal2
+export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT

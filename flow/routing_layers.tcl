@@ -1,7 +1,8 @@
 # ROUTING LAYERS
-# Signals stay on Metal2 to Metal5 above the cells' Metal1. Metal2 carries most pin access, so it keeps the most
-# room in global routing.
-set_routing_layers -signal Metal2-Metal5
+# Signals use Metal1 to Metal5. Metal1 holds the cells' pins and rails, so global routing gives it only a fifth of
+# its tracks, and Metal2, which carries most pin access, keeps the most room of the rest.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal1 0.80
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
