@@ -1,4 +1,4 @@
-include = "signoff/slc.limits.toml"
+include = ["signoff/slc.limits.toml", "signoff/slc.power.toml"]
 design = "design.json"
 
 [files]
