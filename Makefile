@@ -131,7 +131,7 @@ ci-flow:
 # The function checks run from the sources alone; the flow then runs through global placement with its own checks.
 .PHONY: ci ci-function
 ci-function:
-	signoff run signoff/slc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/slc.ci
+	signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 
 ci: ci-function
 	$(MAKE) ci-flow
@@ -168,3 +168,97 @@ route-picture: $(FLOW_DIR)/grt.def $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_NAME=routed \
 	  openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/routed_picture.log; false; }
+
+# SUPPLY FEED POINTS
+# The sign-off's IR drop feeds the grid only where the chip's TopMetal2 straps cross the block's TopMetal1 pins.
+# signoff/slc.power.toml is generated from the routed DEF and committed; a grid that moves must give the same file.
+FEED_POINTS := $(BUILD)/feed_points.toml
+
+.PHONY: feed-points
+feed-points: $(FINAL_DEF)
+	openroad -exit -no_init -python scripts/feed_points.py $(FINAL_DEF) $(FEED_POINTS) > $(BUILD)/feed_points.log 2>&1 \
+	  || { tail -5 $(BUILD)/feed_points.log; false; }
+	grep "feed points" $(BUILD)/feed_points.log
+	cmp $(FEED_POINTS) signoff/slc.power.toml || { echo "signoff/slc.power.toml differs from the routed grid's feed points"; false; }
+
+# ROUTED-DESIGN CHECKS
+# The targets that the sign-off command doesn't measure, on the routed design: outline and utilization over the L,
+# pin edges and layers, grid layers, chains and clock gates, and the clock trees' skew, insertion delay and SRAM lead
+# with extracted parasitics, one corner to a session.
+ROUTED_DIR ?= $(ORFS_RESULTS)
+ROUTED_DEF ?= $(ROUTED_DIR)/6_final.def
+ROUTED_SPEF ?= $(ROUTED_DIR)/6_final.spef
+ROUTED_SYNTH ?= $(ROUTED_DIR)/1_2_yosys.v
+ROUTED_CHECKS := $(BUILD)/routed
+CLOCK_CORNERS := slow fast
+ROUTED_FAULTS := pin_edge pin_layer supply_layer plain_flop gate_enable
+CLOCK_FAULTS := sram_clock leaf_delay
+
+.PHONY: check-routed check-routed-bad routed-clocks routed-clocks-bad
+
+check-routed:
+	openroad -exit -no_init -python scripts/check_routed.py $(ROUTED_DEF) $(ROUTED_SYNTH)
+
+# $(call routed_clock,corner,DEF,report stem) times the clock trees of a routed DEF at one corner.
+routed_clock = CLOCK_CORNER=$(1) ROUTED_DEF=$(2) ROUTED_SPEF=$(ROUTED_SPEF) CLOCK_SDC=constraints/slc_func.sdc \
+  CLOCK_REPORT=$(3).rpt openroad -exit -no_init scripts/routed_clock.tcl > $(3).log 2>&1
+
+routed-clocks:
+	mkdir -p $(ROUTED_CHECKS)
+	status=0; for corner in $(CLOCK_CORNERS); do \
+	  if $(call routed_clock,$$corner,$(ROUTED_DEF),$(ROUTED_CHECKS)/clocks_$$corner); then \
+	    cat $(ROUTED_CHECKS)/clocks_$$corner.rpt; else tail -20 $(ROUTED_CHECKS)/clocks_$$corner.log; status=1; fi; \
+	done; exit $$status
+
+# Each bad case is the routed DEF with one fault, and must fail with the line that tests/cases/routed_bad.py expects.
+check-routed-bad:
+	mkdir -p $(ROUTED_CHECKS)/bad
+	for fault in $(ROUTED_FAULTS); do \
+	  python3 tests/cases/routed_bad.py $$fault $(ROUTED_DEF) $(ROUTED_CHECKS)/bad/$$fault.def || exit 1; \
+	  ! openroad -exit -no_init -python scripts/check_routed.py $(ROUTED_CHECKS)/bad/$$fault.def $(ROUTED_SYNTH) \
+	    > $(ROUTED_CHECKS)/bad/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/routed_bad.py --expect $$fault)" $(ROUTED_CHECKS)/bad/$$fault.log \
+	    || { tail -20 $(ROUTED_CHECKS)/bad/$$fault.log; exit 1; }; \
+	  grep -q "CHECK ROUTED FAIL" $(ROUTED_CHECKS)/bad/$$fault.log || exit 1; \
+	  rm -f $(ROUTED_CHECKS)/bad/$$fault.def; \
+	  echo "the routed check fails on $$fault, as it must"; \
+	done
+
+routed-clocks-bad:
+	mkdir -p $(ROUTED_CHECKS)/bad
+	for fault in $(CLOCK_FAULTS); do \
+	  python3 tests/cases/routed_bad.py $$fault $(ROUTED_DEF) $(ROUTED_CHECKS)/bad/$$fault.def || exit 1; \
+	  ! $(call routed_clock,slow,$(ROUTED_CHECKS)/bad/$$fault.def,$(ROUTED_CHECKS)/bad/clocks_$$fault) || exit 1; \
+	  grep -qF "$$(python3 tests/cases/routed_bad.py --expect $$fault)" $(ROUTED_CHECKS)/bad/clocks_$$fault.rpt \
+	    || { tail -20 $(ROUTED_CHECKS)/bad/clocks_$$fault.log; exit 1; }; \
+	  rm -f $(ROUTED_CHECKS)/bad/$$fault.def; \
+	  echo "the clock report fails on $$fault, as it must"; \
+	done
+
+# A routed DEF without one TopMetal1 strap must give too few feed points.
+feed-points-bad: $(FINAL_DEF)
+	mkdir -p $(ROUTED_CHECKS)/bad
+	python3 tests/cases/drop_strap.py $(FINAL_DEF) $(ROUTED_CHECKS)/bad/no_strap.def
+	! openroad -exit -no_init -python scripts/feed_points.py $(ROUTED_CHECKS)/bad/no_strap.def \
+	  $(ROUTED_CHECKS)/bad/feed_points.toml > $(ROUTED_CHECKS)/bad/feed_points.log 2>&1
+	grep -q "FEED POINTS FAIL" $(ROUTED_CHECKS)/bad/feed_points.log
+	rm -f $(ROUTED_CHECKS)/bad/no_strap.def
+	@echo "the feed-point script fails on a grid without one strap, as it must"
+
+# SIGN-OFF
+# From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
+# cases, then the sign-off command. Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
+	status=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check > $(BUILD)/$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check, see $(BUILD)/$$check.log"; status=1; fi; \
+	done; \
+	signoff run signoff/slc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

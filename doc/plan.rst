@@ -880,3 +880,80 @@ Two things are designed in from the start.
 - The area beside each macro input cluster has room for buffer chains. Rebuilding an sd3 from four buf_1 needs 1.8 times its area. Channel AB's rows are 11% full with the frozen design's estimated cells, and the tag channel and the areas at C0, C1 and L are kept under 30%.
 
 The ECO runs with its own sign-off configuration and the same locked limits.
+
+Routed-design checks
+--------------------
+
+The sign-off times the routed design and checks its routing and electrical limits. The targets of this specification that it does not measure are held by two scripts of our own, which read the flow's routed DEF and fail on any figure outside its bound.
+
+- ``make check-routed`` reads the DEF with the kit's LEF and the synthesized netlist.
+- ``make routed-clocks`` times the clock trees with the SPEF and the functional constraints, in one OpenROAD session for each corner. It uses the kit's Liberty (cells at 1.08 V and 125 C, and at 1.32 V and -40 C) and the SRAM views named in Memories.
+- ``make check-routed-bad`` and ``make routed-clocks-bad`` run them on copies of the routed DEF with one fault each (a pin moved to the notch, a pin on the wrong layer, a cell rail on Metal3, a plain flip-flop, a clock gate's test enable tied low, delay cells before the SRAM clock pins, and a delay cell at one flop leaf). Each copy must fail with the line that names its fault.
+
+The layout check covers the L outline and its rows as the floorplan check does, the starting utilization, the pin edges and layers of Pins, the grid layers, the scan chains of Scan, and the clock gates. The plan exempts no flip-flop from scan. A clock gate must be in the routed design for every one that synthesis left, be clocked from clk or hclk, take its test enable from scan_en and clock only flip-flops. The fanout of the clock nets and the top layer of the signal wires are left to the sign-off's electrical and routing checks.
+
+The clock report takes the arrival at every flip-flop, clock gate and SRAM clock pin, as the mean of the early and late arrival. Skew is the spread over the flip-flops of one clock, the insertion delay is their mean, and the lead is how far the SRAM pins' mean runs ahead of the clk flip-flops' mean. A clock net without parasitics fails the report too.
+
+.. list-table:: Bounds of the routed-design checks
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - figure
+     - bound
+     - source
+   * - starting utilization
+     - 52%, and at least 50% after S is rounded
+     - the specification's
+   * - pin edges
+     - as in Pins
+     - the specification's
+   * - pin layers
+     - Metal3 on the west edge, Metal2 on the south and notch edges
+     - the plan's own
+   * - grid wires
+     - Metal1, Metal5 and TopMetal1, with vias between them
+     - the specification's
+   * - scan and clock gating
+     - every flip-flop on a chain, every clock gate in place
+     - the specification's
+   * - flip-flop skew of each clock
+     - at most 0.3 ns at each corner
+     - the plan's own, the tree builder's bound
+   * - SRAM lead at slow
+     - 0.6 to 0.8 ns
+     - the plan's own, 0.7 ns as the tree is built
+   * - SRAM lead at fast
+     - above zero
+     - the plan's own
+
+Within 0.1 ns of 0.7 ns the lead stays inside the window of Macro branch and leaves at least 0.15 ns of the ideal-clock setup slack into C0 and C1. The clock figures are ours alone. The sign-off's clock check holds only the port registers near their mean arrival.
+
+On route-1's routed design both scripts pass. The core of 2,489,818 um2 holds 51.80% at the start and 57.84% as routed (95.68% with fill). All 531 signal pins sit on their edges and layers, and the grid has 570 wires on Metal1, 78 on Metal5 and 36 on TopMetal1. The chains hold 672 or 673 flip-flops on clk and 361 on hclk. The 54 clock gates clock 3,680 of the 5,380 clk flip-flops (44 gates) and 236 of the 361 hclk flip-flops (10 gates).
+
+.. list-table:: Clock arrivals of route-1 with its SPEF (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - slow
+     - fast
+   * - clk flip-flops, insertion delay and skew
+     - 1.588, 0.201
+     - 0.706, 0.088
+   * - clk clock gates, mean (range)
+     - 1.067 (0.791 to 1.269)
+     - 0.476 (0.365 to 0.571)
+   * - SRAM clock pins, mean (range)
+     - 0.921 (0.896 to 0.975)
+     - 0.414 (0.408 to 0.435)
+   * - SRAM lead
+     - 0.667
+     - 0.292
+   * - hclk flip-flops, insertion delay and skew
+     - 0.903, 0.022
+     - 0.403, 0.015
+   * - hclk clock gates, mean (range)
+     - 0.443 (0.419 to 0.517)
+     - 0.202 (0.191 to 0.233)
+
+The clk insertion delay lies just below the estimate of Clocking (1.6 to 2.0 ns at slow, 0.8 to 1.0 ns at fast), which is no bound. The flow has one SPEF, so both corners use the same extracted wires rather than the maximum and minimum RC of the sign-off.

@@ -515,4 +515,5 @@ def main():
     sys.exit(1 if check.failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
