@@ -19,13 +19,12 @@ foreach inst [$block getInsts] {
 }
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization / 0.75)}]
 
-# The side is rounded up to two rows, so that the notch lies on a row boundary, and the width to the nearest pair
-# of sites, which keeps the core square within half a site. The grid has no ring, so the core fills the die.
-set site [slc_site]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set height [expr {ceil($side / (2 * $row_height)) * 2 * $row_height}]
-set width [expr {round($height / (2 * $site_width)) * 2 * $site_width}]
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from that synthesis (428,766 um2 of cells, S = 1,818.44 um), with the height
+# rounded up to two rows so that the notch lies on a row boundary and the width to a pair of sites. A later netlist
+# keeps it, and the side it would ask for is only printed. The grid has no ring, so the core fills the die.
+set width 1822.08
+set height 1821.96
 set half_width [expr {$width / 2}]
 set half_height [expr {$height / 2}]
 set outline [lmap value [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height] {
@@ -35,6 +34,6 @@ set ::env(DIE_AREA) $outline
 set ::env(CORE_AREA) $outline
 
 set core_area [expr {0.75 * $width * $height}]
-puts [format "slc outline: cells %.0f um2, macros %.0f um2, S %.2f um, core %.2f x %.2f um, %.0f um2, utilization %.2f%%" \
+puts [format "slc outline: cells %.0f um2, macros %.0f um2, S asked %.2f um, core %.2f x %.2f um, %.0f um2, utilization %.2f%%" \
   $cell_area $macro_area $side $width $height $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts "slc die and core polygon: $outline"
