@@ -37,3 +37,14 @@ equivalence-bad: $(FLOW_NETLIST) $(NETLIST)
 	  $(TOOL_THREADS) $(RTL_FILES) > $(BUILD)/eqcheck_bad/check.log 2>&1
 	grep -q "NOT-EQUIVALENT" $(BUILD)/eqcheck_bad/check.log
 	@echo "the equivalence check fails on a netlist with one gate changed, as it must"
+
+# GATE-LEVEL SIMULATION
+# A netlist runs from X on the kit's cell models with their specify blocks off, and its macros on the testbench's
+# SRAM models. The netlist has no timescale of its own.
+SIM_EXE ?= poppy
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# $(call gate_sim,testbench,netlist,log,more arguments) prints the log and keeps the simulator's exit status.
+gate_sim = { $(SIM_EXE) sim -nospecify --timescale 1ns/10ps --threads $(TOOL_THREADS) --top $(1) tb/gate/$(1).sv $(2) \
+  $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v -f tb/gate/gate.f $(4) > $(3) 2>&1; \
+  status=$$?; cat $(3); test $$status -eq 0; }
