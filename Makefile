@@ -181,6 +181,50 @@ feed-points: $(FINAL_DEF)
 	grep "feed points" $(BUILD)/feed_points.log
 	cmp $(FEED_POINTS) signoff/slc.power.toml || { echo "signoff/slc.power.toml differs from the routed grid's feed points"; false; }
 
+# GATE-LEVEL SIMULATIONS
+# Both run on the routed netlist: a shift through every scan chain at 25 MHz, and a four-state start from X through
+# both resets in functional use. The chains are traced in the netlist and compared with the stitch report.
+GATE_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+SCAN_REPORT ?= $(abspath $(FLOW_DIR))/reports/ihp-sg13g2/slc/base/scan_chains.txt
+GATE_DIR ?= $(BUILD)/gate
+
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+
+# $(call scan_shift,netlist,folder,stitch report or nothing)
+scan_shift = mkdir -p $(2) && python3 scripts/scan_chains.py $(1) $(if $(3),--report $(3)) --plusargs $(2)/chains.args \
+  && $(call gate_sim,scan_shift_tb,$(1),$(2)/shift.log,-f $(2)/chains.args) && grep -q "^SCAN SHIFT PASS" $(2)/shift.log
+
+# $(call reset_x,netlist,folder)
+reset_x = mkdir -p $(2) && $(call gate_sim,reset_x_tb,$(1),$(2)/reset.log,) && grep -q "^RESET X PASS" $(2)/reset.log
+
+scan-shift: $(GATE_NETLIST)
+	$(call scan_shift,$<,$(GATE_DIR)/scan,$(SCAN_REPORT))
+
+# Two scan inputs exchanged must stop the trace, and a flop's scan enable tied low, which traces whole, the shift.
+scan-shift-bad: $(GATE_NETLIST)
+	mkdir -p $(GATE_DIR)/scan_bad
+	python3 tests/cases/scan_bad.py swap $< $(GATE_DIR)/scan_bad/swapped.v
+	! { $(call scan_shift,$(GATE_DIR)/scan_bad/swapped.v,$(GATE_DIR)/scan_bad/swapped,); } \
+	  > $(GATE_DIR)/scan_bad/swapped.log 2>&1
+	grep -q "^SCAN CHAINS FAIL" $(GATE_DIR)/scan_bad/swapped.log
+	python3 tests/cases/scan_bad.py enable $< $(GATE_DIR)/scan_bad/enable_low.v
+	! { $(call scan_shift,$(GATE_DIR)/scan_bad/enable_low.v,$(GATE_DIR)/scan_bad/enable_low,); } \
+	  > $(GATE_DIR)/scan_bad/enable_low.log 2>&1
+	grep -q "^SCAN CHAINS PASS" $(GATE_DIR)/scan_bad/enable_low.log
+	grep -q "SCAN SHIFT FAIL" $(GATE_DIR)/scan_bad/enable_low.log
+	@echo "the scan shift check fails on a netlist with two scan inputs exchanged and on one with a scan enable low, as it must"
+
+reset-x: $(GATE_NETLIST)
+	$(call reset_x,$<,$(GATE_DIR)/reset)
+
+# The flop behind s_axi_rvalid with its reset pin tied high must show as unknown.
+reset-x-bad: $(GATE_NETLIST)
+	mkdir -p $(GATE_DIR)/reset_bad
+	python3 tests/cases/reset_bad.py $< $(GATE_DIR)/reset_bad/reset_tied.v
+	! { $(call reset_x,$(GATE_DIR)/reset_bad/reset_tied.v,$(GATE_DIR)/reset_bad); } > $(GATE_DIR)/reset_bad/check.log 2>&1
+	grep -q "^FAIL s_axi_rvalid unknown" $(GATE_DIR)/reset_bad/check.log
+	@echo "the reset check fails on a netlist with the reset of the s_axi_rvalid flop tied high, as it must"
+
 # ROUTED-DESIGN CHECKS
 # The targets that the sign-off command doesn't measure, on the routed design: outline and utilization over the L,
 # pin edges and layers, grid layers, chains and clock gates, and the clock trees' skew, insertion delay and SRAM lead
@@ -249,7 +293,8 @@ feed-points-bad: $(FINAL_DEF)
 # From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
 # cases, then the sign-off command. Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad
+OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
+  scan-shift scan-shift-bad reset-x reset-x-bad
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff

@@ -315,6 +315,163 @@ Each survivor below changes no value at the ports under any input sequence that 
    * - ``mem_fill_ready`` high for one cycle after the last fill beat (second draw)
      - At most one fill is outstanding, and the next fill request follows the end of the current job by many cycles, so a memory controller that keeps to the interface presents no fill beat while the extra ready is high. The interface does not require mem_fill_ready to be low while no fill is owed.
 
+Gate-level simulations
+----------------------
+
+Two short simulations of our own run on the routed netlist, outside the bench. Both use the four-state simulator with the kit's cell models and their timing left out, so every cell has zero delay, and the SRAM models above stand in for the macros. Every register and latch starts at X. The runs take about a second each.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` first traces the chains in the netlist (``scripts/scan_chains.py``). Each chain is followed from scan_in[i] through the SCD and Q pins of the scan flip-flops and through any buffer, inverter or delay cell to scan_out[i], and the inverters on the way are counted. The trace fails on a chain that is cut, forks, ends at another scan output or mixes clk and hclk, on a scan flip-flop that is on no chain or on two, and on a chain whose flops differ from the stitch report of the layout flow in number or order.
+
+The testbench (``tb/gate/scan_shift_tb.sv``) takes the lengths, inversions and clocks from the trace. It holds test_mode and scan_en high, asserts both resets for four cycles and releases them, and then shifts a pseudo-random pattern into all nine chains at once, with clk and hclk at 40 ns and hclk a quarter period behind. From the cycle in which a chain is full, its scan_out must show the pattern bit for bit, delayed by exactly the chain's length and inverted where the chain holds an odd number of inverters. The shift lasts twice the longest chain plus 16 cycles, so every chain is compared over more than its own length.
+
+Reset from X
+~~~~~~~~~~~~
+
+``make reset-x`` runs ``tb/gate/reset_x_tb.sv`` with test_mode and scan_en low, clk at 8.55 ns and hclk at 20 ns. Every input is held at an idle value: the valids and readies low, the AHB port idle with HREADY high, and data, addresses and scan inputs at 0. Both resets are asserted from X at time 0, released after five hclk cycles (hresetn at 103 ns and rst_n at 104 ns), and the run goes on for 300 core cycles, past the end of the 256-cycle sweep. At every rising edge of clk and of hclk from the fourth on, during reset and after it, each control output must be 0 or 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - group
+     - outputs
+   * - AXI4
+     - s_axi_awready, s_axi_wready, s_axi_bid, s_axi_bresp, s_axi_bvalid, s_axi_arready, s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rvalid
+   * - memory controller
+     - mem_req_write, mem_req_valid, mem_wdata_last, mem_wdata_valid, mem_fill_ready
+   * - AHB-Lite
+     - ahb_hreadyout, ahb_hresp, cfg_irq
+
+The scan outputs are not control outputs. They are read only in the shift mode, and in functional use each one shows the last flip-flop of its chain, which can be a data register without reset. The run also fails if s_axi_arready never rises, so that a run that stays in reset cannot pass. For a payload output the testbench also counts the unknown edges at which its valid was not low.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check has a target that builds changed copies of the netlist (``tests/cases/scan_bad.py``, ``tests/cases/reset_bad.py``) and passes only when the check fails on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - target
+     - copy
+     - failure seen
+   * - ``scan-shift-bad``
+     - SCD of the 100th and 300th flops of chain 2 exchanged
+     - trace: chain 2 holds 472 flops, 200 scan flops on no chain
+   * - ``scan-shift-bad``
+     - SCE of the 200th flop of chain 5 tied low
+     - trace passes, chain 5 fails the shift (338 of 690 bits wrong)
+   * - ``reset-x-bad``
+     - RESET_B of the flop behind s_axi_rvalid tied high
+     - s_axi_rvalid unknown at every checked edge
+
+Results on the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from a frozen copy of the flow's routed netlist (6_final.v, written by the router, 28,777 instances with 5,741 scan flip-flops and the nine macros) and of its stitch report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - inverters
+     - bits compared
+     - result
+   * - 0
+     - clk
+     - 672
+     - 18
+     - 691
+     - pass
+   * - 1
+     - clk
+     - 673
+     - 10
+     - 690
+     - pass
+   * - 2
+     - clk
+     - 672
+     - 8
+     - 691
+     - pass
+   * - 3
+     - clk
+     - 673
+     - 2
+     - 690
+     - pass
+   * - 4
+     - clk
+     - 672
+     - 4
+     - 691
+     - pass
+   * - 5
+     - clk
+     - 673
+     - 10
+     - 690
+     - pass
+   * - 6
+     - clk
+     - 672
+     - 24
+     - 691
+     - pass
+   * - 7
+     - clk
+     - 673
+     - 0
+     - 690
+     - pass
+   * - 8
+     - hclk
+     - 361
+     - 0
+     - 1,002
+     - pass
+
+Every chain closes, every scan flip-flop is on one chain in the order of the stitch report, and the shift printed ``SCAN SHIFT PASS: 9 chains, 1362 shift cycles on clk and hclk at 40.0 ns``.
+
+The reset run checked 309 edges of clk and 130 of hclk and fails. Every valid and ready, mem_req_write, mem_wdata_last, ahb_hreadyout, ahb_hresp and cfg_irq are known at every edge, and s_axi_arready rose 261 core cycles after the release of rst_n. Five outputs become unknown 130 ns into the run, three core cycles after the release, and stay unknown to the end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value
+     - unknown edges
+     - of them with the valid high
+   * - s_axi_bid
+     - xxxx
+     - 424
+     - 0
+   * - s_axi_bresp
+     - x0
+     - 424
+     - 0
+   * - s_axi_rid
+     - xxxx
+     - 424
+     - 0
+   * - s_axi_rresp
+     - x0
+     - 424
+     - 0
+   * - s_axi_rlast
+     - x
+     - 424
+     - 0
+
+The cause is in the RTL, not in the layout. The same testbench gives the same five failures on the RTL and on the synthesized netlist. The R register of the return buffer loads its ID, last and error fields from the arriving beat in every cycle in which it holds no valid beat, and that beat's fields are unknown while no beat arrives. The B register likewise loads the pushed ID and error in every cycle while s_axi_bvalid is low. The valids are reset and low throughout, so in this run no unknown value is presented with its valid. The check stays as it is and fails until the RTL holds those fields (or loads 0) while no beat is loaded.
+
 Open items
 ----------
 
