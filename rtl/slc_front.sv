@@ -550,6 +550,8 @@ module slc_front
     end else begin
       if (b_load) begin
         s_axi_bvalid <= (b_count != 2'd0) | b_push;
+      end
+      if (b_load & ((b_count != 2'd0) | b_push)) begin
         s_axi_bid <= b_next[4:1];
         b_error <= b_next[0];
       end

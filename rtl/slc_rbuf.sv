@@ -123,9 +123,11 @@ module slc_rbuf
     end else if (load) begin
       s_axi_rvalid <= next_valid;
       r_locked <= next_locked;
-      s_axi_rlast <= next_beat[0];
-      r_error <= next_beat[1];
-      s_axi_rid <= next_beat[5:2];
+      if (next_valid) begin
+        s_axi_rlast <= next_beat[0];
+        r_error <= next_beat[1];
+        s_axi_rid <= next_beat[5:2];
+      end
     end
   end
 
