@@ -363,7 +363,7 @@ and the setup of each register-to-macro path loses 0.95 Δ + 0.1 b, while each r
      - 0.95
      - 1.05
 
-The window is 0.5 to 1.0 ns at slow, and we aim at 0.9 ns.
+The window is 0.5 to 1.0 ns at slow, and the model's best point is 0.9 ns. The placed design's worst setup slack into a macro with ideal clocks is 0.95 ns (into C0 and C1), so the tree is built with a lead of 0.7 ns, which keeps 0.25 ns of it, and hold padding makes up the rest. The routed tree gives 0.67 ns at slow.
 
 - Below 0.5 ns the 704 data and mask pins of D0 to D3, T0 and T1 each need more than 0.4 ns of padding at slow, which is three buf_1 a pin and about 2,400 buffers over all 905 macro inputs.
 - At 0.9 ns the model leaves the worst input (a 256x48 data pin at slow) 0.03 ns short, and every other one at or above zero at every corner. The hold-buffer count after the tree shows how far the built tree departs from the model.
@@ -876,7 +876,7 @@ After first closure the foundry bans three kinds of cells, and the process retar
 
 Two things are designed in from the start.
 
-- The frozen layout keeps at least 0.2 ns of setup slack at slow on the long-wire paths: map to address, grant to the six bank macros, read buses to SEC-DED, and R to the west edge. On these paths nearly all the load is wire (43 fF of wire against 5 fF of pin on a 250 um stage), so 10% more capacitance adds up to 10% of their load-dependent delay, and 0.2 ns covers 2 ns of it. The longest of them, map to address, has about 1.4 ns. The macro branch has the longer wires, so it slows by a few hundredths of a nanosecond more than the register tree and Δ shrinks by as much, which the 0.9 ns target absorbs.
+- The frozen layout keeps at least 0.2 ns of setup slack at slow on the long-wire paths: map to address, grant to the six bank macros, read buses to SEC-DED, and R to the west edge. On these paths nearly all the load is wire (43 fF of wire against 5 fF of pin on a 250 um stage), so 10% more capacitance adds up to 10% of their load-dependent delay, and 0.2 ns covers 2 ns of it. The longest of them, map to address, has about 1.4 ns. The macro branch has the longer wires, so it slows by a few hundredths of a nanosecond more than the register tree and Δ shrinks by as much, which the window of the lead absorbs.
 - The area beside each macro input cluster has room for buffer chains. Rebuilding an sd3 from four buf_1 needs 1.8 times its area. Channel AB's rows are 11% full with the frozen design's estimated cells, and the tag channel and the areas at C0, C1 and L are kept under 30%.
 
 The ECO runs with its own sign-off configuration and the same locked limits.
