@@ -100,6 +100,10 @@ picture: $(PLACED_DEF)
 runs/placed.png: picture
 	convert $(FLOW_DIR)/placed.png -colors 16 $@
 
+# The committed picture of the routed design, in 64 colours.
+runs/routed.png: route-picture
+	convert $(FLOW_DIR)/routed.png -colors 64 $@
+
 # CHECKS
 equiv: placed equivalence
 

@@ -1,7 +1,7 @@
 Integration notes for slc
 =========================
 
-The slc block is the system cache between the DSP cluster's interconnect and the memory controller. It is a flat hard block on IHP SG13G2 with an L-shaped outline, a square of side S whose north-east quarter is left to the safety island. The planned S is 1,829.52 um, which holds until RTL freeze and is confirmed by the first synthesis (see the specification, section Floorplan). The hand-off views are the GDS, a LEF abstract, Liberty timing models at the slow, typical and fast corners, the netlist, SPEF and the SDC.
+The slc block is the system cache between the DSP cluster's interconnect and the memory controller. It is a flat hard block on IHP SG13G2 with an L-shaped outline, a square of side S whose north-east quarter is left to the safety island. The outline is frozen at 1,822.08 um wide and 1,821.96 um high, with the notch edge at y = 910.98 um from x = 911.04 um east (see the specification, section RTL freeze and outline). The hand-off views are the GDS, a LEF abstract, Liberty timing models at the slow, typical and fast corners, the netlist, SPEF and the SDC.
 
 The chip connects three interfaces, the interrupt and the test ports to the block, feeds its grid from TopMetal2, and provides two clocks and two resets.
 

@@ -363,7 +363,7 @@ and the setup of each register-to-macro path loses 0.95 Δ + 0.1 b, while each r
      - 0.95
      - 1.05
 
-The window is 0.5 to 1.0 ns at slow, and the model's best point is 0.9 ns. The placed design's worst setup slack into a macro with ideal clocks is 0.95 ns (into C0 and C1), so the tree is built with a lead of 0.7 ns, which keeps 0.25 ns of it, and hold padding makes up the rest. The routed tree gives 0.67 ns at slow.
+The window is 0.5 to 1.0 ns at slow, and the model's best point is 0.9 ns. The placed design's worst setup slack into a macro with ideal clocks is 0.95 ns (into C0 and C1), so the tree is built with a lead of 0.7 ns, which keeps 0.25 ns of it, and hold padding makes up the rest. The routed tree of route-3 gives 0.65 ns at slow.
 
 - Below 0.5 ns the 704 data and mask pins of D0 to D3, T0 and T1 each need more than 0.4 ns of padding at slow, which is three buf_1 a pin and about 2,400 buffers over all 905 macro inputs.
 - At 0.9 ns the model leaves the worst input (a 256x48 data pin at slow) 0.03 ns short, and every other one at or above zero at every corner. The hold-buffer count after the tree shows how far the built tree departs from the model.
@@ -452,7 +452,7 @@ The core is a square of side S with its north-east quarter removed, so its area 
 
    0.75 S^2 = (cell area + 860,855 um2) / 0.52
 
-With the planned 440,000 um2 of synthesized cells, which is an estimate until the first synthesis at the chosen QUEUE_DEPTH, this gives 0.75 S^2 = 2,501,644 um2 and S = 1,826.3 um. The floorplan script rounds S up to a multiple of 7.56 um (two rows), so that the notch edge at S/2 falls on a row boundary, which gives S = 242 x 7.56 = 1,829.52 um, S/2 = 914.76 um and 51.8% utilization. S is fixed at RTL freeze. The figures below are for this S, and the floorplan script computes them from S and the macro sizes that it reads from the LEF.
+With the planned 440,000 um2 of synthesized cells, which is an estimate until the first synthesis at the chosen QUEUE_DEPTH, this gives 0.75 S^2 = 2,501,644 um2 and S = 1,826.3 um. The floorplan script rounds S up to a multiple of 7.56 um (two rows), so that the notch edge at S/2 falls on a row boundary, which gives S = 242 x 7.56 = 1,829.52 um, S/2 = 914.76 um and 51.8% utilization. The figures below are for this planned S. At RTL freeze the outline was fixed at 1,822.08 x 1,821.96 um (see RTL freeze and outline), and the floorplan script computes the positions from the outline and the macro sizes that it reads from the LEF.
 
 ::
 
@@ -847,7 +847,37 @@ Placement adds scan, repair buffers and tie cells. At depth 8 the block placed a
      - 27,500
      - 27,080
 
-place-14 ran on commit 188102a with QUEUE_DEPTH = 12 given to synthesis, which is the same logic as the default set later. The outline is fixed at RTL freeze, which has not been declared.
+place-14 ran on commit 188102a with QUEUE_DEPTH = 12 given to synthesis, which is the same logic as the default set later.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit a1a19fe, the last change that the first full sign-off run and the routed-netlist simulations called for. From here an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
+
+The synthesis of the frozen RTL at QUEUE_DEPTH = 12 gives 21,450 cells and 428,189 um2, so 0.75 S^2 = (428,189 + 860,855) / 0.52 = 2,478,931 um2 and S = 1,818.03 um. The height is rounded up to two rows (241 x 7.56 um) and the width to the nearest pair of sites (1,898 x 0.96 um), and the floorplan script now takes these figures as fixed.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - S from 52% utilization
+     - 1,818.03 um
+   * - die and core width x height
+     - 1,822.08 x 1,821.96 um
+   * - die and core polygon (um)
+     - (0, 0), (1,822.08, 0), (1,822.08, 910.98), (911.04, 910.98), (911.04, 1,821.96), (0, 1,821.96)
+   * - notch edge
+     - y = 910.98 um from x = 911.04 to 1,822.08 um
+   * - bounding-box die area
+     - 3,319,757 um2 (3.32 mm2)
+   * - L-shaped core area
+     - 2,489,818 um2
+   * - starting utilization
+     - 51.77%
+
+The grid has no ring, so the die and the core are the same polygon. The top row of the south part stops at x = 911.04 um, because the grid generator draws no rail along the notch's edge.
 
 Kit update
 ----------
@@ -928,9 +958,9 @@ The clock report takes the arrival at every flip-flop, clock gate and SRAM clock
 
 Within 0.1 ns of 0.7 ns the lead stays inside the window of Macro branch and leaves at least 0.15 ns of the ideal-clock setup slack into C0 and C1. The clock figures are ours alone. The sign-off's clock check holds only the port registers near their mean arrival.
 
-On route-1's routed design both scripts pass. The core of 2,489,818 um2 holds 51.80% at the start and 57.84% as routed (95.68% with fill). All 531 signal pins sit on their edges and layers, and the grid has 570 wires on Metal1, 78 on Metal5 and 36 on TopMetal1. The chains hold 672 or 673 flip-flops on clk and 361 on hclk. The 54 clock gates clock 3,680 of the 5,380 clk flip-flops (44 gates) and 236 of the 361 hclk flip-flops (10 gates).
+On the routed design of route-3 both scripts pass. The core of 2,489,818 um2 holds 51.77% at the start and 57.85% as routed (95.54% with fill). All 531 signal pins sit on their edges and layers, and the grid has 570 wires on Metal1, 78 on Metal5 and 36 on TopMetal1. The chains hold 672 or 673 flip-flops on clk and 361 on hclk. The 54 clock gates clock 3,680 of the 5,380 clk flip-flops (44 gates) and 236 of the 361 hclk flip-flops (10 gates).
 
-.. list-table:: Clock arrivals of route-1 with its SPEF (ns)
+.. list-table:: Clock arrivals of route-3 with its SPEF (ns)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -938,22 +968,22 @@ On route-1's routed design both scripts pass. The core of 2,489,818 um2 holds 51
      - slow
      - fast
    * - clk flip-flops, insertion delay and skew
-     - 1.588, 0.201
-     - 0.706, 0.088
+     - 1.560, 0.163
+     - 0.694, 0.065
    * - clk clock gates, mean (range)
-     - 1.067 (0.791 to 1.269)
-     - 0.476 (0.365 to 0.571)
+     - 1.044 (0.781 to 1.251)
+     - 0.468 (0.357 to 0.548)
    * - SRAM clock pins, mean (range)
-     - 0.921 (0.896 to 0.975)
-     - 0.414 (0.408 to 0.435)
+     - 0.906 (0.875 to 0.935)
+     - 0.403 (0.389 to 0.413)
    * - SRAM lead
-     - 0.667
-     - 0.292
+     - 0.654
+     - 0.291
    * - hclk flip-flops, insertion delay and skew
-     - 0.903, 0.022
-     - 0.403, 0.015
+     - 0.893, 0.041
+     - 0.386, 0.023
    * - hclk clock gates, mean (range)
-     - 0.443 (0.419 to 0.517)
-     - 0.202 (0.191 to 0.233)
+     - 0.430 (0.399 to 0.542)
+     - 0.185 (0.171 to 0.234)
 
-The clk insertion delay lies just below the estimate of Clocking (1.6 to 2.0 ns at slow, 0.8 to 1.0 ns at fast), which is no bound. The flow has one SPEF, so both corners use the same extracted wires rather than the maximum and minimum RC of the sign-off.
+The clk insertion delay lies below the estimate of Clocking (1.6 to 2.0 ns at slow, 0.8 to 1.0 ns at fast), which is no bound. The flow has one SPEF, so both corners use the same extracted wires rather than the maximum and minimum RC of the sign-off.

@@ -277,15 +277,13 @@ Sign-off's function checks over the eleven runs gave these results.
    * - bench
      - all eleven runs pass, 5.5 s of simulation together
    * - coverage
-     - 98.5% of lines and 97.3% of branches
+     - 98.5% of lines and 97.3% of branches, against 90% each; part of CI from RTL freeze on
    * - mutants, first draw
      - 30 of 30 caught over all modules, 18 of 20 in control logic
    * - mutants, second draw (``--seed 2``)
      - 29 of 30 caught over all modules, 16 of 20 in control logic
-   * - gate-level, synthesized netlist
-     - not run on this version of the testbench. The version before the victim predictor passed all eleven runs from three random starts and from all ones.
-   * - gate-level, final netlist
-     - not run, as the routed design does not exist yet
+   * - gate-level, synthesized and routed netlists
+     - all eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-3)
 
 The victim predictor and the directed victim sequences were seen to fail on changed copies of the RTL, built outside the repository: the root bit of one group of pseudo-LRU rows stuck at 1 or at 0, the pair bit of ways 2 and 3 inverted in one group, no turn within either pair, no turn to the other half, no pseudo-LRU update on hits or on preloads. Each of these fails at least one run. A copy whose error register loads its set only in the victim wait fails ``test=errors``.
 
@@ -372,7 +370,7 @@ Each check has a target that builds changed copies of the netlist (``tests/cases
 Results on the routed netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from a frozen copy of the flow's routed netlist (6_final.v, written by the router, 28,777 instances with 5,741 scan flip-flops and the nine macros) and of its stitch report.
+The figures below are from the routed netlist of run route-3 (commit aa52112, with 5,741 scan flip-flops and the nine macros) and its stitch report, in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -386,31 +384,31 @@ The figures below are from a frozen copy of the flow's routed netlist (6_final.v
    * - 0
      - clk
      - 672
-     - 18
+     - 16
      - 691
      - pass
    * - 1
      - clk
      - 673
-     - 10
+     - 16
      - 690
      - pass
    * - 2
      - clk
      - 672
-     - 8
+     - 4
      - 691
      - pass
    * - 3
      - clk
      - 673
-     - 2
+     - 8
      - 690
      - pass
    * - 4
      - clk
      - 672
-     - 4
+     - 24
      - 691
      - pass
    * - 5
@@ -422,7 +420,7 @@ The figures below are from a frozen copy of the flow's routed netlist (6_final.v
    * - 6
      - clk
      - 672
-     - 24
+     - 0
      - 691
      - pass
    * - 7
@@ -440,37 +438,7 @@ The figures below are from a frozen copy of the flow's routed netlist (6_final.v
 
 Every chain closes, every scan flip-flop is on one chain in the order of the stitch report, and the shift printed ``SCAN SHIFT PASS: 9 chains, 1362 shift cycles on clk and hclk at 40.0 ns``.
 
-The reset run checked 309 edges of clk and 130 of hclk and fails. Every valid and ready, mem_req_write, mem_wdata_last, ahb_hreadyout, ahb_hresp and cfg_irq are known at every edge, and s_axi_arready rose 261 core cycles after the release of rst_n. Five outputs become unknown 130 ns into the run, three core cycles after the release, and stay unknown to the end:
-
-.. list-table::
-   :header-rows: 1
-
-   * - output
-     - value
-     - unknown edges
-     - of them with the valid high
-   * - s_axi_bid
-     - xxxx
-     - 424
-     - 0
-   * - s_axi_bresp
-     - x0
-     - 424
-     - 0
-   * - s_axi_rid
-     - xxxx
-     - 424
-     - 0
-   * - s_axi_rresp
-     - x0
-     - 424
-     - 0
-   * - s_axi_rlast
-     - x
-     - 424
-     - 0
-
-The cause is in the RTL, not in the layout. The same testbench gives the same five failures on the RTL and on the synthesized netlist. The R register of the return buffer loads its ID, last and error fields from the arriving beat in every cycle in which it holds no valid beat, and that beat's fields are unknown while no beat arrives. The B register likewise loads the pushed ID and error in every cycle while s_axi_bvalid is low. The valids are reset and low throughout, so in this run no unknown value is presented with its valid. The check stays as it is and fails until the RTL holds those fields (or loads 0) while no beat is loaded.
+The reset run checked 309 edges of clk and 130 of hclk and passed: all 18 control outputs were known at every edge, and s_axi_arready rose 261 core cycles after the release of rst_n. Before commit a1a19fe the same run failed on the routed netlist of route-1. s_axi_bid, s_axi_bresp, s_axi_rid, s_axi_rresp and s_axi_rlast became unknown three core cycles after the release and stayed so for 424 edges, none of them with the valid high, on the RTL and the synthesized netlist alike. The R register of the return buffer loaded its ID, last and error fields from its input in every cycle in which it held no beat, and the B register loaded the pushed ID and error while s_axi_bvalid was low. Both now load only with a beat.
 
 Open items
 ----------

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization / 0.75)}]
 
 # FROZEN OUTLINE
-# The outline was fixed at RTL freeze from that synthesis (428,766 um2 of cells, S = 1,818.44 um), with the height
+# The outline was fixed at RTL freeze from that synthesis (428,189 um2 of cells, S = 1,818.03 um), with the height
 # rounded up to two rows so that the notch lies on a row boundary and the width to a pair of sites. A later netlist
 # keeps it, and the side it would ask for is only printed. The grid has no ring, so the core fills the die.
 set width 1822.08

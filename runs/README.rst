@@ -1,11 +1,14 @@
 Runs
 ====
 
-runs.csv holds one line for each layout run that decided something, and each has a record beside it. Every run
-here stops after detailed placement, so the clocks are ideal and nothing is routed. WNS and TNS are setup at the
-slow corner with 5% OCV and the setup uncertainty, and clk_wns_ns is the clk group alone. Hold is the worst hold
-slack at the fast corner, before any hold repair. Overflow counts the gcell edges over capacity in a trial global
-route of the placed design (``make congestion``). Cell area and cells are the standard cells of the placed netlist.
+runs.csv holds one line for each layout run that decided something, and each has a record beside it. The place
+runs stop after detailed placement, so their clocks are ideal and nothing is routed: their WNS and TNS are setup at
+the slow corner with 5% OCV and the setup uncertainty, clk_wns_ns is the clk group alone, hold is the worst hold
+slack at the fast corner before any hold repair, and overflow counts the gcell edges over capacity in a trial global
+route (``make congestion``). The routed runs take WNS, TNS and hold from the sign-off's timing with extracted
+parasitics over both modes, clk_wns_ns from the functional mode at slow, overflow from the flow's global route after
+repair and the DRC count from the sign-off's router markers and DRC deck. Cell area and cells are the standard cells
+of the placed or routed netlist, without fill.
 
 The runs used the RTL as committed at the run's commit, unpacked into the build folder, so that edits in progress
 elsewhere in the checkout did not enter them.
@@ -58,6 +61,20 @@ elsewhere in the checkout did not enter them.
    * - place-14
      - the fabric reset taken into the core domain from an hclk register, QUEUE_DEPTH = 12
      - place-14.rst
+   * - route-1
+     - clock tree, repair at both corners, routing, fill and GDS
+     - route-1.rst
+   * - signoff-1
+     - the first full sign-off run, on route-1's layout
+     - signoff-1.rst
+   * - route-2a, route-2b
+     - signals on Metal1, then the south part's top row cut at the notch
+     - route-2.rst
+   * - route-3
+     - the frozen RTL through make signoff, SIGNOFF PASS
+     - route-3.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
-reduced to 16 colours by ``make runs/placed.png``.
+reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
+drawn by ``make route-picture`` and reduced to 64 colours. signoff.csv holds the figures of route-3, written by the
+sign-off command's ``--record``.

@@ -14,3 +14,7 @@ place-12,599c2da,8,placement,-1.191,-2.381,1.080,-0.528,1,not routed,492443,2497
 place-13,599c2da,12,placement,-0.993,-1.986,1.200,-0.549,0,not routed,556027,27234
 place-14,188102a,12,placement,0.953,0.000,0.953,-0.551,10,not routed,553514,27080
 route-1,b21b306,12,routed and GDS,0.574,0.000,0.574,0.076,0,0,579378,28828
+signoff-1,8f1e387,12,routed and signed off (fail),-0.238,-1.080,0.574,0.076,0,0,579378,28828
+route-2a,8f1e387,12,routed (Metal1 open),-0.074,-0.660,0.491,0.089,not recorded,10,not recorded,not recorded
+route-2b,8f1e387,12,routed (Metal1 open and the notch row cut),0.335,0.000,0.335,0.098,0,0,582782,29249
+route-3,aa52112,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969

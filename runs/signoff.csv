@@ -1,0 +1,19 @@
+name,figure,value
+slc,bench_cycles,103506
+slc,bench_hit_mbps,936
+slc,bench_locked_read_cycles_max,6
+slc,bench_locked_read_cycles_min,6
+slc,bench_normal_hit_cycles_max,7
+slc,cell_area_um2,579481
+slc,core_area_um2,3.31976e+06
+slc,die_area_um2,3.31976e+06
+slc,excepted_endpoints,828
+slc,exceptions,14
+slc,hold_slack_ns,0.080126
+slc,max_delays_ns,8.55
+slc,period_ns,8.55
+slc,power_mw,15.0318
+slc,setup_slack_ns,0.7406
+slc,synth_cells,21450
+slc,timed_endpoints,26848
+slc,wire_length_um,2.37352e+06
