@@ -1,11 +1,17 @@
 #!/usr/bin/env python3
-# Deliberately bad input for the equivalence check: a copy of the netlist with its first and2_1 made an or2_1.
+# Deliberately bad input for the equivalence check: a copy of the netlist in which the first and2_1 that drives a
+# flip-flop's D pin is made an or2_1, so that the change reaches a compare point in the same cycle.
 import re
 import sys
 
 source, copy = sys.argv[1], sys.argv[2]
 text = open(source).read()
-changed, count = re.subn(r"^(\s*)sg13g2_and2_1(\s)", r"\1sg13g2_or2_1\2", text, count=1, flags=re.M)
-if count != 1:
-    sys.exit(f"{source}: no sg13g2_and2_1 to change")
-open(copy, "w").write(changed)
+flop_data = set(re.findall(r"\.D\(([^)]+?)\s*\)", text))
+gates = re.finditer(r"^(\s*)sg13g2_and2_1(\s+\S+\s*\([^;]*?\.X\(([^)]+?)\s*\)[^;]*;)", text, flags=re.M)
+for gate in gates:
+    if gate.group(3) in flop_data:
+        start = gate.start()
+        changed = text[:start] + gate.group(1) + "sg13g2_or2_1" + gate.group(2) + text[gate.end():]
+        open(copy, "w").write(changed)
+        sys.exit(0)
+sys.exit(f"{source}: no sg13g2_and2_1 drives a flip-flop's D pin")
