@@ -243,9 +243,11 @@ The memory controller must serve requests to one line in the order they were sen
 
 A read miss forwards its fill beats to R as they arrive. A miss in a set whose four ways are all locked, or excluded by parity errors, does not allocate. A read then forwards the fill beats. A write fills the line, merges its beats, writes the line back and returns B once the writeback data have been taken.
 
+A write that hits a line, or allocates one, leaves it dirty, also when all of its strobes are low.
+
 Victims are chosen among the ways that are unlocked in both the tag and the lock map and have good tag parity. An invalid way is taken first, the lowest-numbered one. Otherwise the tree pseudo-LRU of the set chooses among the allowed ways. A dirty victim is read from the banks, checked, written back and then the fill is requested.
 
-The pseudo-LRU has three bits a set, all 0 after reset: the root (b0), the bit of ways 0 and 1 (b1) and the bit of ways 2 and 3 (b2). Each bit points at the half or the way to replace (b0 = 1 the upper half, b1 = 1 way 1, b2 = 1 way 3). A hit and an allocation of way w point b0 and the pair bit of w away from w. With no invalid allowed way, the choice follows the bits and turns to the other half, or to the other way of the pair, where the one pointed at has no allowed way. The way most recently left in place after an uncorrectable dirty victim is not allowed for later misses of its set. Only one such way is remembered.
+The pseudo-LRU has three bits a set, all 0 after reset: the root (b0), the bit of ways 0 and 1 (b1) and the bit of ways 2 and 3 (b2). Each bit points at the half or the way to replace (b0 = 1 the upper half, b1 = 1 way 1, b2 = 1 way 3). A hit and an allocation of way w point b0 and the pair bit of w away from w. A hit is a read or write on the normal path that finds its line. A read served on the locked path leaves the bits as they are. With no invalid allowed way, the choice follows the bits and turns to the other half, or to the other way of the pair, where the one pointed at has no allowed way. The way most recently left in place after an uncorrectable dirty victim is not allowed for later misses of its set. Only one such way is remembered.
 
 Configuration registers
 -----------------------
