@@ -49,11 +49,11 @@ Runs
      - review cases
      - second review
    * - ``test=basic``
-     - the victim order of the pseudo-LRU in 16 empty sets 17 apart, register reset values, read and write of every register, every AHB ERROR case (unmapped offsets, HSIZE other than word, settings of an enabled window, LOCK_IDS with a window enabled), a WIN_SIZE code above 4 dropped with OKAY, writes to read-only registers, back-to-back AHB transfers, read misses and hits with the seven-cycle limit, bursts across lines, full and partial writes, misses with clean and dirty victims, every kind of unsupported request and its place in the normal order, W before AW, then mixed traffic with back-pressure on every channel
+     - the victim order of the pseudo-LRU in 16 empty sets 17 apart, a write with every strobe low to a clean line and a write miss with every strobe low in set 90, both written back when the next misses evict them while the clean line evicted between them is not, register reset values, read and write of every register, every AHB ERROR case (unmapped offsets, HSIZE other than word, settings of an enabled window, LOCK_IDS with a window enabled), a WIN_SIZE code above 4 dropped with OKAY, writes to read-only registers, back-to-back AHB transfers, read misses and hits with the seven-cycle limit, bursts across lines, full and partial writes, misses with clean and dirty victims, every kind of unsupported request and its place in the normal order, W before AW, then mixed traffic with back-pressure on every channel
      -
      -
    * - ``test=locked``
-     - preload of a 1 KB and a 256 B window, every line read locked, base bits below the window size ignored, back-to-back locked bursts of one ID and of two IDs, bursts that start before, end after and lie inside a window, writes to window lines seen by later locked reads, window lines read from IDs outside the set, a locked read behind a normal miss of its ID and of another ID, a 16-beat locked read held by RREADY for 40 cycles followed by a normal hit of the same ID, single-beat locked reads one a cycle while fill beats arrive, LOCK_IDS changed with a read outstanding, a window disabled and enabled again under mixed traffic
+     - preload of a 1 KB and a 256 B window, every line read locked, base bits below the window size ignored, back-to-back locked bursts of one ID and of two IDs, bursts that start before, end after and lie inside a window, writes to window lines seen by later locked reads, window lines read from IDs outside the set, a locked read of the window's way in set 40 before each of three misses that show whether it moved the pseudo-LRU, a locked read behind a normal miss of its ID and of another ID, a 16-beat locked read held by RREADY for 40 cycles followed by a normal hit of the same ID, single-beat locked reads one a cycle while fill beats arrive, LOCK_IDS changed with a read outstanding, a window disabled and enabled again under mixed traffic
      - R1, R2, R3, R4
      - 3, 4, 5
    * - ``test=backpressure``
@@ -99,7 +99,7 @@ The model keeps what the masters can see, not how the cache holds it.
 - Memory image. Each beat has a base value and the list of writes that touched it since, in AW order. A write enters the list when its AW is accepted and counts as committed at its B. A read accepted after a write's B must return that write's data. Where the specification leaves the order free (a read and a write both outstanding, a locked read and a write whose B was not yet sent), a beat may hold the committed value at the read's acceptance or that value with any longer prefix of the later writes, and never a mix within a beat. Writes refused with SLVERR are dropped from the list.
 - Backing store. Beats never written read as a fixed hash of their address. The memory controller model updates the store at each complete writeback, and after a core reset the image falls back to the store, because the cache content is lost.
 - Windows and the locked-ID set. The testbench knows the core's view only through the registers, so each window has a phase (disabled, enabling, active, failed, disabling) that the WIN_STATUS reads advance, and each read is classed at its acceptance as surely locked, surely normal, or either. A read is surely locked only when its ID is in the locked-ID set that STATUS shows taken and its whole burst lies in a window that WIN_STATUS shows ACTIVE with no disable written since. Reads of the third kind occur only around enables and disables.
-- Victims. For each set the model holds the four ways (valid, dirty, tag, locked and by which window) and the three pseudo-LRU bits, and applies the rules of the interface specification (*Memory interface*): a hit and an allocation point the bits away from the way, and a miss takes the lowest invalid allowed way, else follows the tree and turns where the half or way pointed at has no allowed way. A preload that finds its line counts as a hit. The specification orders reads among reads and writes among writes, but not one against the other, nor against locked reads or the steps of each window, so the accesses of a set wait in separate streams and the model keeps every state that an interleaving of the streams gives. Every fill and writeback request must be the first request of the next access in one of those states, or the fill that a dirty victim's writeback owes. A finished read or write, and a WIN_STATUS value that ends a preload or sweep, drop every state in which that access would still have needed a request. A predicted victim therefore shows twice: a dirty one as the line of the writeback request, and a clean one because its line must miss, with a fill request, when it is read again.
+- Victims. For each set the model holds the four ways (valid, dirty, tag, locked and by which window) and the three pseudo-LRU bits, and applies the rules of the interface specification (*Memory interface*): a hit and an allocation point the bits away from the way, and a miss takes the lowest invalid allowed way, else follows the tree and turns where the half or way pointed at has no allowed way. A preload that finds its line counts as a hit. A locked read leaves the bits as they are, so the model takes no account of it. A write that hits or allocates leaves its line dirty, also when none of its strobes is set in that line. The specification orders reads among reads and writes among writes, but not one against the other, nor against the steps of each window, so the accesses of a set wait in separate streams and the model keeps every state that an interleaving of the streams gives. A read that may take either path waits in a stream of its own and may leave the set as it is. Every fill and writeback request must be the first request of the next access in one of those states, or the fill that a dirty victim's writeback owes. A finished read or write, and a WIN_STATUS value that ends a preload or sweep, drop every state in which that access would still have needed a request. A predicted victim therefore shows twice: a dirty one as the line of the writeback request, and a clean one because its line must miss, with a fill request, when it is read again.
 - Responses. A beat expects OKAY unless the model holds an uncorrectable upset for it, a directed case sets its response, or the set carries a tag or lock-map parity error, where either response is taken. Unsupported reads must return AxLEN + 1 beats of zero data with SLVERR and unsupported writes SLVERR. A partial write over an uncorrectable beat must return SLVERR and leave the beat's error in place.
 
 Checks
@@ -124,7 +124,7 @@ Checks
    * - ARREADY
      - no AR taken in the N - 1 cycles after a locked read of N beats, none from the edge after RREADY held a locked beat until no locked read is in flight, none while a normal read of a locked-set ID is outstanding
    * - victims
-     - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), and turning away from locked ways
+     - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), left as it is by locked reads (set 40 of ``test=locked``), and turning away from locked ways. A line that a write with every strobe low hit or allocated must be written back when it is evicted, and an untouched clean line must not (set 90 of ``test=basic``).
    * - memory requests
      - a fill only for a line that an outstanding request or a running preload needs, a victim's writeback followed by the fill of its own set, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
    * - writeback data
@@ -211,59 +211,59 @@ The table gives the runs of sign-off's bench check (``--only design,bench,covera
      - time (s)
    * - test=basic
      - pass
-     - 512 and 288
-     - 29,244
-     - 0.19
+     - 514 and 301
+     - 30,404
+     - 0.23
    * - test=locked
      - pass
-     - 681 and 198
-     - 49,148
-     - 0.29
+     - 709 and 201
+     - 47,585
+     - 0.35
    * - test=backpressure
      - pass
      - 799 and 353
      - 67,499
-     - 0.43
+     - 0.53
    * - test=reorder
      - pass
      - 515 and 351
      - 124,009
-     - 0.67
+     - 0.84
    * - test=full_lock
      - pass
      - 673 and 85
      - 67,384
-     - 0.39
+     - 0.48
    * - test=errors
      - pass
      - 623 and 91
      - 23,143
-     - 0.13
+     - 0.17
    * - test=core_reset
      - pass
      - 65 and 6
      - 8,743
-     - 0.06
+     - 0.07
    * - test=fabric_reset
      - pass
      - 342 and 97
      - 50,757
-     - 0.31
+     - 0.38
    * - test=random +seed=1
      - pass
      - 1,220 and 581
      - 138,238
-     - 0.96
+     - 1.21
    * - test=random +seed=2
      - pass
      - 1,462 and 582
      - 180,799
-     - 1.22
+     - 1.45
    * - test=workload
      - pass
      - 1,743 and 477
      - 126,696
-     - 0.87
+     - 0.99
 
 The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7.
 
@@ -275,7 +275,7 @@ Sign-off's function checks over the eleven runs gave these results.
    * - check
      - result
    * - bench
-     - all eleven runs pass, 5.5 s of simulation together
+     - all eleven runs pass, 6.7 s of simulation together
    * - coverage
      - 98.5% of lines and 97.3% of branches, against 90% each; part of CI from RTL freeze on
    * - mutants, first draw
@@ -283,9 +283,11 @@ Sign-off's function checks over the eleven runs gave these results.
    * - mutants, second draw (``--seed 2``)
      - 29 of 30 caught over all modules, 16 of 20 in control logic
    * - gate-level, synthesized and routed netlists
-     - all eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-3)
+     - all eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-3, before the sequences of sets 40 and 90 were added to ``test=locked`` and ``test=basic``)
 
 The victim predictor and the directed victim sequences were seen to fail on changed copies of the RTL, built outside the repository: the root bit of one group of pseudo-LRU rows stuck at 1 or at 0, the pair bit of ways 2 and 3 inverted in one group, no turn within either pair, no turn to the other half, no pseudo-LRU update on hits or on preloads. Each of these fails at least one run. A copy whose error register loads its set only in the victim wait fails ``test=errors``.
+
+Each of the predictor's two rules on locked reads and zero strobes was also reversed in turn in the testbench, and the bench failed. With locked reads moving the pseudo-LRU, ``test=locked`` fails at core cycle 8,678, where the writeback of line 0x00201280 (way 1 of set 40, the first miss after a locked read) matches no state of the set, and ``test=backpressure``, ``test=fabric_reset`` and ``test=random +seed=2`` fail as well. With a write whose strobes are all low in a line leaving it clean, ``test=basic`` fails at core cycle 5,076 on the writeback of line 0x002005A0 (way 0 of set 90). The directed checks of both sequences fail when they name another victim.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -448,6 +450,5 @@ Open items
 - The locked latency is owed only when RREADY was high from the acceptance of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
 - Reads accepted while a window is being enabled or disabled are checked for data and order but not for latency.
-- The specification says that a hit and an allocation update the pseudo-LRU, but not whether a locked read counts as a hit. The victim predictor accepts both. It also accepts a write whose strobes are all 0 in a line either setting or leaving its dirty bit, which the specification does not fix either.
 - The predictor leaves to the directed checks every set with an injected tag or lock-map upset, an uncorrectable data upset or a fill error, from that point to the next core reset, because the specification does not fix the state that such a set keeps (for example whether a victim written back before a fill error stays dirty).
 - The sequence of a seed is the same from run to run in one build, but the order of the testbench's parallel threads differs between the two simulators and between Verilator builds with other options or other testbench code, so cycle counts differ slightly from build to build. One such order brought a write's writeback ahead of its B, which the memory check on fills now accepts.
