@@ -298,7 +298,7 @@ feed-points-bad: $(FINAL_DEF)
 # cases, then the sign-off command. Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
-  scan-shift scan-shift-bad reset-x reset-x-bad
+  scan-shift scan-shift-bad reset-x reset-x-bad handoff handoff-bad
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -311,3 +311,65 @@ signoff:
 	done; \
 	signoff run signoff/slc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The routed design for chip integration: its GDS, netlist and SDC as they stand, a LEF abstract, and a timing model
+# and SPEF at each corner. Each corner is written in a session of its own, from a copy of the SDC made here.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(HANDOFF)/slc.gds $(HANDOFF)/slc.v $(HANDOFF)/slc.sdc $(HANDOFF)/slc.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/slc_$(corner).lib $(HANDOFF)/slc_$(corner).spef)
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast
+
+.PHONY: handoff handoff-bad
+
+handoff: $(HANDOFF_VIEWS)
+	$(call handoff_check,$(HANDOFF))
+
+$(HANDOFF)/slc.gds: $(FINAL_GDS)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/slc.v: $(ORFS_RESULTS)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/slc.sdc: constraints/slc_func.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/slc.lef: $(FINAL_ODB) flow/abstract.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DRAFT=$(HANDOFF_WORK)/draft.lef HANDOFF_LEF=$@ \
+	  $(call pnr_script,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+# The timing models are written without the inputs' driving cell, which write_timing_model would count into every
+# arc, so that the chip's own drivers are not counted twice.
+$(HANDOFF_WORK)/views.sdc: constraints/slc_func.sdc
+	mkdir -p $(HANDOFF_WORK)
+	grep -v "set_driving_cell" $< > $@
+
+$(HANDOFF)/slc_%.lib $(HANDOFF)/slc_%.spef: $(FINAL_ODB) $(HANDOFF_WORK)/views.sdc flow/timing_view.tcl
+	mkdir -p $(HANDOFF)
+	HANDOFF_CORNER=$* HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_MACROS="$(SRAM_MACROS)" \
+	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF)/slc_$*.spef HANDOFF_LIB=$(HANDOFF)/slc_$*.lib \
+	  $(call pnr_script,flow/timing_view.tcl,$(HANDOFF_WORK)/timing_$*.log)
+
+# Ports, size, supply pins and obstructions of the abstract, and the arcs of each model and their order by corner.
+# $(call handoff_check,views folder)
+handoff_check = python3 scripts/check_handoff.py --def $(FINAL_DEF) --config signoff/slc.toml --netlist $(1)/slc.v \
+  --lef $(1)/slc.lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/slc_$(corner).lib)
+
+# Each bad case is a copy of the views with one fault, and must fail with the line that tests/cases/handoff_bad.py
+# expects.
+handoff-bad: $(HANDOFF_VIEWS)
+	for fault in $(HANDOFF_FAULTS); do \
+	  python3 tests/cases/handoff_bad.py $$fault $(HANDOFF) $(HANDOFF_WORK)/bad/$$fault || exit 1; \
+	  ! $(call handoff_check,$(HANDOFF_WORK)/bad/$$fault) > $(HANDOFF_WORK)/bad/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/handoff_bad.py --expect $$fault)" $(HANDOFF_WORK)/bad/$$fault.log \
+	    || { tail -20 $(HANDOFF_WORK)/bad/$$fault.log; exit 1; }; \
+	  grep -q "HANDOFF CHECK FAIL" $(HANDOFF_WORK)/bad/$$fault.log || exit 1; \
+	  echo "the hand-off check fails on $$fault, as it must"; \
+	done

@@ -186,4 +186,91 @@ Every ready and valid output of the block is a flip-flop output, and no input re
 Scan
 ----
 
-The block has nine chains. Chains 0 to 7 are on clk, with about 525 flip-flops each (an estimate until they are stitched), and chain 8 is on hclk with about 250. In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and drives rst_n and hresetn from the tester, since with test_mode = 1 both resets follow their ports. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
+The block has nine chains. Chains 0 to 7 are on clk, with 672 or 673 flip-flops each, and chain 8 is on hclk with 361 (run route-3). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed design into build/handoff/ and then checks them. It starts from the final database of the flow, so ``make final`` must have run first. The GDS, netlist and SDC are copied as they stand. The abstract, the parasitics and the timing models are written by the router from the final database, and each corner's timing model in a session with only that corner's libraries loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - file
+     - contents
+     - corner
+   * - slc.gds
+     - the routed block merged with the layouts of its cells and SRAMs
+     - none
+   * - slc.lef
+     - the abstract: the bounding box as SIZE, the L outline as a polygon on OVERLAP, 531 signal pins with their antenna figures, VDD and VSS on TopMetal1, and obstructions over the L on Metal1 to TopMetal1
+     - none
+   * - slc.v
+     - the routed netlist, without fill and other physical-only cells
+     - none
+   * - slc.sdc
+     - the functional constraints as signed off
+     - none
+   * - slc_slow.lib
+     - timing model of the cell slc with the extracted parasitics (cells slow_1p08V_125C, SRAMs slow_1p08V_125C, max RC)
+     - slow
+   * - slc_typ.lib
+     - the same at typ_1p20V_25C for cells and SRAMs, nominal RC
+     - typical
+   * - slc_fast.lib
+     - the same with cells at fast_1p32V_m40C and SRAMs at fast_1p32V_m55C, min RC
+     - fast
+   * - slc_slow.spef, slc_typ.spef, slc_fast.spef
+     - parasitics of every routed net at max, nominal and min RC
+     - slow, typical, fast
+
+Notes on the views:
+
+- The notch is not obstructed on any layer, since it belongs to the safety island. A placer that reads the OVERLAP polygon can place the island inside the block's bounding box. TopMetal2 carries no obstruction.
+- Each pin is cut out of its layer's obstruction with the layer's minimum spacing round it. The notch pins end 0.3 um inside the notch edge, so the cut also runs from each of them to the edge. The TopMetal1 straps are cut out the same way, and the chip's TopVia2 arrays land on them.
+- The platform's extraction rules hold one corner. The slow and fast SPEF are extracted with both capacitances of the rules scaled by 1.12 and 0.88, as sign-off does for max and min RC, and with resistance unchanged. The typical SPEF has the same total wire capacitance as the flow's own extraction (358.35 pF).
+- The models are written in functional mode, with test_mode and scan_en held at 0. There is no model of shift mode. The scan inputs still carry setup and hold arcs, and rst_n carries a setup arc against clk from its 8.55 ns bound.
+- The models are written from a copy of slc.sdc without the set_driving_cell line, so that the chip's own drivers are counted once.
+- Clock-to-output arcs carry no derate, so the chip's own derates apply to them. Setup and hold arcs include the block's 5% derates. The groups with an sdf_cond hold the early delays and the others the late ones.
+- The writer leaves out exceptions given with -to, which here are the bounds between clk and hclk. They cover paths inside the block only, and no arc of the models crosses between the clocks.
+
+Check
+~~~~~
+
+The check (scripts/check_handoff.py) compares every port of slc.v with the pins of slc.lef and of each model, direction included. It checks the LEF's size and OVERLAP polygon against the routed die, the supply pins on TopMetal1 alone and the obstructed layers. In each model it looks for setup and hold arcs against clk on every s_axi\_ input that the design reads (the six unread address bits are left out) and for a clk arc on every s_axi\_ output (the two constant response bits are left out). Every clock-to-output arc must be shorter at fast than at typical, and at typical than at slow, both late and early. A fast model that carries the slow corner's clock-to-output, as OpenROAD writes it with several corners loaded, fails there.
+
+``make handoff-bad`` gives the check three copies of the views with one fault each, and each must fail: the LEF without the pin s_axi_arvalid, the fast model without the pin s_axi_rvalid, and the slow model's arcs under the fast model's corner. All three failed as they must.
+
+The figures below are of the routed design of commit 30d74c9, as the check printed them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - fast
+     - typical
+     - slow
+   * - clk to s_axi_rvalid (ns)
+     - 1.060
+     - 1.638
+     - 2.683
+   * - longest setup on an s_axi\_ input (ns, s_axi_araddr[6])
+     - 0.441
+     - 0.736
+     - 1.266
+   * - longest hold on an s_axi\_ input (ns)
+     - 0.467 (s_axi_wdata[33])
+     - 0.692 (s_axi_wdata[33])
+     - 1.127 (s_axi_wdata[44])
+   * - wire capacitance in the SPEF (pF)
+     - 315.35
+     - 358.35
+     - 401.35
+   * - worst setup and hold slack in the session that wrote the model (ns)
+     - +2.87, +0.05
+     - +2.24, +0.09
+     - +0.74, +0.14
+
+Of 185 outputs with a clk arc, the closest fast arc to its slow one was the early arc of s_axi_rdata[63], at 0.883 ns against 2.172 ns. The slack figures come from the router's own extraction and are not sign-off figures. Setup at slow agrees with sign-off's +0.741 ns. Hold at fast is 30 ps under sign-off's +0.080 ns (the worst path runs from scan_in[0] into a scan flop's SCD pin).
