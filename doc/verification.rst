@@ -28,7 +28,7 @@ The SRAM models are also the macros' models in the sign-off configuration. The b
 Running
 -------
 
-Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns, and both resets are applied at their stated level at the start of every run. A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
+Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns. Both resets start released and are asserted together once every reset synchronizer has been clocked (two clk edges, then two hclk edges, at 34 ns with the default periods). hresetn is released after the next rising edge of hclk (at 54 ns), and rst_n about two core cycles later (at 72 ns). A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
 
 With Verilator, from the repository root::
 
@@ -199,7 +199,11 @@ The workload run prints these lines, which sign-off turns into figures.
 Results
 -------
 
-The table gives the runs of sign-off's bench check (``--only design,bench,coverage,mutants -j 4``) on the RTL of the main branch, in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator, and in Verilator from two random initial states of every register and memory (``--x-initial unique`` with ``+verilator+rand+reset+2``). A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 273, the rest in the 37 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with one set left after its fill error).
+The table gives the runs of sign-off's bench check (``--only design,bench,coverage,mutants -j 4``) on the RTL of the main branch, in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator. From random initial states of every register and memory, all eleven runs pass in Verilator with seeds 1 to 100 (``--x-initial unique --x-assign unique``, run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``), 1,100 runs in all. They also pass in the four-state simulator with the design's registers started at random two-state values, seeds 1 to 20, 220 runs.
+
+The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
+
+A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 273, the rest in the 37 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with one set left after its fill error).
 
 .. list-table::
    :header-rows: 1
