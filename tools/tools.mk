@@ -48,3 +48,9 @@ CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 gate_sim = { $(SIM_EXE) sim -nospecify --timescale 1ns/10ps --threads $(TOOL_THREADS) --top $(1) tb/gate/$(1).sv $(2) \
   $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v -f tb/gate/gate.f $(4) > $(3) 2>&1; \
   status=$$?; cat $(3); test $$status -eq 0; }
+
+# BENCH FROM RANDOM STARTS
+# The command that scripts/random_starts.py fills in for each seed and run: every register and memory of the design
+# starts at a random two-state value.
+BENCH_RANDOM_COMMAND = $(SIM_EXE) sim --threads 1 --build-threads 1 --two-state=random:{seed} --two-state-module slc \
+  --top slc_tb {rtl} $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v -f tb/slc_tb.f {plusargs} > {log} 2>&1
