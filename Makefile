@@ -136,6 +136,8 @@ ci-flow:
 .PHONY: ci ci-function
 ci-function:
 	signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/slc.ci
+	$(MAKE) random-starts
+	$(MAKE) random-starts-bad
 
 ci: ci-function
 	$(MAKE) ci-flow
@@ -298,7 +300,7 @@ feed-points-bad: $(FINAL_DEF)
 # cases, then the sign-off command. Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
-  scan-shift scan-shift-bad reset-x reset-x-bad handoff handoff-bad
+  scan-shift scan-shift-bad reset-x reset-x-bad handoff handoff-bad random-starts random-starts-bad
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -373,3 +375,23 @@ handoff-bad: $(HANDOFF_VIEWS)
 	  grep -q "HANDOFF CHECK FAIL" $(HANDOFF_WORK)/bad/$$fault.log || exit 1; \
 	  echo "the hand-off check fails on $$fault, as it must"; \
 	done
+
+# BENCH FROM RANDOM STARTS
+# Every bench run from random two-state starts of the design, so that a register whose reset is missing or does
+# not act shows up. The bad case is a copy of the RTL whose R valid register lost its reset.
+RANDOM_SEEDS := 1 2 3 4 5 6 7 8
+RANDOM_DIR := $(BUILD)/random
+random_starts = python3 scripts/random_starts.py --seeds $(RANDOM_SEEDS) --jobs 4 --command '$(BENCH_RANDOM_COMMAND)'
+
+.PHONY: random-starts random-starts-bad
+
+random-starts:
+	$(random_starts) --out $(RANDOM_DIR)/good
+
+random-starts-bad:
+	mkdir -p $(RANDOM_DIR)/bad
+	python3 tests/cases/unreset_rvalid.py rtl/slc_rbuf.sv $(RANDOM_DIR)/bad/slc_rbuf.sv
+	! $(random_starts) --out $(RANDOM_DIR)/bad --rtl $(subst rtl/slc_rbuf.sv,$(RANDOM_DIR)/bad/slc_rbuf.sv,$(RTL_FILES)) \
+	  > $(RANDOM_DIR)/bad/check.log 2>&1
+	grep -q "RANDOM STARTS FAIL" $(RANDOM_DIR)/bad/check.log
+	@echo "the random-start bench fails on an R valid register without reset, as it must"

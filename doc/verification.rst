@@ -203,6 +203,8 @@ The table gives the runs of sign-off's bench check (``--only design,bench,covera
 
 The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
 
+``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 88 runs in about a minute and a half on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 44 of the 88 runs, those whose start left s_axi_rvalid high.
+
 A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 273, the rest in the 37 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with one set left after its fill error).
 
 .. list-table::
