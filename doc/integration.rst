@@ -242,7 +242,7 @@ The check (scripts/check_handoff.py) compares every port of slc.v with the pins 
 
 ``make handoff-bad`` gives the check three copies of the views with one fault each, and each must fail: the LEF without the pin s_axi_arvalid, the fast model without the pin s_axi_rvalid, and the slow model's arcs under the fast model's corner. All three failed as they must.
 
-The figures below are of the routed design of commit 30d74c9, as the check printed them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
+The figures below were read from the views of run route-4 (commit 88040de, the same layout as route-3). Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
 
 .. list-table::
    :header-rows: 1

@@ -289,7 +289,7 @@ Sign-off's function checks over the eleven runs gave these results.
    * - mutants, second draw (``--seed 2``)
      - 29 of 30 caught over all modules, 16 of 20 in control logic
    * - gate-level, synthesized and routed netlists
-     - all eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-3, before the sequences of sets 40 and 90 were added to ``test=locked`` and ``test=basic``)
+     - all eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-4, with the sequences of sets 40 and 90 in ``test=locked`` and ``test=basic``)
 
 The victim predictor and the directed victim sequences were seen to fail on changed copies of the RTL, built outside the repository: the root bit of one group of pseudo-LRU rows stuck at 1 or at 0, the pair bit of ways 2 and 3 inverted in one group, no turn within either pair, no turn to the other half, no pseudo-LRU update on hits or on preloads. Each of these fails at least one run. A copy whose error register loads its set only in the victim wait fails ``test=errors``.
 

@@ -73,6 +73,9 @@ elsewhere in the checkout did not enter them.
    * - route-3
      - the frozen RTL through make signoff, SIGNOFF PASS
      - route-3.rst
+   * - route-4
+     - route-3 repeated with the final testbench and the hand-off views, SIGNOFF PASS with the record check
+     - route-4.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,

@@ -18,3 +18,4 @@ signoff-1,8f1e387,12,routed and signed off (fail),-0.238,-1.080,0.574,0.076,0,0,
 route-2a,8f1e387,12,routed (Metal1 open),-0.074,-0.660,0.491,0.089,not recorded,10,not recorded,not recorded
 route-2b,8f1e387,12,routed (Metal1 open and the notch row cut),0.335,0.000,0.335,0.098,0,0,582782,29249
 route-3,aa52112,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+route-4,88040de,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
