@@ -41,7 +41,7 @@ The block has one supply net, VDD, and one ground net, VSS, at 1.20 V nominal (1
 
 The positions count from the block's origin and hold for the final S, with k running to the last strap that fits inside the outline.
 
-The block draws about 62 mW at typical under a sustained hit workload, which is about 52 mA on each net. This is an estimate from the Liberty. The sign-off's power figure for the workload run replaces it.
+The block draws 15.0 mW at typical on the testbench's workload run, which is about 12.5 mA on each net (sign-off, run route-4). Of that, 4.9 mW is the clock and 1.0 mW the SRAMs. The figure counts no glitches and rests on the typical corner only. The planning estimate from the Liberty was 62 mW.
 
 TopMetal2 feed
 ~~~~~~~~~~~~~~
@@ -62,12 +62,12 @@ The chip feeds the block with TopMetal2 straps running east-west at a pitch of 2
      - y = 151.2 + 201.6 k um
      - k = 0 to 8 (y = 151.2 to 1,764.0)
 
-A feed point is every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, joined by a TopVia2 array (35 cuts for a 10 um strap). That gives 126 VDD and 117 VSS feed points, about 0.4 mA each. The block's sign-off feeds its grid only at these crossings, so a chip that moves or thins its straps must have the block's drop checked again with the new points.
+A feed point is every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, joined by a TopVia2 array (35 cuts for a 10 um strap). That gives 126 VDD and 117 VSS feed points, about 0.1 mA each on the workload. The block's sign-off feeds its grid only at these crossings, so a chip that moves or thins its straps must have the block's drop checked again with the new points.
 
 The drop limit of 3% (36 mV at 1.20 V) is shared between the levels because their drops add.
 
 - The chip's grid, from its supply to the feed points, may drop at most 24 mV (2%).
-- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The specification estimates about 0.3 mV for it.
+- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The sign-off measured 1.40 mV on the worst rail, fed at these points (run route-4).
 
 Clocks
 ------

@@ -744,7 +744,7 @@ The expected drop follows from three paths, each fed from both ends.
    * - cell rail at twice the mean current density (0.15 uA/um, 0.31 ohm/um, 100.8 um) and its 10 ohm via stack (15 uA)
      - 0.06 mV and 0.15 mV
 
-The worst pin therefore sees about 0.3 mV, far inside the block's 12 mV, and the grid keeps that margin wherever the chip's straps fall within the pitch given in the integration notes. The current density stays below the LEF's limits by more than a factor of ten on every layer and cut. The figure from the sign-off's drop check with the chip's feed points replaces this estimate.
+The worst pin therefore sees about 0.3 mV, far inside the block's 12 mV, and the grid keeps that margin wherever the chip's straps fall within the pitch given in the integration notes. The current density stays below the LEF's limits by more than a factor of ten on every layer and cut. The sign-off's drop check with the chip's feed points measured 1.40 mV on VDD, the worse rail, at 15.0 mW (run route-4). The estimate above spreads the current evenly, while the check puts it where the cells draw it.
 
 Scan
 ----
