@@ -3,7 +3,7 @@ Design review of slc
 
 The plan was reviewed before any design work, and the revised plan was reviewed again. Every finding came with a case that fails, worked through the plan step by step. The tables give that case, its severity, the fix now in the specification or the interface specification, and what covers it.
 
-Testbench runs are named as the plusarg that selects them (+test=NAME) and are described in *Verification of slc*, which records all of them passing on the RTL. Model runs are those of *Protocol models*. The placement run place-14 covers R10 and R13 before routing. The clock-tree and routing runs named for R10, R11 and R13 have not been made yet.
+Testbench runs are named as the plusarg that selects them (+test=NAME) and are described in *Verification of slc*, which records all of them passing on the RTL. Model runs are those of *Protocol models*. The placement run place-14 covers R10 and R13 before routing, and the routed run route-3 (repeated as route-4 from an empty build) covers R10, R11 and R13 after the clock tree and routing.
 
 Review of the plan
 ------------------
@@ -66,12 +66,12 @@ Review of the plan
      - About 350 signals cross the spine's west boundary inside channel AB. At the planned 100 um the channel has 416 Metal3 and Metal5 tracks at 0.48 um for them, and 40 um halos leave a 20 um band of rows for about 30,500 um2 of cells.
      - medium
      - Channel AB is 200 um with 10 um halos. The specification (Floorplan, Channel AB) derives it from the signal count and track pitch, with 41% of the tracks used and the rows 11% full.
-     - the overflow of the placement's trial global route and the floorplan check on the placed layout: place-14 overflows on 10 gcell edges of the whole block, with 23.7% of the tracks in use, and the floorplan check passes in CI. A congestion picture of channel AB is not drawn yet.
+     - the overflow of the placement's trial global route and the floorplan check on the placed layout: place-14 overflows on 10 gcell edges of the whole block, with 23.7% of the tracks in use, and the floorplan check passes in CI. After the clock tree and repair, route-3's global route ends with two gcell edges one track over (one on Metal2, one on Metal4), which detailed routing clears, and the router and sign-off find no DRC marker. A congestion picture of channel AB is not drawn.
    * - R11
      - Hold on the macros' data and mask pins was taken as 0.85 ns, while the slow tables give 1.05 to 1.25 ns at sharp data edges. Without an early macro clock that is roughly three buffers on each pin, some 2,500 over the macros, and the delay cells that would make it cheaper are among those the kit update bans.
      - medium
      - The figures are corrected from the tables. The macro clock branch runs 0.5 to 1.0 ns ahead of the registers, aimed at 0.9 ns from the hold tables and the slack of the paths into the macros (specification, Clocking). The padding that remains is budgeted with room beside each pin cluster.
-     - hold at every corner after the clock tree, with the number of hold buffers in the run record. Not run yet.
+     - hold at every corner after the clock tree. route-3 builds the SRAM branch 0.654 ns ahead of the flops' mean at slow, places 279 hold buffers, nine of them delay cells that the kit update bans, and signs off hold at +0.080 ns at fast in both modes (route-3, route-4).
    * - R12
      - The outline was to be sized from an 8-entry synthesis. Choosing 12 entries afterwards would put the starting utilization at about 54% in that fixed outline.
      - medium
@@ -81,7 +81,7 @@ Review of the plan
      - The plan put the map-to-address path at about 400 um, but the macros' address pins sit in the middle of their edges, and from L the route to D1 and D3 is over 1 mm.
      - low
      - The length is corrected to about 1,100 um to D3 and 1,300 um to D1 (specification, Long paths), which still fits at about 3.3 ns planned. The path joins the long-wire paths that keep 0.2 ns of setup margin for the kit update.
-     - the timing report of that path after placement and after routing. After placement (place-14) it keeps 2.01 ns to D1 and 2.12 ns to D3 at slow, with ideal clocks. The routed report is not made yet.
+     - the timing report of that path after placement and after routing. After placement (place-14) it keeps 2.01 ns to D1 and 2.12 ns to D3 at slow, with ideal clocks. After routing, at global route, the lock map's read registers reach D1's A_WEN with 2.27 ns (route-3), and the sign-off's worst setup slack of the whole block at slow is 0.741 ns.
 
 Review of the revised plan
 --------------------------

@@ -849,6 +849,8 @@ Placement adds scan, repair buffers and tie cells. At depth 8 the block placed a
 
 place-14 ran on commit 188102a with QUEUE_DEPTH = 12 given to synthesis, which is the same logic as the default set later.
 
+The routed design holds 28,969 cells (run route-4). The specification's cells setting of 60,000 is twice the planned size, to allow for synthesis settings, and it bounds synthesis at 1.5 times the setting, so it is not a target for the count.
+
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
 
