@@ -314,6 +314,69 @@ signoff:
 	signoff run signoff/slc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# KIT UPDATE ECO
+# The frozen routed database takes the kit update: its banned cells are replaced at their causes, the touched nets
+# are routed again, and the result goes through the flow's final report and GDS merge with the updated views.
+ECO_KIT := $(abspath $(BUILD))/kit
+ECO_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/eco
+ECO_LOGS := $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/slc/eco
+ECO_REPORTS := $(abspath $(FLOW_DIR))/reports/ihp-sg13g2/slc/eco
+ECO_SLOW_LIBS := $(ECO_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_FAST_LIBS := $(ECO_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+ECO_TYP_LIBS := $(ECO_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+ECO_KIT_FILES := $(ECO_KIT)/banned.txt $(ECO_KIT)/lef/sg13g2_tech.lef $(ECO_KIT)/lef/sg13g2_stdcell.lef \
+  $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/setRC.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_TYP_LIBS)
+
+# The flow's last stages read the updated views in place of the platform's.
+ECO_FLOW_VARS = FLOW_VARIANT=eco TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef SC_LEF=$(ECO_KIT)/lef/sg13g2_stdcell.lef \
+  SLOW_LIB_FILES="$(ECO_SLOW_LIBS)" FAST_LIB_FILES="$(ECO_FAST_LIBS)" TYP_LIB_FILES="$(ECO_TYP_LIBS)" \
+  LIB_FILES="$(ECO_TYP_LIBS)" RCX_RULES=$(ECO_KIT)/rcx_patterns.rules LAYER_PARASITICS_FILE=$(ECO_KIT)/setRC.tcl
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb eco/eco.tcl eco/settings.tcl constraints/slc_func.sdc flow/routing_layers.tcl \
+  $(ECO_KIT_FILES)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_START_ODB=$(ORFS_RESULTS)/6_final.odb ECO_TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" \
+	  ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_BANNED=$(ECO_KIT)/banned.txt ECO_SDC=constraints/slc_func.sdc \
+	  ECO_SET_RC=$(ECO_KIT)/setRC.tcl ECO_FLOW=flow ECO_REPORT=$(ECO_REPORTS)/eco.rpt \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ECO_ODB=$@ \
+	  $(call pnr_script,eco/eco.tcl,$(ECO_LOGS)/eco.log)
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cat $(ECO_REPORTS)/eco.rpt
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) $(ECO_FLOW_VARS) do-6_report do-gds
+
+# The ECO's own check: no banned instance, by kind before and after, every macro at its frozen origin and orientation,
+# and the clock ports and the roots of their trees where they were. Each bad case is a copy of the ECO's DEF with
+# one fault, and must fail with the line that tests/cases/eco_bad.py expects.
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+ECO_FAULTS := banned_left macro_moved root_moved
+check_eco = openroad -exit -no_init -python scripts/check_eco.py --frozen $(FINAL_DEF) --eco $(1) \
+  --banned $(ECO_KIT)/banned.txt --kit-lef $(ECO_KIT)/lef/sg13g2_tech.lef $(ECO_KIT)/lef/sg13g2_stdcell.lef
+
+.PHONY: check-eco check-eco-bad
+check-eco: $(ECO_DEF)
+	$(call check_eco,$(ECO_DEF)) > $(BUILD)/check_eco.log 2>&1; status=$$?; grep -v "^\[INFO\|^read " $(BUILD)/check_eco.log; \
+	  exit $$status
+
+check-eco-bad: $(ECO_DEF)
+	mkdir -p $(BUILD)/check_eco_bad
+	for fault in $(ECO_FAULTS); do \
+	  python3 tests/cases/eco_bad.py $$fault $(ECO_DEF) $(BUILD)/check_eco_bad/$$fault.def || exit 1; \
+	  ! $(call check_eco,$(BUILD)/check_eco_bad/$$fault.def) > $(BUILD)/check_eco_bad/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/eco_bad.py --expect $$fault)" $(BUILD)/check_eco_bad/$$fault.log \
+	    || { tail -20 $(BUILD)/check_eco_bad/$$fault.log; exit 1; }; \
+	  echo "the ECO check fails on $$fault, as it must"; \
+	done
+
+$(ECO_DEF): $(ECO_RESULTS)/6_final.gds
+
 # HAND-OFF VIEWS
 # The routed design for chip integration: its GDS, netlist and SDC as they stand, a LEF abstract, and a timing model
 # and SPEF at each corner. Each corner is written in a session of its own, from a copy of the SDC made here.

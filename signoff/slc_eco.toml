@@ -1,0 +1,40 @@
+include = ["signoff/slc_eco.limits.toml", "signoff/slc.power.toml", "signoff/slc_design.toml"]
+design = "design.json"
+
+# The ECO changes no function, so the frozen design's synthesis stays the reference netlist.
+[files]
+synth = "build/flow/results/ihp-sg13g2/slc/base/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/slc/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/slc/eco/6_final.gds"
+
+# UPDATED KIT
+# make kit writes these views from the installed kit: Metal1 to Metal5 capacitance raised by 10%, and the banned
+# cells taken out of the cell LEF and the Liberty.
+[platform]
+lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit/rcx_patterns.rules"
+
+# FROZEN
+# Macros, pins, outline and the clock tree stay as the frozen design has them. Logic and placement are not held,
+# because every four-input NAND becomes two gates and new and resized cells are placed again.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/slc/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "a metal and placement ECO of the kit update on the frozen routed design"
