@@ -126,8 +126,10 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	grep -q "supply pins are on no net" $(BUILD)/check_supplies_bad.log
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
-# The CI flow: synthesis, the layout through placement, then the checks on its results, in this order.
-CI_STEPS := synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad check-supplies-bad
+# The CI flow: the kit update's check, synthesis, the layout through placement, then the checks on its results, in
+# this order.
+CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad \
+  check-supplies-bad
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
@@ -374,6 +376,46 @@ handoff-bad: $(HANDOFF_VIEWS)
 	    || { tail -20 $(HANDOFF_WORK)/bad/$$fault.log; exit 1; }; \
 	  grep -q "HANDOFF CHECK FAIL" $(HANDOFF_WORK)/bad/$$fault.log || exit 1; \
 	  echo "the hand-off check fails on $$fault, as it must"; \
+	done
+
+# KIT UPDATE
+# The kit after the foundry's cell bans and the process retarget, written into build/kit for the ECO from the views
+# that the flow and the sign-off read today. Each ban is a cell-name pattern and the Liberty function that every cell
+# it names must have; KIT_BANNED is the list that the rules must come to, which the check holds them to.
+KIT := $(BUILD)/kit
+KIT_BAD := $(BUILD)/kit_bad
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT_BANS := sg13g2_mux2_1:mux2 sg13g2_nand4_1:nand4 sg13g2_nor4_1:nor4 sg13g2_dly*:buffer
+KIT_BANNED := sg13g2_mux2_1 sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+KIT_FAULTS := lef_metal3 lef_resistance rules_metal2 rules_missing setrc_clock lib_banned lib_truncated lef_kept
+
+.PHONY: kit check-kit check-kit-bad
+
+kit: $(KIT)/changes.txt
+
+$(KIT)/changes.txt: scripts/kit_update.py Makefile
+	python3 scripts/kit_update.py --platform $(KIT_PLATFORM) --corners $(KIT_CORNERS) \
+	  --ban $(foreach rule,$(KIT_BANS),'$(rule)') --out $(KIT)
+
+# $(call kit_check,kit folder)
+kit_check = python3 scripts/check_kit.py --platform $(KIT_PLATFORM) --corners $(KIT_CORNERS) --banned $(KIT_BANNED) \
+  --kit $(1)
+
+check-kit: $(KIT)/changes.txt
+	$(call kit_check,$(KIT))
+
+# Each bad case is a copy of build/kit with one fault, and must fail with the line that tests/cases/kit_bad.py expects.
+check-kit-bad: $(KIT)/changes.txt
+	mkdir -p $(KIT_BAD)
+	for fault in $(KIT_FAULTS); do \
+	  python3 tests/cases/kit_bad.py $$fault $(KIT) $(KIT_BAD)/$$fault --platform $(KIT_PLATFORM) || exit 1; \
+	  ! $(call kit_check,$(KIT_BAD)/$$fault) > $(KIT_BAD)/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/kit_bad.py --expect $$fault)" $(KIT_BAD)/$$fault.log \
+	    || { tail -20 $(KIT_BAD)/$$fault.log; exit 1; }; \
+	  grep -q "CHECK KIT FAIL" $(KIT_BAD)/$$fault.log || exit 1; \
+	  rm -rf $(KIT_BAD)/$$fault; \
+	  echo "the kit check fails on $$fault, as it must"; \
 	done
 
 # BENCH FROM RANDOM STARTS

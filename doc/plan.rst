@@ -911,6 +911,17 @@ Two things are designed in from the start.
 
 The ECO runs with its own sign-off configuration and the same locked limits.
 
+Kit update views
+~~~~~~~~~~~~~~~~
+
+``make kit`` writes the updated views into build/kit, and the installed kit is never touched. The sources are the files that the flow and the sign-off read today, which are the flow platform's technology and cell LEF, its cell Liberty at the slow, typical and fast corners, its extraction rules (the same file as the PDK's rules, which the sign-off reads) and its layer RC settings. The platform's Liberty is revision 0.1.3, while the PDK's own copy is 0.1.4, with the same 84 cells. We use the platform's, as the frozen design was closed with it.
+
+- The cell LEF and the three Liberty files lose the banned cells' macros and cell groups. The cells come from rules on the command line, each a name pattern and the Liberty function that every cell it names must have. The rules give exactly the six cells of the table above.
+- CPERSQDIST and EDGECAPACITANCE of Metal1 to Metal5 in the technology LEF, the coupling and fringe columns of the Metal 1 to 5 tables of the extraction rules, and the -capacitance of Metal1 to Metal5 and of the signal and clock wires in the RC settings are multiplied by 1.10. TopMetal1, TopMetal2, resistances and vias stay as they are.
+- build/kit/banned.txt lists the banned cells for the ECO, and build/kit/changes.txt lists every figure changed and every cell removed.
+
+``make check-kit`` compares build/kit with the sources. Every scaled figure must be 1.10 times its source within 1e-6, every other number in those files must be unchanged, and every cell but the banned ones must be in each Liberty file and in the cell LEF, with the same text. ``make check-kit-bad`` runs it on eight copies with one fault each, and each copy must fail with the line that names its fault.
+
 Routed-design checks
 --------------------
 
