@@ -183,8 +183,9 @@ route-picture: $(FLOW_DIR)/grt.def $(FINAL_DEF)
 FEED_POINTS := $(BUILD)/feed_points.toml
 
 .PHONY: feed-points
-feed-points: $(FINAL_DEF)
-	openroad -exit -no_init -python scripts/feed_points.py $(FINAL_DEF) $(FEED_POINTS) > $(BUILD)/feed_points.log 2>&1 \
+FEED_DEF ?= $(FINAL_DEF)
+feed-points: $(FEED_DEF)
+	openroad -exit -no_init -python scripts/feed_points.py $(FEED_DEF) $(FEED_POINTS) > $(BUILD)/feed_points.log 2>&1 \
 	  || { tail -5 $(BUILD)/feed_points.log; false; }
 	grep "feed points" $(BUILD)/feed_points.log
 	cmp $(FEED_POINTS) signoff/slc.power.toml || { echo "signoff/slc.power.toml differs from the routed grid's feed points"; false; }
@@ -299,10 +300,11 @@ feed-points-bad: $(FINAL_DEF)
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
-# cases, then the sign-off command. Every step runs, and the target fails at the end if any of them failed.
+# cases, and the sign-off command; then the kit update, the ECO, its checks and its sign-off. Every step runs, and
+# the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
-  scan-shift scan-shift-bad reset-x reset-x-bad handoff handoff-bad random-starts random-starts-bad
+  scan-shift scan-shift-bad reset-x reset-x-bad random-starts random-starts-bad
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
@@ -314,6 +316,12 @@ signoff:
 	  else echo "FAIL $$check, see $(BUILD)/$$check.log"; status=1; fi; \
 	done; \
 	signoff run signoff/slc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	if $(MAKE) eco > $(BUILD)/eco.log 2>&1; then echo "PASS eco"; else echo "FAIL eco, see $(BUILD)/eco.log"; status=1; fi; \
+	for check in $(ECO_CHECKS); do \
+	  if $(MAKE) $$check > $(BUILD)/$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check, see $(BUILD)/$$check.log"; status=1; fi; \
+	done; \
+	signoff run signoff/slc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # KIT UPDATE ECO
@@ -378,6 +386,28 @@ check-eco-bad: $(ECO_DEF)
 	done
 
 $(ECO_DEF): $(ECO_RESULTS)/6_final.gds
+
+# The frozen design's own checks that the ECO can change, again on the ECO'd design: the routed-design check, the
+# clock trees with the updated kit, the grid's feed points, and the scan shift and reset from X on its netlist.
+ECO_CHECKS := check-kit check-kit-bad check-eco check-eco-bad check-routed-eco routed-clocks-eco feed-points-eco \
+  scan-shift-eco reset-x-eco handoff handoff-bad
+.PHONY: check-routed-eco routed-clocks-eco feed-points-eco scan-shift-eco reset-x-eco
+
+check-routed-eco: $(ECO_DEF)
+	$(MAKE) check-routed ROUTED_DIR=$(ECO_RESULTS) ROUTED_SYNTH=$(ORFS_RESULTS)/1_2_yosys.v
+
+routed-clocks-eco: $(ECO_DEF)
+	CLOCK_CELL_DIR=$(ECO_KIT)/lib CLOCK_LEF_DIR=$(ECO_KIT)/lef $(MAKE) routed-clocks ROUTED_DIR=$(ECO_RESULTS) \
+	  ROUTED_CHECKS=$(BUILD)/routed_eco
+
+feed-points-eco: $(ECO_DEF)
+	$(MAKE) feed-points FEED_DEF=$(ECO_DEF) FEED_POINTS=$(BUILD)/feed_points_eco.toml
+
+scan-shift-eco: $(ECO_DEF)
+	$(MAKE) scan-shift GATE_NETLIST=$(ECO_RESULTS)/6_final.v GATE_DIR=$(BUILD)/gate_eco
+
+reset-x-eco: $(ECO_DEF)
+	$(MAKE) reset-x GATE_NETLIST=$(ECO_RESULTS)/6_final.v GATE_DIR=$(BUILD)/gate_eco
 
 # HAND-OFF VIEWS
 # The routed design for chip integration: its GDS, netlist and SDC as they stand, a LEF abstract, and a timing model

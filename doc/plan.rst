@@ -921,6 +921,7 @@ Kit update views
 - The cell LEF and the three Liberty files lose the banned cells' macros and cell groups. The cells come from rules on the command line, each a name pattern and the Liberty function that every cell it names must have. The rules give exactly the six cells of the table above.
 - CPERSQDIST and EDGECAPACITANCE of Metal1 to Metal5 in the technology LEF, the coupling and fringe columns of the Metal 1 to 5 tables of the extraction rules, and the -capacitance of Metal1 to Metal5 and of the signal and clock wires in the RC settings are multiplied by 1.10. TopMetal1, TopMetal2, resistances and vias stay as they are.
 - build/kit/banned.txt lists the banned cells for the ECO, and build/kit/changes.txt lists every figure changed and every cell removed.
+- build/kit/reference holds the banned cells alone, a LEF and a Liberty file at each corner. The frozen design still uses them, and the ECO's sign-off reads it as the reference netlist and as the start of its frozen checks, so these views stand beside the updated ones there. The ECO's own check (``make check-eco``) finds none of them in the ECO'd layout.
 
 ``make check-kit`` compares build/kit with the sources. Every scaled figure must be 1.10 times its source within 1e-6, every other number in those files must be unchanged, and every cell but the banned ones must be in each Liberty file and in the cell LEF, with the same text. ``make check-kit-bad`` runs it on eight copies with one fault each, and each copy must fail with the line that names its fault.
 

@@ -327,6 +327,17 @@ def liberty_without(path, text, library, banned):
     return remove_spans(text, spans)
 
 
+def liberty_only(path, text, library, banned):
+    cells = liberty_cells(library)
+    spans = [whole_lines(text, cell.start, cell.end, f"{path}: cell {name}")
+             for name, cell in cells.items() if name not in banned]
+    kept = remove_spans(text, spans)
+    name = re.search(r"^library \((\w+)\)", kept, re.M)
+    if name is None:
+        raise KitError(f"{path}: no library line")
+    return kept[:name.start(1)] + name.group(1) + "_banned" + kept[name.end(1):]
+
+
 # LEF
 def lef_macros(text, path):
     macros = {}
@@ -350,6 +361,22 @@ def lef_without(path, text, macros, banned):
         if text.startswith("\n", end):
             end += 1
         spans.append((start, end))
+    return remove_spans(text, spans)
+
+
+def lef_only(path, text, macros, banned):
+    spans = []
+    for name in macros:
+        if name in banned:
+            continue
+        start, end = whole_lines(text, *macros[name], f"{path}: MACRO {name}")
+        if text.startswith("\n", end):
+            end += 1
+        spans.append((start, end))
+    site = re.search(r"^SITE\s+(\S+).*?^END\s+\1[ \t]*\n", text, re.M | re.S)
+    if site is None:
+        raise KitError(f"{path}: no SITE")
+    spans.append((site.start(), site.end()))
     return remove_spans(text, spans)
 
 
@@ -486,7 +513,13 @@ def main():
             name = os.path.basename(path)
             write(os.path.join(arguments.out, "lib", name), liberty_without(path, text, library, banned))
             report.append((name, [f"removed {cell}" for cell in banned]))
+
+            # The frozen design's synthesized netlist still holds banned cells, and is read as the ECO's reference
+            # with these views of them alone.
+            write(os.path.join(arguments.out, "reference", name.replace(".lib", "_banned.lib")),
+                  liberty_only(path, text, library, banned))
         write(os.path.join(arguments.out, CELL_LEF), lef_without(cell_lef, cell_text, macros, banned))
+        write(os.path.join(arguments.out, "reference", "sg13g2_banned.lef"), lef_only(cell_lef, cell_text, macros, banned))
         report.append((os.path.basename(CELL_LEF), [f"removed {cell}" for cell in banned]))
 
         for name, scale in ((TECH_LEF, scale_tech_lef), (RULES, scale_rules), (SET_RC, scale_set_rc)):

@@ -10,15 +10,25 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
   RM_IHPSG13_1P_256x16_c2_bm_bist}
 
+# The ECO'd design is timed with the updated kit's cells, which CLOCK_CELL_DIR and CLOCK_LEF_DIR name.
+set cell_dir $kit/sg13g2_stdcell/lib
+if {[info exists ::env(CLOCK_CELL_DIR)]} {
+  set cell_dir $::env(CLOCK_CELL_DIR)
+}
+set lef_dir $platform/lef
+if {[info exists ::env(CLOCK_LEF_DIR)]} {
+  set lef_dir $::env(CLOCK_LEF_DIR)
+}
+
 define_corners $corner
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cell_view.lib
+read_liberty -corner $corner $cell_dir/$cell_view.lib
 foreach macro $macros {
   read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram_view.lib
 }
 
 # ROUTED DESIGN
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $lef_dir/sg13g2_tech.lef
+read_lef $lef_dir/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
