@@ -481,7 +481,8 @@ KIT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_BANS := sg13g2_mux2_1:mux2 sg13g2_nand4_1:nand4 sg13g2_nor4_1:nor4 sg13g2_dly*:buffer
 KIT_BANNED := sg13g2_mux2_1 sg13g2_nand4_1 sg13g2_nor4_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-KIT_FAULTS := lef_metal3 lef_resistance rules_metal2 rules_missing setrc_clock lib_banned lib_truncated lef_kept
+KIT_FAULTS := lef_metal3 lef_resistance rules_metal2 rules_missing setrc_clock lib_banned lib_truncated lef_kept \
+  rules_max_nominal
 
 .PHONY: kit check-kit check-kit-bad
 

@@ -4,6 +4,7 @@ import re
 import sys
 
 SCALE = 1.10
+RC_CORNERS = {"rcx_max.rules": 1.12, "rcx_min.rules": 0.88}
 TOLERANCE = 1e-6
 SCALED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 RULES_LAYERS = {"1", "2", "3", "4", "5"}
@@ -42,10 +43,10 @@ def tech_lef_figures(state, line, words):
     return labels
 
 
-def rules_figures(state, line, words):
+def rules_figures(state, line, words, layers=RULES_LAYERS):
     if len(words) > 2 and words[0] == "Metal":
         state["table"] = " ".join(words)
-        state["capacitance"] = words[1] in RULES_LAYERS and words[2] != "RESOVER"
+        state["capacitance"] = words[1] in layers and words[2] != "RESOVER"
     numbers = [index for index, word in enumerate(words) if NUMBER.fullmatch(word)]
     if words and len(numbers) == len(words) and len(words) == len(RULES_COLUMNS) and state.get("table"):
         return [(index, f"{state['table']}, spacing {words[0]}, {RULES_COLUMNS[index]}",
@@ -70,7 +71,11 @@ def set_rc_figures(state, line, words):
     return labels
 
 
-def compare_figures(check, name, source, updated, figures):
+def corner_rules_figures(state, line, words):
+    return rules_figures(state, line, words, {str(layer) for layer in range(1, 8)})
+
+
+def compare_figures(check, name, source, updated, figures, factor=SCALE):
     source_lines = read(source).split("\n")
     updated_lines = read(updated).split("\n")
     if not check.expect(len(source_lines) == len(updated_lines),
@@ -95,9 +100,9 @@ def compare_figures(check, name, source, updated, figures):
                                 f"(line {number})"):
                 continue
             if scale:
-                expected = float(old) * SCALE
+                expected = float(old) * factor
                 if check.expect(abs(float(new) - expected) <= TOLERANCE * abs(expected),
-                                f"{name}: {label} is {new}, not 1.10 x {old} (line {number})") and expected:
+                                f"{name}: {label} is {new}, not {factor:.2f} x {old} (line {number})") and expected:
                     scaled += 1
                     groups.add(label.split(",")[0])
             else:
@@ -208,6 +213,22 @@ def main():
         for label in sorted(wanted - found):
             check.expect(False, f"{name}: no scaled figure of {label}")
         print(f"{name}: {scaled} figures scaled by 1.10, {kept} other figures unchanged")
+
+    # The rules at maximum and minimum RC against the updated ones, every layer's capacitance scaled.
+    for path, factor in RC_CORNERS.items():
+        try:
+            result = compare_figures(check, path, os.path.join(kit, "rcx_patterns.rules"), os.path.join(kit, path),
+                                     corner_rules_figures, factor)
+        except (OSError, ValueError, IndexError) as error:
+            check.expect(False, f"{path}: cannot read ({error})")
+            continue
+        if result is None:
+            continue
+        scaled, groups, kept = result
+        for layer in range(1, 8):
+            check.expect(any(group.startswith(f"Metal {layer} ") for group in groups),
+                         f"{path}: no scaled figure of Metal {layer}")
+        print(f"{path}: {scaled} figures scaled by {factor:.2f} from the updated rules, {kept} other figures unchanged")
 
     views = [f"lib/sg13g2_stdcell_{corner}.lib" for corner in arguments.corners]
     for path in views + ["lef/sg13g2_stdcell.lef"]:

@@ -7,6 +7,11 @@ import re
 import sys
 
 SCALE = 1.10
+# The sign-off takes the slow corner at maximum RC and the fast one at minimum, 1.12 and 0.88 times the one set of
+# rules that the kit has in capacitance. Given rules of its own, it takes them as they are for each corner, so the
+# updated rules are written at all three.
+RC_CORNERS = {"rcx_max.rules": 1.12, "rcx_min.rules": 0.88}
+ALL_RULES_LAYERS = {1, 2, 3, 4, 5, 6, 7}
 SCALED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 RULES_LAYERS = {1, 2, 3, 4, 5}
 TECH_LEF = "lef/sg13g2_tech.lef"
@@ -52,8 +57,8 @@ def write(path, text):
         out.write(text)
 
 
-def scaled(figure):
-    value = float(figure) * SCALE
+def scaled(figure, factor=SCALE):
+    value = float(figure) * factor
     if value == 0:
         return figure
     if "e" in figure.lower():
@@ -408,7 +413,7 @@ def scale_tech_lef(path, text, changes):
 
 
 # EXTRACTION RULES
-def scale_rules(path, text, changes):
+def scale_rules(path, text, changes, factor=SCALE, layers=RULES_LAYERS):
     lines = text.split("\n")
     header = None
     layer = None
@@ -424,7 +429,7 @@ def scale_rules(path, text, changes):
             capacitance = words[2] in ("OVER", "UNDER", "DIAGUNDER", "OVERUNDER")
             resistance = None
             continue
-        if layer not in RULES_LAYERS or not capacitance or not re.fullmatch(r"[-+\d.eE]+", words[0]):
+        if layer not in layers or not capacitance or not re.fullmatch(r"[-+\d.eE]+", words[0]):
             continue
         if len(words) != len(RULES_COLUMNS):
             raise KitError(f"{path}: line {number} of {header} has {len(words)} figures, not {len(RULES_COLUMNS)}")
@@ -433,15 +438,15 @@ def scale_rules(path, text, changes):
         elif float(words[3]) != float(resistance):
             raise KitError(f"{path}: line {number} of {header}: the resistance column is not constant")
         for column in RULES_CAPACITANCE:
-            new = scaled(words[column])
+            new = scaled(words[column], factor)
             if new != words[column]:
                 changes.append(f"line {number}, {header}, spacing {words[0]}, {RULES_COLUMNS[column]}: "
                                f"{words[column]} -> {new}")
                 scaled_layers.add(layer)
                 parts[2 * column] = new
         lines[number - 1] = line[:len(line) - len(line.lstrip())] + "".join(parts) + line[len(line.rstrip()):]
-    if RULES_LAYERS - scaled_layers:
-        raise KitError(f"{path}: no capacitance of Metal {min(RULES_LAYERS - scaled_layers)}")
+    if layers - scaled_layers:
+        raise KitError(f"{path}: no capacitance of Metal {min(layers - scaled_layers)}")
     return "\n".join(lines)
 
 
@@ -527,6 +532,12 @@ def main():
             changes = []
             write(os.path.join(arguments.out, name), scale(path, read(path), changes))
             report.append((os.path.basename(name), changes))
+        updated_rules = os.path.join(arguments.out, RULES)
+        for name, factor in RC_CORNERS.items():
+            changes = []
+            write(os.path.join(arguments.out, name),
+                  scale_rules(updated_rules, read(updated_rules), changes, factor, ALL_RULES_LAYERS))
+            report.append((name, changes))
         write(os.path.join(arguments.out, "banned.txt"), "".join(f"{cell}\n" for cell in banned))
     except (KitError, OSError) as error:
         print(f"KIT UPDATE FAIL: {error}")

@@ -19,6 +19,8 @@ FAULTS = {
     "lib_banned": ("sg13g2_dlygate4sd3_1 back in the slow Liberty",
                    "FAIL sg13g2_stdcell_slow_1p08V_125C.lib: banned cell sg13g2_dlygate4sd3_1 present"),
     "lib_truncated": ("the typical Liberty cut short", "FAIL sg13g2_stdcell_typ_1p20V_25C.lib: cannot read"),
+    "rules_max_nominal": ("the maximum-RC rules a copy of the updated ones",
+                          "FAIL rcx_max.rules: Metal 1 OVER 0, spacing 0.18, fringe is 0.000146652, not 1.12 x 0.000146652"),
     "lef_kept": ("the cell LEF without sg13g2_buf_1", "FAIL sg13g2_stdcell.lef: cell sg13g2_buf_1 missing"),
 }
 
@@ -106,6 +108,8 @@ def main():
         path = os.path.join(target, "lib/sg13g2_stdcell_typ_1p20V_25C.lib")
         lines = read(path).split("\n")
         write(path, "\n".join(lines[:len(lines) // 2]))
+    elif fault == "rules_max_nominal":
+        shutil.copyfile(os.path.join(target, "rcx_patterns.rules"), os.path.join(target, "rcx_max.rules"))
     else:
         path = os.path.join(target, "lef/sg13g2_stdcell.lef")
         text, removed = re.subn(r"^MACRO sg13g2_buf_1\n.*?^END sg13g2_buf_1\n", "", read(path), flags=re.M | re.S)
