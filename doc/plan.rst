@@ -897,8 +897,8 @@ After first closure the foundry bans three kinds of cells, and the process retar
      - sg13g2_mux2_2
      - 18.1 to 20.0
    * - sg13g2_nand4_1
-     - two sg13g2_nand2_1 and an sg13g2_or2_1, since the kit has no drive-2 NAND4
-     - 10.9 to 23.6
+     - an sg13g2_and3_1 of the three earliest inputs into an sg13g2_nand2_1 that takes the latest, since the kit has no drive-2 NAND4
+     - 10.9 to 16.3
    * - sg13g2_nor4_1
      - sg13g2_nor4_2
      - 10.9 to 21.8
@@ -913,6 +913,20 @@ Two things are designed in from the start.
 
 The ECO runs with its own sign-off configuration and the same locked limits.
 
+ECO stage
+~~~~~~~~~
+
+``make eco`` runs eco/eco.tcl on the frozen routed database (the flow's 6_final.odb) and writes the result as the fill stage of a second flow variant, eco, whose final report and GDS merge then run with the updated views. The frozen RTL, constraints and flow are not touched, so ``make final`` still rebuilds the frozen database. eco/settings.tcl holds the replacement of each banned cell and the repair margins. The stage runs in this order.
+
+1. The database's layer capacitance is set from the updated technology LEF, the updated Liberty of the slow and fast corners and the updated layer RC settings are read, and so are the flow's constraints with the tree built.
+2. The fill is removed and an incremental global route is opened.
+3. Each banned cell is replaced. The two-input multiplexer and the four-input NOR take the drive-2 cell of the same function. The four-input NAND becomes an AND3 into a NAND2, and the input with the least setup slack goes to the NAND2, so that the path that sets the cell's timing still passes one gate. The delay cells are taken out, and their loads move to their inputs.
+4. repair_design, setup repair and hold repair run at both corners with global-route parasitics. The banned cells are not in the updated Liberty, so no repair can use them. Hold keeps a margin of 0.05 ns.
+5. Every cell that is where and what it was is locked, detailed placement places only new and resized cells, and the lock is taken off again. Macros, pins, outline and the clock tree are not moved.
+6. Each net whose pins changed (cell, pin or place) loses its wires, the incremental global route is closed, and detailed routing and antenna repair run. Then fill and the supply connections.
+
+``make check-eco`` holds the result to the requirements' own terms: no banned instance (counted by kind in the frozen and the ECO'd layouts), every macro at its frozen origin and orientation, and the clock ports and the cells that they drive (the roots of the trees) where they were. ``make check-eco-bad`` runs it on three copies of the ECO'd DEF with one fault each. The sign-off configuration signoff/slc_eco.toml adds a frozen check against the frozen routed DEF that holds ports, pins, pin order, outline and the clock tree.
+
 Kit update views
 ~~~~~~~~~~~~~~~~
 
@@ -923,7 +937,9 @@ Kit update views
 - build/kit/banned.txt lists the banned cells for the ECO, and build/kit/changes.txt lists every figure changed and every cell removed.
 - build/kit/reference holds the banned cells alone, a LEF and a Liberty file at each corner. The frozen design still uses them, and the ECO's sign-off reads it as the reference netlist and as the start of its frozen checks, so these views stand beside the updated ones there. The ECO's own check (``make check-eco``) finds none of them in the ECO'd layout.
 
-``make check-kit`` compares build/kit with the sources. Every scaled figure must be 1.10 times its source within 1e-6, every other number in those files must be unchanged, and every cell but the banned ones must be in each Liberty file and in the cell LEF, with the same text. ``make check-kit-bad`` runs it on eight copies with one fault each, and each copy must fail with the line that names its fault.
+- The sign-off takes the kit's one set of extraction rules at 1.12 times its capacitance for the slow corner (maximum RC) and at 0.88 times for the fast one (minimum RC). Rules that a configuration gives are taken as they are at each corner, so build/kit also holds the updated rules at maximum and minimum RC (rcx_max.rules and rcx_min.rules, every layer's capacitance scaled by 1.12 and 0.88), and the ECO's sign-off names them at its slow and fast corners.
+
+``make check-kit`` compares build/kit with the sources. Every scaled figure must be 1.10 times its source within 1e-6 (1.12 and 0.88 times the updated rules for the maximum and minimum RC rules), every other number in those files must be unchanged, and every cell but the banned ones must be in each Liberty file and in the cell LEF, with the same text. ``make check-kit-bad`` runs it on nine copies with one fault each, and each copy must fail with the line that names its fault.
 
 Routed-design checks
 --------------------
