@@ -71,7 +71,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=line_rate"
     ]
   },
   "spec": "doc/plan.rst",
