@@ -163,6 +163,33 @@ Every write, and every read that is not locked, takes the normal path.
 - B responses leave in the order of AW acceptance, for every ID.
 - R beats of normal reads leave in the order of AR acceptance, for every ID. Beats of one burst are contiguous among normal reads.
 
+Read hit rate
+~~~~~~~~~~~~~
+
+Back-to-back normal reads that hit return their beats at the rates below while RREADY is high and no locked read or write is in progress. Each row holds for a stream of reads of one length that all start at the same beat of their first line (address bit 3), whatever their IDs and lines. The rate is counted from the first beat of the stream to the last. One beat a cycle is 936 MB/s at 8.55 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - beats per read
+     - first beat at beat 0 of a line
+     - first beat at beat 1 of a line
+   * - 1
+     - 3 beats in 4 cycles (702 MB/s)
+     - 3 beats in 4 cycles (702 MB/s)
+   * - 2
+     - one beat a cycle (936 MB/s)
+     - 3 beats in 4 cycles (702 MB/s)
+   * - 3 to 15, odd
+     - one beat a cycle
+     - one beat a cycle
+   * - N = 4 to 16, even
+     - one beat a cycle
+     - N beats in N + 1 cycles (749 MB/s for 4, 832 for 8, 881 for 16)
+
+The tag lookup sets these rates, not the AR channel. The front end accepts an AR of one line in every cycle while the normal queue has room. A line's lookup starts only while fewer than three lines are between their own lookup and their last bank slot, and a line takes its first bank slot three cycles after its lookup starts, so lines of one beat follow each other at three in four cycles. A line of two beats holds the bank for two cycles, which leaves time for the next lookup. A single-beat line between two-beat lines therefore costs no cycle, but two single-beat lines in a row, at the end of one read and the start of the next, cost one.
+
 Locked path
 ~~~~~~~~~~~
 
@@ -238,6 +265,8 @@ Memory interface
 ----------------
 
 The block sends fill and writeback requests on one request channel in the order it needs them. A writeback request is followed on mem_wdata by the line's two beats, beat 0 first, with mem_wdata_last on beat 1. The data beats may be presented before or after the request handshake. Each fill request is answered on mem_fill by two beats, beat 0 first, with mem_fill_last on beat 1. Fills return in the order of their requests.
+
+The block has at most one fill outstanding, and mem_fill_ready is high only while that fill is owed. With the fill request's handshake at edge E0, mem_fill_ready rises at E1, so the first beat can be taken at E2. It stays high until the edge that takes the beat with mem_fill_last and falls at that edge. At every other time it is low, whether mem_fill_valid is high or not.
 
 The memory controller must serve requests to one line in the order they were sent. It may reorder requests to different lines.
 
