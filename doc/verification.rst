@@ -88,8 +88,12 @@ Runs
      - the sustained workload for the figures and the power activity: about 1,400 mixed operations with RREADY high (locked reads from the locked-ID set, normal hits, misses with dirty victims, partial writes) and AHB status reads, then a phase of streaming 16-beat hits, then isolated hits
      - R3
      -
+   * - ``test=line_rate``
+     - the read hit rates of the interface specification (*Read hit rate*): 72 lines made resident by nine 16-beat misses, then 32 phases of 96 back-to-back normal reads with RREADY high and no window open, one phase for each length from 1 to 16 beats and each first beat (0 or 1) within the line
+     -
+     -
 
-The sign-off configuration should list ``+test=random +seed=1`` and ``+test=random +seed=2`` beside the other nine, which makes eleven runs. R10 to R13 are layout and timing findings and are not covered here.
+The sign-off configuration should list ``+test=random +seed=1`` and ``+test=random +seed=2`` beside the other ten, which makes twelve runs, the most that sign-off allows. R10 to R13 are layout and timing findings and are not covered here.
 
 Reference model
 ---------------
@@ -121,12 +125,16 @@ Checks
      - first beat exactly six cycles after acceptance when RREADY was high from the acceptance of the oldest locked read still open to the sixth cycle, never fewer than six, then one beat a cycle while RREADY stays high
    * - normal hit latency
      - at most seven cycles for hits with nothing else in progress, then one beat a cycle
+   * - read hit rate
+     - in each phase of ``test=line_rate``, B beats in C cycles from the first beat to the last must meet B x q >= p x C for the specified rate of p beats in q cycles, with every beat counted and no memory request during the phase
    * - ARREADY
      - no AR taken in the N - 1 cycles after a locked read of N beats, none from the edge after RREADY held a locked beat until no locked read is in flight, none while a normal read of a locked-set ID is outstanding
    * - victims
      - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), left as it is by locked reads (set 40 of ``test=locked``), and turning away from locked ways. A line that a write with every strobe low hit or allocated must be written back when it is evicted, and an untouched clean line must not (set 90 of ``test=basic``).
    * - memory requests
      - a fill only for a line that an outstanding request or a running preload needs, a victim's writeback followed by the fill of its own set, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
+   * - fill ready
+     - at every core edge after reset, mem_fill_ready high exactly from the second edge after a fill request's handshake to the edge that takes its last beat and low at every other edge, whether or not a fill beat is presented, and no fill request while another fill is owed
    * - writeback data
      - exactly two beats for each writeback request, in order, mem_wdata_last on the second only, the line's data, paired with the requests in order whether the beats come before, around or after the request handshake
    * - stability
@@ -196,14 +204,16 @@ The workload run prints these lines, which sign-off turns into figures.
    * - ``FIGURE cycles``
      - core cycles of the whole run
 
+``test=line_rate`` prints six more, each computed as ``hit_mbps`` over the 96 reads of one phase: ``FIGURE hit1_mbps``, ``hit2_mbps``, ``hit4_mbps``, ``hit8_mbps`` and ``hit16_mbps`` for reads of 1, 2, 4, 8 and 16 beats from beat 0 of a line, and ``FIGURE hit2_split_mbps`` for 2-beat reads from beat 1, which span two lines. Because the count ends at the last beat, a stream of three beats in four cycles shows a little above 702 MB/s (707 for 96 single beats). The other 26 phases print their rate in a note line and are checked in the same way.
+
 Results
 -------
 
-The table gives the runs of sign-off's bench check (``--only design,bench,coverage,mutants -j 4``) on the RTL of the main branch, in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator. From random initial states of every register and memory, all eleven runs pass in Verilator with seeds 1 to 100 (``--x-initial unique --x-assign unique``, run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``), 1,100 runs in all. They also pass in the four-state simulator with the design's registers started at random two-state values, seeds 1 to 20, 220 runs.
+The table gives the runs of sign-off's bench check (``--only design,bench -j 4``) at commit 2c4ed9d, which added ``test=line_rate`` and the fill ready check, in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator. From random initial states of every register and memory, all twelve runs pass in Verilator with seeds 1 to 100 (``--x-initial unique --x-assign unique``, run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``), 1,200 runs in all. They also pass in the four-state simulator with the design's registers started at random two-state values, seeds 1 to 20, 240 runs.
 
-The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
+The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 over the first eleven runs failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
 
-``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 88 runs in about a minute and a half on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 44 of the 88 runs, those whose start left s_axi_rvalid high.
+``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high.
 
 A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 273, the rest in the 37 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with one set left after its fill error).
 
@@ -219,12 +229,12 @@ A run's last lines give the memory requests that the victim predictor checked. I
      - pass
      - 514 and 301
      - 30,404
-     - 0.23
+     - 0.24
    * - test=locked
      - pass
      - 709 and 201
      - 47,585
-     - 0.35
+     - 0.36
    * - test=backpressure
      - pass
      - 799 and 353
@@ -234,17 +244,17 @@ A run's last lines give the memory requests that the victim predictor checked. I
      - pass
      - 515 and 351
      - 124,009
-     - 0.84
+     - 0.87
    * - test=full_lock
      - pass
      - 673 and 85
      - 67,384
-     - 0.48
+     - 0.50
    * - test=errors
      - pass
      - 623 and 91
      - 23,143
-     - 0.17
+     - 0.18
    * - test=core_reset
      - pass
      - 65 and 6
@@ -259,21 +269,69 @@ A run's last lines give the memory requests that the victim predictor checked. I
      - pass
      - 1,220 and 581
      - 138,238
-     - 1.21
+     - 1.11
    * - test=random +seed=2
      - pass
      - 1,462 and 582
      - 180,799
-     - 1.45
+     - 1.48
    * - test=workload
      - pass
      - 1,743 and 477
      - 126,696
-     - 0.99
+     - 1.02
+   * - test=line_rate
+     - pass
+     - 3,081 and 0
+     - 29,340
+     - 0.37
 
-The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7.
+The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7. ``test=line_rate`` measures every length and first beat at exactly the rate of the interface specification, with the same counts in both simulators:
 
-Sign-off's function checks over the eleven runs gave these results.
+.. list-table::
+   :header-rows: 1
+
+   * - reads of 96
+     - beats
+     - cycles
+     - MB/s
+     - specified
+   * - 1 beat, from beat 0 or 1
+     - 96
+     - 127
+     - 707 (``hit1_mbps``)
+     - 3 in 4
+   * - 2 beats from beat 0
+     - 192
+     - 192
+     - 936 (``hit2_mbps``)
+     - 1 a cycle
+   * - 2 beats from beat 1
+     - 192
+     - 255
+     - 704 (``hit2_split_mbps``)
+     - 3 in 4
+   * - 4, 8, 16 beats from beat 0
+     - 384, 768, 1,536
+     - 384, 768, 1,536
+     - 936 (``hit4_mbps``, ``hit8_mbps``, ``hit16_mbps``)
+     - 1 a cycle
+   * - the other lengths from beat 0, and odd lengths from beat 1
+     - 96 N
+     - 96 N
+     - 936
+     - 1 a cycle
+   * - 4, 8, 16 beats from beat 1
+     - 384, 768, 1,536
+     - 479, 863, 1,631
+     - 750, 832, 881
+     - N in N + 1
+
+The other even lengths from beat 1 also take 95 cycles more than their beats (6 beats 803 MB/s, 10 beats 851, 12 beats 864, 14 beats 874).
+
+The two new checks were seen to fail on changed copies of the RTL, built outside the repository. With ``queue_room_next`` in the front end tied to 0, ``test=line_rate`` fails on single beats (96 beats in 191 cycles, 470 MB/s, from either beat) and on 2-beat reads from beat 1 (192 beats in 287 cycles, 626 MB/s). With mem_fill_ready loaded from the fill state alone, so that it stays high one cycle after the last fill beat, ``test=basic`` fails at core cycle 299 on "mem_fill_ready 1 with no fill owed", and so does every run that fills a line. A copy whose tag pipeline starts a lookup with three lines in flight, instead of at most two, gives one beat a cycle in all 32 phases, which shows that the lookup limit and not the AR channel sets the rates.
+
+Sign-off's function checks over the twelve runs gave these results, all at commit 2c4ed9d. The bench figures come from ``--only design,bench -j 4``, coverage from ``--only design,bench,coverage -j 4`` and the mutants from ``--only design,bench,mutants -j 4``, once without ``--seed`` and once with ``--seed 2``.
 
 .. list-table::
    :header-rows: 1
@@ -281,15 +339,15 @@ Sign-off's function checks over the eleven runs gave these results.
    * - check
      - result
    * - bench
-     - all eleven runs pass, 6.7 s of simulation together
+     - all twelve runs pass, 7.1 s of simulation together (``--only design,bench -j 4``)
    * - coverage
-     - 98.5% of lines and 97.3% of branches, against 90% each; part of CI from RTL freeze on
+     - 98.5% of lines (1,458 of 1,480) and 97.3% of branches (661 of 679), against 90% each, unchanged by ``test=line_rate``; part of CI from RTL freeze on
    * - mutants, first draw
      - 30 of 30 caught over all modules, 18 of 20 in control logic
    * - mutants, second draw (``--seed 2``)
-     - 29 of 30 caught over all modules, 16 of 20 in control logic
+     - 29 of 30 caught over all modules, 18 of 20 in control logic (16 of 20 before ``test=line_rate`` and the fill ready check)
    * - gate-level, synthesized and routed netlists
-     - all eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-4, with the sequences of sets 40 and 90 in ``test=locked`` and ``test=basic``)
+     - the first eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-4, with the sequences of sets 40 and 90 in ``test=locked`` and ``test=basic``). ``test=line_rate`` and the fill ready check have not yet been run on a netlist.
 
 The victim predictor and the directed victim sequences were seen to fail on changed copies of the RTL, built outside the repository: the root bit of one group of pseudo-LRU rows stuck at 1 or at 0, the pair bit of ways 2 and 3 inverted in one group, no turn within either pair, no turn to the other half, no pseudo-LRU update on hits or on preloads. Each of these fails at least one run. A copy whose error register loads its set only in the victim wait fails ``test=errors``.
 
@@ -298,7 +356,7 @@ Each of the predictor's two rules on locked reads and zero strobes was also reve
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Each survivor below changes no value at the ports under any input sequence that the specification allows, for the reason given, so no test is aimed at it.
+Each survivor below changes no value at the ports under any input sequence that the specification allows, for the reason given, so no test is aimed at it. The second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +374,6 @@ Each survivor below changes no value at the ports under any input sequence that 
      - miss_start is used only by the miss unit, and only while it is idle. A started miss keeps the unit busy until the cycle in which it also leaves the head of the hit queue, so the unit is never idle with a started miss at the head.
    * - ``locked_waiting`` always low in the slot arbiter (second draw)
      - Normal beats toward R may then take a bank slot while a locked beat waits for its reserve. The R return buffer keeps separate locked and normal queues and presents the locked one first, and a locked beat waits only while RREADY holds back older locked beats, when no latency is owed. Only the cycles of normal beats change, and the specification bounds those only without locked traffic.
-   * - ``queue_room_next`` in the front end stuck at 0 (second draw)
-     - ARREADY then rises only once the normal burst register is empty, one cycle later than with one line left. The specification fixes no AR rate. The 16-beat streaming phase of ``test=workload`` still measures 936 MB/s, since the queue holds the lines ahead. Back-to-back single-beat and odd-aligned two-beat hits are slower on the mutant, but no rate is specified for bursts that short.
-   * - ``mem_fill_ready`` high for one cycle after the last fill beat (second draw)
-     - At most one fill is outstanding, and the next fill request follows the end of the current job by many cycles, so a memory controller that keeps to the interface presents no fill beat while the extra ready is high. The interface does not require mem_fill_ready to be low while no fill is owed.
 
 Gate-level simulations
 ----------------------
