@@ -315,64 +315,162 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# The routed design for chip integration: its GDS, netlist and SDC as they stand, a LEF abstract, and a timing model
-# and SPEF at each corner. Each corner is written in a session of its own, from a copy of the SDC made here.
+# The block as chip integration takes it: the ECO's database with the updated kit. For the frozen design, give
+# HANDOFF_VARIANT=base, HANDOFF_CONFIG=signoff/slc.toml, HANDOFF_KIT=$(FLOW_HOME)/platforms/ihp-sg13g2 and
+# HANDOFF_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules on the command line.
+HANDOFF_VARIANT ?= eco
+HANDOFF_RESULTS ?= $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/$(HANDOFF_VARIANT)
+HANDOFF_CONFIG ?= signoff/slc_eco.toml
+HANDOFF_KIT ?= $(BUILD)/kit
+HANDOFF_TECH_LEF ?= $(HANDOFF_KIT)/lef/sg13g2_tech.lef
+HANDOFF_CELL_LEF ?= $(HANDOFF_KIT)/lef/sg13g2_stdcell.lef
+HANDOFF_LIB_slow ?= $(HANDOFF_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+HANDOFF_LIB_typ ?= $(HANDOFF_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_LIB_fast ?= $(HANDOFF_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_RULES ?= $(HANDOFF_KIT)/rcx_patterns.rules
+
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_VIEWS := $(HANDOFF)/slc.gds $(HANDOFF)/slc.v $(HANDOFF)/slc.sdc $(HANDOFF)/slc.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/slc_$(corner).lib $(HANDOFF)/slc_$(corner).spef)
-FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
-HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast
+SHIFT_CORNERS := slow fast
+HANDOFF_MODES := func shift
+FUNC_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/slc_$(corner).lib)
+SHIFT_MODELS := $(foreach corner,$(SHIFT_CORNERS),$(HANDOFF)/slc_shift_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/slc.gds $(HANDOFF)/slc.v $(HANDOFF)/slc.lef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/slc_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/slc_$(corner).spef) $(FUNC_MODELS) $(SHIFT_MODELS)
+FROZEN_LEF := $(HANDOFF_WORK)/frozen/slc.lef
+SLACK_CORNERS := slow fast
+slack_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SLACK_CORNERS),$(1)_$(mode)_$(corner).tsv))
+SLACK_TABLES := $(addprefix $(HANDOFF_WORK)/slack/,$(call slack_names,constraints) $(call slack_names,handoff))
+HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast abstract_pin sdc_source shift_arc sdc_budget
 
-.PHONY: handoff handoff-bad
+# A change of database or kit on the command line builds every view again. Other targets leave the record alone.
+HANDOFF_SETTINGS := $(HANDOFF_WORK)/settings.txt
+HANDOFF_SOURCES := $(HANDOFF_RESULTS) $(HANDOFF_CONFIG) $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIB_$(corner))) $(HANDOFF_RULES)
+ifneq ($(filter handoff% $(HANDOFF)/% $(HANDOFF_WORK)/%,$(MAKECMDGOALS)),)
+$(shell mkdir -p $(HANDOFF_WORK); echo "$(HANDOFF_SOURCES)" | cmp -s - $(HANDOFF_SETTINGS) \
+  || echo "$(HANDOFF_SOURCES)" > $(HANDOFF_SETTINGS))
+endif
 
-handoff: $(HANDOFF_VIEWS)
-	$(call handoff_check,$(HANDOFF))
+.PHONY: handoff handoff-bad handoff-views
 
-$(HANDOFF)/slc.gds: $(FINAL_GDS)
+handoff-views: $(HANDOFF_VIEWS) $(FROZEN_LEF) $(SLACK_TABLES)
+
+handoff: handoff-views
+	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/slack)
+
+$(HANDOFF)/slc.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/slc.v: $(ORFS_RESULTS)/6_final.v
+$(HANDOFF)/slc.v: $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/slc.sdc: constraints/slc_func.sdc
-	mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/slc.lef: $(FINAL_ODB) flow/abstract.tcl
+# ABSTRACTS
+# The frozen design's abstract is the one the chip was planned with, and the hand-off abstract must match it.
+$(HANDOFF)/slc.lef: $(HANDOFF_ODB) flow/abstract.tcl $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_DRAFT=$(HANDOFF_WORK)/draft.lef HANDOFF_LEF=$@ \
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DRAFT=$(HANDOFF_WORK)/draft.lef HANDOFF_LEF=$@ \
 	  $(call pnr_script,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+
+$(FROZEN_LEF): $(ORFS_RESULTS)/6_final.odb flow/abstract.tcl
+	mkdir -p $(dir $@)
+	HANDOFF_ODB=$(ORFS_RESULTS)/6_final.odb HANDOFF_DRAFT=$(dir $@)draft.lef HANDOFF_LEF=$@ \
+	  $(call pnr_script,flow/abstract.tcl,$(dir $@)abstract.log)
+
+# PARASITICS
+$(HANDOFF)/slc_%.spef: $(HANDOFF_ODB) $(HANDOFF_RULES) flow/handoff_spef.tcl $(HANDOFF_SETTINGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_CORNER=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_WORK=$(HANDOFF_WORK) \
+	  HANDOFF_SPEF=$@ $(call pnr_script,flow/handoff_spef.tcl,$(HANDOFF_WORK)/spef_$*.log)
+
+# CONSTRAINTS
+# Each mode's SDC is read as sign-off reads it, on the layout with its slow parasitics, and written out with the
+# clock points that the sign-off helper chose, so that it reads without the helper. It runs in openroad as sign-off
+# does, because in the router the helper measures the arrivals its own way and picks another register.
+$(HANDOFF)/slc_%.sdc: constraints/slc_%.sdc $(HANDOFF_DEF) $(HANDOFF)/slc_slow.spef flow/handoff_sdc.tcl \
+  $(HANDOFF_SETTINGS)
+	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_CELL_LEF=$(HANDOFF_CELL_LEF) HANDOFF_CELL_LIB=$(HANDOFF_LIB_slow) \
+	  HANDOFF_MACROS="$(SRAM_MACROS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF)/slc_slow.spef \
+	  HANDOFF_SOURCE=$< HANDOFF_SDC=$@ openroad -exit -no_init -threads $(THREADS) flow/handoff_sdc.tcl \
+	  > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; false; }
+	grep "budgets count from" $(HANDOFF_WORK)/sdc_$*.log
 
 # The timing models are written without the inputs' driving cell, which write_timing_model would count into every
 # arc, so that the chip's own drivers are not counted twice.
-$(HANDOFF_WORK)/views.sdc: constraints/slc_func.sdc
-	mkdir -p $(HANDOFF_WORK)
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF)/slc_%.sdc
 	grep -v "set_driving_cell" $< > $@
 
-$(HANDOFF)/slc_%.lib $(HANDOFF)/slc_%.spef: $(FINAL_ODB) $(HANDOFF_WORK)/views.sdc flow/timing_view.tcl
-	mkdir -p $(HANDOFF)
-	HANDOFF_CORNER=$* HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_MACROS="$(SRAM_MACROS)" \
-	  HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF)/slc_$*.spef HANDOFF_LIB=$(HANDOFF)/slc_$*.lib \
-	  $(call pnr_script,flow/timing_view.tcl,$(HANDOFF_WORK)/timing_$*.log)
+# TIMING MODELS
+# One session for each corner and mode: functional models at every corner, and shift models at slow and fast for
+# the chip's own scan chains.
+# $(call timing_model,corner,mode,library name,model)
+timing_model = HANDOFF_CORNER=$(1) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF)/slc_$(1).spef \
+  HANDOFF_CELL_LIB=$(HANDOFF_LIB_$(1)) HANDOFF_MACROS="$(SRAM_MACROS)" HANDOFF_SDC=$(HANDOFF_WORK)/views_$(2).sdc \
+  HANDOFF_LIBRARY=$(3) HANDOFF_LIB=$(4) $(call pnr_script,flow/timing_view.tcl,$(HANDOFF_WORK)/$(3).log)
 
-# Ports, size, supply pins and obstructions of the abstract, and the arcs of each model and their order by corner.
-# $(call handoff_check,views folder)
-handoff_check = python3 scripts/check_handoff.py --def $(FINAL_DEF) --config signoff/slc.toml --netlist $(1)/slc.v \
-  --lef $(1)/slc.lef $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/slc_$(corner).lib)
+$(FUNC_MODELS): $(HANDOFF)/slc_%.lib: $(HANDOFF)/slc_%.spef $(HANDOFF_WORK)/views_func.sdc flow/timing_view.tcl \
+  $(HANDOFF_SETTINGS)
+	$(call timing_model,$*,func,slc_$*,$@)
 
-# Each bad case is a copy of the views with one fault, and must fail with the line that tests/cases/handoff_bad.py
-# expects.
-handoff-bad: $(HANDOFF_VIEWS)
+$(SHIFT_MODELS): $(HANDOFF)/slc_shift_%.lib: $(HANDOFF)/slc_%.spef $(HANDOFF_WORK)/views_shift.sdc \
+  flow/timing_view.tcl $(HANDOFF_SETTINGS)
+	$(call timing_model,$*,shift,slc_shift_$*,$@)
+
+# SLACK OF THE HAND-OFF SDC
+# Each mode on the hand-off netlist and SPEF, once with the signed-off SDC and the helper and once with the hand-off
+# SDC alone, at slow and at fast. The check compares the tables. A table's name holds its mode and corner.
+slack_mode = $(firstword $(subst _, ,$(1)))
+slack_corner = $(lastword $(subst _, ,$(1)))
+
+# $(call sdc_slack,corner,SDC,table,log,more settings)
+sdc_slack = SLACK_CORNER=$(1) SLACK_TECH_LEF=$(HANDOFF_TECH_LEF) SLACK_CELL_LEF=$(HANDOFF_CELL_LEF) \
+  SLACK_CELL_LIB=$(HANDOFF_LIB_$(1)) SLACK_MACROS="$(SRAM_MACROS)" SLACK_NETLIST=$(HANDOFF)/slc.v \
+  SLACK_SPEF=$(HANDOFF)/slc_$(1).spef SLACK_SDC=$(2) SLACK_TABLE=$(3) $(5) \
+  openroad -exit -no_init -threads $(THREADS) scripts/sdc_slack.tcl > $(4) 2>&1 || { tail -20 $(4); false; }
+
+SLACK_INPUTS := $(HANDOFF)/slc.v $(foreach corner,$(SLACK_CORNERS),$(HANDOFF)/slc_$(corner).spef) \
+  scripts/sdc_slack.tcl $(HANDOFF_SETTINGS)
+
+$(HANDOFF_WORK)/slack/constraints_%.tsv: $(foreach mode,$(HANDOFF_MODES),constraints/slc_$(mode).sdc) $(SLACK_INPUTS)
+	mkdir -p $(dir $@)
+	$(call sdc_slack,$(call slack_corner,$*),constraints/slc_$(call slack_mode,$*).sdc,$@,$(basename $@).log,\
+	  SLACK_TREE_BUILT=1)
+
+$(HANDOFF_WORK)/slack/handoff_%.tsv: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/slc_$(mode).sdc) $(SLACK_INPUTS)
+	mkdir -p $(dir $@)
+	$(call sdc_slack,$(call slack_corner,$*),$(HANDOFF)/slc_$(call slack_mode,$*).sdc,$@,$(basename $@).log,)
+
+# CHECK
+# Ports, size, supply pins and obstructions of the abstract and its match with the frozen one, the arcs of each
+# model and their order by corner, the scan arcs of the shift models, and each SDC with its slack.
+# $(call handoff_check,views folder,slack folder)
+handoff_check = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --config $(HANDOFF_CONFIG) --netlist $(1)/slc.v \
+  --lef $(1)/slc.lef --frozen-lef $(FROZEN_LEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/slc_$(corner).lib) \
+  $(foreach corner,$(SHIFT_CORNERS),--shift-lib $(corner)=$(1)/slc_shift_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=constraints/slc_$(mode).sdc,$(1)/slc_$(mode).sdc \
+    $(foreach corner,$(SLACK_CORNERS),\
+      --slack $(mode)_$(corner)=$(2)/constraints_$(mode)_$(corner).tsv,$(2)/handoff_$(mode)_$(corner).tsv))
+
+# Each bad case is a copy of the views and slack tables with one fault, and must fail with the line that
+# tests/cases/handoff_bad.py expects. A changed SDC is timed again.
+handoff-bad: handoff-views
 	for fault in $(HANDOFF_FAULTS); do \
-	  python3 tests/cases/handoff_bad.py $$fault $(HANDOFF) $(HANDOFF_WORK)/bad/$$fault || exit 1; \
-	  ! $(call handoff_check,$(HANDOFF_WORK)/bad/$$fault) > $(HANDOFF_WORK)/bad/$$fault.log 2>&1 || exit 1; \
-	  grep -qF "$$(python3 tests/cases/handoff_bad.py --expect $$fault)" $(HANDOFF_WORK)/bad/$$fault.log \
-	    || { tail -20 $(HANDOFF_WORK)/bad/$$fault.log; exit 1; }; \
-	  grep -q "HANDOFF CHECK FAIL" $(HANDOFF_WORK)/bad/$$fault.log || exit 1; \
+	  bad=$(HANDOFF_WORK)/bad/$$fault; \
+	  python3 tests/cases/handoff_bad.py $$fault $(HANDOFF) $(HANDOFF_WORK)/slack $$bad || exit 1; \
+	  for mode in $$(python3 tests/cases/handoff_bad.py --retime $$fault); do \
+	    $(foreach corner,$(SLACK_CORNERS),$(call sdc_slack,$(corner),$$bad/slc_$$mode.sdc,$$bad/handoff_$${mode}_$(corner).tsv,\
+	      $$bad/slack_$${mode}_$(corner).log,) || exit 1;) \
+	  done; \
+	  ! $(call handoff_check,$$bad,$$bad) > $$bad.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/handoff_bad.py --expect $$fault)" $$bad.log || { tail -20 $$bad.log; exit 1; }; \
+	  grep -q "HANDOFF CHECK FAIL" $$bad.log || exit 1; \
 	  echo "the hand-off check fails on $$fault, as it must"; \
 	done
 

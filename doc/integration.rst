@@ -191,58 +191,131 @@ The block has nine chains. Chains 0 to 7 are on clk, with 672 or 673 flip-flops 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed design into build/handoff/ and then checks them. It starts from the final database of the flow, so ``make final`` must have run first. The GDS, netlist and SDC are copied as they stand. The abstract, the parasitics and the timing models are written by the router from the final database, and each corner's timing model in a session with only that corner's libraries loaded.
+The chip takes the ECO'd block, so ``make handoff`` builds its views from the ECO's final database (build/flow/results/ihp-sg13g2/slc/eco/) and the updated kit that ``make kit`` writes into build/kit/ (the specification, section Kit update). In that kit the technology LEF, the extraction rules and the layer RC settings carry Metal1 to Metal5 capacitance raised by 10%, and the cell LEF and Liberty have lost the six banned cells. The SRAM views are the kit's own and did not change. The target writes build/handoff/ and then checks it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 24 52 24
 
    * - file
      - contents
-     - corner
+     - built from
    * - slc.gds
      - the routed block merged with the layouts of its cells and SRAMs
-     - none
+     - the database's GDS
    * - slc.lef
      - the abstract: the bounding box as SIZE, the L outline as a polygon on OVERLAP, 531 signal pins with their antenna figures, VDD and VSS on TopMetal1, and obstructions over the L on Metal1 to TopMetal1
-     - none
+     - the database, by the router
    * - slc.v
-     - the routed netlist, without fill and other physical-only cells
-     - none
-   * - slc.sdc
-     - the functional constraints as signed off
-     - none
-   * - slc_slow.lib
-     - timing model of the cell slc with the extracted parasitics (cells slow_1p08V_125C, SRAMs slow_1p08V_125C, max RC)
-     - slow
-   * - slc_typ.lib
-     - the same at typ_1p20V_25C for cells and SRAMs, nominal RC
-     - typical
-   * - slc_fast.lib
-     - the same with cells at fast_1p32V_m40C and SRAMs at fast_1p32V_m55C, min RC
-     - fast
+     - the routed netlist, without fill, antenna diodes and other physical-only cells
+     - the database's netlist
+   * - slc_func.sdc, slc_shift.sdc
+     - the constraints of each mode as signed off, with the port budgets against a named clock pin
+     - the SDC of each mode, the DEF and slc_slow.spef
    * - slc_slow.spef, slc_typ.spef, slc_fast.spef
      - parasitics of every routed net at max, nominal and min RC
-     - slow, typical, fast
+     - the database and the kit's extraction rules
+   * - slc_slow.lib, slc_typ.lib, slc_fast.lib
+     - timing models of the cell slc in functional mode (cells at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, SRAMs at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C)
+     - the database, that corner's SPEF and Liberty, slc_func.sdc
+   * - slc_shift_slow.lib, slc_shift_fast.lib
+     - timing models of the cell slc in shift mode
+     - the same, with slc_shift.sdc
 
-Notes on the views:
+Each corner and mode gets a session of its own, with only that corner's libraries loaded. The make variables below select the database and the kit. Until the ECO exists, we build the frozen design's views with ``HANDOFF_VARIANT=base HANDOFF_CONFIG=signoff/slc.toml HANDOFF_KIT=$FLOW_HOME/platforms/ihp-sg13g2 HANDOFF_RULES=$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``. A change of these variables builds every view again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - variable
+     - default
+   * - HANDOFF_VARIANT
+     - eco, the flow variant whose results folder holds 6_final.odb, .def, .v and .gds (HANDOFF_RESULTS names the folder itself)
+   * - HANDOFF_CONFIG
+     - signoff/slc_eco.toml, for its lists of unread inputs and constant outputs
+   * - HANDOFF_KIT
+     - build/kit
+   * - HANDOFF_TECH_LEF, HANDOFF_CELL_LEF
+     - lef/sg13g2_tech.lef and lef/sg13g2_stdcell.lef in HANDOFF_KIT
+   * - HANDOFF_LIB_slow, HANDOFF_LIB_typ, HANDOFF_LIB_fast
+     - lib/sg13g2_stdcell_slow_1p08V_125C.lib, \_typ_1p20V_25C.lib and \_fast_1p32V_m40C.lib in HANDOFF_KIT
+   * - HANDOFF_RULES
+     - rcx_patterns.rules in HANDOFF_KIT
+
+Constraints
+~~~~~~~~~~~
+
+The signed-off SDCs take each clock's reference point from the sign-off tool's helper, which picks the port register whose clock arrival lies nearest the mean of all the port registers' arrivals. A chip team has no such helper, so the hand-off SDCs carry its result. flow/handoff_sdc.tcl reads each mode's SDC as sign-off does, in an openroad session with the routed DEF, slc_slow.spef and the slow views, and writes it out again with these changes:
+
+- The source line is gone. Both clocks are propagated, and every port delay reads ``-clock clk -reference_pin $core_pin`` (or hclk and ``$fabric_pin``), where the pin is the helper's choice at slow.
+- The flow's branch that leaves scan_en free is gone. scan_en and test_mode are held by case analysis as in sign-off's modes, at 0 in slc_func.sdc and at 1 in slc_shift.sdc, and nothing reads the environment.
+- Every other line stays as it was, so each exception keeps the comment that gives its reason. The driving cell and the 10 fF load stay too.
+
+On the frozen design (route-4's layout) the budgets count from these pins in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - clock
+     - reference pin
+   * - clk
+     - ``u_queue.g_entry[9].stored_data[66]$_DFF_P_/CLK``
+   * - hclk
+     - ``u_cfg.u_regs.g_window[2].held_base[17]$_DFF_PN0_/CLK``
+
+The ECO'd block's SDCs name their own, and the build prints them. Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so the port slacks at fast with the hand-off SDC differ from those with the helper by up to 1.56 ps on the frozen design. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
+
+Shift mode
+~~~~~~~~~~
+
+The chip stitches its own scan chains through scan_in and scan_out at 25 MHz, so the hand-off has shift-mode models at slow and fast. They are written from slc_shift.sdc without its set_driving_cell line. test_mode, scan_en, rst_n and hresetn are held at 1 there, so these four ports have no arcs. Chains 0 to 7 are timed against clk and chain 8 against hclk. The kit's scan flops check D whatever SCE holds, so the functional inputs keep setup and hold arcs in these models. No shift path uses them, and the chip can leave them out in shift mode.
+
+.. list-table:: Scan ports in the shift models (frozen design, route-4's layout)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - fast
+     - slow
+   * - longest setup on a scan input (ns)
+     - -0.072 (scan_in[8])
+     - -0.003 (scan_in[1])
+   * - longest hold on a scan input (ns)
+     - 0.516 (scan_in[0])
+     - 1.282 (scan_in[0])
+   * - longest clock to scan output (ns)
+     - 1.110 (scan_out[0])
+     - 2.894 (scan_out[0])
+
+Notes on the views
+~~~~~~~~~~~~~~~~~~
 
 - The notch is not obstructed on any layer, since it belongs to the safety island. A placer that reads the OVERLAP polygon can place the island inside the block's bounding box. TopMetal2 carries no obstruction.
 - Each pin is cut out of its layer's obstruction with the layer's minimum spacing round it. The notch pins end 0.3 um inside the notch edge, so the cut also runs from each of them to the edge. The TopMetal1 straps are cut out the same way, and the chip's TopVia2 arrays land on them.
-- The platform's extraction rules hold one corner. The slow and fast SPEF are extracted with both capacitances of the rules scaled by 1.12 and 0.88, as sign-off does for max and min RC, and with resistance unchanged. The typical SPEF has the same total wire capacitance as the flow's own extraction (358.35 pF).
-- The models are written in functional mode, with test_mode and scan_en held at 0. There is no model of shift mode. The scan inputs still carry setup and hold arcs, and rst_n carries a setup arc against clk from its 8.55 ns bound.
-- The models are written from a copy of slc.sdc without the set_driving_cell line, so that the chip's own drivers are counted once.
+- The kit's extraction rules hold one corner. The slow and fast SPEF are extracted with both capacitances of the rules scaled by 1.12 and 0.88, as sign-off does for max and min RC, and with resistance unchanged. With the installed rules the typical SPEF has the same total wire capacitance as the flow's own extraction (358.35 pF).
+- The SPEF names the 48 antenna diodes, which slc.v leaves out. A timer that reads the two warns of their pins and leaves out their 1.1 fF each.
+- The models are written from each mode's hand-off SDC without the set_driving_cell line, so that the chip's own drivers are counted once.
 - Clock-to-output arcs carry no derate, so the chip's own derates apply to them. Setup and hold arcs include the block's 5% derates. The groups with an sdf_cond hold the early delays and the others the late ones.
 - The writer leaves out exceptions given with -to, which here are the bounds between clk and hclk. They cover paths inside the block only, and no arc of the models crosses between the clocks.
 
 Check
 ~~~~~
 
-The check (scripts/check_handoff.py) compares every port of slc.v with the pins of slc.lef and of each model, direction included. It checks the LEF's size and OVERLAP polygon against the routed die, the supply pins on TopMetal1 alone and the obstructed layers. In each model it looks for setup and hold arcs against clk on every s_axi\_ input that the design reads (the six unread address bits are left out) and for a clk arc on every s_axi\_ output (the two constant response bits are left out). Every clock-to-output arc must be shorter at fast than at typical, and at typical than at slow, both late and early. A fast model that carries the slow corner's clock-to-output, as OpenROAD writes it with several corners loaded, fails there.
+The check (scripts/check_handoff.py) reads the database's DEF and the sign-off configuration. It checks these items, and ``make handoff`` fails on any of them.
 
-``make handoff-bad`` gives the check three copies of the views with one fault each, and each must fail: the LEF without the pin s_axi_arvalid, the fast model without the pin s_axi_rvalid, and the slow model's arcs under the fast model's corner. All three failed as they must.
+- Every port of slc.v is a pin of slc.lef and of each model, direction included.
+- The LEF's size and OVERLAP polygon match the routed die, the supply pins are on TopMetal1 alone, and the obstructed layers are as above.
+- The abstract has the same size, pins (name, direction, layer and every shape) and obstructions on every layer as the frozen design's, which the target builds from the frozen database into build/handoff_work/frozen/.
+- Each functional model has setup and hold arcs against clk on every s_axi\_ input that the design reads (the six unread address bits are left out), a clk arc on every s_axi\_ output (the two constant response bits are left out), and a setup arc on rst_n. Every clock-to-output arc is shorter at fast than at typical, and at typical than at slow, both late and early. A fast model that carries the slow corner's clock-to-output, as OpenROAD writes it with several corners loaded, fails there.
+- Each shift model has setup and hold arcs on every scan input and a clock-to-output arc on every scan output, against the chain's clock, and no arc on rst_n or hresetn. Every scan output is faster at fast than at slow.
+- Both SDCs are present and source nothing, every port delay names its clock and a reference pin, scan_en and test_mode are held as in the mode, and every exception has a comment above it and stands in the signed-off SDC.
+- Each mode is timed on slc.v and the SPEF twice, once with the signed-off SDC and the helper and once with the hand-off SDC in a plain openroad session. The worst setup and hold slack, and the setup and hold slack through every port, must agree within 1 ps at slow and within 5 ps at fast.
 
-The figures below were read from the views of run route-4 (commit 88040de, the same layout as route-3). Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
+``make handoff-bad`` gives the check seven copies of the views with one fault each, and each must fail: the LEF without the pin s_axi_arvalid, the fast model without the pin s_axi_rvalid, the slow model's arcs under the fast model's corner, the abstract with s_axi_arvalid moved by 0.42 um, the shift SDC with the helper sourced again, the fast shift model without the arcs of scan_in[3], and the functional SDC with cfg_irq's output budget at 4.5 ns in place of 4.3 ns (timed again). All seven failed as they must.
+
+The figures below were read from the views of the frozen design (route-4's layout) with the installed kit. The ECO'd views have not been built yet. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +343,7 @@ The figures below were read from the views of run route-4 (commit 88040de, the s
      - 401.35
    * - worst setup and hold slack in the session that wrote the model (ns)
      - +2.87, +0.05
-     - +2.24, +0.09
-     - +0.74, +0.14
+     - +2.23, +0.09
+     - +0.74, +0.15
 
-Of 185 outputs with a clk arc, the closest fast arc to its slow one was the early arc of s_axi_rdata[63], at 0.883 ns against 2.172 ns. The slack figures come from the router's own extraction and are not sign-off figures. Setup at slow agrees with sign-off's +0.741 ns. Hold at fast is 30 ps under sign-off's +0.080 ns (the worst path runs from scan_in[0] into a scan flop's SCD pin).
+Of 185 outputs with a clk arc, the closest fast arc to its slow one was the early arc of s_axi_rdata[63], at 0.883 ns against 2.172 ns. The slack figures come from the router's own extraction and are not sign-off figures. Setup at slow agrees with sign-off's +0.741 ns. Hold at fast is 30 ps under sign-off's +0.080 ns (the worst path runs from scan_in[0] into a scan flop's SCD pin). No chip-level tool has read the views yet.

@@ -15,6 +15,15 @@ ORDER = ["fast", "typ", "slow"]
 PAIRS = [("fast", "typ"), ("typ", "slow"), ("fast", "slow")]
 REFERENCE_LOAD_PF = 0.010
 REFERENCE_FIGURE = "s_axi_rvalid"
+SHIFT_CORNERS = ["fast", "slow"]
+FABRIC_CHAIN = 8  # chain 8 shifts on hclk, the others on clk
+HELD = {"func": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"}}
+EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
+              "set_disable_timing", "set_clock_groups")
+# At slow the hand-off SDC names the register that the helper chose there, so the slacks must agree. Sign-off picks
+# its register again at fast, another one near the mean, and the two may differ there by their arrivals. 5 ps is a
+# tenth of the hold uncertainty.
+SLACK_TOLERANCE_NS = {"slow": 0.001, "fast": 0.005}
 
 
 class Check:
@@ -269,9 +278,9 @@ def arc_value(arc, templates, tables, point):
 
 
 # Late delays stand in the groups without an sdf_cond, early ones in those with it.
-def clock_to_output(library, name, side):
+def clock_to_output(library, name, side, clock=CLOCK):
     point = {"input_net_transition": 0.0, "total_output_net_capacitance": REFERENCE_LOAD_PF}
-    groups_found = arcs(library["pins"][name], CLOCK, "rising_edge")
+    groups_found = arcs(library["pins"][name], clock, "rising_edge")
     chosen = [arc for arc in groups_found if (attribute(arc[3], "sdf_cond") is None) == (side == "late")] or groups_found
     values = [arc_value(arc, library["templates"], ["cell_rise", "cell_fall"], point) for arc in chosen]
     values = [value for value in values if value is not None]
@@ -280,10 +289,10 @@ def clock_to_output(library, name, side):
     return max(values) if side == "late" else min(values)
 
 
-def constraint(library, name, kind):
+def constraint(library, name, kind, clock=CLOCK):
     point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
     values = [arc_value(arc, library["templates"], ["rise_constraint", "fall_constraint"], point)
-              for arc in arcs(library["pins"][name], CLOCK, kind)]
+              for arc in arcs(library["pins"][name], clock, kind)]
     values = [value for value in values if value is not None]
     return max(values) if values else None
 
@@ -333,8 +342,7 @@ def check_lef(check, path, ports, outline):
           f"obstructions on {', '.join(layer for layer in macro['obstructions'])}")
 
 
-def check_liberty(check, corner, path, ports, unread, constant):
-    label = os.path.basename(path)
+def read_model(check, label, corner, path, ports):
     library = read_liberty(path)
     voltage, temperature = CORNERS[corner]
     check.expect(library["cell"] == "slc", f"{label}: cell {library['cell']}, not slc")
@@ -343,6 +351,14 @@ def check_liberty(check, corner, path, ports, unread, constant):
                  f"{voltage} V, {temperature} C")
     directions = {name: attribute(pin, "direction") for name, pin in library["pins"].items()}
     compare_ports(check, label, ports, directions)
+    return library
+
+
+def check_liberty(check, corner, path, ports, unread, constant):
+    label = os.path.basename(path)
+    library = read_model(check, label, corner, path, ports)
+    check.expect(constraint(library, "rst_n", "setup_rising") is not None,
+                 f"{label}: rst_n has no setup arc against {CLOCK}, as a functional model has")
     inputs = [name for name, kind in ports.items() if kind == "input" and name.startswith(AXI) and name not in unread]
     outputs = [name for name, kind in ports.items() if kind == "output" and name.startswith(AXI) and name not in constant]
     skipped = [name for name in ports if name.startswith(AXI) and (name in unread or name in constant)]
@@ -411,37 +427,280 @@ def check_corner_order(check, libraries, ports):
               f"({closest[0]:.0%})")
 
 
+# ABSTRACT AGAINST THE FROZEN ONE
+# The chip was planned with the frozen design's abstract, so outline, pins and obstructions must stay as they were.
+def rounded(values):
+    return tuple(round(value, 3) for value in values)
+
+
+def compare_abstracts(check, path, frozen_path):
+    label = os.path.basename(path)
+    new = read_lef(path).get("slc")
+    old = read_lef(frozen_path).get("slc")
+    if not check.expect(new is not None and old is not None, f"{label}: no macro slc in it or in the frozen abstract"):
+        return
+    check.expect(new["size"] == old["size"], f"{label}: size {new['size']}, the frozen abstract's is {old['size']}")
+    for name in sorted(set(new["pins"]) | set(old["pins"]), key=natural):
+        if not check.expect(name in new["pins"], f"{label}: no pin {name}, which the frozen abstract has"):
+            continue
+        if not check.expect(name in old["pins"], f"{label}: pin {name} is not in the frozen abstract"):
+            continue
+        pin, frozen = new["pins"][name], old["pins"][name]
+        check.expect((pin["direction"], pin["use"]) == (frozen["direction"], frozen["use"]),
+                     f"{label}: pin {name} is {pin['direction']} {pin['use']}, in the frozen abstract "
+                     f"{frozen['direction']} {frozen['use']}")
+        shapes = sorted((layer, rounded(values)) for layer, values in pin["shapes"])
+        frozen_shapes = sorted((layer, rounded(values)) for layer, values in frozen["shapes"])
+        check.expect(shapes == frozen_shapes, f"{label}: pin {name} shapes differ from the frozen abstract's")
+    for layer in sorted(set(new["obstructions"]) | set(old["obstructions"])):
+        shapes = sorted((kind, rounded(values)) for kind, values in new["obstructions"].get(layer, []))
+        frozen_shapes = sorted((kind, rounded(values)) for kind, values in old["obstructions"].get(layer, []))
+        check.expect(shapes == frozen_shapes, f"{label}: obstructions on {layer} differ from the frozen abstract's "
+                                              f"({len(shapes)} shapes against {len(frozen_shapes)})")
+    pin_shapes = sum(len(pin["shapes"]) for pin in old["pins"].values())
+    obstructions = sum(len(shapes) for shapes in old["obstructions"].values())
+    print(f"{label} against the frozen abstract {frozen_path}: size, {len(old['pins'])} pins with {pin_shapes} shapes "
+          f"and {obstructions} obstruction shapes on {len(old['obstructions'])} layers compared")
+
+
+# SHIFT MODELS
+def scan_clock(name):
+    return "hclk" if int(re.search(r"\[(\d+)\]", name).group(1)) == FABRIC_CHAIN else CLOCK
+
+
+def check_shift_liberty(check, corner, path, ports):
+    label = os.path.basename(path)
+    library = read_model(check, label, corner, path, ports)
+    for name in ("rst_n", "hresetn"):
+        if name in library["pins"]:
+            check.expect(not groups(library["pins"][name], "timing"),
+                         f"{label}: {name} has arcs, but shift mode holds it by case analysis")
+    inputs = sorted((name for name in ports if name.startswith("scan_in[")), key=natural)
+    outputs = sorted((name for name in ports if name.startswith("scan_out[")), key=natural)
+    check.expect(inputs and outputs, f"{label}: the netlist has no scan ports")
+    setups = {}
+    for name in inputs:
+        if name not in library["pins"]:
+            continue
+        clock = scan_clock(name)
+        setup = constraint(library, name, "setup_rising", clock)
+        hold = constraint(library, name, "hold_rising", clock)
+        check.expect(setup is not None, f"{label}: {name} has no setup arc against {clock}")
+        check.expect(hold is not None, f"{label}: {name} has no hold arc against {clock}")
+        if setup is not None and hold is not None:
+            setups[name] = (setup, hold)
+    delays = {}
+    for name in outputs:
+        if name not in library["pins"]:
+            continue
+        clock = scan_clock(name)
+        late = clock_to_output(library, name, "late", clock)
+        if check.expect(late is not None, f"{label}: {name} has no arc from {clock}"):
+            delays[name] = (late, clock_to_output(library, name, "early", clock))
+    print(f"{label}: {library['voltage']:.2f} V, {library['temperature']:.0f} C, shift mode, setup and hold on "
+          f"{len(setups)} of {len(inputs)} scan inputs, clock-to-output on {len(delays)} of {len(outputs)} scan outputs")
+    if setups and delays:
+        worst_setup = max(setups, key=lambda name: setups[name][0])
+        worst_hold = max(setups, key=lambda name: setups[name][1])
+        slowest = max(delays, key=lambda name: delays[name][0])
+        print(f"  worst setup {setups[worst_setup][0]:.3f} ns ({worst_setup}), worst hold {setups[worst_hold][1]:.3f} ns "
+              f"({worst_hold}), longest clock to scan output {delays[slowest][0]:.3f} ns ({slowest})")
+    return delays
+
+
+def check_shift_order(check, delays):
+    compared = 0
+    for name in sorted(set(delays["fast"]) & set(delays["slow"]), key=natural):
+        for side, index in (("late", 0), ("early", 1)):
+            fast, slow = delays["fast"][name][index], delays["slow"][name][index]
+            check.expect(fast is not None and slow is not None and fast < slow,
+                         f"slc_shift_fast.lib: {name} {fast} ns {side}, not shorter than slc_shift_slow.lib's {slow} ns")
+        compared += 1
+    check.expect(compared > 0, "no scan output has an arc in both shift models")
+    print(f"scan outputs, fast before slow, late and early: {compared} compared")
+
+
+# HAND-OFF SDC
+# Commands with the line that each starts on and the comment line right above it. The lines of an if, which only
+# the signed-off SDC holds, are skipped, so that the commands inside it count.
+def sdc_commands(text):
+    commands = []
+    command = []
+    start = 0
+    previous = ""
+    above = ""
+    for number, line in enumerate(text.splitlines(), 1):
+        stripped = line.strip()
+        if not command:
+            if not stripped or stripped.startswith("#") or stripped.startswith("}") or stripped.startswith("if "):
+                previous = stripped
+                continue
+            start = number
+            above = previous if previous.startswith("#") else ""
+        command.append(stripped)
+        joined = " ".join(command)
+        if joined.count("[") == joined.count("]") and joined.count("{") == joined.count("}"):
+            commands.append((start, above, joined))
+            command = []
+            previous = stripped
+    if command:
+        raise ValueError(f"a command from line {start} does not end")
+    return commands
+
+
+def check_sdc(check, mode, signed_path, path):
+    label = os.path.basename(path)
+    with open(path) as text:
+        source = text.read()
+    with open(signed_path) as text:
+        signed = sdc_commands(text.read())
+    for number, line in enumerate(source.splitlines(), 1):
+        found = re.search(r"(?:^|;)\s*source\s+(\S+)", line)
+        check.expect(found is None, f"{label}: sources {found.group(1) if found else ''} at line {number}")
+        check.expect("::env" not in line, f"{label}: reads the environment at line {number}")
+    commands = sdc_commands(source)
+    points = dict(re.findall(r"^set (\w+) \[get_pins \{([^}]*)\}\]$", source, re.M))
+    delays = [command for command in commands if re.match(r"set_(input|output)_delay\s", command[2])]
+    for number, _, command in delays:
+        check.expect(re.search(r"-clock \w+ -reference_pin \$(\w+)", command) is not None
+                     and re.search(r"-reference_pin \$(\w+)", command).group(1) in points,
+                     f"{label}: line {number} sets a port delay without a clock and a named reference pin")
+    held = {}
+    for _, _, command in commands:
+        found = re.match(r"set_case_analysis (\S+) \[get_ports \{?([^}\]]*)\}?\]", command)
+        if found:
+            for port in found.group(2).split():
+                held[port] = found.group(1)
+    for port, value in HELD[mode].items():
+        check.expect(held.get(port) == value,
+                     f"{label}: {port} is {held.get(port, 'not held')} by case analysis, not {value} as in {mode} mode")
+    signed_exceptions = {command for _, _, command in signed if command.split()[0] in EXCEPTIONS}
+    exceptions = [(number, above, command) for number, above, command in commands if command.split()[0] in EXCEPTIONS]
+    for number, above, command in exceptions:
+        check.expect(above != "", f"{label}: the exception at line {number} has no comment above it")
+        check.expect(command in signed_exceptions,
+                     f"{label}: the exception at line {number} is not in {os.path.basename(signed_path)}")
+    left_out = len(signed_exceptions - {command for _, _, command in exceptions})
+    print(f"{label}: no source line, {len(delays)} port delays against "
+          f"{', '.join(f'{name} {pin}' for name, pin in points.items()) or 'no named pin'}, "
+          f"{', '.join(f'{port} {held.get(port)}' for port in HELD[mode])} by case analysis, {len(exceptions)} exceptions "
+          f"with their comments ({left_out} of {os.path.basename(signed_path)} left out)")
+
+
+def read_slack(path):
+    table = {}
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"^\{?([^{}\s]+)\}?\s+(\S+)\s+(\S+)$", line.strip())
+            if found is None:
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+            table[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+    if "design" not in table:
+        raise ValueError(f"{path}: no design slack")
+    return table
+
+
+def compare_slack(check, mode, corner, signed_path, path):
+    signed = read_slack(signed_path)
+    handoff = read_slack(path)
+    tolerance = SLACK_TOLERANCE_NS[corner]
+    check.expect(set(signed) == set(handoff), f"{mode} at {corner}: the slack tables name different ports")
+    largest = (0.0, "")
+    for name in sorted(set(signed) & set(handoff), key=natural):
+        for index, kind in ((0, "setup"), (1, "hold")):
+            one, other = handoff[name][index], signed[name][index]
+            check.expect(one == other or abs(one - other) <= tolerance,
+                         f"{mode} at {corner}: {name} {kind} slack {one:+.4f} ns with the hand-off SDC, "
+                         f"{other:+.4f} ns with the signed-off one")
+            if one != other and abs(one - other) > largest[0]:
+                largest = (abs(one - other), f" ({name} {kind})")
+    setup, hold = signed["design"]
+    print(f"{mode} at {corner}: worst setup {setup:+.4f} ns and hold {hold:+.4f} ns with the signed-off SDC, "
+          f"{handoff['design'][0]:+.4f} and {handoff['design'][1]:+.4f} ns with the hand-off SDC, "
+          f"{len(signed) - 1} ports compared, largest difference {largest[0] * 1000:.2f} ps{largest[1]} "
+          f"against {tolerance * 1000:.0f} ps allowed")
+
+
+def pairs(entries):
+    found = {}
+    for entry in entries:
+        name, paths = entry.split("=", 1)
+        found[name] = paths.split(",")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--frozen-lef", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--shift-lib", action="append", required=True)
+    parser.add_argument("--sdc", action="append", required=True, help="MODE=SIGNED_SDC,HANDOFF_SDC")
+    parser.add_argument("--slack", action="append", required=True, help="MODE_CORNER=SIGNED_TABLE,HANDOFF_TABLE")
     arguments = parser.parse_args()
 
     check = Check()
-    try:
+
+    # Each group runs on its own, so that a file that can't be read fails it and leaves the others to run.
+    def run(step, *values):
+        try:
+            return step(check, *values)
+        except Exception as error:
+            check.expect(False, f"{step.__name__}: {type(error).__name__}: {error}")
+            return None
+
+    def read_inputs(check):
         ports = netlist_ports(arguments.netlist)
         outline = die_outline(arguments.def_path)
         with open(arguments.config, "rb") as config:
             allowed = tomllib.load(config).get("allow", [])
         unread = {name for entry in allowed if entry.get("what") == "unread_input" for name in entry["names"]}
         constant = {name for entry in allowed if entry.get("what") == "constant_output" for name in entry["names"]}
-        views = dict(entry.split("=", 1) for entry in arguments.lib)
         print(f"{os.path.basename(arguments.netlist)}: {len(ports)} ports, "
               f"{sum(kind == 'input' for kind in ports.values())} inputs, "
               f"{sum(kind == 'output' for kind in ports.values())} outputs")
+        return ports, outline, unread, constant
+
+    inputs = run(read_inputs)
+    if inputs is not None:
+        ports, outline, unread, constant = inputs
+        run(check_lef, arguments.lef, ports, outline)
+        views = dict(entry.split("=", 1) for entry in arguments.lib)
         check.expect(sorted(views) == sorted(CORNERS), f"views {sorted(views)}, not {sorted(CORNERS)}")
-        check_lef(check, arguments.lef, ports, outline)
         libraries = {}
         for corner in ORDER:
             if corner in views:
-                libraries[corner] = check_liberty(check, corner, views[corner], ports, unread, constant)
+                library = run(check_liberty, corner, views[corner], ports, unread, constant)
+                if library is not None:
+                    libraries[corner] = library
         if sorted(libraries) == sorted(CORNERS):
-            check_corner_order(check, libraries, ports)
-    except Exception as error:
-        check.expect(False, f"{type(error).__name__}: {error}")
+            run(check_corner_order, libraries, ports)
+        shift_views = dict(entry.split("=", 1) for entry in arguments.shift_lib)
+        check.expect(sorted(shift_views) == sorted(SHIFT_CORNERS),
+                     f"shift models {sorted(shift_views)}, not {sorted(SHIFT_CORNERS)}")
+        delays = {}
+        for corner in SHIFT_CORNERS:
+            if corner in shift_views:
+                found = run(check_shift_liberty, corner, shift_views[corner], ports)
+                if found is not None:
+                    delays[corner] = found
+        if sorted(delays) == sorted(SHIFT_CORNERS):
+            run(check_shift_order, delays)
+    run(compare_abstracts, arguments.lef, arguments.frozen_lef)
+    sdcs = pairs(arguments.sdc)
+    tables = pairs(arguments.slack)
+    sessions = [f"{mode}_{corner}" for mode in HELD for corner in SLACK_TOLERANCE_NS]
+    check.expect(sorted(sdcs) == sorted(HELD), f"SDCs of {sorted(sdcs)}, not of {sorted(HELD)}")
+    check.expect(sorted(tables) == sorted(sessions), f"slack tables of {sorted(tables)}, not of {sorted(sessions)}")
+    for mode in sorted(HELD):
+        if mode in sdcs:
+            run(check_sdc, mode, *sdcs[mode])
+        for corner in SLACK_TOLERANCE_NS:
+            if f"{mode}_{corner}" in tables:
+                run(compare_slack, mode, corner, *tables[f"{mode}_{corner}"])
 
     for failure in check.failures:
         print(f"FAIL {failure}")

@@ -9,8 +9,21 @@ FAULTS = {
     "lib_pin": ("the fast model without the pin s_axi_rvalid", "FAIL slc_fast.lib: no pin s_axi_rvalid"),
     "slow_as_fast": ("the slow model's arcs under the fast model's corner, as several corners in one session give",
                      "FAIL slc_fast.lib: clk to s_axi_rvalid"),
+    "abstract_pin": ("the abstract with the pin s_axi_arvalid moved by 0.42 um along the edge",
+                     "FAIL slc.lef: pin s_axi_arvalid shapes differ from the frozen abstract's"),
+    "sdc_source": ("the shift SDC with the sign-off helper sourced again",
+                   "FAIL slc_shift.sdc: sources /opt/signoff/sdc.tcl at line"),
+    "shift_arc": ("the fast shift model without the arcs of scan_in[3]",
+                  "FAIL slc_shift_fast.lib: scan_in[3] has no setup arc against clk"),
+    "sdc_budget": ("the functional SDC with the output budget of cfg_irq at 4.5 ns in place of 4.3 ns",
+                   "FAIL func at slow: cfg_irq setup slack"),
 }
-VIEWS = ["slc.v", "slc.lef", "slc_slow.lib", "slc_typ.lib", "slc_fast.lib"]
+# Faults that change an SDC, whose mode must be timed again.
+RETIME = {"sdc_budget": ["func"]}
+VIEWS = ["slc.v", "slc.lef", "slc_slow.lib", "slc_typ.lib", "slc_fast.lib", "slc_shift_slow.lib", "slc_shift_fast.lib",
+         "slc_func.sdc", "slc_shift.sdc"]
+TABLES = [f"{kind}_{mode}_{corner}.tsv" for kind in ("constraints", "handoff") for mode in ("func", "shift")
+          for corner in ("slow", "fast")]
 
 
 def replace_once(text, old, new):
@@ -41,6 +54,49 @@ def drop_liberty_pin(text, name):
     raise ValueError(f"pin {name} does not end")
 
 
+def group_end(text, start):
+    depth = 0
+    for position in range(text.index("{", start), len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position + 1
+    raise ValueError(f"group at {start} does not end")
+
+
+def drop_liberty_arcs(text, name):
+    start = text.find(f'pin("{name}") {{')
+    if start < 0:
+        raise ValueError(f"no Liberty pin {name}")
+    end = group_end(text, start)
+    pin = text[start:end]
+    dropped = 0
+    while (arc := pin.find("timing() {")) >= 0:
+        pin = pin[:pin.rindex("\n", 0, arc)] + pin[group_end(pin, arc):]
+        dropped += 1
+    if not dropped:
+        raise ValueError(f"pin {name} has no arcs")
+    return text[:start] + pin + text[end:]
+
+
+def move_lef_pin(text, name, shift):
+    match = re.search(r"^  PIN " + re.escape(name) + r"\n.*?^  END " + re.escape(name) + r"\n", text, re.M | re.S)
+    if match is None:
+        raise ValueError(f"no LEF pin {name}")
+    pin = match.group(0)
+
+    def moved(rect):
+        x0, y0, x1, y1 = (float(value) for value in rect.group(1).split())
+        return f"RECT {x0:.3f} {y0 + shift:.3f} {x1:.3f} {y1 + shift:.3f} ;"
+
+    changed, count = re.subn(r"RECT ([-\d. ]+?) ;", moved, pin)
+    if not count:
+        raise ValueError(f"LEF pin {name} has no RECT")
+    return text[:match.start()] + changed + text[match.end():]
+
+
 def corner_header(text, voltage, temperature):
     text = re.sub(r"nom_temperature : [-\d.]+;", f"nom_temperature : {temperature};", text, count=1)
     text = re.sub(r"nom_voltage : [-\d.]+;", f"nom_voltage : {voltage};", text, count=1)
@@ -51,26 +107,41 @@ def main():
     if sys.argv[1] == "--expect":
         print(FAULTS[sys.argv[2]][1])
         return
-    fault, views, target = sys.argv[1:]
+    if sys.argv[1] == "--retime":
+        print(" ".join(RETIME.get(sys.argv[2], [])))
+        return
+    fault, views, tables, target = sys.argv[1:]
     if fault not in FAULTS:
         sys.exit(f"no fault {fault}, only {', '.join(FAULTS)}")
     os.makedirs(target, exist_ok=True)
     for name in VIEWS:
         shutil.copyfile(os.path.join(views, name), os.path.join(target, name))
+    for name in TABLES:
+        shutil.copyfile(os.path.join(tables, name), os.path.join(target, name))
+
+    def read(name, folder=target):
+        with open(os.path.join(folder, name)) as text:
+            return text.read()
 
     if fault == "lef_pin":
-        path = os.path.join(target, "slc.lef")
-        with open(path) as text:
-            changed = drop_lef_pin(text.read(), "s_axi_arvalid")
+        name, changed = "slc.lef", drop_lef_pin(read("slc.lef"), "s_axi_arvalid")
     elif fault == "lib_pin":
-        path = os.path.join(target, "slc_fast.lib")
-        with open(path) as text:
-            changed = drop_liberty_pin(text.read(), "s_axi_rvalid")
+        name, changed = "slc_fast.lib", drop_liberty_pin(read("slc_fast.lib"), "s_axi_rvalid")
+    elif fault == "slow_as_fast":
+        name = "slc_fast.lib"
+        changed = corner_header(replace_once(read("slc_slow.lib", views), "library (slc_slow)", "library (slc_fast)"),
+                                1.32, -40.0)
+    elif fault == "abstract_pin":
+        name, changed = "slc.lef", move_lef_pin(read("slc.lef"), "s_axi_arvalid", 0.42)
+    elif fault == "sdc_source":
+        name, changed = "slc_shift.sdc", replace_once(read("slc_shift.sdc"), "# PORT BUDGETS\n",
+                                                      "# PORT BUDGETS\nsource /opt/signoff/sdc.tcl\n")
+    elif fault == "shift_arc":
+        name, changed = "slc_shift_fast.lib", drop_liberty_arcs(read("slc_shift_fast.lib"), "scan_in[3]")
     else:
-        path = os.path.join(target, "slc_fast.lib")
-        with open(os.path.join(views, "slc_slow.lib")) as text:
-            changed = corner_header(replace_once(text.read(), "library (slc_slow)", "library (slc_fast)"), 1.32, -40.0)
-    with open(path, "w") as out:
+        name = "slc_func.sdc"
+        changed = replace_once(read(name), "-max 4.3 [get_ports cfg_irq]", "-max 4.5 [get_ports cfg_irq]")
+    with open(os.path.join(target, name), "w") as out:
         out.write(changed)
     print(f"{fault}: {FAULTS[fault][0]}, in {target}")
 
