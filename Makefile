@@ -337,8 +337,15 @@ ECO_FAST_LIBS := $(ECO_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 ECO_TYP_LIBS := $(ECO_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
-ECO_KIT_FILES := $(ECO_KIT)/banned.txt $(ECO_KIT)/lef/sg13g2_tech.lef $(ECO_KIT)/lef/sg13g2_stdcell.lef \
-  $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/setRC.tcl $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_TYP_LIBS)
+ECO_KIT_VIEWS := $(ECO_KIT)/banned.txt $(ECO_KIT)/lef/sg13g2_tech.lef $(ECO_KIT)/lef/sg13g2_stdcell.lef \
+  $(ECO_KIT)/rcx_patterns.rules $(ECO_KIT)/setRC.tcl \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ECO_KIT)/lib/sg13g2_stdcell_$(corner).lib)
+ECO_KIT_FILES := $(ECO_KIT_VIEWS) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_TYP_LIBS)
+
+# make kit writes every view at once.
+$(ECO_KIT_VIEWS) $(addprefix $(BUILD)/kit/,lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef rcx_patterns.rules setRC.tcl \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,lib/sg13g2_stdcell_$(corner).lib)): $(BUILD)/kit/changes.txt
+	test -f $@
 
 # The flow's last stages read the updated views in place of the platform's.
 ECO_FLOW_VARS = FLOW_VARIANT=eco TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef SC_LEF=$(ECO_KIT)/lef/sg13g2_stdcell.lef \

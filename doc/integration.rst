@@ -265,7 +265,7 @@ On the frozen design (route-4's layout) the budgets count from these pins in bot
    * - hclk
      - ``u_cfg.u_regs.g_window[2].held_base[17]$_DFF_PN0_/CLK``
 
-The ECO'd block's SDCs name their own, and the build prints them. Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so the port slacks at fast with the hand-off SDC differ from those with the helper by up to 1.56 ps on the frozen design. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
+The ECO'd block's SDCs name their own, and the build prints them. Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so the port slacks at fast with the hand-off SDC differ from those with the helper by up to 1.56 ps on the frozen design and 6.7 ps on the ECO'd block, and the hand-off check allows 10 ps there. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
 
 Shift mode
 ~~~~~~~~~~
