@@ -104,6 +104,16 @@ runs/placed.png: picture
 runs/routed.png: route-picture
 	convert $(FLOW_DIR)/routed.png -colors 64 $@
 
+# The same picture of the ECO'd design.
+.PHONY: eco-picture
+eco-picture: $(ECO_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(ECO_DEF) PICTURE_NAME=routed_eco \
+	  openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/routed_eco_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_eco_picture.log; false; }
+
+runs/routed_eco.png: eco-picture
+	convert $(FLOW_DIR)/routed_eco.png -colors 64 $@
+
 # CHECKS
 equiv: placed equivalence
 

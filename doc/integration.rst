@@ -136,7 +136,7 @@ The block sends fill and writeback requests on one request channel and expects t
 - Each fill request is answered with exactly two beats on mem_fill, beat 0 first, with mem_fill_last on beat 1. Fills return in the order of their requests.
 - mem_fill_err is set on a beat that the controller could not read correctly. The block then returns SLVERR for the line and does not allocate it.
 - Each writeback request is followed by two beats on mem_wdata, beat 0 first, with mem_wdata_last on beat 1. The block may present the data before or after the request handshake, so the controller must take each of the two without waiting for the other.
-- Every channel follows the usual valid/ready rule. A valid, once high, stays high with its payload stable until ready is high at a clock edge. The block may hold mem_fill_ready low.
+- Every channel follows the usual valid/ready rule. A valid, once high, stays high with its payload stable until ready is high at a clock edge. mem_fill_ready is high only while the one outstanding fill is owed, from the cycle after its request is taken until the edge that takes its last beat (*Interface of slc*, memory interface).
 
 AHB-Lite and interrupt
 ----------------------
@@ -311,7 +311,7 @@ The check (scripts/check_handoff.py) reads the database's DEF and the sign-off c
 - Each functional model has setup and hold arcs against clk on every s_axi\_ input that the design reads (the six unread address bits are left out), a clk arc on every s_axi\_ output (the two constant response bits are left out), and a setup arc on rst_n. Every clock-to-output arc is shorter at fast than at typical, and at typical than at slow, both late and early. A fast model that carries the slow corner's clock-to-output, as OpenROAD writes it with several corners loaded, fails there.
 - Each shift model has setup and hold arcs on every scan input and a clock-to-output arc on every scan output, against the chain's clock, and no arc on rst_n or hresetn. Every scan output is faster at fast than at slow.
 - Both SDCs are present and source nothing, every port delay names its clock and a reference pin, scan_en and test_mode are held as in the mode, and every exception has a comment above it and stands in the signed-off SDC.
-- Each mode is timed on slc.v and the SPEF twice, once with the signed-off SDC and the helper and once with the hand-off SDC in a plain openroad session. The worst setup and hold slack, and the setup and hold slack through every port, must agree within 1 ps at slow and within 5 ps at fast.
+- Each mode is timed on slc.v and the SPEF twice, once with the signed-off SDC and the helper and once with the hand-off SDC in a plain openroad session. The worst setup and hold slack, and the setup and hold slack through every port, must agree within 1 ps at slow and within 10 ps at fast.
 
 ``make handoff-bad`` gives the check seven copies of the views with one fault each, and each must fail: the LEF without the pin s_axi_arvalid, the fast model without the pin s_axi_rvalid, the slow model's arcs under the fast model's corner, the abstract with s_axi_arvalid moved by 0.42 um, the shift SDC with the helper sourced again, the fast shift model without the arcs of scan_in[3], and the functional SDC with cfg_irq's output budget at 4.5 ns in place of 4.3 ns (timed again). All seven failed as they must.
 

@@ -412,6 +412,6 @@ Writing the models needed these choices. The RTL follows them unless the specifi
 - B counts as sent once it is valid, which makes the data check stricter than at the handshake.
 - The pipeline model leaves the victim choice free among the unlocked ways once no way is invalid, which covers every pseudo-LRU state.
 - The compare stage waits while the hit ahead still has slots to take. The plan states no such stall, but a hit needs its slots before the next one can start them.
-- A forwarded fill beat is accepted from memory only with a free normal entry, so mem_fill_ready follows the R credits for a read miss.
+- A forwarded fill beat is accepted from memory only with a free normal entry, so mem_fill_ready follows the R credits for a read miss. The RTL does not do this. Its mem_fill_ready is high through the whole fill, as the interface states, and the testbench's check of that rule passes under R back-pressure.
 - Memory takes a victim's data at its writeback slots in the pipeline model. The order of writeback and fill on the memory channels is checked in the message model.
 - The RREADY of the acceptance cycle counts toward the six-cycle condition, because a beat that the back-pressure of that cycle holds can still delay the new read.
