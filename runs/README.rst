@@ -76,8 +76,19 @@ elsewhere in the checkout did not enter them.
    * - route-4
      - route-3 repeated with the final testbench and the hand-off views, SIGNOFF PASS with the record check
      - route-4.rst
+   * - eco-1
+     - the kit-update ECO on route-4's database, and the banned cells' own views for reading the frozen design
+     - eco-1.rst
+   * - eco-2
+     - eco-1 signed off with the updated rules at maximum and minimum RC
+     - eco-2.rst
+   * - route-5, eco-3
+     - make signoff through both levels from an empty build, with the before-and-after table (eco_table.rst)
+     - route-5.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
-drawn by ``make route-picture`` and reduced to 64 colours. signoff.csv holds the figures of route-3, written by the
-sign-off command's ``--record``.
+drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png the ECO'd design of eco-3, drawn by
+``make runs/routed_eco.png``. signoff.csv holds the figures of route-5 (slc) and eco-3 (slc_eco), written by the
+sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
+nets only, and the ECO does not report it.

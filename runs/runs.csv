@@ -19,3 +19,7 @@ route-2a,8f1e387,12,routed (Metal1 open),-0.074,-0.660,0.491,0.089,not recorded,
 route-2b,8f1e387,12,routed (Metal1 open and the notch row cut),0.335,0.000,0.335,0.098,0,0,582782,29249
 route-3,aa52112,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
 route-4,88040de,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+eco-1,60162d6,12,ECO routed and signed off (fail: frozen and record; slow and fast at 1.10 times nominal RC),0.819,0.000,0.819,0.079,not recorded,0,583308,29325
+eco-2,659bdbf,12,ECO routed and signed off (fail: record only),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+route-5,900ca28,12,routed and signed off (fail: lock against an outdated copy),0.741,0.000,0.741,0.080,2,0,579481,28969
+eco-3,900ca28,12,ECO routed and signed off (fail: lock against an outdated copy),0.369,0.000,0.369,0.080,not recorded,0,583308,29325

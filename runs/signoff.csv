@@ -1,5 +1,11 @@
 name,figure,value
 slc,bench_cycles,103506
+slc,bench_hit16_mbps,936
+slc,bench_hit1_mbps,707
+slc,bench_hit2_mbps,936
+slc,bench_hit2_split_mbps,704
+slc,bench_hit4_mbps,936
+slc,bench_hit8_mbps,936
 slc,bench_hit_mbps,936
 slc,bench_locked_read_cycles_max,6
 slc,bench_locked_read_cycles_min,6
@@ -17,3 +23,27 @@ slc,setup_slack_ns,0.7406
 slc,synth_cells,21450
 slc,timed_endpoints,26848
 slc,wire_length_um,2.37352e+06
+slc_eco,bench_cycles,103506
+slc_eco,bench_hit16_mbps,936
+slc_eco,bench_hit1_mbps,707
+slc_eco,bench_hit2_mbps,936
+slc_eco,bench_hit2_split_mbps,704
+slc_eco,bench_hit4_mbps,936
+slc_eco,bench_hit8_mbps,936
+slc_eco,bench_hit_mbps,936
+slc_eco,bench_locked_read_cycles_max,6
+slc_eco,bench_locked_read_cycles_min,6
+slc_eco,bench_normal_hit_cycles_max,7
+slc_eco,cell_area_um2,583308
+slc_eco,core_area_um2,3.31976e+06
+slc_eco,die_area_um2,3.31976e+06
+slc_eco,excepted_endpoints,828
+slc_eco,exceptions,14
+slc_eco,hold_slack_ns,0.079803
+slc_eco,max_delays_ns,8.55
+slc_eco,period_ns,8.55
+slc_eco,power_mw,15.2015
+slc_eco,setup_slack_ns,0.369092
+slc_eco,synth_cells,21450
+slc_eco,timed_endpoints,26848
+slc_eco,wire_length_um,2.37993e+06
