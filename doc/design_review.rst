@@ -3,7 +3,7 @@ Design review of slc
 
 The plan was reviewed before any design work, and the revised plan was reviewed again. Every finding came with a case that fails, worked through the plan step by step. The tables give that case, its severity, the fix now in the specification or the interface specification, and what covers it.
 
-Testbench runs are named as the plusarg that selects them (+test=NAME) and are described in *Verification of slc*, which records all of them passing on the RTL. Model runs are those of *Protocol models*. The placement run place-14 covers R10 and R13 before routing, and the routed run route-3 (repeated as route-4 from an empty build) covers R10, R11 and R13 after the clock tree and routing.
+Testbench runs are named as the plusarg that selects them (+test=NAME) and are described in *Verification of slc*, which records all of them passing on the RTL. Model runs are those of *Protocol models*. The placement run place-14 covers R10 and R13 before routing, and the routed run route-3 (repeated as route-4 from an empty build) covers R10, R11 and R13 after the clock tree and routing. The ECO runs eco-2 and eco-3 cover R11 and R13 after the kit update.
 
 Review of the plan
 ------------------
@@ -71,7 +71,7 @@ Review of the plan
      - Hold on the macros' data and mask pins was taken as 0.85 ns, while the slow tables give 1.05 to 1.25 ns at sharp data edges. Without an early macro clock that is roughly three buffers on each pin, some 2,500 over the macros, and the delay cells that would make it cheaper are among those the kit update bans.
      - medium
      - The figures are corrected from the tables. The macro clock branch runs 0.5 to 1.0 ns ahead of the registers, aimed at 0.9 ns from the hold tables and the slack of the paths into the macros (specification, Clocking). The padding that remains is budgeted with room beside each pin cluster.
-     - hold at every corner after the clock tree. route-3 builds the SRAM branch 0.654 ns ahead of the flops' mean at slow, places 279 hold buffers, nine of them delay cells that the kit update bans, and signs off hold at +0.080 ns at fast in both modes (route-3, route-4).
+     - hold at every corner after the clock tree. route-3 builds the SRAM branch 0.654 ns ahead of the flops' mean at slow, places 279 hold buffers, nine of them delay cells that the kit update bans, and signs off hold at +0.080 ns at fast in both modes (route-3, route-4). The kit-update ECO takes the nine delay cells out and pads their paths with 116 buffers, and hold signs off at +0.080 ns again (eco-3).
    * - R12
      - The outline was to be sized from an 8-entry synthesis. Choosing 12 entries afterwards would put the starting utilization at about 54% in that fixed outline.
      - medium
@@ -81,7 +81,7 @@ Review of the plan
      - The plan put the map-to-address path at about 400 um, but the macros' address pins sit in the middle of their edges, and from L the route to D1 and D3 is over 1 mm.
      - low
      - The length is corrected to about 1,100 um to D3 and 1,300 um to D1 (specification, Long paths), which still fits at about 3.3 ns planned. The path joins the long-wire paths that keep 0.2 ns of setup margin for the kit update.
-     - the timing report of that path after placement and after routing. After placement (place-14) it keeps 2.01 ns to D1 and 2.12 ns to D3 at slow, with ideal clocks. After routing, at global route, the lock map's read registers reach D1's A_WEN with 2.27 ns (route-3), and the sign-off's worst setup slack of the whole block at slow is 0.741 ns.
+     - the timing report of that path after placement and after routing. After placement (place-14) it keeps 2.01 ns to D1 and 2.12 ns to D3 at slow, with ideal clocks. After routing, at global route, the lock map's read registers reach D1's A_WEN with 2.27 ns (route-3), and the sign-off's worst setup slack of the whole block at slow is 0.741 ns. After the kit update's capacitance rise the worst path of the block, a read bus into SEC-DED, keeps 0.369 ns at slow with maximum RC (eco-2, eco-3), above the 0.2 ns that the long-wire paths must keep.
 
 Review of the revised plan
 --------------------------

@@ -347,7 +347,7 @@ Sign-off's function checks over the twelve runs gave these results, all at commi
    * - mutants, second draw (``--seed 2``)
      - 29 of 30 caught over all modules, 18 of 20 in control logic (16 of 20 before ``test=line_rate`` and the fill ready check)
    * - gate-level, synthesized and routed netlists
-     - the first eleven runs pass on both, from three random starts and from all ones (sign-off's gatesim, run route-4, with the sequences of sets 40 and 90 in ``test=locked`` and ``test=basic``). ``test=line_rate`` and the fill ready check have not yet been run on a netlist.
+     - all twelve runs pass on both, from three random starts and from all ones, on the frozen design (sign-off's gatesim, run route-5, 24 of 24) and on the ECO'd design, whose reference is the frozen synthesis (run eco-3, 24 of 24)
 
 The victim predictor and the directed victim sequences were seen to fail on changed copies of the RTL, built outside the repository: the root bit of one group of pseudo-LRU rows stuck at 1 or at 0, the pair bit of ways 2 and 3 inverted in one group, no turn within either pair, no turn to the other half, no pseudo-LRU update on hits or on preloads. Each of these fails at least one run. A copy whose error register loads its set only in the victim wait fails ``test=errors``.
 
@@ -499,6 +499,8 @@ The figures below are from the routed netlist of run route-3 (commit aa52112, wi
      - pass
 
 Every chain closes, every scan flip-flop is on one chain in the order of the stitch report, and the shift printed ``SCAN SHIFT PASS: 9 chains, 1362 shift cycles on clk and hclk at 40.0 ns``.
+
+The same two runs pass on the ECO'd netlist of run eco-3 (``make scan-shift-eco`` and ``make reset-x-eco``). The ECO keeps every scan flip-flop and the stitch order, so each chain has the same length and bit count as above, with 0 wrong bits, and the shift printed the same pass line.
 
 The reset run checked 309 edges of clk and 130 of hclk and passed: all 18 control outputs were known at every edge, and s_axi_arready rose 261 core cycles after the release of rst_n. Before commit a1a19fe the same run failed on the routed netlist of route-1. s_axi_bid, s_axi_bresp, s_axi_rid, s_axi_rresp and s_axi_rlast became unknown three core cycles after the release and stayed so for 424 edges, none of them with the valid high, on the RTL and the synthesized netlist alike. The R register of the return buffer loaded its ID, last and error fields from its input in every cycle in which it held no beat, and the B register loaded the pushed ID and error while s_axi_bvalid was low. Both now load only with a beat.
 
