@@ -41,7 +41,24 @@ The block has one supply net, VDD, and one ground net, VSS, at 1.20 V nominal (1
 
 The positions count from the block's origin and hold for the final S, with k running to the last strap that fits inside the outline.
 
-The block draws 15.0 mW at typical on the testbench's workload run, which is about 12.5 mA on each net (sign-off, run route-4). Of that, 4.9 mW is the clock and 1.0 mW the SRAMs. The figure counts no glitches and rests on the typical corner only. The planning estimate from the Liberty was 62 mW.
+The ECO'd block draws 15.20 mW at typical on the testbench's workload run, which is about 12.7 mA on each net (sign-off, run eco-3). The figures are estimates, because they count no glitches and rest on the typical corner only. The planning estimate from the Liberty was 62 mW.
+
+.. list-table:: Power on the workload at typical (estimate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part
+     - ECO'd block (eco-3)
+     - frozen design (route-5)
+   * - total
+     - 15.20 mW
+     - 15.03 mW
+   * - clock
+     - 5.00 mW
+     - 4.88 mW
+   * - SRAMs
+     - 1.03 mW
+     - 1.03 mW
 
 TopMetal2 feed
 ~~~~~~~~~~~~~~
@@ -62,12 +79,12 @@ The chip feeds the block with TopMetal2 straps running east-west at a pitch of 2
      - y = 151.2 + 201.6 k um
      - k = 0 to 8 (y = 151.2 to 1,764.0)
 
-A feed point is every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, joined by a TopVia2 array (35 cuts for a 10 um strap). That gives 126 VDD and 117 VSS feed points, about 0.1 mA each on the workload. The block's sign-off feeds its grid only at these crossings, so a chip that moves or thins its straps must have the block's drop checked again with the new points.
+A feed point is every crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, joined by a TopVia2 array (35 cuts for a 10 um strap). That gives 126 VDD and 117 VSS feed points, about 0.1 mA each on the workload. The ECO left the grid as it was, and the ECO'd layout has the same feed points. The block's sign-off feeds its grid only at these crossings, so a chip that moves or thins its straps must have the block's drop checked again with the new points.
 
 The drop limit of 3% (36 mV at 1.20 V) is shared between the levels because their drops add.
 
 - The chip's grid, from its supply to the feed points, may drop at most 24 mV (2%).
-- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The sign-off measured 1.40 mV on the worst rail, fed at these points (run route-4).
+- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The sign-off of the ECO'd block measured 1.44 mV (0.12%) on VDD, the worse rail, fed at these points (run eco-3). The frozen design measured 1.40 mV (run route-5).
 
 Clocks
 ------
@@ -87,6 +104,33 @@ Clocks
      - the fabric clock, asynchronous to clk. Jitter must fit in 0.6 ns setup and 0.05 ns hold uncertainty.
 
 The block's own insertion delay is in its Liberty views. Port budgets count from the mean clock arrival at the block's port registers, so the chip times its side against the views as they are. In shift mode both clocks run at 25 MHz (40 ns).
+
+The clock report of the ECO'd layout times the trees with the flow's own extraction. The insertion delay is the mean arrival over all flip-flops of the clock, and the SRAM lead is how far the SRAM clock pins' mean runs ahead of the clk flip-flops' mean. The ECO did not move the clock tree, and the sign-off's frozen check holds it.
+
+.. list-table:: Clock trees
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ECO'd block (eco-3)
+     - frozen design (route-5)
+   * - clk insertion delay, slow
+     - 1.604 ns
+     - 1.560 ns
+   * - clk flip-flop skew, slow
+     - 0.170 ns
+     - 0.163 ns
+   * - SRAM lead, slow
+     - 0.670 ns
+     - 0.654 ns
+   * - SRAM lead, fast
+     - 0.294 ns
+     - 0.291 ns
+   * - hclk insertion delay, slow
+     - 0.907 ns
+     - 0.893 ns
+
+The sign-off, which extracts at maximum RC for the slow corner, gives a clk latency of 1.728 ns at slow for the ECO'd block (run eco-3) and 1.678 ns for the frozen design (run route-5).
 
 Resets
 ------
@@ -186,12 +230,12 @@ Every ready and valid output of the block is a flip-flop output, and no input re
 Scan
 ----
 
-The block has nine chains. Chains 0 to 7 are on clk, with 672 or 673 flip-flops each, and chain 8 is on hclk with 361 (run route-3). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
+The block has nine chains. Chains 0 to 7 are on clk, with 672 or 673 flip-flops each, and chain 8 is on hclk with 361. The ECO kept them as they were, and the shift simulation of the ECO'd netlist closed all nine with these lengths (run eco-3). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
 
 Hand-off views
 --------------
 
-The chip takes the ECO'd block, so ``make handoff`` builds its views from the ECO's final database (build/flow/results/ihp-sg13g2/slc/eco/) and the updated kit that ``make kit`` writes into build/kit/ (the specification, section Kit update). In that kit the technology LEF, the extraction rules and the layer RC settings carry Metal1 to Metal5 capacitance raised by 10%, and the cell LEF and Liberty have lost the six banned cells. The SRAM views are the kit's own and did not change. The target writes build/handoff/ and then checks it.
+The chip takes the ECO'd block, so ``make handoff`` builds its views from the ECO's final database (build/flow/results/ihp-sg13g2/slc/eco/) and the updated kit that ``make kit`` writes into build/kit/ (the specification, section Kit update). In that kit the technology LEF, the extraction rules and the layer RC settings carry Metal1 to Metal5 capacitance raised by 10%, and the cell LEF and Liberty have lost the six banned cells. The SRAM views are the kit's own and did not change. The SPEF of each corner is extracted with the updated rules, their capacitances scaled by 1.12 for max RC (slow), 1.0 for nominal (typical) and 0.88 for min RC (fast) as the sign-off does, with resistance unchanged. The target writes build/handoff/ and then checks it.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +258,7 @@ The chip takes the ECO'd block, so ``make handoff`` builds its views from the EC
      - the SDC of each mode, the DEF and slc_slow.spef
    * - slc_slow.spef, slc_typ.spef, slc_fast.spef
      - parasitics of every routed net at max, nominal and min RC
-     - the database and the kit's extraction rules
+     - the database and the updated extraction rules
    * - slc_slow.lib, slc_typ.lib, slc_fast.lib
      - timing models of the cell slc in functional mode (cells at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, SRAMs at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C)
      - the database, that corner's SPEF and Liberty, slc_func.sdc
@@ -222,7 +266,7 @@ The chip takes the ECO'd block, so ``make handoff`` builds its views from the EC
      - timing models of the cell slc in shift mode
      - the same, with slc_shift.sdc
 
-Each corner and mode gets a session of its own, with only that corner's libraries loaded. The make variables below select the database and the kit. Until the ECO exists, we build the frozen design's views with ``HANDOFF_VARIANT=base HANDOFF_CONFIG=signoff/slc.toml HANDOFF_KIT=$FLOW_HOME/platforms/ihp-sg13g2 HANDOFF_RULES=$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``. A change of these variables builds every view again.
+Each corner and mode gets a session of its own, with only that corner's libraries loaded. The make variables below select the database and the kit, and their defaults build the ECO'd views. The frozen design's views can still be built with ``HANDOFF_VARIANT=base HANDOFF_CONFIG=signoff/slc.toml HANDOFF_KIT=$FLOW_HOME/platforms/ihp-sg13g2 HANDOFF_RULES=$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``. A change of these variables builds every view again.
 
 .. list-table::
    :header-rows: 1
@@ -252,27 +296,30 @@ The signed-off SDCs take each clock's reference point from the sign-off tool's h
 - The flow's branch that leaves scan_en free is gone. scan_en and test_mode are held by case analysis as in sign-off's modes, at 0 in slc_func.sdc and at 1 in slc_shift.sdc, and nothing reads the environment.
 - Every other line stays as it was, so each exception keeps the comment that gives its reason. The driving cell and the 10 fF load stay too.
 
-On the frozen design (route-4's layout) the budgets count from these pins in both modes:
+The budgets count from these pins in both modes. The build prints the pins it chose.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 45 45
 
    * - clock
-     - reference pin
+     - ECO'd block (eco-3), in the hand-off SDCs
+     - frozen design (route-4's layout)
    * - clk
+     - ``u_queue.g_entry[11].stored_data[85]$_DFF_P_/CLK``
      - ``u_queue.g_entry[9].stored_data[66]$_DFF_P_/CLK``
    * - hclk
+     - ``u_cfg.u_regs.window_enable[3]$_DFFE_PN0P_/CLK``
      - ``u_cfg.u_regs.g_window[2].held_base[17]$_DFF_PN0_/CLK``
 
-The ECO'd block's SDCs name their own, and the build prints them. Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so the port slacks at fast with the hand-off SDC differ from those with the helper by up to 1.56 ps on the frozen design and 6.7 ps on the ECO'd block, and the hand-off check allows 10 ps there. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
+Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so the port slacks at fast with the hand-off SDC differ from those with the helper by up to 1.56 ps on the frozen design and 6.61 ps on the ECO'd block (the setup of mem_fill_data[33], run eco-3), and the hand-off check allows 10 ps there. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
 
 Shift mode
 ~~~~~~~~~~
 
 The chip stitches its own scan chains through scan_in and scan_out at 25 MHz, so the hand-off has shift-mode models at slow and fast. They are written from slc_shift.sdc without its set_driving_cell line. test_mode, scan_en, rst_n and hresetn are held at 1 there, so these four ports have no arcs. Chains 0 to 7 are timed against clk and chain 8 against hclk. The kit's scan flops check D whatever SCE holds, so the functional inputs keep setup and hold arcs in these models. No shift path uses them, and the chip can leave them out in shift mode.
 
-.. list-table:: Scan ports in the shift models (frozen design, route-4's layout)
+.. list-table:: Scan ports in the shift models (ECO'd block, run eco-3)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -281,20 +328,20 @@ The chip stitches its own scan chains through scan_in and scan_out at 25 MHz, so
      - slow
    * - longest setup on a scan input (ns)
      - -0.072 (scan_in[8])
-     - -0.003 (scan_in[1])
+     - -0.064 (scan_in[1])
    * - longest hold on a scan input (ns)
-     - 0.516 (scan_in[0])
-     - 1.282 (scan_in[0])
+     - 0.528 (scan_in[0])
+     - 1.323 (scan_in[0])
    * - longest clock to scan output (ns)
-     - 1.110 (scan_out[0])
-     - 2.894 (scan_out[0])
+     - 1.149 (scan_out[0])
+     - 3.018 (scan_out[0])
 
 Notes on the views
 ~~~~~~~~~~~~~~~~~~
 
 - The notch is not obstructed on any layer, since it belongs to the safety island. A placer that reads the OVERLAP polygon can place the island inside the block's bounding box. TopMetal2 carries no obstruction.
 - Each pin is cut out of its layer's obstruction with the layer's minimum spacing round it. The notch pins end 0.3 um inside the notch edge, so the cut also runs from each of them to the edge. The TopMetal1 straps are cut out the same way, and the chip's TopVia2 arrays land on them.
-- The kit's extraction rules hold one corner. The slow and fast SPEF are extracted with both capacitances of the rules scaled by 1.12 and 0.88, as sign-off does for max and min RC, and with resistance unchanged. With the installed rules the typical SPEF has the same total wire capacitance as the flow's own extraction (358.35 pF).
+- The kit's extraction rules hold one corner, hence the scaling of the slow and fast SPEF. The typical SPEF has the same total wire capacitance as the flow's own extraction of the ECO'd layout (395.66 pF).
 - The SPEF names the 48 antenna diodes, which slc.v leaves out. A timer that reads the two warns of their pins and leaves out their 1.1 fF each.
 - The models are written from each mode's hand-off SDC without the set_driving_cell line, so that the chip's own drivers are counted once.
 - Clock-to-output arcs carry no derate, so the chip's own derates apply to them. Setup and hold arcs include the block's 5% derates. The groups with an sdf_cond hold the early delays and the others the late ones.
@@ -315,7 +362,7 @@ The check (scripts/check_handoff.py) reads the database's DEF and the sign-off c
 
 ``make handoff-bad`` gives the check seven copies of the views with one fault each, and each must fail: the LEF without the pin s_axi_arvalid, the fast model without the pin s_axi_rvalid, the slow model's arcs under the fast model's corner, the abstract with s_axi_arvalid moved by 0.42 um, the shift SDC with the helper sourced again, the fast shift model without the arcs of scan_in[3], and the functional SDC with cfg_irq's output budget at 4.5 ns in place of 4.3 ns (timed again). All seven failed as they must.
 
-The figures below were read from the views of the frozen design (route-4's layout) with the installed kit. The ECO'd views have not been built yet. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
+The figures below were read from the ECO'd views of run eco-3 and from the lines that the hand-off check printed on them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -326,24 +373,36 @@ The figures below were read from the views of the frozen design (route-4's layou
      - typical
      - slow
    * - clk to s_axi_rvalid (ns)
-     - 1.060
-     - 1.638
-     - 2.683
-   * - longest setup on an s_axi\_ input (ns, s_axi_araddr[6])
-     - 0.441
-     - 0.736
-     - 1.266
+     - 1.089
+     - 1.690
+     - 2.777
+   * - longest setup on an s_axi\_ input (ns)
+     - 0.465 (s_axi_araddr[24])
+     - 0.771 (s_axi_araddr[15])
+     - 1.322 (s_axi_araddr[15])
    * - longest hold on an s_axi\_ input (ns)
-     - 0.467 (s_axi_wdata[33])
-     - 0.692 (s_axi_wdata[33])
-     - 1.127 (s_axi_wdata[44])
+     - 0.463 (s_axi_wdata[44])
+     - 0.715 (s_axi_wdata[44])
+     - 1.175 (s_axi_wdata[44])
    * - wire capacitance in the SPEF (pF)
-     - 315.35
-     - 358.35
-     - 401.35
-   * - worst setup and hold slack in the session that wrote the model (ns)
-     - +2.87, +0.05
-     - +2.23, +0.09
-     - +0.74, +0.15
+     - 348.18
+     - 395.66
+     - 443.14
+   * - worst setup and hold slack of slc.v, the SPEF and slc_func.sdc in the check (ns)
+     - +2.811, +0.061
+     - not timed
+     - +0.373, +0.203
 
-Of 185 outputs with a clk arc, the closest fast arc to its slow one was the early arc of s_axi_rdata[63], at 0.883 ns against 2.172 ns. The slack figures come from the router's own extraction and are not sign-off figures. Setup at slow agrees with sign-off's +0.741 ns. Hold at fast is 30 ps under sign-off's +0.080 ns (the worst path runs from scan_in[0] into a scan flop's SCD pin). No chip-level tool has read the views yet.
+Of 185 outputs with a clk arc, the closest fast arc to its slow one was the early arc of s_axi_rdata[63], at 0.901 ns against 2.227 ns. The sign-off's own extraction of the same layout gives 342.1, 388.7 and 435.4 pF of wire capacitance (run eco-3).
+
+The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 3.5 ps above the sign-off's +0.369 ns. Hold at fast is 19 ps under the sign-off's +0.080 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further. No chip-level tool has read the views yet.
+
+What the block leaves to the chip
+---------------------------------
+
+The block's sign-off covers its own layout with the main DRC deck (590 rules, no violation, run eco-3). These items are left to the chip's checks.
+
+- Metal density and fill. The block places only filler cells (sg13g2_fill_1 and sg13g2_fill_2) and draws no metal fill on any layer. The kit's density rules were not run on the block, so the chip's fill and density check must cover its area. The TopMetal1 straps were sized for that layer's minimum density of 25%, and the specification gives them at least 27.2% of any 200 um window, but no check has confirmed it either.
+- The kit's extra DRC rules. The block's sign-off configuration leaves them out, as it does for a block of over 10,000 cells, so they were run on neither the frozen nor the ECO'd layout. The SRAM macros were checked as black boxes.
+- TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
+- IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
