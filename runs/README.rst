@@ -85,6 +85,9 @@ elsewhere in the checkout did not enter them.
    * - route-5, eco-3
      - make signoff through both levels from an empty build, with the before-and-after table (eco_table.rst)
      - route-5.rst
+   * - release-1.0
+     - make signoff with the release bars and make handoff from a clean checkout, SIGNOFF PASS at both levels
+     - release-1.0.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,

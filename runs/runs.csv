@@ -23,3 +23,5 @@ eco-1,60162d6,12,ECO routed and signed off (fail: frozen and record; slow and fa
 eco-2,659bdbf,12,ECO routed and signed off (fail: record only),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
 route-5,900ca28,12,routed and signed off (fail: lock against an outdated copy),0.741,0.000,0.741,0.080,2,0,579481,28969
 eco-3,900ca28,12,ECO routed and signed off (fail: lock against an outdated copy),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+release-1.0 slc,88478ab,12,routed and signed off at release (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+release-1.0 slc_eco,88478ab,12,ECO routed and signed off at release (pass),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
