@@ -646,3 +646,19 @@ random-starts-bad:
 	  > $(RANDOM_DIR)/bad/check.log 2>&1
 	grep -q "RANDOM STARTS FAIL" $(RANDOM_DIR)/bad/check.log
 	@echo "the random-start bench fails on an R valid register without reset, as it must"
+
+# REVISION B
+# Revision B's RTL is release 1.0's frozen rtl/ with one patch a unit from rev_b/, applied to a copy in build/rev_b/rtl,
+# which design_rev_b.json names. A file without a patch is copied as it is.
+REV_B := $(BUILD)/rev_b
+REV_B_RTL_DIR := $(REV_B)/rtl
+REV_B_RTL := $(patsubst rtl/%,$(REV_B_RTL_DIR)/%,$(wildcard rtl/*.sv))
+
+.PHONY: rev-b-rtl
+rev-b-rtl: $(REV_B_RTL)
+
+# A patch that is added or changed remakes its file.
+.SECONDEXPANSION:
+$(REV_B_RTL_DIR)/%.sv: rtl/%.sv $$(wildcard rev_b/$$*.patch)
+	mkdir -p $(REV_B_RTL_DIR)
+	if [ -f rev_b/$*.patch ]; then patch --quiet --output=$@ $< rev_b/$*.patch; else cp $< $@; fi

@@ -1,0 +1,42 @@
+include = ["signoff/slc_rev_b.limits.toml", "signoff/slc.power.toml", "signoff/slc_design.toml"]
+
+# Revision B's RTL is release 1.0's with the patches of rev_b/ applied; make rev-b-rtl writes the copy that this
+# description names.
+design = "design_rev_b.json"
+
+[files]
+synth = "build/rev_b/synth/slc.v"
+def = "build/flow/results/ihp-sg13g2/slc/rev_b/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/slc/rev_b/6_final.gds"
+
+# UPDATED KIT
+# Revision B is built on the updated kit of make kit from synthesis on, so no banned cell can be chosen. The slow
+# and fast corners take the updated rules at maximum and minimum RC.
+[platform]
+lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit/rcx_max.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit/rcx_min.rules"
+
+# FROZEN
+# Revision B replaces release 1.0's block in the chip, so its boundary is held against the ECO'd layout. Logic,
+# placement and the clock tree are new.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/slc/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a base-layer revision that drops into the chip in place of release 1.0's block"
