@@ -6,7 +6,7 @@ TOOL_THREADS := $(THREADS)
 
 # SYNTHESIS
 # $(call synthesize,netlist,stages folder,QUEUE_DEPTH,log)
-synthesize = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) \
+synthesize = PLATFORM_DIR=$(SYNTH_KIT) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) \
   constraints/slc_func.sdc $(RTL_FILES) > $(4) 2>&1 || { tail -20 $(4); false; }
 
 # LAYOUT
