@@ -52,6 +52,11 @@ def read(path):
 
 
 def write(path, text):
+    # A view whose text is unchanged keeps its date, so that what is built from it is not made again.
+    if os.path.exists(path):
+        with open(path) as old:
+            if old.read() == text:
+                return
     os.makedirs(os.path.dirname(path), exist_ok=True)
     with open(path, "w") as out:
         out.write(text)
