@@ -8,7 +8,8 @@ model:
 # SOURCES
 # The RTL's own QUEUE_DEPTH serves every step, so that synthesis, sign-off and the bench agree.
 QUEUE_DEPTH ?= default
-DESIGN_FILES := $(shell test -f design.json && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_JSON ?= design.json
+DESIGN_FILES := $(shell test -f $(DESIGN_JSON) && python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 RTL_FILES ?= $(if $(DESIGN_FILES),$(DESIGN_FILES),$(wildcard rtl/*.sv))
 
 BUILD := build
@@ -18,6 +19,9 @@ SYNTH_DIR ?= $(BUILD)/synth
 FLOW_DIR ?= $(BUILD)/flow
 FLOW_CONFIG ?= flow/config.mk
 NETLIST := $(SYNTH_DIR)/slc.v
+# The kit that synthesis maps to, and a file that changes with it
+SYNTH_KIT ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SYNTH_KIT_STAMP ?=
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
   RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -35,7 +39,7 @@ SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
 $(shell mkdir -p $(SYNTH_DIR); echo "QUEUE_DEPTH=$(QUEUE_DEPTH)" | cmp -s - $(SYNTH_SETTINGS) \
   || echo "QUEUE_DEPTH=$(QUEUE_DEPTH)" > $(SYNTH_SETTINGS))
 
-$(NETLIST): tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES) $(SYNTH_SETTINGS)
+$(NETLIST): tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES) $(SYNTH_SETTINGS) $(SYNTH_KIT_STAMP)
 	rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$@,$(SYNTH_DIR)/stages,$(QUEUE_DEPTH),$(SYNTH_DIR)/synth.log)
 	python3 scripts/cell_counts.py $@ > $(SYNTH_DIR)/counts.txt
@@ -53,11 +57,14 @@ counts: tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES)
 # LAYOUT
 # The stock flow runs in build/flow and starts from this synthesis. The netlist and SDC are handed over as its
 # synthesis results, and -o keeps it from synthesizing again.
-ORFS_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/base
+# VARIANT names the layout: base for release 1.0's frozen design, rev_b for revision B.
+VARIANT ?= base
+ORFS_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/$(VARIANT)
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) SLC_ROOT=$(CURDIR) WORK_HOME=$(abspath $(FLOW_DIR)) \
-  SLC_NETLIST=$(abspath $(NETLIST)) $(FLOW_TOOL_VARS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
-FLOW_NETLIST := $(FLOW_DIR)/placed.v
-PLACED_DEF := $(FLOW_DIR)/placed.def
+  FLOW_VARIANT=$(VARIANT) SLC_NETLIST=$(abspath $(NETLIST)) $(FLOW_VARIANT_VARS) $(FLOW_TOOL_VARS) -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+STAGE_PREFIX := $(FLOW_DIR)/$(if $(filter base,$(VARIANT)),,$(VARIANT)_)
+FLOW_NETLIST := $(STAGE_PREFIX)placed.v
+PLACED_DEF := $(STAGE_PREFIX)placed.def
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(ORFS_RESULTS)
@@ -166,7 +173,7 @@ cts: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
 
 grt: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) grt
-	STAGE_ODB=$(ORFS_RESULTS)/5_1_grt.odb STAGE_DEF=$(FLOW_DIR)/grt.def \
+	STAGE_ODB=$(ORFS_RESULTS)/5_1_grt.odb STAGE_DEF=$(STAGE_PREFIX)grt.def \
 	  $(call pnr_script,flow/write_stage.tcl,$(FLOW_DIR)/write_grt.log)
 
 route: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -179,8 +186,8 @@ gds: final
 
 # Pictures of the global route (cells and RUDY, and channel AB at the spine) and of the routed design.
 CHANNEL_AB := 640 180 1080 420
-route-picture: $(FLOW_DIR)/grt.def $(FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(FLOW_DIR)/grt.def PICTURE_NAME=grt \
+route-picture: $(STAGE_PREFIX)grt.def $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(STAGE_PREFIX)grt.def PICTURE_NAME=grt \
 	  PICTURE_AREA="$(CHANNEL_AB)" openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/grt_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/grt_picture.log; false; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(FINAL_DEF) PICTURE_NAME=routed \
@@ -204,7 +211,7 @@ feed-points: $(FEED_DEF)
 # Both run on the routed netlist: a shift through every scan chain at 25 MHz, and a four-state start from X through
 # both resets in functional use. The chains are traced in the netlist and compared with the stitch report.
 GATE_NETLIST ?= $(ORFS_RESULTS)/6_final.v
-SCAN_REPORT ?= $(abspath $(FLOW_DIR))/reports/ihp-sg13g2/slc/base/scan_chains.txt
+SCAN_REPORT ?= $(abspath $(FLOW_DIR))/reports/ihp-sg13g2/slc/$(VARIANT)/scan_chains.txt
 GATE_DIR ?= $(BUILD)/gate
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
@@ -454,6 +461,7 @@ HANDOFF_VIEWS := $(HANDOFF)/slc.gds $(HANDOFF)/slc.v $(HANDOFF)/slc.lef \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/slc_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/slc_$(corner).spef) $(FUNC_MODELS) $(SHIFT_MODELS)
 FROZEN_LEF := $(HANDOFF_WORK)/frozen/slc.lef
+FROZEN_ODB ?= $(ORFS_RESULTS)/6_final.odb
 SLACK_CORNERS := slow fast
 slack_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SLACK_CORNERS),$(1)_$(mode)_$(corner).tsv))
 SLACK_TABLES := $(addprefix $(HANDOFF_WORK)/slack/,$(call slack_names,constraints) $(call slack_names,handoff))
@@ -463,17 +471,25 @@ HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast abstract_pin sdc_source shift_arc
 HANDOFF_SETTINGS := $(HANDOFF_WORK)/settings.txt
 HANDOFF_SOURCES := $(HANDOFF_RESULTS) $(HANDOFF_CONFIG) $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIB_$(corner))) $(HANDOFF_RULES)
-ifneq ($(filter handoff% $(HANDOFF)/% $(HANDOFF_WORK)/%,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff% routed-timing $(HANDOFF)/% $(HANDOFF_WORK)/%,$(MAKECMDGOALS)),)
 $(shell mkdir -p $(HANDOFF_WORK); echo "$(HANDOFF_SOURCES)" | cmp -s - $(HANDOFF_SETTINGS) \
   || echo "$(HANDOFF_SOURCES)" > $(HANDOFF_SETTINGS))
 endif
 
-.PHONY: handoff handoff-bad handoff-views
+.PHONY: handoff handoff-check handoff-bad handoff-views routed-timing
 
 handoff-views: $(HANDOFF_VIEWS) $(FROZEN_LEF) $(SLACK_TABLES)
 
-handoff: handoff-views
+# make handoff builds and checks release 1.0's views and then revision B's.
+handoff: handoff-check $(if $(filter rev_b,$(VARIANT)),,rev-b-handoff-check)
+
+handoff-check: handoff-views
 	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/slack)
+
+# The routed design's worst setup and hold in each mode, at slow with maximum RC and at fast with minimum RC, from
+# the hand-off's own extraction and the signed-off SDC.
+routed-timing: $(filter $(HANDOFF_WORK)/slack/constraints_%,$(SLACK_TABLES))
+	for table in $^; do echo "$$(basename $$table .tsv | sed 's/^constraints_//') setup hold: $$(head -1 $$table)"; done
 
 $(HANDOFF)/slc.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF)
@@ -490,9 +506,9 @@ $(HANDOFF)/slc.lef: $(HANDOFF_ODB) flow/abstract.tcl $(HANDOFF_SETTINGS)
 	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DRAFT=$(HANDOFF_WORK)/draft.lef HANDOFF_LEF=$@ \
 	  $(call pnr_script,flow/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 
-$(FROZEN_LEF): $(ORFS_RESULTS)/6_final.odb flow/abstract.tcl
+$(FROZEN_LEF): $(FROZEN_ODB) flow/abstract.tcl
 	mkdir -p $(dir $@)
-	HANDOFF_ODB=$(ORFS_RESULTS)/6_final.odb HANDOFF_DRAFT=$(dir $@)draft.lef HANDOFF_LEF=$@ \
+	HANDOFF_ODB=$(FROZEN_ODB) HANDOFF_DRAFT=$(dir $@)draft.lef HANDOFF_LEF=$@ \
 	  $(call pnr_script,flow/abstract.tcl,$(dir $@)abstract.log)
 
 # PARASITICS
@@ -662,3 +678,16 @@ rev-b-rtl: $(REV_B_RTL)
 $(REV_B_RTL_DIR)/%.sv: rtl/%.sv $$(wildcard rev_b/$$*.patch)
 	mkdir -p $(REV_B_RTL_DIR)
 	if [ -f rev_b/$*.patch ]; then patch --quiet --output=$@ $< rev_b/$*.patch; else cp $< $@; fi
+
+# Revision B's synthesis and layout are release 1.0's steps on the updated kit, with revision B's RTL and the flow
+# settings of flow/config_rev_b.mk. Any step of the frozen design runs for revision B as rev-b-STEP (rev-b-synth,
+# rev-b-placed, rev-b-final, rev-b-check-routed and so on), each in folders of its own.
+REV_B_VARS = VARIANT=rev_b FLOW_CONFIG=flow/config_rev_b.mk DESIGN_JSON=design_rev_b.json SYNTH_DIR=$(REV_B)/synth \
+  SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP=$(KIT)/changes.txt EQUIV_DIR=$(REV_B)/eqcheck GATE_DIR=$(REV_B)/gate \
+  ROUTED_CHECKS=$(REV_B)/routed FEED_POINTS=$(REV_B)/feed_points.toml HANDOFF_VARIANT=rev_b \
+  HANDOFF_CONFIG=signoff/slc_rev_b.toml HANDOFF=$(REV_B)/handoff HANDOFF_WORK=$(REV_B)/handoff_work \
+  FROZEN_ODB=$(ECO_RESULTS)/6_final.odb \
+  FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules"
+
+rev-b-%:
+	$(MAKE) $* $(REV_B_VARS)

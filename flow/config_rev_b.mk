@@ -1,0 +1,24 @@
+# Revision B: the same floorplan, pins, grid and hooks as release 1.0 on the updated kit, with the clock gates
+# placed at their flops before the tree and every estimate at the sign-off's RC of each corner.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# UPDATED KIT
+SLC_KIT ?= $(SLC_ROOT)/build/kit
+export TECH_LEF = $(SLC_KIT)/lef/sg13g2_tech.lef
+export SC_LEF = $(SLC_KIT)/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES = $(SLC_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(SLC_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(SLC_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# LAYER RC
+export SLC_SET_RC = $(SLC_KIT)/setRC.tcl
+export LAYER_PARASITICS_FILE = $(SLC_FLOW)/corner_rc.tcl
+export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair_rev_b.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(SLC_FLOW)/clock_tree_rev_b.tcl
+
+$(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/corner_rc.tcl $(SLC_FLOW)/config_rev_b.mk
+$(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair_rev_b.tcl
+$(SLC_RESULTS)/4_1_cts.odb: $(SLC_FLOW)/clock_tree_rev_b.tcl $(SLC_FLOW)/gate_placement.tcl
