@@ -406,3 +406,4 @@ The block's sign-off covers its own layout with the main DRC deck (590 rules, no
 - The kit's extra DRC rules. The block's sign-off configuration leaves them out, as it does for a block of over 10,000 cells, so they were run on neither the frozen nor the ECO'd layout. The SRAM macros were checked as black boxes.
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
 - IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
+- Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). The chip's own equivalence run, if it has one, will meet the same points.

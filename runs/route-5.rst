@@ -40,7 +40,10 @@ line-rate run and the fill-ready check, and the record gained the line-rate figu
 936 for line-aligned two-beat hits and longer, 704 for two-beat hits that span two lines).
 
 The ECO's layout and figures are those of eco-2, which was the same ECO on the same frozen database. The table below
-is written by scripts/eco_table.py from the two sign-off reports and the ECO's own report.
+is written by scripts/eco_table.py from the sign-off reports of the release 1.0 run (runs/release-1.0.rst), which
+repeated route-5 and eco-3 from a clean checkout and passed at both levels, and from the ECO's own report of that run.
+Every figure in it equals route-5's and eco-3's; only the verdict differs, since route-5 and eco-3 failed on the lock
+comparison.
 
 .. include:: eco_table.rst
 
