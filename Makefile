@@ -317,8 +317,9 @@ feed-points-bad: $(FINAL_DEF)
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
-# cases, and the sign-off command; then the kit update, the ECO, its checks and its sign-off. Every step runs, and
-# the target fails at the end if any of them failed.
+# cases, and the sign-off command; then the kit update, the ECO, its checks and its sign-off; then revision B's
+# synthesis and layout on the updated kit, its checks and its sign-off. Every step runs, and the target fails at the
+# end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad random-starts random-starts-bad
@@ -339,6 +340,11 @@ signoff:
 	  else echo "FAIL $$check, see $(BUILD)/$$check.log"; status=1; fi; \
 	done; \
 	signoff run signoff/slc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for step in rev-b-synth rev-b-final $(REV_B_CHECKS); do \
+	  if $(MAKE) $$step > $(BUILD)/$$step.log 2>&1; then echo "PASS $$step"; \
+	  else echo "FAIL $$step, see $(BUILD)/$$step.log"; status=1; fi; \
+	done; \
+	signoff run signoff/slc_rev_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # KIT UPDATE ECO
@@ -391,19 +397,20 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # one fault, and must fail with the line that tests/cases/eco_bad.py expects.
 ECO_DEF := $(ECO_RESULTS)/6_final.def
 ECO_FAULTS := banned_left macro_moved root_moved
-check_eco = openroad -exit -no_init -python scripts/check_eco.py --frozen $(FINAL_DEF) --eco $(1) \
-  --banned $(ECO_KIT)/banned.txt --kit-lef $(ECO_KIT)/lef/sg13g2_tech.lef $(ECO_KIT)/lef/sg13g2_stdcell.lef
+# $(call check_eco,DEF before,DEF after,more arguments)
+check_eco = openroad -exit -no_init -python scripts/check_eco.py --frozen $(1) --eco $(2) \
+  --banned $(ECO_KIT)/banned.txt --kit-lef $(ECO_KIT)/lef/sg13g2_tech.lef $(ECO_KIT)/lef/sg13g2_stdcell.lef $(3)
 
 .PHONY: check-eco check-eco-bad
 check-eco: $(ECO_DEF)
-	$(call check_eco,$(ECO_DEF)) > $(BUILD)/check_eco.log 2>&1; status=$$?; grep -v "^\[INFO\|^read " $(BUILD)/check_eco.log; \
+	$(call check_eco,$(FINAL_DEF),$(ECO_DEF),) > $(BUILD)/check_eco.log 2>&1; status=$$?; grep -v "^\[INFO\|^read " $(BUILD)/check_eco.log; \
 	  exit $$status
 
 check-eco-bad: $(ECO_DEF)
 	mkdir -p $(BUILD)/check_eco_bad
 	for fault in $(ECO_FAULTS); do \
 	  python3 tests/cases/eco_bad.py $$fault $(ECO_DEF) $(BUILD)/check_eco_bad/$$fault.def || exit 1; \
-	  ! $(call check_eco,$(BUILD)/check_eco_bad/$$fault.def) > $(BUILD)/check_eco_bad/$$fault.log 2>&1 || exit 1; \
+	  ! $(call check_eco,$(FINAL_DEF),$(BUILD)/check_eco_bad/$$fault.def,) > $(BUILD)/check_eco_bad/$$fault.log 2>&1 || exit 1; \
 	  grep -qF "$$(python3 tests/cases/eco_bad.py --expect $$fault)" $(BUILD)/check_eco_bad/$$fault.log \
 	    || { tail -20 $(BUILD)/check_eco_bad/$$fault.log; exit 1; }; \
 	  echo "the ECO check fails on $$fault, as it must"; \
@@ -414,7 +421,7 @@ $(ECO_DEF): $(ECO_RESULTS)/6_final.gds
 # The frozen design's own checks that the ECO can change, again on the ECO'd design: the routed-design check, the
 # clock trees with the updated kit, the grid's feed points, and the scan shift and reset from X on its netlist.
 ECO_CHECKS := check-kit check-kit-bad check-eco check-eco-bad check-routed-eco routed-clocks-eco feed-points-eco \
-  scan-shift-eco reset-x-eco handoff handoff-bad
+  scan-shift-eco reset-x-eco handoff-check handoff-bad
 .PHONY: check-routed-eco routed-clocks-eco feed-points-eco scan-shift-eco reset-x-eco
 
 check-routed-eco: $(ECO_DEF)
@@ -686,8 +693,36 @@ REV_B_VARS = VARIANT=rev_b FLOW_CONFIG=flow/config_rev_b.mk DESIGN_JSON=design_r
   SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP=$(KIT)/changes.txt EQUIV_DIR=$(REV_B)/eqcheck GATE_DIR=$(REV_B)/gate \
   ROUTED_CHECKS=$(REV_B)/routed FEED_POINTS=$(REV_B)/feed_points.toml HANDOFF_VARIANT=rev_b \
   HANDOFF_CONFIG=signoff/slc_rev_b.toml HANDOFF=$(REV_B)/handoff HANDOFF_WORK=$(REV_B)/handoff_work \
-  FROZEN_ODB=$(ECO_RESULTS)/6_final.odb \
+  FROZEN_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
   FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules"
 
 rev-b-%:
 	$(MAKE) $* $(REV_B_VARS)
+
+# Revision B's own check of cells and macros: no banned instance, every macro at release 1.0's origin and orientation,
+# and the clock ports where they were. The trees are built anew, so their roots are not compared. Each bad case is a
+# copy of revision B's DEF with one fault.
+REV_B_DEF := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/rev_b/6_final.def
+REV_B_CELL_FAULTS := banned_left macro_moved
+
+.PHONY: check-cells-rev-b check-cells-rev-b-bad
+check-cells-rev-b: $(ECO_DEF)
+	$(call check_eco,$(ECO_DEF),$(REV_B_DEF),--rebuilt-tree) > $(REV_B)/check_cells.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read " $(REV_B)/check_cells.log; exit $$status
+
+check-cells-rev-b-bad: $(ECO_DEF)
+	mkdir -p $(REV_B)/check_cells_bad
+	for fault in $(REV_B_CELL_FAULTS); do \
+	  python3 tests/cases/eco_bad.py $$fault $(REV_B_DEF) $(REV_B)/check_cells_bad/$$fault.def || exit 1; \
+	  ! $(call check_eco,$(ECO_DEF),$(REV_B)/check_cells_bad/$$fault.def,--rebuilt-tree) \
+	    > $(REV_B)/check_cells_bad/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/eco_bad.py --expect $$fault)" $(REV_B)/check_cells_bad/$$fault.log \
+	    || { tail -20 $(REV_B)/check_cells_bad/$$fault.log; exit 1; }; \
+	  echo "the cell check of revision B fails on $$fault, as it must"; \
+	done
+
+# Revision B's own checks, as on the ECO'd block, after its layout: the cell and macro check, the routed-design and
+# clock checks, the feed points, the scan shift and reset from X on its netlist, the bench from random starts on its
+# RTL, its routed timing at the sign-off's RC, and its hand-off views with their check and bad cases.
+REV_B_CHECKS := check-cells-rev-b check-cells-rev-b-bad rev-b-check-routed rev-b-routed-clocks rev-b-feed-points \
+  rev-b-scan-shift rev-b-reset-x random-starts-rev-b rev-b-routed-timing rev-b-handoff-check rev-b-handoff-bad

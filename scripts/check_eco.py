@@ -100,11 +100,15 @@ def tree_roots(block, clock):
     return roots
 
 
-def check_clocks(check, frozen, eco):
+def check_clocks(check, frozen, eco, rebuilt):
     for clock in CLOCKS:
         start = pin_shapes(frozen, clock)
         check.expect(start is not None and start == pin_shapes(eco, clock),
                      f"clocks: port {clock} is not where the frozen design has it")
+        if rebuilt:
+            check.expect(bool(tree_roots(eco, clock)), f"clocks: port {clock} drives no cell")
+            check.note(f"clocks: {clock} port unmoved, its tree built anew")
+            continue
         start_roots = tree_roots(frozen, clock)
         end_roots = tree_roots(eco, clock)
         check.expect(bool(start_roots), f"clocks: port {clock} drives no cell in the frozen design")
@@ -119,6 +123,7 @@ def main():
     parser.add_argument("--eco", required=True, help="routed DEF of the ECO")
     parser.add_argument("--banned", required=True, help="banned cells, one a line")
     parser.add_argument("--kit-lef", nargs=2, required=True, metavar=("TECH", "CELLS"), help="updated LEFs")
+    parser.add_argument("--rebuilt-tree", action="store_true", help="the clock trees are new, so only ports compare")
     args = parser.parse_args()
 
     check = Check()
@@ -142,7 +147,7 @@ def main():
         allowed = lef_macros(args.kit_lef[1]) | set(SRAM)
         check_masters(check, eco, allowed)
         check_macros(check, frozen, eco)
-        check_clocks(check, frozen, eco)
+        check_clocks(check, frozen, eco, args.rebuilt_tree)
         check.note(f"cells: {len(frozen.getInsts())} before, {len(eco.getInsts())} after, fill included")
     except Exception as error:
         check.failures.append(f"could not finish: {type(error).__name__}: {error}")
