@@ -334,6 +334,39 @@ signoff:
 	signoff run signoff/slc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
+# POWER SPLIT
+# The sign-off's per-instance power of the workload run, split by part and by unit with the clock gating traced in the
+# routed netlist, and the nets by toggle rate. Fill and antenna cells are found in the routed DEF beside the netlist.
+POWER_RUN ?= $(BUILD)/signoff/slc_eco
+POWER_NETLIST ?= $(ECO_RESULTS)/6_final.v
+POWER_DEF ?= $(POWER_NETLIST:.v=.def)
+POWER_SPLIT ?= $(BUILD)/power/slc_eco.rst
+POWER_LABEL ?= sign-off run $(notdir $(POWER_RUN))
+POWER_TABLE := $(POWER_RUN)/power/instances.tsv
+POWER_ACTIVITY := $(POWER_RUN)/activity/activity.tcl
+power_split = python3 scripts/power_split.py $(1) $(2) $(3) $(POWER_DEF) --clock clk=8.55 --clock hclk=20
+
+.PHONY: power-split power-split-bad
+power-split:
+	mkdir -p $(dir $(POWER_SPLIT)) $(BUILD)/power
+	$(call power_split,$(POWER_TABLE),$(POWER_ACTIVITY),$(POWER_NETLIST)) --label "$(POWER_LABEL)" \
+	  --out $(POWER_SPLIT) > $(BUILD)/power/power_split.log; status=$$?; tail -1 $(BUILD)/power/power_split.log; \
+	  exit $$status
+
+# Each bad case changes one input, and must fail with the line that tests/cases/power_bad.py expects.
+POWER_BAD := $(BUILD)/power_bad
+POWER_FAULTS := table_extra clock_cut activity_missing
+power-split-bad:
+	for fault in $(POWER_FAULTS); do \
+	  python3 tests/cases/power_bad.py $$fault $(POWER_TABLE) $(POWER_ACTIVITY) $(POWER_NETLIST) $(POWER_BAD)/$$fault \
+	    || exit 1; \
+	  ! $(call power_split,$(POWER_BAD)/$$fault/instances.tsv,$(POWER_BAD)/$$fault/activity.tcl,$(POWER_BAD)/$$fault/netlist.v) \
+	    > $(POWER_BAD)/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/power_bad.py --expect $$fault)" $(POWER_BAD)/$$fault.log \
+	    || { tail -5 $(POWER_BAD)/$$fault.log; exit 1; }; \
+	  echo "the power split fails on $$fault, as it must"; \
+	done
+
 # KIT UPDATE ECO
 # The frozen routed database takes the kit update: its banned cells are replaced at their causes, the touched nets
 # are routed again, and the result goes through the flow's final report and GDS merge with the updated views.
