@@ -95,3 +95,7 @@ drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png th
 ``make runs/routed_eco.png``. signoff.csv holds the figures of route-5 (slc) and eco-3 (slc_eco), written by the
 sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
+
+power-1.0.rst splits the power of the release 1.0 run's ECO'd block by part, by unit and by toggle rate. It is written
+by ``make power-split`` (scripts/power_split.py) from that run's sign-off power table and activity and the routed
+netlist, and the same split serves every routed run of revision B.
