@@ -124,8 +124,10 @@ runs/routed_eco.png: eco-picture
 # CHECKS
 equiv: placed equivalence
 
+SIGNOFF_CONFIG ?= signoff/slc.toml
 early: placed
-	signoff run signoff/slc.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/slc.early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) \
+	  --out $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).early
 
 check-floorplan: placed
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_CONFIG) $(NETLIST)
@@ -144,9 +146,9 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
 # The CI flow: the kit update's check, synthesis, the layout through placement, then the checks on its results, in
-# this order.
+# this order; then the same through placement for revision B on the updated kit.
 CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad \
-  check-supplies-bad
+  check-supplies-bad rev-b-synth rev-b-placed rev-b-equivalence rev-b-early rev-b-check-floorplan
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
@@ -155,6 +157,7 @@ ci-flow:
 .PHONY: ci ci-function
 ci-function:
 	signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/slc.ci
+	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
 	$(MAKE) random-starts
 	$(MAKE) random-starts-bad
 
@@ -723,6 +726,7 @@ $(REV_B_RTL_DIR)/%.sv: rtl/%.sv $$(wildcard rev_b/$$*.patch)
 # settings of flow/config_rev_b.mk. Any step of the frozen design runs for revision B as rev-b-STEP (rev-b-synth,
 # rev-b-placed, rev-b-final, rev-b-check-routed and so on), each in folders of its own.
 REV_B_VARS = VARIANT=rev_b FLOW_CONFIG=flow/config_rev_b.mk DESIGN_JSON=design_rev_b.json SYNTH_DIR=$(REV_B)/synth \
+  SIGNOFF_CONFIG=signoff/slc_rev_b.toml \
   SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP=$(KIT)/changes.txt EQUIV_DIR=$(REV_B)/eqcheck GATE_DIR=$(REV_B)/gate \
   ROUTED_CHECKS=$(REV_B)/routed FEED_POINTS=$(REV_B)/feed_points.toml HANDOFF_VARIANT=rev_b \
   HANDOFF_CONFIG=signoff/slc_rev_b.toml HANDOFF=$(REV_B)/handoff HANDOFF_WORK=$(REV_B)/handoff_work \

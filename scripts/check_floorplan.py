@@ -51,6 +51,11 @@ def read_settings(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            # A variant's settings include the base settings from the same folder, then change some of them.
+            included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
