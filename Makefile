@@ -383,6 +383,55 @@ power-split-bad:
 	  echo "the power split fails on $$fault, as it must"; \
 	done
 
+# REVISION B TABLE
+# Release 1.0's ECO'd block against revision B, from each run's sign-off report, power split and clock reports.
+# make rev-b-table-record copies the table to runs/ once it comes from the runs that are recorded.
+TABLE_RELEASE_RUN ?= $(BUILD)/signoff/slc_eco
+TABLE_RELEASE_NAME ?= $(notdir $(TABLE_RELEASE_RUN))
+TABLE_RELEASE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+TABLE_RELEASE_CLOCKS ?= $(BUILD)/routed_eco
+TABLE_REV_B_RUN ?= $(BUILD)/signoff/slc_rev_b
+TABLE_REV_B_NAME ?= $(notdir $(TABLE_REV_B_RUN))
+TABLE_REV_B_NETLIST ?= $(REV_B_DEF:.def=.v)
+TABLE_REV_B_CLOCKS ?= $(REV_B)/routed
+REV_B_TABLE ?= $(REV_B)/rev_b_table.rst
+TABLE_WORK = $(REV_B)/table
+# $(call table_split,sign-off folder,routed netlist,rows to write)
+table_split = rm -f $(3); python3 scripts/power_split.py $(1)/power/instances.tsv $(1)/activity/activity.tcl $(2) \
+  $(2:.v=.def) --clock clk=8.55 --clock hclk=20 --tsv $(3) > $(3:.tsv=.log); status=$$?; tail -1 $(3:.tsv=.log); \
+  test $$status = 0
+# $(call rev_b_table,revision B's report.json,power split rows,clock report folder,table to write)
+rev_b_table = python3 scripts/rev_b_table.py \
+  --release $(TABLE_RELEASE_NAME) $(TABLE_RELEASE_RUN)/report.json $(TABLE_WORK)/release.tsv $(TABLE_RELEASE_CLOCKS) \
+  --rev-b $(TABLE_REV_B_NAME) $(1) $(2) $(3) --out $(4)
+
+.PHONY: rev-b-table-splits rev-b-table rev-b-table-bad rev-b-table-record
+rev-b-table-splits:
+	mkdir -p $(TABLE_WORK)
+	$(call table_split,$(TABLE_RELEASE_RUN),$(TABLE_RELEASE_NETLIST),$(TABLE_WORK)/release.tsv)
+	$(call table_split,$(TABLE_REV_B_RUN),$(TABLE_REV_B_NETLIST),$(TABLE_WORK)/rev_b.tsv)
+
+rev-b-table: rev-b-table-splits
+	mkdir -p $(dir $(REV_B_TABLE))
+	$(call rev_b_table,$(TABLE_REV_B_RUN)/report.json,$(TABLE_WORK)/rev_b.tsv,$(TABLE_REV_B_CLOCKS),$(REV_B_TABLE))
+
+rev-b-table-record: rev-b-table
+	cp $(REV_B_TABLE) runs/rev_b_table.rst
+
+# Each bad case changes one of revision B's inputs, and must fail with the line that tests/cases/rev_b_table_bad.py
+# expects.
+TABLE_FAULTS := figure_missing split_part_missing clock_line_missing
+rev-b-table-bad: rev-b-table-splits
+	for fault in $(TABLE_FAULTS); do \
+	  python3 tests/cases/rev_b_table_bad.py $$fault $(TABLE_REV_B_RUN)/report.json $(TABLE_WORK)/rev_b.tsv \
+	    $(TABLE_REV_B_CLOCKS) $(TABLE_WORK)/bad/$$fault || exit 1; \
+	  ! $(call rev_b_table,$(TABLE_WORK)/bad/$$fault/report.json,$(TABLE_WORK)/bad/$$fault/split.tsv,$(TABLE_WORK)/bad/$$fault,$(TABLE_WORK)/bad/$$fault/table.rst) \
+	    > $(TABLE_WORK)/bad/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/rev_b_table_bad.py --expect $$fault)" $(TABLE_WORK)/bad/$$fault.log \
+	    || { tail -5 $(TABLE_WORK)/bad/$$fault.log; exit 1; }; \
+	  echo "the revision B table fails on $$fault, as it must"; \
+	done
+
 # KIT UPDATE ECO
 # The frozen routed database takes the kit update: its banned cells are replaced at their causes, the touched nets
 # are routed again, and the result goes through the flow's final report and GDS merge with the updated views.
