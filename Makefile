@@ -348,6 +348,8 @@ signoff:
 	  else echo "FAIL $$step, see $(BUILD)/$$step.log"; status=1; fi; \
 	done; \
 	signoff run signoff/slc_rev_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	if $(MAKE) rev-b-table > $(BUILD)/rev-b-table.log 2>&1; then echo "PASS rev-b-table"; \
+	else echo "FAIL rev-b-table, see $(BUILD)/rev-b-table.log"; status=1; fi; \
 	exit $$status
 
 # POWER SPLIT
