@@ -505,7 +505,8 @@ FROZEN_ODB ?= $(ORFS_RESULTS)/6_final.odb
 SLACK_CORNERS := slow fast
 slack_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SLACK_CORNERS),$(1)_$(mode)_$(corner).tsv))
 SLACK_TABLES := $(addprefix $(HANDOFF_WORK)/slack/,$(call slack_names,constraints) $(call slack_names,handoff))
-HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast abstract_pin sdc_source shift_arc sdc_budget
+HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast abstract_pin sdc_source shift_arc sdc_budget sdc_offset \
+  slack_reference
 
 # A change of database or kit on the command line builds every view again. Other targets leave the record alone.
 HANDOFF_SETTINGS := $(HANDOFF_WORK)/settings.txt
@@ -592,7 +593,8 @@ $(SHIFT_MODELS): $(HANDOFF)/slc_shift_%.lib: $(HANDOFF)/slc_%.spef $(HANDOFF_WOR
 
 # SLACK OF THE HAND-OFF SDC
 # Each mode on the hand-off netlist and SPEF, once with the signed-off SDC and the helper and once with the hand-off
-# SDC alone, at slow and at fast. The check compares the tables. A table's name holds its mode and corner.
+# SDC alone, at slow and at fast. Each table ends with the reference pin of each clock and its arrivals, and the check
+# compares the tables after the shift that the pins give. A table's name holds its mode and corner.
 slack_mode = $(firstword $(subst _, ,$(1)))
 slack_corner = $(lastword $(subst _, ,$(1)))
 

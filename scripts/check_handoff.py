@@ -1,5 +1,6 @@
 import argparse
 import bisect
+import math
 import os
 import re
 import sys
@@ -20,10 +21,13 @@ FABRIC_CHAIN = 8  # chain 8 shifts on hclk, the others on clk
 HELD = {"func": {"test_mode": "0", "scan_en": "0"}, "shift": {"test_mode": "1", "scan_en": "1"}}
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
               "set_disable_timing", "set_clock_groups")
-# At slow the hand-off SDC names the register that the helper chose there, so the slacks must agree. Sign-off picks
-# its register again at fast, another one near the mean, and the two may differ there by their arrivals (6.7 ps on
-# the ECO'd block). 10 ps is a fifth of the hold uncertainty.
-SLACK_TOLERANCE_NS = {"slow": 0.001, "fast": 0.010}
+SLACK_CORNERS = ["slow", "fast"]
+SLACK_TOLERANCE_NS = 0.001
+# A port delay counts from its reference pin's clock arrival, the late one for -max and the early one for -min. A
+# later reference launches an input later and captures an output later, so an input loses setup and gains hold slack
+# by the difference of the arrivals, and an output the other way round.
+ARRIVAL = {"max": 2, "min": 1}
+SIGN = {("input", "max"): -1, ("input", "min"): 1, ("output", "max"): 1, ("output", "min"): -1}
 
 
 class Check:
@@ -589,36 +593,131 @@ def check_sdc(check, mode, signed_path, path):
 
 def read_slack(path):
     table = {}
+    references = {}
     with open(path) as text:
         for line in text:
+            words = line.split()
+            if words and words[0] == "reference":
+                try:
+                    _, clock, pin, early, late = words
+                    early, late = float(early), float(late)
+                except ValueError:
+                    early = late = math.nan
+                if not (math.isfinite(early) and math.isfinite(late)):
+                    raise ValueError(f"{path}: reference line not understood: {line.strip()}")
+                if clock in references:
+                    raise ValueError(f"{path}: {clock} has two reference pins, {references[clock][0]} and {pin}")
+                references[clock] = (pin, early, late)
+                continue
             found = re.match(r"^\{?([^{}\s]+)\}?\s+(\S+)\s+(\S+)$", line.strip())
             if found is None:
                 raise ValueError(f"{path}: line not understood: {line.strip()}")
             table[found.group(1)] = (float(found.group(2)), float(found.group(3)))
     if "design" not in table:
         raise ValueError(f"{path}: no design slack")
-    return table
+    if not references:
+        raise ValueError(f"{path}: no reference line")
+    return table, references
 
 
-def compare_slack(check, mode, corner, signed_path, path):
-    signed = read_slack(signed_path)
-    handoff = read_slack(path)
-    tolerance = SLACK_TOLERANCE_NS[corner]
+def matching_ports(words, names, label):
+    ports = []
+    for word in words.split():
+        pattern = "".join(".*" if letter == "*" else "." if letter == "?" else re.escape(letter) for letter in word)
+        found = [name for name in names if re.fullmatch(pattern, name)]
+        if not found:
+            raise ValueError(f"{label}: get_ports {word} matches no port")
+        ports += found
+    return ports
+
+
+# Each port's delays as (direction, clock, side) from the hand-off SDC, and the ports that clocks are created on.
+def port_delays(path, names):
+    label = os.path.basename(path)
+    with open(path) as text:
+        commands = sdc_commands(text.read())
+    port_list = r"\[get_ports (\{[^{}]*\}|[^\s{}\[\]]+)\]"
+    groups_found = {}
+    delays = {}
+    sources = set()
+    for number, _, command in commands:
+        found = re.fullmatch(r"set (\w+) " + port_list, command)
+        if found:
+            groups_found[found.group(1)] = matching_ports(found.group(2).strip("{}"), names, label)
+            continue
+        if command.startswith("create_clock "):
+            found = re.search(port_list + "$", command)
+            if found:
+                sources.update(matching_ports(found.group(1).strip("{}"), names, label))
+            continue
+        if not re.match(r"set_(input|output)_delay\s", command):
+            continue
+        found = re.fullmatch(r"set_(input|output)_delay -clock (\w+) -reference_pin \$\w+ -(max|min) [-\d.]+ "
+                             r"(?:-add_delay )?(?:\$(\w+)|" + port_list + ")", command)
+        if found is None:
+            raise ValueError(f"{label}: the port delay at line {number} is not understood")
+        direction, clock, side, group, words = found.groups()
+        if group is not None and group not in groups_found:
+            raise ValueError(f"{label}: line {number} times ${group}, which is no port group")
+        for port in groups_found[group] if group is not None else matching_ports(words.strip("{}"), names, label):
+            delays.setdefault(port, set()).add((direction, clock, side))
+    return delays, sources
+
+
+def compare_slack(check, mode, corner, sdc_path, signed_path, path):
+    signed, signed_references = read_slack(signed_path)
+    handoff, references = read_slack(path)
     check.expect(set(signed) == set(handoff), f"{mode} at {corner}: the slack tables name different ports")
+    delays, sources = port_delays(sdc_path, [name for name in signed if name != "design"])
+    clocks = {clock for kinds in delays.values() for _, clock, _ in kinds}
+    check.expect(sorted(signed_references) == sorted(references),
+                 f"{mode} at {corner}: reference pins of {', '.join(sorted(signed_references))} with the signed-off "
+                 f"SDC, of {', '.join(sorted(references))} with the hand-off SDC")
+    known = sorted(set(signed_references) & set(references))
+    for clock in sorted(clocks - set(known)):
+        check.expect(False, f"{mode} at {corner}: the port delays of {clock} have no reference pin in both tables")
+    for clock in known:
+        helper, named = signed_references[clock], references[clock]
+        # At slow the hand-off SDC names the helper's own choice, so only a fast session may count from another pin.
+        if corner == "slow":
+            check.expect(helper[0] == named[0], f"{mode} at slow: the hand-off SDC counts {clock} from {named[0]}, "
+                                                f"the helper chose {helper[0]}")
+        print(f"{mode} at {corner}: {clock} counts from {helper[0]} at {helper[1]:.4f}/{helper[2]:.4f} ns "
+              f"(early/late) with the helper, from {named[0]} at {named[1]:.4f}/{named[2]:.4f} ns with the hand-off "
+              f"SDC, {(named[1] - helper[1]) * 1000:+.2f}/{(named[2] - helper[2]) * 1000:+.2f} ps")
+
+    def shift(direction, clock, side):
+        if clock not in known:
+            return 0.0
+        index, sign = ARRIVAL[side], SIGN[(direction, side)]
+        return sign * references[clock][index] - sign * signed_references[clock][index]
+
+    # The design's worst slack and a clock port's slack come from a port path or from one inside the block, so each
+    # may move by any shift of its kind or by none.
+    every = {side: [shift(*kind) for kinds in delays.values() for kind in kinds if kind[2] == side] + [0.0]
+             for side in ARRIVAL}
     largest = (0.0, "")
     for name in sorted(set(signed) & set(handoff), key=natural):
-        for index, kind in ((0, "setup"), (1, "hold")):
+        for index, kind, side in ((0, "setup", "max"), (1, "hold", "min")):
+            if name == "design" or name in sources:
+                shifts = every[side]
+            else:
+                shifts = [shift(*delay) for delay in delays.get(name, ()) if delay[2] == side] or [0.0]
             one, other = handoff[name][index], signed[name][index]
-            check.expect(one == other or abs(one - other) <= tolerance,
+            low, high = other + min(shifts), other + max(shifts)
+            left = 0.0 if one == other else max(low - one, one - high, 0.0)
+            expected = f"{min(shifts) * 1000:+.2f} ps" if len(set(shifts)) == 1 else \
+                f"{min(shifts) * 1000:+.2f} to {max(shifts) * 1000:+.2f} ps"
+            check.expect(left <= SLACK_TOLERANCE_NS,
                          f"{mode} at {corner}: {name} {kind} slack {one:+.4f} ns with the hand-off SDC, "
-                         f"{other:+.4f} ns with the signed-off one")
-            if one != other and abs(one - other) > largest[0]:
-                largest = (abs(one - other), f" ({name} {kind})")
+                         f"{other:+.4f} ns with the signed-off one, where the reference pins explain {expected}")
+            if left > largest[0]:
+                largest = (left, f" ({name} {kind})")
     setup, hold = signed["design"]
     print(f"{mode} at {corner}: worst setup {setup:+.4f} ns and hold {hold:+.4f} ns with the signed-off SDC, "
           f"{handoff['design'][0]:+.4f} and {handoff['design'][1]:+.4f} ns with the hand-off SDC, "
-          f"{len(signed) - 1} ports compared, largest difference {largest[0] * 1000:.2f} ps{largest[1]} "
-          f"against {tolerance * 1000:.0f} ps allowed")
+          f"{len(signed) - 1} ports compared, largest difference after the shift {largest[0] * 1000:.3f} ps"
+          f"{largest[1]} against {SLACK_TOLERANCE_NS * 1000:.0f} ps allowed")
 
 
 def pairs(entries):
@@ -705,15 +804,15 @@ def main():
     run(compare_abstracts, arguments.lef, arguments.frozen_lef)
     sdcs = pairs(arguments.sdc)
     tables = pairs(arguments.slack)
-    sessions = [f"{mode}_{corner}" for mode in HELD for corner in SLACK_TOLERANCE_NS]
+    sessions = [f"{mode}_{corner}" for mode in HELD for corner in SLACK_CORNERS]
     check.expect(sorted(sdcs) == sorted(HELD), f"SDCs of {sorted(sdcs)}, not of {sorted(HELD)}")
     check.expect(sorted(tables) == sorted(sessions), f"slack tables of {sorted(tables)}, not of {sorted(sessions)}")
     for mode in sorted(HELD):
         if mode in sdcs:
             run(check_sdc, mode, *sdcs[mode])
-        for corner in SLACK_TOLERANCE_NS:
-            if f"{mode}_{corner}" in tables:
-                run(compare_slack, mode, corner, *tables[f"{mode}_{corner}"])
+        for corner in SLACK_CORNERS:
+            if f"{mode}_{corner}" in tables and mode in sdcs:
+                run(compare_slack, mode, corner, sdcs[mode][1], *tables[f"{mode}_{corner}"])
 
     for failure in check.failures:
         print(f"FAIL {failure}")

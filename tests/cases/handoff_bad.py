@@ -17,9 +17,13 @@ FAULTS = {
                   "FAIL slc_shift_fast.lib: scan_in[3] has no setup arc against clk"),
     "sdc_budget": ("the functional SDC with the output budget of cfg_irq at 4.5 ns in place of 4.3 ns",
                    "FAIL func at slow: cfg_irq setup slack"),
+    "sdc_offset": ("the functional SDC with the input budget of the memory group 4 ps short, at 3.396 ns, which no "
+                   "reference pin explains", "FAIL func at fast: mem_fill_valid setup slack"),
+    "slack_reference": ("the fast functional slack table of the signed-off SDC without its reference pins",
+                        "constraints_func_fast.tsv: no reference line"),
 }
 # Faults that change an SDC, whose mode must be timed again.
-RETIME = {"sdc_budget": ["func"]}
+RETIME = {"sdc_budget": ["func"], "sdc_offset": ["func"]}
 VIEWS = ["slc.v", "slc.lef", "slc_slow.lib", "slc_typ.lib", "slc_fast.lib", "slc_shift_slow.lib", "slc_shift_fast.lib",
          "slc_func.sdc", "slc_shift.sdc"]
 TABLES = [f"{kind}_{mode}_{corner}.tsv" for kind in ("constraints", "handoff") for mode in ("func", "shift")
@@ -138,9 +142,19 @@ def main():
                                                       "# PORT BUDGETS\nsource /opt/signoff/sdc.tcl\n")
     elif fault == "shift_arc":
         name, changed = "slc_shift_fast.lib", drop_liberty_arcs(read("slc_shift_fast.lib"), "scan_in[3]")
-    else:
+    elif fault == "sdc_budget":
         name = "slc_func.sdc"
         changed = replace_once(read(name), "-max 4.3 [get_ports cfg_irq]", "-max 4.5 [get_ports cfg_irq]")
+    elif fault == "sdc_offset":
+        name = "slc_func.sdc"
+        changed = replace_once(read(name), "-max 3.4 $mem_inputs", "-max 3.396 $mem_inputs")
+    else:
+        name = "constraints_func_fast.tsv"
+        lines = read(name).splitlines(keepends=True)
+        kept = [line for line in lines if not line.startswith("reference ")]
+        if len(kept) == len(lines):
+            raise ValueError(f"{name} has no reference line")
+        changed = "".join(kept)
     with open(os.path.join(target, name), "w") as out:
         out.write(changed)
     print(f"{fault}: {FAULTS[fault][0]}, in {target}")
