@@ -312,7 +312,7 @@ The budgets count from these pins in both modes. The build prints the pins it ch
      - ``u_cfg.u_regs.window_enable[3]$_DFFE_PN0P_/CLK``
      - ``u_cfg.u_regs.g_window[2].held_base[17]$_DFF_PN0_/CLK``
 
-Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so the port slacks at fast with the hand-off SDC differ from those with the helper by up to 1.56 ps on the frozen design and 6.61 ps on the ECO'd block (the setup of mem_fill_data[33], run eco-3), and the hand-off check allows 10 ps there. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
+Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so there its budgets count from another clock arrival than those of the hand-off SDC, and every port's slack moves by the difference (see Check below). On the ECO'd block the hand-off SDC's clk pin arrives 6.60 ps later at fast than the helper's, which moves the setup slack of every clk input by -6.60 ps. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
 
 Shift mode
 ~~~~~~~~~~
@@ -358,9 +358,65 @@ The check (scripts/check_handoff.py) reads the database's DEF and the sign-off c
 - Each functional model has setup and hold arcs against clk on every s_axi\_ input that the design reads (the six unread address bits are left out), a clk arc on every s_axi\_ output (the two constant response bits are left out), and a setup arc on rst_n. Every clock-to-output arc is shorter at fast than at typical, and at typical than at slow, both late and early. A fast model that carries the slow corner's clock-to-output, as OpenROAD writes it with several corners loaded, fails there.
 - Each shift model has setup and hold arcs on every scan input and a clock-to-output arc on every scan output, against the chain's clock, and no arc on rst_n or hresetn. Every scan output is faster at fast than at slow.
 - Both SDCs are present and source nothing, every port delay names its clock and a reference pin, scan_en and test_mode are held as in the mode, and every exception has a comment above it and stands in the signed-off SDC.
-- Each mode is timed on slc.v and the SPEF twice, once with the signed-off SDC and the helper and once with the hand-off SDC in a plain openroad session. The worst setup and hold slack, and the setup and hold slack through every port, must agree within 1 ps at slow and within 10 ps at fast.
+- Each mode is timed on slc.v and the SPEF at slow and at fast, once with the signed-off SDC and the helper and once with the hand-off SDC in a plain openroad session. Every session gives the design's worst setup and hold slack, the setup and hold slack through every port, and the reference pin of each clock with its early and late clock arrival. The rules for comparing the two sessions are given below.
 
-``make handoff-bad`` gives the check seven copies of the views with one fault each, and each must fail: the LEF without the pin s_axi_arvalid, the fast model without the pin s_axi_rvalid, the slow model's arcs under the fast model's corner, the abstract with s_axi_arvalid moved by 0.42 um, the shift SDC with the helper sourced again, the fast shift model without the arcs of scan_in[3], and the functional SDC with cfg_irq's output budget at 4.5 ns in place of 4.3 ns (timed again). All seven failed as they must.
+A port delay counts from the late arrival of its reference pin for ``-max`` and from the early one for ``-min``. When the hand-off SDC's pin arrives later than the helper's, an input loses setup slack by the difference of the late arrivals and gains hold slack by the difference of the early ones, and an output gains setup slack and loses hold slack by the same amounts. Each port's clock and direction are taken from the hand-off SDC. The check applies these rules:
+
+- After that shift, the setup and hold slack of every port must agree within 1 ps at both corners.
+- test_mode and scan_en have delays on both clocks, so their slack may move by the shift of either clock.
+- The design's worst slack and the slack of the clock ports come from whichever path is worst, which can be a port path of either clock or a path inside the block. They must lie between the smallest and the largest shift, zero included.
+- At slow both sessions must count from the same pins, because the hand-off SDC names the helper's choice there.
+- A slack table without reference pins, or with a reference line that cannot be read, fails the check.
+
+The check prints the pins and their arrivals for each mode and corner. The figures below come from the check on release 1.0's ECO'd views (which repeat run eco-3) and on revision B's views from its routed layout. Both modes give the same pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ECO'd block
+     - revision B
+   * - clk pin of the hand-off SDC (the helper's at slow)
+     - ``u_queue.g_entry[11].stored_data[85]$_DFF_P_/CLK``
+     - ``u_bank.u_data1.read_data[56]$_DFF_P_/CLK``
+   * - clk pin of the helper at fast
+     - ``u_cfg.u_core.snapshot_logged[15]$_DFF_PN0_/CLK``
+     - ``u_arb.second_side$_DFFE_PP_/CLK``
+   * - clk, hand-off pin against the helper's at fast, early / late (ps)
+     - +5.97 / +6.60
+     - +10.34 / +11.43
+   * - hclk pin of the hand-off SDC (the helper's at slow)
+     - ``u_cfg.u_regs.window_enable[3]$_DFFE_PN0P_/CLK``
+     - ``u_cfg.u_regs.g_window[3].held_base[6]$_DFF_PN0_/CLK``
+   * - hclk pin of the helper at fast
+     - ``u_cfg.u_regs.g_window[3].held_base[18]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.g_window[2].held_base[8]$_DFF_PN0_/CLK``
+   * - hclk, hand-off pin against the helper's at fast, early / late (ps)
+     - -3.27 / -3.61
+     - +1.17 / +1.30
+   * - largest difference left after the shift at fast, func / shift (ps)
+     - 0.002 / 0.004
+     - 0.002 / 0.002
+   * - largest difference at slow, func / shift (ps)
+     - 0 / 0
+     - 0 / 0
+
+The differences left are the rounding of the tables, which give times to 1 fs. Without the shift, the setup slacks of revision B's clk ports differ by 11.43 ps at fast.
+
+``make handoff-bad`` gives the check nine copies of the views with one fault each, and each must fail:
+
+- the LEF without the pin s_axi_arvalid
+- the fast model without the pin s_axi_rvalid
+- the slow model's arcs under the fast model's corner
+- the abstract with s_axi_arvalid moved by 0.42 um
+- the shift SDC with the helper sourced again
+- the fast shift model without the arcs of scan_in[3]
+- the functional SDC with cfg_irq's output budget at 4.5 ns in place of 4.3 ns (timed again)
+- the functional SDC with the memory group's input budget at 3.396 ns in place of 3.4 ns (timed again), a 4 ps shift that no reference pin explains
+- the signed-off fast functional slack table without its reference lines
+
+All nine failed as they must, on the ECO'd views and on revision B's. On the ECO'd block the 4 ps case leaves mem_fill_valid's setup slack at fast only 2.6 ps from the signed-off figure, because the reference pins move it by -6.60 ps.
 
 The figures below were read from the ECO'd views of run eco-3 and from the lines that the hand-off check printed on them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
 
