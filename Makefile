@@ -769,11 +769,14 @@ REV_B_RTL := $(patsubst rtl/%,$(REV_B_RTL_DIR)/%,$(wildcard rtl/*.sv))
 .PHONY: rev-b-rtl
 rev-b-rtl: $(REV_B_RTL)
 
-# A patch that is added or changed remakes its file.
+# A patch that is added or changed remakes its file. patch writes to its standard output, because it refuses an
+# output path through a symbolic link, and build/ is one.
 .SECONDEXPANSION:
 $(REV_B_RTL_DIR)/%.sv: rtl/%.sv $$(wildcard rev_b/$$*.patch)
 	mkdir -p $(REV_B_RTL_DIR)
-	if [ -f rev_b/$*.patch ]; then patch --quiet --output=$@ $< rev_b/$*.patch; else cp $< $@; fi
+	if [ -f rev_b/$*.patch ]; then patch --quiet --reject-file=- --output=- $< rev_b/$*.patch > $@.new; \
+	  else cp $< $@.new; fi
+	mv $@.new $@
 
 # Revision B's synthesis and layout are release 1.0's steps on the updated kit, with revision B's RTL and the flow
 # settings of flow/config_rev_b.mk. Any step of the frozen design runs for revision B as rev-b-STEP (rev-b-synth,
