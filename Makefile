@@ -819,3 +819,29 @@ check-cells-rev-b-bad: $(ECO_DEF)
 # RTL, its routed timing at the sign-off's RC, and its hand-off views with their check and bad cases.
 REV_B_CHECKS := check-cells-rev-b check-cells-rev-b-bad rev-b-check-routed rev-b-routed-clocks rev-b-feed-points \
   rev-b-scan-shift rev-b-reset-x random-starts-rev-b rev-b-routed-timing rev-b-handoff-check rev-b-handoff-bad
+
+# Revision B's bench from the same random starts, on build/rev_b/rtl. The bad case is the revision B copy of the
+# return buffer with the reset of its R valid register taken out.
+REV_B_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_rev_b.json'))['files']))")
+
+.PHONY: random-starts-rev-b random-starts-bad-rev-b ci-function-rev-b
+
+random-starts-rev-b: rev-b-rtl
+	$(random_starts) --design design_rev_b.json --out $(RANDOM_DIR)/rev_b_good
+
+random-starts-bad-rev-b: rev-b-rtl
+	mkdir -p $(RANDOM_DIR)/rev_b_bad
+	python3 tests/cases/unreset_rvalid.py $(REV_B_RTL_DIR)/slc_rbuf.sv $(RANDOM_DIR)/rev_b_bad/slc_rbuf.sv
+	! $(random_starts) --design design_rev_b.json --out $(RANDOM_DIR)/rev_b_bad \
+	  --rtl $(subst $(REV_B_RTL_DIR)/slc_rbuf.sv,$(RANDOM_DIR)/rev_b_bad/slc_rbuf.sv,$(REV_B_FILES)) \
+	  > $(RANDOM_DIR)/rev_b_bad/check.log 2>&1
+	grep -q "RANDOM STARTS FAIL" $(RANDOM_DIR)/rev_b_bad/check.log
+	@echo "the random-start bench of revision B fails on an R valid register without reset, as it must"
+
+# Revision B's function checks, as ci-function runs them for release 1.0, on the patched copy.
+ci-function-rev-b:
+	$(MAKE) rev-b-rtl
+	signoff run signoff/slc_rev_b.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/slc_rev_b.ci
+	$(MAKE) random-starts-rev-b
+	$(MAKE) random-starts-bad-rev-b
