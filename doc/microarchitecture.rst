@@ -351,3 +351,222 @@ Decisions
 - The fill request waits until the writeback's data have been taken, not only its request. This costs a few cycles on a dirty miss and keeps one line buffer.
 - A read miss forwards its beats after both fill beats are in, so that a fill error on either beat marks both with SLVERR.
 - Preload abort and sweep steps end at a step boundary; an aborted preload reports win_done_fail low.
+
+Revision B clock gates
+----------------------
+
+Revision B adds clock gates to the register groups of the core that hold their value on most cycles. In release 1.0's ECO'd block the 1,700 flip-flops on clk that no gate covers drew 7.72 of 15.20 mW (*Power split: release 1.0 run, ECO'd block*, an estimate at typical on the workload), and most of them reload the value they hold. rtl/ stays release 1.0's RTL, and each unit's change is a patch in rev_b/ that ``make rev-b-rtl`` applies to a copy in build/rev_b/rtl.
+
+Every new gate is an slc_clock_gate with scan_en on its test enable, as the gates of release 1.0 are. The front end, the miss unit, the slot arbiter and the R return buffer had no scan_en port, so the top now connects one to each. No register changes its name, its stage or its reset value, and no cycle count changes. Valid bits, state registers, counters, credit and hazard registers and synchronizers stay on the plain clock.
+
+A gate's enable is the condition under which release 1.0 loads the group. It is never the valid bit of the stage being loaded, because that bit rises at the same edge as the load, and a gate on it would leave the previous request in the stage. The window classification is in no enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 20 24 20 25
+
+   * - unit
+     - gate
+     - registers (flops)
+     - enable
+     - why it is the load condition
+   * - R return buffer
+     - ``g_queue[q].g_entry[e].u_gate``, six
+     - ``store[q][e]`` (70 each, 420)
+     - ``in_valid``, ``in_locked`` of queue q and ``write_pointer[q] == e``
+     - the entry at the write pointer takes every arriving beat of its queue
+   * - R return buffer
+     - ``u_data_gate``
+     - ``s_axi_rdata`` (64)
+     - ``load & next_valid``
+     - the R register is free or taken and has a beat to load
+   * - front end
+     - ``u_locked_gate``
+     - ``locked_pointer``, ``locked_remaining``, ``locked_id``, ``locked_window`` (20)
+     - ``(s_axi_arvalid & locked_into_main) | spare_promote | locked_advance``
+     - a new AR, the spare's burst, or the next beat (AR stage, see below)
+   * - front end
+     - ``u_spare_gate``
+     - ``spare_pointer``, ``spare_remaining``, ``spare_id``, ``spare_window`` (20)
+     - ``s_axi_arvalid & locked_into_spare``
+     - a new AR while the main register is busy (AR stage)
+   * - front end
+     - ``u_read_gate``
+     - ``read_pointer``, ``read_remaining``, ``read_id``, ``read_unsupported``, ``read_length`` (47)
+     - ``ar_accept | read_push``
+     - a new AR, or a line request pushed to the queue (AR stage)
+   * - front end
+     - ``u_aw_stage_gate``
+     - ``aw_stage_pointer``, ``aw_stage_length``, ``aw_stage_id``, ``aw_stage_unsupported`` (42)
+     - ``aw_accept``
+     - a new AW (AW stage)
+   * - front end
+     - ``u_write_gate``
+     - ``write_pointer``, ``write_remaining``, ``write_id``, ``write_unsupported`` (43)
+     - ``aw_take | w_accept``
+     - the burst is taken from the AW stage, or a W beat is accepted
+   * - front end
+     - ``u_line_gate``
+     - ``line_address``, ``line_id``, ``line_last``, ``line_unsupported`` (34)
+     - ``w_accept``
+     - an accepted W beat (W stage)
+   * - front end
+     - ``g_slot[s].u_gate``, two
+     - ``line_data[s]``, ``line_strobe[s]`` (72 each, 144)
+     - ``w_accept & ~write_unsupported`` and ``write_pointer[0] == s``
+     - an accepted W beat of a supported write at slot s (W stage)
+   * - tag pipeline
+     - ``u_read_gate``
+     - ``read_index``, ``read_line``, ``read_write``, ``read_unsupported`` (34)
+     - ``issue_read``
+     - the lookup that reads the tags, also when it is killed
+   * - tag pipeline
+     - ``u_compare_gate``
+     - ``compare_index``, ``compare_line``, ``compare_write``, ``compare_unsupported`` (34)
+     - ``read_valid``
+     - the read stage holds a request, so it moves on (not ``compare_valid``)
+   * - tag pipeline
+     - ``u_dirty_gate``
+     - ``dirty_set``, ``dirty_way``, ``dirty_entry`` (34)
+     - ``sets_dirty``
+     - a write hit on a clean line in the compare stage (not ``dirty_pending``)
+   * - tag pipeline
+     - ``u_hit_store_gate``
+     - ``hit_store`` (12)
+     - ``compare_valid``
+     - every decided request enters the hit queue
+   * - tag pipeline
+     - ``u_merge_gate``
+     - ``merge_data`` (64)
+     - ``kept_valid``
+     - the old beat of a partial write is back from the bank
+   * - miss unit
+     - ``g_beat[b].u_gate``, two
+     - ``line_buffer[b]`` (64 each, 128)
+     - ``kept_valid ? beats_back[0] == b : fill_accept & fill_beat == b``
+     - a victim beat read back, else an accepted fill beat, at beat b
+   * - miss unit
+     - ``u_line_gate``
+     - ``line`` (28)
+     - ``(state == IDLE) & (miss_start | step_start)``
+     - a miss or a preload or sweep step starts
+   * - miss unit
+     - ``u_map_gate``
+     - ``map_entry`` (16)
+     - ``(state == MAP_WAIT) & map_read_valid``
+     - the lock-map entry of the job's set arrives
+   * - miss unit
+     - ``u_decide_gate``
+     - ``victim``, ``victim_tag``, ``allocate``, ``sweep_ways`` (27)
+     - ``state == DECIDE``
+     - the one cycle of the decision
+   * - miss unit
+     - ``u_command_gate``
+     - ``command_sweep``, ``command_window``, ``command_base``, ``command_last`` (40)
+     - ``win_cmd_valid & win_cmd_ready``
+     - a window command is accepted
+   * - miss unit
+     - ``u_request_gate``
+     - ``mem_req_addr``, ``mem_req_write`` (29)
+     - ``~request_accept & (request_victim | request_line | request_fill)``
+     - the three ways a memory request is raised, as release 1.0 orders them
+   * - miss unit
+     - ``u_kept_gate``
+     - ``kept_set``, ``kept_way`` (10)
+     - ``victim_error``
+     - an uncorrectable beat of a dirty victim
+   * - slot arbiter
+     - ``u_first_gate``
+     - the eight ``first_`` fields of the beat in flight (19)
+     - ``locked_granted | hit_granted | miss_granted``
+     - a slot is granted
+   * - slot arbiter
+     - ``u_second_gate``
+     - the eight ``second_`` fields (19)
+     - ``first_valid``
+     - the first stage holds a beat, so it moves on (not ``second_valid``)
+   * - lock map
+     - ``u_first_gate``
+     - ``first_set``, ``first_beat``, ``first_id``, ``first_last``, ``first_window`` (16)
+     - ``beat_read``
+     - a locked beat is taken from the front end
+   * - lock map
+     - ``u_grant_gate``
+     - ``grant_set``, ``grant_beat``, ``grant_id``, ``grant_last``, ``second_window`` (16)
+     - ``first_advance & first_valid``
+     - the beat moves to the grant stage
+   * - lock map
+     - ``u_error_gate``
+     - ``error_beat``, ``error_set`` (9)
+     - ``grant_taken & grant_error``
+     - a beat with a lock-map error takes its slot
+   * - configuration, core side
+     - ``u_cfg.u_core.u_log_gate``
+     - ``log_kind``, ``log_where`` (14)
+     - ``capture | log_now``
+     - a snapshot clears the log, or an error is logged. Release 1.0 writes them every cycle but holds their value otherwise.
+
+AR, AW and W stages. Release 1.0 loads these groups whenever the ready flip-flop is high, and only the valid bits wait for the handshake (see Front end). Their gates also take the channel's valid, which the review of revision B allows (B2 in *Design review of slc*). A load with the valid low writes the stage's valid bit low (``read_valid``, ``locked_valid``, ``spare_valid`` or ``aw_stage_valid``), or on the W side leaves ``line_full`` low and the slot's mask bit clear, and what it loads is never used. These registers therefore differ from release 1.0 only while their stage is empty, and the ports never show it. The enables of the front end take a port input and the ready flip-flop through one or two gates, which leaves about 2.9 ns at slow after the 4.3 ns input delay and the gate's early clock. The miss unit's line buffer and request gates take ``mem_fill_valid``, ``mem_fill_last``, ``mem_fill_err`` and ``mem_req_ready`` in the same way against the 3.4 ns budget, and the R data gate takes RREADY.
+
+Stages on the read paths. The lock map's two stages, the front end's locked and normal AR registers, the arbiter's stages behind the grant and the R data register keep their edges, so the six and seven cycles are unchanged. Each gate only takes the place of the register's hold.
+
+What stays on the plain clock, by unit (release 1.0's counts and power from the same power split):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 10 52
+
+   * - unit
+     - ungated in 1.0
+     - mW in 1.0
+     - gated in B
+     - left on clk
+   * - R return buffer
+     - 504
+     - 2.34
+     - 484
+     - queue pointers and counts, and R valid, locked, last, error and ID, which share a block with their reset
+   * - front end
+     - 393
+     - 1.71
+     - 350
+     - valid bits, ready registers, line mask, locked-read and outstanding-read counters, B register and its queue
+   * - miss unit
+     - 317
+     - 1.44
+     - 278
+     - state, job, flags and beat counters of the state machine, command valid and index, request valids, fill ready, error valids
+   * - tag pipeline
+     - 228
+     - 1.01
+     - 178
+     - reset sweep, stage valids, hit queue pointers, sequencer state, and the error log, which loads every cycle
+   * - configuration, core side
+     - 109
+     - 0.54
+     - 14
+     - synchronizers, window states, handshakes, error inputs and counters
+   * - slot arbiter
+     - 59
+     - 0.27
+     - 38
+     - valid, locked and target bits of the beats in flight, and the error log, which loads every cycle
+   * - lock map
+     - 46
+     - 0.21
+     - 41
+     - stage valids and the miss read flags
+   * - normal queue
+     - 30
+     - 0.14
+     - 0
+     - tail, issue and head pointers and counts
+   * - data banks and reset synchronizers
+     - 14
+     - 0.07
+     - 0
+     - load flags and way of the read registers, loaded every cycle, and the synchronizers
+
+Counted on the RTL as Yosys reads it, the flip-flops on clk without a gate go from 1,703 to 320, and 1,383 flip-flops sit under 34 new gates. The count on the RTL of release 1.0 is three above the netlist's 1,700.
+
+Verilator reports MULTIDRIVEN for ``line_data``, ``line_strobe`` and the miss unit's ``line_buffer``, because each slot is written by its own block on its own gated clock. The simulation is correct, and the arrays keep their names because sign-off pairs registers by name.
