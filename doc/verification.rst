@@ -504,6 +504,138 @@ The same two runs pass on the ECO'd netlist of run eco-3 (``make scan-shift-eco`
 
 The reset run checked 309 edges of clk and 130 of hclk and passed: all 18 control outputs were known at every edge, and s_axi_arready rose 261 core cycles after the release of rst_n. Before commit a1a19fe the same run failed on the routed netlist of route-1. s_axi_bid, s_axi_bresp, s_axi_rid, s_axi_rresp and s_axi_rlast became unknown three core cycles after the release and stayed so for 424 edges, none of them with the valid high, on the RTL and the synthesized netlist alike. The R register of the return buffer loaded its ID, last and error fields from its input in every cycle in which it held no beat, and the B register loaded the pushed ID and error while s_axi_bvalid was low. Both now load only with a beat.
 
+Revision B
+----------
+
+Revision B's RTL is release 1.0's with the clock-gating patches of rev_b/ (*Microarchitecture of the slc core*, section Revision B clock gates). The testbench is release 1.0's, unchanged, and must give the same results on it. Sign-off's configuration of revision B reads a design description that names the patched copy in build/rev_b/rtl, so its bench, coverage and mutants judge revision B's RTL, and every run below was made after ``make rev-b-rtl``. The patches are those of commit 8a12dde, and the runs are named after their output folders in build/signoff.
+
+Bench
+~~~~~
+
+All twelve runs pass on revision B's RTL (run rtl-2, ``signoff run signoff/slc_rev_b.toml --only lock,design,bench,mutants,coverage -j 4``). We compared them with the bench of release 1.0's ECO'd configuration on the unpatched RTL (run eco-bench, ``signoff run signoff/slc_eco.toml --only bench -j 4``). Every FIGURE line of every run is the same, and every run log is the same apart from the simulator's own closing lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (eco-bench)
+     - revision B (rtl-2)
+   * - bench_hit_mbps
+     - 936
+     - 936
+   * - bench_locked_read_cycles_max / min
+     - 6 / 6
+     - 6 / 6
+   * - bench_normal_hit_cycles_max
+     - 7
+     - 7
+   * - bench_hit1_mbps, hit2_mbps, hit2_split_mbps
+     - 707, 936, 704
+     - 707, 936, 704
+   * - bench_hit4_mbps, hit8_mbps, hit16_mbps
+     - 936, 936, 936
+     - 936, 936, 936
+   * - bench_cycles (test=workload)
+     - 103,506
+     - 103,506
+
+From random two-state starts of the design (``make random-starts-rev-b``, seeds 1 to 8, the four-state simulator on build/rev_b/rtl) all 96 runs pass. The bad case (``make random-starts-bad-rev-b``) takes revision B's return buffer with the reset of its R valid register removed, and 48 of the 96 runs fail, as they must.
+
+Coverage
+~~~~~~~~
+
+Run rtl-2 reaches 98.5% of lines (1,499 of 1,522) and 97.3% of branches (676 of 695), against 90% each. The one uncovered line that revision B adds is the spare burst's promotion in the locked burst registers' gated block, whose twin in the valid bits' block was already uncovered in release 1.0.
+
+Mutants
+~~~~~~~
+
+We ran the default draw (run rtl-2) and two more (``--only design,bench,mutants -j 4 --seed 2`` and ``--seed 3``, runs rtl-mutants-seed2 and rtl-mutants-seed3). Set aside means that sign-off replaced the mutant because it changes only a RAM's idle pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+   * - default (rtl-2)
+     - 30 of 30 caught, 1 proved equivalent
+     - 18 of 20
+   * - ``--seed 2`` (rtl-mutants-seed2)
+     - 28 of 30
+     - 18 of 20
+   * - ``--seed 3`` (rtl-mutants-seed3)
+     - 26 of 30, 1 set aside
+     - 18 of 20
+
+Every draw hit the new gates. These mutants change a new enable or a new gate's clock, and each was caught. Stuck at 0, and the clock pins stuck, make a gate miss loads. Stuck at 1 makes it load on every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - draw, number
+     - mutant
+     - caught by
+   * - default, 8
+     - clock pin of the miss unit's ``u_decide_gate`` stuck at 1
+     - test=core_reset
+   * - default, 95
+     - the state term of ``victim_error`` (``u_kept_gate``) inverted
+     - test=errors
+   * - default, 97
+     - ``write_pointer[queue] == entry`` stuck at 1 in ``entry_load`` of the return buffer's normal entry 0
+     - test=basic
+   * - default, 101
+     - ``request_accept`` stuck at 1, in ``request_load`` and the request valid
+     - test=core_reset
+   * - default, 109
+     - ``write_pointer[0] == slot`` stuck at 0 in ``slot_load`` of the front end's slot 0
+     - test=core_reset
+   * - seed 2, 16
+     - enable of the miss unit's ``u_kept_gate`` stuck at 1
+     - test=errors
+   * - seed 2, 98
+     - ``grant_load`` of the lock map stuck at 1
+     - test=fabric_reset
+   * - seed 3, 17
+     - clock pin of the return buffer's ``g_queue[1].g_entry[2].u_gate`` stuck at 0
+     - test=core_reset
+   * - seed 3, 97
+     - ``beats_back == 2`` inverted in ``request_victim``, in ``request_load`` and the request valid
+     - test=errors
+   * - seed 3, 101
+     - ``s_axi_wvalid`` stuck at 1 in ``w_accept``, the enable of the W line and slot gates and part of the write burst gate's
+     - test=basic
+
+Survivors. Every survivor is in logic whose function revision B leaves as it was. The default draw leaves the two survivors of release 1.0's first draw, and the second draw three of release 1.0's second draw. Their reasons are those in Surviving mutants above. The other six survivors are in unchanged logic that the new draws reached. The testbench is locked for revision B, so each stays listed with its reason or the test that would show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - reason
+   * - ``u_miss.response_error`` never reset (default, 98), and the condition of the victim-read wait inverted for ``u_miss.wdata_sent`` (default, 103)
+     - as for release 1.0's first draw
+   * - ``u_ready_sync.meta`` never reset (seed 2, 19), ``miss_started`` read as 0 by ``miss_start`` (seed 2, 91), ``locked_credit`` read as 1 in ``locked_waiting`` (seed 2, 97)
+     - as for release 1.0's second draw, where the last is listed as ``locked_waiting`` always low
+   * - ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10)
+     - For the window of the beat at the grant the flag falls one stage early. A sweep that starts then reads the lock map only after that beat has taken its slot, because the miss unit's port waits for the grant stage, so no line moves under the beat. For the other windows the flag rises while the beat waits, which only delays their sweeps. A test that disables one window while another window's locked reads stream back to back, and times the sweep, would show the delay.
+   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (seed 3, 3)
+     - Window 3 then falls back to disabled when it is disabled while its own preload command waits for the miss unit, and the preload that follows locks lines that no sweep clears. A test that enables window 3 while a long miss runs and disables it before the miss ends would show it in the victims of later misses to those sets.
+   * - ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer (seed 3, 10)
+     - It changes the reset only with test_mode high, which no functional run sets. The bypass serves the shift, and the scan shift of the routed netlist (``make scan-shift``) depends on it.
+   * - ``u_cfg.fabric_rst_held_n`` never reset (seed 3, 16)
+     - A fabric reset alone then no longer resets the core's end of the configuration unit. The core sees the windows disabled through their synchronized enables and sweeps them, as it must. It keeps its error counts and its last snapshot, though, so an error counted just before a fabric reset alone would show in ERR_COUNT after it, which no run does.
+   * - ``macro_write`` read as 0 in ``read_issued`` of the tag pipeline (seed 3, 29)
+     - The tag read registers then also load in the cycle after each tag write. A write leaves the macro's output as the last read left it, so the register loads the value that it already holds.
+   * - ``map_good`` stuck at 1 in the miss unit (seed 3, 93)
+     - A miss or preload step then ignores a lock-map parity error in its set. The one lock-map upset of ``test=errors`` is first read by a locked beat, which logs it through the lock map, and the normal read of that set that follows takes either response. A normal miss into a set whose lock-map entry has a parity error, expecting SLVERR and an ERR_LOG of kind 2 from the miss unit, would show it.
+   * - ``~first_valid`` stuck at 0 in ``beat_ready`` of the lock map (seed 3, 104)
+     - A locked beat then waits to enter the lock map's first stage while the grant stage is stalled. The grant stalls only when back-pressure on R has used the locked reserve, and then no locked read in flight is owed its six cycles, so only cycles that the specification leaves open change.
+
+The CI target ``make ci-function-rev-b`` runs ``make rev-b-rtl``, the same sign-off checks into build/signoff/slc_rev_b.ci, and both random-start targets. With ``THREADS=4`` it passed in 10.4 minutes (run slc_rev_b.ci), with rtl-2's figures, coverage and mutant draw, 96 of 96 random starts and the bad case failing 48 of 96.
+
 Open items
 ----------
 
