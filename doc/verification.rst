@@ -507,7 +507,7 @@ The reset run checked 309 edges of clk and 130 of hclk and passed: all 18 contro
 Revision B
 ----------
 
-Revision B's RTL is release 1.0's with the clock-gating patches of rev_b/ (*Microarchitecture of the slc core*, section Revision B clock gates). The testbench is release 1.0's, unchanged, and must give the same results on it. Sign-off's configuration of revision B reads a design description that names the patched copy in build/rev_b/rtl, so its bench, coverage and mutants judge revision B's RTL, and every run below was made after ``make rev-b-rtl``. The patches are those of commit 8a12dde, and the runs are named after their output folders in build/signoff.
+Revision B's RTL is release 1.0's with the clock-gating patches of rev_b/ (*Microarchitecture of the slc core*, section Revision B clock gates). The testbench is release 1.0's, unchanged, and must give the same results on it. Sign-off's configuration of revision B reads a design description that names the patched copy in build/rev_b/rtl, so its bench, coverage and mutants judge revision B's RTL, and every run below was made after ``make rev-b-rtl``. The patches are those of commit 0433dac, and the runs are named after their output folders in build/signoff.
 
 Bench
 ~~~~~
