@@ -161,7 +161,7 @@ ci-function:
 	$(MAKE) random-starts
 	$(MAKE) random-starts-bad
 
-ci: ci-function
+ci: ci-function ci-function-rev-b
 	$(MAKE) ci-flow
 
 # CLOCK TREE, ROUTING AND GDS
