@@ -1017,3 +1017,97 @@ On the routed design of route-3 both scripts pass. The core of 2,489,818 um2 hol
      - 0.185 (0.171 to 0.234)
 
 The clk insertion delay lies below the estimate of Clocking (1.6 to 2.0 ns at slow, 0.8 to 1.0 ns at fast), which is no bound. The flow has one SPEF, so both corners use the same extracted wires rather than the maximum and minimum RC of the sign-off.
+
+Revision B
+----------
+
+Revision B (level slc_rev_b) is the power revision of the block and becomes release 1.1. It gates the clocks of the register groups that hold their value on most cycles, is built on the updated kit from synthesis on, and drops into the chip in place of release 1.0's ECO'd block. rtl/ stays release 1.0's frozen RTL, so slc and slc_eco still rebuild unchanged. Revision B's changes are one patch a unit in rev_b/, which ``make rev-b-rtl`` applies to a copy in build/rev_b/rtl. The gates as built, with their registers and enables, are given in *Microarchitecture of the slc core*, section Revision B clock gates.
+
+Power budget
+~~~~~~~~~~~~
+
+Release 1.0's ECO'd block draws 15.20 mW on the testbench's workload run, and revision B must draw at most 12.1 mW on the same run, 20% less. Both are estimates at the typical corner without glitches, from the sign-off's power check. *Power split: release 1.0 run, ECO'd block* shows where the power goes.
+
+.. list-table:: Power of release 1.0's ECO'd block on the workload (estimate, typical)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - instances
+     - mW
+   * - clk flip-flops without a clock gate
+     - 1,700
+     - 7.72
+   * - clk flip-flops under a clock gate
+     - 3,680
+     - 0.35
+   * - hclk flip-flops
+     - 361
+     - 0.27
+   * - clock gates
+     - 54
+     - 0.09
+   * - clock-tree buffers and inverters
+     - 1,122
+     - 4.91
+   * - SRAMs
+     - 9
+     - 1.04
+   * - other logic
+     - 22,360
+     - 0.83
+   * - total
+     -
+     - 15.20
+
+An ungated flip-flop draws about 4.5 uW on the workload, nearly all of it at its clock pin, because three quarters of the nets toggle in under 1% of the cycles. A gated one draws under 0.1 uW, since its gate is closed on most cycles, and the leaf buffers below a closed gate idle too. The SRAMs and the logic draw under 2 mW together, so the saving has to come from gating the register groups that reload the value they hold.
+
+On the updated kit with the tree built again, release 1.0's RTL draws 15.88 mW (run rev-b-1). Nearly all of the rise is in the clock tree (5.53 mW), which is built for the heavier wires. Revision B therefore needs 3.8 mW from gating. The patches put 1,383 more clk flip-flops under 34 new gates, and the clk flip-flops without a gate go from 1,703 to 320 as counted on the RTL. We estimate the saving from these counts.
+
+- Flip-flops: 1,383 x (4.54 - 0.09) uW = 6.2 mW, if the new enables are open as seldom as those of release 1.0's gates.
+- Leaf buffers: at 8 sinks a leaf the new groups sit below about 170 leaf buffers, or about 0.75 mW at the tree's mean of 4.4 uW a cell.
+- The 34 new gates add about 0.06 mW at 1.7 uW each.
+
+This puts revision B at about 9.0 mW. Without the leaf buffers, the goal still holds while the new enables are open on fewer than about 40% of the cycles on average.
+
+Gating rules
+~~~~~~~~~~~~
+
+- Each gated group has an slc_clock_gate of its own, whose enable is the condition under which release 1.0's RTL loads the group. A valid bit that rises at the same edge as the load must not be the enable, because the gate would then open one cycle late and the stage would keep the previous request (B1 in *Design review of slc*, section Review of revision B).
+- The AR, AW and W registers are gated by their channel's valid and ready, with ready taken from its flip-flop. Release 1.0 loads them whenever ready is high, and a load without valid leaves the stage's valid bit low, so the gated registers differ from release 1.0's only while their stage is empty.
+- The window classification is in no enable, and no register on the locked or normal read path moves to another stage. Loading the AR register one cycle later would move the first locked beat to E7 and a normal hit to E8, against the limits of six and seven (B2).
+- Valid bits, state registers, counters, credit and hazard registers, synchronizers and registers that load on nearly every cycle stay on the plain clock.
+- Every new gate takes scan_en on its test enable, as release 1.0's gates do, so shift and capture are unchanged. The front end, the miss unit, the slot arbiter and the R return buffer get a scan_en port for it.
+- A gate that misses a load changes a value at the ports, so the locked testbench and a mutant draw on revision B's RTL, which reaches the new enables, must catch it.
+
+The gate's clock arrives ahead of its flip-flops' (in route-3 the earliest clk gate runs 0.78 ns ahead of the flip-flops' mean), so an enable has less of the cycle than a flip-flop's data input. An enable built from an s_axi\_ input and a ready flip-flop has 8.55 - 4.3 - 0.26 - 0.78 = 3.21 ns, and after the gate's setup and the derates about 2.9 ns, which is enough for an input buffer and one or two gates. Enables built from mem\_ inputs have 0.9 ns more against their 3.4 ns budget. The sign-off times each enable against the gate's setup at slow.
+
+Layout
+~~~~~~
+
+Revision B keeps the following from release 1.0, so that it drops in.
+
+- ports, pins and pin order, and the outline fixed at RTL freeze
+- macro positions and orientations
+- the power grid and the TopMetal2 feed points of the integration notes
+- the nine scan chains, eight on clk and one on hclk
+- QUEUE_DEPTH = 12 and every cycle count of Pipelines
+
+Synthesis, the flow and the sign-off read the updated kit of Kit update views, so no banned cell can be chosen and every stage sees the raised Metal1 to Metal5 capacitance. There is no ECO stage. The flow settings of revision B (flow/config_rev_b.mk) are release 1.0's with the changes below.
+
+- Clock gates at their flip-flops. The placer sees a gate only through its enable and the unbuffered clock net, and leaves it up to 500 um from its flip-flops. Before the tree each gate is moved to the median of its sinks' positions, so that its gated branch is short and the leaf buffers below it sit with its flip-flops. The tree is then built anew by the rules of Clocking. The move costs hold buffers, because the tree builder balances a gated branch against the free ones only coarsely (454 after the tree against 47 without the move, run rev-b-1).
+- SRAM branch. The branch is built 0.7 ns ahead of the flip-flops and must stay at 0.6 to 0.8 ns at slow, a narrower window than that of Macro branch (B4). A path into a macro loses about 0.95 times the lead plus 0.1 ns, which is 0.77 ns at 0.7 ns. At 0.9 ns the loss would be 0.955 ns, more than the 0.95 ns of ideal-clock setup slack into C0 and C1 on the placed release 1.0 design, even before the raised capacitance. At 0.5 ns each of the 704 data and mask pins of D0 to D3, T0 and T1 would need about 0.43 ns of hold padding, three buf_1 at slow and some 2,100 buffers in all.
+- Hold padding. Hold is padded with buffers only, because the delay cells are banned.
+- RC by corner. Every estimate of the flow from the floorplan on uses the RC that the sign-off extracts at each corner, 1.12 times the updated capacitance at slow (maximum RC) and 0.88 times at fast (minimum RC), with resistance unchanged. The stock detailed placement reads the platform's settings again, so they are set once more after it. The ECO's repair worked at nominal RC, and in the ECO's sign-off the read-bus path lost 0.37 ns of setup slack at slow without the repair acting on it (run eco-2).
+- The long-wire paths of Kit update keep 0.2 ns of setup slack at slow.
+
+Sign-off of revision B
+~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/slc_rev_b.toml holds the limits of slc_eco and adds power_mw of at most 12.1 mW on the workload at typical, in a locked limits file of its own. Its platform and corners are those of the ECO's sign-off (updated LEF and Liberty, the updated rules at maximum RC at slow and at minimum RC at fast), and it takes revision B's own synthesis as the synthesized netlist.
+
+- Design description. design_rev_b.json names the patched copy in build/rev_b/rtl, and slc_rev_b.toml reads it, so the bench on RTL, coverage, mutants and the rtl and equivalence checks judge revision B's RTL. With release 1.0's description the rtl check would compare revision B's netlist with release 1.0's RTL and fail on a correct gate that loads where release 1.0 held (B3). Synthesis depends on the patched files, so make applies the patches before any run of revision B, and ``make ci-function-rev-b`` runs the function checks in CI.
+- Frozen check. The [frozen] table compares ports, pins, pin order and outline with release 1.0's ECO'd DEF. Logic, placement and the clock tree are new, so they are not compared.
+- Our own checks. ``make check-cells-rev-b`` finds no banned cell, every macro at release 1.0's origin and orientation and the clock ports where they were, and its bad cases move a macro or leave a banned cell. The other checks are release 1.0's on revision B's layout and netlists: routed design, clocks, feed points, scan shift, reset from X, random starts on the RTL, routed timing at the sign-off's RC, and the hand-off views with their check.
+
+Any step of release 1.0 runs for revision B as ``make rev-b-STEP`` in folders of its own. ``make signoff`` builds slc and slc_eco, then revision B's synthesis and layout, its own checks and its sign-off, and ends with the table of release 1.0's ECO'd block against revision B. ``make handoff`` builds release 1.0's views and then revision B's. Release 1.1 is revision B signed off and handed off, with release 1.0's two levels signing off in the same run.
