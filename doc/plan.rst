@@ -14,7 +14,7 @@ What the ports and registers show, including every ordering rule and both resets
    * - item
      - name
    * - top module and level
-     - slc, and slc_eco for the kit-update ECO
+     - slc, slc_eco for the kit-update ECO, and slc_rev_b for revision B
    * - clocks (SDC name equals the port)
      - clk, 8.55 ns, and hclk, 20 ns, asynchronous to each other
    * - resets
@@ -948,6 +948,7 @@ The sign-off times the routed design and checks its routing and electrical limit
 
 - ``make check-routed`` reads the DEF with the kit's LEF and the synthesized netlist.
 - ``make routed-clocks`` times the clock trees with the SPEF and the functional constraints, in one OpenROAD session for each corner. It uses the kit's Liberty (cells at 1.08 V and 125 C, and at 1.32 V and -40 C) and the SRAM views named in Memories.
+- ``make check-cells-rev-b`` compares revision B's routed DEF with the ECO'd one of release 1.0 (see Sign-off of revision B).
 - ``make check-routed-bad`` and ``make routed-clocks-bad`` run them on copies of the routed DEF with one fault each (a pin moved to the notch, a pin on the wrong layer, a cell rail on Metal3, a plain flip-flop, a clock gate's test enable tied low, delay cells before the SRAM clock pins, and a delay cell at one flop leaf). Each copy must fail with the line that names its fault.
 
 The layout check covers the L outline and its rows as the floorplan check does, the starting utilization, the pin edges and layers of Pins, the grid layers, the scan chains of Scan, and the clock gates. The plan exempts no flip-flop from scan. A clock gate must be in the routed design for every one that synthesis left, be clocked from clk or hclk, take its test enable from scan_en and clock only flip-flops. The fanout of the clock nets and the top layer of the signal wires are left to the sign-off's electrical and routing checks.
@@ -985,6 +986,18 @@ The clock report takes the arrival at every flip-flop, clock gate and SRAM clock
    * - SRAM lead at fast
      - above zero
      - the plan's own
+   * - banned cells, revision B
+     - none, and no cell outside the updated kit
+     - the kit update's
+   * - macro origins and orientations, revision B
+     - those of release 1.0's ECO'd layout
+     - the specification's, as a drop-in
+   * - clk and hclk ports, revision B
+     - where release 1.0's ECO'd layout has them
+     - the specification's, as a drop-in
+   * - SRAM lead at slow, revision B
+     - 0.6 to 0.8 ns, 0.7 ns as the tree is built
+     - the design review's B4
 
 Within 0.1 ns of 0.7 ns the lead stays inside the window of Macro branch and leaves at least 0.15 ns of the ideal-clock setup slack into C0 and C1. The clock figures are ours alone. The sign-off's clock check holds only the port registers near their mean arrival.
 
