@@ -845,3 +845,13 @@ ci-function-rev-b:
 	  --out $(BUILD)/signoff/slc_rev_b.ci
 	$(MAKE) random-starts-rev-b
 	$(MAKE) random-starts-bad-rev-b
+
+# The layout picture of revision B, in 64 colours, as of the ECO'd design.
+.PHONY: rev-b-picture
+rev-b-picture: $(REV_B_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(REV_B_DEF) PICTURE_NAME=routed_rev_b \
+	  openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/routed_rev_b_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_rev_b_picture.log; false; }
+
+runs/routed_rev_b.png: rev-b-picture
+	convert $(FLOW_DIR)/routed_rev_b.png -colors 64 $@

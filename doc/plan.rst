@@ -999,7 +999,7 @@ The clock report takes the arrival at every flip-flop, clock gate and SRAM clock
      - 0.6 to 0.8 ns, 0.7 ns as the tree is built
      - the design review's B4
 
-Within 0.1 ns of 0.7 ns the lead stays inside the window of Macro branch and leaves at least 0.15 ns of the ideal-clock setup slack into C0 and C1. The clock figures are ours alone. The sign-off's clock check holds only the port registers near their mean arrival.
+Within 0.1 ns of 0.7 ns the lead stays inside the window of Macro branch. A path into C0 or C1 loses about 0.95 times the lead plus 0.1 ns, so at 0.8 ns it keeps about 0.09 ns of its 0.95 ns of ideal-clock setup slack, and routing must not take more. The clock figures are ours alone. The sign-off's clock check holds only the port registers near their mean arrival.
 
 On the routed design of route-3 both scripts pass. The core of 2,489,818 um2 holds 51.77% at the start and 57.85% as routed (95.54% with fill). All 531 signal pins sit on their edges and layers, and the grid has 570 wires on Metal1, 78 on Metal5 and 36 on TopMetal1. The chains hold 672 or 673 flip-flops on clk and 361 on hclk. The 54 clock gates clock 3,680 of the 5,380 clk flip-flops (44 gates) and 236 of the 361 hclk flip-flops (10 gates).
 

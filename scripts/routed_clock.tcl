@@ -92,9 +92,10 @@ foreach clock {clk hclk} {
 
 # TREE TARGETS
 # The tree was built for a skew of at most 0.3 ns at the flops of each clock, and for the SRAM clock pins 0.7 ns
-# ahead of the clk flops' mean at slow. Within 0.1 ns of that, the lead stays in the 0.5 to 1.0 ns where the macro
-# inputs need little hold padding, and leaves at least 0.15 ns of the ideal-clock setup slack into C0 and C1. At fast
-# the branch delays are about half, so there the lead only has to stay positive.
+# ahead of the clk flops' mean at slow, held within 0.1 ns of that. Below 0.6 ns the macro data and mask pins need
+# hold padding by the hundreds, and above 0.8 ns a path into C0 or C1, which loses 0.95 times the lead plus 0.1 ns,
+# keeps under 0.09 ns of its 0.95 ns of ideal-clock setup slack. At fast the branch delays are about half, so there
+# the lead only has to stay positive.
 set skew_bound 0.3
 set lead_target 0.7
 set lead_tolerance 0.1
