@@ -5,6 +5,8 @@ The slc block is the system cache between the DSP cluster's interconnect and the
 
 The chip connects three interfaces, the interrupt and the test ports to the block, feeds its grid from TopMetal2, and provides two clocks and two resets.
 
+These notes describe release 1.0's ECO'd block. Revision B (release 1.1) is a power revision of the same block that replaces it in place, and the section Revision B at the end lists its figures and every difference that the chip sees.
+
 .. list-table:: Pin edges
    :header-rows: 1
    :widths: 30 70
@@ -463,3 +465,87 @@ The block's sign-off covers its own layout with the main DRC deck (590 rules, no
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
 - IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
 - Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). The chip's own equivalence run, if it has one, will meet the same points.
+
+Revision B
+----------
+
+Revision B gates the clocks of the register groups that hold their value on most cycles, 34 new clock gates over 1,383 flip-flops, and is built on the updated kit from synthesis on. Its function, cycle counts, ports and test structure are release 1.0's. The figures below come from run rev-b-2 against release 1.0's release run. Power figures are estimates at the typical corner on the testbench's workload, without glitches.
+
+.. list-table:: Power by part (mW)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - release 1.0, ECO'd
+     - revision B
+   * - flip-flops, clk, ungated
+     - 7.72 (1,700)
+     - 1.55 (320)
+   * - flip-flops, clk, gated
+     - 0.35 (3,680)
+     - 0.80 (5,060)
+   * - flip-flops, hclk
+     - 0.27
+     - 0.27
+   * - clock gates
+     - 0.09 (54)
+     - 0.16 (88)
+   * - clock-tree buffers and inverters
+     - 4.91
+     - 2.72
+   * - SRAMs
+     - 1.04
+     - 1.04
+   * - other logic
+     - 0.83
+     - 0.79
+   * - total
+     - 15.20
+     - 7.32
+
+.. list-table:: Supply, clocks and timing
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.0, ECO'd
+     - revision B
+   * - IR drop, worst rail, at the 126 VDD and 117 VSS feed points
+     - 1.44 mV
+     - 0.68 mV
+   * - clk insertion delay, slow (own clock report)
+     - 1.604 ns
+     - 1.645 ns
+   * - clk insertion delay, fast (own clock report)
+     - 0.707 ns
+     - 0.726 ns
+   * - clk flip-flop skew, slow
+     - 0.170 ns
+     - 0.200 ns
+   * - SRAM lead, slow
+     - 0.670 ns
+     - 0.656 ns
+   * - hclk insertion delay, slow
+     - 0.907 ns
+     - 0.898 ns
+   * - clk latency, slow, sign-off
+     - 1.728 ns
+     - 1.774 ns
+   * - setup slack, func, slow / fast
+     - +0.369 / +2.807 ns
+     - +0.532 / +2.727 ns
+   * - hold slack, func, slow / fast
+     - +0.227 / +0.080 ns
+     - +0.276 / +0.075 ns
+   * - setup slack, shift, slow / fast
+     - +3.956 / +6.676 ns
+     - +3.187 / +6.374 ns
+
+What the chip must change to take revision B in place of release 1.0's block:
+
+- Nothing at the boundary. The outline, the ports, their pins, layers and order, the macros, the grid with its TopMetal1 straps and the TopMetal2 feed points are release 1.0's. Sign-off's frozen check holds ports, pins, pin order and outline against the ECO'd layout, the hand-off check holds the abstract against release 1.0's, and the project's own checks hold the macros and the feed points.
+- The port budgets and the exceptions of both SDCs are unchanged, but the hand-off SDCs name other reference pins: clk budgets count from u_tagpipe.u_plru.g_group[14].rows[26]$_DFFE_PP0P_/CLK (release 1.0: u_queue.g_entry[11].stored_data[85]$_DFF_P_/CLK) and hclk budgets from u_cfg.u_regs.g_window[0].base_q[8]$_DFF_PN0_/CLK (release 1.0: u_cfg.u_regs.window_enable[3]$_DFFE_PN0P_/CLK). The chip reads the new SDCs with the new netlist.
+- The timing views, netlist, SPEF and GDS are new. The clk insertion delay is 41 ps longer at slow (46 ps in sign-off's latency) and 19 ps longer at fast, which a chip that balances its clock to the block's pin must take from the new Liberty models.
+- The block draws half the power, so the chip's grid and its share of the IR budget have more room. Nothing there must change.
+- Scan is unchanged: nine chains (eight clk, one hclk) of the same lengths through the same ports, and every new clock gate takes scan_en on its test enable, so shift and capture clock every flip-flop as before.
+- The equivalence of revision B's routed netlist with its RTL rests in part on simulation, as for release 1.0: the sign-off's proof leaves the compare points on SRAM data inputs to random simulation.
