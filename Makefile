@@ -816,9 +816,11 @@ check-cells-rev-b-bad: $(ECO_DEF)
 
 # Revision B's own checks, as on the ECO'd block, after its layout: the cell and macro check, the routed-design and
 # clock checks, the feed points, the scan shift and reset from X on its netlist, the bench from random starts on its
-# RTL, its routed timing at the sign-off's RC, and its hand-off views with their check and bad cases.
+# RTL, the equivalence proof of its routed netlist, its routed timing at the sign-off's RC, and its hand-off views
+# with their check and bad cases.
 REV_B_CHECKS := check-cells-rev-b check-cells-rev-b-bad rev-b-check-routed rev-b-routed-clocks rev-b-feed-points \
-  rev-b-scan-shift rev-b-reset-x random-starts-rev-b rev-b-routed-timing rev-b-handoff-check rev-b-handoff-bad
+  rev-b-scan-shift rev-b-reset-x random-starts-rev-b rev-b-equivalence-routed rev-b-routed-timing rev-b-handoff-check \
+  rev-b-handoff-bad
 
 # Revision B's bench from the same random starts, on build/rev_b/rtl. The bad case is the revision B copy of the
 # return buffer with the reset of its R valid register taken out.
@@ -855,3 +857,9 @@ rev-b-picture: $(REV_B_DEF)
 
 runs/routed_rev_b.png: rev-b-picture
 	convert $(FLOW_DIR)/routed_rev_b.png -colors 64 $@
+
+# The equivalence proof on the routed netlist. Sign-off's own comparison of revision B leaves the newly gated
+# registers and the SRAM data inputs to random simulation, so the routed netlist is proved here as well.
+.PHONY: equivalence-routed
+equivalence-routed: $(ORFS_RESULTS)/6_final.v
+	$(MAKE) equivalence FLOW_NETLIST=$(ORFS_RESULTS)/6_final.v EQUIV_DIR=$(EQUIV_DIR)_routed

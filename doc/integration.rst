@@ -548,4 +548,4 @@ What the chip must change to take revision B in place of release 1.0's block:
 - The timing views, netlist, SPEF and GDS are new. The clk insertion delay is 41 ps longer at slow (46 ps in sign-off's latency) and 19 ps longer at fast, which a chip that balances its clock to the block's pin must take from the new Liberty models.
 - The block draws half the power, so the chip's grid and its share of the IR budget have more room. Nothing there must change.
 - Scan is unchanged: nine chains (eight clk, one hclk) of the same lengths through the same ports, and every new clock gate takes scan_en on its test enable, so shift and capture clock every flip-flop as before.
-- The equivalence of revision B's routed netlist with its RTL rests in part on simulation, as for release 1.0: the sign-off's proof leaves the compare points on SRAM data inputs to random simulation.
+- The sign-off's own comparison of revision B's routed netlist with its RTL leaves 166 of 19,283 compare points to 20,000 random cycles (run rev-b-2): 8 SRAM data inputs and 158 registers, most of them in the newly gated R buffer entries, R data register, tag pipeline merge data and miss line buffer. The project's equivalence proof (``make rev-b-equivalence-routed``) proves the same routed netlist equal to revision B's RTL in full, with scan_en held at 0.
