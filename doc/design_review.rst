@@ -129,7 +129,7 @@ Review of the revised plan
 Review of revision B
 --------------------
 
-The plan's section on revision B, the power revision of release 1.1, was reviewed against the requirements and the whole plan, with release 1.0's RTL and documents as facts. Revision B's function runs are those of *Verification of slc*, section Revision B, named by their output folders. The layout runs of revision B are still to come, so B2 and B4 name the routed run of revision B where they need it.
+The plan's section on revision B, the power revision of release 1.1, was reviewed against the requirements and the whole plan, with release 1.0's RTL and documents as facts. Revision B's function runs are those of *Verification of slc*, section Revision B, named by their output folders. The layout runs are rev-b-2 and the release 1.1 run, which repeated it from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -149,14 +149,14 @@ The plan's section on revision B, the power revision of release 1.1, was reviewe
      - Loading the AR register one stage later moves the lock-map address to cycle 2 and the first locked beat to E7 (limit 6), and a normal hit to E8 (limit 7). The rule that ruled out port inputs in enables was also wrong by the numbers: after the 4.3 ns input delay, the gate's clock up to 0.78 ns ahead of its flops, 0.26 ns of uncertainty, derate and the gate's setup, about 2.9 ns remain for an input buffer and an AND with a ready flip-flop.
      - medium
      - The AR, AW and W registers may be gated by valid and ready. The window classification stays out of every enable, and no register on the locked or normal read path moves to another stage.
-     - bench_locked_read_cycles_max and min (6 and 6) and bench_normal_hit_cycles_max (7) on revision B's RTL (run rtl-2). The same figures on the synthesized and routed netlists, and the gate enables' setup at slow, in the sign-off of the routed run of revision B.
+     - bench_locked_read_cycles_max and min (6 and 6) and bench_normal_hit_cycles_max (7) on revision B's RTL (run rtl-2). The same figures on the synthesized and routed netlists (gatesim), and the gate enables' setup at slow within the worst setup of +0.532 ns, in the sign-off of rev-b-2.
    * - B3
      - slc_eco.toml reads design.json, which lists rtl/. Built the same way, slc_rev_b.toml would run the bench, coverage and mutants on release 1.0's RTL, and the rtl check would compare revision B's netlist with the wrong RTL and fail on a correct gate that loads where release 1.0 held.
      - medium
      - A design description of its own (design_rev_b.json) names the patched copy in build/rev_b/rtl, slc_rev_b.toml reads it, and make and CI apply the patches first (``make rev-b-rtl``, ``make ci-function-rev-b``).
-     - the design, bench, mutants and coverage checks of slc_rev_b on build/rev_b/rtl (run rtl-2, whose mutants and uncovered lines all lie in the patched copy). The rtl and equivalence checks in the sign-off of the routed run of revision B.
+     - the design, bench, mutants and coverage checks of slc_rev_b on build/rev_b/rtl (run rtl-2, whose mutants and uncovered lines all lie in the patched copy). The rtl and equivalence checks in the sign-off of rev-b-2, and the proof of the routed netlist by ``make rev-b-equivalence-routed``.
    * - B4
      - The plan allowed the SRAM clock branch 0.5 to 1.0 ns ahead. A path into a macro loses about 0.95 times the lead plus 0.1 ns, which at 0.9 ns is 0.955 ns against the 0.95 ns measured into C0 and C1 on the placed release 1.0 design, and the raised capacitance makes it worse. At 0.5 ns each of the 704 data and mask pins needs about 0.43 ns of hold padding, some 2,100 buffers.
      - low
      - The branch is built at 0.7 ns and held at 0.6 to 0.8 ns at slow.
-     - the project's clock report on revision B's routed layout, and sign-off's setup into C0 and C1 and hold at the macro pins, in the routed run of revision B
+     - the project's clock report on rev-b-2's routed layout (SRAM branch 0.656 ns ahead at slow, inside 0.6 to 0.8 ns), and sign-off's setup into C0 and C1 and hold at the macro pins in rev-b-2 (worst setup +0.532 ns, hold +0.075 ns)
