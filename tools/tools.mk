@@ -26,8 +26,11 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 # its scan outputs taken off.
 EQUIV_DIR = $(BUILD)/eqcheck
 
+# $(call equivalence_proof,netlist,folder)
+equivalence_proof = tools/equivalence.sh $(1) $(2) $(SYNTH_DIR)/stages $(QUEUE_DEPTH) $(TOOL_THREADS) $(RTL_FILES)
+
 equivalence: $(FLOW_NETLIST) $(NETLIST)
-	tools/equivalence.sh $(FLOW_NETLIST) $(EQUIV_DIR) $(SYNTH_DIR)/stages $(QUEUE_DEPTH) $(TOOL_THREADS) $(RTL_FILES)
+	$(call equivalence_proof,$(FLOW_NETLIST),$(EQUIV_DIR))
 
 # A copy of the netlist with one gate changed must fail the proof.
 equivalence-bad: $(FLOW_NETLIST) $(NETLIST)
