@@ -585,6 +585,11 @@ handoff-check: handoff-views
 # the hand-off's own extraction and the signed-off SDC.
 routed-timing: $(filter $(HANDOFF_WORK)/slack/constraints_%,$(SLACK_TABLES))
 	for table in $^; do echo "$$(basename $$table .tsv | sed 's/^constraints_//') setup hold: $$(head -1 $$table)"; done
+	GATE_TECH_LEF=$(HANDOFF_TECH_LEF) GATE_CELL_LEF=$(HANDOFF_CELL_LEF) GATE_CELL_LIB=$(HANDOFF_LIB_slow) \
+	  GATE_MACROS="$(SRAM_MACROS)" GATE_NETLIST=$(HANDOFF)/slc.v GATE_SPEF=$(HANDOFF)/slc_slow.spef \
+	  GATE_SDC=constraints/slc_func.sdc openroad -exit -no_init -threads $(THREADS) scripts/gate_enable_slack.tcl \
+	  > $(HANDOFF_WORK)/gate_enables.log 2>&1 || { tail -5 $(HANDOFF_WORK)/gate_enables.log; false; }
+	grep "^clock gate enables" $(HANDOFF_WORK)/gate_enables.log
 
 $(HANDOFF)/slc.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF)
@@ -783,11 +788,15 @@ $(REV_B_RTL_DIR)/%.sv: rtl/%.sv $$(wildcard rev_b/$$*.patch)
 # rev-b-placed, rev-b-final, rev-b-check-routed and so on), each in folders of its own.
 REV_B_VARS = VARIANT=rev_b FLOW_CONFIG=flow/config_rev_b.mk DESIGN_JSON=design_rev_b.json SYNTH_DIR=$(REV_B)/synth \
   SIGNOFF_CONFIG=signoff/slc_rev_b.toml \
-  SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP=$(KIT)/changes.txt EQUIV_DIR=$(REV_B)/eqcheck GATE_DIR=$(REV_B)/gate \
+  SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
+  EQUIV_DIR=$(REV_B)/eqcheck GATE_DIR=$(REV_B)/gate \
   ROUTED_CHECKS=$(REV_B)/routed FEED_POINTS=$(REV_B)/feed_points.toml HANDOFF_VARIANT=rev_b \
   HANDOFF_CONFIG=signoff/slc_rev_b.toml HANDOFF=$(REV_B)/handoff HANDOFF_WORK=$(REV_B)/handoff_work \
   FROZEN_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
   FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules"
+
+# The kit update rewrites only the views that change, so these views date the synthesis.
+REV_B_SYNTH_VIEWS := lib/sg13g2_stdcell_slow_1p08V_125C.lib lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef
 
 rev-b-%:
 	$(MAKE) $* $(REV_B_VARS)
@@ -861,5 +870,5 @@ runs/routed_rev_b.png: rev-b-picture
 # The equivalence proof on the routed netlist. Sign-off's own comparison of revision B leaves the newly gated
 # registers and the SRAM data inputs to random simulation, so the routed netlist is proved here as well.
 .PHONY: equivalence-routed
-equivalence-routed: $(ORFS_RESULTS)/6_final.v
-	$(MAKE) equivalence FLOW_NETLIST=$(ORFS_RESULTS)/6_final.v EQUIV_DIR=$(EQUIV_DIR)_routed
+equivalence-routed: $(ORFS_RESULTS)/6_final.v $(NETLIST)
+	$(call equivalence_proof,$<,$(EQUIV_DIR)_routed)
