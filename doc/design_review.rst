@@ -149,7 +149,7 @@ The plan's section on revision B, the power revision of release 1.1, was reviewe
      - Loading the AR register one stage later moves the lock-map address to cycle 2 and the first locked beat to E7 (limit 6), and a normal hit to E8 (limit 7). The rule that ruled out port inputs in enables was also wrong by the numbers: after the 4.3 ns input delay, the gate's clock up to 0.78 ns ahead of its flops, 0.26 ns of uncertainty, derate and the gate's setup, about 2.9 ns remain for an input buffer and an AND with a ready flip-flop.
      - medium
      - The AR, AW and W registers may be gated by valid and ready. The window classification stays out of every enable, and no register on the locked or normal read path moves to another stage.
-     - bench_locked_read_cycles_max and min (6 and 6) and bench_normal_hit_cycles_max (7) on revision B's RTL (run rtl-2). The same figures on the synthesized and routed netlists (gatesim), and the gate enables' setup at slow within the worst setup of +0.532 ns, in the sign-off of rev-b-2.
+     - bench_locked_read_cycles_max and min (6 and 6) and bench_normal_hit_cycles_max (7) on revision B's RTL (run rtl-2). The same figures on the synthesized and routed netlists (gatesim), in the sign-off of rev-b-2, and the worst setup of the 88 clock gate enables at slow, +1.036 ns at u_miss.u_request_gate (``make rev-b-routed-timing`` on rev-b-2's layout).
    * - B3
      - slc_eco.toml reads design.json, which lists rtl/. Built the same way, slc_rev_b.toml would run the bench, coverage and mutants on release 1.0's RTL, and the rtl check would compare revision B's netlist with the wrong RTL and fail on a correct gate that loads where release 1.0 held.
      - medium
