@@ -634,6 +634,15 @@ Survivors. Every survivor is in logic whose function revision B leaves as it was
    * - ``~first_valid`` stuck at 0 in ``beat_ready`` of the lock map (seed 3, 104)
      - A locked beat then waits to enter the lock map's first stage while the grant stage is stalled. The grant stalls only when back-pressure on R has used the locked reserve, and then no locked read in flight is owed its six cycles, so only cycles that the specification leaves open change.
 
+Netlists
+~~~~~~~~
+
+The routed layout of revision B (run rev-b-2, runs/rev-b-2.rst) was judged by sign-off and by the project's own gate-level runs.
+
+- Sign-off's gatesim check ran every bench run on the synthesized and the routed netlists with release 1.0's figures (24 of 24 items).
+- ``make rev-b-scan-shift`` shifted through all nine chains of the routed netlist, and ``make rev-b-reset-x`` brought every control output out of X through both resets.
+- Sign-off's rtl check left 166 of 19,283 compare points to 20,000 random cycles, 158 of them registers that revision B gates (the R buffer entries and R data register, the tag pipeline's merge data and the miss unit's line buffer among them) and 8 SRAM data inputs. The project's proof (``make rev-b-equivalence-routed``) proves the same routed netlist equal to revision B's RTL in full, with scan_en held at 0 and the scan outputs taken off.
+
 The CI target ``make ci-function-rev-b`` runs ``make rev-b-rtl``, the same sign-off checks into build/signoff/slc_rev_b.ci, and both random-start targets. With ``THREADS=4`` it passed in 10.4 minutes (run slc_rev_b.ci), with rtl-2's figures, coverage and mutant draw, 96 of 96 random starts and the bad case failing 48 of 96.
 
 Open items
