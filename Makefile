@@ -153,9 +153,10 @@ ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
 # CI
-# The function checks run from the sources alone; the flow then runs through global placement with its own checks.
+# The function checks run from the sources and the updated kit, which the ECO'd block's and revision B's
+# configurations name for their corners; the flow then runs through global placement with its own checks.
 .PHONY: ci ci-function
-ci-function:
+ci-function: kit
 	signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
 	$(MAKE) random-starts
@@ -850,7 +851,7 @@ random-starts-bad-rev-b: rev-b-rtl
 	@echo "the random-start bench of revision B fails on an R valid register without reset, as it must"
 
 # Revision B's function checks, as ci-function runs them for release 1.0, on the patched copy.
-ci-function-rev-b:
+ci-function-rev-b: kit
 	$(MAKE) rev-b-rtl
 	signoff run signoff/slc_rev_b.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(BUILD)/signoff/slc_rev_b.ci
