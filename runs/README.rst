@@ -88,14 +88,32 @@ elsewhere in the checkout did not enter them.
    * - release-1.0
      - make signoff with the release bars and make handoff from a clean checkout, SIGNOFF PASS at both levels
      - release-1.0.rst
+   * - rev-b-1
+     - revision B's flow on the updated kit with release 1.0's RTL: 15.88 mW, the rebuilt tree 0.62 mW above release 1.0's
+     - rev-b-1.rst
+   * - rev-b-2
+     - revision B's clock gating: 7.32 mW, every check passing but the record
+     - rev-b-2.rst
+   * - route-6, eco-4, rev-b-3
+     - make signoff through all three levels from an empty build, recording the figures
+     - rev-b-3.rst
+   * - release-1.1
+     - make signoff with the release bars and make handoff from a clean checkout, SIGNOFF PASS at all three levels
+     - release-1.1.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
 drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png the ECO'd design of eco-3, drawn by
-``make runs/routed_eco.png``. signoff.csv holds the figures of route-5 (slc) and eco-3 (slc_eco), written by the
+``make runs/routed_eco.png``, and routed_rev_b.png revision B's routed design of rev-b-2, drawn by
+``make runs/routed_rev_b.png``. signoff.csv holds the figures of route-6 (slc), eco-4 (slc_eco) and rev-b-3 (slc_rev_b), written by the
 sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 
 power-1.0.rst splits the power of the release 1.0 run's ECO'd block by part, by unit and by toggle rate. It is written
 by ``make power-split`` (scripts/power_split.py) from that run's sign-off power table and activity and the routed
 netlist, and the same split serves every routed run of revision B.
+
+rev_b_table.rst sets release 1.0's ECO'd block beside revision B: power total, by part and by unit, gated and
+ungated flip-flops, clock gates and tree cells, cells, area, setup and hold in both modes at slow and fast, IR drop,
+wire length, insertion delay, skew and the SRAM lead. It is written by ``make rev-b-table`` (scripts/rev_b_table.py)
+from the two sign-off reports, their power splits and the project's clock reports of one run.

@@ -47,3 +47,27 @@ slc_eco,setup_slack_ns,0.369092
 slc_eco,synth_cells,21450
 slc_eco,timed_endpoints,26848
 slc_eco,wire_length_um,2.37993e+06
+slc_rev_b,bench_cycles,103506
+slc_rev_b,bench_hit16_mbps,936
+slc_rev_b,bench_hit1_mbps,707
+slc_rev_b,bench_hit2_mbps,936
+slc_rev_b,bench_hit2_split_mbps,704
+slc_rev_b,bench_hit4_mbps,936
+slc_rev_b,bench_hit8_mbps,936
+slc_rev_b,bench_hit_mbps,936
+slc_rev_b,bench_locked_read_cycles_max,6
+slc_rev_b,bench_locked_read_cycles_min,6
+slc_rev_b,bench_normal_hit_cycles_max,7
+slc_rev_b,cell_area_um2,566722
+slc_rev_b,core_area_um2,3.31976e+06
+slc_rev_b,die_area_um2,3.31976e+06
+slc_rev_b,excepted_endpoints,828
+slc_rev_b,exceptions,14
+slc_rev_b,hold_slack_ns,0.074973
+slc_rev_b,max_delays_ns,8.55
+slc_rev_b,period_ns,8.55
+slc_rev_b,power_mw,7.32447
+slc_rev_b,setup_slack_ns,0.532269
+slc_rev_b,synth_cells,18856
+slc_rev_b,timed_endpoints,26898
+slc_rev_b,wire_length_um,2.30787e+06
