@@ -1121,6 +1121,6 @@ signoff/slc_rev_b.toml holds the limits of slc_eco and adds power_mw of at most 
 
 - Design description. design_rev_b.json names the patched copy in build/rev_b/rtl, and slc_rev_b.toml reads it, so the bench on RTL, coverage, mutants and the rtl and equivalence checks judge revision B's RTL. With release 1.0's description the rtl check would compare revision B's netlist with release 1.0's RTL and fail on a correct gate that loads where release 1.0 held (B3). Synthesis depends on the patched files, so make applies the patches before any run of revision B, and ``make ci-function-rev-b`` runs the function checks in CI.
 - Frozen check. The [frozen] table compares ports, pins, pin order and outline with release 1.0's ECO'd DEF. Logic, placement and the clock tree are new, so they are not compared.
-- Our own checks. ``make check-cells-rev-b`` finds no banned cell, every macro at release 1.0's origin and orientation and the clock ports where they were, and its bad cases move a macro or leave a banned cell. The other checks are release 1.0's on revision B's layout and netlists: routed design, clocks, feed points, scan shift, reset from X, random starts on the RTL, routed timing at the sign-off's RC, and the hand-off views with their check.
+- Our own checks. ``make check-cells-rev-b`` finds no banned cell, every macro at release 1.0's origin and orientation and the clock ports where they were, and its bad cases move a macro or leave a banned cell. The other checks are release 1.0's on revision B's layout and netlists: routed design, clocks, feed points, scan shift, reset from X, random starts on the RTL, routed timing at the sign-off's RC with the clock gate enables' setup, and the hand-off views with their check. The sign-off's rtl check leaves the newly gated registers partly to random simulation, so the routed netlist is also proved equal to revision B's RTL (``make rev-b-equivalence-routed``).
 
 Any step of release 1.0 runs for revision B as ``make rev-b-STEP`` in folders of its own. ``make signoff`` builds slc and slc_eco, then revision B's synthesis and layout, its own checks and its sign-off, and ends with the table of release 1.0's ECO'd block against revision B. ``make handoff`` builds release 1.0's views and then revision B's. Release 1.1 is revision B signed off and handed off, with release 1.0's two levels signing off in the same run.
