@@ -30,3 +30,6 @@ rev-b-2,4b4f91a,12,routed and signed off (fail: record),0.532,0.000,0.532,0.075,
 route-6,8949b09,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
 eco-4,8949b09,12,ECO routed and signed off (pass),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
 rev-b-3,8949b09,12,routed and signed off (pass),0.532,0.000,0.532,0.075,0,0,566722,26737
+release-1.1 slc,30e8637,12,routed and signed off at release (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+release-1.1 slc_eco,30e8637,12,ECO routed and signed off at release (pass),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+release-1.1 slc_rev_b,30e8637,12,routed and signed off at release (pass),0.532,0.000,0.532,0.075,0,0,566722,26737
