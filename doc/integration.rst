@@ -469,7 +469,7 @@ The block's sign-off covers its own layout with the main DRC deck (590 rules, no
 Revision B
 ----------
 
-Revision B gates the clocks of the register groups that hold their value on most cycles, 34 new clock gates over 1,383 flip-flops, and is built on the updated kit from synthesis on. Its function, cycle counts, ports and test structure are release 1.0's. The figures below come from run rev-b-2 against release 1.0's release run. Power figures are estimates at the typical corner on the testbench's workload, without glitches.
+Revision B gates the clocks of the register groups that hold their value on most cycles, 34 new clock gates over 1,383 flip-flops, and is built on the updated kit from synthesis on. Its function, cycle counts, ports and test structure are release 1.0's. The figures below come from run rev-b-2 against release 1.0's release run, and the release 1.1 run repeated them exactly (runs/release-1.1.rst). Its hand-off views are in build/rev_b/handoff, made and checked by ``make handoff`` as release 1.0's are. Power figures are estimates at the typical corner on the testbench's workload, without glitches.
 
 .. list-table:: Power by part (mW)
    :header-rows: 1
