@@ -129,6 +129,12 @@ early: placed
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) \
 	  --out $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).early
 
+# The ECO'd block keeps the frozen placement apart from its resized and new cells, so its constraints are judged on
+# the frozen design's placed DEF with the updated kit's views.
+.PHONY: eco-early
+eco-early: placed
+	$(MAKE) early SIGNOFF_CONFIG=signoff/slc_eco.toml
+
 check-floorplan: placed
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_CONFIG) $(NETLIST)
 
@@ -147,8 +153,8 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 
 # The CI flow: the kit update's check, synthesis, the layout through placement, then the checks on its results, in
 # this order; then the same through placement for revision B on the updated kit.
-CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad early check-floorplan check-floorplan-bad \
-  check-supplies-bad rev-b-synth rev-b-placed rev-b-equivalence rev-b-early rev-b-check-floorplan
+CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad early eco-early check-floorplan \
+  check-floorplan-bad check-supplies-bad rev-b-synth rev-b-placed rev-b-equivalence rev-b-early rev-b-check-floorplan
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
@@ -790,7 +796,7 @@ $(REV_B_RTL_DIR)/%.sv: rtl/%.sv $$(wildcard rev_b/$$*.patch)
 REV_B_VARS = VARIANT=rev_b FLOW_CONFIG=flow/config_rev_b.mk DESIGN_JSON=design_rev_b.json SYNTH_DIR=$(REV_B)/synth \
   SIGNOFF_CONFIG=signoff/slc_rev_b.toml \
   SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
-  EQUIV_DIR=$(REV_B)/eqcheck GATE_DIR=$(REV_B)/gate \
+  EQUIV_DIR=$(REV_B)/equivalence GATE_DIR=$(REV_B)/gate \
   ROUTED_CHECKS=$(REV_B)/routed FEED_POINTS=$(REV_B)/feed_points.toml HANDOFF_VARIANT=rev_b \
   HANDOFF_CONFIG=signoff/slc_rev_b.toml HANDOFF=$(REV_B)/handoff HANDOFF_WORK=$(REV_B)/handoff_work \
   FROZEN_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \

@@ -3,6 +3,7 @@
 # flops it drives. Each gate moves to the median of its sinks before the tree is built, so that its gated branch is
 # short and the tree starts it where the flops are.
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set moved 0
 set distance 0.0
 foreach inst [$block getInsts] {
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   set x [lindex [lsort -integer $xs] $middle]
   set y [lindex [lsort -integer $ys] $middle]
   lassign [$inst getLocation] old_x old_y
-  set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / 1000.0}]
+  set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double($units)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr moved
