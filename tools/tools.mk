@@ -24,7 +24,7 @@ pnr_script = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 # EQUIVALENCE
 # The reference is the RTL as read, without the scan outputs; the candidate is the last netlist of the flow with
 # its scan outputs taken off.
-EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_DIR = $(BUILD)/equivalence
 
 # $(call equivalence_proof,netlist,folder)
 equivalence_proof = tools/equivalence.sh $(1) $(2) $(SYNTH_DIR)/stages $(QUEUE_DEPTH) $(TOOL_THREADS) $(RTL_FILES)
@@ -34,11 +34,11 @@ equivalence: $(FLOW_NETLIST) $(NETLIST)
 
 # A copy of the netlist with one gate changed must fail the proof.
 equivalence-bad: $(FLOW_NETLIST) $(NETLIST)
-	mkdir -p $(BUILD)/eqcheck_bad
-	python3 tests/cases/swap_gate.py $(FLOW_NETLIST) $(BUILD)/eqcheck_bad/changed.v
-	! tools/equivalence.sh $(BUILD)/eqcheck_bad/changed.v $(BUILD)/eqcheck_bad/run $(SYNTH_DIR)/stages $(QUEUE_DEPTH) \
-	  $(TOOL_THREADS) $(RTL_FILES) > $(BUILD)/eqcheck_bad/check.log 2>&1
-	grep -q "NOT-EQUIVALENT" $(BUILD)/eqcheck_bad/check.log
+	mkdir -p $(BUILD)/equivalence_bad
+	python3 tests/cases/swap_gate.py $(FLOW_NETLIST) $(BUILD)/equivalence_bad/changed.v
+	! tools/equivalence.sh $(BUILD)/equivalence_bad/changed.v $(BUILD)/equivalence_bad/run $(SYNTH_DIR)/stages $(QUEUE_DEPTH) \
+	  $(TOOL_THREADS) $(RTL_FILES) > $(BUILD)/equivalence_bad/check.log 2>&1
+	grep -q "NOT-EQUIVALENT" $(BUILD)/equivalence_bad/check.log
 	@echo "the equivalence check fails on a netlist with one gate changed, as it must"
 
 # GATE-LEVEL SIMULATION
