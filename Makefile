@@ -158,6 +158,19 @@ CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad ear
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
+# BENCH AT ANOTHER CORE CLOCK
+# Every bench run, the power workload among them, at another clk period, from a copy of the design description. The
+# throughput figures then count 8 bytes a beat at that clock.
+BENCH_PERIOD_NS ?= 7.0
+PERIOD_DIR = $(BUILD)/period/$(basename $(notdir $(SIGNOFF_CONFIG)))
+
+.PHONY: bench-period
+bench-period:
+	mkdir -p $(PERIOD_DIR)
+	python3 scripts/design_period.py $(DESIGN_JSON) $(BENCH_PERIOD_NS) $(PERIOD_DIR)/design.json
+	signoff run $(SIGNOFF_CONFIG) -D design=$(PERIOD_DIR)/design.json --only design,bench -j $(THREADS) \
+	  --out $(PERIOD_DIR)/signoff
+
 # CI
 # The function checks run from the sources and the updated kit, which the ECO'd block's and revision B's
 # configurations name for their corners; the flow then runs through global placement with its own checks.

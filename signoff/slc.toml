@@ -1,4 +1,9 @@
 include = ["signoff/slc.limits.toml", "signoff/slc.power.toml", "signoff/slc_design.toml"]
+design = "$design"
+
+# The design description is a variable so that the bench can run at another core clock period (make
+# bench-period writes a copy of the description with that period).
+[vars]
 design = "design.json"
 
 [files]

@@ -2,6 +2,11 @@ include = ["signoff/slc_rev_b.limits.toml", "signoff/slc.power.toml", "signoff/s
 
 # Revision B's RTL is release 1.0's with the patches of rev_b/ applied; make rev-b-rtl writes the copy that this
 # description names.
+design = "$design"
+
+# The design description is a variable so that the bench can run at another core clock period (make
+# bench-period writes a copy of the description with that period).
+[vars]
 design = "design_rev_b.json"
 
 [files]
