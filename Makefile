@@ -207,6 +207,22 @@ final: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_2_yosys.sdc
 
 gds: final
 
+# DENSITY FILL
+# The kit's density rules need Activ and metal fill, and the block's outline as its boundary, so a filled copy of
+# the merged GDS is what sign-off checks and what the hand-off carries. The fill is in the GDS alone, so the
+# database, its DEF and the extracted parasitics hold none of it.
+FLOW_RESULTS_ROOT := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc
+FILLED_GDS := $(ORFS_RESULTS)/6_filled.gds
+
+.PHONY: fill eco-fill
+fill: $(FILLED_GDS)
+
+$(FLOW_RESULTS_ROOT)/%/6_filled.gds: $(FLOW_RESULTS_ROOT)/%/6_final.gds scripts/fill_gds.py
+	python3 scripts/fill_gds.py $< $(@D)/6_filled.new.gds --jobs $(THREADS) > $(@D)/fill.log 2>&1 \
+	  || { tail -20 $(@D)/fill.log; false; }
+	mv $(@D)/6_filled.new.gds $@
+	cat $(@D)/fill.log
+
 # Pictures of the global route (cells and RUDY, and channel AB at the spine) and of the routed design.
 CHANNEL_AB := 640 180 1080 420
 route-picture: $(STAGE_PREFIX)grt.def $(FINAL_DEF)
@@ -340,37 +356,62 @@ feed-points-bad: $(FINAL_DEF)
 
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
-# cases, and the sign-off command; then the kit update, the ECO, its checks and its sign-off; then revision B's
-# synthesis and layout on the updated kit, its checks and its sign-off. Every step runs, and the target fails at the
-# end if any of them failed.
+# cases, and the sign-off command; then the kit update, the ECO, its fill, checks and sign-off; then revision B's
+# synthesis and layout on the updated kit, its fill, checks and sign-off. Each level's sign-off runs in the
+# background while the next level is built, because the density rules alone take about half an hour a level. Every
+# step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad random-starts random-starts-bad
 SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= 5
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+steps = for step in $(1); do \
+	  if $(MAKE) $$step > $(BUILD)/$$step.log 2>&1; then echo "PASS $$step"; \
+	  else echo "FAIL $$step, see $(BUILD)/$$step.log"; status=1; fi; \
+	done
+run_signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1
+show_signoff = cat $(SIGNOFF_LOGS)/$(1).log; grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$(1).log || status=1
+# The density rules of a handed-off block, whose open rule leaves the verdict partial.
+run_density = signoff run signoff/$(1)_density.toml --only drc -j 3 > $(SIGNOFF_LOGS)/$(1)_density.log 2>&1
+show_density = cat $(SIGNOFF_LOGS)/$(1)_density.log; grep -q "^SIGNOFF PARTIAL" $(SIGNOFF_LOGS)/$(1)_density.log || status=1
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
-	status=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check > $(BUILD)/$$check.log 2>&1; then echo "PASS $$check"; \
-	  else echo "FAIL $$check, see $(BUILD)/$$check.log"; status=1; fi; \
-	done; \
-	signoff run signoff/slc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	if $(MAKE) eco > $(BUILD)/eco.log 2>&1; then echo "PASS eco"; else echo "FAIL eco, see $(BUILD)/eco.log"; status=1; fi; \
-	for check in $(ECO_CHECKS); do \
-	  if $(MAKE) $$check > $(BUILD)/$$check.log 2>&1; then echo "PASS $$check"; \
-	  else echo "FAIL $$check, see $(BUILD)/$$check.log"; status=1; fi; \
-	done; \
-	signoff run signoff/slc_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for step in rev-b-synth rev-b-final $(REV_B_CHECKS); do \
-	  if $(MAKE) $$step > $(BUILD)/$$step.log 2>&1; then echo "PASS $$step"; \
-	  else echo "FAIL $$step, see $(BUILD)/$$step.log"; status=1; fi; \
-	done; \
-	signoff run signoff/slc_rev_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	if $(MAKE) rev-b-table > $(BUILD)/rev-b-table.log 2>&1; then echo "PASS rev-b-table"; \
-	else echo "FAIL rev-b-table, see $(BUILD)/rev-b-table.log"; status=1; fi; \
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; $(call steps,$(OWN_CHECKS)); \
+	$(call run_signoff,slc) & slc_run=$$!; \
+	$(call steps,eco eco-fill $(ECO_CHECKS)); \
+	$(call run_signoff,slc_eco) & eco_run=$$!; \
+	$(call run_density,slc_eco) & eco_density=$$!; \
+	$(call steps,rev-b-synth rev-b-final rev-b-fill); \
+	$(call run_density,slc_rev_b) & rev_b_density=$$!; \
+	$(call steps,$(REV_B_CHECKS)); \
+	$(call run_signoff,slc_rev_b); \
+	wait $$slc_run $$eco_run $$eco_density $$rev_b_density; \
+	$(call show_signoff,slc); $(call show_signoff,slc_eco); $(call show_signoff,slc_rev_b); \
+	$(call show_density,slc_eco); $(call show_density,slc_rev_b); \
+	$(call steps,rev-b-table); \
 	exit $$status
+
+# ROUTED DEF AGAINST AN EARLIER RELEASE
+# A change of fill alone leaves every other line of a routed DEF as it was. DEF_BEFORE is the earlier release's
+# DEF of the same level, DEF_AFTER this build's; the bad case moves one flip-flop.
+DEF_AFTER ?= $(ECO_DEF)
+
+.PHONY: def-compare def-compare-bad
+def-compare:
+	test -n "$(DEF_BEFORE)"
+	python3 scripts/def_compare.py $(DEF_BEFORE) $(DEF_AFTER)
+
+def-compare-bad:
+	mkdir -p $(BUILD)/def_compare_bad
+	python3 tests/cases/def_moved.py $(DEF_AFTER) $(BUILD)/def_compare_bad/moved.def
+	! python3 scripts/def_compare.py $(DEF_AFTER) $(BUILD)/def_compare_bad/moved.def > $(BUILD)/def_compare_bad/check.log 2>&1
+	grep -q "DEF COMPARE FAIL: 1 lines differ" $(BUILD)/def_compare_bad/check.log
+	@echo "the DEF comparison fails on a moved flip-flop, as it must"
 
 # POWER SPLIT
 # The sign-off's per-instance power of the workload run, split by part and by unit with the clock gating traced in the
@@ -486,6 +527,7 @@ ECO_FLOW_VARS = FLOW_VARIANT=eco TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef SC_LEF=
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb eco/eco.tcl eco/settings.tcl constraints/slc_func.sdc flow/routing_layers.tcl \
+  flow/decap_fill.tcl \
   $(ECO_KIT_FILES)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_START_ODB=$(ORFS_RESULTS)/6_final.odb ECO_TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" \
@@ -524,6 +566,8 @@ check-eco-bad: $(ECO_DEF)
 	done
 
 $(ECO_DEF): $(ECO_RESULTS)/6_final.gds
+
+eco-fill: $(ECO_RESULTS)/6_filled.gds
 
 # The frozen design's own checks that the ECO can change, again on the ECO'd design: the routed-design check, the
 # clock trees with the updated kit, the grid's feed points, and the scan shift and reset from X on its netlist.
@@ -611,7 +655,7 @@ routed-timing: $(filter $(HANDOFF_WORK)/slack/constraints_%,$(SLACK_TABLES))
 	  > $(HANDOFF_WORK)/gate_enables.log 2>&1 || { tail -5 $(HANDOFF_WORK)/gate_enables.log; false; }
 	grep "^clock gate enables" $(HANDOFF_WORK)/gate_enables.log
 
-$(HANDOFF)/slc.gds: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_SETTINGS)
+$(HANDOFF)/slc.gds: $(HANDOFF_RESULTS)/6_filled.gds $(HANDOFF_SETTINGS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 

@@ -225,6 +225,7 @@ puts $report "antenna rounds: $round, nets still over: [check_antennas]"
 
 # FILL
 filler_placement $::eco_fill_cells
+source [file join $::env(ECO_FLOW) decap_fill.tcl]
 global_connect
 check_placement -verbose
 

@@ -29,4 +29,5 @@ set ::eco_hold_margin 0.05
 set ::eco_antenna_rounds 3
 
 # FINISH
-set ::eco_fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+# The widest fill cells first, since they carry more Activ per micron of row for the kit's density rules.
+set ::eco_fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -16,9 +16,15 @@ export SLC_SET_RC = $(SLC_KIT)/setRC.tcl
 export LAYER_PARASITICS_FILE = $(SLC_FLOW)/corner_rc.tcl
 export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair_rev_b.tcl
 
+# FILL
+# Plain fill cells, the widest first, since they carry more Activ per micron of row for the kit's density rules.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export POST_FILLCELL_TCL = $(SLC_FLOW)/fillcell_rev_b.tcl
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(SLC_FLOW)/clock_tree_rev_b.tcl
 
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/corner_rc.tcl $(SLC_FLOW)/config_rev_b.mk
 $(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair_rev_b.tcl
 $(SLC_RESULTS)/4_1_cts.odb: $(SLC_FLOW)/clock_tree_rev_b.tcl $(SLC_FLOW)/gate_placement.tcl
+$(SLC_RESULTS)/5_3_fillcell.odb: $(SLC_FLOW)/fillcell_rev_b.tcl $(SLC_FLOW)/decap_fill.tcl

@@ -10,7 +10,8 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/slc/base/1_2_yosys.v"
 def = "build/flow/results/ihp-sg13g2/slc/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/slc/eco/6_final.gds"
+# The merged GDS with the density fill and the block's boundary added (make eco-fill).
+gds = "build/flow/results/ihp-sg13g2/slc/eco/6_filled.gds"
 
 # UPDATED KIT
 # make kit writes these views from the installed kit: Metal1 to Metal5 capacitance raised by 10%, and the banned

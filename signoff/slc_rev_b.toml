@@ -12,7 +12,8 @@ design = "design_rev_b.json"
 [files]
 synth = "build/rev_b/synth/slc.v"
 def = "build/flow/results/ihp-sg13g2/slc/rev_b/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/slc/rev_b/6_final.gds"
+# The merged GDS with the density fill and the block's boundary added (make rev-b-fill).
+gds = "build/flow/results/ihp-sg13g2/slc/rev_b/6_filled.gds"
 
 # UPDATED KIT
 # Revision B is built on the updated kit of make kit from synthesis on, so no banned cell can be chosen. The slow
