@@ -173,11 +173,13 @@ bench-period:
 
 # CI
 # The function checks run from the sources and the updated kit, which the ECO'd block's and revision B's
-# configurations name for their corners; the flow then runs through global placement with its own checks.
+# configurations name for their corners, and the bench also runs at another clk period; the flow then runs through
+# global placement with its own checks.
 .PHONY: ci ci-function
 ci-function: kit
 	signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
+	$(MAKE) bench-period
 	$(MAKE) random-starts
 	$(MAKE) random-starts-bad
 
