@@ -216,7 +216,7 @@ gds: final
 FLOW_RESULTS_ROOT := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc
 FILLED_GDS := $(ORFS_RESULTS)/6_filled.gds
 
-.PHONY: fill eco-fill
+.PHONY: fill eco-fill density-windows density-windows-bad
 fill: $(FILLED_GDS)
 
 $(FLOW_RESULTS_ROOT)/%/6_filled.gds: $(FLOW_RESULTS_ROOT)/%/6_final.gds scripts/fill_gds.py
@@ -390,13 +390,36 @@ signoff:
 	$(call run_density,slc_eco) & eco_density=$$!; \
 	$(call steps,rev-b-synth rev-b-final rev-b-fill); \
 	$(call run_density,slc_rev_b) & rev_b_density=$$!; \
-	$(call steps,$(REV_B_CHECKS)); \
+	$(call steps,$(REV_B_CHECKS) density-windows density-windows-bad rev-b-density-windows); \
 	$(call run_signoff,slc_rev_b); \
 	wait $$slc_run $$eco_run $$eco_density $$rev_b_density; \
 	$(call show_signoff,slc); $(call show_signoff,slc_eco); $(call show_signoff,slc_rev_b); \
 	$(call show_density,slc_eco); $(call show_density,slc_rev_b); \
 	$(call steps,rev-b-table); \
 	exit $$status
+
+# EXTRA DRC RULES
+# The kit's extra rules, which a block of this size leaves out of its sign-off, run once on each handed-off block's
+# filled GDS. Each configuration is the level's own with those rules switched on, written from the committed files.
+EXTRA_DIR = $(BUILD)/extra
+EXTRA_LEVELS := slc_eco slc_rev_b
+
+.PHONY: extra-rules
+extra-rules: $(foreach level,$(EXTRA_LEVELS),$(EXTRA_DIR)/$(level).toml)
+	for level in $(EXTRA_LEVELS); do \
+	  signoff run $(EXTRA_DIR)/$$level.toml --only drc -j 3 --out $(BUILD)/signoff/$$level.extra \
+	    > $(EXTRA_DIR)/$$level.log 2>&1 & \
+	done; wait
+	status=0; for level in $(EXTRA_LEVELS); do \
+	  cat $(EXTRA_DIR)/$$level.log; grep -q "^SIGNOFF PARTIAL" $(EXTRA_DIR)/$$level.log || status=1; \
+	done; exit $$status
+
+$(EXTRA_DIR)/%.toml: signoff/%.toml signoff/slc_design.toml
+	mkdir -p $(EXTRA_DIR)
+	sed '/^# DECKS/,$$d' signoff/slc_design.toml > $(EXTRA_DIR)/slc_design.toml
+	sed 's#signoff/slc_design.toml#$(EXTRA_DIR)/slc_design.toml#' $< > $(EXTRA_DIR)/$*_level.toml
+	printf 'include = ["$(EXTRA_DIR)/$*_level.toml"]\nname = "$*"\n\n[decks]\nextra_rules = true\n' > $@
+	signoff validate $@
 
 # ROUTED DEF AGAINST AN EARLIER RELEASE
 # A change of fill alone leaves every other line of a routed DEF as it was. DEF_BEFORE is the earlier release's
@@ -570,6 +593,23 @@ check-eco-bad: $(ECO_DEF)
 $(ECO_DEF): $(ECO_RESULTS)/6_final.gds
 
 eco-fill: $(ECO_RESULTS)/6_filled.gds
+
+# The kit's window rules measure an 800 um window that crosses the notch over its whole area, so the windows
+# are measured again here over their part inside the outline: the ECO'd block's by default, revision B's as
+# rev-b-density-windows. The bad case is the ECO'd block without its Metal2 fill.
+DENSITY_GDS = $(if $(filter rev_b,$(VARIANT)),$(FILLED_GDS),$(ECO_RESULTS)/6_filled.gds)
+
+density-windows: $(DENSITY_GDS)
+	python3 scripts/density_windows.py $(DENSITY_GDS) --jobs $(THREADS)
+
+density-windows-bad: $(ECO_RESULTS)/6_filled.gds
+	mkdir -p $(BUILD)/density_bad
+	python3 tests/cases/drop_fill.py $< $(BUILD)/density_bad/no_metal2_fill.gds
+	! python3 scripts/density_windows.py $(BUILD)/density_bad/no_metal2_fill.gds --jobs $(THREADS) \
+	  > $(BUILD)/density_bad/check.log 2>&1
+	grep -q "DENSITY WINDOWS FAIL" $(BUILD)/density_bad/check.log
+	rm -f $(BUILD)/density_bad/no_metal2_fill.gds
+	@echo "the window density check fails on a GDS without Metal2 fill, as it must"
 
 # The frozen design's own checks that the ECO can change, again on the ECO'd design: the routed-design check, the
 # clock trees with the updated kit, the grid's feed points, and the scan shift and reset from X on its netlist.
