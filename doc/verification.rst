@@ -65,11 +65,11 @@ Runs
      - R5
      - 1
    * - ``test=full_lock``
-     - a window disabled during its preload, lines cached before a preload locked where they are, four 4 KB windows that lock every way, non-allocating read and write misses, normal hits and writes on locked lines, window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked, a preload over another window's lines that fails
+     - window 3 enabled and disabled while a held fill keeps its preload command waiting for the miss unit, then in each of its 16 sets the window's dirty line, in way 0, evicted by the first miss after ways 1 to 3 are allocated, a window disabled during its preload, lines cached before a preload locked where they are, four 4 KB windows that lock every way, non-allocating read and write misses, normal hits and writes on locked lines, window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked, a preload over another window's lines that fails
      - R7
      -
    * - ``test=errors``
-     - correctable and uncorrectable data errors in ways 0, 2 and 3, one bad bit at each of the 72 positions of a beat (64 data and 8 check bits, in ways 0 to 3), each read on its own and counted as exactly one corrected error, two bad bits at eight pairs of positions within the data, within the check byte and across both, each giving SLVERR and one logged error, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, the same in 20 sets with single-beat locked reads taking every other bank slot from a later start in each set and the next miss of the set evicting way 1, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
+     - correctable and uncorrectable data errors in ways 0, 2 and 3, one bad bit at each of the 72 positions of a beat (64 data and 8 check bits, in ways 0 to 3), each read on its own and counted as exactly one corrected error, two bad bits at eight pairs of positions within the data, within the check byte and across both, each giving SLVERR and one logged error, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error on a locked read, then a normal read miss and a normal write miss into sets whose lock-map entry has a parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, the same in 20 sets with single-beat locked reads taking every other bank slot from a later start in each set and the next miss of the set evicting way 1, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
      - R6
      - 6
    * - ``test=core_reset``
@@ -77,7 +77,7 @@ Runs
      - R8
      -
    * - ``test=fabric_reset``
-     - hresetn alone, twice, in mid-traffic with locked reads running, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset
+     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset
      - R9
      -
    * - ``test=random``
@@ -130,7 +130,7 @@ Checks
    * - ARREADY
      - no AR taken in the N - 1 cycles after a locked read of N beats, none from the edge after RREADY held a locked beat until no locked read is in flight, none while a normal read of a locked-set ID is outstanding
    * - victims
-     - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), left as it is by locked reads (set 40 of ``test=locked``), and turning away from locked ways. A line that a write with every strobe low hit or allocated must be written back when it is evicted, and an untouched clean line must not (set 90 of ``test=basic``).
+     - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), left as it is by locked reads (set 40 of ``test=locked``), and turning away from locked ways. No line of a window stays locked once its sweep has ended (window 3 of ``test=full_lock``). A line that a write with every strobe low hit or allocated must be written back when it is evicted, and an untouched clean line must not (set 90 of ``test=basic``).
    * - memory requests
      - a fill only for a line that an outstanding request or a running preload needs, a victim's writeback followed by the fill of its own set, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
    * - fill ready
@@ -140,11 +140,11 @@ Checks
    * - stability
      - R, B, memory request and writeback beat unchanged while stalled
    * - resets
-     - no ready or valid high from the second edge of rst_n low until 256 cycles after its release, cfg_irq low and HREADYOUT high with OKAY during hresetn, an access presented in the first cycle after each release taken
+     - no ready or valid high from the second edge of rst_n low until 256 cycles after its release, cfg_irq low and HREADYOUT high with OKAY during hresetn, an access presented in the first cycle after each release taken, ERR_LOG, ERR_COUNT and IRQ_STATUS at their reset values after hresetn alone although errors were still on their way to the registers when it fell
    * - unknown values
      - every handshake output, and the payload of every valid output, known after reset (effective in the four-state simulator)
    * - registers
-     - read values against the written settings, ERROR as two cycles with HREADYOUT low then high, no wait states, window states in a legal order, IRQ_STATUS bits only with a cause, cfg_irq high while an enabled bit is known set and low while no enabled bit can be set, ERR_LOG kind, set, way and beat after each injected error, ERR_COUNT exact for corrected errors
+     - read values against the written settings, ERROR as two cycles with HREADYOUT low then high, no wait states, window states in a legal order, IRQ_STATUS bits only with a cause, cfg_irq high while an enabled bit is known set and low while no enabled bit can be set, ERR_LOG kind, set, way and beat after each injected error, ERR_COUNT exact for corrected errors and for the logged errors of the two-bit and lock-map cases
    * - end of run
      - every written line read back, ERR_LOG and ERR_COUNT zero in runs without injected errors, STATUS reads CORE_READY only, every upset applied once, a watchdog that fails a run with no progress for 20,000 cycles or longer than 20 ms
 
@@ -507,7 +507,7 @@ The reset run checked 309 edges of clk and 130 of hclk and passed: all 18 contro
 Revision B
 ----------
 
-Revision B's RTL is release 1.0's with the clock-gating patches of rev_b/ (*Microarchitecture of the slc core*, section Revision B clock gates). The testbench is release 1.0's, unchanged, and must give the same results on it. Sign-off's configuration of revision B reads a design description that names the patched copy in build/rev_b/rtl, so its bench, coverage and mutants judge revision B's RTL, and every run below was made after ``make rev-b-rtl``. The patches are those of commit 0433dac, and the runs are named after their output folders in build/signoff.
+Revision B's RTL is release 1.0's with the clock-gating patches of rev_b/ (*Microarchitecture of the slc core*, section Revision B clock gates). One testbench serves both releases and must give the same results on both. Sign-off's configuration of revision B reads a design description that names the patched copy in build/rev_b/rtl, so its bench, coverage and mutants judge revision B's RTL, and every run below was made after ``make rev-b-rtl``. The patches are those of commit 0433dac, and the runs are named after their output folders in build/signoff.
 
 Bench
 ~~~~~
@@ -607,7 +607,7 @@ Every draw hit the new gates. These mutants change a new enable or a new gate's 
      - ``s_axi_wvalid`` stuck at 1 in ``w_accept``, the enable of the W line and slot gates and part of the write burst gate's
      - test=basic
 
-Survivors. Every survivor is in logic whose function revision B leaves as it was. The default draw leaves the two survivors of release 1.0's first draw, and the second draw three of release 1.0's second draw. Their reasons are those in Surviving mutants above. The other six survivors are in unchanged logic that the new draws reached. The testbench is locked for revision B, so each stays listed with its reason or the test that would show it.
+Survivors. Every survivor is in logic whose function revision B leaves as it was. The default draw leaves the two survivors of release 1.0's first draw, and the second draw three of release 1.0's second draw. Their reasons are those in Surviving mutants above. The other six survivors are in unchanged logic that the new draws reached. Three of them now have tests (see New tests for survivors below). The others stay listed with their reasons.
 
 .. list-table::
    :header-rows: 1
@@ -620,19 +620,44 @@ Survivors. Every survivor is in logic whose function revision B leaves as it was
    * - ``u_ready_sync.meta`` never reset (seed 2, 19), ``miss_started`` read as 0 by ``miss_start`` (seed 2, 91), ``locked_credit`` read as 1 in ``locked_waiting`` (seed 2, 97)
      - as for release 1.0's second draw, where the last is listed as ``locked_waiting`` always low
    * - ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10)
-     - For the window of the beat at the grant the flag falls one stage early. A sweep that starts then reads the lock map only after that beat has taken its slot, because the miss unit's port waits for the grant stage, so no line moves under the beat. For the other windows the flag rises while the beat waits, which only delays their sweeps. A test that disables one window while another window's locked reads stream back to back, and times the sweep, would show the delay.
-   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (seed 3, 3)
-     - Window 3 then falls back to disabled when it is disabled while its own preload command waits for the miss unit, and the preload that follows locks lines that no sweep clears. A test that enables window 3 while a long miss runs and disables it before the miss ends would show it in the victims of later misses to those sets.
+     - For the window of the beat at the grant the flag falls one stage early. A sweep that starts then reads the lock map only after that beat has taken its slot, because the miss unit's port waits for the grant stage, so no line moves under the beat. For the other windows the flag stays high while a beat of another window is at the grant, which delays the start of their sweeps. The specification leaves that start free, and we keep it so (see New tests for survivors below).
    * - ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer (seed 3, 10)
      - It changes the reset only with test_mode high, which no functional run sets. The bypass serves the shift, and the scan shift of the routed netlist (``make scan-shift``) depends on it.
-   * - ``u_cfg.fabric_rst_held_n`` never reset (seed 3, 16)
-     - A fabric reset alone then no longer resets the core's end of the configuration unit. The core sees the windows disabled through their synchronized enables and sweeps them, as it must. It keeps its error counts and its last snapshot, though, so an error counted just before a fabric reset alone would show in ERR_COUNT after it, which no run does.
    * - ``macro_write`` read as 0 in ``read_issued`` of the tag pipeline (seed 3, 29)
      - The tag read registers then also load in the cycle after each tag write. A write leaves the macro's output as the last read left it, so the register loads the value that it already holds.
-   * - ``map_good`` stuck at 1 in the miss unit (seed 3, 93)
-     - A miss or preload step then ignores a lock-map parity error in its set. The one lock-map upset of ``test=errors`` is first read by a locked beat, which logs it through the lock map, and the normal read of that set that follows takes either response. A normal miss into a set whose lock-map entry has a parity error, expecting SLVERR and an ERR_LOG of kind 2 from the miss unit, would show it.
    * - ``~first_valid`` stuck at 0 in ``beat_ready`` of the lock map (seed 3, 104)
      - A locked beat then waits to enter the lock map's first stage while the grant stage is stalled. The grant stalls only when back-pressure on R has used the locked reserve, and then no locked read in flight is owed its six cycles, so only cycles that the specification leaves open change.
+
+New tests for survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three survivors of revision B's draws can be seen at the ports, and each now has a check written from the interface specification. Each check was seen to fail on a copy of revision B's RTL, built outside the repository with that one change, in Verilator with ``+period_ns=8.55``, and it passes on the RTL of both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - mutant
+     - check
+     - failure seen
+   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (seed 3, 3)
+     - ``test=full_lock``: window 3 (sets 240 to 255) is enabled and disabled while a fill held back keeps the miss unit busy, so the disable meets the preload command still waiting. In each set, write misses then allocate ways 1 to 3, and the next write miss must evict the window's dirty line in way 0.
+     - ``core cycle 963: write miss to 00204f00 wrote back line 00201f00 1 times, expected victim 00105f00``, after the victim predictor had found no state of set 240 that gives that writeback (cycle 950). Each later set failed alike until the run stopped at 40 failures.
+   * - ``map_good`` stuck at 1 in the miss unit (seed 3, 93)
+     - ``test=errors``: a normal read miss into set 184 and a normal write miss into set 185, each after an upset of the set's lock-map entry, must return SLVERR, log kind 3 with the set, and add exactly one logged error to ERR_COUNT.
+     - ``core cycle 12181: read ID 4 at 00200b80 len 1 beat 0: RRESP 00, expected SLVERR``, then ERR_LOG 0 where kind 3 was expected, 31 logged errors where 32 were expected, and OKAY on the write's B (7 failures).
+   * - ``u_cfg.fabric_rst_held_n`` never reset (seed 3, 16)
+     - ``test=fabric_reset``: single-beat reads of a beat with one bad bit and of a beat with two, three at a time, stream from 100 cycles before each fabric reset until hresetn falls, so errors are still on their way to the registers when it does. After the release ERR_LOG, ERR_COUNT and IRQ_STATUS must read 0, and cfg_irq must stay low.
+     - ``core cycle 3254: cfg_irq high with no enabled interrupt cause`` just after the first release, then ``register 10 (ERR_LOG) reads 800010c5, expected 00000000``, ERR_COUNT 0x00010002 and IRQ_STATUS 0x3 (12 failures).
+
+The reads of the fabric reset case are ended before hresetn is released, and hresetn is held low for as long as that takes. The specification clears the core's error log and counters with the fabric reset but does not say whether an error found in the few core cycles after the release, before the core's end has left its reset, is kept.
+
+The fourth survivor, ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10), only delays the start of a window's sweep while beats of another window pass the grant. We considered stating a bound on that start in the interface specification and decided against it, for two reasons.
+
+- The start is not seen at any port. Only the end is, as WIN_STATUS turning DISABLED, and the end cannot be bounded while locked reads stream. Every locked beat reads the lock map, and the miss unit, which runs the sweep steps, reads it only when no locked beat waits for it (*Microarchitecture of the slc core*, sections Locked read and Stall at the grant). A correct sweep is therefore held for as long as another window's reads stream back to back. The mutant's sweep starts in the first gap of a few cycles in that stream, and from then on the two behave alike.
+- Software needs no bound. WIN_BASE, WIN_SIZE and ENABLE = 1 can be written while the window reads SWEEPING, and the new preload follows the sweep without further action. A late sweep only keeps the window's ways from normal misses for longer, and the specification bounds normal traffic only without locked reads.
+
+The survivor stays listed with this reason.
 
 Netlists
 ~~~~~~~~
