@@ -28,7 +28,9 @@ The SRAM models are also the macros' models in the sign-off configuration. The b
 Running
 -------
 
-Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns. Both resets start released and are asserted together once every reset synchronizer has been clocked (two clk edges, then two hclk edges, at 34 ns with the default periods). hresetn is released after the next rising edge of hclk (at 54 ns), and rst_n about two core cycles later (at 72 ns). A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
+Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns, the fabric clock of the specification, whatever the core clock. Both resets start released and are asserted together once every reset synchronizer has been clocked (two clk edges, then two hclk edges, at 34 ns with the default periods). hresetn is released after the next rising edge of hclk (at 54 ns), and rst_n about two core cycles later (at 72 ns). A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
+
+Every MB/s figure and throughput check follows the core clock of the run. One beat a cycle is 8 bytes at the clock's frequency, rounded to the nearest MB/s (936 at 8.55 ns, 1,143 at 7.0 ns), and a phase of B beats in C cycles shows that rate times B / C, rounded down. The throughput checks ask for one beat a cycle, or for the rates of the interface specification in beats and cycles, so they do not depend on the period. Every wait and limit of the testbench is counted in core or fabric cycles, or is a fraction of one of the two periods, with two exceptions that hold for any core period above 2 ns: inputs change 1 ns after their clock edge, and hclk starts 3.123 ns after clk.
 
 With Verilator, from the repository root::
 
@@ -146,7 +148,7 @@ Checks
    * - registers
      - read values against the written settings, ERROR as two cycles with HREADYOUT low then high, no wait states, window states in a legal order, IRQ_STATUS bits only with a cause, cfg_irq high while an enabled bit is known set and low while no enabled bit can be set, ERR_LOG kind, set, way and beat after each injected error, ERR_COUNT exact for corrected errors and for the logged errors of the two-bit and lock-map cases
    * - end of run
-     - every written line read back, ERR_LOG and ERR_COUNT zero in runs without injected errors, STATUS reads CORE_READY only, every upset applied once, a watchdog that fails a run with no progress for 20,000 cycles or longer than 20 ms
+     - every written line read back, ERR_LOG and ERR_COUNT zero in runs without injected errors, STATUS reads CORE_READY only, every upset applied once, a watchdog that fails a run with no progress for 20,000 cycles or longer than 2,000,000 core cycles (17.1 ms at 8.55 ns)
 
 Memory controller model
 -----------------------
@@ -196,7 +198,7 @@ The workload run prints these lines, which sign-off turns into figures.
    * - line
      - definition
    * - ``FIGURE hit_mbps``
-     - 936 times the beats of the streaming-hit phase divided by the core cycles from its first beat to its last, inclusive. The phase reads a 2 KB working set, already cached, in 48 back-to-back normal 16-beat reads with RREADY high and no locked traffic.
+     - the rate of one beat a cycle (936 MB/s at 8.55 ns) times the beats of the streaming-hit phase divided by the core cycles from its first beat to its last, inclusive, rounded down. The run fails unless the phase moves one beat a cycle. The phase reads a 2 KB working set, already cached, in 48 back-to-back normal 16-beat reads with RREADY high and no locked traffic.
    * - ``FIGURE locked_read_cycles_max``, ``FIGURE locked_read_cycles_min``
      - cycles from AR acceptance to the first R handshake, over every locked read of the mixed phase that met the RREADY condition of the latency check (all of them, as RREADY stays high)
    * - ``FIGURE normal_hit_cycles_max``
@@ -204,7 +206,7 @@ The workload run prints these lines, which sign-off turns into figures.
    * - ``FIGURE cycles``
      - core cycles of the whole run
 
-``test=line_rate`` prints six more, each computed as ``hit_mbps`` over the 96 reads of one phase: ``FIGURE hit1_mbps``, ``hit2_mbps``, ``hit4_mbps``, ``hit8_mbps`` and ``hit16_mbps`` for reads of 1, 2, 4, 8 and 16 beats from beat 0 of a line, and ``FIGURE hit2_split_mbps`` for 2-beat reads from beat 1, which span two lines. Because the count ends at the last beat, a stream of three beats in four cycles shows a little above 702 MB/s (707 for 96 single beats). The other 26 phases print their rate in a note line and are checked in the same way.
+``test=line_rate`` prints six more, each computed as ``hit_mbps`` over the 96 reads of one phase: ``FIGURE hit1_mbps``, ``hit2_mbps``, ``hit4_mbps``, ``hit8_mbps`` and ``hit16_mbps`` for reads of 1, 2, 4, 8 and 16 beats from beat 0 of a line, and ``FIGURE hit2_split_mbps`` for 2-beat reads from beat 1, which span two lines. Because the count ends at the last beat, a stream of three beats in four cycles shows a little above 702 MB/s (707 for 96 single beats). The rate of one beat a cycle is rounded before it is scaled, as 936 was before the figures followed the period. Scaling 8,000 / 8.55 first would give 705 for ``hit2_split_mbps`` (192 beats in 255 cycles) instead of 704. The other 26 phases print their rate in a note line and are checked in the same way.
 
 Results
 -------
