@@ -211,13 +211,15 @@ The workload run prints these lines, which sign-off turns into figures.
 Results
 -------
 
-The table gives the runs of sign-off's bench check (``--only design,bench -j 4``) at commit 2c4ed9d, which added ``test=line_rate`` and the fill ready check, in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator. From random initial states of every register and memory, all twelve runs pass in Verilator with seeds 1 to 100 (``--x-initial unique --x-assign unique``, run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``), 1,200 runs in all. They also pass in the four-state simulator with the design's registers started at random two-state values, seeds 1 to 20, 240 runs.
+The runs below were made in Verilator 5.046. At commit 2c4ed9d, which added ``test=line_rate`` and the fill ready check, every run also passed in the four-state simulator. From random initial states of every register and memory, all twelve runs passed in Verilator with seeds 1 to 100 (``--x-initial unique --x-assign unique``, run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``), 1,200 runs in all, and in the four-state simulator with the design's registers started at random two-state values, seeds 1 to 20, 240 runs. Those runs were not repeated after the later changes to the testbench, apart from ``make random-starts`` below.
 
 The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 over the first eleven runs failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
 
 ``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high.
 
-A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 273, the rest in the 37 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with one set left after its fill error).
+A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 274, the rest in the 39 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with two sets left, one after its fill error and one holding an uncorrectable beat).
+
+The runs of the table are those of sign-off's bench check on release 1.0 (run slc.tb, ``signoff run signoff/slc.toml --only design,bench -j 4``) at commit 24732d1, which follows the clock period, with +period_ns=8.55. The times were taken by running sign-off's binary by hand, one run at a time, from each run's command file. Together the twelve runs took 9.4 s, against the 40 s that the design description allows, and sign-off's bench check took 32 s with its build on four threads. Revision B's bench check (run rev_b.tb) gives the same log for every run.
 
 .. list-table::
    :header-rows: 1
@@ -231,62 +233,62 @@ A run's last lines give the memory requests that the victim predictor checked. I
      - pass
      - 514 and 301
      - 30,404
-     - 0.24
+     - 0.35
    * - test=locked
      - pass
      - 709 and 201
      - 47,585
-     - 0.36
+     - 0.52
    * - test=backpressure
      - pass
      - 799 and 353
      - 67,499
-     - 0.53
+     - 0.83
    * - test=reorder
      - pass
      - 515 and 351
      - 124,009
-     - 0.87
+     - 1.07
    * - test=full_lock
      - pass
-     - 673 and 85
-     - 67,384
-     - 0.50
+     - 757 and 160
+     - 73,697
+     - 0.88
    * - test=errors
      - pass
-     - 623 and 91
-     - 23,143
-     - 0.18
+     - 625 and 92
+     - 23,421
+     - 0.27
    * - test=core_reset
      - pass
      - 65 and 6
      - 8,743
-     - 0.07
+     - 0.12
    * - test=fabric_reset
      - pass
-     - 342 and 97
-     - 50,757
-     - 0.38
+     - 365 and 104
+     - 51,171
+     - 0.62
    * - test=random +seed=1
      - pass
      - 1,220 and 581
      - 138,238
-     - 1.11
+     - 1.62
    * - test=random +seed=2
      - pass
      - 1,462 and 582
      - 180,799
-     - 1.48
+     - 1.55
    * - test=workload
      - pass
      - 1,743 and 477
      - 126,696
-     - 1.02
+     - 1.14
    * - test=line_rate
      - pass
      - 3,081 and 0
      - 29,340
-     - 0.37
+     - 0.46
 
 The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7. ``test=line_rate`` measures every length and first beat at exactly the rate of the interface specification, with the same counts in both simulators:
 
@@ -332,6 +334,40 @@ The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycl
 The other even lengths from beat 1 also take 95 cycles more than their beats (6 beats 803 MB/s, 10 beats 851, 12 beats 864, 14 beats 874).
 
 The two new checks were seen to fail on changed copies of the RTL, built outside the repository. With ``queue_room_next`` in the front end tied to 0, ``test=line_rate`` fails on single beats (96 beats in 191 cycles, 470 MB/s, from either beat) and on 2-beat reads from beat 1 (192 beats in 287 cycles, 626 MB/s). With mem_fill_ready loaded from the fill state alone, so that it stays high one cycle after the last fill beat, ``test=basic`` fails at core cycle 299 on "mem_fill_ready 1 with no fill owed", and so does every run that fills a line. A copy whose tag pipeline starts a lookup with three lines in flight, instead of at most two, gives one beat a cycle in all 32 phases, which shows that the lookup limit and not the AR channel sets the rates.
+
+Other core periods
+~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the bench at the period of the design description only, so the bench binaries of runs slc.tb and rev_b.tb were also run by hand with ``+period_ns=7.0`` for every plusargs entry of the design description. All 24 runs pass, and both releases print the same FIGURE lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8.55 ns
+     - 7.0 ns
+   * - hit_mbps
+     - 936
+     - 1,143
+   * - hit1_mbps, hit2_mbps, hit2_split_mbps
+     - 707, 936, 704
+     - 864, 1,143, 860
+   * - hit4_mbps, hit8_mbps, hit16_mbps
+     - 936, 936, 936
+     - 1,143, 1,143, 1,143
+   * - locked_read_cycles_max / min
+     - 6 / 6
+     - 6 / 6
+   * - normal_hit_cycles_max
+     - 7
+     - 7
+   * - cycles (test=workload)
+     - 103,506
+     - 105,649
+
+The cycle counts of the line-rate phases are the same at both periods. The workload takes more cycles at 7.0 ns because its AHB traffic on the 20 ns fabric clock takes more core cycles. Release 1.0's binary of our own build also passes all twelve runs at 5.0 ns and 12.0 ns.
+
+The throughput check of the workload was seen to fail at 7.0 ns on a copy of release 1.0's RTL, outside the repository, whose tag pipeline starts a lookup only while at most one line, instead of two, is between its own lookup and its last bank slot: ``hit throughput 768 beats in 959 cycles (915 MB/s), the specification requires one a cycle (1143 MB/s at 7.000 ns)``. ``test=line_rate`` failed in all 32 phases on the same copy.
 
 Sign-off's function checks over the twelve runs gave these results, all at commit 2c4ed9d. The bench figures come from ``--only design,bench -j 4``, coverage from ``--only design,bench,coverage -j 4`` and the mutants from ``--only design,bench,mutants -j 4``, once without ``--seed`` and once with ``--seed 2``.
 
