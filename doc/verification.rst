@@ -59,7 +59,7 @@ Runs
      - R1, R2, R3, R4
      - 3, 4, 5
    * - ``test=backpressure``
-     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, BREADY held low behind five writes, locked beats passing buffered normal beats, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID, then writebacks of dirty victims and of write misses in sets whose four ways are locked, with the memory request and each writeback beat held back by ten set patterns of cycles
+     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, BREADY held low behind five writes, locked beats passing buffered normal beats, locked reads of 3 to 8 beats each followed at once by another locked read while a normal beat is held on R, so that in some of them the second read is accepted while the last beat of the first waits at the lock map, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID, then writebacks of dirty victims and of write misses in sets whose four ways are locked, with the memory request and each writeback beat held back by ten set patterns of cycles
      - R4
      - 2
    * - ``test=reorder``
@@ -669,7 +669,7 @@ Survivors. Every survivor is in logic whose function revision B leaves as it was
 New tests for survivors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Three survivors of revision B's draws can be seen at the ports, and each now has a check written from the interface specification. Each check was seen to fail on a copy of revision B's RTL, built outside the repository with that one change, in Verilator with ``+period_ns=8.55``, and it passes on the RTL of both releases.
+Four survivors can be seen at the ports, three of revision B's draws and one of release 1.0's draw at seed 3, and each now has a check written from the interface specification. Each check was seen to fail on a copy of its release's RTL, built outside the repository with that one change, in Verilator with ``+period_ns=8.55``, and it passes on the RTL of both releases. The draws of Mutant draws below then caught each of the four mutants.
 
 .. list-table::
    :header-rows: 1
@@ -678,15 +678,18 @@ Three survivors of revision B's draws can be seen at the ports, and each now has
    * - mutant
      - check
      - failure seen
-   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (seed 3, 3)
+   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (revision B, seed 3, 3)
      - ``test=full_lock``: window 3 (sets 240 to 255) is enabled and disabled while a fill held back keeps the miss unit busy, so the disable meets the preload command still waiting. In each set, write misses then allocate ways 1 to 3, and the next write miss must evict the window's dirty line in way 0.
      - ``core cycle 963: write miss to 00204f00 wrote back line 00201f00 1 times, expected victim 00105f00``, after the victim predictor had found no state of set 240 that gives that writeback (cycle 950). Each later set failed alike until the run stopped at 40 failures.
-   * - ``map_good`` stuck at 1 in the miss unit (seed 3, 93)
+   * - ``map_good`` stuck at 1 in the miss unit (revision B, seed 3, 93)
      - ``test=errors``: a normal read miss into set 184 and a normal write miss into set 185, each after an upset of the set's lock-map entry, must return SLVERR, log kind 3 with the set, and add exactly one logged error to ERR_COUNT.
      - ``core cycle 12181: read ID 4 at 00200b80 len 1 beat 0: RRESP 00, expected SLVERR``, then ERR_LOG 0 where kind 3 was expected, 31 logged errors where 32 were expected, and OKAY on the write's B (7 failures).
-   * - ``u_cfg.fabric_rst_held_n`` never reset (seed 3, 16)
+   * - ``u_cfg.fabric_rst_held_n`` never reset (revision B, seed 3, 16)
      - ``test=fabric_reset``: single-beat reads of a beat with one bad bit and of a beat with two, three at a time, stream from 100 cycles before each fabric reset until hresetn falls, so errors are still on their way to the registers when it does. After the release ERR_LOG, ERR_COUNT and IRQ_STATUS must read 0, and cfg_irq must stay low.
      - ``core cycle 3254: cfg_irq high with no enabled interrupt cause`` just after the first release, then ``register 10 (ERR_LOG) reads 800010c5, expected 00000000``, ERR_COUNT 0x00010002 and IRQ_STATUS 0x3 (12 failures).
+   * - ``u_front.spare_window[0]`` stuck at 1 (release 1.0, seed 3, 5)
+     - ``test=backpressure``: a normal read's beat is held on R while a locked read of 3 to 8 beats and a second locked read of window 0 are sent. The held beat uses up the locked reserve without holding a locked beat, so ARREADY rises for the second read while the last beat of the first can wait at the lock map, and the front end then keeps the second read in its spare register. Its beats must return the window's data with OKAY.
+     - ``core cycle 53121: read ID 2 at 00100200 len 3 beat 0: RRESP 10, expected OKAY`` and the same on every beat of the three second reads that followed a 6-beat read, then ERR_LOG and ERR_COUNT not zero at the end of the run (15 failures).
 
 The reads of the fabric reset case are ended before hresetn is released, and hresetn is held low for as long as that takes. The specification clears the core's error log and counters with the fabric reset but does not say whether an error found in the few core cycles after the release, before the core's end has left its reset, is kept.
 
