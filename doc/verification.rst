@@ -215,11 +215,11 @@ The runs below were made in Verilator 5.046. At commit 2c4ed9d, which added ``te
 
 The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 over the first eleven runs failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
 
-``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high.
+``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high. With the testbench of commit e6ece60, ``make random-starts`` passed 96 of 96 runs in 2.4 minutes and ``make random-starts-rev-b`` 96 of 96 in 3.2 minutes.
 
 A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 274, the rest in the 39 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with two sets left, one after its fill error and one holding an uncorrectable beat).
 
-The runs of the table are those of sign-off's bench check on release 1.0 (run slc.tb, ``signoff run signoff/slc.toml --only design,bench -j 4``) at commit 24732d1, which follows the clock period, with +period_ns=8.55. The times were taken by running sign-off's binary by hand, one run at a time, from each run's command file. Together the twelve runs took 9.4 s, against the 40 s that the design description allows, and sign-off's bench check took 32 s with its build on four threads. Revision B's bench check (run rev_b.tb) gives the same log for every run.
+The runs of the table are those of sign-off's bench check on release 1.0 (run slc.tb, ``signoff run signoff/slc.toml --only design,bench -j 4``) at commit e6ece60, with +period_ns=8.55. The times were taken by running sign-off's binary by hand, one run at a time, from each run's command file. Together the twelve runs took 10.3 s, against the 40 s that the design description allows, and sign-off's bench check took 34 s with its build on four threads. Revision B's bench check (run rev_b.tb) gives the same log for every run.
 
 .. list-table::
    :header-rows: 1
@@ -233,27 +233,27 @@ The runs of the table are those of sign-off's bench check on release 1.0 (run sl
      - pass
      - 514 and 301
      - 30,404
-     - 0.35
+     - 0.34
    * - test=locked
      - pass
      - 709 and 201
      - 47,585
-     - 0.52
+     - 0.62
    * - test=backpressure
      - pass
-     - 799 and 353
-     - 67,499
-     - 0.83
+     - 871 and 353
+     - 68,671
+     - 0.95
    * - test=reorder
      - pass
      - 515 and 351
      - 124,009
-     - 1.07
+     - 1.26
    * - test=full_lock
      - pass
      - 757 and 160
      - 73,697
-     - 0.88
+     - 0.78
    * - test=errors
      - pass
      - 625 and 92
@@ -263,32 +263,32 @@ The runs of the table are those of sign-off's bench check on release 1.0 (run sl
      - pass
      - 65 and 6
      - 8,743
-     - 0.12
+     - 0.11
    * - test=fabric_reset
      - pass
      - 365 and 104
      - 51,171
-     - 0.62
+     - 0.58
    * - test=random +seed=1
      - pass
      - 1,220 and 581
      - 138,238
-     - 1.62
+     - 1.57
    * - test=random +seed=2
      - pass
      - 1,462 and 582
      - 180,799
-     - 1.55
+     - 2.18
    * - test=workload
      - pass
      - 1,743 and 477
      - 126,696
-     - 1.14
+     - 1.13
    * - test=line_rate
      - pass
      - 3,081 and 0
      - 29,340
-     - 0.46
+     - 0.52
 
 The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7. ``test=line_rate`` measures every length and first beat at exactly the rate of the interface specification, with the same counts in both simulators:
 
@@ -369,7 +369,7 @@ The cycle counts of the line-rate phases are the same at both periods. The workl
 
 The throughput check of the workload was seen to fail at 7.0 ns on a copy of release 1.0's RTL, outside the repository, whose tag pipeline starts a lookup only while at most one line, instead of two, is between its own lookup and its last bank slot: ``hit throughput 768 beats in 959 cycles (915 MB/s), the specification requires one a cycle (1143 MB/s at 7.000 ns)``. ``test=line_rate`` failed in all 32 phases on the same copy.
 
-Sign-off's function checks over the twelve runs gave these results, all at commit 2c4ed9d. The bench figures come from ``--only design,bench -j 4``, coverage from ``--only design,bench,coverage -j 4`` and the mutants from ``--only design,bench,mutants -j 4``, once without ``--seed`` and once with ``--seed 2``.
+Sign-off's function checks over the twelve runs gave these results on release 1.0. The bench, coverage and mutants are at commit e6ece60 (runs slc.tb, slc.cov, and the draws of Mutant draws below). The gate-level runs are older and used the testbench of their time, before the checks of New tests for survivors and the figures that follow the period.
 
 .. list-table::
    :header-rows: 1
@@ -377,13 +377,11 @@ Sign-off's function checks over the twelve runs gave these results, all at commi
    * - check
      - result
    * - bench
-     - all twelve runs pass, 7.1 s of simulation together (``--only design,bench -j 4``)
+     - all twelve runs pass, 10.3 s of simulation together (``--only design,bench -j 4``)
    * - coverage
-     - 98.5% of lines (1,458 of 1,480) and 97.3% of branches (661 of 679), against 90% each, unchanged by ``test=line_rate``; part of CI from RTL freeze on
-   * - mutants, first draw
-     - 30 of 30 caught over all modules, 18 of 20 in control logic
-   * - mutants, second draw (``--seed 2``)
-     - 29 of 30 caught over all modules, 18 of 20 in control logic (16 of 20 before ``test=line_rate`` and the fill ready check)
+     - 99.1% of lines (1,466 of 1,480) and 97.6% of branches (663 of 679), against 90% each (``--only coverage -j 4``); part of CI from RTL freeze on
+   * - mutants, three draws
+     - at least 28 of 30 caught over all modules and 18 of 20 in control logic in each draw (see Mutant draws)
    * - gate-level, synthesized and routed netlists
      - all twelve runs pass on both, from three random starts and from all ones, on the frozen design (sign-off's gatesim, run route-5, 24 of 24) and on the ECO'd design, whose reference is the frozen synthesis (run eco-3, 24 of 24)
 
@@ -391,27 +389,117 @@ The victim predictor and the directed victim sequences were seen to fail on chan
 
 Each of the predictor's two rules on locked reads and zero strobes was also reversed in turn in the testbench, and the bench failed. With locked reads moving the pseudo-LRU, ``test=locked`` fails at core cycle 8,678, where the writeback of line 0x00201280 (way 1 of set 40, the first miss after a locked read) matches no state of the set, and ``test=backpressure``, ``test=fabric_reset`` and ``test=random +seed=2`` fail as well. With a write whose strobes are all low in a line leaving it clean, ``test=basic`` fails at core cycle 5,076 on the writeback of line 0x002005A0 (way 0 of set 90). The directed checks of both sequences fail when they name another victim.
 
-Surviving mutants
-~~~~~~~~~~~~~~~~~
+Mutant draws
+~~~~~~~~~~~~
 
-Each survivor below changes no value at the ports under any input sequence that the specification allows, for the reason given, so no test is aimed at it. The second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
+We drew mutants at the three seeds used so far (sign-off's default, 2 and 3) on release 1.0 (``signoff/slc.toml``) and on revision B (``signoff/slc_rev_b.toml``, after ``make rev-b-rtl``), six draws in all, each with ``--only mutants -j 4`` into its own output folder and one at a time, at commit e6ece60. The runs are named after their folders in build/signoff (slc.mdefault, slc.m2, slc.m3, rev_b.mdefault, rev_b.m2, rev_b.m3). A draw took 2.5 to 3 minutes. Equivalent means that sign-off proved the mutant changes no output, and set aside that it changes only a RAM's idle pins. Sign-off replaced both kinds by further mutants, so each draw still counts 30 and 20. The bars are 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+
+   * - draw
+     - release 1.0, all modules
+     - release 1.0, control logic
+     - revision B, all modules
+     - revision B, control logic
+   * - default
+     - 30 of 30, 1 equivalent
+     - 18 of 20
+     - 30 of 30, 1 equivalent
+     - 18 of 20
+   * - ``--seed 2``
+     - 29 of 30, 2 equivalent
+     - 18 of 20, 1 equivalent
+     - 28 of 30
+     - 18 of 20
+   * - ``--seed 3``
+     - 28 of 30, 1 equivalent, 1 set aside
+     - 19 of 20
+     - 28 of 30, 1 set aside
+     - 19 of 20
+
+Release 1.0's draw at seed 3 is new. Before the checks of New tests for survivors it left ``u_front.spare_window[0]`` stuck at 1 (number 5) as a fifth survivor, and revision B's draw at seed 3 left three more, the first three of that section. All four are now caught. Earlier, the second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
+
+Each survivor below changes no value at the ports under any input sequence that the specification allows, for the reason given, so no test is aimed at it. Where the code of the two releases is the same, their draws mostly take the same mutants, at numbers that may differ by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 11 11 54
 
    * - mutant
+     - release 1.0
+     - revision B
      - reason
-   * - ``u_miss.response_error`` never reset (first draw)
+   * - ``u_miss.response_error`` never reset
+     - default 98
+     - default 98
      - The register is cleared in every cycle that the miss unit spends idle and is read only in the states of a job (the bank-slot error flag, the B error and the end of the victim read). A job starts only from the idle state, in the same edge that clears the register, and after a core reset the unit stays idle through the 256 cycles of the reset sweep. Its start value can therefore never reach an output, from any start state.
-   * - condition of the victim-read wait inverted for ``u_miss.wdata_sent`` (first draw)
+   * - condition of the victim-read wait inverted for ``u_miss.wdata_sent``
+     - default 103
+     - default 103
      - The mutant clears the register in the wait cycles where the condition is false, the design in the one where it is true. The victim's beats return exactly two cycles after their bank slots, because the arbiter's pipeline never stalls, so in the first wait cycle one beat at most is back and the second is not yet, and the condition is false there in every writeback. Both then enter the writeback state with the register clear, and it is read nowhere else. The back-pressure patterns of ``test=backpressure`` find no difference.
-   * - ``u_ready_sync.meta`` never reset (second draw)
+   * - ``u_ready_sync.meta`` never reset
+     - seed 2, 19
+     - seed 2, 19
      - The synchronizer of the core's ready level is reset by the core reset on hclk, whose own synchronizer keeps it low for at least two hclk edges after rst_n is released. The core holds its ready level low through that time and the 256-cycle sweep, so the first flop has sampled 0 before its reset ends.
-   * - ``u_tagpipe.miss_started`` read as 0 by ``miss_start`` (second draw)
+   * - ``u_tagpipe.miss_started`` read as 0 by ``miss_start``
+     - seed 2, 91
+     - seed 2, 91
      - miss_start is used only by the miss unit, and only while it is idle. A started miss keeps the unit busy until the cycle in which it also leaves the head of the hit queue, so the unit is never idle with a started miss at the head.
-   * - ``locked_waiting`` always low in the slot arbiter (second draw)
-     - Normal beats toward R may then take a bank slot while a locked beat waits for its reserve. The R return buffer keeps separate locked and normal queues and presents the locked one first, and a locked beat waits only while RREADY holds back older locked beats, when no latency is owed. Only the cycles of normal beats change, and the specification bounds those only without locked traffic.
+   * - ``locked_credit`` read as 1 in ``locked_waiting`` of the slot arbiter, which holds ``locked_waiting`` low
+     - seed 2, 97
+     - seed 2, 97
+     - Normal beats toward R may then take a bank slot while a locked beat waits for its reserve. The R return buffer keeps separate locked and normal queues and presents the locked one first, and a locked beat waits only while back-pressure on R has filled the locked reserve, when no locked read in flight is owed its six cycles. Only the cycles of normal beats change, and the specification bounds those only without locked traffic.
+   * - ``second_window == window`` inverted in the lock map's busy flags
+     - not drawn
+     - seed 2, 10
+     - For the window of the beat at the grant the flag falls one stage early. A sweep that starts then reads the lock map only after that beat has taken its slot, because the miss unit's port waits for the grant stage, so no line moves under the beat. For the other windows the flag stays high while a beat of another window is at the grant, which delays the start of their sweeps. The specification leaves that start free, and we keep it so (see New tests for survivors).
+   * - ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer
+     - seed 3, 10
+     - seed 3, 10
+     - It changes the reset only with test_mode high, which no functional run sets. The bypass serves the shift, and the scan shift of the routed netlist (``make scan-shift``) depends on it.
+   * - ``macro_write`` read as 0 in ``read_issued`` of the tag pipeline
+     - seed 3, 28
+     - seed 3, 29
+     - The tag read registers then also load in the cycle after each tag write. A write leaves the macro's output as the last read left it, so the register loads the value that it already holds.
+   * - ``~first_valid`` stuck at 0 in ``beat_ready`` of the lock map
+     - seed 3, 105
+     - seed 3, 104
+     - A locked beat then waits to enter the lock map's first stage while the grant stage is stalled. The grant stalls only when back-pressure on R has used the locked reserve, and then no locked read in flight is owed its six cycles, so only cycles that the specification leaves open change.
+
+New tests for survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four survivors can be seen at the ports, three of revision B's draws and one of release 1.0's draw at seed 3, and each now has a check written from the interface specification. Each check was seen to fail on a copy of its release's RTL, built outside the repository with that one change, in Verilator with ``+period_ns=8.55``, and it passes on the RTL of both releases. The draws of Mutant draws above then caught each of the four mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - mutant
+     - check
+     - failure seen
+   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (revision B, seed 3, 3)
+     - ``test=full_lock``: window 3 (sets 240 to 255) is enabled and disabled while a fill held back keeps the miss unit busy, so the disable meets the preload command still waiting. In each set, write misses then allocate ways 1 to 3, and the next write miss must evict the window's dirty line in way 0.
+     - ``core cycle 963: write miss to 00204f00 wrote back line 00201f00 1 times, expected victim 00105f00``, after the victim predictor had found no state of set 240 that gives that writeback (cycle 950). Each later set failed alike until the run stopped at 40 failures.
+   * - ``map_good`` stuck at 1 in the miss unit (revision B, seed 3, 93)
+     - ``test=errors``: a normal read miss into set 184 and a normal write miss into set 185, each after an upset of the set's lock-map entry, must return SLVERR, log kind 3 with the set, and add exactly one logged error to ERR_COUNT.
+     - ``core cycle 12181: read ID 4 at 00200b80 len 1 beat 0: RRESP 00, expected SLVERR``, then ERR_LOG 0 where kind 3 was expected, 31 logged errors where 32 were expected, and OKAY on the write's B (7 failures).
+   * - ``u_cfg.fabric_rst_held_n`` never reset (revision B, seed 3, 16)
+     - ``test=fabric_reset``: single-beat reads of a beat with one bad bit and of a beat with two, three at a time, stream from 100 cycles before each fabric reset until hresetn falls, so errors are still on their way to the registers when it does. After the release ERR_LOG, ERR_COUNT and IRQ_STATUS must read 0, and cfg_irq must stay low.
+     - ``core cycle 3254: cfg_irq high with no enabled interrupt cause`` just after the first release, then ``register 10 (ERR_LOG) reads 800010c5, expected 00000000``, ERR_COUNT 0x00010002 and IRQ_STATUS 0x3 (12 failures).
+   * - ``u_front.spare_window[0]`` stuck at 1 (release 1.0, seed 3, 5)
+     - ``test=backpressure``: a normal read's beat is held on R while a locked read of 3 to 8 beats and a second locked read of window 0 are sent. The held beat uses up the locked reserve without holding a locked beat, so ARREADY rises for the second read while the last beat of the first can wait at the lock map, and the front end then keeps the second read in its spare register. Its beats must return the window's data with OKAY.
+     - ``core cycle 53121: read ID 2 at 00100200 len 3 beat 0: RRESP 10, expected OKAY`` and the same on every beat of the three second reads that followed a 6-beat read, then ERR_LOG and ERR_COUNT not zero at the end of the run (15 failures).
+
+The reads of the fabric reset case are ended before hresetn is released, and hresetn is held low for as long as that takes. The specification clears the core's error log and counters with the fabric reset but does not say whether an error found in the few core cycles after the release, before the core's end has left its reset, is kept.
+
+Revision B's survivor ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10) only delays the start of a window's sweep while beats of another window pass the grant. We considered stating a bound on that start in the interface specification and decided against it, for two reasons.
+
+- The start is not seen at any port. Only the end is, as WIN_STATUS turning DISABLED, and the end cannot be bounded while locked reads stream. Every locked beat reads the lock map, and the miss unit, which runs the sweep steps, reads it only when no locked beat waits for it (*Microarchitecture of the slc core*, sections Locked read and Stall at the grant). A correct sweep is therefore held for as long as another window's reads stream back to back. The mutant's sweep starts in the first gap of a few cycles in that stream, and from then on the two behave alike.
+- Software needs no bound. WIN_BASE, WIN_SIZE and ENABLE = 1 can be written while the window reads SWEEPING, and the new preload follows the sweep without further action. A late sweep only keeps the window's ways from normal misses for longer, and the specification bounds normal traffic only without locked reads.
+
+The survivor stays listed with this reason.
 
 Gate-level simulations
 ----------------------
@@ -582,30 +670,39 @@ From random two-state starts of the design (``make random-starts-rev-b``, seeds 
 Coverage
 ~~~~~~~~
 
-Run rtl-2 reaches 98.5% of lines (1,499 of 1,522) and 97.3% of branches (676 of 695), against 90% each. The one uncovered line that revision B adds is the spare burst's promotion in the locked burst registers' gated block, whose twin in the valid bits' block was already uncovered in release 1.0.
-
-Mutants
-~~~~~~~
-
-We ran the default draw (run rtl-2) and two more (``--only design,bench,mutants -j 4 --seed 2`` and ``--seed 3``, runs rtl-mutants-seed2 and rtl-mutants-seed3). Set aside means that sign-off replaced the mutant because it changes only a RAM's idle pins.
+We ran sign-off's coverage check on both releases at commit e6ece60 (``--only coverage -j 4``, runs slc.cov and rev_b.cov). The bar is 90% of lines and of branches.
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
-     - all modules
-     - control logic
-   * - default (rtl-2)
-     - 30 of 30 caught, 1 proved equivalent
-     - 18 of 20
-   * - ``--seed 2`` (rtl-mutants-seed2)
-     - 28 of 30
-     - 18 of 20
-   * - ``--seed 3`` (rtl-mutants-seed3)
-     - 26 of 30, 1 set aside
-     - 18 of 20
+   * - measure
+     - release 1.0 (slc.cov)
+     - revision B (rev_b.cov)
+   * - lines
+     - 99.1% (1,466 of 1,480)
+     - 99.1% (1,508 of 1,522)
+   * - branches
+     - 97.6% (663 of 679)
+     - 97.7% (679 of 695)
 
-Every draw hit the new gates. These mutants change a new enable or a new gate's clock, and each was caught. Stuck at 0, and the clock pins stuck, make a gate miss loads. Stuck at 1 makes it load on every cycle.
+Both leave the same 14 lines and 16 branches, which each run lists in coverage/uncovered.txt:
+
+- the saturation of the four error counters, which needs 65,535 errors,
+- the test_mode arms of the two reset bypasses, which no functional run sets,
+- the default arms of three case statements,
+- the window control arms where a disable reaches a window in PRELOAD_WAIT before its command is presented, and in PRELOADING in the cycle in which the preload ends,
+- the miss unit's abort of a preload between two steps while it is idle,
+- the end of a preload step on a lock-map parity error and on an uncorrectable dirty victim (no run preloads into such a set),
+- the miss unit waiting for the tag port, which it has not needed to do in any run.
+
+Revision B's first run (rtl-2) reached 98.5% of lines (1,499 of 1,522) and 97.3% of branches (676 of 695). The spare burst's promotion, uncovered then, is now reached.
+
+Mutants
+~~~~~~~
+
+Revision B's current draws are given with release 1.0's in Mutant draws above (runs rev_b.mdefault, rev_b.m2 and rev_b.m3). Its first draws, before the new tests (runs rtl-2, rtl-mutants-seed2 and rtl-mutants-seed3), caught 30, 28 and 26 of 30 over all modules and 18 of 20 in control logic each.
+
+Every draw hit the new gates. These mutants change a new enable or a new gate's clock, and each was caught, in the first draws and again in the current ones by the same runs. Stuck at 0, and the clock pins stuck, make a gate miss loads. Stuck at 1 makes it load on every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -645,61 +742,6 @@ Every draw hit the new gates. These mutants change a new enable or a new gate's 
      - ``s_axi_wvalid`` stuck at 1 in ``w_accept``, the enable of the W line and slot gates and part of the write burst gate's
      - test=basic
 
-Survivors. Every survivor is in logic whose function revision B leaves as it was. The default draw leaves the two survivors of release 1.0's first draw, and the second draw three of release 1.0's second draw. Their reasons are those in Surviving mutants above. The other six survivors are in unchanged logic that the new draws reached. Three of them now have tests (see New tests for survivors below). The others stay listed with their reasons.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - mutant
-     - reason
-   * - ``u_miss.response_error`` never reset (default, 98), and the condition of the victim-read wait inverted for ``u_miss.wdata_sent`` (default, 103)
-     - as for release 1.0's first draw
-   * - ``u_ready_sync.meta`` never reset (seed 2, 19), ``miss_started`` read as 0 by ``miss_start`` (seed 2, 91), ``locked_credit`` read as 1 in ``locked_waiting`` (seed 2, 97)
-     - as for release 1.0's second draw, where the last is listed as ``locked_waiting`` always low
-   * - ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10)
-     - For the window of the beat at the grant the flag falls one stage early. A sweep that starts then reads the lock map only after that beat has taken its slot, because the miss unit's port waits for the grant stage, so no line moves under the beat. For the other windows the flag stays high while a beat of another window is at the grant, which delays the start of their sweeps. The specification leaves that start free, and we keep it so (see New tests for survivors below).
-   * - ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer (seed 3, 10)
-     - It changes the reset only with test_mode high, which no functional run sets. The bypass serves the shift, and the scan shift of the routed netlist (``make scan-shift``) depends on it.
-   * - ``macro_write`` read as 0 in ``read_issued`` of the tag pipeline (seed 3, 29)
-     - The tag read registers then also load in the cycle after each tag write. A write leaves the macro's output as the last read left it, so the register loads the value that it already holds.
-   * - ``~first_valid`` stuck at 0 in ``beat_ready`` of the lock map (seed 3, 104)
-     - A locked beat then waits to enter the lock map's first stage while the grant stage is stalled. The grant stalls only when back-pressure on R has used the locked reserve, and then no locked read in flight is owed its six cycles, so only cycles that the specification leaves open change.
-
-New tests for survivors
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Four survivors can be seen at the ports, three of revision B's draws and one of release 1.0's draw at seed 3, and each now has a check written from the interface specification. Each check was seen to fail on a copy of its release's RTL, built outside the repository with that one change, in Verilator with ``+period_ns=8.55``, and it passes on the RTL of both releases. The draws of Mutant draws below then caught each of the four mutants.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 40 38
-
-   * - mutant
-     - check
-     - failure seen
-   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (revision B, seed 3, 3)
-     - ``test=full_lock``: window 3 (sets 240 to 255) is enabled and disabled while a fill held back keeps the miss unit busy, so the disable meets the preload command still waiting. In each set, write misses then allocate ways 1 to 3, and the next write miss must evict the window's dirty line in way 0.
-     - ``core cycle 963: write miss to 00204f00 wrote back line 00201f00 1 times, expected victim 00105f00``, after the victim predictor had found no state of set 240 that gives that writeback (cycle 950). Each later set failed alike until the run stopped at 40 failures.
-   * - ``map_good`` stuck at 1 in the miss unit (revision B, seed 3, 93)
-     - ``test=errors``: a normal read miss into set 184 and a normal write miss into set 185, each after an upset of the set's lock-map entry, must return SLVERR, log kind 3 with the set, and add exactly one logged error to ERR_COUNT.
-     - ``core cycle 12181: read ID 4 at 00200b80 len 1 beat 0: RRESP 00, expected SLVERR``, then ERR_LOG 0 where kind 3 was expected, 31 logged errors where 32 were expected, and OKAY on the write's B (7 failures).
-   * - ``u_cfg.fabric_rst_held_n`` never reset (revision B, seed 3, 16)
-     - ``test=fabric_reset``: single-beat reads of a beat with one bad bit and of a beat with two, three at a time, stream from 100 cycles before each fabric reset until hresetn falls, so errors are still on their way to the registers when it does. After the release ERR_LOG, ERR_COUNT and IRQ_STATUS must read 0, and cfg_irq must stay low.
-     - ``core cycle 3254: cfg_irq high with no enabled interrupt cause`` just after the first release, then ``register 10 (ERR_LOG) reads 800010c5, expected 00000000``, ERR_COUNT 0x00010002 and IRQ_STATUS 0x3 (12 failures).
-   * - ``u_front.spare_window[0]`` stuck at 1 (release 1.0, seed 3, 5)
-     - ``test=backpressure``: a normal read's beat is held on R while a locked read of 3 to 8 beats and a second locked read of window 0 are sent. The held beat uses up the locked reserve without holding a locked beat, so ARREADY rises for the second read while the last beat of the first can wait at the lock map, and the front end then keeps the second read in its spare register. Its beats must return the window's data with OKAY.
-     - ``core cycle 53121: read ID 2 at 00100200 len 3 beat 0: RRESP 10, expected OKAY`` and the same on every beat of the three second reads that followed a 6-beat read, then ERR_LOG and ERR_COUNT not zero at the end of the run (15 failures).
-
-The reads of the fabric reset case are ended before hresetn is released, and hresetn is held low for as long as that takes. The specification clears the core's error log and counters with the fabric reset but does not say whether an error found in the few core cycles after the release, before the core's end has left its reset, is kept.
-
-The fourth survivor, ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10), only delays the start of a window's sweep while beats of another window pass the grant. We considered stating a bound on that start in the interface specification and decided against it, for two reasons.
-
-- The start is not seen at any port. Only the end is, as WIN_STATUS turning DISABLED, and the end cannot be bounded while locked reads stream. Every locked beat reads the lock map, and the miss unit, which runs the sweep steps, reads it only when no locked beat waits for it (*Microarchitecture of the slc core*, sections Locked read and Stall at the grant). A correct sweep is therefore held for as long as another window's reads stream back to back. The mutant's sweep starts in the first gap of a few cycles in that stream, and from then on the two behave alike.
-- Software needs no bound. WIN_BASE, WIN_SIZE and ENABLE = 1 can be written while the window reads SWEEPING, and the new preload follows the sweep without further action. A late sweep only keeps the window's ways from normal misses for longer, and the specification bounds normal traffic only without locked reads.
-
-The survivor stays listed with this reason.
-
 Netlists
 ~~~~~~~~
 
@@ -715,6 +757,9 @@ Open items
 ----------
 
 - The saturation of the ERR_COUNT counters is not reached, since it needs 65,535 errors.
+- No run preloads into a set with a lock-map parity error or with an uncorrectable dirty victim, although the specification fails such a preload (see the uncovered arms under Coverage).
+- The fabric reset case ends its error reads before hresetn is released, because the specification does not say whether an error found in the core cycles just after the release is kept.
+- The checks of New tests for survivors and the figures that follow the period have not yet been run on the synthesized or routed netlists. Sign-off's gatesim check would do so.
 - The tag and check-byte bit placement above is an assumption about the design's word layout. The ERR_LOG way checks of ways 1 and 3 confirm it for the current RTL.
 - The locked latency is owed only when RREADY was high from the acceptance of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
