@@ -28,7 +28,9 @@ The SRAM models are also the macros' models in the sign-off configuration. The b
 Running
 -------
 
-Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns. Both resets start released and are asserted together once every reset synchronizer has been clocked (two clk edges, then two hclk edges, at 34 ns with the default periods). hresetn is released after the next rising edge of hclk (at 54 ns), and rst_n about two core cycles later (at 72 ns). A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
+Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns, the fabric clock of the specification, whatever the core clock. Both resets start released and are asserted together once every reset synchronizer has been clocked (two clk edges, then two hclk edges, at 34 ns with the default periods). hresetn is released after the next rising edge of hclk (at 54 ns), and rst_n about two core cycles later (at 72 ns). A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
+
+Every MB/s figure and throughput check follows the core clock of the run. One beat a cycle is 8 bytes at the clock's frequency, rounded to the nearest MB/s (936 at 8.55 ns, 1,143 at 7.0 ns), and a phase of B beats in C cycles shows that rate times B / C, rounded down. The throughput checks ask for one beat a cycle, or for the rates of the interface specification in beats and cycles, so they do not depend on the period. Every wait and limit of the testbench is counted in core or fabric cycles, or is a fraction of one of the two periods, with two exceptions that hold for any core period above 2 ns: inputs change 1 ns after their clock edge, and hclk starts 3.123 ns after clk.
 
 With Verilator, from the repository root::
 
@@ -57,7 +59,7 @@ Runs
      - R1, R2, R3, R4
      - 3, 4, 5
    * - ``test=backpressure``
-     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, BREADY held low behind five writes, locked beats passing buffered normal beats, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID, then writebacks of dirty victims and of write misses in sets whose four ways are locked, with the memory request and each writeback beat held back by ten set patterns of cycles
+     - RREADY, BREADY, W, fill and memory-request back-pressure in bursts during mixed locked and normal traffic, BREADY held low behind five writes, locked beats passing buffered normal beats, locked reads of 3 to 8 beats each followed at once by another locked read while a normal beat is held on R, so that in some of them the second read is accepted while the last beat of the first waits at the lock map, a locked burst held at the grant with its window disabled and a write miss to its last set, long RREADY stalls with locked and normal reads of one ID, then writebacks of dirty victims and of write misses in sets whose four ways are locked, with the memory request and each writeback beat held back by ten set patterns of cycles
      - R4
      - 2
    * - ``test=reorder``
@@ -65,11 +67,11 @@ Runs
      - R5
      - 1
    * - ``test=full_lock``
-     - a window disabled during its preload, lines cached before a preload locked where they are, four 4 KB windows that lock every way, non-allocating read and write misses, normal hits and writes on locked lines, window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked, a preload over another window's lines that fails
+     - window 3 enabled and disabled while a held fill keeps its preload command waiting for the miss unit, then in each of its 16 sets the window's dirty line, in way 0, evicted by the first miss after ways 1 to 3 are allocated, a window disabled during its preload, lines cached before a preload locked where they are, four 4 KB windows that lock every way, non-allocating read and write misses, normal hits and writes on locked lines, window 0 disabled, moved and enabled again during its sweep under traffic, then every line of the new window read locked, a preload over another window's lines that fails
      - R7
      -
    * - ``test=errors``
-     - correctable and uncorrectable data errors in ways 0, 2 and 3, one bad bit at each of the 72 positions of a beat (64 data and 8 check bits, in ways 0 to 3), each read on its own and counted as exactly one corrected error, two bad bits at eight pairs of positions within the data, within the check byte and across both, each giving SLVERR and one logged error, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, the same in 20 sets with single-beat locked reads taking every other bank slot from a later start in each set and the next miss of the set evicting way 1, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
+     - correctable and uncorrectable data errors in ways 0, 2 and 3, one bad bit at each of the 72 positions of a beat (64 data and 8 check bits, in ways 0 to 3), each read on its own and counted as exactly one corrected error, two bad bits at eight pairs of positions within the data, within the check byte and across both, each giving SLVERR and one logged error, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error on a locked read, then a normal read miss and a normal write miss into sets whose lock-map entry has a parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, the same in 20 sets with single-beat locked reads taking every other bank slot from a later start in each set and the next miss of the set evicting way 1, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
      - R6
      - 6
    * - ``test=core_reset``
@@ -77,7 +79,7 @@ Runs
      - R8
      -
    * - ``test=fabric_reset``
-     - hresetn alone, twice, in mid-traffic with locked reads running, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset
+     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset
      - R9
      -
    * - ``test=random``
@@ -130,7 +132,7 @@ Checks
    * - ARREADY
      - no AR taken in the N - 1 cycles after a locked read of N beats, none from the edge after RREADY held a locked beat until no locked read is in flight, none while a normal read of a locked-set ID is outstanding
    * - victims
-     - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), left as it is by locked reads (set 40 of ``test=locked``), and turning away from locked ways. A line that a write with every strobe low hit or allocated must be written back when it is evicted, and an untouched clean line must not (set 90 of ``test=basic``).
+     - every fill and writeback request against the victim predictor above, in every run, and in directed sequences the victim of each miss named in advance: the invalid way first, lowest number, then the tree pseudo-LRU updated by every normal hit and fill (after fills of ways 0 to 3 and a hit on way 0, the next misses evict ways 2 and 1), left as it is by locked reads (set 40 of ``test=locked``), and turning away from locked ways. No line of a window stays locked once its sweep has ended (window 3 of ``test=full_lock``). A line that a write with every strobe low hit or allocated must be written back when it is evicted, and an untouched clean line must not (set 90 of ``test=basic``).
    * - memory requests
      - a fill only for a line that an outstanding request or a running preload needs, a victim's writeback followed by the fill of its own set, a writeback only of a line written since its last writeback, never of a line with an uncorrectable beat, its data equal to the model's line, and no fill served while the cache owes the line's writeback
    * - fill ready
@@ -140,13 +142,13 @@ Checks
    * - stability
      - R, B, memory request and writeback beat unchanged while stalled
    * - resets
-     - no ready or valid high from the second edge of rst_n low until 256 cycles after its release, cfg_irq low and HREADYOUT high with OKAY during hresetn, an access presented in the first cycle after each release taken
+     - no ready or valid high from the second edge of rst_n low until 256 cycles after its release, cfg_irq low and HREADYOUT high with OKAY during hresetn, an access presented in the first cycle after each release taken, ERR_LOG, ERR_COUNT and IRQ_STATUS at their reset values after hresetn alone although errors were still on their way to the registers when it fell
    * - unknown values
      - every handshake output, and the payload of every valid output, known after reset (effective in the four-state simulator)
    * - registers
-     - read values against the written settings, ERROR as two cycles with HREADYOUT low then high, no wait states, window states in a legal order, IRQ_STATUS bits only with a cause, cfg_irq high while an enabled bit is known set and low while no enabled bit can be set, ERR_LOG kind, set, way and beat after each injected error, ERR_COUNT exact for corrected errors
+     - read values against the written settings, ERROR as two cycles with HREADYOUT low then high, no wait states, window states in a legal order, IRQ_STATUS bits only with a cause, cfg_irq high while an enabled bit is known set and low while no enabled bit can be set, ERR_LOG kind, set, way and beat after each injected error, ERR_COUNT exact for corrected errors and for the logged errors of the two-bit and lock-map cases
    * - end of run
-     - every written line read back, ERR_LOG and ERR_COUNT zero in runs without injected errors, STATUS reads CORE_READY only, every upset applied once, a watchdog that fails a run with no progress for 20,000 cycles or longer than 20 ms
+     - every written line read back, ERR_LOG and ERR_COUNT zero in runs without injected errors, STATUS reads CORE_READY only, every upset applied once, a watchdog that fails a run with no progress for 20,000 cycles or longer than 2,000,000 core cycles (17.1 ms at 8.55 ns)
 
 Memory controller model
 -----------------------
@@ -196,7 +198,7 @@ The workload run prints these lines, which sign-off turns into figures.
    * - line
      - definition
    * - ``FIGURE hit_mbps``
-     - 936 times the beats of the streaming-hit phase divided by the core cycles from its first beat to its last, inclusive. The phase reads a 2 KB working set, already cached, in 48 back-to-back normal 16-beat reads with RREADY high and no locked traffic.
+     - the rate of one beat a cycle (936 MB/s at 8.55 ns) times the beats of the streaming-hit phase divided by the core cycles from its first beat to its last, inclusive, rounded down. The run fails unless the phase moves one beat a cycle. The phase reads a 2 KB working set, already cached, in 48 back-to-back normal 16-beat reads with RREADY high and no locked traffic.
    * - ``FIGURE locked_read_cycles_max``, ``FIGURE locked_read_cycles_min``
      - cycles from AR acceptance to the first R handshake, over every locked read of the mixed phase that met the RREADY condition of the latency check (all of them, as RREADY stays high)
    * - ``FIGURE normal_hit_cycles_max``
@@ -204,18 +206,20 @@ The workload run prints these lines, which sign-off turns into figures.
    * - ``FIGURE cycles``
      - core cycles of the whole run
 
-``test=line_rate`` prints six more, each computed as ``hit_mbps`` over the 96 reads of one phase: ``FIGURE hit1_mbps``, ``hit2_mbps``, ``hit4_mbps``, ``hit8_mbps`` and ``hit16_mbps`` for reads of 1, 2, 4, 8 and 16 beats from beat 0 of a line, and ``FIGURE hit2_split_mbps`` for 2-beat reads from beat 1, which span two lines. Because the count ends at the last beat, a stream of three beats in four cycles shows a little above 702 MB/s (707 for 96 single beats). The other 26 phases print their rate in a note line and are checked in the same way.
+``test=line_rate`` prints six more, each computed as ``hit_mbps`` over the 96 reads of one phase: ``FIGURE hit1_mbps``, ``hit2_mbps``, ``hit4_mbps``, ``hit8_mbps`` and ``hit16_mbps`` for reads of 1, 2, 4, 8 and 16 beats from beat 0 of a line, and ``FIGURE hit2_split_mbps`` for 2-beat reads from beat 1, which span two lines. Because the count ends at the last beat, a stream of three beats in four cycles shows a little above 702 MB/s (707 for 96 single beats). The rate of one beat a cycle is rounded before it is scaled, as 936 was before the figures followed the period. Scaling 8,000 / 8.55 first would give 705 for ``hit2_split_mbps`` (192 beats in 255 cycles) instead of 704. The other 26 phases print their rate in a note line and are checked in the same way.
 
 Results
 -------
 
-The table gives the runs of sign-off's bench check (``--only design,bench -j 4``) at commit 2c4ed9d, which added ``test=line_rate`` and the fill ready check, in Verilator 5.046 with +period_ns=8.55. Every run also passes in the four-state simulator. From random initial states of every register and memory, all twelve runs pass in Verilator with seeds 1 to 100 (``--x-initial unique --x-assign unique``, run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``), 1,200 runs in all. They also pass in the four-state simulator with the design's registers started at random two-state values, seeds 1 to 20, 240 runs.
+The runs below were made in Verilator 5.046. At commit 2c4ed9d, which added ``test=line_rate`` and the fill ready check, every run also passed in the four-state simulator. From random initial states of every register and memory, all twelve runs passed in Verilator with seeds 1 to 100 (``--x-initial unique --x-assign unique``, run with ``+verilator+rand+reset+2`` and ``+verilator+seed+N``), 1,200 runs in all, and in the four-state simulator with the design's registers started at random two-state values, seeds 1 to 20, 240 runs. Those runs were not repeated after the later changes to the testbench, apart from ``make random-starts`` below.
 
 The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 over the first eleven runs failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
 
-``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high.
+``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high. With the testbench of commit e6ece60, ``make random-starts`` passed 96 of 96 runs in 2.4 minutes and ``make random-starts-rev-b`` 96 of 96 in 3.2 minutes.
 
-A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 273, the rest in the 37 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with one set left after its fill error).
+A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 274, the rest in the 39 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with two sets left, one after its fill error and one holding an uncorrectable beat).
+
+The runs of the table are those of sign-off's bench check on release 1.0 (run slc.tb, ``signoff run signoff/slc.toml --only design,bench -j 4``) at commit e6ece60, with +period_ns=8.55. The times were taken by running sign-off's binary by hand, one run at a time, from each run's command file. Together the twelve runs took 10.3 s, against the 40 s that the design description allows, and sign-off's bench check took 34 s with its build on four threads. Revision B's bench check (run rev_b.tb) gives the same log for every run.
 
 .. list-table::
    :header-rows: 1
@@ -229,62 +233,62 @@ A run's last lines give the memory requests that the victim predictor checked. I
      - pass
      - 514 and 301
      - 30,404
-     - 0.24
+     - 0.34
    * - test=locked
      - pass
      - 709 and 201
      - 47,585
-     - 0.36
+     - 0.62
    * - test=backpressure
      - pass
-     - 799 and 353
-     - 67,499
-     - 0.53
+     - 871 and 353
+     - 68,671
+     - 0.95
    * - test=reorder
      - pass
      - 515 and 351
      - 124,009
-     - 0.87
+     - 1.26
    * - test=full_lock
      - pass
-     - 673 and 85
-     - 67,384
-     - 0.50
+     - 757 and 160
+     - 73,697
+     - 0.78
    * - test=errors
      - pass
-     - 623 and 91
-     - 23,143
-     - 0.18
+     - 625 and 92
+     - 23,421
+     - 0.27
    * - test=core_reset
      - pass
      - 65 and 6
      - 8,743
-     - 0.07
+     - 0.11
    * - test=fabric_reset
      - pass
-     - 342 and 97
-     - 50,757
-     - 0.38
+     - 365 and 104
+     - 51,171
+     - 0.58
    * - test=random +seed=1
      - pass
      - 1,220 and 581
      - 138,238
-     - 1.11
+     - 1.57
    * - test=random +seed=2
      - pass
      - 1,462 and 582
      - 180,799
-     - 1.48
+     - 2.18
    * - test=workload
      - pass
      - 1,743 and 477
      - 126,696
-     - 1.02
+     - 1.13
    * - test=line_rate
      - pass
      - 3,081 and 0
      - 29,340
-     - 0.37
+     - 0.52
 
 The workload run prints hit_mbps 936, locked_read_cycles_max 6, locked_read_cycles_min 6 and normal_hit_cycles_max 7. ``test=line_rate`` measures every length and first beat at exactly the rate of the interface specification, with the same counts in both simulators:
 
@@ -331,7 +335,41 @@ The other even lengths from beat 1 also take 95 cycles more than their beats (6 
 
 The two new checks were seen to fail on changed copies of the RTL, built outside the repository. With ``queue_room_next`` in the front end tied to 0, ``test=line_rate`` fails on single beats (96 beats in 191 cycles, 470 MB/s, from either beat) and on 2-beat reads from beat 1 (192 beats in 287 cycles, 626 MB/s). With mem_fill_ready loaded from the fill state alone, so that it stays high one cycle after the last fill beat, ``test=basic`` fails at core cycle 299 on "mem_fill_ready 1 with no fill owed", and so does every run that fills a line. A copy whose tag pipeline starts a lookup with three lines in flight, instead of at most two, gives one beat a cycle in all 32 phases, which shows that the lookup limit and not the AR channel sets the rates.
 
-Sign-off's function checks over the twelve runs gave these results, all at commit 2c4ed9d. The bench figures come from ``--only design,bench -j 4``, coverage from ``--only design,bench,coverage -j 4`` and the mutants from ``--only design,bench,mutants -j 4``, once without ``--seed`` and once with ``--seed 2``.
+Other core periods
+~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the bench at the period of the design description only, so the bench binaries of runs slc.tb and rev_b.tb were also run by hand with ``+period_ns=7.0`` for every plusargs entry of the design description. All 24 runs pass, and both releases print the same FIGURE lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8.55 ns
+     - 7.0 ns
+   * - hit_mbps
+     - 936
+     - 1,143
+   * - hit1_mbps, hit2_mbps, hit2_split_mbps
+     - 707, 936, 704
+     - 864, 1,143, 860
+   * - hit4_mbps, hit8_mbps, hit16_mbps
+     - 936, 936, 936
+     - 1,143, 1,143, 1,143
+   * - locked_read_cycles_max / min
+     - 6 / 6
+     - 6 / 6
+   * - normal_hit_cycles_max
+     - 7
+     - 7
+   * - cycles (test=workload)
+     - 103,506
+     - 105,649
+
+The cycle counts of the line-rate phases are the same at both periods. The workload takes more cycles at 7.0 ns because its AHB traffic on the 20 ns fabric clock takes more core cycles. Release 1.0's binary of our own build also passes all twelve runs at 5.0 ns and 12.0 ns.
+
+The throughput check of the workload was seen to fail at 7.0 ns on a copy of release 1.0's RTL, outside the repository, whose tag pipeline starts a lookup only while at most one line, instead of two, is between its own lookup and its last bank slot: ``hit throughput 768 beats in 959 cycles (915 MB/s), the specification requires one a cycle (1143 MB/s at 7.000 ns)``. ``test=line_rate`` failed in all 32 phases on the same copy.
+
+Sign-off's function checks over the twelve runs gave these results on release 1.0. The bench, coverage and mutants are at commit e6ece60 (runs slc.tb, slc.cov, and the draws of Mutant draws below). The gate-level runs are older and used the testbench of their time, before the checks of New tests for survivors and the figures that follow the period.
 
 .. list-table::
    :header-rows: 1
@@ -339,13 +377,11 @@ Sign-off's function checks over the twelve runs gave these results, all at commi
    * - check
      - result
    * - bench
-     - all twelve runs pass, 7.1 s of simulation together (``--only design,bench -j 4``)
+     - all twelve runs pass, 10.3 s of simulation together (``--only design,bench -j 4``)
    * - coverage
-     - 98.5% of lines (1,458 of 1,480) and 97.3% of branches (661 of 679), against 90% each, unchanged by ``test=line_rate``; part of CI from RTL freeze on
-   * - mutants, first draw
-     - 30 of 30 caught over all modules, 18 of 20 in control logic
-   * - mutants, second draw (``--seed 2``)
-     - 29 of 30 caught over all modules, 18 of 20 in control logic (16 of 20 before ``test=line_rate`` and the fill ready check)
+     - 99.1% of lines (1,466 of 1,480) and 97.6% of branches (663 of 679), against 90% each (``--only coverage -j 4``); part of CI from RTL freeze on
+   * - mutants, three draws
+     - at least 28 of 30 caught over all modules and 18 of 20 in control logic in each draw (see Mutant draws)
    * - gate-level, synthesized and routed netlists
      - all twelve runs pass on both, from three random starts and from all ones, on the frozen design (sign-off's gatesim, run route-5, 24 of 24) and on the ECO'd design, whose reference is the frozen synthesis (run eco-3, 24 of 24)
 
@@ -353,27 +389,117 @@ The victim predictor and the directed victim sequences were seen to fail on chan
 
 Each of the predictor's two rules on locked reads and zero strobes was also reversed in turn in the testbench, and the bench failed. With locked reads moving the pseudo-LRU, ``test=locked`` fails at core cycle 8,678, where the writeback of line 0x00201280 (way 1 of set 40, the first miss after a locked read) matches no state of the set, and ``test=backpressure``, ``test=fabric_reset`` and ``test=random +seed=2`` fail as well. With a write whose strobes are all low in a line leaving it clean, ``test=basic`` fails at core cycle 5,076 on the writeback of line 0x002005A0 (way 0 of set 90). The directed checks of both sequences fail when they name another victim.
 
-Surviving mutants
-~~~~~~~~~~~~~~~~~
+Mutant draws
+~~~~~~~~~~~~
 
-Each survivor below changes no value at the ports under any input sequence that the specification allows, for the reason given, so no test is aimed at it. The second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
+We drew mutants at the three seeds used so far (sign-off's default, 2 and 3) on release 1.0 (``signoff/slc.toml``) and on revision B (``signoff/slc_rev_b.toml``, after ``make rev-b-rtl``), six draws in all, each with ``--only mutants -j 4`` into its own output folder and one at a time, at commit e6ece60. The runs are named after their folders in build/signoff (slc.mdefault, slc.m2, slc.m3, rev_b.mdefault, rev_b.m2, rev_b.m3). A draw took 2.5 to 3 minutes. Equivalent means that sign-off proved the mutant changes no output, and set aside that it changes only a RAM's idle pins. Sign-off replaced both kinds by further mutants, so each draw still counts 30 and 20. The bars are 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+
+   * - draw
+     - release 1.0, all modules
+     - release 1.0, control logic
+     - revision B, all modules
+     - revision B, control logic
+   * - default
+     - 30 of 30, 1 equivalent
+     - 18 of 20
+     - 30 of 30, 1 equivalent
+     - 18 of 20
+   * - ``--seed 2``
+     - 29 of 30, 2 equivalent
+     - 18 of 20, 1 equivalent
+     - 28 of 30
+     - 18 of 20
+   * - ``--seed 3``
+     - 28 of 30, 1 equivalent, 1 set aside
+     - 19 of 20
+     - 28 of 30, 1 set aside
+     - 19 of 20
+
+Release 1.0's draw at seed 3 is new. Before the checks of New tests for survivors it left ``u_front.spare_window[0]`` stuck at 1 (number 5) as a fifth survivor, and revision B's draw at seed 3 left three more, the first three of that section. All four are now caught. Earlier, the second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
+
+Each survivor below changes no value at the ports under any input sequence that the specification allows, for the reason given, so no test is aimed at it. Where the code of the two releases is the same, their draws mostly take the same mutants, at numbers that may differ by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 11 11 54
 
    * - mutant
+     - release 1.0
+     - revision B
      - reason
-   * - ``u_miss.response_error`` never reset (first draw)
+   * - ``u_miss.response_error`` never reset
+     - default 98
+     - default 98
      - The register is cleared in every cycle that the miss unit spends idle and is read only in the states of a job (the bank-slot error flag, the B error and the end of the victim read). A job starts only from the idle state, in the same edge that clears the register, and after a core reset the unit stays idle through the 256 cycles of the reset sweep. Its start value can therefore never reach an output, from any start state.
-   * - condition of the victim-read wait inverted for ``u_miss.wdata_sent`` (first draw)
+   * - condition of the victim-read wait inverted for ``u_miss.wdata_sent``
+     - default 103
+     - default 103
      - The mutant clears the register in the wait cycles where the condition is false, the design in the one where it is true. The victim's beats return exactly two cycles after their bank slots, because the arbiter's pipeline never stalls, so in the first wait cycle one beat at most is back and the second is not yet, and the condition is false there in every writeback. Both then enter the writeback state with the register clear, and it is read nowhere else. The back-pressure patterns of ``test=backpressure`` find no difference.
-   * - ``u_ready_sync.meta`` never reset (second draw)
+   * - ``u_ready_sync.meta`` never reset
+     - seed 2, 19
+     - seed 2, 19
      - The synchronizer of the core's ready level is reset by the core reset on hclk, whose own synchronizer keeps it low for at least two hclk edges after rst_n is released. The core holds its ready level low through that time and the 256-cycle sweep, so the first flop has sampled 0 before its reset ends.
-   * - ``u_tagpipe.miss_started`` read as 0 by ``miss_start`` (second draw)
+   * - ``u_tagpipe.miss_started`` read as 0 by ``miss_start``
+     - seed 2, 91
+     - seed 2, 91
      - miss_start is used only by the miss unit, and only while it is idle. A started miss keeps the unit busy until the cycle in which it also leaves the head of the hit queue, so the unit is never idle with a started miss at the head.
-   * - ``locked_waiting`` always low in the slot arbiter (second draw)
-     - Normal beats toward R may then take a bank slot while a locked beat waits for its reserve. The R return buffer keeps separate locked and normal queues and presents the locked one first, and a locked beat waits only while RREADY holds back older locked beats, when no latency is owed. Only the cycles of normal beats change, and the specification bounds those only without locked traffic.
+   * - ``locked_credit`` read as 1 in ``locked_waiting`` of the slot arbiter, which holds ``locked_waiting`` low
+     - seed 2, 97
+     - seed 2, 97
+     - Normal beats toward R may then take a bank slot while a locked beat waits for its reserve. The R return buffer keeps separate locked and normal queues and presents the locked one first, and a locked beat waits only while back-pressure on R has filled the locked reserve, when no locked read in flight is owed its six cycles. Only the cycles of normal beats change, and the specification bounds those only without locked traffic.
+   * - ``second_window == window`` inverted in the lock map's busy flags
+     - not drawn
+     - seed 2, 10
+     - For the window of the beat at the grant the flag falls one stage early. A sweep that starts then reads the lock map only after that beat has taken its slot, because the miss unit's port waits for the grant stage, so no line moves under the beat. For the other windows the flag stays high while a beat of another window is at the grant, which delays the start of their sweeps. The specification leaves that start free, and we keep it so (see New tests for survivors).
+   * - ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer
+     - seed 3, 10
+     - seed 3, 10
+     - It changes the reset only with test_mode high, which no functional run sets. The bypass serves the shift, and the scan shift of the routed netlist (``make scan-shift``) depends on it.
+   * - ``macro_write`` read as 0 in ``read_issued`` of the tag pipeline
+     - seed 3, 28
+     - seed 3, 29
+     - The tag read registers then also load in the cycle after each tag write. A write leaves the macro's output as the last read left it, so the register loads the value that it already holds.
+   * - ``~first_valid`` stuck at 0 in ``beat_ready`` of the lock map
+     - seed 3, 105
+     - seed 3, 104
+     - A locked beat then waits to enter the lock map's first stage while the grant stage is stalled. The grant stalls only when back-pressure on R has used the locked reserve, and then no locked read in flight is owed its six cycles, so only cycles that the specification leaves open change.
+
+New tests for survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four survivors can be seen at the ports, three of revision B's draws and one of release 1.0's draw at seed 3, and each now has a check written from the interface specification. Each check was seen to fail on a copy of its release's RTL, built outside the repository with that one change, in Verilator with ``+period_ns=8.55``, and it passes on the RTL of both releases. The draws of Mutant draws above then caught each of the four mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - mutant
+     - check
+     - failure seen
+   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (revision B, seed 3, 3)
+     - ``test=full_lock``: window 3 (sets 240 to 255) is enabled and disabled while a fill held back keeps the miss unit busy, so the disable meets the preload command still waiting. In each set, write misses then allocate ways 1 to 3, and the next write miss must evict the window's dirty line in way 0.
+     - ``core cycle 963: write miss to 00204f00 wrote back line 00201f00 1 times, expected victim 00105f00``, after the victim predictor had found no state of set 240 that gives that writeback (cycle 950). Each later set failed alike until the run stopped at 40 failures.
+   * - ``map_good`` stuck at 1 in the miss unit (revision B, seed 3, 93)
+     - ``test=errors``: a normal read miss into set 184 and a normal write miss into set 185, each after an upset of the set's lock-map entry, must return SLVERR, log kind 3 with the set, and add exactly one logged error to ERR_COUNT.
+     - ``core cycle 12181: read ID 4 at 00200b80 len 1 beat 0: RRESP 00, expected SLVERR``, then ERR_LOG 0 where kind 3 was expected, 31 logged errors where 32 were expected, and OKAY on the write's B (7 failures).
+   * - ``u_cfg.fabric_rst_held_n`` never reset (revision B, seed 3, 16)
+     - ``test=fabric_reset``: single-beat reads of a beat with one bad bit and of a beat with two, three at a time, stream from 100 cycles before each fabric reset until hresetn falls, so errors are still on their way to the registers when it does. After the release ERR_LOG, ERR_COUNT and IRQ_STATUS must read 0, and cfg_irq must stay low.
+     - ``core cycle 3254: cfg_irq high with no enabled interrupt cause`` just after the first release, then ``register 10 (ERR_LOG) reads 800010c5, expected 00000000``, ERR_COUNT 0x00010002 and IRQ_STATUS 0x3 (12 failures).
+   * - ``u_front.spare_window[0]`` stuck at 1 (release 1.0, seed 3, 5)
+     - ``test=backpressure``: a normal read's beat is held on R while a locked read of 3 to 8 beats and a second locked read of window 0 are sent. The held beat uses up the locked reserve without holding a locked beat, so ARREADY rises for the second read while the last beat of the first can wait at the lock map, and the front end then keeps the second read in its spare register. Its beats must return the window's data with OKAY.
+     - ``core cycle 53121: read ID 2 at 00100200 len 3 beat 0: RRESP 10, expected OKAY`` and the same on every beat of the three second reads that followed a 6-beat read, then ERR_LOG and ERR_COUNT not zero at the end of the run (15 failures).
+
+The reads of the fabric reset case are ended before hresetn is released, and hresetn is held low for as long as that takes. The specification clears the core's error log and counters with the fabric reset but does not say whether an error found in the few core cycles after the release, before the core's end has left its reset, is kept.
+
+Revision B's survivor ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10) only delays the start of a window's sweep while beats of another window pass the grant. We considered stating a bound on that start in the interface specification and decided against it, for two reasons.
+
+- The start is not seen at any port. Only the end is, as WIN_STATUS turning DISABLED, and the end cannot be bounded while locked reads stream. Every locked beat reads the lock map, and the miss unit, which runs the sweep steps, reads it only when no locked beat waits for it (*Microarchitecture of the slc core*, sections Locked read and Stall at the grant). A correct sweep is therefore held for as long as another window's reads stream back to back. The mutant's sweep starts in the first gap of a few cycles in that stream, and from then on the two behave alike.
+- Software needs no bound. WIN_BASE, WIN_SIZE and ENABLE = 1 can be written while the window reads SWEEPING, and the new preload follows the sweep without further action. A late sweep only keeps the window's ways from normal misses for longer, and the specification bounds normal traffic only without locked reads.
+
+The survivor stays listed with this reason.
 
 Gate-level simulations
 ----------------------
@@ -507,7 +633,7 @@ The reset run checked 309 edges of clk and 130 of hclk and passed: all 18 contro
 Revision B
 ----------
 
-Revision B's RTL is release 1.0's with the clock-gating patches of rev_b/ (*Microarchitecture of the slc core*, section Revision B clock gates). The testbench is release 1.0's, unchanged, and must give the same results on it. Sign-off's configuration of revision B reads a design description that names the patched copy in build/rev_b/rtl, so its bench, coverage and mutants judge revision B's RTL, and every run below was made after ``make rev-b-rtl``. The patches are those of commit 0433dac, and the runs are named after their output folders in build/signoff.
+Revision B's RTL is release 1.0's with the clock-gating patches of rev_b/ (*Microarchitecture of the slc core*, section Revision B clock gates). One testbench serves both releases and must give the same results on both. Sign-off's configuration of revision B reads a design description that names the patched copy in build/rev_b/rtl, so its bench, coverage and mutants judge revision B's RTL, and every run below was made after ``make rev-b-rtl``. The patches are those of commit 0433dac, and the runs are named after their output folders in build/signoff.
 
 Bench
 ~~~~~
@@ -544,30 +670,39 @@ From random two-state starts of the design (``make random-starts-rev-b``, seeds 
 Coverage
 ~~~~~~~~
 
-Run rtl-2 reaches 98.5% of lines (1,499 of 1,522) and 97.3% of branches (676 of 695), against 90% each. The one uncovered line that revision B adds is the spare burst's promotion in the locked burst registers' gated block, whose twin in the valid bits' block was already uncovered in release 1.0.
-
-Mutants
-~~~~~~~
-
-We ran the default draw (run rtl-2) and two more (``--only design,bench,mutants -j 4 --seed 2`` and ``--seed 3``, runs rtl-mutants-seed2 and rtl-mutants-seed3). Set aside means that sign-off replaced the mutant because it changes only a RAM's idle pins.
+We ran sign-off's coverage check on both releases at commit e6ece60 (``--only coverage -j 4``, runs slc.cov and rev_b.cov). The bar is 90% of lines and of branches.
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
-     - all modules
-     - control logic
-   * - default (rtl-2)
-     - 30 of 30 caught, 1 proved equivalent
-     - 18 of 20
-   * - ``--seed 2`` (rtl-mutants-seed2)
-     - 28 of 30
-     - 18 of 20
-   * - ``--seed 3`` (rtl-mutants-seed3)
-     - 26 of 30, 1 set aside
-     - 18 of 20
+   * - measure
+     - release 1.0 (slc.cov)
+     - revision B (rev_b.cov)
+   * - lines
+     - 99.1% (1,466 of 1,480)
+     - 99.1% (1,508 of 1,522)
+   * - branches
+     - 97.6% (663 of 679)
+     - 97.7% (679 of 695)
 
-Every draw hit the new gates. These mutants change a new enable or a new gate's clock, and each was caught. Stuck at 0, and the clock pins stuck, make a gate miss loads. Stuck at 1 makes it load on every cycle.
+Both leave the same 14 lines and 16 branches, which each run lists in coverage/uncovered.txt:
+
+- the saturation of the four error counters, which needs 65,535 errors,
+- the test_mode arms of the two reset bypasses, which no functional run sets,
+- the default arms of three case statements,
+- the window control arms where a disable reaches a window in PRELOAD_WAIT before its command is presented, and in PRELOADING in the cycle in which the preload ends,
+- the miss unit's abort of a preload between two steps while it is idle,
+- the end of a preload step on a lock-map parity error and on an uncorrectable dirty victim (no run preloads into such a set),
+- the miss unit waiting for the tag port, which it has not needed to do in any run.
+
+Revision B's first run (rtl-2) reached 98.5% of lines (1,499 of 1,522) and 97.3% of branches (676 of 695). The spare burst's promotion, uncovered then, is now reached.
+
+Mutants
+~~~~~~~
+
+Revision B's current draws are given with release 1.0's in Mutant draws above (runs rev_b.mdefault, rev_b.m2 and rev_b.m3). Its first draws, before the new tests (runs rtl-2, rtl-mutants-seed2 and rtl-mutants-seed3), caught 30, 28 and 26 of 30 over all modules and 18 of 20 in control logic each.
+
+Every draw hit the new gates. These mutants change a new enable or a new gate's clock, and each was caught, in the first draws and again in the current ones by the same runs. Stuck at 0, and the clock pins stuck, make a gate miss loads. Stuck at 1 makes it load on every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -607,33 +742,6 @@ Every draw hit the new gates. These mutants change a new enable or a new gate's 
      - ``s_axi_wvalid`` stuck at 1 in ``w_accept``, the enable of the W line and slot gates and part of the write burst gate's
      - test=basic
 
-Survivors. Every survivor is in logic whose function revision B leaves as it was. The default draw leaves the two survivors of release 1.0's first draw, and the second draw three of release 1.0's second draw. Their reasons are those in Surviving mutants above. The other six survivors are in unchanged logic that the new draws reached. The testbench is locked for revision B, so each stays listed with its reason or the test that would show it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - mutant
-     - reason
-   * - ``u_miss.response_error`` never reset (default, 98), and the condition of the victim-read wait inverted for ``u_miss.wdata_sent`` (default, 103)
-     - as for release 1.0's first draw
-   * - ``u_ready_sync.meta`` never reset (seed 2, 19), ``miss_started`` read as 0 by ``miss_start`` (seed 2, 91), ``locked_credit`` read as 1 in ``locked_waiting`` (seed 2, 97)
-     - as for release 1.0's second draw, where the last is listed as ``locked_waiting`` always low
-   * - ``second_window == window`` inverted in the lock map's busy flags (seed 2, 10)
-     - For the window of the beat at the grant the flag falls one stage early. A sweep that starts then reads the lock map only after that beat has taken its slot, because the miss unit's port waits for the grant stage, so no line moves under the beat. For the other windows the flag rises while the beat waits, which only delays their sweeps. A test that disables one window while another window's locked reads stream back to back, and times the sweep, would show the delay.
-   * - ``win_cmd_window == 3`` inverted in ``mine_presented`` of window 3 (seed 3, 3)
-     - Window 3 then falls back to disabled when it is disabled while its own preload command waits for the miss unit, and the preload that follows locks lines that no sweep clears. A test that enables window 3 while a long miss runs and disables it before the miss ends would show it in the victims of later misses to those sets.
-   * - ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer (seed 3, 10)
-     - It changes the reset only with test_mode high, which no functional run sets. The bypass serves the shift, and the scan shift of the routed netlist (``make scan-shift``) depends on it.
-   * - ``u_cfg.fabric_rst_held_n`` never reset (seed 3, 16)
-     - A fabric reset alone then no longer resets the core's end of the configuration unit. The core sees the windows disabled through their synchronized enables and sweeps them, as it must. It keeps its error counts and its last snapshot, though, so an error counted just before a fabric reset alone would show in ERR_COUNT after it, which no run does.
-   * - ``macro_write`` read as 0 in ``read_issued`` of the tag pipeline (seed 3, 29)
-     - The tag read registers then also load in the cycle after each tag write. A write leaves the macro's output as the last read left it, so the register loads the value that it already holds.
-   * - ``map_good`` stuck at 1 in the miss unit (seed 3, 93)
-     - A miss or preload step then ignores a lock-map parity error in its set. The one lock-map upset of ``test=errors`` is first read by a locked beat, which logs it through the lock map, and the normal read of that set that follows takes either response. A normal miss into a set whose lock-map entry has a parity error, expecting SLVERR and an ERR_LOG of kind 2 from the miss unit, would show it.
-   * - ``~first_valid`` stuck at 0 in ``beat_ready`` of the lock map (seed 3, 104)
-     - A locked beat then waits to enter the lock map's first stage while the grant stage is stalled. The grant stalls only when back-pressure on R has used the locked reserve, and then no locked read in flight is owed its six cycles, so only cycles that the specification leaves open change.
-
 Netlists
 ~~~~~~~~
 
@@ -649,6 +757,9 @@ Open items
 ----------
 
 - The saturation of the ERR_COUNT counters is not reached, since it needs 65,535 errors.
+- No run preloads into a set with a lock-map parity error or with an uncorrectable dirty victim, although the specification fails such a preload (see the uncovered arms under Coverage).
+- The fabric reset case ends its error reads before hresetn is released, because the specification does not say whether an error found in the core cycles just after the release is kept.
+- The checks of New tests for survivors and the figures that follow the period have not yet been run on the synthesized or routed netlists. Sign-off's gatesim check would do so.
 - The tag and check-byte bit placement above is an assumption about the design's word layout. The ERR_LOG way checks of ways 1 and 3 confirm it for the current RTL.
 - The locked latency is owed only when RREADY was high from the acceptance of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
