@@ -5,7 +5,7 @@ The slc block is the system cache between the DSP cluster's interconnect and the
 
 The chip connects three interfaces, the interrupt and the test ports to the block, feeds its grid from TopMetal2, and provides two clocks and two resets.
 
-These notes describe release 1.0's ECO'd block. Revision B (release 1.1) is a power revision of the same block that replaces it in place, and the section Revision B at the end lists its figures and every difference that the chip sees.
+These notes describe release 1.0's ECO'd block. Revision B (release 1.1) is a power revision of the same block that replaces it in place, and the section Revision B at the end lists its figures and every difference that the chip sees. Release 1.2 adds density fill to both blocks and changes nothing else in their layouts (section Density and fill).
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -234,6 +234,94 @@ Scan
 
 The block has nine chains. Chains 0 to 7 are on clk, with 672 or 673 flip-flops each, and chain 8 is on hclk with 361. The ECO kept them as they were, and the shift simulation of the ECO'd netlist closed all nine with these lengths (run eco-3). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
 
+Density and fill
+----------------
+
+Both handed-off blocks carry their own fill, so that the kit's density rules pass over the block's area. The fill changes no cell position, wire or via of release 1.1's layouts: every line of both routed DEFs other than the fill and decap cells equals release 1.1's (``make def-compare``, runs/release-1.2.rst).
+
+- In the rows, the flow places the widest plain fill cells first (sg13g2_fill_8 and sg13g2_fill_4, then _2 and _1), and each eight-site fill cell becomes an sg13g2_decap_8 where no signal wire on Metal1 comes within 0.3 um of it. The ECO'd block has 48,148 decap cells and revision B 49,264. At typical they add about 38 uW of leakage (791 pW each in the Liberty, an estimate).
+- In the GDS alone, ``scripts/fill_gds.py`` adds Activ fill where no cell stands and Metal1 to Metal5 fill on the kit's filler rules, squares and bars of 1 to 3 um, at least 0.45 um from any metal of the layer, 0.6 um from each other and 2 um inside the outline. Activ and Metal1 to Metal4 fill keep 1 um off the SRAMs, whose layouts draw those layers. Metal5 fill crosses the SRAMs, which draw no Metal5.
+- The GDS also carries the L outline on the boundary layer (189/0), so that density is measured over the block's area and not over its bounding box.
+
+The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling. The sign-off's slack has none of it either.
+
+.. list-table:: Global density over the L outline (kit density deck, release 1.2 record run)
+   :header-rows: 1
+   :widths: 22 16 18 18 14 12
+
+   * - layer
+     - release 1.1
+     - ECO'd block
+     - revision B
+     - rule
+     - fill in the GDS
+   * - Activ
+     - 30.4%
+     - 37.5%
+     - 37.5%
+     - 35 to 55%
+     - 2.1%
+   * - GatPoly
+     - 19.4%
+     - 23.6%
+     - 23.8%
+     - at least 15%
+     - none
+   * - Metal1
+     - 28.0%
+     - 39.5%
+     - 39.4%
+     - 35 to 60%
+     - 3.1%
+   * - Metal2
+     - 17.7%
+     - 40.2%
+     - 40.6%
+     - 35 to 60%
+     - 22.5%
+   * - Metal3
+     - 20.7%
+     - 40.5%
+     - 40.7%
+     - 35 to 60%
+     - 19.8%
+   * - Metal4
+     - 20.7%
+     - 46.9%
+     - 46.6%
+     - 35 to 60%
+     - 26.2%
+   * - Metal5
+     - 11.4%
+     - 54.6%
+     - 54.8%
+     - 35 to 60%
+     - 43.2%
+   * - TopMetal1
+     - 27.6%
+     - 27.7%
+     - 27.7%
+     - 25 to 70%
+     - none
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 0%
+     - 25 to 70%
+     - none, the chip's
+
+The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's. In the 800 um windows of the local rules, measured over their part inside the outline, the ECO'd block holds 36.7% to 38.1% Activ and 32.9% to 63.6% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``).
+
+Two rules stay open in both blocks' density runs, and the chip's check must judge them on the chip.
+
+- TM2.c, global TopMetal2 density. The block draws no TopMetal2 (section What the block leaves to the chip), so the chip's straps over it and the chip's own TopMetal2 fill must reach 25% over the chip.
+- AFil.g2 and MFil.h on the windows that cross the notch. The deck divides the material of such a window by the whole window, the notch included, so the windows whose part inside the outline holds 35% to 62% are flagged. On the chip the safety island fills the notch, and the rule reads the two blocks together.
+
+What the chip's fill must leave alone:
+
+- Activ, GatPoly and Metal1 to TopMetal1 inside the L outline. The block is filled there, and its cells and pins reach its edge, so chip fill keeps the kit's spacing from the outline on those layers.
+- The TopVia2 arrays at the feed points and the TopMetal2 straps that the chip draws over the block. TopMetal2 fill elsewhere over the block is the chip's and is expected.
+
 Hand-off views
 --------------
 
@@ -247,8 +335,8 @@ The chip takes the ECO'd block, so ``make handoff`` builds its views from the EC
      - contents
      - built from
    * - slc.gds
-     - the routed block merged with the layouts of its cells and SRAMs
-     - the database's GDS
+     - the routed block merged with the layouts of its cells and SRAMs, with its density fill and its outline on the boundary layer
+     - the database's GDS and ``scripts/fill_gds.py``
    * - slc.lef
      - the abstract: the bounding box as SIZE, the L outline as a polygon on OVERLAP, 531 signal pins with their antenna figures, VDD and VSS on TopMetal1, and obstructions over the L on Metal1 to TopMetal1
      - the database, by the router
@@ -460,8 +548,8 @@ What the block leaves to the chip
 
 The block's sign-off covers its own layout with the main DRC deck (590 rules, no violation, run eco-3). These items are left to the chip's checks.
 
-- Metal density and fill. The block places only filler cells (sg13g2_fill_1 and sg13g2_fill_2) and draws no metal fill on any layer. The kit's density rules were not run on the block, so the chip's fill and density check must cover its area. The TopMetal1 straps were sized for that layer's minimum density of 25%, and the specification gives them at least 27.2% of any 200 um window, but no check has confirmed it either.
-- The kit's extra DRC rules. The block's sign-off configuration leaves them out, as it does for a block of over 10,000 cells, so they were run on neither the frozen nor the ECO'd layout. The SRAM macros were checked as black boxes.
+- Density. The kit's density rules pass over the block, apart from TopMetal2 and the windows that cross the notch (section Density and fill), which the chip's density check must judge.
+- The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run once on each handed-off block (runs/extra-rules-1.rst): on release 1.1's GDS of the ECO'd block and of revision B no rule was broken. The SRAM macros were checked as black boxes.
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
 - IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
 - Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). The chip's own equivalence run, if it has one, will meet the same points.

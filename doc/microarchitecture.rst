@@ -119,7 +119,7 @@ A read is locked when its ID is in lock_ids, the request is supported (AxLEN up 
 
 The locked burst register hands one beat a cycle to the lock map, which holds two stages: the beat whose entry is being read, and the beat at the grant with its entry in the read register. Every beat of a burst reads the lock map again, because a burst of up to 16 beats spans up to nine sets.
 
-A beat with a lock-map parity error, or with no single way of its window, still takes its slot, returns zero data with SLVERR, and is logged as kind 2. It does not enable a bank macro.
+A beat with a lock-map parity error, or with no single way of its window, still takes its slot, returns zero data with SLVERR, and is logged as event 2 (ERR_LOG kind 3). It does not enable a bank macro.
 
 Stall at the grant
 ~~~~~~~~~~~~~~~~~~
@@ -225,7 +225,7 @@ The compare stage writes each decision (hit, error, miss, unsupported, and the w
 
 - hit, read: one slot a beat of the mask, toward R.
 - hit, write: a beat with all strobes set takes one write slot with the data from the queue. A partial beat takes a read slot whose result stays in the tag pipeline, is merged with the strobes, and then takes a write slot. An uncorrectable old beat cancels the write, and the line ends with SLVERR.
-- error: SLVERR beats toward R without a bank access, or an SLVERR write line. The error is logged as kind 1 with the first bad way.
+- error: SLVERR beats toward R without a bank access, or an SLVERR write line. The error is logged as event 1 (ERR_LOG kind 2) with the first bad way.
 - unsupported: AxLEN + 1 SLVERR beats, or one SLVERR B.
 - miss: the miss unit starts, and the entry retires when it ends.
 
@@ -250,17 +250,17 @@ Victim choice. A way is allowed when its tag has good parity, both its tag lock 
 
 Sequence of a miss:
 
-#. Read the tags and the lock-map entry of the set. A lock-map parity error answers the miss with SLVERR and logs kind 2.
-#. If the victim is valid and dirty, read both its beats through the arbiter and check them. If either is uncorrectable, the line stays as it is (valid and dirty), nothing is sent, kind 4 is logged, and the miss returns SLVERR.
+#. Read the tags and the lock-map entry of the set. A lock-map parity error answers the miss with SLVERR and logs event 2 (kind 3).
+#. If the victim is valid and dirty, read both its beats through the arbiter and check them. If either is uncorrectable, the line stays as it is (valid and dirty), nothing is sent, event 4 (kind 5) is logged, and the miss returns SLVERR.
 #. Send the writeback request and then its two data beats from the line buffer, corrected.
 #. Send the fill request, after the writeback's request and data have both been taken.
 #. Take the two fill beats into the line buffer. A write merges its strobed bytes into them as they arrive.
 #. A read forwards the beats of its mask toward R, with SLVERR on both if either fill beat had mem_fill_err.
-#. Unless the fill had an error or the set had no allowed way, write both beats into the victim way and then its tag (valid, dirty for a write), and update the pseudo-LRU. A fill error leaves the tag unchanged, logs kind 3 and answers SLVERR.
+#. Unless the fill had an error or the set had no allowed way, write both beats into the victim way and then its tag (valid, dirty for a write), and update the pseudo-LRU. A fill error leaves the tag unchanged, logs event 3 (kind 4) and answers SLVERR.
 #. A write that could not allocate sends the merged line back as a writeback to its own line, and answers B once the writeback data are taken.
 #. A write answers its line event (B on the last line).
 
-Preload step. The same sequence for one line of the window, where a hit on an unlocked line (or one already locked by this window) only sets the lock bit in the tag and the lock map. The step fails, and the preload ends with win_done_fail, on a lock-map parity error, on a line locked by another window, on a tag parity error in the set without a clean hit (logged as kind 1), when no way is allowed, on an uncorrectable dirty victim and on a fill error. An allocated line gets its tag lock bit set and its lock-map entry set to the window.
+Preload step. The same sequence for one line of the window, where a hit on an unlocked line (or one already locked by this window) only sets the lock bit in the tag and the lock map. The step fails, and the preload ends with win_done_fail, on a lock-map parity error, on a line locked by another window, on a tag parity error in the set without a clean hit (logged as event 1), when no way is allowed, on an uncorrectable dirty victim and on a fill error. An allocated line gets its tag lock bit set and its lock-map entry set to the window.
 
 Sweep step. For one set, the ways locked in the lock map by the window lose their lock bit and window number in the lock map, and their tag lock bit where the tag has good parity. A set with no such way is not written.
 
@@ -295,11 +295,13 @@ The R register loads whenever it is empty or its beat is taken. Its source, in o
 Errors
 ------
 
+The units number their error events from 0 (the ERR_* constants of slc_pkg), and ERR_LOG reports each event as its number plus one, the kind that doc/interface.rst gives.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 38 50
 
-   * - kind
+   * - event
      - source
      - where
    * - 0 data

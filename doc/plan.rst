@@ -1091,7 +1091,7 @@ Gating rules
 - The window classification is in no enable, and no register on the locked or normal read path moves to another stage. Loading the AR register one cycle later would move the first locked beat to E7 and a normal hit to E8, against the limits of six and seven (B2).
 - Valid bits, state registers, counters, credit and hazard registers, synchronizers and registers that load on nearly every cycle stay on the plain clock.
 - Every new gate takes scan_en on its test enable, as release 1.0's gates do, so shift and capture are unchanged. The front end, the miss unit, the slot arbiter and the R return buffer get a scan_en port for it.
-- A gate that misses a load changes a value at the ports, so the locked testbench and a mutant draw on revision B's RTL, which reaches the new enables, must catch it.
+- A gate that misses a load changes a value at the ports, so the testbench and a mutant draw on revision B's RTL, which reaches the new enables, must catch it.
 
 The gate's clock arrives ahead of its flip-flops' (in route-3 the earliest clk gate runs 0.78 ns ahead of the flip-flops' mean), so an enable has less of the cycle than a flip-flop's data input. An enable built from an s_axi\_ input and a ready flip-flop has 8.55 - 4.3 - 0.26 - 0.78 = 3.21 ns, and after the gate's setup and the derates about 2.9 ns, which is enough for an input buffer and one or two gates. Enables built from mem\_ inputs have 0.9 ns more against their 3.4 ns budget. The sign-off times each enable against the gate's setup at slow.
 
