@@ -1,13 +1,15 @@
 # DECAP FILL
-# An eight-site fill cell becomes a decap cell of the same size wherever no signal wire on Metal1 comes within
-# reach of it. Decaps placed over routed Metal1 broke its spacing, so each one goes only where the row is clear.
-# The decap carries a fifth more Activ than the fill cell, which the kit's Activ density rule needs.
+# Each four-site fill cell becomes a four-site decap cell, and each eight-site one two of them, wherever no signal
+# wire on Metal1 comes within reach. Decaps placed over routed Metal1 broke its spacing, so each one goes only
+# where the row is clear. The swap keeps every site filled, since a row gap breaks the pSD spacing of the cells on
+# either side. The decap carries two fifths more Activ than the fill, which the kit's Activ density rule needs.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set decap [[ord::get_db] findMaster sg13g2_decap_8]
+set decap [[ord::get_db] findMaster sg13g2_decap_4]
 if {$decap eq "NULL"} {
-  utl::error FLW 975 "no sg13g2_decap_8 in the libraries"
+  utl::error FLW 975 "no sg13g2_decap_4 in the libraries"
 }
+set decap_width [$decap getWidth]
 set reach [expr {round(0.3 * $units)}]
 set bucket [expr {10 * $units}]
 
@@ -60,9 +62,11 @@ proc metal1_near {metal1 bucket x0 y0 x1 y1} {
 }
 
 set swapped 0
+set added 0
 set kept 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_fill_8"} {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_fill_4 sg13g2_fill_8}} {
     continue
   }
   set box [$inst getBBox]
@@ -70,10 +74,22 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
   if {![$inst swapMaster $decap]} {
-    utl::error FLW 976 "[$inst getName] could not take sg13g2_decap_8"
+    utl::error FLW 976 "[$inst getName] could not take sg13g2_decap_4"
   }
+  $inst setOrient $orient
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus $status
   incr swapped
+  if {$master eq "sg13g2_fill_8"} {
+    set second [odb::dbInst_create $block $decap "[$inst getName]_decap"]
+    $second setOrient $orient
+    $second setLocation [expr {[$box xMin] + $decap_width}] [$box yMin]
+    $second setPlacementStatus $status
+    incr added
+  }
 }
 global_connect
-utl::info FLW 977 "decap fill: $swapped eight-site fill cells became decaps, $kept stay beside Metal1 wires"
+utl::info FLW 977 "decap fill: $swapped fill cells became decaps and $added decaps were added beside them, $kept fill cells stay beside Metal1 wires"

@@ -30,6 +30,7 @@ ACTIV_POLY_UM = 1.15       # AFil.c 1.10 to Cont and GatPoly
 ACTIV_WELL_UM = 1.05       # AFil.d 1.00 to NWell and nBuLay
 ACTIV_FILL_SPACE_UM = 0.5  # AFil.b 0.42
 GRID = 5                   # manufacturing grid in database units
+RULE_SPACE_UM = 0.43       # MFil.b and AFil.b 0.42 between fill boxes
 
 # Boxes (width, height, x pitch, y pitch), tried in turn on what the larger ones left. Metal fill stays between
 # 1 and 5 um wide (MFil.a1, MFil.a2), Activ fill likewise (AFil.a1, AFil.a). Each box is 10 nm over its least size,
@@ -70,18 +71,27 @@ def fill_boxes(free, kinds, space, dbu):
         piece = scratch.create_cell(f"box_{width}_{height}")
         piece.shapes(marker).insert(db.Box(0, 0, width, height))
         # What a box can't enter at all comes back apart from the rest, and both go to the next, smaller box.
+        # The parts of a polygon come back as separate polygons, which the fill would place on separate origins, so
+        # the region is merged before each box.
+        free = free.merged()
         remaining, untouched = db.Region(), db.Region()
         top.fill_region(free, piece.cell_index(), db.Box(0, 0, width, height),
                         db.Vector(int(round(x_pitch_um / dbu)), 0), db.Vector(0, int(round(y_pitch_um / dbu))),
                         None, remaining, db.Vector(margin, margin), untouched)
         free = remaining + untouched
-    boxes = []
+    placed = db.Region()
     for polygon in db.Region(db.RecursiveShapeIterator(scratch, top, marker)).each():
         box = polygon.bbox()
         left, bottom = -(-box.left // GRID) * GRID, -(-box.bottom // GRID) * GRID
         right, top_edge = box.right // GRID * GRID, box.top // GRID * GRID
-        boxes.append(db.Box(left, bottom, right, top_edge))
-    return boxes
+        placed.insert(db.Box(left, bottom, right, top_edge))
+
+    # Any two boxes nearer than the rule lose both, so that no spacing marker can come from the fill itself.
+    placed.merged_semantics = False
+    close = placed.space_check(int(round(RULE_SPACE_UM / dbu)), False, db.Metrics.Projection)
+    if not close.is_empty():
+        placed -= placed.interacting(close.polygons(1))
+    return [polygon.bbox() for polygon in placed.each()]
 
 
 def tile_fill(job):
