@@ -215,12 +215,13 @@ gds: final
 # database, its DEF and the extracted parasitics hold none of it.
 FLOW_RESULTS_ROOT := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc
 FILLED_GDS := $(ORFS_RESULTS)/6_filled.gds
+FILL_JOBS ?= 4
 
 .PHONY: fill eco-fill density-windows density-windows-bad
 fill: $(FILLED_GDS)
 
 $(FLOW_RESULTS_ROOT)/%/6_filled.gds: $(FLOW_RESULTS_ROOT)/%/6_final.gds scripts/fill_gds.py
-	python3 scripts/fill_gds.py $< $(@D)/6_filled.new.gds --jobs $(THREADS) > $(@D)/fill.log 2>&1 \
+	python3 scripts/fill_gds.py $< $(@D)/6_filled.new.gds --jobs $(FILL_JOBS) > $(@D)/fill.log 2>&1 \
 	  || { tail -20 $(@D)/fill.log; false; }
 	mv $(@D)/6_filled.new.gds $@
 	cat $(@D)/fill.log
@@ -359,9 +360,10 @@ feed-points-bad: $(FINAL_DEF)
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
 # cases, and the sign-off command; then the kit update, the ECO, its fill, checks and sign-off; then revision B's
-# synthesis and layout on the updated kit, its fill, checks and sign-off. Each level's sign-off runs in the
-# background while the next level is built, because the density rules alone take about half an hour a level. Every
-# step runs, and the target fails at the end if any of them failed.
+# synthesis and layout on the updated kit, its fill, checks and sign-off, and the density runs of both blocks. The
+# sign-offs run in the background while the next level is built, because the density rules alone take about half
+# an hour a level, but no more than three of the filled blocks' runs at once, since each holds its GDS in memory
+# (about 10 GB). Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad random-starts random-starts-bad
@@ -387,12 +389,14 @@ signoff:
 	$(call run_signoff,slc) & slc_run=$$!; \
 	$(call steps,eco eco-fill $(ECO_CHECKS)); \
 	$(call run_signoff,slc_eco) & eco_run=$$!; \
+	$(call steps,rev-b-synth rev-b-final rev-b-fill $(REV_B_CHECKS) density-windows density-windows-bad \
+	  rev-b-density-windows fill-check-bad); \
+	wait $$slc_run; \
 	$(call run_density,slc_eco) & eco_density=$$!; \
-	$(call steps,rev-b-synth rev-b-final rev-b-fill); \
-	$(call run_density,slc_rev_b) & rev_b_density=$$!; \
-	$(call steps,$(REV_B_CHECKS) density-windows density-windows-bad rev-b-density-windows); \
-	$(call run_signoff,slc_rev_b); \
-	wait $$slc_run $$eco_run $$eco_density $$rev_b_density; \
+	$(call run_signoff,slc_rev_b) & rev_b_run=$$!; \
+	wait $$eco_run; \
+	$(call run_density,slc_rev_b); \
+	wait $$eco_density $$rev_b_run; \
 	$(call show_signoff,slc); $(call show_signoff,slc_eco); $(call show_signoff,slc_rev_b); \
 	$(call show_density,slc_eco); $(call show_density,slc_rev_b); \
 	$(call steps,rev-b-table); \
@@ -600,12 +604,22 @@ eco-fill: $(ECO_RESULTS)/6_filled.gds
 DENSITY_GDS = $(if $(filter rev_b,$(VARIANT)),$(FILLED_GDS),$(ECO_RESULTS)/6_filled.gds)
 
 density-windows: $(DENSITY_GDS)
-	python3 scripts/density_windows.py $(DENSITY_GDS) --jobs $(THREADS)
+	python3 scripts/density_windows.py $(DENSITY_GDS) --jobs $(FILL_JOBS)
+
+# The fill script checks its own spacing before it writes; the bad case adds a box near a corner of another.
+.PHONY: fill-check-bad
+fill-check-bad: $(ECO_RESULTS)/6_filled.gds
+	mkdir -p $(BUILD)/fill_bad
+	python3 tests/cases/fill_close.py $< $(BUILD)/fill_bad/close.gds
+	! python3 scripts/fill_gds.py $(BUILD)/fill_bad/close.gds - --check > $(BUILD)/fill_bad/check.log 2>&1
+	grep -q "FILL FAIL: 1 pairs" $(BUILD)/fill_bad/check.log
+	rm -f $(BUILD)/fill_bad/close.gds
+	@echo "the fill check fails on two fill boxes 0.3 um apart at their corners, as it must"
 
 density-windows-bad: $(ECO_RESULTS)/6_filled.gds
 	mkdir -p $(BUILD)/density_bad
 	python3 tests/cases/drop_fill.py $< $(BUILD)/density_bad/no_metal2_fill.gds
-	! python3 scripts/density_windows.py $(BUILD)/density_bad/no_metal2_fill.gds --jobs $(THREADS) \
+	! python3 scripts/density_windows.py $(BUILD)/density_bad/no_metal2_fill.gds --jobs $(FILL_JOBS) \
 	  > $(BUILD)/density_bad/check.log 2>&1
 	grep -q "DENSITY WINDOWS FAIL" $(BUILD)/density_bad/check.log
 	rm -f $(BUILD)/density_bad/no_metal2_fill.gds

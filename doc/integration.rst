@@ -239,7 +239,7 @@ Density and fill
 
 Both handed-off blocks carry their own fill, so that the kit's density rules pass over the block's area. The fill changes no cell position, wire or via of release 1.1's layouts: every line of both routed DEFs other than the fill and decap cells equals release 1.1's (``make def-compare``, runs/release-1.2.rst).
 
-- In the rows, the flow places the widest plain fill cells first (sg13g2_fill_8 and sg13g2_fill_4, then _2 and _1), and each eight-site fill cell becomes an sg13g2_decap_8 where no signal wire on Metal1 comes within 0.3 um of it. The ECO'd block has 48,148 decap cells and revision B 49,264. At typical they add about 38 uW of leakage (791 pW each in the Liberty, an estimate).
+- In the rows, the flow places the widest plain fill cells first (sg13g2_fill_8 and sg13g2_fill_4, then _2 and _1). Each four-site fill cell becomes an sg13g2_decap_4, and each eight-site one two of them, where no signal wire on Metal1 comes within 0.3 um. The ECO'd block has 99,836 decap cells and revision B 102,047. At typical they add about 40 uW of leakage (396 pW each in the Liberty, an estimate).
 - In the GDS alone, ``scripts/fill_gds.py`` adds Activ fill where no cell stands and Metal1 to Metal5 fill on the kit's filler rules, squares and bars of 1 to 3 um, at least 0.45 um from any metal of the layer, 0.6 um from each other and 2 um inside the outline. Activ and Metal1 to Metal4 fill keep 1 um off the SRAMs, whose layouts draw those layers. Metal5 fill crosses the SRAMs, which draw no Metal5.
 - The GDS also carries the L outline on the boundary layer (189/0), so that density is measured over the block's area and not over its bounding box.
 

@@ -29,10 +29,10 @@ Fix
   merge already writes it on 189/4.
 - Activ was the hard layer. Cells cover all but 4% of the L, and no device layer may be added over a cell, so Activ
   fill alone adds only 2.1%. The flow now places sg13g2_fill_8 and _4 first, which carry 1.39 and 1.30 um2 of Activ
-  per micron of row against 1.11 for _2, and turns each fill_8 into sg13g2_decap_8 (1.66 um2 a micron) where no
-  signal wire on Metal1 comes within 0.3 um. Decaps placed over routed Metal1 had broken its spacing before, and
-  here 48,148 of 58,724 fill_8 cells of the ECO'd block were clear. Both changes leave every other line of the routed
-  DEF as release 1.1 had it.
+  per micron of row against 1.11 for _2, and turns each of them into decap cells where no signal wire on Metal1
+  comes within 0.3 um. Decaps placed over routed Metal1 had broken its spacing before. In the run below each fill_8
+  became one sg13g2_decap_8 (1.89 um2 a micron), 48,148 of 58,724 in the ECO'd block. Both changes leave every
+  other line of the routed DEF as release 1.1 had it.
 - ``scripts/fill_gds.py`` fills Activ off the cells and Metal1 to Metal5 on the filler rules. Its first version
   dropped every polygon in which the largest square found no room, instead of passing it to the smaller ones, and
   gave Metal1 2.8%. The fixed version gives 11.6% on the fill-cell rows, and 3.1% once the decaps take most of that
@@ -62,6 +62,11 @@ Metal5 32.9% to 63.6%, 15 windows, 4 minutes). It fails, as it must, on a copy w
 These three rules stand in signoff/pending for the density configurations. The levels' own configurations keep
 the density rules out, so that the open rules don't keep the blocks from signing off, and make signoff runs the
 density configurations beside them.
+
+The decap_8 is seven sites wide, so each swap left an empty site, which the kit's extra rules showed as pSD markers
+(runs/extra-rules-1.rst). The decap fill now puts one sg13g2_decap_4 in each four-site fill cell and two in each
+eight-site one, 99,836 decaps in the ECO'd block, and the GDS fill keeps its own spacing. The release 1.2 record
+run (runs/release-1.2.rst) gives the densities of that layout.
 
 Not checked: the coupling of the floating fill to signal wires, since the fill is in the GDS alone and no
 extraction sees it.

@@ -88,7 +88,7 @@ def fill_boxes(free, kinds, space, dbu):
 
     # Any two boxes nearer than the rule lose both, so that no spacing marker can come from the fill itself.
     placed.merged_semantics = False
-    close = placed.space_check(int(round(RULE_SPACE_UM / dbu)), False, db.Metrics.Projection)
+    close = placed.space_check(int(round(RULE_SPACE_UM / dbu)), False, db.Metrics.Euclidian)
     if not close.is_empty():
         placed -= placed.interacting(close.polygons(1))
     return [polygon.bbox() for polygon in placed.each()]
@@ -132,16 +132,34 @@ def tile_fill(job):
 SHARED = {}
 
 
+def fill_spacing(layout, cell):
+    """Pairs of fill boxes of one layer nearer than the rule, corners included."""
+    close = 0
+    for layer in [ACTIV] + list(METALS.values()):
+        index = layout.find_layer(layer, FILL_DATATYPE)
+        if index is None:
+            continue
+        boxes = db.Region(cell.shapes(index))
+        boxes.merged_semantics = False
+        close += boxes.space_check(int(round(RULE_SPACE_UM / layout.dbu)), False, db.Metrics.Euclidian).count()
+    return close
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
     parser.add_argument("output")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--macro-prefix", default="RM_IHPSG13")
+    parser.add_argument("--check", action="store_true", help="check the fill of a filled GDS and write nothing")
     args = parser.parse_args()
 
     layout = db.Layout()
     layout.read(args.gds)
+    if args.check:
+        close = fill_spacing(layout, layout.top_cells()[0])
+        print(f"FILL {'FAIL' if close else 'PASS'}: {close} pairs of fill boxes nearer than {RULE_SPACE_UM} um")
+        sys.exit(1 if close else 0)
     tops = layout.top_cells()
     if len(tops) != 1:
         sys.exit(f"{args.gds}: {len(tops)} top cells, expected one")
@@ -201,6 +219,9 @@ def main():
     for name, layer in [("Activ", ACTIV)] + list(METALS.items()):
         filled = db.Region(cell.shapes(layout.layer(layer, FILL_DATATYPE))).area() * dbu * dbu
         print(f"{name:7s} {counts[layer]:9d} squares {filled:12.0f} um2 ({100.0 * filled / area:5.2f}% of the outline)")
+    close = fill_spacing(layout, cell)
+    if close:
+        sys.exit(f"FILL FAIL: {close} pairs of fill boxes nearer than {RULE_SPACE_UM} um")
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
     layout.write(args.output, options)
