@@ -33,3 +33,6 @@ rev-b-3,8949b09,12,routed and signed off (pass),0.532,0.000,0.532,0.075,0,0,5667
 release-1.1 slc,30e8637,12,routed and signed off at release (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
 release-1.1 slc_eco,30e8637,12,ECO routed and signed off at release (pass),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
 release-1.1 slc_rev_b,30e8637,12,routed and signed off at release (pass),0.532,0.000,0.532,0.075,0,0,566722,26737
+route-7,824d5f6,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+eco-5,5e238be,12,ECO routed with decap and GDS fill and signed off (pass),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+rev-b-4,5e238be,12,routed with decap and GDS fill and signed off (pass),0.532,0.000,0.532,0.075,0,0,566722,26737

@@ -42,7 +42,7 @@ slc_eco,exceptions,14
 slc_eco,hold_slack_ns,0.079803
 slc_eco,max_delays_ns,8.55
 slc_eco,period_ns,8.55
-slc_eco,power_mw,15.2015
+slc_eco,power_mw,15.241
 slc_eco,setup_slack_ns,0.369092
 slc_eco,synth_cells,21450
 slc_eco,timed_endpoints,26848
@@ -66,7 +66,7 @@ slc_rev_b,exceptions,14
 slc_rev_b,hold_slack_ns,0.074973
 slc_rev_b,max_delays_ns,8.55
 slc_rev_b,period_ns,8.55
-slc_rev_b,power_mw,7.32447
+slc_rev_b,power_mw,7.36484
 slc_rev_b,setup_slack_ns,0.532269
 slc_rev_b,synth_cells,18856
 slc_rev_b,timed_endpoints,26898
