@@ -243,9 +243,9 @@ Both handed-off blocks carry their own fill, so that the kit's density rules pas
 - In the GDS alone, ``scripts/fill_gds.py`` adds Activ fill where no cell stands and Metal1 to Metal5 fill on the kit's filler rules, squares and bars of 1 to 3 um, at least 0.45 um from any metal of the layer, 0.6 um from each other and 2 um inside the outline. Activ and Metal1 to Metal4 fill keep 1 um off the SRAMs, whose layouts draw those layers. Metal5 fill crosses the SRAMs, which draw no Metal5.
 - The GDS also carries the L outline on the boundary layer (189/0), so that density is measured over the block's area and not over its bounding box.
 
-The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling. The sign-off's slack has none of it either.
+The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling. The sign-off's slack has none of it either. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
 
-.. list-table:: Global density over the L outline (kit density deck, release 1.2 record run)
+.. list-table:: Global density over the L outline (kit density deck, runs route-7, eco-5 and rev-b-4)
    :header-rows: 1
    :widths: 22 16 18 18 14 12
 
@@ -257,26 +257,26 @@ The fill is floating and is neither in the database nor in the SPEF, so no extra
      - fill in the GDS
    * - Activ
      - 30.4%
-     - 37.5%
-     - 37.5%
+     - 38.6%
+     - 38.6%
      - 35 to 55%
      - 2.1%
    * - GatPoly
      - 19.4%
-     - 23.6%
-     - 23.8%
+     - 23.7%
+     - 23.9%
      - at least 15%
      - none
    * - Metal1
      - 28.0%
-     - 39.5%
-     - 39.4%
+     - 41.1%
+     - 41.1%
      - 35 to 60%
-     - 3.1%
+     - 2.6%
    * - Metal2
      - 17.7%
      - 40.2%
-     - 40.6%
+     - 40.5%
      - 35 to 60%
      - 22.5%
    * - Metal3
@@ -310,7 +310,7 @@ The fill is floating and is neither in the database nor in the SPEF, so no extra
      - 25 to 70%
      - none, the chip's
 
-The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's. In the 800 um windows of the local rules, measured over their part inside the outline, the ECO'd block holds 36.7% to 38.1% Activ and 32.9% to 63.6% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``).
+The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's. In the 800 um windows of the local rules, measured over their part inside the outline, the ECO'd block holds 37.4% to 40.4% Activ and 32.9% to 63.6% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``).
 
 Two rules stay open in both blocks' density runs, and the chip's check must judge them on the chip.
 
