@@ -672,7 +672,9 @@ The Metal1 rails join the TopMetal1 straps through via stacks 2 um wide at every
 
 Over each macro the Metal5 straps are placed where they cross the right pins. Two VDD straps and one VSS strap lie in the 38.8 um band next to the pin edge, where the short VDD! stripes run, and VDD and VSS straps alternate every 20.16 um over the rest, where VDDARRAY! runs. A 4.0 um strap with its spacing blocks 12 Metal5 tracks, so a 512-word macro (455 tracks, ten straps) keeps 74% of its tracks free, and a 256-word macro (282 tracks, six straps) keeps 74%, so both keep more than half free.
 
-The TopMetal1 width is set by the layer's minimum density of 25%, not by current. The LEF states it for every 200 um window and the kit's DRC deck checks it over the whole layout. Straps of 14 um, with VDD and VSS alternating every 50.4 um, cover 27.8% on average and at least 27.2% of any 200 um window, so the block needs no TopMetal1 fill beside the chip's feed vias.
+The TopMetal1 width is set by the layer's minimum density of 25%, not by current. The LEF states it for every 200 um window and the kit's DRC deck checks it over the whole layout. Straps of 14 um, with VDD and VSS alternating every 50.4 um, cover 27.8% on average and at least 27.2% of any 200 um window, so the block needs no TopMetal1 fill beside the chip's feed vias. The kit's density deck measured 27.65% over the L outline (runs eco-5 and rev-b-4).
+
+The other layers do need fill for the kit's density rules, whose minimum is 35% on Activ and on Metal1 to Metal5. Cells cover all but about 4% of the L, and no device layer may be drawn over a cell, so Activ comes mostly from the rows: the widest fill cells go first, and fill cells become decap cells where Metal1 is clear, which brings Activ from 30.4% to 36.5% before any Activ fill. Metal1 to Metal5 fill and the small Activ fill are drawn in the GDS alone (doc/integration.rst, section Density and fill).
 
 IR budget
 ~~~~~~~~~
