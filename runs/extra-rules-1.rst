@@ -43,5 +43,31 @@ Causes and fixes
   row end kept a pSD piece of 0.22 um2. The decap fill now uses sg13g2_decap_4, one for each four-site fill cell and
   two for each eight-site one, so no site is left empty.
 
-Our own quick count on the fixed GDS found no fill boxes nearer than 0.42 um on any layer, and no pSD space under
-0.31 um or pSD area under 0.25 um2, in either block. The extra rules' run on it follows.
+The second run, on the GDS of commit 824d5f6 with both fixes, took 56 minutes for each block beside the record run,
+at low priority:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - GDS
+     - drc check
+     - markers of the extra rules
+   * - commit 824d5f6, ECO'd block
+     - 56 min
+     - M2Fil.b 36, M3Fil.b 2, M4Fil.b 2
+   * - commit 824d5f6, revision B
+     - 56 min
+     - AFil.b 2, M1Fil.b 2, M2Fil.b 18, M3Fil.b 6, M4Fil.b 8
+
+The pSD markers were gone. Every filler marker left was a pair of boxes that do not overlap in either axis and stand
+0.36 to 0.38 um apart corner to corner, from parts of a region that touch only at a corner. The drop filter had
+measured by projection, which skips such pairs. It now measures the Euclidean distance (commit 5e238be), and the fill
+script fails on any pair nearer than 0.43 um before it writes (``make fill-check-bad`` shows it failing).
+
+Our own count of fill pairs by Euclidean distance gave exactly the deck's 36, 2 and 2 on the ECO'd block's GDS of
+824d5f6, and 0 on every layer of both blocks' final GDS, with no pSD space under 0.31 um or pSD area under 0.25 um2.
+A third run of the extra rules on the final GDS of the ECO'd block was started beside the release run and stopped
+after its main decks, which found nothing, so that the release's sign-offs kept their memory. The extra rules have
+therefore not run on the final GDS. What they found on the earlier one is fixed by the change above and checked by
+our own count, not by the kit's deck.
