@@ -245,7 +245,7 @@ Both handed-off blocks carry their own fill, so that the kit's density rules pas
 
 The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling. The sign-off's slack has none of it either. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
 
-.. list-table:: Global density over the L outline (kit density deck, runs route-7, eco-5 and rev-b-4)
+.. list-table:: Global density over the L outline (kit density deck, release 1.2 run, runs/release-1.2.rst)
    :header-rows: 1
    :widths: 22 16 18 18 14 12
 
