@@ -36,3 +36,6 @@ release-1.1 slc_rev_b,30e8637,12,routed and signed off at release (pass),0.532,0
 route-7,824d5f6,12,routed and signed off (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
 eco-5,5e238be,12,ECO routed with decap and GDS fill and signed off (pass),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
 rev-b-4,5e238be,12,routed with decap and GDS fill and signed off (pass),0.532,0.000,0.532,0.075,0,0,566722,26737
+release-1.2 slc,03d89f7,12,routed and signed off at release (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+release-1.2 slc_eco,03d89f7,12,ECO routed with fill and signed off at release (pass; density run open on listed rules),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+release-1.2 slc_rev_b,03d89f7,12,routed with fill and signed off at release (pass; density run open on listed rules),0.532,0.000,0.532,0.075,0,0,566722,26737
