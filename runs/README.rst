@@ -100,12 +100,21 @@ elsewhere in the checkout did not enter them.
    * - release-1.1
      - make signoff with the release bars and make handoff from a clean checkout, SIGNOFF PASS at all three levels
      - release-1.1.rst
+   * - fill-1
+     - the kit's density rules on release 1.1's GDS and on the first filled GDS, and the fill that passes them
+     - fill-1.rst
+   * - extra-rules-1
+     - the kit's extra DRC rules on release 1.1's and on the filled GDS of both blocks, and the fill's fixes
+     - extra-rules-1.rst
+   * - route-7, eco-5, rev-b-4, release-1.2
+     - the records with the new testbench checks and the filled blocks, then make signoff with the release bars and make handoff from a clean checkout, SIGNOFF PASS at all three levels
+     - release-1.2.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
 drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png the ECO'd design of eco-3, drawn by
 ``make runs/routed_eco.png``, and routed_rev_b.png revision B's routed design of rev-b-2, drawn by
-``make runs/routed_rev_b.png``. signoff.csv holds the figures of route-6 (slc), eco-4 (slc_eco) and rev-b-3 (slc_rev_b), written by the
+``make runs/routed_rev_b.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco) and rev-b-4 (slc_rev_b), written by the
 sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 
