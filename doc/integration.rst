@@ -43,7 +43,7 @@ The block has one supply net, VDD, and one ground net, VSS, at 1.20 V nominal (1
 
 The positions count from the block's origin and hold for the final S, with k running to the last strap that fits inside the outline.
 
-The ECO'd block draws 15.20 mW at typical on the testbench's workload run, which is about 12.7 mA on each net (sign-off, run eco-3). The figures are estimates, because they count no glitches and rest on the typical corner only. The planning estimate from the Liberty was 62 mW.
+The ECO'd block draws 15.20 mW at typical on the testbench's workload run, which is about 12.7 mA on each net (sign-off, run eco-3), and 15.24 mW with the decap fill of release 1.2 (run eco-5). The figures are estimates, because they count no glitches and rest on the typical corner only. The planning estimate from the Liberty was 62 mW.
 
 .. list-table:: Power on the workload at typical (estimate)
    :header-rows: 1
