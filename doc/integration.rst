@@ -549,7 +549,7 @@ What the block leaves to the chip
 The block's sign-off covers its own layout with the main DRC deck (590 rules, no violation, run eco-3). These items are left to the chip's checks.
 
 - Density. The kit's density rules pass over the block, apart from TopMetal2 and the windows that cross the notch (section Density and fill), which the chip's density check must judge.
-- The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The last run, before the fix of the fill's corner spacing, left only filler pairs 0.36 to 0.38 um apart corner to corner. The extra rules did not run on the final GDS, where the project's own count finds no such pair. The chip's run of the extra rules must cover the blocks. The SRAM macros were checked as black boxes.
+- The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The run before the fix of the fill's corner spacing left only filler pairs 0.36 to 0.38 um apart corner to corner. On the final GDS of both blocks the extra rules found nothing. The SRAM macros were checked as black boxes.
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
 - IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
 - Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). The chip's own equivalence run, if it has one, will meet the same points.

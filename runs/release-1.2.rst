@@ -111,5 +111,5 @@ Figures
      - the same
      - the same
 
-Not run in this release: the kit's extra DRC rules on the final filled GDS (runs/extra-rules-1.rst), and any
-chip-level tool on the views.
+After the release's sign-offs, ``make extra-rules`` ran the kit's extra rules on both blocks' final GDS, byte for byte
+the release's, and found nothing (runs/extra-rules-1.rst). No chip-level tool has read the views.
