@@ -7,7 +7,7 @@ TOOL_THREADS := $(THREADS)
 # SYNTHESIS
 # $(call synthesize,netlist,stages folder,QUEUE_DEPTH,log)
 synthesize = PLATFORM_DIR=$(SYNTH_KIT) $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) \
-  constraints/slc_func.sdc $(RTL_FILES) > $(4) 2>&1 || { tail -20 $(4); false; }
+  $(FUNC_SDC) $(RTL_FILES) > $(4) 2>&1 || { tail -20 $(4); false; }
 
 # LAYOUT
 # The flow runs on the router's own binary. Its seed and effort are pinned, so that a run repeats.
@@ -16,7 +16,8 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) PNR_SEED=1 PN
 # The router's tree builder takes the flow's CTS_ARGS in place of its cluster size, so that is
 # given again. It builds the latency set on the SRAM clock pins as a branch of its own (-latency_as_skew), and
 # without -max_skew it would spend skew on the data paths and move the port registers off the mean arrival.
-CTS_TOOL_ARGS = -sink_clustering_size 8 -max_skew 0.3 -latency_as_skew
+CTS_MAX_SKEW ?= 0.3
+CTS_TOOL_ARGS = -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -latency_as_skew
 
 # $(call pnr_script,script,log) runs a plain OpenROAD script, with the environment given before it.
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
