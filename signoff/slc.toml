@@ -1,4 +1,4 @@
-include = ["signoff/slc.limits.toml", "signoff/slc.power.toml", "signoff/slc_design.toml"]
+include = ["signoff/slc.limits.toml", "signoff/slc.power.toml", "signoff/slc_modes.toml", "signoff/slc_design.toml"]
 design = "$design"
 
 # The design description is a variable so that the bench can run at another core clock period (make

@@ -22,16 +22,6 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/models/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
-# MODES
-# Capture uses the functional paths with scan_en low, so func and shift are the two modes signed off.
-[[mode]]
-name = "func"
-sdc = ["constraints/slc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/slc_shift.sdc"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -40,7 +30,7 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first placement, so the RTL ties scan_out low and leaves scan_in unread"
 
 # CROSSINGS
-# Every crossing between clk and hclk is bounded to 8.55 ns in the SDC. The handshakes cross as single-bit levels,
+# Every crossing between clk and hclk is bounded to one core period in the SDC. The handshakes cross as single-bit levels,
 # and the words behind them are held while the other side loads them.
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-include = ["signoff/slc_rev_b.limits.toml", "signoff/slc.power.toml", "signoff/slc_design.toml"]
+include = ["signoff/slc_rev_b.limits.toml", "signoff/slc.power.toml", "signoff/slc_modes.toml", "signoff/slc_design.toml"]
 
 # Revision B's RTL is release 1.0's with the patches of rev_b/ applied; make rev-b-rtl writes the copy that this
 # description names.
