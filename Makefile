@@ -22,6 +22,9 @@ NETLIST := $(SYNTH_DIR)/slc.v
 # The kit that synthesis maps to, and a file that changes with it
 SYNTH_KIT ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_KIT_STAMP ?=
+# Constraints by mode, as constraints/slc_MODE.sdc; revision C has its own at its period.
+SDC_PREFIX ?= constraints/slc_
+FUNC_SDC = $(SDC_PREFIX)func.sdc
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
   RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -39,7 +42,7 @@ SYNTH_SETTINGS := $(SYNTH_DIR)/settings.txt
 $(shell mkdir -p $(SYNTH_DIR); echo "QUEUE_DEPTH=$(QUEUE_DEPTH)" | cmp -s - $(SYNTH_SETTINGS) \
   || echo "QUEUE_DEPTH=$(QUEUE_DEPTH)" > $(SYNTH_SETTINGS))
 
-$(NETLIST): tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES) $(SYNTH_SETTINGS) $(SYNTH_KIT_STAMP)
+$(NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_SETTINGS) $(SYNTH_KIT_STAMP)
 	rm -rf $(SYNTH_DIR)/stages && mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$@,$(SYNTH_DIR)/stages,$(QUEUE_DEPTH),$(SYNTH_DIR)/synth.log)
 	python3 scripts/cell_counts.py $@ > $(SYNTH_DIR)/counts.txt
@@ -47,7 +50,7 @@ $(NETLIST): tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES) $(SYNTH_SETTIN
 
 # Cells at the accepted queue depths, for the choice of QUEUE_DEPTH.
 COUNT_DEPTHS := 4 8 12
-counts: tools/synth.tcl constraints/slc_func.sdc $(RTL_FILES)
+counts: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES)
 	for depth in $(COUNT_DEPTHS); do \
 	  mkdir -p $(SYNTH_DIR)/depth_$$depth; \
 	  $(call synthesize,$(SYNTH_DIR)/depth_$$depth/slc.v,$(SYNTH_DIR)/depth_$$depth/stages,$$depth,$(SYNTH_DIR)/depth_$$depth/synth.log) || exit 1; \
@@ -71,7 +74,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(NETLIST)
 	cp $< $@
 	rm -f $(ORFS_RESULTS)/1_synth.odb
 
-$(ORFS_RESULTS)/1_2_yosys.sdc: constraints/slc_func.sdc
+$(ORFS_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	mkdir -p $(ORFS_RESULTS)
 	cp $< $@
 	rm -f $(ORFS_RESULTS)/1_synth.odb
@@ -98,6 +101,22 @@ congestion: $(ORFS_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/trial_route.tcl) > $(FLOW_DIR)/congestion.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/congestion.log; false; }
 	grep -A9 "Final congestion report" $(FLOW_DIR)/congestion.log | tail -8
+
+# Setup at slow of one stage, with the endpoints below ENDPOINT_MARGIN counted by group: into a macro, out of a
+# macro, into a clock gate enable, register to register and ports. A routed stage takes ENDPOINT_SPEF, the
+# sign-off's extraction at slow.
+ENDPOINT_STAGE ?= 3_4_place_resized
+ENDPOINT_MARGIN ?= 0.0
+ENDPOINT_SDC ?= 3_place
+ENDPOINT_DIR = $(BUILD)/endpoints/$(VARIANT)
+.PHONY: endpoint-groups
+endpoint-groups:
+	mkdir -p $(ENDPOINT_DIR)
+	ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SDC=$(ENDPOINT_SDC) ENDPOINT_MARGIN=$(ENDPOINT_MARGIN) \
+	  ENDPOINT_REPORT=$(abspath $(ENDPOINT_DIR))/$(ENDPOINT_STAGE).rpt $(if $(ENDPOINT_SPEF),ENDPOINT_SPEF=$(abspath $(ENDPOINT_SPEF))) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/endpoint_groups.tcl) > $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).log 2>&1 \
+	  || { tail -20 $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).log; false; }
+	sed -n '1,/^AR classification/p' $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).rpt
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
@@ -152,9 +171,10 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
 # The CI flow: the kit update's check, synthesis, the layout through placement, then the checks on its results, in
-# this order; then the same through placement for revision B on the updated kit.
+# this order; then the same through placement for revisions B and C on the updated kit.
 CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad early eco-early check-floorplan \
-  check-floorplan-bad check-supplies-bad rev-b-synth rev-b-placed rev-b-equivalence rev-b-early rev-b-check-floorplan
+  check-floorplan-bad check-supplies-bad rev-b-synth rev-b-placed rev-b-equivalence rev-b-early rev-b-check-floorplan \
+  rev-c-synth rev-c-placed rev-c-equivalence rev-c-early rev-c-check-floorplan
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
@@ -172,18 +192,17 @@ bench-period:
 	  --out $(PERIOD_DIR)/signoff
 
 # CI
-# The function checks run from the sources and the updated kit, which the ECO'd block's and revision B's
-# configurations name for their corners, and the bench also runs at another clk period; the flow then runs through
-# global placement with its own checks.
+# The function checks run from the sources and the updated kit, which the later levels' configurations name for
+# their corners. Revision C's bench runs at its own period, 7.407 ns. The flow then runs through global placement with
+# its own checks.
 .PHONY: ci ci-function
 ci-function: kit
 	signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
-	$(MAKE) bench-period
 	$(MAKE) random-starts
 	$(MAKE) random-starts-bad
 
-ci: ci-function ci-function-rev-b
+ci: ci-function ci-function-rev-b ci-function-rev-c
 	$(MAKE) ci-flow
 
 # CLOCK TREE, ROUTING AND GDS
@@ -312,7 +331,8 @@ check-routed:
 	openroad -exit -no_init -python scripts/check_routed.py $(ROUTED_DEF) $(ROUTED_SYNTH)
 
 # $(call routed_clock,corner,DEF,report stem) times the clock trees of a routed DEF at one corner.
-routed_clock = CLOCK_CORNER=$(1) ROUTED_DEF=$(2) ROUTED_SPEF=$(ROUTED_SPEF) CLOCK_SDC=constraints/slc_func.sdc \
+routed_clock = CLOCK_CORNER=$(1) ROUTED_DEF=$(2) ROUTED_SPEF=$(ROUTED_SPEF) CLOCK_SDC=$(FUNC_SDC) \
+  $(if $(CLOCK_SKEW_BOUND),CLOCK_SKEW_BOUND=$(CLOCK_SKEW_BOUND)) \
   CLOCK_REPORT=$(3).rpt openroad -exit -no_init scripts/routed_clock.tcl > $(3).log 2>&1
 
 routed-clocks:
@@ -336,11 +356,13 @@ check-routed-bad:
 	  echo "the routed check fails on $$fault, as it must"; \
 	done
 
+# The faults use delay cells, which the updated kit bans, so the bad cases are timed with the installed kit's views.
 routed-clocks-bad:
 	mkdir -p $(ROUTED_CHECKS)/bad
 	for fault in $(CLOCK_FAULTS); do \
 	  python3 tests/cases/routed_bad.py $$fault $(ROUTED_DEF) $(ROUTED_CHECKS)/bad/$$fault.def || exit 1; \
-	  ! $(call routed_clock,slow,$(ROUTED_CHECKS)/bad/$$fault.def,$(ROUTED_CHECKS)/bad/clocks_$$fault) || exit 1; \
+	  ! env -u CLOCK_CELL_DIR -u CLOCK_LEF_DIR $(call routed_clock,slow,$(ROUTED_CHECKS)/bad/$$fault.def,$(ROUTED_CHECKS)/bad/clocks_$$fault) \
+	    || exit 1; \
 	  grep -qF "$$(python3 tests/cases/routed_bad.py --expect $$fault)" $(ROUTED_CHECKS)/bad/clocks_$$fault.rpt \
 	    || { tail -20 $(ROUTED_CHECKS)/bad/clocks_$$fault.log; exit 1; }; \
 	  rm -f $(ROUTED_CHECKS)/bad/$$fault.def; \
@@ -360,10 +382,10 @@ feed-points-bad: $(FINAL_DEF)
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
 # cases, and the sign-off command; then the kit update, the ECO, its fill, checks and sign-off; then revision B's
-# synthesis and layout on the updated kit, its fill, checks and sign-off, and the density runs of both blocks. The
-# sign-offs run in the background while the next level is built, because the density rules alone take about half
-# an hour a level, but no more than three of the filled blocks' runs at once, since each holds its GDS in memory
-# (about 10 GB). Every step runs, and the target fails at the end if any of them failed.
+# synthesis and layout on the updated kit, its fill, checks and sign-off, then revision C's the same way, and the
+# density runs of the three handed-off blocks. The sign-offs run in the background while the next level is built,
+# because the density rules alone take about half an hour a level, but no more than three of the filled blocks' runs
+# at once, since each holds its GDS in memory (about 10 GB). Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
   scan-shift scan-shift-bad reset-x reset-x-bad random-starts random-starts-bad
@@ -394,19 +416,25 @@ signoff:
 	wait $$slc_run; \
 	$(call run_density,slc_eco) & eco_density=$$!; \
 	$(call run_signoff,slc_rev_b) & rev_b_run=$$!; \
+	$(call steps,rev-c-synth rev-c-final rev-c-fill $(REV_C_CHECKS) rev-c-density-windows); \
 	wait $$eco_run; \
-	$(call run_density,slc_rev_b); \
-	wait $$eco_density $$rev_b_run; \
+	$(call run_signoff,slc_rev_c) & rev_c_run=$$!; \
+	wait $$eco_density; \
+	$(call run_density,slc_rev_b) & rev_b_density=$$!; \
+	wait $$rev_b_run; \
+	$(call run_density,slc_rev_c); \
+	wait $$rev_b_density $$rev_c_run; \
 	$(call show_signoff,slc); $(call show_signoff,slc_eco); $(call show_signoff,slc_rev_b); \
-	$(call show_density,slc_eco); $(call show_density,slc_rev_b); \
-	$(call steps,rev-b-table); \
+	$(call show_signoff,slc_rev_c); \
+	$(call show_density,slc_eco); $(call show_density,slc_rev_b); $(call show_density,slc_rev_c); \
+	$(call steps,rev-b-table $(REV_C_POWER_CHECKS) rev-c-table); \
 	exit $$status
 
 # EXTRA DRC RULES
 # The kit's extra rules, which a block of this size leaves out of its sign-off, run once on each handed-off block's
 # filled GDS. Each configuration is the level's own with those rules switched on, written from the committed files.
 EXTRA_DIR = $(BUILD)/extra
-EXTRA_LEVELS := slc_eco slc_rev_b
+EXTRA_LEVELS ?= slc_eco slc_rev_b slc_rev_c
 
 .PHONY: extra-rules
 extra-rules: $(foreach level,$(EXTRA_LEVELS),$(EXTRA_DIR)/$(level).toml)
@@ -452,7 +480,8 @@ POWER_SPLIT ?= $(BUILD)/power/slc_eco.rst
 POWER_LABEL ?= sign-off run $(notdir $(POWER_RUN))
 POWER_TABLE := $(POWER_RUN)/power/instances.tsv
 POWER_ACTIVITY := $(POWER_RUN)/activity/activity.tcl
-power_split = python3 scripts/power_split.py $(1) $(2) $(3) $(POWER_DEF) --clock clk=8.55 --clock hclk=20
+CLK_PERIOD ?= 8.55
+power_split = python3 scripts/power_split.py $(1) $(2) $(3) $(POWER_DEF) --clock clk=$(CLK_PERIOD) --clock hclk=20
 
 .PHONY: power-split power-split-bad
 power-split:
@@ -462,7 +491,7 @@ power-split:
 	  exit $$status
 
 # Each bad case changes one input, and must fail with the line that tests/cases/power_bad.py expects.
-POWER_BAD := $(BUILD)/power_bad
+POWER_BAD ?= $(BUILD)/power_bad
 POWER_FAULTS := table_extra clock_cut activity_missing
 power-split-bad:
 	for fault in $(POWER_FAULTS); do \
@@ -488,9 +517,9 @@ TABLE_REV_B_NETLIST ?= $(REV_B_DEF:.def=.v)
 TABLE_REV_B_CLOCKS ?= $(REV_B)/routed
 REV_B_TABLE ?= $(REV_B)/rev_b_table.rst
 TABLE_WORK = $(REV_B)/table
-# $(call table_split,sign-off folder,routed netlist,rows to write)
+# $(call table_split,sign-off folder,routed netlist,rows to write,clk period)
 table_split = rm -f $(3); python3 scripts/power_split.py $(1)/power/instances.tsv $(1)/activity/activity.tcl $(2) \
-  $(2:.v=.def) --clock clk=8.55 --clock hclk=20 --tsv $(3) > $(3:.tsv=.log); status=$$?; tail -1 $(3:.tsv=.log); \
+  $(2:.v=.def) --clock clk=$(if $(4),$(4),8.55) --clock hclk=20 --tsv $(3) > $(3:.tsv=.log); status=$$?; tail -1 $(3:.tsv=.log); \
   test $$status = 0
 # $(call rev_b_table,revision B's report.json,power split rows,clock report folder,table to write)
 rev_b_table = python3 scripts/rev_b_table.py \
@@ -509,6 +538,26 @@ rev-b-table: rev-b-table-splits
 
 rev-b-table-record: rev-b-table
 	cp $(REV_B_TABLE) runs/rev_b_table.rst
+
+# Revision B against revision C, from each run's sign-off report, power split and clock reports, by the same script.
+REV_C_TABLE_WORK = $(REV_C)/table
+REV_C_TABLE ?= $(REV_C)/rev_c_table.rst
+TABLE_REV_C_RUN ?= $(BUILD)/signoff/slc_rev_c
+TABLE_REV_C_NAME ?= $(notdir $(TABLE_REV_C_RUN))
+TABLE_REV_C_CLOCKS ?= $(REV_C)/routed
+
+.PHONY: rev-c-table rev-c-table-record
+rev-c-table:
+	mkdir -p $(REV_C_TABLE_WORK)
+	$(call table_split,$(TABLE_REV_B_RUN),$(TABLE_REV_B_NETLIST),$(REV_C_TABLE_WORK)/rev_b.tsv)
+	$(call table_split,$(TABLE_REV_C_RUN),$(REV_C_DEF:.def=.v),$(REV_C_TABLE_WORK)/rev_c.tsv,7.407)
+	python3 scripts/rev_b_table.py --names "revision B" "revision C" \
+	  --release $(TABLE_REV_B_NAME) $(TABLE_REV_B_RUN)/report.json $(REV_C_TABLE_WORK)/rev_b.tsv $(TABLE_REV_B_CLOCKS) \
+	  --rev-b $(TABLE_REV_C_NAME) $(TABLE_REV_C_RUN)/report.json $(REV_C_TABLE_WORK)/rev_c.tsv $(TABLE_REV_C_CLOCKS) \
+	  --out $(REV_C_TABLE)
+
+rev-c-table-record: rev-c-table
+	cp $(REV_C_TABLE) runs/rev_c_table.rst
 
 # Each bad case changes one of revision B's inputs, and must fail with the line that tests/cases/rev_b_table_bad.py
 # expects.
@@ -600,8 +649,8 @@ eco-fill: $(ECO_RESULTS)/6_filled.gds
 
 # The kit's window rules measure an 800 um window that crosses the notch over its whole area, so the windows
 # are measured again here over their part inside the outline: the ECO'd block's by default, revision B's as
-# rev-b-density-windows. The bad case is the ECO'd block without its Metal2 fill.
-DENSITY_GDS = $(if $(filter rev_b,$(VARIANT)),$(FILLED_GDS),$(ECO_RESULTS)/6_filled.gds)
+# rev-b-density-windows and revision C's as rev-c-density-windows. The bad case is the ECO'd block without its Metal2 fill.
+DENSITY_GDS = $(if $(filter base,$(VARIANT)),$(ECO_RESULTS)/6_filled.gds,$(FILLED_GDS))
 
 density-windows: $(DENSITY_GDS)
 	python3 scripts/density_windows.py $(DENSITY_GDS) --jobs $(FILL_JOBS)
@@ -695,8 +744,8 @@ endif
 
 handoff-views: $(HANDOFF_VIEWS) $(FROZEN_LEF) $(SLACK_TABLES)
 
-# make handoff builds and checks release 1.0's views and then revision B's.
-handoff: handoff-check $(if $(filter rev_b,$(VARIANT)),,rev-b-handoff-check)
+# make handoff builds and checks release 1.0's views and then those of revisions B and C.
+handoff: handoff-check $(if $(filter base,$(VARIANT)),rev-b-handoff-check rev-c-handoff-check)
 
 handoff-check: handoff-views
 	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/slack)
@@ -707,7 +756,7 @@ routed-timing: $(filter $(HANDOFF_WORK)/slack/constraints_%,$(SLACK_TABLES))
 	for table in $^; do echo "$$(basename $$table .tsv | sed 's/^constraints_//') setup hold: $$(head -1 $$table)"; done
 	GATE_TECH_LEF=$(HANDOFF_TECH_LEF) GATE_CELL_LEF=$(HANDOFF_CELL_LEF) GATE_CELL_LIB=$(HANDOFF_LIB_slow) \
 	  GATE_MACROS="$(SRAM_MACROS)" GATE_NETLIST=$(HANDOFF)/slc.v GATE_SPEF=$(HANDOFF)/slc_slow.spef \
-	  GATE_SDC=constraints/slc_func.sdc openroad -exit -no_init -threads $(THREADS) scripts/gate_enable_slack.tcl \
+	  GATE_SDC=$(FUNC_SDC) openroad -exit -no_init -threads $(THREADS) scripts/gate_enable_slack.tcl \
 	  > $(HANDOFF_WORK)/gate_enables.log 2>&1 || { tail -5 $(HANDOFF_WORK)/gate_enables.log; false; }
 	grep "^clock gate enables" $(HANDOFF_WORK)/gate_enables.log
 
@@ -741,7 +790,7 @@ $(HANDOFF)/slc_%.spef: $(HANDOFF_ODB) $(HANDOFF_RULES) flow/handoff_spef.tcl $(H
 # Each mode's SDC is read as sign-off reads it, on the layout with its slow parasitics, and written out with the
 # clock points that the sign-off helper chose, so that it reads without the helper. It runs in openroad as sign-off
 # does, because in the router the helper measures the arrivals its own way and picks another register.
-$(HANDOFF)/slc_%.sdc: constraints/slc_%.sdc $(HANDOFF_DEF) $(HANDOFF)/slc_slow.spef flow/handoff_sdc.tcl \
+$(HANDOFF)/slc_%.sdc: $(SDC_PREFIX)%.sdc $(HANDOFF_DEF) $(HANDOFF)/slc_slow.spef flow/handoff_sdc.tcl \
   $(HANDOFF_SETTINGS)
 	HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_CELL_LEF=$(HANDOFF_CELL_LEF) HANDOFF_CELL_LIB=$(HANDOFF_LIB_slow) \
 	  HANDOFF_MACROS="$(SRAM_MACROS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF)/slc_slow.spef \
@@ -786,9 +835,9 @@ sdc_slack = SLACK_CORNER=$(1) SLACK_TECH_LEF=$(HANDOFF_TECH_LEF) SLACK_CELL_LEF=
 SLACK_INPUTS := $(HANDOFF)/slc.v $(foreach corner,$(SLACK_CORNERS),$(HANDOFF)/slc_$(corner).spef) \
   scripts/sdc_slack.tcl $(HANDOFF_SETTINGS)
 
-$(HANDOFF_WORK)/slack/constraints_%.tsv: $(foreach mode,$(HANDOFF_MODES),constraints/slc_$(mode).sdc) $(SLACK_INPUTS)
+$(HANDOFF_WORK)/slack/constraints_%.tsv: $(foreach mode,$(HANDOFF_MODES),$(SDC_PREFIX)$(mode).sdc) $(SLACK_INPUTS)
 	mkdir -p $(dir $@)
-	$(call sdc_slack,$(call slack_corner,$*),constraints/slc_$(call slack_mode,$*).sdc,$@,$(basename $@).log,\
+	$(call sdc_slack,$(call slack_corner,$*),$(SDC_PREFIX)$(call slack_mode,$*).sdc,$@,$(basename $@).log,\
 	  SLACK_TREE_BUILT=1)
 
 $(HANDOFF_WORK)/slack/handoff_%.tsv: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/slc_$(mode).sdc) $(SLACK_INPUTS)
@@ -803,7 +852,7 @@ handoff_check = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --config $
   --lef $(1)/slc.lef --frozen-lef $(FROZEN_LEF) \
   $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/slc_$(corner).lib) \
   $(foreach corner,$(SHIFT_CORNERS),--shift-lib $(corner)=$(1)/slc_shift_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=constraints/slc_$(mode).sdc,$(1)/slc_$(mode).sdc \
+  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(SDC_PREFIX)$(mode).sdc,$(1)/slc_$(mode).sdc \
     $(foreach corner,$(SLACK_CORNERS),\
       --slack $(mode)_$(corner)=$(2)/constraints_$(mode)_$(corner).tsv,$(2)/handoff_$(mode)_$(corner).tsv))
 
@@ -873,15 +922,17 @@ random_starts = python3 scripts/random_starts.py --seeds $(RANDOM_SEEDS) --jobs 
 
 .PHONY: random-starts random-starts-bad
 
-random-starts:
-	$(random_starts) --out $(RANDOM_DIR)/good
+random-starts: $(RTL_FILES)
+	$(random_starts) --design $(DESIGN_JSON) --out $(RANDOM_DIR)/$(VARIANT)_good
 
-random-starts-bad:
-	mkdir -p $(RANDOM_DIR)/bad
-	python3 tests/cases/unreset_rvalid.py rtl/slc_rbuf.sv $(RANDOM_DIR)/bad/slc_rbuf.sv
-	! $(random_starts) --out $(RANDOM_DIR)/bad --rtl $(subst rtl/slc_rbuf.sv,$(RANDOM_DIR)/bad/slc_rbuf.sv,$(RTL_FILES)) \
-	  > $(RANDOM_DIR)/bad/check.log 2>&1
-	grep -q "RANDOM STARTS FAIL" $(RANDOM_DIR)/bad/check.log
+RANDOM_RBUF = $(filter %/slc_rbuf.sv,$(RTL_FILES))
+random-starts-bad: $(RTL_FILES)
+	mkdir -p $(RANDOM_DIR)/$(VARIANT)_bad
+	python3 tests/cases/unreset_rvalid.py $(RANDOM_RBUF) $(RANDOM_DIR)/$(VARIANT)_bad/slc_rbuf.sv
+	! $(random_starts) --design $(DESIGN_JSON) --out $(RANDOM_DIR)/$(VARIANT)_bad \
+	  --rtl $(subst $(RANDOM_RBUF),$(RANDOM_DIR)/$(VARIANT)_bad/slc_rbuf.sv,$(RTL_FILES)) \
+	  > $(RANDOM_DIR)/$(VARIANT)_bad/check.log 2>&1
+	grep -q "RANDOM STARTS FAIL" $(RANDOM_DIR)/$(VARIANT)_bad/check.log
 	@echo "the random-start bench fails on an R valid register without reset, as it must"
 
 # REVISION B
@@ -913,7 +964,8 @@ REV_B_VARS = VARIANT=rev_b FLOW_CONFIG=flow/config_rev_b.mk DESIGN_JSON=design_r
   ROUTED_CHECKS=$(REV_B)/routed FEED_POINTS=$(REV_B)/feed_points.toml HANDOFF_VARIANT=rev_b \
   HANDOFF_CONFIG=signoff/slc_rev_b.toml HANDOFF=$(REV_B)/handoff HANDOFF_WORK=$(REV_B)/handoff_work \
   FROZEN_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
-  FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules"
+  FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
+  LEVEL_BEFORE_DEF=$(ECO_DEF) LEVEL_DIR=$(REV_B)
 
 # The kit update rewrites only the views that change, so these views date the synthesis.
 REV_B_SYNTH_VIEWS := lib/sg13g2_stdcell_slow_1p08V_125C.lib lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef
@@ -921,61 +973,107 @@ REV_B_SYNTH_VIEWS := lib/sg13g2_stdcell_slow_1p08V_125C.lib lef/sg13g2_tech.lef 
 rev-b-%:
 	$(MAKE) $* $(REV_B_VARS)
 
-# Revision B's own check of cells and macros: no banned instance, every macro at release 1.0's origin and orientation,
-# and the clock ports where they were. The trees are built anew, so their roots are not compared. Each bad case is a
-# copy of revision B's DEF with one fault.
+# A revision's own check of cells and macros: no banned instance, every macro at the origin and orientation of the
+# layout that the revision replaces (LEVEL_BEFORE_DEF), and the clock ports where they were. The trees are built
+# anew, so their roots are not compared. Each bad case is a copy of the revision's DEF with one fault. Run it as
+# rev-b-check-cells or rev-c-check-cells.
 REV_B_DEF := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/rev_b/6_final.def
-REV_B_CELL_FAULTS := banned_left macro_moved
+LEVEL_BEFORE_DEF ?= $(ECO_DEF)
+LEVEL_DIR ?= $(REV_B)
+LEVEL_CELL_FAULTS := banned_left macro_moved
 
-.PHONY: check-cells-rev-b check-cells-rev-b-bad
-check-cells-rev-b: $(ECO_DEF)
-	$(call check_eco,$(ECO_DEF),$(REV_B_DEF),--rebuilt-tree) > $(REV_B)/check_cells.log 2>&1; status=$$?; \
-	  grep -v "^\[INFO\|^read " $(REV_B)/check_cells.log; exit $$status
+.PHONY: check-cells check-cells-bad
+check-cells: $(LEVEL_BEFORE_DEF) $(FINAL_DEF)
+	mkdir -p $(LEVEL_DIR)
+	$(call check_eco,$(LEVEL_BEFORE_DEF),$(FINAL_DEF),--rebuilt-tree) > $(LEVEL_DIR)/check_cells.log 2>&1; status=$$?; \
+	  grep -v "^\[INFO\|^read " $(LEVEL_DIR)/check_cells.log; exit $$status
 
-check-cells-rev-b-bad: $(ECO_DEF)
-	mkdir -p $(REV_B)/check_cells_bad
-	for fault in $(REV_B_CELL_FAULTS); do \
-	  python3 tests/cases/eco_bad.py $$fault $(REV_B_DEF) $(REV_B)/check_cells_bad/$$fault.def || exit 1; \
-	  ! $(call check_eco,$(ECO_DEF),$(REV_B)/check_cells_bad/$$fault.def,--rebuilt-tree) \
-	    > $(REV_B)/check_cells_bad/$$fault.log 2>&1 || exit 1; \
-	  grep -qF "$$(python3 tests/cases/eco_bad.py --expect $$fault)" $(REV_B)/check_cells_bad/$$fault.log \
-	    || { tail -20 $(REV_B)/check_cells_bad/$$fault.log; exit 1; }; \
-	  echo "the cell check of revision B fails on $$fault, as it must"; \
+check-cells-bad: $(LEVEL_BEFORE_DEF) $(FINAL_DEF)
+	mkdir -p $(LEVEL_DIR)/check_cells_bad
+	for fault in $(LEVEL_CELL_FAULTS); do \
+	  python3 tests/cases/eco_bad.py $$fault $(FINAL_DEF) $(LEVEL_DIR)/check_cells_bad/$$fault.def || exit 1; \
+	  ! $(call check_eco,$(LEVEL_BEFORE_DEF),$(LEVEL_DIR)/check_cells_bad/$$fault.def,--rebuilt-tree) \
+	    > $(LEVEL_DIR)/check_cells_bad/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/eco_bad.py --expect $$fault)" $(LEVEL_DIR)/check_cells_bad/$$fault.log \
+	    || { tail -20 $(LEVEL_DIR)/check_cells_bad/$$fault.log; exit 1; }; \
+	  echo "the cell check of $(VARIANT) fails on $$fault, as it must"; \
 	done
 
 # Revision B's own checks, as on the ECO'd block, after its layout: the cell and macro check, the routed-design and
 # clock checks, the feed points, the scan shift and reset from X on its netlist, the bench from random starts on its
 # RTL, the equivalence proof of its routed netlist, its routed timing at the sign-off's RC, and its hand-off views
 # with their check and bad cases.
-REV_B_CHECKS := check-cells-rev-b check-cells-rev-b-bad rev-b-check-routed rev-b-routed-clocks rev-b-feed-points \
-  rev-b-scan-shift rev-b-reset-x random-starts-rev-b rev-b-equivalence-routed rev-b-routed-timing rev-b-handoff-check \
+REV_B_CHECKS := rev-b-check-cells rev-b-check-cells-bad rev-b-check-routed rev-b-routed-clocks rev-b-feed-points \
+  rev-b-scan-shift rev-b-reset-x rev-b-random-starts rev-b-equivalence-routed rev-b-routed-timing rev-b-handoff-check \
   rev-b-handoff-bad
 
-# Revision B's bench from the same random starts, on build/rev_b/rtl. The bad case is the revision B copy of the
-# return buffer with the reset of its R valid register taken out.
-REV_B_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design_rev_b.json'))['files']))")
+.PHONY: ci-function-rev-b
 
-.PHONY: random-starts-rev-b random-starts-bad-rev-b ci-function-rev-b
-
-random-starts-rev-b: rev-b-rtl
-	$(random_starts) --design design_rev_b.json --out $(RANDOM_DIR)/rev_b_good
-
-random-starts-bad-rev-b: rev-b-rtl
-	mkdir -p $(RANDOM_DIR)/rev_b_bad
-	python3 tests/cases/unreset_rvalid.py $(REV_B_RTL_DIR)/slc_rbuf.sv $(RANDOM_DIR)/rev_b_bad/slc_rbuf.sv
-	! $(random_starts) --design design_rev_b.json --out $(RANDOM_DIR)/rev_b_bad \
-	  --rtl $(subst $(REV_B_RTL_DIR)/slc_rbuf.sv,$(RANDOM_DIR)/rev_b_bad/slc_rbuf.sv,$(REV_B_FILES)) \
-	  > $(RANDOM_DIR)/rev_b_bad/check.log 2>&1
-	grep -q "RANDOM STARTS FAIL" $(RANDOM_DIR)/rev_b_bad/check.log
-	@echo "the random-start bench of revision B fails on an R valid register without reset, as it must"
-
-# Revision B's function checks, as ci-function runs them for release 1.0, on the patched copy.
+# Revision B's function checks on the patched copy. Its RTL no longer changes, so its mutants and coverage run in
+# make signoff.
 ci-function-rev-b: kit
 	$(MAKE) rev-b-rtl
-	signoff run signoff/slc_rev_b.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	  --out $(BUILD)/signoff/slc_rev_b.ci
-	$(MAKE) random-starts-rev-b
-	$(MAKE) random-starts-bad-rev-b
+	signoff run signoff/slc_rev_b.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_b.ci
+	$(MAKE) rev-b-random-starts
+	$(MAKE) rev-b-random-starts-bad
+
+# REVISION C
+# Revision C's RTL is revision B's copy with one patch a unit from rev_c/, applied to a copy in build/rev_c/rtl, which
+# design_rev_c.json names. A file without a patch is copied as it is.
+REV_C := $(BUILD)/rev_c
+REV_C_RTL_DIR := $(REV_C)/rtl
+REV_C_RTL := $(patsubst rtl/%,$(REV_C_RTL_DIR)/%,$(wildcard rtl/*.sv))
+REV_C_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/$(REV_C_VARIANT)
+REV_C_DEF = $(REV_C_RESULTS)/6_final.def
+
+.PHONY: rev-c-rtl
+rev-c-rtl: $(REV_C_RTL)
+
+$(REV_C_RTL_DIR)/%.sv: $(REV_B_RTL_DIR)/%.sv $$(wildcard rev_c/$$*.patch)
+	mkdir -p $(REV_C_RTL_DIR)
+	if [ -f rev_c/$*.patch ]; then patch --quiet --reject-file=- --output=- $< rev_c/$*.patch > $@.new; \
+	  else cp $< $@.new; fi
+	mv $@.new $@
+
+# Revision C's synthesis and layout are revision B's steps at its own period, with the constraints of
+# constraints/slc_rev_c_*.sdc and the flow settings of flow/config_rev_c.mk. Any step runs for revision C as
+# rev-c-STEP, each in folders of its own.
+REV_C_VARIANT ?= rev_c
+REV_C_VARS = VARIANT=$(REV_C_VARIANT) FLOW_CONFIG=flow/config_rev_c.mk DESIGN_JSON=design_rev_c.json SYNTH_DIR=$(REV_C)/synth \
+  SIGNOFF_CONFIG=signoff/slc_rev_c.toml SDC_PREFIX=constraints/slc_rev_c_ CLK_PERIOD=7.407 \
+  SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
+  EQUIV_DIR=$(REV_C)/equivalence GATE_DIR=$(REV_C)/gate \
+  ROUTED_CHECKS=$(REV_C)/routed FEED_POINTS=$(REV_C)/feed_points.toml HANDOFF_VARIANT=$(REV_C_VARIANT) \
+  HANDOFF_CONFIG=signoff/slc_rev_c.toml HANDOFF=$(REV_C)/handoff HANDOFF_WORK=$(REV_C)/handoff_work \
+  FROZEN_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
+  FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
+  LEVEL_BEFORE_DEF=$(REV_B_DEF) LEVEL_DIR=$(REV_C) CLOCK_SKEW_BOUND=0.15 \
+  POWER_RUN=$(BUILD)/signoff/slc_rev_c POWER_NETLIST=$(REV_C_RESULTS)/6_final.v POWER_SPLIT=$(REV_C)/power_split.rst \
+  POWER_BAD=$(REV_C)/power_bad
+
+rev-c-%:
+	$(MAKE) $* $(REV_C_VARS)
+
+# Revision C's own checks, revision B's on its layout and RTL, each with its bad cases: cells and macros against
+# revision B, the routed-design check, the clocks with the skew held to 0.15 ns at slow, the feed points, the scan
+# shift and reset from X on its netlist, the bench from random starts, the equivalence proof of its routed netlist,
+# its routed timing, its power by part from its sign-off run, and its hand-off views.
+REV_C_CHECKS := rev-c-check-cells rev-c-check-cells-bad rev-c-check-routed rev-c-check-routed-bad rev-c-routed-clocks \
+  rev-c-routed-clocks-bad rev-c-feed-points rev-c-feed-points-bad rev-c-scan-shift rev-c-scan-shift-bad rev-c-reset-x \
+  rev-c-reset-x-bad rev-c-random-starts rev-c-random-starts-bad rev-c-equivalence-routed rev-c-routed-timing \
+  rev-c-handoff-check rev-c-handoff-bad
+# Power by part needs the level's sign-off run, so it runs after it.
+REV_C_POWER_CHECKS := rev-c-power-split rev-c-power-split-bad
+
+# Revision C's function checks on its patched copy: lock, design, bench at 7.407 ns, mutants and coverage, and the
+# bench from random starts with its bad case.
+.PHONY: ci-function-rev-c
+ci-function-rev-c: kit
+	$(MAKE) rev-c-rtl
+	signoff run signoff/slc_rev_c.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(BUILD)/signoff/slc_rev_c.ci
+	$(MAKE) rev-c-random-starts
+	$(MAKE) rev-c-random-starts-bad
 
 # The layout picture of revision B, in 64 colours, as of the ECO'd design.
 .PHONY: rev-b-picture

@@ -215,7 +215,7 @@ The runs below were made in Verilator 5.046. At commit 2c4ed9d, which added ``te
 
 The resets start released because Verilator runs an asynchronous reset only on a falling edge. A reset synchronizer whose output starts low never gives that edge, so the registers on gated clocks behind it keep their random values through reset. With both resets asserted at 1 ns instead, 65 of the 220 Verilator runs of seeds 1 to 20 over the first eleven runs failed. In ``test=basic`` with Verilator's seed 11 the snapshot registers of the core's configuration unit kept their start values, which the fabric side added to ERR_COUNT, and ERR_COUNT and IRQ_STATUS later read 0x9D08FFFF and 0x4F where 0 was expected. The design runs from its random state until the first reset, so the testbench holds off the design's assertions until that reset has reached the core.
 
-``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high. With the testbench of commit e6ece60, ``make random-starts`` passed 96 of 96 runs in 2.4 minutes and ``make random-starts-rev-b`` 96 of 96 in 3.2 minutes.
+``make random-starts`` keeps this in CI: every run from eight random two-state starts of the design (seeds 1 to 8) in the four-state simulator, 96 runs in about two and a half minutes on four threads. ``make random-starts-bad`` runs the same on a copy of the RTL whose R valid register has lost its reset value, and must fail. It failed 48 of the 96 runs, those whose start left s_axi_rvalid high. With the testbench of commit e6ece60, ``make random-starts`` passed 96 of 96 runs in 2.4 minutes and ``make rev-b-random-starts`` 96 of 96 in 3.2 minutes.
 
 A run's last lines give the memory requests that the victim predictor checked. It checks all of them except in ``test=errors`` (170 of 274, the rest in the 39 sets that hold injected tag, lock-map or uncorrectable errors) and ``test=fabric_reset`` (every request, with two sets left, one after its fill error and one holding an uncorrectable beat).
 
@@ -665,7 +665,7 @@ All twelve runs pass on revision B's RTL (run rtl-2, ``signoff run signoff/slc_r
      - 103,506
      - 103,506
 
-From random two-state starts of the design (``make random-starts-rev-b``, seeds 1 to 8, the four-state simulator on build/rev_b/rtl) all 96 runs pass. The bad case (``make random-starts-bad-rev-b``) takes revision B's return buffer with the reset of its R valid register removed, and 48 of the 96 runs fail, as they must.
+From random two-state starts of the design (``make rev-b-random-starts``, seeds 1 to 8, the four-state simulator on build/rev_b/rtl) all 96 runs pass. The bad case (``make rev-b-random-starts-bad``) takes revision B's return buffer with the reset of its R valid register removed, and 48 of the 96 runs fail, as they must.
 
 Coverage
 ~~~~~~~~

@@ -18,7 +18,9 @@ options = parser.parse_args()
 
 design = json.load(open(options.design))
 rtl = " ".join(options.rtl if options.rtl else design["files"])
-runs = design["bench"]["plusargs"]
+# The bench counts its throughput at the design's core clock period.
+period = design["clocks"][0]["period_ns"]
+runs = [f"{plusargs} +period_ns={period}" for plusargs in design["bench"]["plusargs"]]
 os.makedirs(options.out, exist_ok=True)
 
 

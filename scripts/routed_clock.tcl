@@ -95,8 +95,11 @@ foreach clock {clk hclk} {
 # ahead of the clk flops' mean at slow, held within 0.1 ns of that. Below 0.6 ns the macro data and mask pins need
 # hold padding by the hundreds, and above 0.8 ns a path into C0 or C1, which loses 0.95 times the lead plus 0.1 ns,
 # keeps under 0.09 ns of its 0.95 ns of ideal-clock setup slack. At fast the branch delays are about half, so there
-# the lead only has to stay positive.
+# the lead only has to stay positive. Revision C holds its clk flops to CLOCK_SKEW_BOUND, 0.15 ns.
 set skew_bound 0.3
+if {[info exists ::env(CLOCK_SKEW_BOUND)]} {
+  set skew_bound $::env(CLOCK_SKEW_BOUND)
+}
 set lead_target 0.7
 set lead_tolerance 0.1
 foreach {clock group} {clk flop clk gate clk macro hclk flop hclk gate} {
@@ -118,10 +121,10 @@ dict for {clock groups} $figures {
   }
   if {[dict exists $groups flop]} {
     set skew [lindex [dict get $groups flop] 4]
-    puts $out [format "%-6s %-5s flop skew %.3f ns (target: at most %.1f ns), insertion delay %.3f ns" \
+    puts $out [format "%-6s %-5s flop skew %.3f ns (target: at most %.2f ns), insertion delay %.3f ns" \
       $clock $corner $skew $skew_bound [lindex [dict get $groups flop] 2]]
     if {$skew > $skew_bound} {
-      lappend failures [format "%s flop skew %.3f ns at %s, over %.1f ns" $clock $skew $corner $skew_bound]
+      lappend failures [format "%s flop skew %.3f ns at %s, over %.2f ns" $clock $skew $corner $skew_bound]
     }
   }
 }

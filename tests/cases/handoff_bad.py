@@ -17,7 +17,7 @@ FAULTS = {
                   "FAIL slc_shift_fast.lib: scan_in[3] has no setup arc against clk"),
     "sdc_budget": ("the functional SDC with the output budget of cfg_irq at 4.5 ns in place of 4.3 ns",
                    "FAIL func at slow: cfg_irq setup slack"),
-    "sdc_offset": ("the functional SDC with the input budget of the memory group 4 ps short, at 3.396 ns, which no "
+    "sdc_offset": ("the functional SDC with the input budget of the memory group 4 ps short (3.396 ns at 8.55 ns), which no "
                    "reference pin explains", "FAIL func at fast: mem_fill_valid setup slack"),
     "slack_reference": ("the fast functional slack table of the signed-off SDC without its reference pins",
                         "constraints_func_fast.tsv: no reference line"),
@@ -147,7 +147,12 @@ def main():
         changed = replace_once(read(name), "-max 4.3 [get_ports cfg_irq]", "-max 4.5 [get_ports cfg_irq]")
     elif fault == "sdc_offset":
         name = "slc_func.sdc"
-        changed = replace_once(read(name), "-max 3.4 $mem_inputs", "-max 3.396 $mem_inputs")
+        text = read(name)
+        budget = re.search(r"-max ([0-9.]+) \$mem_inputs", text)
+        if not budget:
+            raise ValueError(f"{name} has no input budget of the memory group")
+        short = f"{float(budget.group(1)) - 0.004:.3f}"
+        changed = replace_once(text, budget.group(0), f"-max {short} $mem_inputs")
     else:
         name = "constraints_func_fast.tsv"
         lines = read(name).splitlines(keepends=True)
