@@ -950,7 +950,7 @@ The sign-off times the routed design and checks its routing and electrical limit
 
 - ``make check-routed`` reads the DEF with the kit's LEF and the synthesized netlist.
 - ``make routed-clocks`` times the clock trees with the SPEF and the functional constraints, in one OpenROAD session for each corner. It uses the kit's Liberty (cells at 1.08 V and 125 C, and at 1.32 V and -40 C) and the SRAM views named in Memories.
-- ``make check-cells-rev-b`` compares revision B's routed DEF with the ECO'd one of release 1.0 (see Sign-off of revision B).
+- ``make rev-b-check-cells`` compares revision B's routed DEF with the ECO'd one of release 1.0 (see Sign-off of revision B).
 - ``make check-routed-bad`` and ``make routed-clocks-bad`` run them on copies of the routed DEF with one fault each (a pin moved to the notch, a pin on the wrong layer, a cell rail on Metal3, a plain flip-flop, a clock gate's test enable tied low, delay cells before the SRAM clock pins, and a delay cell at one flop leaf). Each copy must fail with the line that names its fault.
 
 The layout check covers the L outline and its rows as the floorplan check does, the starting utilization, the pin edges and layers of Pins, the grid layers, the scan chains of Scan, and the clock gates. The plan exempts no flip-flop from scan. A clock gate must be in the routed design for every one that synthesis left, be clocked from clk or hclk, take its test enable from scan_en and clock only flip-flops. The fanout of the clock nets and the top layer of the signal wires are left to the sign-off's electrical and routing checks.
@@ -1123,6 +1123,100 @@ signoff/slc_rev_b.toml holds the limits of slc_eco and adds power_mw of at most 
 
 - Design description. design_rev_b.json names the patched copy in build/rev_b/rtl, and slc_rev_b.toml reads it, so the bench on RTL, coverage, mutants and the rtl and equivalence checks judge revision B's RTL. With release 1.0's description the rtl check would compare revision B's netlist with release 1.0's RTL and fail on a correct gate that loads where release 1.0 held (B3). Synthesis depends on the patched files, so make applies the patches before any run of revision B, and ``make ci-function-rev-b`` runs the function checks in CI.
 - Frozen check. The [frozen] table compares ports, pins, pin order and outline with release 1.0's ECO'd DEF. Logic, placement and the clock tree are new, so they are not compared.
-- Our own checks. ``make check-cells-rev-b`` finds no banned cell, every macro at release 1.0's origin and orientation and the clock ports where they were, and its bad cases move a macro or leave a banned cell. The other checks are release 1.0's on revision B's layout and netlists: routed design, clocks, feed points, scan shift, reset from X, random starts on the RTL, routed timing at the sign-off's RC with the clock gate enables' setup, and the hand-off views with their check. The sign-off's rtl check leaves the newly gated registers partly to random simulation, so the routed netlist is also proved equal to revision B's RTL (``make rev-b-equivalence-routed``).
+- Our own checks. ``make rev-b-check-cells`` finds no banned cell, every macro at release 1.0's origin and orientation and the clock ports where they were, and its bad cases move a macro or leave a banned cell. The other checks are release 1.0's on revision B's layout and netlists: routed design, clocks, feed points, scan shift, reset from X, random starts on the RTL, routed timing at the sign-off's RC with the clock gate enables' setup, and the hand-off views with their check. The sign-off's rtl check leaves the newly gated registers partly to random simulation, so the routed netlist is also proved equal to revision B's RTL (``make rev-b-equivalence-routed``).
 
 Any step of release 1.0 runs for revision B as ``make rev-b-STEP`` in folders of its own. ``make signoff`` builds slc and slc_eco, then revision B's synthesis and layout, its own checks and its sign-off, and ends with the table of release 1.0's ECO'd block against revision B. ``make handoff`` builds release 1.0's views and then revision B's. Release 1.1 is revision B signed off and handed off, with release 1.0's two levels signing off in the same run.
+
+Revision C
+----------
+
+Revision C (level slc_rev_c) is the 135 MHz speed grade of revision B, for a radar front end whose ADCs sample at 45 MS/s, and becomes release 1.3. The core clock is three times that rate, 7.407 ns. Revision C drops into the chip in revision B's place, so it keeps the function, every cycle count of Pipelines, the ports, pins and pin order, the outline, the macro positions and orientations, the power grid with its TopMetal2 feed points, the nine scan chains, QUEUE_DEPTH = 12 and revision B's clock gates. The fabric clock and the shift clock keep their periods. Its RTL is revision B's copy with the patches of rev_c/ applied after rev_b/'s (``make rev-c-rtl``), and design_rev_c.json names that copy with clk at 7.407 ns.
+
+Budgets at 7.407 ns
+~~~~~~~~~~~~~~~~~~~
+
+Everything on clk scales by 7.407 / 8.55 = 0.866. The setup uncertainty stays at 3% of the period, 0.222 ns, so every clk path loses (8.55 - 7.407) - (0.26 - 0.222) = 1.105 ns against revision B. The constraints of both modes are in constraints/slc_rev_c_func.sdc and slc_rev_c_shift.sdc.
+
+.. list-table:: Port budgets of revision C (func)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports
+     - revision B
+     - revision C
+     - reason
+   * - s\_axi\_ (clk)
+     - 4.3 ns
+     - 3.73 ns
+     - 4.3 x 0.866 = 3.724, rounded up, since the interconnect runs on the same clock
+   * - mem\_ (clk)
+     - 3.4 ns
+     - 2.95 ns
+     - 3.4 x 0.866 = 2.944, rounded up, since the memory controller runs on the same clock
+   * - ahb\_ (hclk)
+     - 9.0 ns
+     - 9.0 ns
+     - hclk keeps its period
+   * - test_mode, scan_en, scan chains 0 to 7 (clk)
+     - 4.3 ns
+     - 4.3 ns
+     - stricter than the scaled 3.72 ns
+   * - cfg_irq, scan chain 8 (hclk)
+     - 4.3 ns
+     - 4.3 ns
+     - hclk keeps its period
+   * - crossings and rst_n
+     - 8.55 ns
+     - 7.407 ns
+     - one core period, in both modes
+
+The input and output budgets of s\_axi\_ still add up to more than the period (7.46 ns), so every AXI ready and valid stays a flip-flop output. The AR classification keeps 7.407 - 3.73 - 0.222 = 3.45 ns of its acceptance cycle, against 4.0 ns in release 1.0.
+
+SRAM lead. The branch stays at 0.6 to 0.8 ns at slow and is not a means of closure. The macros' input hold (0.85 to 1.25 ns at slow) does not scale with the clock and sets the floor, and the paths into C0 and C1 set the ceiling as in Layout of revision B. The 512x64 read now needs lead itself: 6.73 ns clock to output times 1.05 plus the read register's 0.32 ns setup is 7.39 ns against 7.407 - 0.222 = 7.185 ns, so at least about 0.2 ns. Every path into a macro therefore takes the full 1.105 ns loss, among them the lock map and tag address of cycle 1 and the grant and bank address to the six strip macros of cycle 3.
+
+Power goal. Revision B draws 7.36 mW at 117 MHz with its decap fill (run rev-b-4). Dynamic power scales with the clock, which gives 8.49 mW at 135 MHz, and we allow 10% for the larger cells and buffers that the faster clock needs, 9.3 mW after rounding down. Like revision B's, it is an estimate at typical without glitches, on the testbench's workload run.
+
+Clock skew. clk flop skew at slow is held to 0.15 ns (revision B has 0.20 ns), since the skew comes off every register-to-register path and the margins at 7.407 ns are thinner.
+
+Order of the work
+~~~~~~~~~~~~~~~~~
+
+Release 1.0's worst path, on the old kit, lost 2.2 ns in two weak cells that the repair left alone because the path met 8.55 ns: a read register's drive-1 Q output across the channel to way select and an o21ai_1 into the R register's input. Revision B's worst sign-off slack is +0.53 ns, and its tightest gate enable has +1.04 ns, so before a run showed otherwise we expected failures of about 0.6 ns. The first run (rev-c-1) therefore took revision B's RTL unchanged through synthesis and the flow at 7.407 ns, with the repair at the sign-off's RC of each corner, and counted the failing endpoints by group.
+
+.. list-table:: Endpoints of rev-c-1 with negative setup slack at slow, by group
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - group
+     - placement, before repair
+     - placement, after repair
+     - routed (sign-off RC)
+   * - into a macro
+     - 138, -2.335 ns
+     - 0
+     - 0 (none under +1.0 ns)
+   * - out of a macro
+     - 0
+     - 0 (+0.090 ns worst)
+     - 0 (+0.691 ns worst)
+   * - into a clock gate enable
+     - 3, -2.626 ns
+     - 0
+     - 0 (+0.673 ns worst)
+   * - register to register
+     - 1,192, -4.278 ns
+     - 0
+     - 0 (+0.451 ns worst)
+   * - from or to a port
+     - 21, -2.460 ns
+     - 0
+     - 0 (+0.544 ns worst)
+
+The repair after placement closed every group, and the routed design met setup with +0.451 ns and hold at fast with +0.065 ns in the sign-off's own timing. The AR classification keeps +0.544 ns of its 3.45 ns. The worst path is the one named above, now with +0.451 ns: a read register of D0 (sdfrbpq_1 into 183 fF, 1.13 ns) through way select and SEC-DED to an o21ai_1 at the R register (0.55 ns). So no timing class called for placement, clock or RTL changes, and rev_c/ holds no patch. The work left was the clock skew, 0.168 ns after routing against 0.15 ns, and the power goal, 8.47 mW against 9.3 mW. runs/rev-c-1.rst and rev-c-2.rst give the figures and the tree settings that were tried.
+
+Sign-off of revision C
+~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/slc_rev_c.toml takes the updated kit as slc_rev_b.toml does, revision C's synthesis as the synthesized netlist, revision C's constraints through signoff/slc_rev_c_modes.toml, and a [frozen] table of ports, pins, pin order and outline against revision B's routed DEF. The testbench is release 1.2's, run at 7.407 ns, so its MB/s figures count at 135 MHz.
+
+Any step runs for revision C as ``make rev-c-STEP``. Revision C's own checks are revision B's targets with the level's folders and files as variables: cells and macros against revision B (``make rev-c-check-cells``), the routed-design check, the clocks with the skew bound of 0.15 ns, the feed points, the scan shift and reset from X on its routed netlist, random starts on its RTL at 7.407 ns, the routed equivalence proof, the routed timing, power by part and the hand-off views, each with its bad cases. ``make rev-c-endpoint-groups`` counts the failing endpoints of a stage by group. ``make signoff`` builds the four levels, and ``make handoff`` builds the views of the ECO'd block and of revisions B and C.
