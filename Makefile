@@ -1085,6 +1085,16 @@ rev-b-picture: $(REV_B_DEF)
 runs/routed_rev_b.png: rev-b-picture
 	convert $(FLOW_DIR)/routed_rev_b.png -colors 64 $@
 
+# The layout picture of revision C, in 64 colours, as of revision B.
+.PHONY: rev-c-picture
+rev-c-picture: $(REV_C_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(REV_C_DEF) PICTURE_NAME=routed_rev_c \
+	  openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/routed_rev_c_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_rev_c_picture.log; false; }
+
+runs/routed_rev_c.png: rev-c-picture
+	convert $(FLOW_DIR)/routed_rev_c.png -colors 64 $@
+
 # The equivalence proof on the routed netlist. Sign-off's own comparison of revision B leaves the newly gated
 # registers and the SRAM data inputs to random simulation, so the routed netlist is proved here as well.
 .PHONY: equivalence-routed
