@@ -6,7 +6,7 @@ export SDC_FILE = $(SLC_ROOT)/constraints/slc_rev_c_func.sdc
 
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_c.mk
 
-# GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(SLC_FLOW)/route_notch.tcl
+# DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_notch.tcl
 
-$(SLC_RESULTS)/5_1_grt.odb: $(SLC_FLOW)/route_notch.tcl
+$(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_notch.tcl

@@ -1,10 +1,9 @@
-source [file join [file dirname [info script]] route_spine.tcl]
-
 # NOTCH CORNER
 # The floorplan cuts the half row below the notch at the north arm's edge, so the Metal1 rail between that row and
 # the arm's lowest row ends there. A Metal1 jog that the router put into the empty half row east of the cut ended
 # within 0.18 um of the rail's end (rule M1.b, revision C's first sign-off), so Metal1 is kept out of the first
-# 2 um of the empty half row.
+# 2 um of the empty half row. The box is added after the global route, which it would otherwise change everywhere
+# (rev-c-3), so that only the detailed routes beside the corner see it.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set rows {}
