@@ -160,3 +160,48 @@ The plan's section on revision B, the power revision of release 1.1, was reviewe
      - low
      - The branch is built at 0.7 ns and held at 0.6 to 0.8 ns at slow.
      - the project's clock report on rev-b-2's routed layout (SRAM branch 0.656 ns ahead at slow, inside 0.6 to 0.8 ns), and sign-off's setup into C0 and C1 and hold at the macro pins in rev-b-2 (worst setup +0.532 ns, hold +0.075 ns)
+
+Review of revision C
+--------------------
+
+The plan's section on revision C, the 135 MHz speed grade of release 1.3, and its limits were reviewed against the requirements and the whole plan, with revision B's RTL, routed design and sign-off as facts. Two findings were serious and four minor. The runs named below are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan listed the SRAM clock lead as a means of closure. The macros' input hold (0.85 to 1.25 ns at slow) does not scale with the clock and sets its floor, C0 and C1 set its ceiling, and at 7.407 ns the 512x64 read needs lead itself (6.73 x 1.05 + 0.32 = 7.39 ns against 7.185 ns). Every path into a macro therefore takes the full 1.105 ns loss, the lock map and tag address of cycle 1 and the grant and bank address to the six strip macros of cycle 3 among them.
+     - serious
+     - The lead stays at 0.6 to 0.8 ns for these reasons. Every macro input path joins the repair and placement targets with the full loss, and duplicating the grant and bank address per macro row within its stage is the RTL step for the six-macro fan-out.
+     - rev-c-1: the endpoints into a macro, 138 failing before the repair after placement and none after it, none under +1.0 ns after routing. The SRAM lead at slow is 0.640 ns (``make rev-c-routed-clocks``). No RTL step was needed.
+   * - C2
+     - The plan's path breakdown came from release 1.0's worst path on the old kit and the frozen database, before the 10% capacitance rise, and the inference that the paths into C0 and C1 would fail by 0.6 to 0.9 ns rested on revision B's lead window, not on its routed timing, whose worst over every endpoint is +0.53 ns.
+     - serious
+     - The first run takes revision B's RTL unchanged through the flow at 7.407 ns and counts the failing endpoints at placement and after routing as into a macro, out of a macro, into a gate enable and register to register, before the plan is settled. A write path may get a register stage only where the interface specification leaves write timing free, and a read path that none of the means closes sends the speed grade back to redesign.
+     - rev-c-1 and the plan's section Revision C, Order of the work: 1,354 endpoints failed before the repair after placement and none after it or after routing (worst +0.451 ns at slow, sign-off's timing). No stage was added and rev_c/ holds no patch.
+   * - C3
+     - The plan scaled the other ports to 3.73 ns while the limits kept 4.3 ns, and on hclk (cfg_irq, scan chain 8) scaling would have relaxed them for nothing.
+     - minor
+     - The other ports keep 4.3 ns on both clocks, stricter than the scaled figure on clk.
+     - constraints/slc_rev_c_func.sdc and sign-off's sdc and port budget items of slc_rev_c.
+   * - C4
+     - The placement step aimed at the read registers, which already sit within about 100 um of their macro's pins. The 1.26 ns of release 1.0's worst path is their drive-1 Q output into the wire across the channel to way select, SEC-DED follows way select, and the o21ai_1 exists only at drive 1.
+     - minor
+     - The step sizes or buffers each read register's Q net and splits the o21ai_1's load, and per-way correction beside each bank moves to the RTL step with its cell count.
+     - the setup report of the read bus path in rev-c-1: the read register's Q into 183 fF takes 1.13 ns and the o21ai_1 at the R register 0.55 ns, and the path meets 7.407 ns with +0.451 ns, so the repair left both cells as they are.
+   * - C5
+     - Revision C named a testbench that did not exist yet. Revision B is judged by release 1.0's locked testbench.
+     - minor
+     - Revision C is judged by release 1.2's testbench, with the checks that the mutant survivors called for and its MB/s figures counted from the clock period, locked before revision C started.
+     - sign-off's lock check, and bench_hit_mbps of 1,080 at 7.407 ns in the sign-off of slc_rev_c.
+   * - C6
+     - CI dropped ``signoff run --early`` on three levels, which the requirements ask on every level.
+     - minor
+     - CI keeps the early check on slc, slc_eco and slc_rev_b on the placed DEF, beside revision C's flow through placement and its own early check.
+     - the CI log (``make ci``: early, eco-early, rev-b-early and rev-c-early).

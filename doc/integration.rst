@@ -637,3 +637,79 @@ What the chip must change to take revision B in place of release 1.0's block:
 - The block draws half the power, so the chip's grid and its share of the IR budget have more room. Nothing there must change.
 - Scan is unchanged: nine chains (eight clk, one hclk) of the same lengths through the same ports, and every new clock gate takes scan_en on its test enable, so shift and capture clock every flip-flop as before.
 - The sign-off's own comparison of revision B's routed netlist with its RTL leaves 166 of 19,283 compare points to 20,000 random cycles (run rev-b-2): 8 SRAM data inputs and 158 registers, most of them in the newly gated R buffer entries, R data register, tag pipeline merge data and miss line buffer. The project's equivalence proof (``make rev-b-equivalence-routed``) proves the same routed netlist equal to revision B's RTL in full, with scan_en held at 0.
+
+Revision C
+----------
+
+Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run rev-c-4 (runs/rev-c-3.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (30 checks), but its clk skew at slow misses the project's own bound of 0.15 ns, and release 1.3 has not been made.
+
+.. list-table:: What the chip's interconnect and memory controller must meet at 135 MHz
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - clock
+     - revision B
+     - revision C
+   * - s\_axi\_ inputs and outputs (external delay, max)
+     - clk, 7.407 ns
+     - 4.3 ns
+     - 3.73 ns
+   * - mem\_ inputs and outputs (external delay, max)
+     - clk, 7.407 ns
+     - 3.4 ns
+     - 2.95 ns
+   * - ahb\_ inputs and outputs
+     - hclk, 20 ns
+     - 9.0 ns
+     - 9.0 ns
+   * - test_mode, scan_en, scan chains, cfg_irq
+     - clk or hclk
+     - 4.3 ns
+     - 4.3 ns
+   * - crossings and rst_n (set_max_delay)
+     -
+     - 8.55 ns
+     - 7.407 ns
+
+The budgets count from the mean arrival of the block's clk flip-flops as before. The interconnect and the memory controller therefore have at most 3.73 and 2.95 ns of the 7.407 ns cycle for their own paths to and from the block's pins. The shift mode is unchanged at 40 ns.
+
+.. list-table:: Supply, clocks and timing
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - revision B (rev-b-4)
+     - revision C (rev-c-4)
+   * - power on the workload, typical
+     - 7.36 mW at 117 MHz
+     - 8.47 mW at 135 MHz
+   * - current per rail, typical (power / 1.2 V)
+     - 6.1 mA
+     - 7.1 mA
+   * - IR drop, worst rail, at the 126 VDD and 117 VSS feed points
+     - 0.73 mV
+     - 0.87 mV
+   * - clk insertion delay, slow / fast (own clock report)
+     - 1.646 / 0.726 ns
+     - 1.570 / 0.693 ns
+   * - clk flip-flop skew, slow / fast
+     - 0.200 / 0.083 ns
+     - 0.168 / 0.076 ns
+   * - SRAM lead, slow
+     - 0.656 ns
+     - 0.640 ns
+   * - setup slack, func, slow
+     - +0.532 ns
+     - +0.466 ns
+   * - hold slack, fast
+     - +0.075 ns
+     - +0.061 ns
+
+What the chip must change to take revision C in place of revision B:
+
+- The clock. clk runs at 7.407 ns, and the chip's interconnect and memory controller must meet the budgets of the first table. The fabric clock and the shift clock are unchanged.
+- Nothing at the boundary. Sign-off's frozen check holds ports, pins, pin order and outline against revision B's routed DEF, the project's own check holds the macros against revision B's, and the feed points and the grid are revision B's.
+- The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_queue.g_entry[10].stored_data[109]$_DFF_P_/CLK and hclk budgets from u_cfg.u_core_reset_sync.released$_DFF_PP0_/CLK. The clk insertion delay is 76 ps shorter at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
+- Power rises from 7.36 to 8.47 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
+- The GDS fill's coupling is in no extraction. We have not yet measured what it takes from revision C's worst paths at slow, so the setup slack above stands without that margin.

@@ -753,6 +753,42 @@ The routed layout of revision B (run rev-b-2, runs/rev-b-2.rst) was judged by si
 
 The CI target ``make ci-function-rev-b`` runs ``make rev-b-rtl``, the same sign-off checks into build/signoff/slc_rev_b.ci, and both random-start targets. With ``THREADS=4`` it passed in 10.4 minutes (run slc_rev_b.ci), with rtl-2's figures, coverage and mutant draw, 96 of 96 random starts and the bad case failing 48 of 96.
 
+Revision C
+----------
+
+Revision C is the 135 MHz grade of revision B. rev_c/ holds no patch, so its RTL (build/rev_c/rtl, ``make rev-c-rtl``) is revision B's, and design_rev_c.json differs from design_rev_b.json only in the copy it names and in clk at 7.407 ns. The testbench is release 1.2's, locked for this job, so no check was added or changed. It runs at the period of the design description, and its MB/s figures count 8 bytes a beat at 135 MHz, 1,080 MB/s for one beat a cycle.
+
+In sign-off on revision C's RTL and netlists at 7.407 ns all sixteen bench items pass: bench_hit_mbps 1,080, locked reads in exactly 6 cycles, normal hits in at most 7, line-aligned hits of two to sixteen beats at 1,080 MB/s, and single-beat hits and two-beat hits that span two lines at 816 and 813 MB/s, the same share of the clock as revision B's 707 and 704 MB/s. The gatesim check passes all 24 items on the synthesized and routed netlists. ``make rev-c-random-starts`` passes every run from eight random starts with ``+period_ns=7.407`` (random_starts.py passes the description's period), and its bad case fails.
+
+Mutant draws on revision C's RTL, each with ``--only mutants`` into its own folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - survivors
+   * - default (sign-off of revision C)
+     - 30 of 30
+     - 18 of 20
+     - default 98 and 103, as revision B's
+   * - ``--seed 2`` (slc_rev_c.mutants2)
+     - 28 of 30
+     - 18 of 20
+     - 10, 19, 91 and 97, as revision B's
+   * - ``--seed 3`` (slc_rev_c.mutants3)
+     - 28 of 30
+     - 19 of 20
+     - 10, 29 and 104, as revision B's
+
+The draws take the same mutants as revision B's, because the code is the same, and every survivor is one of Mutant draws above, where its reason is given. None can be seen at the ports, so no check is owed for the job after the release.
+
+Open items of revision C:
+
+- The bench is locked, so the open items below hold for revision C as they stand.
+- The sign-off's rtl check leaves 138 of 19,283 compare points to random cycles, most of them registers under revision B's gates and the SRAM data inputs. ``make rev-c-equivalence-routed`` proves the routed netlist equal to revision C's RTL in full, with scan_en held at 0.
+
 Open items
 ----------
 

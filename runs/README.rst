@@ -109,12 +109,22 @@ elsewhere in the checkout did not enter them.
    * - route-7, eco-5, rev-b-4, release-1.2
      - the records with the new testbench checks and the filled blocks, then make signoff with the release bars and make handoff from a clean checkout, SIGNOFF PASS at all three levels
      - release-1.2.rst
+   * - rev-c-1
+     - revision B's RTL at 7.407 ns: the failing endpoints by group at placement and after routing, none after the repair
+     - rev-c-1.rst
+   * - rev-c-2
+     - the tree builder's settings tried for the clk skew at 7.407 ns, none reaching 0.15 ns
+     - rev-c-2.rst
+   * - rev-c-3, rev-c-4
+     - revision C's first sign-offs: a Metal1 marker at the notch corner, kept out of the router's way first before and then after the global route
+     - rev-c-3.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
 drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png the ECO'd design of eco-3, drawn by
 ``make runs/routed_eco.png``, and routed_rev_b.png revision B's routed design of rev-b-2, drawn by
-``make runs/routed_rev_b.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco) and rev-b-4 (slc_rev_b), written by the
+``make runs/routed_rev_b.png``, and routed_rev_c.png revision C's routed design of rev-c-4, drawn by
+``make runs/routed_rev_c.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b) and rev-c-4 (slc_rev_c), written by the
 sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 
