@@ -86,3 +86,8 @@ Its other figures: 26,993 placed cells, 572,376 um2 of cells, IR drop 0.87 mV, c
 branches, mutants 30 of 30 and 18 of 20, clk flop skew 0.168 ns at slow (own clock report, still over 0.15 ns), SRAM
 lead 0.640 ns. Every own check of revision C passed with its bad cases but the clock report's skew bound.
 runs/rev_c_table.rst sets these beside revision B's rev-b-4.
+
+The density rules on rev-c-4's filled GDS (``signoff run signoff/slc_rev_c_density.toml --only drc``, 23 minutes)
+ended SIGNOFF PARTIAL, open only on the rows of tb/pending: TM2.c and the AFil.g2 and MnFil.h windows that cross the
+notch. ``make rev-c-density-windows`` passed on the same GDS (15 windows, every layer within its limits over the part
+inside the outline).
