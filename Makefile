@@ -193,14 +193,13 @@ bench-period:
 
 # CI
 # The function checks run from the sources and the updated kit, which the later levels' configurations name for
-# their corners. Revision C's bench runs at its own period, 7.407 ns. The flow then runs through global placement with
-# its own checks.
+# their corners. Revision C's bench runs at its own period, 7.407 ns. The RTL of release 1.0 and of revision B no
+# longer changes, so their mutants, coverage and random starts run in make signoff, and CI runs them for revision C
+# only. The flow then runs through global placement with its own checks.
 .PHONY: ci ci-function
 ci-function: kit
-	signoff run signoff/slc.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/slc.ci
+	signoff run signoff/slc.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
-	$(MAKE) random-starts
-	$(MAKE) random-starts-bad
 
 ci: ci-function ci-function-rev-b ci-function-rev-c
 	$(MAKE) ci-flow
@@ -1004,18 +1003,15 @@ check-cells-bad: $(LEVEL_BEFORE_DEF) $(FINAL_DEF)
 # RTL, the equivalence proof of its routed netlist, its routed timing at the sign-off's RC, and its hand-off views
 # with their check and bad cases.
 REV_B_CHECKS := rev-b-check-cells rev-b-check-cells-bad rev-b-check-routed rev-b-routed-clocks rev-b-feed-points \
-  rev-b-scan-shift rev-b-reset-x rev-b-random-starts rev-b-equivalence-routed rev-b-routed-timing rev-b-handoff-check \
-  rev-b-handoff-bad
+  rev-b-scan-shift rev-b-reset-x rev-b-random-starts rev-b-random-starts-bad rev-b-equivalence-routed \
+  rev-b-routed-timing rev-b-handoff-check rev-b-handoff-bad
 
 .PHONY: ci-function-rev-b
 
-# Revision B's function checks on the patched copy. Its RTL no longer changes, so its mutants and coverage run in
-# make signoff.
+# Revision B's function checks on the patched copy.
 ci-function-rev-b: kit
 	$(MAKE) rev-b-rtl
 	signoff run signoff/slc_rev_b.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_b.ci
-	$(MAKE) rev-b-random-starts
-	$(MAKE) rev-b-random-starts-bad
 
 # REVISION C
 # Revision C's RTL is revision B's copy with one patch a unit from rev_c/, applied to a copy in build/rev_c/rtl, which
