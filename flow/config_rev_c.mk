@@ -10,3 +10,12 @@ $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_c.mk
 export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_notch.tcl
 
 $(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_notch.tcl
+
+# CLOCK SKEW
+# The window is for the late arrivals at slow, 1.05 times the nominal ones, so 0.14 ns holds the flops to 0.133 ns.
+export POST_DENSITY_FILL_TCL = $(SLC_FLOW)/clock_skew.tcl
+export SLC_SKEW_WINDOW = 0.14
+export SLC_SKEW_ROUNDS = 60
+export SLC_FILL_CELLS = $(FILL_CELLS)
+
+$(SLC_RESULTS)/6_1_fill.odb: $(SLC_FLOW)/clock_skew.tcl $(SLC_FLOW)/decap_fill.tcl $(SLC_FLOW)/routing_layers.tcl
