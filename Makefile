@@ -673,6 +673,54 @@ density-windows-bad: $(ECO_RESULTS)/6_filled.gds
 	rm -f $(BUILD)/density_bad/no_metal2_fill.gds
 	@echo "the window density check fails on a GDS without Metal2 fill, as it must"
 
+# FILL COUPLING
+# No extraction sees the GDS fill, so its coupling at slow is measured against the level's sign-off run: once as a
+# bound by net and layer added to the sign-off SPEF, and once as the sign-off extraction repeated with the metal fill
+# as ground. Each SPEF is timed as sign-off times it, and the report goes to $(LEVEL_DIR)/fill_coupling (make
+# rev-c-fill-coupling for revision C). The measure fails on a GDS without fill on a layer, a SPEF line it can't read,
+# a net that the DEF or the SPEF lacks, fill nearer the wires than its spacing, and an extraction without fill that
+# differs from the sign-off SPEF. The bad case is a GDS without its Metal2 fill.
+FILL_COUPLING_DIR = $(LEVEL_DIR)/fill_coupling
+FILL_COUPLING_DEF ?= $(FINAL_DEF)
+FILL_COUPLING_GDS ?= $(FILLED_GDS)
+FILL_COUPLING_SPEF ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/slow_1p08V_125C.spef
+FILL_COUPLING_RULES = $(HANDOFF_KIT)/rcx_max.rules
+FILL_COUPLING_PATHS := 20
+FILL_COUPLING_THREADS := 4
+
+# $(call fill_measure,GDS,folder)
+fill_measure = openroad -exit -no_init -threads 1 -python scripts/fill_coupling.py measure --def $(FILL_COUPLING_DEF) \
+  --gds $(1) --spef $(FILL_COUPLING_SPEF) --rules $(FILL_COUPLING_RULES) \
+  --lef $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) --out $(2)
+
+# $(call fill_timing,SPEF,name,more settings)
+fill_timing = FILL_TECH_LEF=$(HANDOFF_TECH_LEF) FILL_CELL_LEF=$(HANDOFF_CELL_LEF) FILL_CELL_LIB=$(HANDOFF_LIB_slow) \
+  FILL_MACROS="$(SRAM_MACROS)" FILL_DEF=$(FILL_COUPLING_DEF) FILL_SPEF=$(1) FILL_SDC=$(FUNC_SDC) \
+  FILL_PATHS=$(FILL_COUPLING_PATHS) FILL_TABLE=$(FILL_COUPLING_DIR)/paths_$(2).tsv $(3) \
+  openroad -exit -no_init -threads $(FILL_COUPLING_THREADS) scripts/fill_coupling.tcl \
+  > $(FILL_COUPLING_DIR)/timing_$(2).log 2>&1 || { tail -20 $(FILL_COUPLING_DIR)/timing_$(2).log; false; }
+
+.PHONY: fill-coupling fill-coupling-bad
+fill-coupling: $(FILL_COUPLING_DEF) $(FILL_COUPLING_GDS) $(FILL_COUPLING_SPEF)
+	mkdir -p $(FILL_COUPLING_DIR)
+	$(call fill_measure,$(FILL_COUPLING_GDS),$(FILL_COUPLING_DIR)) > $(FILL_COUPLING_DIR)/measure.log 2>&1 \
+	  || { tail -20 $(FILL_COUPLING_DIR)/measure.log; false; }
+	$(call fill_timing,$(FILL_COUPLING_SPEF),signoff,)
+	awk -F'\t' '$$1 == "path" {print $$3}' $(FILL_COUPLING_DIR)/paths_signoff.tsv > $(FILL_COUPLING_DIR)/endpoints.txt
+	$(call fill_timing,$(FILL_COUPLING_DIR)/bound.spef,bound,FILL_ENDPOINTS=$(FILL_COUPLING_DIR)/endpoints.txt)
+	$(call fill_timing,$(FILL_COUPLING_DIR)/grounded.spef,grounded,FILL_ENDPOINTS=$(FILL_COUPLING_DIR)/endpoints.txt)
+	python3 scripts/fill_coupling.py report --def $(FILL_COUPLING_DEF) --gds $(FILL_COUPLING_GDS) \
+	  --spef $(FILL_COUPLING_SPEF) --paths $(FILL_COUPLING_PATHS) --out $(FILL_COUPLING_DIR)
+
+fill-coupling-bad: $(FILL_COUPLING_DEF) $(FILL_COUPLING_GDS)
+	mkdir -p $(FILL_COUPLING_DIR)/bad
+	python3 tests/cases/drop_fill.py $(FILL_COUPLING_GDS) $(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds
+	! $(call fill_measure,$(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds,$(FILL_COUPLING_DIR)/bad) \
+	  > $(FILL_COUPLING_DIR)/bad/measure.log 2>&1
+	grep -q "FILL COUPLING FAIL: no Metal2 fill" $(FILL_COUPLING_DIR)/bad/measure.log
+	rm -f $(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds
+	@echo "the fill coupling measure fails on a GDS without Metal2 fill, as it must"
+
 # The frozen design's own checks that the ECO can change, again on the ECO'd design: the routed-design check, the
 # clock trees with the updated kit, the grid's feed points, and the scan shift and reset from X on its netlist.
 ECO_CHECKS := check-kit check-kit-bad check-eco check-eco-bad check-routed-eco routed-clocks-eco feed-points-eco \
@@ -1058,8 +1106,8 @@ REV_C_CHECKS := rev-c-check-cells rev-c-check-cells-bad rev-c-check-routed rev-c
   rev-c-routed-clocks-bad rev-c-feed-points rev-c-feed-points-bad rev-c-scan-shift rev-c-scan-shift-bad rev-c-reset-x \
   rev-c-reset-x-bad rev-c-random-starts rev-c-random-starts-bad rev-c-equivalence-routed rev-c-routed-timing \
   rev-c-handoff-check rev-c-handoff-bad
-# Power by part needs the level's sign-off run, so it runs after it.
-REV_C_POWER_CHECKS := rev-c-power-split rev-c-power-split-bad
+# Power by part and the fill coupling need the level's sign-off run, so they run after it.
+REV_C_POWER_CHECKS := rev-c-power-split rev-c-power-split-bad rev-c-fill-coupling rev-c-fill-coupling-bad
 
 # Revision C's function checks on its patched copy: lock, design, bench at 7.407 ns, mutants and coverage, and the
 # bench from random starts with its bad case.
