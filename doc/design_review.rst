@@ -179,7 +179,7 @@ The plan's section on revision C, the 135 MHz speed grade of release 1.3, and it
      - The plan listed the SRAM clock lead as a means of closure. The macros' input hold (0.85 to 1.25 ns at slow) does not scale with the clock and sets its floor, C0 and C1 set its ceiling, and at 7.407 ns the 512x64 read needs lead itself (6.73 x 1.05 + 0.32 = 7.39 ns against 7.185 ns). Every path into a macro therefore takes the full 1.105 ns loss, the lock map and tag address of cycle 1 and the grant and bank address to the six strip macros of cycle 3 among them.
      - serious
      - The lead stays at 0.6 to 0.8 ns for these reasons. Every macro input path joins the repair and placement targets with the full loss, and duplicating the grant and bank address per macro row within its stage is the RTL step for the six-macro fan-out.
-     - rev-c-1: the endpoints into a macro, 138 failing before the repair after placement and none after it, none under +1.0 ns after routing. The SRAM lead at slow is 0.640 ns (``make rev-c-routed-clocks``). No RTL step was needed.
+     - rev-c-1: the endpoints into a macro, 138 failing before the repair after placement and none after it, none under +1.0 ns after routing. The SRAM lead at slow is 0.640 ns in rev-c-1 and 0.672 ns after the clock skew ECO of rev-c-5, whose resizing leaves the SRAM branch alone (``make rev-c-routed-clocks``). No RTL step was needed.
    * - C2
      - The plan's path breakdown came from release 1.0's worst path on the old kit and the frozen database, before the 10% capacitance rise, and the inference that the paths into C0 and C1 would fail by 0.6 to 0.9 ns rested on revision B's lead window, not on its routed timing, whose worst over every endpoint is +0.53 ns.
      - serious

@@ -641,7 +641,7 @@ What the chip must change to take revision B in place of release 1.0's block:
 Revision C
 ----------
 
-Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run rev-c-4 (runs/rev-c-3.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (30 checks), but its clk skew at slow misses the project's own bound of 0.15 ns, and release 1.3 has not been made.
+Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run rev-c-5 (runs/rev-c-5.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (31 checks) and meets the project's own clock bounds.
 
 .. list-table:: What the chip's interconnect and memory controller must meet at 135 MHz
    :header-rows: 1
@@ -680,7 +680,7 @@ The budgets count from the mean arrival of the block's clk flip-flops as before.
 
    * - figure
      - revision B (rev-b-4)
-     - revision C (rev-c-4)
+     - revision C (rev-c-5)
    * - power on the workload, typical
      - 7.36 mW at 117 MHz
      - 8.47 mW at 135 MHz
@@ -692,24 +692,24 @@ The budgets count from the mean arrival of the block's clk flip-flops as before.
      - 0.87 mV
    * - clk insertion delay, slow / fast (own clock report)
      - 1.646 / 0.726 ns
-     - 1.570 / 0.693 ns
+     - 1.602 / 0.705 ns
    * - clk flip-flop skew, slow / fast
      - 0.200 / 0.083 ns
-     - 0.168 / 0.076 ns
+     - 0.132 / 0.064 ns
    * - SRAM lead, slow
      - 0.656 ns
-     - 0.640 ns
+     - 0.672 ns
    * - setup slack, func, slow
      - +0.532 ns
-     - +0.466 ns
+     - +0.466 ns (+0.219 ns with the fill's coupling, see below)
    * - hold slack, fast
      - +0.075 ns
-     - +0.061 ns
+     - +0.070 ns
 
 What the chip must change to take revision C in place of revision B:
 
 - The clock. clk runs at 7.407 ns, and the chip's interconnect and memory controller must meet the budgets of the first table. The fabric clock and the shift clock are unchanged.
 - Nothing at the boundary. Sign-off's frozen check holds ports, pins, pin order and outline against revision B's routed DEF, the project's own check holds the macros against revision B's, and the feed points and the grid are revision B's.
-- The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_queue.g_entry[10].stored_data[109]$_DFF_P_/CLK and hclk budgets from u_cfg.u_core_reset_sync.released$_DFF_PP0_/CLK. The clk insertion delay is 76 ps shorter at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
+- The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_front.write_remaining[6]$_DFF_PP0_/CLK and hclk budgets from u_cfg.u_core_reset_sync.released$_DFF_PP0_/CLK. The clk insertion delay is 44 ps shorter at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
 - Power rises from 7.36 to 8.47 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
-- The GDS fill's coupling is in no extraction. We have not yet measured what it takes from revision C's worst paths at slow, so the setup slack above stands without that margin.
+- The GDS fill's coupling is in no extraction, so we measured it once at slow (``make rev-c-fill-coupling``, on rev-c-5). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.466 to +0.219 ns (247 ps), and the wire capacitance rises by 44 pF (11%). The loss falls mostly on the bank read paths into the read buffer. The 20 worst endpoints lose 18 to 334 ps and all stay positive (runs/fill-coupling-1.rst). Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.510 ns, which is too loose to settle anything. Hold, the fast corner and power were not measured with fill.

@@ -1212,13 +1212,15 @@ Release 1.0's worst path, on the old kit, lost 2.2 ns in two weak cells that the
      - 0
      - 0 (+0.544 ns worst)
 
-The repair after placement closed every group, and the routed design met setup with +0.451 ns and hold at fast with +0.065 ns in the sign-off's own timing. The AR classification keeps +0.544 ns of its 3.45 ns. The worst path is the one named above, now with +0.451 ns: a read register of D0 (sdfrbpq_1 into 183 fF, 1.13 ns) through way select and SEC-DED to an o21ai_1 at the R register (0.55 ns). So no timing class called for placement, clock or RTL changes, and rev_c/ holds no patch. The work left was the clock skew, 0.168 ns after routing against 0.15 ns, and the power goal, 8.47 mW against 9.3 mW. runs/rev-c-1.rst and rev-c-2.rst give the figures and the tree settings that were tried.
+The repair after placement closed every group, and the routed design met setup with +0.451 ns and hold at fast with +0.065 ns in the sign-off's own timing. The AR classification keeps +0.544 ns of its 3.45 ns. The worst path is the one named above, now with +0.451 ns: a read register of D0 (sdfrbpq_1 into 183 fF, 1.13 ns) through way select and SEC-DED to an o21ai_1 at the R register (0.55 ns). So no timing class called for placement, clock or RTL changes, and rev_c/ holds no patch. The work left was the clock skew, 0.168 ns after routing against 0.15 ns, which the tree settings of rev-c-2 did not reach and a clock ECO on the routed design then closed (Sign-off of revision C). Power was 8.47 mW against 9.3 mW. runs/rev-c-1.rst, rev-c-2.rst and rev-c-5.rst give the figures.
 
 Sign-off of revision C
 ~~~~~~~~~~~~~~~~~~~~~~
 
 signoff/slc_rev_c.toml takes the updated kit as slc_rev_b.toml does, revision C's synthesis as the synthesized netlist, revision C's constraints through signoff/slc_rev_c_modes.toml, and a [frozen] table of ports, pins, pin order and outline against revision B's routed DEF. The testbench is release 1.2's, run at 7.407 ns, so its MB/s figures count at 135 MHz.
 
-Revision C's flow adds one setting to revision B's. The floorplan cuts the half row below the notch at the north arm's edge, where the Metal1 rail between it and the arm ends, and the detailed router put a Metal1 jog beside that rail end in revision C's first layout (M1.b). flow/route_notch.tcl keeps Metal1 out of the first 2 um of the empty half row, just before detailed routing so that the global route is not changed (runs/rev-c-3.rst).
+Revision C's flow adds two steps to revision B's. The first evens out the clk tree on the routed design. The tree builder balances the gated branches against the free ones only roughly, and the routed clock wires add about 0.07 ns that its estimates don't see, so rev-c-1 ended at 0.168 ns of flop skew and no tree setting reached 0.15 ns (runs/rev-c-2.rst). flow/clock_skew.tcl runs after the fill cells: it extracts the design, and resizes tree buffers and inverters near the latest and earliest flops one at a time, within the buf_1 to buf_16 and inv_1 to inv_16 families, until the late arrivals at slow fit a window of 0.14 ns (0.133 ns nominal). No cell on the SRAM branch is touched. The resized cells are legalised with every other cell locked and their nets routed again. In rev-c-5 it resized 17 cells and routed 33 nets again, and the skew fell to 0.132 ns with the SRAM lead at 0.672 ns (runs/rev-c-5.rst).
 
-Any step runs for revision C as ``make rev-c-STEP``. Revision C's own checks are revision B's targets with the level's folders and files as variables: cells and macros against revision B (``make rev-c-check-cells``), the routed-design check, the clocks with the skew bound of 0.15 ns, the feed points, the scan shift and reset from X on its routed netlist, random starts on its RTL at 7.407 ns, the routed equivalence proof, the routed timing, power by part and the hand-off views, each with its bad cases. ``make rev-c-endpoint-groups`` counts the failing endpoints of a stage by group. ``make signoff`` builds the four levels, and ``make handoff`` builds the views of the ECO'd block and of revisions B and C.
+The second keeps the detailed router off a rail end. The floorplan cuts the half row below the notch at the north arm's edge, where the Metal1 rail between it and the arm ends, and the detailed router put a Metal1 jog beside that rail end in revision C's first layout (M1.b). flow/route_notch.tcl keeps Metal1 out of the first 2 um of the empty half row, just before detailed routing so that the global route is not changed (runs/rev-c-3.rst).
+
+Any step runs for revision C as ``make rev-c-STEP``. Revision C's own checks are revision B's targets with the level's folders and files as variables: cells and macros against revision B (``make rev-c-check-cells``), the routed-design check, the clocks with the skew bound of 0.15 ns, the feed points, the fill coupling at slow (``make rev-c-fill-coupling``), the scan shift and reset from X on its routed netlist, random starts on its RTL at 7.407 ns, the routed equivalence proof, the routed timing, power by part and the hand-off views, each with its bad cases. ``make rev-c-endpoint-groups`` counts the failing endpoints of a stage by group. ``make signoff`` builds the four levels, and ``make handoff`` builds the views of the ECO'd block and of revisions B and C.

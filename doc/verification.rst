@@ -758,7 +758,7 @@ Revision C
 
 Revision C is the 135 MHz grade of revision B. rev_c/ holds no patch, so its RTL (build/rev_c/rtl, ``make rev-c-rtl``) is revision B's, and design_rev_c.json differs from design_rev_b.json only in the copy it names and in clk at 7.407 ns. The testbench is release 1.2's, locked for this job, so no check was added or changed. It runs at the period of the design description, and its MB/s figures count 8 bytes a beat at 135 MHz, 1,080 MB/s for one beat a cycle.
 
-In sign-off on revision C's RTL and netlists at 7.407 ns all sixteen bench items pass: bench_hit_mbps 1,080, locked reads in exactly 6 cycles, normal hits in at most 7, line-aligned hits of two to sixteen beats at 1,080 MB/s, and single-beat hits and two-beat hits that span two lines at 816 and 813 MB/s, the same share of the clock as revision B's 707 and 704 MB/s. The gatesim check passes all 24 items on the synthesized and routed netlists. ``make rev-c-random-starts`` passes every run from eight random starts with ``+period_ns=7.407`` (random_starts.py passes the description's period), and its bad case fails.
+In sign-off on revision C's RTL and netlists at 7.407 ns all sixteen bench items pass: bench_hit_mbps 1,080, locked reads in exactly 6 cycles, normal hits in at most 7, line-aligned hits of two to sixteen beats at 1,080 MB/s, and single-beat hits and two-beat hits that span two lines at 816 and 813 MB/s, the same share of the clock as revision B's 707 and 704 MB/s. The gatesim check passes all 24 items on the synthesized and routed netlists. ``make rev-c-random-starts`` passes every run from eight random starts with ``+period_ns=7.407`` (random_starts.py passes the description's period), and its bad case fails. The clock skew ECO of rev-c-5 resizes 17 clock tree cells on the routed design, and the gatesim check, the scan shift, reset from X and ``make rev-c-equivalence-routed`` pass on its routed netlist.
 
 Mutant draws on revision C's RTL, each with ``--only mutants`` into its own folder:
 
