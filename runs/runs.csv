@@ -42,3 +42,4 @@ release-1.2 slc_rev_b,03d89f7,12,routed with fill and signed off at release (pas
 rev-c-1,9c257a0,12,routed and signed off at 7.407 ns (fail: M1.b at the notch corner; no record row),0.451,0.000,0.451,0.065,1,1,572380,not recorded
 rev-c-3,a5cb3d1,12,routed with the notch box before global route and signed off (fail: setup -0.007 ns),-0.007,-0.007,-0.007,0.062,1,0,574410,not recorded
 rev-c-4,e792b02,12,routed with the notch box before detailed route and signed off (pass; clk skew 0.168 ns open),0.466,0.000,0.466,0.061,1,0,572376,26993
+rev-c-5,18d2c45,12,routed with the clock skew ECO and signed off (pass; clk skew 0.132 ns),0.466,0.000,0.466,0.070,1,0,572204,26993

@@ -82,16 +82,16 @@ slc_rev_c,bench_hit_mbps,1080
 slc_rev_c,bench_locked_read_cycles_max,6
 slc_rev_c,bench_locked_read_cycles_min,6
 slc_rev_c,bench_normal_hit_cycles_max,7
-slc_rev_c,cell_area_um2,572376
+slc_rev_c,cell_area_um2,572204
 slc_rev_c,core_area_um2,3.31976e+06
 slc_rev_c,die_area_um2,3.31976e+06
 slc_rev_c,excepted_endpoints,828
 slc_rev_c,exceptions,14
-slc_rev_c,hold_slack_ns,0.060614
+slc_rev_c,hold_slack_ns,0.069751
 slc_rev_c,max_delays_ns,7.407
 slc_rev_c,period_ns,7.407
-slc_rev_c,power_mw,8.47194
-slc_rev_c,setup_slack_ns,0.466056
+slc_rev_c,power_mw,8.46774
+slc_rev_c,setup_slack_ns,0.466009
 slc_rev_c,synth_cells,18995
 slc_rev_c,timed_endpoints,26898
-slc_rev_c,wire_length_um,2.33339e+06
+slc_rev_c,wire_length_um,2.33341e+06
