@@ -712,6 +712,12 @@ fill-coupling: $(FILL_COUPLING_DEF) $(FILL_COUPLING_GDS) $(FILL_COUPLING_SPEF)
 	python3 scripts/fill_coupling.py report --def $(FILL_COUPLING_DEF) --gds $(FILL_COUPLING_GDS) \
 	  --spef $(FILL_COUPLING_SPEF) --paths $(FILL_COUPLING_PATHS) --out $(FILL_COUPLING_DIR)
 
+# The ECO'd block of release 1.0, measured the same way from its own sign-off run.
+.PHONY: eco-fill-coupling
+eco-fill-coupling:
+	$(MAKE) fill-coupling FILL_COUPLING_DEF=$(ECO_DEF) FILL_COUPLING_GDS=$(ECO_RESULTS)/6_filled.gds \
+	  SIGNOFF_CONFIG=signoff/slc_eco.toml LEVEL_DIR=$(BUILD)/eco_level
+
 fill-coupling-bad: $(FILL_COUPLING_DEF) $(FILL_COUPLING_GDS)
 	mkdir -p $(FILL_COUPLING_DIR)/bad
 	python3 tests/cases/drop_fill.py $(FILL_COUPLING_GDS) $(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds

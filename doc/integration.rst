@@ -243,7 +243,7 @@ Both handed-off blocks carry their own fill, so that the kit's density rules pas
 - In the GDS alone, ``scripts/fill_gds.py`` adds Activ fill where no cell stands and Metal1 to Metal5 fill on the kit's filler rules, squares and bars of 1 to 3 um, at least 0.45 um from any metal of the layer, 0.6 um from each other and 2 um inside the outline. Activ and Metal1 to Metal4 fill keep 1 um off the SRAMs, whose layouts draw those layers. Metal5 fill crosses the SRAMs, which draw no Metal5.
 - The GDS also carries the L outline on the boundary layer (189/0), so that density is measured over the block's area and not over its bounding box.
 
-The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling. The sign-off's slack has none of it either. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
+The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measured it once at slow on both blocks, with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst). The worst setup slack at slow falls from +0.369 to +0.113 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.532 to +0.348 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. Hold and the fast corner were not measured with fill. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
 
 .. list-table:: Global density over the L outline (kit density deck, release 1.2 run, runs/release-1.2.rst)
    :header-rows: 1

@@ -56,3 +56,37 @@ fill nearer the wires than the fill's spacing, and an extraction without fill th
 ``FILL COUPLING FAIL: no Metal2 fill``. The other faults were each seen failing once by hand: the fill of an older
 layout (spacing), the flow's SPEF in place of sign-off's (extraction differs), a SPEF with a broken line (unparsed)
 and one with a net removed (net not found). The make target takes about 2 minutes.
+
+Released blocks
+---------------
+
+The same measure ran once on release 1.0's ECO'd block (``make eco-fill-coupling``) and on revision B
+(``make rev-b-fill-coupling``), from their sign-off runs of the release 1.3 record (commit 51f0ef8).
+
+.. list-table:: Worst setup slack at slow, func, with the fill's coupling
+   :header-rows: 1
+
+   * - block
+     - sign-off (ns)
+     - grounded fill (ns)
+     - change (ps)
+     - geometric bound (ns)
+   * - ECO'd block (release 1.0)
+     - +0.369
+     - +0.113
+     - -256
+     - -0.660
+   * - revision B (release 1.1)
+     - +0.532
+     - +0.348
+     - -184
+     - -0.392
+   * - revision C (rev-c-5)
+     - +0.466
+     - +0.219
+     - -247
+     - -0.510
+
+On the ECO'd block the worst endpoints are the read buffer's s_axi_rdata registers as in revision C, and on
+revision B the tag pipeline's dirty stage (u_tagpipe.dirty_entry[23]). Every block keeps positive slack with
+grounded fill.
