@@ -576,6 +576,9 @@ rev-b-table-bad: rev-b-table-splits
 # The frozen routed database takes the kit update: its banned cells are replaced at their causes, the touched nets
 # are routed again, and the result goes through the flow's final report and GDS merge with the updated views.
 ECO_KIT := $(abspath $(BUILD))/kit
+# The ECO starts from the frozen design's results, named here whatever level's step is run, since the later levels'
+# checks read the ECO'd DEF and would otherwise take their own database as its start.
+ECO_START := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/base
 ECO_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/eco
 ECO_LOGS := $(abspath $(FLOW_DIR))/logs/ihp-sg13g2/slc/eco
 ECO_REPORTS := $(abspath $(FLOW_DIR))/reports/ihp-sg13g2/slc/eco
@@ -603,16 +606,16 @@ ECO_FLOW_VARS = FLOW_VARIANT=eco TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef SC_LEF=
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/6_final.odb eco/eco.tcl eco/settings.tcl constraints/slc_func.sdc flow/routing_layers.tcl \
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START)/6_final.odb eco/eco.tcl eco/settings.tcl constraints/slc_func.sdc flow/routing_layers.tcl \
   flow/decap_fill.tcl \
   $(ECO_KIT_FILES)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_START_ODB=$(ORFS_RESULTS)/6_final.odb ECO_TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" \
+	ECO_START_ODB=$(ECO_START)/6_final.odb ECO_TECH_LEF=$(ECO_KIT)/lef/sg13g2_tech.lef ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" \
 	  ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_BANNED=$(ECO_KIT)/banned.txt ECO_SDC=constraints/slc_func.sdc \
 	  ECO_SET_RC=$(ECO_KIT)/setRC.tcl ECO_FLOW=flow ECO_REPORT=$(ECO_REPORTS)/eco.rpt \
 	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ECO_ODB=$@ \
 	  $(call pnr_script,eco/eco.tcl,$(ECO_LOGS)/eco.log)
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cat $(ECO_REPORTS)/eco.rpt
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
