@@ -118,14 +118,23 @@ elsewhere in the checkout did not enter them.
    * - rev-c-3, rev-c-4
      - revision C's first sign-offs: a Metal1 marker at the notch corner, kept out of the router's way first before and then after the global route
      - rev-c-3.rst
+   * - rev-c-5
+     - revision C's clock skew ECO on the routed design: 17 tree cells resized, clk skew at slow from 0.168 to 0.132 ns, SIGNOFF PASS, extra rules clean
+     - rev-c-5.rst
+   * - fill-coupling-1
+     - the GDS fill's coupling at slow, extracted with the metal fill grounded, on revision C, the ECO'd block and revision B
+     - fill-coupling-1.rst
+   * - rev-c-5, release-1.3
+     - make signoff with the record over the four levels, SIGNOFF PASS at all four; the first release run from a clean checkout, void because the ECO's rule reran the ECO on revision B's database
+     - release-1.3.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
 drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png the ECO'd design of eco-3, drawn by
 ``make runs/routed_eco.png``, and routed_rev_b.png revision B's routed design of rev-b-2, drawn by
-``make runs/routed_rev_b.png``, and routed_rev_c.png revision C's routed design of rev-c-4, drawn by
-``make runs/routed_rev_c.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b) and rev-c-4 (slc_rev_c), written by the
-sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
+``make runs/routed_rev_b.png``, and routed_rev_c.png revision C's routed design of rev-c-5, drawn by
+``make runs/routed_rev_c.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b) and rev-c-5 (slc_rev_c), written by
+the sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 
 power-1.0.rst splits the power of the release 1.0 run's ECO'd block by part, by unit and by toggle rate. It is written
