@@ -641,7 +641,7 @@ What the chip must change to take revision B in place of release 1.0's block:
 Revision C
 ----------
 
-Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run rev-c-5 (runs/rev-c-5.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (31 checks) and meets the project's own clock bounds. Release 1.3 is not made yet, since its first release run was void (runs/release-1.3.rst).
+Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run rev-c-5 (runs/rev-c-5.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (31 checks) and meets the project's own clock bounds. Release 1.3 hands it off: the release run from a clean checkout of commit a37535d repeated these figures and passed its hand-off check (runs/release-1.3.rst).
 
 .. list-table:: What the chip's interconnect and memory controller must meet at 135 MHz
    :header-rows: 1

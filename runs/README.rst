@@ -125,7 +125,7 @@ elsewhere in the checkout did not enter them.
      - the GDS fill's coupling at slow, extracted with the metal fill grounded, on revision C, the ECO'd block and revision B
      - fill-coupling-1.rst
    * - rev-c-5, release-1.3
-     - make signoff with the record over the four levels, SIGNOFF PASS at all four; the first release run from a clean checkout, void because the ECO's rule reran the ECO on revision B's database
+     - make signoff with the record over the four levels, SIGNOFF PASS at all four; the first release run from a clean checkout, void because the ECO's rule reran the ECO on revision B's database; a second with no lock to compare; the release run of a37535d, SIGNOFF PASS at all four levels and the hand-off checks of three blocks
      - release-1.3.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and

@@ -43,3 +43,7 @@ rev-c-1,9c257a0,12,routed and signed off at 7.407 ns (fail: M1.b at the notch co
 rev-c-3,a5cb3d1,12,routed with the notch box before global route and signed off (fail: setup -0.007 ns),-0.007,-0.007,-0.007,0.062,1,0,574410,not recorded
 rev-c-4,e792b02,12,routed with the notch box before detailed route and signed off (pass; clk skew 0.168 ns open),0.466,0.000,0.466,0.061,1,0,572376,26993
 rev-c-5,18d2c45,12,routed with the clock skew ECO and signed off (pass; clk skew 0.132 ns),0.466,0.000,0.466,0.070,1,0,572204,26993
+release-1.3 slc,a37535d,12,routed and signed off at release (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+release-1.3 slc_eco,a37535d,12,ECO routed with fill and signed off at release (pass; density run open on listed rules),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+release-1.3 slc_rev_b,a37535d,12,routed with fill and signed off at release (pass; density run open on listed rules),0.532,0.000,0.532,0.075,0,0,566722,26737
+release-1.3 slc_rev_c,a37535d,12,routed with fill and the clock skew ECO and signed off at release (pass; density run open on listed rules),0.466,0.000,0.466,0.070,1,0,572204,26993
