@@ -118,6 +118,19 @@ endpoint-groups:
 	  || { tail -20 $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).log; false; }
 	sed -n '1,/^AR classification/p' $(ENDPOINT_DIR)/$(ENDPOINT_STAGE).rpt
 
+# The paths that a compact outline stretches, with their slack and wire length, of one stage: a routed stage takes
+# LONG_SPEF, the sign-off's extraction at slow.
+LONG_STAGE ?= 3_5_place_dp
+LONG_SDC ?= 3_place
+.PHONY: long-paths
+long-paths:
+	mkdir -p $(ENDPOINT_DIR)
+	LONG_STAGE=$(LONG_STAGE) LONG_SDC=$(LONG_SDC) LONG_REPORT=$(abspath $(ENDPOINT_DIR))/$(LONG_STAGE)_long.rpt \
+	  $(if $(LONG_SPEF),LONG_SPEF=$(abspath $(LONG_SPEF))) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/long_paths.tcl) > $(ENDPOINT_DIR)/$(LONG_STAGE)_long.log 2>&1 \
+	  || { tail -20 $(ENDPOINT_DIR)/$(LONG_STAGE)_long.log; false; }
+	cat $(ENDPOINT_DIR)/$(LONG_STAGE)_long.rpt
+
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/picture.log; false; }
@@ -260,12 +273,16 @@ route-picture: $(STAGE_PREFIX)grt.def $(FINAL_DEF)
 FEED_POINTS := $(BUILD)/feed_points.toml
 
 .PHONY: feed-points
+# Another outline names its own committed file and its counts of feed points by net (FEED_EXPECT).
 FEED_DEF ?= $(FINAL_DEF)
+FEED_COMMITTED ?= signoff/slc.power.toml
+FEED_EXPECT ?=
+feed_points = openroad -exit -no_init -python scripts/feed_points.py $(1) $(2) $(if $(FEED_EXPECT),--expect $(FEED_EXPECT))
 feed-points: $(FEED_DEF)
-	openroad -exit -no_init -python scripts/feed_points.py $(FEED_DEF) $(FEED_POINTS) > $(BUILD)/feed_points.log 2>&1 \
+	$(call feed_points,$(FEED_DEF),$(FEED_POINTS)) > $(BUILD)/feed_points.log 2>&1 \
 	  || { tail -5 $(BUILD)/feed_points.log; false; }
 	grep "feed points" $(BUILD)/feed_points.log
-	cmp $(FEED_POINTS) signoff/slc.power.toml || { echo "signoff/slc.power.toml differs from the routed grid's feed points"; false; }
+	cmp $(FEED_POINTS) $(FEED_COMMITTED) || { echo "$(FEED_COMMITTED) differs from the routed grid's feed points"; false; }
 
 # GATE-LEVEL SIMULATIONS
 # Both run on the routed netlist: a shift through every scan chain at 25 MHz, and a four-state start from X through
@@ -372,8 +389,8 @@ routed-clocks-bad:
 feed-points-bad: $(FINAL_DEF)
 	mkdir -p $(ROUTED_CHECKS)/bad
 	python3 tests/cases/drop_strap.py $(FINAL_DEF) $(ROUTED_CHECKS)/bad/no_strap.def
-	! openroad -exit -no_init -python scripts/feed_points.py $(ROUTED_CHECKS)/bad/no_strap.def \
-	  $(ROUTED_CHECKS)/bad/feed_points.toml > $(ROUTED_CHECKS)/bad/feed_points.log 2>&1
+	! $(call feed_points,$(ROUTED_CHECKS)/bad/no_strap.def,$(ROUTED_CHECKS)/bad/feed_points.toml) \
+	  > $(ROUTED_CHECKS)/bad/feed_points.log 2>&1
 	grep -q "FEED POINTS FAIL" $(ROUTED_CHECKS)/bad/feed_points.log
 	rm -f $(ROUTED_CHECKS)/bad/no_strap.def
 	@echo "the feed-point script fails on a grid without one strap, as it must"
@@ -1153,3 +1170,40 @@ runs/routed_rev_c.png: rev-c-picture
 .PHONY: equivalence-routed
 equivalence-routed: $(ORFS_RESULTS)/6_final.v $(NETLIST)
 	$(call equivalence_proof,$<,$(EQUIV_DIR)_routed)
+
+# REVISION D
+# Revision D is revision B laid out again in the chip's compact L outline. Its RTL is revision B's copy with the
+# patches of rev_d/ applied after rev_b/'s, written to build/rev_d/rtl, which design_rev_d.json names; without a
+# patch a file is copied as it is.
+REV_D := $(BUILD)/rev_d
+REV_D_RTL_DIR := $(REV_D)/rtl
+REV_D_RTL := $(patsubst rtl/%,$(REV_D_RTL_DIR)/%,$(wildcard rtl/*.sv))
+REV_D_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/rev_d
+REV_D_DEF := $(REV_D_RESULTS)/6_final.def
+
+.PHONY: rev-d-rtl
+rev-d-rtl: $(REV_D_RTL)
+
+$(REV_D_RTL_DIR)/%.sv: $(REV_B_RTL_DIR)/%.sv $$(wildcard rev_d/$$*.patch)
+	mkdir -p $(REV_D_RTL_DIR)
+	if [ -f rev_d/$*.patch ]; then patch --quiet --reject-file=- --output=- $< rev_d/$*.patch > $@.new; \
+	  else cp $< $@.new; fi
+	mv $@.new $@
+
+# Revision D's synthesis and layout are revision B's steps with the floorplan of flow/config_rev_d.mk. Any step runs
+# for revision D as rev-d-STEP, each in folders of its own.
+REV_D_VARS = VARIANT=rev_d FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JSON=design_rev_d.json SYNTH_DIR=$(REV_D)/synth \
+  SIGNOFF_CONFIG=signoff/slc_rev_d.toml \
+  SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
+  EQUIV_DIR=$(REV_D)/equivalence GATE_DIR=$(REV_D)/gate \
+  ROUTED_CHECKS=$(REV_D)/routed FEED_POINTS=$(REV_D)/feed_points.toml HANDOFF_VARIANT=rev_d \
+  HANDOFF_CONFIG=signoff/slc_rev_d.toml HANDOFF=$(REV_D)/handoff HANDOFF_WORK=$(REV_D)/handoff_work \
+  CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
+  FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
+  LEVEL_BEFORE_DEF=$(REV_B_DEF) LEVEL_DIR=$(REV_D) CLOCK_SKEW_BOUND=0.20 \
+  FEED_COMMITTED=signoff/slc_rev_d.power.toml FEED_EXPECT="VDD=109 VSS=97" \
+  POWER_RUN=$(BUILD)/signoff/slc_rev_d POWER_NETLIST=$(REV_D_RESULTS)/6_final.v POWER_SPLIT=$(REV_D)/power_split.rst \
+  POWER_BAD=$(REV_D)/power_bad
+
+rev-d-%:
+	$(MAKE) $* $(REV_D_VARS)

@@ -4,7 +4,8 @@ import sys
 from openroad import Design, Tech
 
 # The chip's TopMetal2 straps over the block, from the integration notes (TopMetal2 feed): east-west, one net every
-# 201.6 um, VDD from y = 50.4 um and VSS from y = 151.2 um.
+# 201.6 um, VDD from y = 50.4 um and VSS from y = 151.2 um. The counts are release 1.0's outline's, and another
+# outline gives its own with --expect VDD=N VSS=N.
 STRAP_PITCH_UM = 201.6
 STRAP_START_UM = {"VDD": 50.4, "VSS": 151.2}
 EXPECTED = {"VDD": 126, "VSS": 117}
@@ -41,10 +42,21 @@ def straps(block, net_name):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: feed_points.py ROUTED.def OUT.toml")
+    args = sys.argv[1:]
+    expected = dict(EXPECTED)
+    if "--expect" in args:
+        at = args.index("--expect")
+        for item in args[at + 1:]:
+            net, _, count = item.partition("=")
+            if net not in expected or not count.isdigit():
+                print(f"usage: feed_points.py ROUTED.def OUT.toml [--expect VDD=N VSS=N], not {item}")
+                sys.exit(1)
+            expected[net] = int(count)
+        args = args[:at]
+    if len(args) != 2:
+        print("usage: feed_points.py ROUTED.def OUT.toml [--expect VDD=N VSS=N]")
         sys.exit(1)
-    tech, design = load(sys.argv[1])
+    tech, design = load(args[0])
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     height = block.getDieArea().dy() / dbu
@@ -62,8 +74,8 @@ def main():
                     points.append((x, y))
             y = round(y + STRAP_PITCH_UM, 3)
         points = sorted(set(points), key=lambda point: (point[1], point[0]))
-        print(f"{net}: {len(points)} feed points (integration notes: {EXPECTED[net]})")
-        if len(points) != EXPECTED[net]:
+        print(f"{net}: {len(points)} feed points (integration notes: {expected[net]})")
+        if len(points) != expected[net]:
             failed = True
         lines.append(f"sources.{net} = [")
         lines += [f'  ["{PIN_LAYER}", {x:.2f}, {y:.2f}],' for x, y in points]
@@ -71,7 +83,7 @@ def main():
     if failed:
         print("FEED POINTS FAIL")
         sys.exit(1)
-    with open(sys.argv[2], "w") as out:
+    with open(args[1], "w") as out:
         out.write("\n".join(lines) + "\n")
     print("FEED POINTS PASS")
 
