@@ -369,7 +369,7 @@ The cycle counts of the line-rate phases are the same at both periods. The workl
 
 The throughput check of the workload was seen to fail at 7.0 ns on a copy of release 1.0's RTL, outside the repository, whose tag pipeline starts a lookup only while at most one line, instead of two, is between its own lookup and its last bank slot: ``hit throughput 768 beats in 959 cycles (915 MB/s), the specification requires one a cycle (1143 MB/s at 7.000 ns)``. ``test=line_rate`` failed in all 32 phases on the same copy.
 
-Sign-off's function checks over the twelve runs gave these results on release 1.0. The bench, coverage and mutants are at commit e6ece60 (runs slc.tb, slc.cov, and the draws of Mutant draws below). The gate-level runs are older and used the testbench of their time, before the checks of New tests for survivors and the figures that follow the period.
+Sign-off's function checks over the twelve runs gave these results on release 1.0. The bench, coverage and mutants are at commit e6ece60 (runs slc.tb, slc.cov, and the draws of Mutant draws below). The gate-level runs are older and used the testbench of their time, before the checks of New tests for survivors and the figures that follow the period. The gatesim check of the release 1.3 run, with the current testbench, is given under Open items.
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +795,7 @@ Open items
 - The saturation of the ERR_COUNT counters is not reached, since it needs 65,535 errors.
 - No run preloads into a set with a lock-map parity error or with an uncorrectable dirty victim, although the specification fails such a preload (see the uncovered arms under Coverage).
 - The fabric reset case ends its error reads before hresetn is released, because the specification does not say whether an error found in the core cycles just after the release is kept.
-- The checks of New tests for survivors and the figures that follow the period have not yet been run on the synthesized or routed netlists. Sign-off's gatesim check would do so.
+- Sign-off's gatesim check runs the bench on the synthesized and routed netlists at the period of the level's design description only. In the release 1.3 run (runs/release-1.3.rst) it ran the committed testbench, with the checks of New tests for survivors and the figures that follow the period, and passed 24 of 24 items at every level: each of the twelve runs on both netlists, from three random starts and from all ones. It ran at 8.55 ns for slc, slc_eco and slc_rev_b and at 7.407 ns for slc_rev_c, whose routed netlist printed hit_mbps 1080 and hit1_mbps 816 in its runs from seed 1. Other periods (``make bench-period``, 7.0 ns in CI) run on the RTL only.
 - The tag and check-byte bit placement above is an assumption about the design's word layout. The ERR_LOG way checks of ways 1 and 3 confirm it for the current RTL.
 - The locked latency is owed only when RREADY was high from the acceptance of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.
