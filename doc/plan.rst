@@ -1224,3 +1224,215 @@ Revision C's flow adds two steps to revision B's. The first evens out the clk tr
 The second keeps the detailed router off a rail end. The floorplan cuts the half row below the notch at the north arm's edge, where the Metal1 rail between it and the arm ends, and the detailed router put a Metal1 jog beside that rail end in revision C's first layout (M1.b). flow/route_notch.tcl keeps Metal1 out of the first 2 um of the empty half row, just before detailed routing so that the global route is not changed (runs/rev-c-3.rst).
 
 Any step runs for revision C as ``make rev-c-STEP``. Revision C's own checks are revision B's targets with the level's folders and files as variables: cells and macros against revision B (``make rev-c-check-cells``), the routed-design check, the clocks with the skew bound of 0.15 ns, the feed points, the fill coupling at slow (``make rev-c-fill-coupling``), the scan shift and reset from X on its routed netlist, random starts on its RTL at 7.407 ns, the routed equivalence proof, the routed timing, power by part and the hand-off views, each with its bad cases. ``make rev-c-endpoint-groups`` counts the failing endpoints of a stage by group. ``make signoff`` builds the four levels, and ``make handoff`` builds the views of the ECO'd block and of revisions B and C.
+
+Revision D
+----------
+
+Revision D (level slc_rev_d) is revision B laid out again for the radar processor's cost-down derivative, which keeps the safety island beside the cache and the chip's interfaces on the same sides but gives the cache 15% less area. It becomes release 1.4. Function, RTL (revision B's copy, with the patches of rev_d/ applied after rev_b/'s, of which there are none), cycle counts, clocks, modes, macros, QUEUE_DEPTH = 12, the updated kit, the clock gates, the port list and the order of the pins along each edge are revision B's. The floorplan, pin positions and layers, grid, feed points, clock tree and scan stitching are new. design_rev_d.json names the RTL at 8.55 ns, flow/config_rev_d.mk holds the layout settings on top of revision B's, and signoff/slc_rev_d.toml holds revision B's frozen ports and pin order against revision B's routed DEF.
+
+Outline
+~~~~~~~
+
+The chip gives the outline: die and core are the same L polygon, (0, 0), (1,678.08, 0), (1,678.08, 839.16), (839.04, 839.16), (839.04, 1,678.32), (0, 1,678.32) um. That is 3,496 sites of 0.48 um by 444 rows of 3.78 um, with the notch corner at site 1,748 and row 222, so the notch edge lies on a row boundary as in release 1.0. flow/floorplan_rev_d.tcl sets it and only reports the utilization.
+
+.. list-table:: Outline and utilization
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.0 and revision B
+     - revision D
+   * - bounding box (die_area_um2)
+     - 3,319,757 um2
+     - 2,816,355 um2 (15.2% less)
+   * - L-shaped core
+     - 2,489,818 um2
+     - 2,112,266 um2
+   * - start: synthesized cells and macros over the core
+     - 51.8%
+     - 60.0% (407,108 um2 of cells and 860,855 um2 of macros)
+   * - routed, with revision B's 566,722 um2 of placed cells
+     - 57%
+     - about 68%
+   * - placed cells over the rows that the macros and their halos leave
+     - 38%
+     - about 51% of about 1,117,000 um2
+
+The project's floorplan and routed checks report both figures for each layout. The utilization is not a bound here, since the outline is given.
+
+Arrangement
+~~~~~~~~~~~
+
+Two data banks side by side take 1,568.96 um of the 1,678.08 um width, so a row that holds two of them leaves a single gap of 109.12 um (89.12 um between halos) in place of release 1.0's 260 um spine. Every signal between channel AB and the units north of that row would have to pass the gap, which has about 92 half-use tracks a layer on Metal2 and Metal4, against 418 nets that crossed release 1.0's row B in the spine (see the cut table). So only row A, on the south edge, holds two data banks, and the south pins use its gap.
+
+The data flow then sets the rest. The bank's read path runs from the read registers at the macro pins through way select and SEC-DED to the R register at the west edge, and the four data macros' 72-bit read buses should meet in channel AB. D2, C0 and C1 can face AB from row B, since they fill only 1,268 um of it and leave about 390 um open for the traffic north. D3 is the one data bank that must stand apart. It goes on the north-west arm's north edge, where nothing lies north of it, facing a channel of its own with its read registers. Its registered read bus and its address then run about 1.2 mm further than D0's, down the column that the tag macros leave open on their east side. T0 and T1 stand below D3, flush west, facing each other across release 1.0's 100 um tag channel. L stands in the hub on the middle of D2, pins north, near the front end and 270 um from row B's gap. The configuration logic fills the area above C0 and C1, about 245 um up to the notch edge.
+
+::
+
+   y=1678  +-----------------------+
+           | D3 (R0)         strip |   NW arm: D3, tag pipeline, PLRU, queue
+           |  D3 channel, 123 um   |
+           | T0 (R0)      | column |
+           |  tag channel, 100 um  |
+           | T1 (MX)      |        |
+   y=839   | hub: front end, queue +------------------------------+ <- ahb_ pins
+   AXI     |   L (MX)        row B gap, 390 um  config  C0 C1 (R0)|
+   pins    | D2 (R0)       |                          |           |
+           | channel AB, 198 um: read registers, way select, SEC-DED |
+           | D0 (MX)        | pins |            D1 (MX)            |
+   y=0     +----------------+------+-------------------------------+
+                          mem_, clk, rst_n, scan pins (108.8 um)
+
+.. list-table:: Macro placement of revision D (lower-left corner, um)
+   :header-rows: 1
+   :widths: 10 8 12 12 58
+
+   * - macro
+     - orient
+     - x
+     - y
+     - reason
+   * - D0
+     - MX
+     - 0
+     - 0
+     - row A, west end, pins north into channel AB
+   * - D1
+     - MX
+     - 893.28
+     - 0
+     - row A, east end. Flush east would be 893.60, which is off the site grid, so the south gap is 108.80 um
+   * - D2
+     - R0
+     - 0
+     - 389.34
+     - row B, west end, pins south into AB. AB is 198.00 um after the snap to rows
+   * - C0
+     - R0
+     - 1,194.24
+     - 389.34
+     - row B, east end, pins south into AB, so that its read registers stay in AB
+   * - C1
+     - R0
+     - 1,440.96
+     - 389.34
+     - beside C0, 9.92 um apart, so that their halos meet
+   * - L
+     - MX
+     - 273.60
+     - 589.68
+     - in the hub on the middle of D2, pins north
+   * - D3
+     - R0
+     - 0
+     - 1,485.54
+     - the arm's north edge, pins south into its own channel of 123 um
+   * - T0
+     - R0
+     - 0
+     - 1,243.62
+     - below D3's channel, pins south into the tag channel
+   * - T1
+     - MX
+     - 0
+     - 1,024.38
+     - below T0, pins north, so the tag channel is 100.46 um. A column of 242.56 um stays open east of T0 and T1
+
+Cut table
+~~~~~~~~~
+
+The table gives, for each wall of the arrangement, the signals that must cross it and the tracks there at half use, which leaves the other half for local wiring and the grid's via stacks. The signal counts come from the units' interface widths in the RTL, with each unit where the plan puts it and a 15% allowance. The track counts use the LEF pitches, 0.48 um on the upright layers Metal2 and Metal4 and 0.42 um on the flat layers Metal3 and Metal5, between the halos. The last column is the measured count of nets whose routed wires cross the same line in rev-d-1's routed layout (``scripts/wall_crossings.py``), which the first placement was judged against.
+
+.. list-table:: Cut table of revision D
+   :header-rows: 1
+   :widths: 22 30 12 14 22
+
+   * - wall
+     - signals (estimate)
+     - half-use tracks
+     - estimate over tracks
+     - measured (rev-d-1, routed)
+   * - row B gap, x = 794.5 to 1,184.2 um, upright layers
+     - D3's port group 150 (64 read bits, 64 write data bits, 8 byte masks, 9 address bits, 3 enables and clock), hit and locked requests to the arbiter 100, the miss unit's memory channels and line buffers 170, read return and B control 20, error reports 60, clock, resets and scan 20, so 520, or 600 with the allowance
+     - 812
+     - 74%
+     - 611 (Metal2 269, Metal4 346)
+   * - south pin span, x = 784.5 to 893.3 um
+     - 186 pins
+     - 216 positions at 0.48 um, Metal2 and Metal4 in turn, after the strap skips at 831.6 and 882.0 um
+     - 86%
+     - 186 (Metal2 77, Metal4 109)
+   * - notch corner, x = 839.04 um from C0's top to the notch edge, flat layers
+     - the configuration strip to the core (window settings 108, locked IDs 16, commands 35, errors and counts 60), so 220, or 250 with the allowance
+     - 615
+     - 41%
+     - 500 (Metal3 245, Metal5 246), since the placer spreads queue and front-end cells east of the corner
+   * - column east of T0 and T1, y = 1,190 and 1,300 um, upright layers
+     - D3's port group 150 and the tag pipeline's results to the hub 100, so 290 with the allowance
+     - 484
+     - 60%
+     - 384 to 389
+   * - channel AB at D2's east edge, x = 784.48 um, flat layers
+     - release 1.0's 350 signals at the spine's west side, less C0 and C1, which now lie in AB, plus D3's read data on its way to way select, so about 350
+     - 424
+     - 83%
+     - 530 (Metal3 227, Metal5 223, Metal1 76)
+   * - release 1.0's row B in the spine, x = 794.5 to 1,035.0 um (for comparison)
+     - not counted in release 1.0's plan
+     - 501
+     - 83% measured
+     - 418 in revision B's routed layout (rev-b-4), with 16 overflowed gcell edges at this width in release 1.0's first placements (place-9) and 403 at 202 um between halos (place-8)
+
+No channel between macros ends at the notch corner. The corner faces open rows, with C0's halo 345 um east of it and L's 319 um west, so what crosses there spreads over both the flat and the upright layers. Release 1.0's measured row B says that 83% of the half-use tracks carried its traffic with only a few overflowed edges, and revision D's row B gap plans at 74% and measured 75%. The walls where the measured count exceeds the estimate (the notch corner, channel AB) still route, because the placer leaves the flat layers lightly used there. Their congestion was read in the global route of the first placement (runs/rev-d-1.rst).
+
+Pins
+~~~~
+
+.. list-table:: Pin edges of revision D
+   :header-rows: 1
+   :widths: 22 26 8 22 22
+
+   * - edge
+     - ports
+     - pins
+     - span used (um)
+     - layer and pitch
+   * - west, channel AB
+     - s_axi_r\*, s_axi_b\*
+     - 81
+     - 257.04 to 324.24
+     - Metal3, 0.84 um
+   * - west, above D2
+     - s_axi_ar\*, s_axi_aw\*, s_axi_w\*
+     - 177
+     - 591.36 to 739.20
+     - Metal3, 0.84 um
+   * - south, between D0 and D1
+     - mem\_, clk, rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+     - 186
+     - 793.44 to 887.04
+     - Metal2 and Metal4 in turn, 0.48 um, so 0.96 um on each layer
+   * - notch, north-facing
+     - ahb\_, hclk, hresetn, cfg_irq, scan_in[8], scan_out[8]
+     - 87
+     - 1,171.20 to 1,345.92
+     - Metal2, 1.92 um
+
+The south pins use the whole 108.8 um between D0 and D1, because a halo keeps out only cells. Both layers skip 1.2 um on each side of a TopMetal1 strap's centre, since the rails' via stacks to TopMetal1 block Metal2 to Metal5 there. The rows between the halos of D0 and D1 take no cells, so the pins' wires have the tracks to channel AB. Each edge keeps revision B's order, which sign-off's frozen check holds.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The core grid is revision B's: Metal1 rails, TopMetal1 straps 14 um wide with VDD at x = 25.2 + 100.8 k um and VSS at 75.6 + 100.8 k um, and Metal5 straps over the macros. Over the new outline that gives 17 VDD and 16 VSS straps in the south part, of which 9 VDD and 8 VSS run on through the arm. The VDD strap at 831.6 um would end 0.44 um from the arm's east edge, so the grid generator stops it at the notch edge, and over D3's east end the macro grid adds a VDD piece at 801.6 to 815.6 um and a VSS piece at 817.5 to 831.5 um from y = 1,470 um to the top. The rows of the arm's east strip reach the straps at 730.8 um (VDD) and 781.2 um (VSS), at most 108 um away, against 100.8 um in the rest of the block.
+
+The chip keeps its TopMetal2 straps at 201.6 um per net, east-west, with VDD from y = 50.4 um and VSS from y = 151.2 um, over the new outline. Their crossings with the block's TopMetal1 straps of the same net are the 109 VDD and 97 VSS feed points of signoff/slc_rev_d.power.toml, which ``make rev-d-feed-points`` writes from the routed DEF and compares. Sign-off feeds the grid with ideal supplies there, so its drop is the block's share alone, which revision D's limits hold to 1% (12 mV) per rail.
+
+Clock
+~~~~~
+
+One tree from clk on the south edge, in the middle of the pin span, with revision B's settings: fanout of at most 8, the clock gates moved to the median of their flops before the tree, and the SRAM branch built 0.7 ns ahead of the flops. The SRAM lead must stay within 0.6 to 0.8 ns at slow and the clk flop skew at slow at most revision B's 0.20 ns, measured on every routed run by the project's clock report (``make rev-d-routed-clocks``). hclk has a small tree in the configuration strip from the notch pin. The scan chains are stitched by place after the first global placement, eight on clk and one on hclk, as in revision B.
+
+Long paths
+~~~~~~~~~~
+
+D3's read register to way select, SEC-DED and the R register kept about 1.5 ns at 8.55 ns in revision B's layout (rev-c-1's +0.45 ns at 7.407 ns plus the 1.105 ns that the faster clock took), and a buffered millimetre at slow costs about 0.9 ns, so this path, the map-to-address path from L to D3 (about 1.5 mm), the grant to the six bank macros and the AR classification are in the first placement's table (``make rev-d-long-paths``). The six cycles leave no stage to add, so these paths are closed by placement and buffering, and RTL changes under rev_d/ come last.
