@@ -184,10 +184,12 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
 # The CI flow: the kit update's check, synthesis, the layout through placement, then the checks on its results, in
-# this order; then the same through placement for revisions B and C on the updated kit.
+# this order; then the same through placement for revisions B, C and D on the updated kit, with revision D's floorplan
+# check and its bad cases.
 CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad early eco-early check-floorplan \
   check-floorplan-bad check-supplies-bad rev-b-synth rev-b-placed rev-b-equivalence rev-b-early rev-b-check-floorplan \
-  rev-c-synth rev-c-placed rev-c-equivalence rev-c-early rev-c-check-floorplan
+  rev-c-synth rev-c-placed rev-c-equivalence rev-c-early rev-c-check-floorplan \
+  rev-d-synth rev-d-placed rev-d-equivalence rev-d-early rev-d-check-floorplan rev-d-check-floorplan-bad
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
@@ -206,15 +208,15 @@ bench-period:
 
 # CI
 # The function checks run from the sources and the updated kit, which the later levels' configurations name for
-# their corners. Revision C's bench runs at its own period, 7.407 ns. The RTL of release 1.0 and of revision B no
-# longer changes, so their mutants, coverage and random starts run in make signoff, and CI runs them for revision C
-# only. The flow then runs through global placement with its own checks.
+# their corners. Revision C's bench runs at its own period, 7.407 ns. No level's RTL changes any more, so mutants,
+# coverage and random starts run in make signoff only. The flow then runs through global placement with its own
+# checks.
 .PHONY: ci ci-function
 ci-function: kit
 	signoff run signoff/slc.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
 
-ci: ci-function ci-function-rev-b ci-function-rev-c
+ci: ci-function ci-function-rev-b ci-function-rev-c ci-function-rev-d
 	$(MAKE) ci-flow
 
 # CLOCK TREE, ROUTING AND GDS
@@ -398,8 +400,8 @@ feed-points-bad: $(FINAL_DEF)
 # SIGN-OFF
 # From a clean checkout: synthesis, the layout to GDS, the project's own checks on the routed design and their bad
 # cases, and the sign-off command; then the kit update, the ECO, its fill, checks and sign-off; then revision B's
-# synthesis and layout on the updated kit, its fill, checks and sign-off, then revision C's the same way, and the
-# density runs of the three handed-off blocks. The sign-offs run in the background while the next level is built,
+# synthesis and layout on the updated kit, its fill, checks and sign-off, then revisions C and D the same way, and the
+# density runs of the four handed-off blocks. The sign-offs run in the background while the next level is built,
 # because the density rules alone take about half an hour a level, but no more than three of the filled blocks' runs
 # at once, since each holds its GDS in memory (about 10 GB). Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -435,22 +437,28 @@ signoff:
 	$(call steps,rev-c-synth rev-c-final rev-c-fill $(REV_C_CHECKS) rev-c-density-windows); \
 	wait $$eco_run; \
 	$(call run_signoff,slc_rev_c) & rev_c_run=$$!; \
+	$(call steps,rev-d-synth rev-d-final rev-d-fill $(REV_D_CHECKS) rev-d-density-windows); \
 	wait $$eco_density; \
 	$(call run_density,slc_rev_b) & rev_b_density=$$!; \
 	wait $$rev_b_run; \
-	$(call run_density,slc_rev_c); \
-	wait $$rev_b_density $$rev_c_run; \
+	$(call run_signoff,slc_rev_d) & rev_d_run=$$!; \
+	wait $$rev_b_density; \
+	$(call run_density,slc_rev_c) & rev_c_density=$$!; \
+	wait $$rev_c_run; \
+	$(call run_density,slc_rev_d); \
+	wait $$rev_c_density $$rev_d_run; \
 	$(call show_signoff,slc); $(call show_signoff,slc_eco); $(call show_signoff,slc_rev_b); \
-	$(call show_signoff,slc_rev_c); \
+	$(call show_signoff,slc_rev_c); $(call show_signoff,slc_rev_d); \
 	$(call show_density,slc_eco); $(call show_density,slc_rev_b); $(call show_density,slc_rev_c); \
-	$(call steps,rev-b-table $(REV_C_POWER_CHECKS) rev-c-table); \
+	$(call show_density,slc_rev_d); \
+	$(call steps,rev-b-table $(REV_C_POWER_CHECKS) rev-c-table $(REV_D_POWER_CHECKS) rev-d-table); \
 	exit $$status
 
 # EXTRA DRC RULES
 # The kit's extra rules, which a block of this size leaves out of its sign-off, run once on each handed-off block's
 # filled GDS. Each configuration is the level's own with those rules switched on, written from the committed files.
 EXTRA_DIR = $(BUILD)/extra
-EXTRA_LEVELS ?= slc_eco slc_rev_b slc_rev_c
+EXTRA_LEVELS ?= slc_eco slc_rev_b slc_rev_c slc_rev_d
 
 .PHONY: extra-rules
 extra-rules: $(foreach level,$(EXTRA_LEVELS),$(EXTRA_DIR)/$(level).toml)
@@ -1135,15 +1143,11 @@ REV_C_CHECKS := rev-c-check-cells rev-c-check-cells-bad rev-c-check-routed rev-c
 # Power by part and the fill coupling need the level's sign-off run, so they run after it.
 REV_C_POWER_CHECKS := rev-c-power-split rev-c-power-split-bad rev-c-fill-coupling rev-c-fill-coupling-bad
 
-# Revision C's function checks on its patched copy: lock, design, bench at 7.407 ns, mutants and coverage, and the
-# bench from random starts with its bad case.
+# Revision C's function checks on its patched copy: lock, design and bench at 7.407 ns.
 .PHONY: ci-function-rev-c
 ci-function-rev-c: kit
 	$(MAKE) rev-c-rtl
-	signoff run signoff/slc_rev_c.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	  --out $(BUILD)/signoff/slc_rev_c.ci
-	$(MAKE) rev-c-random-starts
-	$(MAKE) rev-c-random-starts-bad
+	signoff run signoff/slc_rev_c.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_c.ci
 
 # The layout picture of revision B, in 64 colours, as of the ECO'd design.
 .PHONY: rev-b-picture
@@ -1178,8 +1182,9 @@ equivalence-routed: $(ORFS_RESULTS)/6_final.v $(NETLIST)
 REV_D := $(BUILD)/rev_d
 REV_D_RTL_DIR := $(REV_D)/rtl
 REV_D_RTL := $(patsubst rtl/%,$(REV_D_RTL_DIR)/%,$(wildcard rtl/*.sv))
-REV_D_RESULTS := $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/rev_d
-REV_D_DEF := $(REV_D_RESULTS)/6_final.def
+REV_D_VARIANT ?= rev_d
+REV_D_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/$(REV_D_VARIANT)
+REV_D_DEF = $(REV_D_RESULTS)/6_final.def
 
 .PHONY: rev-d-rtl
 rev-d-rtl: $(REV_D_RTL)
@@ -1192,11 +1197,11 @@ $(REV_D_RTL_DIR)/%.sv: $(REV_B_RTL_DIR)/%.sv $$(wildcard rev_d/$$*.patch)
 
 # Revision D's synthesis and layout are revision B's steps with the floorplan of flow/config_rev_d.mk. Any step runs
 # for revision D as rev-d-STEP, each in folders of its own.
-REV_D_VARS = VARIANT=rev_d FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JSON=design_rev_d.json SYNTH_DIR=$(REV_D)/synth \
+REV_D_VARS = VARIANT=$(REV_D_VARIANT) FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JSON=design_rev_d.json SYNTH_DIR=$(REV_D)/synth \
   SIGNOFF_CONFIG=signoff/slc_rev_d.toml \
   SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
   EQUIV_DIR=$(REV_D)/equivalence GATE_DIR=$(REV_D)/gate \
-  ROUTED_CHECKS=$(REV_D)/routed FEED_POINTS=$(REV_D)/feed_points.toml HANDOFF_VARIANT=rev_d \
+  ROUTED_CHECKS=$(REV_D)/routed FEED_POINTS=$(REV_D)/feed_points.toml HANDOFF_VARIANT=$(REV_D_VARIANT) \
   HANDOFF_CONFIG=signoff/slc_rev_d.toml HANDOFF=$(REV_D)/handoff HANDOFF_WORK=$(REV_D)/handoff_work \
   CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
   FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
@@ -1207,3 +1212,31 @@ REV_D_VARS = VARIANT=rev_d FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JSON=design_r
 
 rev-d-%:
 	$(MAKE) $* $(REV_D_VARS)
+
+# Revision D's own checks, each with its bad cases: the floorplan and routed-design checks of its own plan (macros,
+# outline and utilization, channel AB, pin edges, layers and order, chains and routing layers), the clocks with the
+# skew held to 0.20 ns at slow, its own feed points, the scan shift and reset from X on its netlist, the equivalence
+# proof of its routed netlist, its routed timing and its hand-off views. Random starts and mutants would repeat
+# revision B's, since the RTL is the same, so they don't run for revision D.
+REV_D_CHECKS := rev-d-check-floorplan rev-d-check-floorplan-bad rev-d-check-routed rev-d-check-routed-bad \
+  rev-d-routed-clocks rev-d-routed-clocks-bad rev-d-feed-points rev-d-feed-points-bad rev-d-scan-shift \
+  rev-d-scan-shift-bad rev-d-reset-x rev-d-reset-x-bad rev-d-equivalence-routed rev-d-routed-timing \
+  rev-d-handoff-check rev-d-handoff-bad
+# Power by part and the fill coupling need the level's sign-off run, so they run after it.
+REV_D_POWER_CHECKS := rev-d-power-split rev-d-power-split-bad rev-d-fill-coupling rev-d-fill-coupling-bad
+
+# The layout picture of revision D, in 64 colours, as of revisions B and C.
+.PHONY: rev-d-picture-routed
+rev-d-picture-routed: $(REV_D_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(REV_D_DEF) PICTURE_NAME=routed_rev_d \
+	  openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/routed_rev_d_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_rev_d_picture.log; false; }
+
+runs/routed_rev_d.png: rev-d-picture-routed
+	convert $(FLOW_DIR)/routed_rev_d.png -colors 64 $@
+
+# Revision D's function checks on its copy of revision B's RTL: lock, design and bench at 8.55 ns.
+.PHONY: ci-function-rev-d
+ci-function-rev-d: kit
+	$(MAKE) rev-d-rtl
+	signoff run signoff/slc_rev_d.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_d.ci
