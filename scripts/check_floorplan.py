@@ -27,6 +27,21 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+PLANS = {"macros.tcl": "release", "macros_rev_d.tcl": "rev_d"}
+
+# REVISION D
+REV_D_SITES = 3496
+REV_D_ROWS = 444
+REV_D_ORIENTATION = {"D0": "MX", "D1": "MX", "D2": "R0", "C0": "R0", "C1": "R0", "L": "MX", "D3": "R0", "T0": "R0",
+                     "T1": "MX"}
+REV_D_PLAN = {"halo": HALO_UM, "channel_ab": CHANNEL_AB_UM, "channel_d3": 120.0, "tag_channel": TAG_CHANNEL_UM}
+REV_D_CHANNEL_AB_MIN_UM = 167.0
+# The L core is the chip's, so the start and the fill of the free rows are only held to a sane range.
+REV_D_START = (0.55, 0.65)
+REV_D_FILL = (0.40, 0.60)
+REV_D_EDGE_LAYERS = {"west": ["Metal3"], "south": ["Metal2", "Metal4"], "notch": ["Metal2"]}
+SOUTH_PITCH_UM = 0.48
+STRAP_CLEARANCE_UM = 1.2
 
 
 class Check:
@@ -67,6 +82,35 @@ def expand(value, settings, folder):
     if "$(" in value:
         raise ValueError(f"cannot resolve {value}")
     return value
+
+
+def arguments(words, options):
+    positional, values = [], {}
+    words = list(words)
+    while words:
+        word = words.pop(0)
+        if word in options and words:
+            values[word] = words.pop(0)
+        elif word.startswith("--"):
+            return None, None
+        else:
+            positional.append(word)
+    return positional, values
+
+
+def plan_of(settings):
+    script = os.path.basename(settings.get("MACRO_PLACEMENT_TCL", ""))
+    if script not in PLANS:
+        raise ValueError(f"no macro plan is known for MACRO_PLACEMENT_TCL {script or '(unset)'}")
+    return PLANS[script]
+
+
+def script_text(path):
+    with open(path) as script:
+        text = script.read()
+    for name in re.findall(r"^\s*source \[file join \[file dirname \[info script\]\] (\S+)\]", text, re.M):
+        text += script_text(os.path.join(os.path.dirname(path), name))
+    return text
 
 
 def load(def_path):
@@ -157,15 +201,13 @@ def macro_roles(check, block):
     return roles
 
 
-def check_macros(check, block, dbu, width, height, roles):
-    if len(roles) != 9:
-        return
+def check_macro_places(check, dbu, width, height, roles, orientation):
     box = {role: inst.getBBox() for role, inst in roles.items()}
     row = 3.78 * dbu
     site = 0.48 * dbu
     for role, inst in roles.items():
-        check.expect(inst.getOrient() == ORIENTATION[role],
-                     f"macros: {role} ({inst.getName()}) is {inst.getOrient()}, the plan has {ORIENTATION[role]}")
+        check.expect(inst.getOrient() == orientation[role],
+                     f"macros: {role} ({inst.getName()}) is {inst.getOrient()}, the plan has {orientation[role]}")
         check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"),
                      f"macros: {role} is not fixed ({inst.getPlacementStatus()})")
         x, y = inst.getLocation()
@@ -182,10 +224,19 @@ def check_macros(check, block, dbu, width, height, roles):
             a, b = box[first], box[second]
             check.expect(not (a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()),
                          f"macros: {first} overlaps {second}")
+    return box
 
-    def near(value, target, tolerance):
-        return abs(value - target) <= tolerance
 
+def near(value, target, tolerance):
+    return abs(value - target) <= tolerance
+
+
+def check_macros(check, block, dbu, width, height, roles):
+    if len(roles) != 9:
+        return
+    box = check_macro_places(check, dbu, width, height, roles, ORIENTATION)
+    row = 3.78 * dbu
+    site = 0.48 * dbu
     check.expect(box["D0"].xMin() == 0 and box["D0"].yMin() == 0 and box["D1"].yMin() == 0,
                  "macros: row A (D0 west, D1 east) is not on the south edge")
     check.expect(near(box["D1"].xMax(), width, site) and near(box["D3"].xMax(), width, site),
@@ -452,8 +503,7 @@ def check_settings(check, settings, folder):
                  f"settings: {script} routes signals on {ranges}")
     halo = settings.get("MACRO_PLACE_HALO", "").split()
     check.expect(halo and all(float(value) == HALO_UM for value in halo), f"settings: MACRO_PLACE_HALO is {halo}")
-    with open(expand(settings["TAPCELL_TCL"], settings, folder)) as text:
-        halos = re.findall(r"set halo ([\d.]+)", text.read())
+    halos = re.findall(r"set halo ([\d.]+)", script_text(expand(settings["TAPCELL_TCL"], settings, folder)))
     check.expect(halos and all(float(value) == HALO_UM for value in halos), f"settings: the keep-out script has halos {halos}")
     with open(expand(settings["PDN_TCL"], settings, folder)) as text:
         grid = text.read()
@@ -489,25 +539,282 @@ def check_wiring(check, block, roles):
             check.note(f"grid: {len(over)} Metal5 straps cross D0 and leave {100 * free:.0f}% of its tracks free")
 
 
+def pin_edge(name):
+    if name.startswith("s_axi_"):
+        return "west"
+    if name.startswith("mem_") or name in ("clk", "rst_n", "test_mode", "scan_en") \
+            or re.match(r"scan_(in|out)\[[0-7]\]$", name):
+        return "south"
+    if name.startswith("ahb_") or name in ("hclk", "hresetn", "cfg_irq", "scan_in[8]", "scan_out[8]"):
+        return "notch"
+    return None
+
+
+# REVISION D CHECKS
+def check_rev_d_settings(check, settings, folder):
+    hooks = {"PRE_FLOORPLAN_TCL": "floorplan_rev_d.tcl", "PRE_IO_PLACEMENT_TCL": "pins_rev_d.tcl",
+             "TAPCELL_TCL": "keepouts_rev_d.tcl"}
+    for name, script in hooks.items():
+        found = os.path.basename(settings.get(name, ""))
+        check.expect(found == script, f"settings: {name} is {found or 'unset'}, not {script}")
+    script = expand(settings["MACRO_PLACEMENT_TCL"], settings, folder)
+    with open(script) as text:
+        planned = dict(re.findall(r"^set (\w+) ([\d.]+)\s*$", text.read(), re.M))
+    for name, value in REV_D_PLAN.items():
+        check.expect(name in planned and float(planned[name]) == value,
+                     f"settings: {os.path.basename(script)} sets {name} to {planned.get(name)}, the check has {value}")
+
+
+def check_rev_d_outline(check, block, dbu):
+    site, row = round(0.48 * dbu), round(3.78 * dbu)
+    width, height = REV_D_SITES * site, REV_D_ROWS * row
+    corner = {(0, 0), (width, 0), (width, height // 2), (width // 2, height // 2), (width // 2, height), (0, height)}
+    points = {(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()}
+    check.expect(points == corner, f"outline: die is not the L of {REV_D_SITES} sites by {REV_D_ROWS} rows with its "
+                                   f"notch corner at site {REV_D_SITES // 2} and row {REV_D_ROWS // 2}")
+    heights = {row_box.getBBox().yMin() for row_box in block.getRows()}
+    check.expect(len(heights) == REV_D_ROWS and all(y % row == 0 for y in heights),
+                 f"outline: the core has {len(heights)} rows, not {REV_D_ROWS}")
+
+
+def free_rows(block):
+    blocked = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
+    area = 0
+    for row in block.getRows():
+        r = row.getBBox()
+        # A blockage over part of a row's height still takes the row's whole height, since every cell spans it.
+        spans = sorted((max(b.xMin(), r.xMin()), min(b.xMax(), r.xMax())) for b in blocked
+                       if b.xMin() < r.xMax() and r.xMin() < b.xMax() and b.yMin() < r.yMax() and r.yMin() < b.yMax())
+        covered, reach = 0, r.xMin()
+        for low, high in spans:
+            low = max(low, reach)
+            if high > low:
+                covered += high - low
+                reach = high
+        area += (r.dx() - covered) * r.dy()
+    return area
+
+
+def check_rev_d_utilization(check, tech, block, dbu, core_area, netlist):
+    start = um(um(cell_area(tech, netlist), dbu), dbu) / core_area
+    low, high = REV_D_START
+    check.expect(low <= start <= high, f"utilization: {100 * start:.2f}% of the L core at the start, "
+                                       f"not {100 * low:.0f} to {100 * high:.0f}%")
+    rows = free_rows(block)
+    cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER")
+    fill = cells / rows if rows else 0.0
+    low, high = REV_D_FILL
+    check.expect(low <= fill <= high, f"utilization: the cells fill {100 * fill:.2f}% of the free rows, "
+                                      f"not {100 * low:.0f} to {100 * high:.0f}%")
+    check.note(f"utilization: {100 * start:.2f}% at the start (synthesized cells and macros over {core_area:.0f} um2 of "
+               f"L core), cells fill {100 * fill:.2f}% of the {um(um(rows, dbu), dbu):.0f} um2 of rows that the macros, "
+               f"halos and blockages leave")
+    return rows
+
+
+def check_rev_d_macros(check, block, dbu, width, height, roles):
+    if len(roles) != 9:
+        return
+    box = check_macro_places(check, dbu, width, height, roles, REV_D_ORIENTATION)
+    row = 3.78 * dbu
+    site = 0.48 * dbu
+    halo = HALO_UM * dbu
+    check.expect(box["D0"].xMin() == 0 and box["D0"].yMin() == 0 and box["D1"].yMin() == 0
+                 and near(box["D1"].xMax(), width, site), "macros: row A (D0 west, D1 east) is not on the south edge")
+    check.expect(box["D2"].xMin() == 0 and box["C0"].yMin() == box["D2"].yMin() and box["C1"].yMin() == box["D2"].yMin(),
+                 "macros: row B (D2 west, C0 and C1 east) is not one row")
+    check.expect(near(box["C1"].xMax(), width, site) and 0 < box["C1"].xMin() - box["C0"].xMax() <= halo + site,
+                 "macros: C0 and C1 are not side by side at the east end of row B")
+    channel = um(box["D2"].yMin() - max(box["D0"].yMax(), box["D1"].yMax()), dbu)
+    check.expect(channel >= REV_D_CHANNEL_AB_MIN_UM,
+                 f"macros: channel AB is {channel:.2f} um, under {REV_D_CHANNEL_AB_MIN_UM:.0f} um")
+    check.expect(channel <= CHANNEL_AB_UM, f"macros: channel AB is {channel:.2f} um, over the plan's {CHANNEL_AB_UM:.0f} um")
+    south = max(box["D0"].yMax(), box["D1"].yMax())
+    banks = [role for role in ("D0", "D1", "D2", "D3") if box[role].yMin() >= south]
+    for index, first in enumerate(banks):
+        for second in banks[index + 1:]:
+            check.expect(box[first].yMax() <= box[second].yMin() or box[second].yMax() <= box[first].yMin(),
+                         f"macros: {first} and {second} share a row north of channel AB")
+    middle = box["D2"].xMin() + box["D2"].xMax() - box["L"].xMin() - box["L"].xMax()
+    check.expect(abs(middle) <= 2 * site and 0 <= box["L"].yMin() - box["D2"].yMax() <= halo + row,
+                 "macros: L is not on the middle of D2")
+    check.expect(box["D3"].xMin() == 0 and near(box["D3"].yMax(), height, row) and box["D3"].xMax() <= width // 2,
+                 "macros: D3 is not on the north-west arm's north edge")
+    below = um(box["D3"].yMin() - box["T0"].yMax(), dbu)
+    check.expect(near(below, REV_D_PLAN["channel_d3"], 3.78),
+                 f"macros: D3's channel is {below:.2f} um, the plan has {REV_D_PLAN['channel_d3']}")
+    check.expect(box["T0"].xMin() == 0 and box["T1"].xMin() == 0, "macros: T0 and T1 are not flush west")
+    tag = um(box["T0"].yMin() - box["T1"].yMax(), dbu)
+    check.expect(near(tag, TAG_CHANNEL_UM, 3.78), f"macros: the tag channel is {tag:.2f} um, the plan has {TAG_CHANNEL_UM}")
+    check.expect(box["T1"].yMin() > height // 2, "macros: T1 is not in the NW arm")
+    check.note(f"macros: channel AB {channel:.2f} um, D3's channel {below:.2f} um, the tag channel {tag:.2f} um")
+
+
+def check_rev_d_span(check, block, dbu, roles):
+    if len(roles) != 9:
+        return
+    d0, d1 = roles["D0"].getBBox(), roles["D1"].getBBox()
+    halo = round(HALO_UM * dbu)
+    x0, x1, y1 = d0.xMax() + halo, d1.xMin() - halo, min(d0.yMax(), d1.yMax())
+    inside = [inst.getName() for inst in block.getInsts() if not inst.getMaster().isBlock()
+              and inst.getBBox().xMin() < x1 and x0 < inst.getBBox().xMax() and inst.getBBox().yMin() < y1]
+    check.expect(not inside, f"keep-outs: {len(inside)} cells between D0 and D1, where the south pins leave, "
+                             f"such as {inside[:1]}")
+
+
+def strap_centres(block, y):
+    centres = set()
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia() and wire.getTechLayer().getName() == SUPPLY_PIN_LAYER \
+                        and wire.yMax() - wire.yMin() > wire.xMax() - wire.xMin() and wire.yMin() <= y <= wire.yMax():
+                    centres.add((wire.xMin() + wire.xMax()) // 2)
+    return sorted(centres)
+
+
+def edge_pins(block):
+    edges = {}
+    for bterm in block.getBTerms():
+        edge = pin_edge(bterm.getName())
+        boxes = pin_boxes(bterm)
+        if edge is None or bterm.getSigType() in ("POWER", "GROUND") or len(boxes) != 1:
+            continue
+        along = boxes[0].yMin() if edge == "west" else boxes[0].xMin()
+        edges.setdefault(edge, []).append((along, bterm.getName(), boxes[0]))
+    return {edge: sorted(pins) for edge, pins in edges.items()}
+
+
+def reference_order(path):
+    _, block = load(path)
+    return {edge: [name for _, name, _ in pins] for edge, pins in edge_pins(block).items()}
+
+
+def check_rev_d_pins(check, block, dbu, width, height, roles, reference, reference_name):
+    if len(roles) != 9:
+        return
+    box = {role: inst.getBBox() for role, inst in roles.items()}
+    halo = round(HALO_UM * dbu)
+    inset = round(NOTCH_PIN_INSET_UM * dbu)
+    wrong = {}
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        boxes = pin_boxes(bterm)
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            layers = {b.getTechLayer().getName() for b in boxes}
+            check.expect(layers == {SUPPLY_PIN_LAYER}, f"pins: supply {name} has pins on {sorted(layers)}")
+            continue
+        if not check.expect(len(boxes) == 1, f"pins: {name} has {len(boxes)} shapes"):
+            continue
+        b = boxes[0]
+        layer = b.getTechLayer().getName()
+        edge = pin_edge(name)
+        if not check.expect(edge is not None, f"pins: {name} has no planned side"):
+            continue
+        if layer not in REV_D_EDGE_LAYERS[edge]:
+            wrong.setdefault(edge, []).append(f"{name} on {layer}")
+        if edge == "west" and name.startswith(("s_axi_r", "s_axi_b")):
+            ok = b.xMin() == 0 and b.yMin() >= box["D0"].yMax() + halo and b.yMax() <= box["D2"].yMin() - halo
+            check.expect(ok, f"pins: {name} is not on the west edge at channel AB")
+        elif edge == "west":
+            ok = b.xMin() == 0 and b.yMin() >= box["D2"].yMax() + halo and b.yMax() <= box["T1"].yMin() - halo
+            check.expect(ok, f"pins: {name} is not on the west edge above row B")
+        elif edge == "south":
+            ok = b.yMin() == 0 and b.xMin() >= box["D0"].xMax() and b.xMax() <= box["D1"].xMin()
+            check.expect(ok, f"pins: {name} is not on the south edge between D0 and D1")
+        else:
+            ok = b.yMax() == height // 2 - inset and b.xMin() >= width // 2
+            check.expect(ok, f"pins: {name} is not on the notch's north-facing edge, {NOTCH_PIN_INSET_UM} um inside")
+    for edge, names in sorted(wrong.items()):
+        check.expect(False, f"pins: {len(names)} {edge} pins are not on {' or '.join(REV_D_EDGE_LAYERS[edge])}, "
+                            f"such as {names[0]}")
+
+    # South pins from the west
+    edges = edge_pins(block)
+    south = edges.get("south", [])
+    layers = REV_D_EDGE_LAYERS["south"]
+    broken = [f"{name} on {b.getTechLayer().getName()}" for index, (_, name, b) in enumerate(south)
+              if b.getTechLayer().getName() != layers[index % len(layers)]]
+    check.expect(not broken, f"pins: {len(broken)} south pins break the alternation of {' and '.join(layers)} "
+                             f"from the west, such as {broken[:1]}")
+    straps = strap_centres(block, 0)
+    if check.expect(straps, f"pins: no {SUPPLY_PIN_LAYER} straps to hold the south pins' skips against"):
+        pitch = round(SOUTH_PITCH_UM * dbu)
+        clearance = round(STRAP_CLEARANCE_UM * dbu)
+
+        def to_strap(x):
+            return min(abs(x - strap) for strap in straps)
+
+        centres = [((b.xMin() + b.xMax()) // 2, name) for _, name, b in south]
+        close = [name for x, name in centres if to_strap(x) < clearance]
+        check.expect(not close, f"pins: {len(close)} south pins lie within {STRAP_CLEARANCE_UM} um of a "
+                                f"{SUPPLY_PIN_LAYER} strap's centre, such as {close[:1]}")
+        uneven = [f"{first} and {second} {um(x1 - x0, dbu):.2f} um apart" for (x0, first), (x1, second)
+                  in zip(centres, centres[1:])
+                  if (x1 - x0) % pitch or any(to_strap(x) > clearance for x in range(x0 + pitch, x1, pitch))]
+        check.expect(not uneven, f"pins: {len(uneven)} gaps between south pins are neither {SOUTH_PITCH_UM} um nor a "
+                                 f"strap's skip, such as {uneven[:1]}")
+
+    # Order along each edge
+    counts = {edge: len(edges.get(edge, [])) for edge in REV_D_EDGE_LAYERS}
+    if check.expect(reference is not None, "pins: the order along each edge is not checked without a reference DEF"):
+        for edge in REV_D_EDGE_LAYERS:
+            names = [name for _, name, _ in edges.get(edge, [])]
+            wanted = reference.get(edge, [])
+            if names == wanted:
+                continue
+            position = next((index for index, pair in enumerate(zip(names, wanted)) if pair[0] != pair[1]),
+                            min(len(names), len(wanted)))
+            found = names[position] if position < len(names) else "no pin"
+            expected = wanted[position] if position < len(wanted) else "no pin"
+            check.expect(False, f"pins: the {edge} edge's order differs from the reference's at pin {position + 1}, "
+                                f"{found} where {reference_name} has {expected}")
+    compared = f", each edge's order compared with {reference_name}" if reference_name else ""
+    check.note(f"pins: {counts['west']} west on Metal3, {counts['south']} south on Metal2 and Metal4 between D0 and "
+               f"D1, {counts['notch']} notch on Metal2{compared}")
+
+
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_floorplan.py PLACED.def CONFIG.mk SYNTH.v")
+    positional, options = arguments(sys.argv[1:], ["--pin-order"])
+    if positional is None or len(positional) != 3:
+        print("usage: check_floorplan.py PLACED.def CONFIG.mk SYNTH.v [--pin-order REFERENCE.def]")
         print("CHECK FLOORPLAN FAIL")
         sys.exit(1)
-    def_path, config_path, netlist = sys.argv[1:]
+    def_path, config_path, netlist = positional
+    reference = options.get("--pin-order")
     check = Check()
     try:
         settings = read_settings(config_path)
-        check_settings(check, settings, os.path.dirname(os.path.abspath(config_path)))
+        folder = os.path.dirname(os.path.abspath(config_path))
+        plan = plan_of(settings)
+        check_settings(check, settings, folder)
+        if plan == "rev_d":
+            check_rev_d_settings(check, settings, folder)
         tech, block = load(def_path)
         dbu = block.getDbUnitsPerMicron()
         width, height, core_area = check_outline(check, block, dbu)
-        check_utilization(check, tech, block, dbu, core_area, netlist)
+        if plan == "rev_d":
+            check_rev_d_outline(check, block, dbu)
+            check_rev_d_utilization(check, tech, block, dbu, core_area, netlist)
+        else:
+            check_utilization(check, tech, block, dbu, core_area, netlist)
         roles = macro_roles(check, block)
-        check_macros(check, block, dbu, width, height, roles)
+        if plan == "rev_d":
+            check_rev_d_macros(check, block, dbu, width, height, roles)
+        else:
+            check_macros(check, block, dbu, width, height, roles)
         check_keepouts(check, block, dbu, roles)
+        if plan == "rev_d":
+            check_rev_d_span(check, block, dbu, roles)
         check_read_registers(check, block, dbu, roles)
-        check_pins(check, block, dbu, width, height, roles)
+        if plan == "rev_d":
+            order = reference_order(reference) if reference else None
+            check_rev_d_pins(check, block, dbu, width, height, roles, order, reference)
+        else:
+            check_pins(check, block, dbu, width, height, roles)
         check_chains(check, block)
         check_wiring(check, block, roles)
     except Exception as error:

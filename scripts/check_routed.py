@@ -44,15 +44,13 @@ def check_utilization(check, tech, block, dbu, core_area, netlist):
                f"{100 * (cells + fill):.2f}% with fill, of {core_area:.0f} um2 of L-shaped core")
 
 
-def pin_edge(name):
-    if name.startswith("s_axi_"):
-        return "west"
-    if name.startswith("mem_") or name in ("clk", "rst_n", "test_mode", "scan_en") \
-            or re.match(r"scan_(in|out)\[[0-7]\]$", name):
-        return "south"
-    if name.startswith("ahb_") or name in ("hclk", "hresetn", "cfg_irq", "scan_in[8]", "scan_out[8]"):
-        return "notch"
-    return None
+def check_rev_d_utilization(check, tech, block, dbu, core_area, netlist):
+    rows = floorplan.check_rev_d_utilization(check, tech, block, dbu, core_area, netlist)
+    filled = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                 if not inst.getMaster().isBlock())
+    filled = filled / rows if rows else 0.0
+    check.expect(filled <= 1.0, f"utilization: cells and fill cells cover {100 * filled:.2f}% of the free rows")
+    check.note(f"utilization: cells and fill cells cover {100 * filled:.2f}% of the free rows")
 
 
 def check_pin_layers(check, block):
@@ -60,7 +58,7 @@ def check_pin_layers(check, block):
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
-        edge = pin_edge(bterm.getName())
+        edge = floorplan.pin_edge(bterm.getName())
         layers = {box.getTechLayer().getName() for box in floorplan.pin_boxes(bterm)}
         if edge and layers != {EDGE_LAYER[edge]}:
             wrong.setdefault(edge, []).append(f"{bterm.getName()} on {'/'.join(sorted(layers))}")
@@ -120,21 +118,36 @@ def check_clock_gates(check, block, netlist):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_routed.py ROUTED.def SYNTH.v")
+    positional, options = floorplan.arguments(sys.argv[1:], ["--config", "--pin-order"])
+    if positional is None or len(positional) != 2:
+        print("usage: check_routed.py ROUTED.def SYNTH.v [--config CONFIG.mk] [--pin-order REFERENCE.def]")
         print("CHECK ROUTED FAIL")
         sys.exit(1)
-    def_path, netlist = sys.argv[1:]
+    def_path, netlist = positional
+    reference = options.get("--pin-order")
     check = Check()
     try:
+        plan = floorplan.plan_of(floorplan.read_settings(options["--config"])) if "--config" in options else "release"
         tech, block = floorplan.load(def_path)
         dbu = block.getDbUnitsPerMicron()
         width, height, core_area = floorplan.check_outline(check, block, dbu)
-        check_utilization(check, tech, block, dbu, core_area, netlist)
+        if plan == "rev_d":
+            floorplan.check_rev_d_outline(check, block, dbu)
+            check_rev_d_utilization(check, tech, block, dbu, core_area, netlist)
+        else:
+            check_utilization(check, tech, block, dbu, core_area, netlist)
         roles = floorplan.macro_roles(check, block)
         check.expect(len(roles) == 9, "pins: the edges are not checked without the nine macros")
-        floorplan.check_pins(check, block, dbu, width, height, roles)
-        check_pin_layers(check, block)
+        if plan == "rev_d":
+            # Revision D's pin edges follow its own macro plan, so the routed macros and the south pin span are
+            # held to that plan too.
+            floorplan.check_rev_d_macros(check, block, dbu, width, height, roles)
+            floorplan.check_rev_d_span(check, block, dbu, roles)
+            order = floorplan.reference_order(reference) if reference else None
+            floorplan.check_rev_d_pins(check, block, dbu, width, height, roles, order, reference)
+        else:
+            floorplan.check_pins(check, block, dbu, width, height, roles)
+            check_pin_layers(check, block)
         check_supply_wires(check, block)
         floorplan.check_chains(check, block)
         check_clock_gates(check, block, netlist)
