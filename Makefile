@@ -167,8 +167,16 @@ early: placed
 eco-early: placed
 	$(MAKE) early SIGNOFF_CONFIG=signoff/slc_eco.toml
 
+# A level with a macro plan of its own keeps the pin order along each edge of the DEF in PIN_ORDER_DEF, and its bad
+# cases (PLAN_FAULTS) are copies of its placed DEF with one fault each, which must fail with the line that
+# tests/cases/plan_bad.py expects.
+PIN_ORDER_DEF ?=
+PLAN_FAULTS ?=
+FLOORPLAN_BAD ?= $(BUILD)/floorplan_bad
+pin_order = $(if $(PIN_ORDER_DEF),--pin-order $(PIN_ORDER_DEF))
+
 check-floorplan: placed
-	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_CONFIG) $(NETLIST)
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED_DEF) $(FLOW_CONFIG) $(NETLIST) $(pin_order)
 
 check-floorplan-bad:
 	! openroad -exit -no_init -python scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk \
@@ -176,6 +184,17 @@ check-floorplan-bad:
 	  > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep -q "CHECK FLOORPLAN FAIL" $(BUILD)/check_floorplan_bad.log
 	@echo "the floorplan check fails on tests/cases/floorplan_bad.def, as it must"
+	for fault in $(PLAN_FAULTS); do \
+	  mkdir -p $(FLOORPLAN_BAD); \
+	  python3 tests/cases/plan_bad.py $$fault $(PLACED_DEF) $(FLOORPLAN_BAD)/$$fault.def || exit 1; \
+	  ! openroad -exit -no_init -python scripts/check_floorplan.py $(FLOORPLAN_BAD)/$$fault.def $(FLOW_CONFIG) $(NETLIST) \
+	    $(pin_order) > $(FLOORPLAN_BAD)/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/plan_bad.py --expect $$fault)" $(FLOORPLAN_BAD)/$$fault.log \
+	    || { tail -20 $(FLOORPLAN_BAD)/$$fault.log; exit 1; }; \
+	  grep -q "CHECK FLOORPLAN FAIL" $(FLOORPLAN_BAD)/$$fault.log || exit 1; \
+	  rm -f $(FLOORPLAN_BAD)/$$fault.def; \
+	  echo "the floorplan check of $(VARIANT) fails on $$fault, as it must"; \
+	done
 
 # The supply check of the flow must stop on a floorplan with a macro supply pin off its net.
 check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
@@ -344,7 +363,8 @@ CLOCK_FAULTS := sram_clock leaf_delay
 .PHONY: check-routed check-routed-bad routed-clocks routed-clocks-bad
 
 check-routed:
-	openroad -exit -no_init -python scripts/check_routed.py $(ROUTED_DEF) $(ROUTED_SYNTH)
+	openroad -exit -no_init -python scripts/check_routed.py $(ROUTED_DEF) $(ROUTED_SYNTH) --config $(FLOW_CONFIG) \
+	  $(pin_order)
 
 # $(call routed_clock,corner,DEF,report stem) times the clock trees of a routed DEF at one corner.
 routed_clock = CLOCK_CORNER=$(1) ROUTED_DEF=$(2) ROUTED_SPEF=$(ROUTED_SPEF) CLOCK_SDC=$(FUNC_SDC) \
@@ -358,14 +378,17 @@ routed-clocks:
 	    cat $(ROUTED_CHECKS)/clocks_$$corner.rpt; else tail -20 $(ROUTED_CHECKS)/clocks_$$corner.log; status=1; fi; \
 	done; exit $$status
 
-# Each bad case is the routed DEF with one fault, and must fail with the line that tests/cases/routed_bad.py expects.
+# Each bad case is the routed DEF with one fault, and must fail with the line that tests/cases/routed_bad.py expects,
+# or tests/cases/plan_bad.py for the faults of a level's own plan.
 check-routed-bad:
 	mkdir -p $(ROUTED_CHECKS)/bad
-	for fault in $(ROUTED_FAULTS); do \
-	  python3 tests/cases/routed_bad.py $$fault $(ROUTED_DEF) $(ROUTED_CHECKS)/bad/$$fault.def || exit 1; \
+	for fault in $(ROUTED_FAULTS) $(PLAN_FAULTS); do \
+	  script=tests/cases/routed_bad.py; \
+	  case " $(PLAN_FAULTS) " in *" $$fault "*) script=tests/cases/plan_bad.py;; esac; \
+	  python3 $$script $$fault $(ROUTED_DEF) $(ROUTED_CHECKS)/bad/$$fault.def || exit 1; \
 	  ! openroad -exit -no_init -python scripts/check_routed.py $(ROUTED_CHECKS)/bad/$$fault.def $(ROUTED_SYNTH) \
-	    > $(ROUTED_CHECKS)/bad/$$fault.log 2>&1 || exit 1; \
-	  grep -qF "$$(python3 tests/cases/routed_bad.py --expect $$fault)" $(ROUTED_CHECKS)/bad/$$fault.log \
+	    --config $(FLOW_CONFIG) $(pin_order) > $(ROUTED_CHECKS)/bad/$$fault.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 $$script --expect $$fault)" $(ROUTED_CHECKS)/bad/$$fault.log \
 	    || { tail -20 $(ROUTED_CHECKS)/bad/$$fault.log; exit 1; }; \
 	  grep -q "CHECK ROUTED FAIL" $(ROUTED_CHECKS)/bad/$$fault.log || exit 1; \
 	  rm -f $(ROUTED_CHECKS)/bad/$$fault.def; \
@@ -1190,8 +1213,13 @@ $(REV_D_RTL_DIR)/%.sv: $(REV_B_RTL_DIR)/%.sv $$(wildcard rev_d/$$*.patch)
 	  else cp $< $@.new; fi
 	mv $@.new $@
 
+# Bad cases of its plan, as tests/cases/plan_bad.py makes them
+REV_D_PLAN_FAULTS := channel_ab macro_rotated macro_outside banks_in_row south_layer south_order strap_pin notch_pin \
+  span_cell outline blocked_rows
+
 # Revision D's synthesis and layout are revision B's steps with the floorplan of flow/config_rev_d.mk. Any step runs
-# for revision D as rev-d-STEP, each in folders of its own.
+# for revision D as rev-d-STEP, each in folders of its own. Its floorplan and routed checks take the macro plan from
+# that file and hold the pins to revision B's order along each edge.
 REV_D_VARS = VARIANT=rev_d FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JSON=design_rev_d.json SYNTH_DIR=$(REV_D)/synth \
   SIGNOFF_CONFIG=signoff/slc_rev_d.toml \
   SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
@@ -1202,6 +1230,8 @@ REV_D_VARS = VARIANT=rev_d FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JSON=design_r
   FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
   LEVEL_BEFORE_DEF=$(REV_B_DEF) LEVEL_DIR=$(REV_D) CLOCK_SKEW_BOUND=0.20 \
   FEED_COMMITTED=signoff/slc_rev_d.power.toml FEED_EXPECT="VDD=109 VSS=97" \
+  PIN_ORDER_DEF=$(REV_B_DEF) FLOORPLAN_BAD=$(REV_D)/floorplan_bad \
+  PLAN_FAULTS="$(REV_D_PLAN_FAULTS)" \
   POWER_RUN=$(BUILD)/signoff/slc_rev_d POWER_NETLIST=$(REV_D_RESULTS)/6_final.v POWER_SPLIT=$(REV_D)/power_split.rst \
   POWER_BAD=$(REV_D)/power_bad
 
