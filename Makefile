@@ -677,43 +677,61 @@ density-windows-bad: $(ECO_RESULTS)/6_filled.gds
 	@echo "the window density check fails on a GDS without Metal2 fill, as it must"
 
 # FILL COUPLING
-# No extraction sees the GDS fill, so its coupling at slow is measured against the level's sign-off run: once as a
-# bound by net and layer added to the sign-off SPEF, and once as the sign-off extraction repeated with the metal fill
-# as ground. Each SPEF is timed as sign-off times it, and the report goes to $(LEVEL_DIR)/fill_coupling (make
-# rev-c-fill-coupling for revision C). The measure fails on a GDS without fill on a layer, a SPEF line it can't read,
-# a net that the DEF or the SPEF lacks, fill nearer the wires than its spacing, and an extraction without fill that
-# differs from the sign-off SPEF. The bad case is a GDS without its Metal2 fill.
+# No extraction sees the GDS fill, so its coupling is measured against the level's sign-off run, for setup at slow
+# and for hold at fast: once as a bound by net and layer added to the sign-off SPEF, and once as the sign-off
+# extraction of that corner repeated with the metal fill as ground. Each SPEF is timed as sign-off times it, and the
+# report goes to $(LEVEL_DIR)/fill_coupling (make rev-c-fill-coupling for revision C). The measure fails on a GDS
+# without fill on a layer, a SPEF line it can't read, a net that the DEF or the SPEF lacks, fill nearer the wires
+# than its spacing, and an extraction without fill that differs from the sign-off SPEF. The bad case is a GDS without
+# its Metal2 fill.
 FILL_COUPLING_DIR = $(LEVEL_DIR)/fill_coupling
+FILL_COUPLING_FAST_DIR = $(FILL_COUPLING_DIR)/fast
 FILL_COUPLING_DEF ?= $(FINAL_DEF)
 FILL_COUPLING_GDS ?= $(FILLED_GDS)
 FILL_COUPLING_SPEF ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/slow_1p08V_125C.spef
+FILL_COUPLING_FAST_SPEF ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/parasitics/fast_1p32V_m40C.spef
 FILL_COUPLING_RULES = $(HANDOFF_KIT)/rcx_max.rules
+FILL_COUPLING_FAST_RULES = $(HANDOFF_KIT)/rcx_min.rules
 FILL_COUPLING_PATHS := 20
 FILL_COUPLING_THREADS := 4
 
-# $(call fill_measure,GDS,folder)
-fill_measure = openroad -exit -no_init -threads 1 -python scripts/fill_coupling.py measure --def $(FILL_COUPLING_DEF) \
-  --gds $(1) --spef $(FILL_COUPLING_SPEF) --rules $(FILL_COUPLING_RULES) \
-  --lef $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) --out $(2)
+# Checks and SRAM views by corner, as sign-off takes them
+FILL_CHECK_slow := setup
+FILL_CHECK_fast := hold
+FILL_MACRO_CORNER_slow := slow_1p08V_125C
+FILL_MACRO_CORNER_fast := fast_1p32V_m55C
 
-# $(call fill_timing,SPEF,name,more settings)
-fill_timing = FILL_TECH_LEF=$(HANDOFF_TECH_LEF) FILL_CELL_LEF=$(HANDOFF_CELL_LEF) FILL_CELL_LIB=$(HANDOFF_LIB_slow) \
-  FILL_MACROS="$(SRAM_MACROS)" FILL_DEF=$(FILL_COUPLING_DEF) FILL_SPEF=$(1) FILL_SDC=$(FUNC_SDC) \
-  FILL_PATHS=$(FILL_COUPLING_PATHS) FILL_TABLE=$(FILL_COUPLING_DIR)/paths_$(2).tsv $(3) \
-  openroad -exit -no_init -threads $(FILL_COUPLING_THREADS) scripts/fill_coupling.tcl \
-  > $(FILL_COUPLING_DIR)/timing_$(2).log 2>&1 || { tail -20 $(FILL_COUPLING_DIR)/timing_$(2).log; false; }
+# $(call fill_measure,GDS,SPEF,rules,folder)
+fill_measure = openroad -exit -no_init -threads 1 -python scripts/fill_coupling.py measure --def $(FILL_COUPLING_DEF) \
+  --gds $(1) --spef $(2) --rules $(3) \
+  --lef $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEF) $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) --out $(4)
+
+# $(call fill_timing,corner,SPEF,folder,name,more settings)
+fill_timing = { FILL_TECH_LEF=$(HANDOFF_TECH_LEF) FILL_CELL_LEF=$(HANDOFF_CELL_LEF) FILL_CELL_LIB=$(HANDOFF_LIB_$(1)) \
+  FILL_MACROS="$(SRAM_MACROS)" FILL_MACRO_CORNER=$(FILL_MACRO_CORNER_$(1)) FILL_CHECK=$(FILL_CHECK_$(1)) \
+  FILL_DEF=$(FILL_COUPLING_DEF) FILL_SPEF=$(2) FILL_SDC=$(FUNC_SDC) FILL_PATHS=$(FILL_COUPLING_PATHS) \
+  FILL_TABLE=$(3)/paths_$(4).tsv $(5) openroad -exit -no_init -threads $(FILL_COUPLING_THREADS) \
+  scripts/fill_coupling.tcl > $(3)/timing_$(4).log 2>&1 || { tail -20 $(3)/timing_$(4).log; false; }; }
+
+# $(call fill_corner,corner,sign-off SPEF,folder)
+fill_corner = $(call fill_timing,$(1),$(2),$(3),signoff,) \
+  && awk -F'\t' '$$1 == "path" {print $$3}' $(3)/paths_signoff.tsv > $(3)/endpoints.txt \
+  && $(call fill_timing,$(1),$(3)/bound.spef,$(3),bound,FILL_ENDPOINTS=$(3)/endpoints.txt) \
+  && $(call fill_timing,$(1),$(3)/grounded.spef,$(3),grounded,FILL_ENDPOINTS=$(3)/endpoints.txt)
 
 .PHONY: fill-coupling fill-coupling-bad
-fill-coupling: $(FILL_COUPLING_DEF) $(FILL_COUPLING_GDS) $(FILL_COUPLING_SPEF)
-	mkdir -p $(FILL_COUPLING_DIR)
-	$(call fill_measure,$(FILL_COUPLING_GDS),$(FILL_COUPLING_DIR)) > $(FILL_COUPLING_DIR)/measure.log 2>&1 \
-	  || { tail -20 $(FILL_COUPLING_DIR)/measure.log; false; }
-	$(call fill_timing,$(FILL_COUPLING_SPEF),signoff,)
-	awk -F'\t' '$$1 == "path" {print $$3}' $(FILL_COUPLING_DIR)/paths_signoff.tsv > $(FILL_COUPLING_DIR)/endpoints.txt
-	$(call fill_timing,$(FILL_COUPLING_DIR)/bound.spef,bound,FILL_ENDPOINTS=$(FILL_COUPLING_DIR)/endpoints.txt)
-	$(call fill_timing,$(FILL_COUPLING_DIR)/grounded.spef,grounded,FILL_ENDPOINTS=$(FILL_COUPLING_DIR)/endpoints.txt)
+fill-coupling: $(FILL_COUPLING_DEF) $(FILL_COUPLING_GDS) $(FILL_COUPLING_SPEF) $(FILL_COUPLING_FAST_SPEF)
+	mkdir -p $(FILL_COUPLING_DIR) $(FILL_COUPLING_FAST_DIR)
+	$(call fill_measure,$(FILL_COUPLING_GDS),$(FILL_COUPLING_SPEF),$(FILL_COUPLING_RULES),$(FILL_COUPLING_DIR)) \
+	  > $(FILL_COUPLING_DIR)/measure.log 2>&1 || { tail -20 $(FILL_COUPLING_DIR)/measure.log; false; }
+	$(call fill_corner,slow,$(FILL_COUPLING_SPEF),$(FILL_COUPLING_DIR))
+	$(call fill_measure,$(FILL_COUPLING_GDS),$(FILL_COUPLING_FAST_SPEF),$(FILL_COUPLING_FAST_RULES),\
+	  $(FILL_COUPLING_FAST_DIR)) > $(FILL_COUPLING_FAST_DIR)/measure.log 2>&1 \
+	  || { tail -20 $(FILL_COUPLING_FAST_DIR)/measure.log; false; }
+	$(call fill_corner,fast,$(FILL_COUPLING_FAST_SPEF),$(FILL_COUPLING_FAST_DIR))
 	python3 scripts/fill_coupling.py report --def $(FILL_COUPLING_DEF) --gds $(FILL_COUPLING_GDS) \
-	  --spef $(FILL_COUPLING_SPEF) --paths $(FILL_COUPLING_PATHS) --out $(FILL_COUPLING_DIR)
+	  --spef $(FILL_COUPLING_SPEF) --fast-spef $(FILL_COUPLING_FAST_SPEF) --paths $(FILL_COUPLING_PATHS) \
+	  --out $(FILL_COUPLING_DIR) --fast-out $(FILL_COUPLING_FAST_DIR)
 
 # The ECO'd block of release 1.0, measured the same way from its own sign-off run.
 .PHONY: eco-fill-coupling
@@ -724,8 +742,8 @@ eco-fill-coupling:
 fill-coupling-bad: $(FILL_COUPLING_DEF) $(FILL_COUPLING_GDS)
 	mkdir -p $(FILL_COUPLING_DIR)/bad
 	python3 tests/cases/drop_fill.py $(FILL_COUPLING_GDS) $(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds
-	! $(call fill_measure,$(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds,$(FILL_COUPLING_DIR)/bad) \
-	  > $(FILL_COUPLING_DIR)/bad/measure.log 2>&1
+	! $(call fill_measure,$(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds,$(FILL_COUPLING_SPEF),$(FILL_COUPLING_RULES),\
+	  $(FILL_COUPLING_DIR)/bad) > $(FILL_COUPLING_DIR)/bad/measure.log 2>&1
 	grep -q "FILL COUPLING FAIL: no Metal2 fill" $(FILL_COUPLING_DIR)/bad/measure.log
 	rm -f $(FILL_COUPLING_DIR)/bad/no_metal2_fill.gds
 	@echo "the fill coupling measure fails on a GDS without Metal2 fill, as it must"

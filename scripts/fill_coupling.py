@@ -472,6 +472,8 @@ def measure(args):
             row.append(f"{(grounded_total[key] - signoff_total[key]) * 1e3:.4f}")
             table.write("\t".join(row) + "\n")
     summary = {
+        "spef": args.spef,
+        "rules": args.rules,
         "nets": len(names),
         "fill_boxes": {layer: len(found) for layer, found in fill.items()},
         "signoff_pf": sum(signoff_total.values()),
@@ -487,14 +489,16 @@ def measure(args):
 
 
 # REPORT
-def read_paths(path):
-    """Worst slack of the design and the paths of one timing table."""
+def read_paths(path, check):
+    """Worst slack of the design and the paths of one timing table of the given check."""
     design, paths, peak = None, [], None
     try:
         with open(path) as text:
             for line in text:
                 words = line.rstrip("\n").split("\t")
-                if words[0] == "design" and len(words) == 3:
+                if words[0] == "design" and len(words) == 4:
+                    if words[3] != check:
+                        raise MeasureError(f"{path} times {words[3]}, {check} wanted")
                     design = (float(words[1]), words[2])
                 elif words[0] == "path" and len(words) >= 5:
                     paths.append({"slack": float(words[1]), "endpoint": words[2], "startpoint": words[3],
@@ -510,36 +514,43 @@ def read_paths(path):
     return design, paths, peak
 
 
-def report(args):
-    with open(os.path.join(args.out, "measure.json")) as text:
+def read_corner(folder, spef, check, count):
+    """The measure of one corner and its timing tables, checked against each other."""
+    with open(os.path.join(folder, "measure.json")) as text:
         summary = json.load(text)
+    if summary["spef"] != spef:
+        raise MeasureError(f"{folder} was measured against {summary['spef']}, not {spef}")
     nets = {}
-    with open(os.path.join(args.out, "nets.tsv")) as text:
+    with open(os.path.join(folder, "nets.tsv")) as text:
         columns = text.readline().rstrip("\n").split("\t")
         for line in text:
             words = line.rstrip("\n").split("\t")
             nets[words[0]] = dict(zip(columns[1:], map(float, words[1:])))
     if len(nets) != summary["nets"]:
-        raise MeasureError(f"nets.tsv holds {len(nets)} nets, the measure {summary['nets']}")
+        raise MeasureError(f"{folder}/nets.tsv holds {len(nets)} nets, the measure {summary['nets']}")
 
-    tables = {name: read_paths(os.path.join(args.out, f"paths_{name}.tsv")) for name in ("signoff", "bound", "grounded")}
-    worst = tables["signoff"][1][:args.paths]
-    if len(worst) < args.paths:
-        raise MeasureError(f"the sign-off table has {len(worst)} paths, {args.paths} wanted")
+    tables = {name: read_paths(os.path.join(folder, f"paths_{name}.tsv"), check)
+              for name in ("signoff", "bound", "grounded")}
+    worst = tables["signoff"][1][:count]
+    if len(worst) < count:
+        raise MeasureError(f"the sign-off {check} table has {len(worst)} paths, {count} wanted")
     for name in ("bound", "grounded"):
         endpoints = [path["endpoint"] for path in tables[name][1]]
-        if endpoints[:args.paths] != [path["endpoint"] for path in worst]:
-            raise MeasureError(f"paths_{name}.tsv does not time the sign-off table's endpoints in its order")
+        if endpoints[:count] != [path["endpoint"] for path in worst]:
+            raise MeasureError(f"{folder}/paths_{name}.tsv does not time the sign-off table's endpoints in its order")
     missing = sorted({net for path in worst for net in path["nets"] if net not in nets})
     if missing:
-        raise MeasureError(f"{len(missing)} nets of the worst paths not found in nets.tsv, first {missing[0]}")
+        raise MeasureError(f"{len(missing)} nets of the worst {check} paths not found in {folder}/nets.tsv, "
+                           f"first {missing[0]}")
+    return {"summary": summary, "nets": nets, "tables": tables, "worst": worst}
 
-    # TABLES
-    lines = ["Fill coupling at slow", "=====================", ""]
-    lines += [f"Routed DEF ``{args.def_file}``, filled GDS ``{args.gds}``, sign-off SPEF ``{args.spef}``.", ""]
-    lines += ["Design", "------", "", ".. list-table::", "   :header-rows: 1", "",
-              "   * - SPEF", "     - wire capacitance (pF)", "     - worst setup slack (ns)", "     - change (ps)",
-              "     - worst endpoint"]
+
+def corner_lines(check, corner):
+    """The tables of one corner, and the largest bound on the nets of its worst paths."""
+    summary, nets, tables, worst = corner["summary"], corner["nets"], corner["tables"], corner["worst"]
+    lines = ["Design", "~~~~~~", "", ".. list-table::", "   :header-rows: 1", "",
+             "   * - SPEF", "     - wire capacitance (pF)", f"     - worst {check} slack (ns)", "     - change (ps)",
+             "     - worst endpoint"]
     base = tables["signoff"][0][0]
     for name, label, total in (("signoff", "sign-off", summary["signoff_pf"]),
                                ("bound", "sign-off plus the bound", summary["signoff_pf"] + summary["bound_pf"]),
@@ -550,9 +561,10 @@ def report(args):
     lines += ["", "Bound by layer of the wire (pF): " + ", ".join(
         f"{layer} {value:.1f}" for layer, value in summary["bound_by_layer_pf"].items()) + ".", ""]
 
-    lines += ["Worst paths", "-----------", "",
-              "Slack in ns by endpoint, and the largest added capacitance in fF on any net of the path (launch clock "
-              "and data).", "", ".. list-table::", "   :header-rows: 1", "",
+    listed = {"setup": "launch clock and data", "hold": "launch clock, data and capture clock"}[check]
+    lines += ["Worst paths", "~~~~~~~~~~~", "",
+              f"Slack in ns by endpoint, and the largest added capacitance in fF on any net of the path ({listed}).",
+              "", ".. list-table::", "   :header-rows: 1", "",
               "   * - endpoint", "     - sign-off", "     - bound", "     - grounded fill", "     - largest bound",
               "     - largest grounded"]
     largest = {"bound_ff": (0.0, None), "grounded_ff": (0.0, None)}
@@ -569,23 +581,44 @@ def report(args):
               f"({largest['bound_ff'][1]}) and the grounded fill {largest['grounded_ff'][0]:.2f} fF "
               f"({largest['grounded_ff'][1]}).", ""]
 
-    lines += ["Largest added capacitance", "-------------------------", "", ".. list-table::", "   :header-rows: 1", "",
-              "   * - net", "     - sign-off (fF)", "     - bound (fF)", "     - grounded fill (fF)"]
+    lines += ["Largest added capacitance", "~~~~~~~~~~~~~~~~~~~~~~~~~", "", ".. list-table::", "   :header-rows: 1",
+              "", "   * - net", "     - sign-off (fF)", "     - bound (fF)", "     - grounded fill (fF)"]
     for net, values in sorted(nets.items(), key=lambda item: -item[1]["bound_ff"])[:10]:
         lines += [f"   * - {net}", f"     - {values['signoff_ff']:.2f}", f"     - {values['bound_ff']:.2f}",
                   f"     - {values['grounded_ff']:.2f}"]
     under = sum(1 for values in nets.values() if values["grounded_ff"] > values["bound_ff"] + 1e-3)
     lines += ["", f"The extraction with grounded fill exceeds the bound on {under} of {len(nets)} nets.", ""]
+    return lines, largest["bound_ff"][0]
 
-    lines += ["Run", "---", "", f"Measure {summary['seconds']:.0f} s at {summary['peak_mb']:.0f} MB peak; timing "
-              + ", ".join(f"{name} {tables[name][2][0]:.0f} s at {tables[name][2][1]:.0f} MB"
-                          for name in ("signoff", "bound", "grounded")) + "."]
+
+def report(args):
+    corners = {"setup": ("Setup at slow", read_corner(args.out, args.spef, "setup", args.paths)),
+               "hold": ("Hold at fast", read_corner(args.fast_out, args.fast_spef, "hold", args.paths))}
+    lines = ["Fill coupling", "=============", ""]
+    lines += [f"Routed DEF ``{args.def_file}``, filled GDS ``{args.gds}``, sign-off SPEF ``{args.spef}`` at slow "
+              f"and ``{args.fast_spef}`` at fast.", ""]
+    largest = {}
+    for check, (title, corner) in corners.items():
+        lines += [title, "-" * len(title), ""]
+        found, largest[check] = corner_lines(check, corner)
+        lines += found
+
+    runs = []
+    for title, corner in corners.values():
+        summary, tables = corner["summary"], corner["tables"]
+        runs.append(f"{title}: measure {summary['seconds']:.0f} s at {summary['peak_mb']:.0f} MB peak; timing "
+                    + ", ".join(f"{name} {tables[name][2][0]:.0f} s at {tables[name][2][1]:.0f} MB"
+                                for name in ("signoff", "bound", "grounded")) + ".")
+    lines += ["Run", "---", "", "\n\n".join(runs)]
     with open(os.path.join(args.out, "report.rst"), "w") as text:
         text.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    slacks = " ".join(f"{name} {tables[name][0][0]:+.4f}" for name in ("signoff", "bound", "grounded"))
-    print(f"FILL COUPLING PASS: worst setup slack at slow {slacks} ns; largest bound on the worst "
-          f"{args.paths} paths {largest['bound_ff'][0]:.2f} fF")
+    slacks = {check: " ".join(f"{name} {corner['tables'][name][0][0]:+.4f}"
+                              for name in ("signoff", "bound", "grounded"))
+              for check, (_, corner) in corners.items()}
+    print(f"FILL COUPLING PASS: worst setup slack at slow {slacks['setup']} ns; worst hold slack at fast "
+          f"{slacks['hold']} ns; largest bound on the worst {args.paths} paths {largest['setup']:.2f} fF at slow, "
+          f"{largest['hold']:.2f} fF at fast")
 
 
 def main():
@@ -593,8 +626,11 @@ def main():
     parser.add_argument("step", choices=["measure", "report"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
-    parser.add_argument("--spef", required=True, help="the sign-off run's SPEF at slow")
+    parser.add_argument("--spef", required=True,
+                        help="the sign-off run's SPEF of the corner measured, or at slow for report")
     parser.add_argument("--rules", help="the extraction rules of that SPEF")
+    parser.add_argument("--fast-spef", help="the sign-off run's SPEF at fast, for report")
+    parser.add_argument("--fast-out", help="the folder of the measure at fast, for report")
     parser.add_argument("--lef", nargs="+", default=[])
     parser.add_argument("--paths", type=int, default=20)
     parser.add_argument("--out", required=True)
@@ -605,6 +641,8 @@ def main():
                 raise MeasureError("measure needs --rules and --lef")
             measure(args)
         else:
+            if not args.fast_spef or not args.fast_out:
+                raise MeasureError("report needs --fast-spef and --fast-out")
             report(args)
     except MeasureError as error:
         fail(error)
