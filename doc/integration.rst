@@ -243,7 +243,7 @@ Both handed-off blocks carry their own fill, so that the kit's density rules pas
 - In the GDS alone, ``scripts/fill_gds.py`` adds Activ fill where no cell stands and Metal1 to Metal5 fill on the kit's filler rules, squares and bars of 1 to 3 um, at least 0.45 um from any metal of the layer, 0.6 um from each other and 2 um inside the outline. Activ and Metal1 to Metal4 fill keep 1 um off the SRAMs, whose layouts draw those layers. Metal5 fill crosses the SRAMs, which draw no Metal5.
 - The GDS also carries the L outline on the boundary layer (189/0), so that density is measured over the block's area and not over its bounding box.
 
-The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measured it once at slow on both blocks, with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst). The worst setup slack at slow falls from +0.369 to +0.113 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.532 to +0.348 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. Hold and the fast corner were not measured with fill. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
+The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measured it once at slow on both blocks, with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst). The worst setup slack at slow falls from +0.369 to +0.113 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.532 to +0.348 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. Measured the same way at fast (runs/fill-coupling-2.rst), the worst hold slack rises with grounded fill from +0.080 to +0.092 ns on the ECO'd block and from +0.075 to +0.086 ns on revision B, since the added capacitance slows the data paths more than it skews the clocks. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
 
 .. list-table:: Global density over the L outline (kit density deck, release 1.2 run, runs/release-1.2.rst)
    :header-rows: 1
@@ -704,7 +704,7 @@ The budgets count from the mean arrival of the block's clk flip-flops as before.
      - +0.466 ns (+0.219 ns with the fill's coupling, see below)
    * - hold slack, fast
      - +0.075 ns
-     - +0.070 ns
+     - +0.070 ns (+0.063 ns with the fill's coupling, see below)
 
 What the chip must change to take revision C in place of revision B:
 
@@ -712,4 +712,4 @@ What the chip must change to take revision C in place of revision B:
 - Nothing at the boundary. Sign-off's frozen check holds ports, pins, pin order and outline against revision B's routed DEF, the project's own check holds the macros against revision B's, and the feed points and the grid are revision B's.
 - The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_front.write_remaining[6]$_DFF_PP0_/CLK and hclk budgets from u_cfg.u_core_reset_sync.released$_DFF_PP0_/CLK. The clk insertion delay is 44 ps shorter at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
 - Power rises from 7.36 to 8.47 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
-- The GDS fill's coupling is in no extraction, so we measured it once at slow (``make rev-c-fill-coupling``, on rev-c-5). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.466 to +0.219 ns (247 ps), and the wire capacitance rises by 44 pF (11%). The loss falls mostly on the bank read paths into the read buffer. The 20 worst endpoints lose 18 to 334 ps and all stay positive (runs/fill-coupling-1.rst). Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.510 ns, which is too loose to settle anything. Hold, the fast corner and power were not measured with fill.
+- The GDS fill's coupling is in no extraction, so we measured it once at slow (``make rev-c-fill-coupling``, on rev-c-5). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.466 to +0.219 ns (247 ps), and the wire capacitance rises by 44 pF (11%). The loss falls mostly on the bank read paths into the read buffer. The 20 worst endpoints lose 18 to 334 ps and all stay positive (runs/fill-coupling-1.rst). Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.510 ns, which is too loose to settle anything. At fast the worst hold slack falls with grounded fill from +0.070 to +0.063 ns (6.5 ps) and stays positive. The loss is on normal-queue paths whose capture clock gains more delay than their launch clock, and the ECO'd block and revision B gain hold slack instead (runs/fill-coupling-2.rst). Power was not measured with fill.

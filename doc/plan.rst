@@ -1223,4 +1223,4 @@ Revision C's flow adds two steps to revision B's. The first evens out the clk tr
 
 The second keeps the detailed router off a rail end. The floorplan cuts the half row below the notch at the north arm's edge, where the Metal1 rail between it and the arm ends, and the detailed router put a Metal1 jog beside that rail end in revision C's first layout (M1.b). flow/route_notch.tcl keeps Metal1 out of the first 2 um of the empty half row, just before detailed routing so that the global route is not changed (runs/rev-c-3.rst).
 
-Any step runs for revision C as ``make rev-c-STEP``. Revision C's own checks are revision B's targets with the level's folders and files as variables: cells and macros against revision B (``make rev-c-check-cells``), the routed-design check, the clocks with the skew bound of 0.15 ns, the feed points, the fill coupling at slow (``make rev-c-fill-coupling``), the scan shift and reset from X on its routed netlist, random starts on its RTL at 7.407 ns, the routed equivalence proof, the routed timing, power by part and the hand-off views, each with its bad cases. ``make rev-c-endpoint-groups`` counts the failing endpoints of a stage by group. ``make signoff`` builds the four levels, and ``make handoff`` builds the views of the ECO'd block and of revisions B and C.
+Any step runs for revision C as ``make rev-c-STEP``. Revision C's own checks are revision B's targets with the level's folders and files as variables: cells and macros against revision B (``make rev-c-check-cells``), the routed-design check, the clocks with the skew bound of 0.15 ns, the feed points, the fill coupling for setup at slow and hold at fast (``make rev-c-fill-coupling``), the scan shift and reset from X on its routed netlist, random starts on its RTL at 7.407 ns, the routed equivalence proof, the routed timing, power by part and the hand-off views, each with its bad cases. ``make rev-c-endpoint-groups`` counts the failing endpoints of a stage by group. ``make signoff`` builds the four levels, and ``make handoff`` builds the views of the ECO'd block and of revisions B and C.

@@ -127,6 +127,9 @@ elsewhere in the checkout did not enter them.
    * - rev-c-5, release-1.3
      - make signoff with the record over the four levels, SIGNOFF PASS at all four; the first release run from a clean checkout, void because the ECO's rule reran the ECO on revision B's database; a second with no lock to compare; the release run of a37535d, SIGNOFF PASS at all four levels and the hand-off checks of three blocks
      - release-1.3.rst
+   * - fill-coupling-2
+     - the fill's coupling at fast for hold, extracted with the metal fill grounded, on release 1.3's ECO'd block and revisions B and C
+     - fill-coupling-2.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
