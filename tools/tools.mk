@@ -17,7 +17,10 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) PNR_SEED=1 PN
 # given again. It builds the latency set on the SRAM clock pins as a branch of its own (-latency_as_skew), and
 # without -max_skew it would spend skew on the data paths and move the port registers off the mean arrival.
 CTS_MAX_SKEW ?= 0.3
-CTS_TOOL_ARGS = -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -latency_as_skew
+# A level can widen the span of the lowest clusters (CTS_CLUSTER_SPAN, um) beyond the builder's own.
+CTS_CLUSTER_SPAN ?=
+CTS_TOOL_ARGS = -sink_clustering_size 8 -max_skew $(CTS_MAX_SKEW) -latency_as_skew \
+  $(if $(CTS_CLUSTER_SPAN),-sink_clustering_max_diameter $(CTS_CLUSTER_SPAN))
 
 # $(call pnr_script,script,log) runs a plain OpenROAD script, with the environment given before it.
 pnr_script = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS) $(1) > $(2) 2>&1 || { tail -20 $(2); false; }
