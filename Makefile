@@ -1236,6 +1236,10 @@ $(REV_D_RTL_DIR)/%.sv: $(REV_B_RTL_DIR)/%.sv $$(wildcard rev_d/$$*.patch)
 	  else cp $< $@.new; fi
 	mv $@.new $@
 
+# The tree builder kept its lowest clusters within about 60 um here and gave 44 clock gates a driver each, against
+# 159 um and 3 in revision B's layout, so the clusters may span 300 um (rev-d-2).
+REV_D_CLUSTER_SPAN := 300
+
 # Bad cases of its plan, as tests/cases/plan_bad.py makes them
 REV_D_PLAN_FAULTS := channel_ab macro_rotated macro_outside banks_in_row south_layer south_order strap_pin notch_pin \
   span_cell outline blocked_rows
@@ -1252,7 +1256,7 @@ REV_D_VARS = VARIANT=$(REV_D_VARIANT) FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JS
   HANDOFF_CONFIG=signoff/slc_rev_d.toml HANDOFF=$(REV_D)/handoff HANDOFF_WORK=$(REV_D)/handoff_work \
   CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
   FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
-  LEVEL_BEFORE_DEF=$(REV_B_DEF) LEVEL_DIR=$(REV_D) CLOCK_SKEW_BOUND=0.20 \
+  LEVEL_BEFORE_DEF=$(REV_B_DEF) LEVEL_DIR=$(REV_D) CLOCK_SKEW_BOUND=0.20 CTS_CLUSTER_SPAN=$(REV_D_CLUSTER_SPAN) \
   FEED_COMMITTED=signoff/slc_rev_d.power.toml FEED_EXPECT="VDD=109 VSS=97" \
   PIN_ORDER_DEF=$(abspath $(FLOW_DIR))/rev_b_placed.def FLOORPLAN_BAD=$(REV_D)/floorplan_bad \
   PLAN_FAULTS="$(REV_D_PLAN_FAULTS)" \

@@ -9,6 +9,12 @@ export MACRO_PLACEMENT_TCL = $(SLC_FLOW)/macros_rev_d.tcl
 export PRE_IO_PLACEMENT_TCL = $(SLC_FLOW)/pins_rev_d.tcl
 export TAPCELL_TCL = $(SLC_FLOW)/keepouts_rev_d.tcl
 
+# PLACEMENT
+# The cells fill about half of the free rows, and at revision B's target density of 0.60 the placer spread them over
+# nearly all of them, which made the wires 12% longer than revision B's and its clock tree 0.9 mW dearer (rev-d-1).
+# At 0.75 the logic packs as in revision B (rev-d-2).
+export PLACE_DENSITY = 0.75
+
 # DETAILED ROUTE
 # The half row below the notch is cut at the north arm's edge as in revision C.
 export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_notch.tcl
