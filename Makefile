@@ -798,11 +798,19 @@ HANDOFF_VIEWS := $(HANDOFF)/slc.gds $(HANDOFF)/slc.v $(HANDOFF)/slc.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/slc_$(corner).spef) $(FUNC_MODELS) $(SHIFT_MODELS)
 FROZEN_LEF := $(HANDOFF_WORK)/frozen/slc.lef
 FROZEN_ODB ?= $(ORFS_RESULTS)/6_final.odb
+# A level in an outline of its own gives HANDOFF_ABSTRACT=layout. No frozen abstract fits it, so its abstract is held
+# against its own routed DEF and the technology LEF.
+HANDOFF_ABSTRACT ?= frozen
+ABSTRACT_REFERENCE := $(if $(filter layout,$(HANDOFF_ABSTRACT)),$(HANDOFF_DEF),$(FROZEN_LEF))
+ABSTRACT_AGAINST := $(if $(filter layout,$(HANDOFF_ABSTRACT)),--tech-lef $(HANDOFF_TECH_LEF),--frozen-lef $(FROZEN_LEF))
 SLACK_CORNERS := slow fast
 slack_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SLACK_CORNERS),$(1)_$(mode)_$(corner).tsv))
 SLACK_TABLES := $(addprefix $(HANDOFF_WORK)/slack/,$(call slack_names,constraints) $(call slack_names,handoff))
 HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast abstract_pin sdc_source shift_arc sdc_budget sdc_offset \
   slack_reference
+ifeq ($(HANDOFF_ABSTRACT),layout)
+HANDOFF_FAULTS += pin_layer obstruction_over_pin obstruction_gap
+endif
 
 # A change of database or kit on the command line builds every view again. Other targets leave the record alone.
 HANDOFF_SETTINGS := $(HANDOFF_WORK)/settings.txt
@@ -815,7 +823,7 @@ endif
 
 .PHONY: handoff handoff-check handoff-bad handoff-views routed-timing
 
-handoff-views: $(HANDOFF_VIEWS) $(FROZEN_LEF) $(SLACK_TABLES)
+handoff-views: $(HANDOFF_VIEWS) $(ABSTRACT_REFERENCE) $(SLACK_TABLES)
 
 # make handoff builds and checks release 1.0's views and then those of revisions B and C.
 handoff: handoff-check $(if $(filter base,$(VARIANT)),rev-b-handoff-check rev-c-handoff-check)
@@ -918,11 +926,11 @@ $(HANDOFF_WORK)/slack/handoff_%.tsv: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/
 	$(call sdc_slack,$(call slack_corner,$*),$(HANDOFF)/slc_$(call slack_mode,$*).sdc,$@,$(basename $@).log,)
 
 # CHECK
-# Ports, size, supply pins and obstructions of the abstract and its match with the frozen one, the arcs of each
-# model and their order by corner, the scan arcs of the shift models, and each SDC with its slack.
+# Ports, size, supply pins and obstructions of the abstract and its match with the frozen one or with the routed DEF,
+# the arcs of each model and their order by corner, the scan arcs of the shift models, and each SDC with its slack.
 # $(call handoff_check,views folder,slack folder)
 handoff_check = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --config $(HANDOFF_CONFIG) --netlist $(1)/slc.v \
-  --lef $(1)/slc.lef --frozen-lef $(FROZEN_LEF) \
+  --lef $(1)/slc.lef $(ABSTRACT_AGAINST) \
   $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/slc_$(corner).lib) \
   $(foreach corner,$(SHIFT_CORNERS),--shift-lib $(corner)=$(1)/slc_shift_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(SDC_PREFIX)$(mode).sdc,$(1)/slc_$(mode).sdc \
@@ -940,7 +948,8 @@ handoff-bad: handoff-views
 	      $$bad/slack_$${mode}_$(corner).log,) || exit 1;) \
 	  done; \
 	  ! $(call handoff_check,$$bad,$$bad) > $$bad.log 2>&1 || exit 1; \
-	  grep -qF "$$(python3 tests/cases/handoff_bad.py --expect $$fault)" $$bad.log || { tail -20 $$bad.log; exit 1; }; \
+	  grep -qF "$$(python3 tests/cases/handoff_bad.py --expect $$fault $(HANDOFF_ABSTRACT))" $$bad.log \
+	    || { tail -20 $$bad.log; exit 1; }; \
 	  grep -q "HANDOFF CHECK FAIL" $$bad.log || exit 1; \
 	  echo "the hand-off check fails on $$fault, as it must"; \
 	done
@@ -1198,7 +1207,7 @@ REV_D_VARS = VARIANT=rev_d FLOW_CONFIG=flow/config_rev_d.mk DESIGN_JSON=design_r
   EQUIV_DIR=$(REV_D)/equivalence GATE_DIR=$(REV_D)/gate \
   ROUTED_CHECKS=$(REV_D)/routed FEED_POINTS=$(REV_D)/feed_points.toml HANDOFF_VARIANT=rev_d \
   HANDOFF_CONFIG=signoff/slc_rev_d.toml HANDOFF=$(REV_D)/handoff HANDOFF_WORK=$(REV_D)/handoff_work \
-  CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
+  HANDOFF_ABSTRACT=layout CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
   FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
   LEVEL_BEFORE_DEF=$(REV_B_DEF) LEVEL_DIR=$(REV_D) CLOCK_SKEW_BOUND=0.20 \
   FEED_COMMITTED=signoff/slc_rev_d.power.toml FEED_EXPECT="VDD=109 VSS=97" \

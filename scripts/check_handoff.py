@@ -467,6 +467,264 @@ def compare_abstracts(check, path, frozen_path):
           f"and {obstructions} obstruction shapes on {len(old['obstructions'])} layers compared")
 
 
+# ABSTRACT AGAINST THE ROUTED DEF
+# A level in an outline of its own has no frozen abstract to match, so its abstract is held against its routed DEF.
+# The pins must be the DEF's shape for shape. Each routing layer from Metal1 up to the supply pins' layer must cover
+# exactly the outline less a cut round every pin on it and round the way from that pin to the nearest edge that faces
+# it, widened by the layer's minimum spacing. Geometry is compared in database units.
+PLACEMENT = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x),
+             "E": lambda x, y: (y, -x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y)}
+
+
+def routed_pins(path):
+    units = outline = None
+    lines = []
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                outline = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+            elif line.startswith("PINS ") or lines:
+                lines.append(line)
+                if line.startswith("END PINS"):
+                    break
+    if units is None or outline is None or not lines or not lines[-1].startswith("END PINS"):
+        raise ValueError(f"{path}: no UNITS, DIEAREA or whole PINS section")
+    if len(outline) == 2:
+        (x0, y0), (x1, y1) = outline
+        outline = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    tokens = re.findall(r"[();]|[^\s();]+", "".join(lines[1:-1]))
+    pins = {}
+    position = 0
+    while position < len(tokens):
+        end = tokens.index(";", position)
+        words = tokens[position:end]
+        position = end + 1
+        if words[:1] != ["-"] or len(words) < 2:
+            raise ValueError(f"{path}: pin statement not understood: {' '.join(words[:6])}")
+        name = words[1]
+        pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+        loose = []
+        index = 2
+
+        def point(at):
+            if words[at] != "(" or words[at + 3] != ")":
+                raise ValueError(f"{path}: pin {name}: no point at {' '.join(words[at:at + 4])}")
+            return int(words[at + 1]), int(words[at + 2])
+
+        while index < len(words):
+            if words[index] != "+":
+                raise ValueError(f"{path}: pin {name}: {words[index]} not understood")
+            keyword = words[index + 1]
+            index += 2
+            if keyword in ("NET", "DIRECTION", "USE"):
+                if keyword != "NET":
+                    pin[keyword.lower()] = words[index].lower() if keyword == "DIRECTION" else words[index]
+                index += 1
+            elif keyword in ("SPECIAL", "PORT"):
+                continue
+            elif keyword == "LAYER":
+                layer = words[index]
+                index += 1
+                while words[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    index += 2
+                loose.append((layer, point(index), point(index + 4)))
+                index += 8
+            elif keyword in ("FIXED", "PLACED", "COVER"):
+                (x, y), orientation = point(index), words[index + 4]
+                index += 5
+                if orientation not in PLACEMENT:
+                    raise ValueError(f"{path}: pin {name} is placed {orientation}, which the check does not turn")
+                for layer, *corners in loose:
+                    turned = [PLACEMENT[orientation](*corner) for corner in corners]
+                    xs, ys = [x + value for value, _ in turned], [y + value for _, value in turned]
+                    pin["shapes"].append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                loose = []
+            else:
+                raise ValueError(f"{path}: pin {name}: + {keyword} not understood")
+        if loose:
+            raise ValueError(f"{path}: pin {name} has shapes without a placement")
+        pins[name] = pin
+    return units, outline, pins
+
+
+def routing_spacings(path):
+    with open(path) as text:
+        source = re.sub(r"#.*", "", text.read())
+    spacings = {}
+    for name, body in re.findall(r"^\s*LAYER\s+(\S+)[ \t]*\n(.*?)^\s*END\s+\1\b", source, re.M | re.S):
+        if not re.search(r"\bTYPE\s+ROUTING\s*;", body):
+            continue
+        plain = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+        table = re.search(r"\bSPACINGTABLE\s+PARALLELRUNLENGTH\b(.*?);", body, re.S)
+        if plain:
+            spacings[name] = float(plain.group(1))
+        elif table:
+            rows = re.findall(r"WIDTH\s+[\d.]+((?:\s+[\d.]+)+)", table.group(1))
+            spacings[name] = min(float(value) for row in rows for value in row.split())
+        else:
+            raise ValueError(f"{path}: routing layer {name} has no minimum spacing")
+    if not spacings:
+        raise ValueError(f"{path}: no routing layer")
+    return spacings
+
+
+def edges(points):
+    return list(zip(points, points[1:] + points[:1]))
+
+
+def outline_boxes(points):
+    ys = sorted({y for _, y in points})
+    boxes = []
+    for low, high in zip(ys, ys[1:]):
+        middle = (low + high) / 2
+        crossings = sorted(ax for (ax, ay), (bx, by) in edges(points)
+                           if ax == bx and min(ay, by) < middle < max(ay, by))
+        boxes += [(left, low, right, high) for left, right in zip(crossings[::2], crossings[1::2])]
+    return boxes
+
+
+# A box stretched to the nearest outline edge that faces one of its sides. Two edges at the same distance that give
+# different ways stop the check, because the writer's choice between them depends on its own order of the edges.
+def way_to_edge(box, points):
+    x0, y0, x1, y1 = box
+    found = []
+    for (ax, ay), (bx, by) in edges(points):
+        if ay == by and min(ax, bx) < x1 and max(ax, bx) > x0:
+            if ay >= y1:
+                found.append((ay - y1, (x0, y0, x1, ay)))
+            if ay <= y0:
+                found.append((y0 - ay, (x0, ay, x1, y1)))
+        elif ax == bx and min(ay, by) < y1 and max(ay, by) > y0:
+            if ax >= x1:
+                found.append((ax - x1, (x0, y0, ax, y1)))
+            if ax <= x0:
+                found.append((x0 - ax, (ax, y0, x1, y1)))
+    if not found:
+        raise ValueError(f"no outline edge faces the pin box {box}")
+    nearest = {way for distance, way in found if distance == min(distance for distance, _ in found)}
+    if len(nearest) > 1:
+        raise ValueError(f"the pin box {box} is as near to two edges of the outline")
+    return nearest.pop()
+
+
+def merged(spans):
+    result = []
+    for low, high in sorted(spans):
+        if result and low <= result[-1][1]:
+            result[-1][1] = max(result[-1][1], high)
+        else:
+            result.append([low, high])
+    return result
+
+
+def less(spans, taken):
+    result = []
+    for low, high in spans:
+        for cut_low, cut_high in taken:
+            if cut_high <= low or cut_low >= high:
+                continue
+            if cut_low > low:
+                result.append((low, cut_low))
+            low = max(low, cut_high)
+        if low < high:
+            result.append((low, high))
+    return result
+
+
+# The area of the union of one set of boxes less the union of another, and the lower left corner of its first part.
+def area_left(boxes, taken):
+    ys = sorted({y for box in boxes + taken for y in (box[1], box[3])})
+    area, first = 0, None
+    for low, high in zip(ys, ys[1:]):
+        spans = merged([(x0, x1) for x0, y0, x1, y1 in boxes if y0 <= low and y1 >= high])
+        if not spans:
+            continue
+        left = less(spans, merged([(x0, x1) for x0, y0, x1, y1 in taken if y0 <= low and y1 >= high]))
+        area += sum(right - start for start, right in left) * (high - low)
+        if left and first is None:
+            first = (left[0][0], low)
+    return area, first
+
+
+def overlaps(one, other):
+    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+
+
+def compare_layout(check, path, def_path, tech_path):
+    label = os.path.basename(path)
+    macro = read_lef(path).get("slc")
+    if not check.expect(macro is not None, f"{label}: no macro slc"):
+        return
+    units, outline, pins = routed_pins(def_path)
+    spacings = routing_spacings(tech_path)
+    shell = outline_boxes(outline)
+
+    def dbu(values):
+        return tuple(round(value * units) for value in values)
+
+    def microns(values):
+        return " ".join(f"{value / units:.3f}" for value in values)
+
+    for name in sorted(set(macro["pins"]) | set(pins), key=natural):
+        if not check.expect(name in macro["pins"], f"{label}: no pin {name}, which the routed DEF has"):
+            continue
+        if not check.expect(name in pins, f"{label}: pin {name} is not in the routed DEF"):
+            continue
+        pin, routed = macro["pins"][name], pins[name]
+        check.expect((pin["direction"], pin["use"]) == (routed["direction"], routed["use"]),
+                     f"{label}: pin {name} is {pin['direction']} {pin['use']}, in the routed DEF "
+                     f"{routed['direction']} {routed['use']}")
+        shapes = sorted((layer, dbu(values)) for layer, values in pin["shapes"])
+        routed_shapes = sorted(routed["shapes"])
+        layers, routed_layers = sorted({layer for layer, _ in shapes}), sorted({layer for layer, _ in routed_shapes})
+        if not check.expect(layers == routed_layers, f"{label}: pin {name} is on {', '.join(layers)}, in the routed "
+                                                     f"DEF on {', '.join(routed_layers)}"):
+            continue
+        check.expect(shapes == routed_shapes, f"{label}: pin {name} shapes differ from the routed DEF's")
+
+    supply_layers = {layer for name in ("VDD", "VSS") if name in pins for layer, _ in pins[name]["shapes"]}
+    order = list(spacings)
+    if not check.expect(len(supply_layers) == 1 and supply_layers <= set(order),
+                        f"{label}: the routed DEF's supply pins are on {sorted(supply_layers)}, not on one routing "
+                        f"layer"):
+        return
+    expected = order[:order.index(supply_layers.pop()) + 1]
+    found = [layer for layer in macro["obstructions"] if layer != "OVERLAP"]
+    check.expect(sorted(found) == sorted(expected), f"{label}: obstructions on {', '.join(found)}, the routed DEF "
+                                                    f"implies {', '.join(expected)}")
+    cuts = 0
+    for layer in expected:
+        space = round(spacings[layer] * units)
+        holes = []
+        for name, routed in pins.items():
+            for pin_layer, box in routed["shapes"]:
+                if pin_layer == layer:
+                    for part in (box, way_to_edge(box, outline)):
+                        holes.append((name, (part[0] - space, part[1] - space, part[2] + space, part[3] + space)))
+        cuts += len(holes)
+        boxes = []
+        for kind, values in macro["obstructions"].get(layer, []):
+            if not check.expect(kind == "RECT" and len(values) == 4, f"{label}: a {kind} on {layer}, not a RECT"):
+                continue
+            boxes.append(dbu(values))
+        outside, first = area_left(boxes, shell)
+        check.expect(outside == 0, f"{label}: obstructions on {layer} reach {outside / units ** 2:.3f} um2 outside "
+                                   f"the outline, first at ({microns(first or ())}) um")
+        covered = sorted({name for name, hole in holes if any(overlaps(box, hole) for box in boxes)}, key=natural)
+        more = f" and {len(covered) - 3} more" if len(covered) > 3 else ""
+        check.expect(not covered, f"{label}: obstructions on {layer} cover the access of pin "
+                                  f"{', '.join(covered[:3])}{more}")
+        left, first = area_left(shell, boxes + [hole for _, hole in holes])
+        check.expect(left == 0, f"{label}: obstructions on {layer} leave {left / units ** 2:.3f} um2 open that no pin "
+                                f"of the routed DEF explains, first at ({microns(first or ())}) um")
+    shapes = sum(len(routed["shapes"]) for routed in pins.values())
+    print(f"{label} against the routed DEF {def_path}: {len(pins)} pins with {shapes} shapes compared, obstructions "
+          f"on {', '.join(expected)} against the outline less {cuts} pin and edge cuts at each layer's spacing "
+          f"({', '.join(f'{layer} {spacings[layer]:.2f}' for layer in expected)} um)")
+
+
 # SHIFT MODELS
 def scan_clock(name):
     return "hclk" if int(re.search(r"\[(\d+)\]", name).group(1)) == FABRIC_CHAIN else CLOCK
@@ -734,7 +992,9 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--frozen-lef", required=True)
+    reference = parser.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--frozen-lef")
+    reference.add_argument("--tech-lef", help="hold the abstract against the routed DEF of --def instead")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--shift-lib", action="append", required=True)
     parser.add_argument("--sdc", action="append", required=True, help="MODE=SIGNED_SDC,HANDOFF_SDC")
@@ -801,7 +1061,10 @@ def main():
                     delays[corner] = found
         if sorted(delays) == sorted(SHIFT_CORNERS):
             run(check_shift_order, delays)
-    run(compare_abstracts, arguments.lef, arguments.frozen_lef)
+    if arguments.frozen_lef:
+        run(compare_abstracts, arguments.lef, arguments.frozen_lef)
+    else:
+        run(compare_layout, arguments.lef, arguments.def_path, arguments.tech_lef)
     sdcs = pairs(arguments.sdc)
     tables = pairs(arguments.slack)
     sessions = [f"{mode}_{corner}" for mode in HELD for corner in SLACK_CORNERS]

@@ -21,7 +21,15 @@ FAULTS = {
                    "reference pin explains", "FAIL func at fast: mem_fill_valid setup slack"),
     "slack_reference": ("the fast functional slack table of the signed-off SDC without its reference pins",
                         "constraints_func_fast.tsv: no reference line"),
+    "pin_layer": ("the abstract with the pin s_axi_arvalid on Metal2 in place of Metal3",
+                  "FAIL slc.lef: pin s_axi_arvalid is on Metal2, in the routed DEF on Metal3"),
+    "obstruction_over_pin": ("the abstract with an obstruction over the pin s_axi_arvalid on its layer",
+                             "FAIL slc.lef: obstructions on Metal3 cover the access of pin s_axi_arvalid"),
+    "obstruction_gap": ("the abstract without its smallest obstruction on Metal2",
+                        "FAIL slc.lef: obstructions on Metal2 leave"),
 }
+# The lines that a fault gives where the abstract is held against the routed DEF in place of the frozen abstract.
+AGAINST_LAYOUT = {"abstract_pin": "FAIL slc.lef: pin s_axi_arvalid shapes differ from the routed DEF's"}
 # Faults that change an SDC, whose mode must be timed again.
 RETIME = {"sdc_budget": ["func"], "sdc_offset": ["func"]}
 VIEWS = ["slc.v", "slc.lef", "slc_slow.lib", "slc_typ.lib", "slc_fast.lib", "slc_shift_slow.lib", "slc_shift_fast.lib",
@@ -85,10 +93,15 @@ def drop_liberty_arcs(text, name):
     return text[:start] + pin + text[end:]
 
 
-def move_lef_pin(text, name, shift):
+def lef_pin(text, name):
     match = re.search(r"^  PIN " + re.escape(name) + r"\n.*?^  END " + re.escape(name) + r"\n", text, re.M | re.S)
     if match is None:
         raise ValueError(f"no LEF pin {name}")
+    return match
+
+
+def move_lef_pin(text, name, shift):
+    match = lef_pin(text, name)
     pin = match.group(0)
 
     def moved(rect):
@@ -101,6 +114,47 @@ def move_lef_pin(text, name, shift):
     return text[:match.start()] + changed + text[match.end():]
 
 
+def change_pin_layer(text, name, layer, other):
+    match = lef_pin(text, name)
+    pin, count = re.subn(r"^(\s*)LAYER " + re.escape(layer) + r" ;$", r"\1LAYER " + other + " ;", match.group(0),
+                         flags=re.M)
+    if not count:
+        raise ValueError(f"LEF pin {name} has no shape on {layer}")
+    return text[:match.start()] + pin + text[match.end():]
+
+
+def obstructions(text):
+    start = text.find("\n  OBS\n")
+    if start < 0:
+        raise ValueError("the abstract has no OBS section")
+    return start
+
+
+def cover_lef_pin(text, name):
+    pin = lef_pin(text, name).group(0)
+    found = re.search(r"LAYER (\S+) ;\s*RECT ([-\d. ]+?) ;", pin)
+    if found is None:
+        raise ValueError(f"LEF pin {name} has no RECT")
+    layer, rect = found.group(1), " ".join(found.group(2).split())
+    start = obstructions(text)
+    return text[:start] + replace_once(text[start:], f"\n    LAYER {layer} ;\n",
+                                       f"\n    LAYER {layer} ;\n      RECT {rect} ;\n")
+
+
+def drop_smallest_obstruction(text, layer):
+    start = obstructions(text)
+    found = re.search(r"^    LAYER " + re.escape(layer) + r" ;\n((?:      RECT .*\n)+)", text[start:], re.M)
+    if found is None:
+        raise ValueError(f"the abstract has no obstruction on {layer}")
+
+    def area(line):
+        x0, y0, x1, y1 = (float(value) for value in line.split()[1:5])
+        return (x1 - x0) * (y1 - y0)
+
+    smallest = min(found.group(1).splitlines(keepends=True), key=area)
+    return text[:start] + replace_once(text[start:], smallest, "")
+
+
 def corner_header(text, voltage, temperature):
     text = re.sub(r"nom_temperature : [-\d.]+;", f"nom_temperature : {temperature};", text, count=1)
     text = re.sub(r"nom_voltage : [-\d.]+;", f"nom_voltage : {voltage};", text, count=1)
@@ -109,7 +163,8 @@ def corner_header(text, voltage, temperature):
 
 def main():
     if sys.argv[1] == "--expect":
-        print(FAULTS[sys.argv[2]][1])
+        fault, against = sys.argv[2], sys.argv[3] if len(sys.argv) > 3 else "frozen"
+        print(AGAINST_LAYOUT.get(fault, FAULTS[fault][1]) if against == "layout" else FAULTS[fault][1])
         return
     if sys.argv[1] == "--retime":
         print(" ".join(RETIME.get(sys.argv[2], [])))
@@ -137,6 +192,12 @@ def main():
                                 1.32, -40.0)
     elif fault == "abstract_pin":
         name, changed = "slc.lef", move_lef_pin(read("slc.lef"), "s_axi_arvalid", 0.42)
+    elif fault == "pin_layer":
+        name, changed = "slc.lef", change_pin_layer(read("slc.lef"), "s_axi_arvalid", "Metal3", "Metal2")
+    elif fault == "obstruction_over_pin":
+        name, changed = "slc.lef", cover_lef_pin(read("slc.lef"), "s_axi_arvalid")
+    elif fault == "obstruction_gap":
+        name, changed = "slc.lef", drop_smallest_obstruction(read("slc.lef"), "Metal2")
     elif fault == "sdc_source":
         name, changed = "slc_shift.sdc", replace_once(read("slc_shift.sdc"), "# PORT BUDGETS\n",
                                                       "# PORT BUDGETS\nsource /opt/signoff/sdc.tcl\n")
