@@ -825,8 +825,8 @@ endif
 
 handoff-views: $(HANDOFF_VIEWS) $(ABSTRACT_REFERENCE) $(SLACK_TABLES)
 
-# make handoff builds and checks release 1.0's views and then those of revisions B and C.
-handoff: handoff-check $(if $(filter base,$(VARIANT)),rev-b-handoff-check rev-c-handoff-check)
+# make handoff builds and checks release 1.0's views and then those of revisions B, C and D.
+handoff: handoff-check $(if $(filter base,$(VARIANT)),rev-b-handoff-check rev-c-handoff-check rev-d-handoff-check)
 
 handoff-check: handoff-views
 	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/slack)

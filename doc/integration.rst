@@ -445,7 +445,7 @@ The check (scripts/check_handoff.py) reads the database's DEF and the sign-off c
 - Every port of slc.v is a pin of slc.lef and of each model, direction included.
 - The LEF's size and OVERLAP polygon match the routed die, the supply pins are on TopMetal1 alone, and the obstructed layers are as above.
 - The abstract has the same size, pins (name, direction, layer and every shape) and obstructions on every layer as the frozen design's, which the target builds from the frozen database into build/handoff_work/frozen/.
-- Revision D has an outline of its own, and no frozen abstract fits it. Its abstract is held against its routed DEF instead (``HANDOFF_ABSTRACT=layout``, which the rev-d- targets set). Every pin must have the DEF's direction, use, layers and shapes. Each layer from Metal1 up to the supply pins' layer must cover exactly the L less a cut round each pin on it and round the pin's way to the nearest edge, widened by the layer's minimum spacing in the technology LEF. The areas are compared, not the rectangles.
+- Revision D has an outline of its own, and no frozen abstract fits it. Its abstract is held against its routed DEF instead (``HANDOFF_ABSTRACT=layout``, which the rev-d- targets set). Every pin must have the DEF's direction, use, layers and shapes. Each layer from Metal1 up to the supply pins' layer must cover exactly the L less a cut round each pin on it and round the pin's way to the nearest edge, widened by the layer's minimum spacing in the technology LEF. The areas are compared, not the rectangles. ``make handoff`` builds and checks revision D's views in build/rev_d/handoff after those of revisions B and C.
 - Each functional model has setup and hold arcs against clk on every s_axi\_ input that the design reads (the six unread address bits are left out), a clk arc on every s_axi\_ output (the two constant response bits are left out), and a setup arc on rst_n. Every clock-to-output arc is shorter at fast than at typical, and at typical than at slow, both late and early. A fast model that carries the slow corner's clock-to-output, as OpenROAD writes it with several corners loaded, fails there.
 - Each shift model has setup and hold arcs on every scan input and a clock-to-output arc on every scan output, against the chain's clock, and no arc on rst_n or hresetn. Every scan output is faster at fast than at slow.
 - Both SDCs are present and source nothing, every port delay names its clock and a reference pin, scan_en and test_mode are held as in the mode, and every exception has a comment above it and stands in the signed-off SDC.
