@@ -606,6 +606,26 @@ rev-c-table:
 rev-c-table-record: rev-c-table
 	cp $(REV_C_TABLE) runs/rev_c_table.rst
 
+# Revision B against revision D, by the same script, with the outline, utilization and wires by layer.
+REV_D_TABLE_WORK = $(REV_D)/table
+REV_D_TABLE ?= $(REV_D)/rev_d_table.rst
+TABLE_REV_D_RUN ?= $(BUILD)/signoff/slc_rev_d
+TABLE_REV_D_NAME ?= $(notdir $(TABLE_REV_D_RUN))
+TABLE_REV_D_CLOCKS ?= $(REV_D)/routed
+
+.PHONY: rev-d-table rev-d-table-record
+rev-d-table:
+	mkdir -p $(REV_D_TABLE_WORK)
+	$(call table_split,$(TABLE_REV_B_RUN),$(TABLE_REV_B_NETLIST),$(REV_D_TABLE_WORK)/rev_b.tsv)
+	$(call table_split,$(TABLE_REV_D_RUN),$(REV_D_DEF:.def=.v),$(REV_D_TABLE_WORK)/rev_d.tsv)
+	python3 scripts/rev_b_table.py --names "revision B" "revision D" --layout \
+	  --release $(TABLE_REV_B_NAME) $(TABLE_REV_B_RUN)/report.json $(REV_D_TABLE_WORK)/rev_b.tsv $(TABLE_REV_B_CLOCKS) \
+	  --rev-b $(TABLE_REV_D_NAME) $(TABLE_REV_D_RUN)/report.json $(REV_D_TABLE_WORK)/rev_d.tsv $(TABLE_REV_D_CLOCKS) \
+	  --out $(REV_D_TABLE)
+
+rev-d-table-record: rev-d-table
+	cp $(REV_D_TABLE) runs/rev_d_table.rst
+
 # Each bad case changes one of revision B's inputs, and must fail with the line that tests/cases/rev_b_table_bad.py
 # expects.
 TABLE_FAULTS := figure_missing split_part_missing clock_line_missing

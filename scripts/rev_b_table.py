@@ -9,6 +9,9 @@ CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 FLOPS = [f"flip-flops, {clock}, {state}" for clock in ("clk", "hclk") for state in ("ungated", "gated")]
 PARTS = FLOPS + ["clock gates", "clock-tree buffers and inverters", "SRAMs", "other logic", "fill and antenna cells"]
 LAST_UNITS = ["clock tree", "no unit name"]
+WIRE_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+# The nine SRAMs by their LEF sizes (um), for the utilization of a layout table
+MACRO_AREA_UM2 = 4 * 784.48 * 191.34 + 2 * 236.8 * 191.34 + 2 * 596.48 * 118.78 + 236.8 * 118.78
 
 # CLOCK REPORT LINES
 NUMBER = r"(-?\d+\.\d+)"
@@ -109,7 +112,7 @@ def figure(side, report, path, name):
     return value
 
 
-def read_side(side, run, report_path, split_path, clock_folder):
+def read_side(side, run, report_path, split_path, clock_folder, layout=False):
     report = read_report(side, report_path)
     parts, units = read_split(side, split_path)
 
@@ -128,6 +131,8 @@ def read_side(side, run, report_path, split_path, clock_folder):
              "clock_skew_ns"]
     names += [f"{kind}_slack_{mode}_{name}_ns" for kind in ("setup", "hold") for mode in ("func", "shift")
               for name in CORNERS.values()]
+    if layout:
+        names += ["die_area_um2", "die_width_um", "die_height_um"] + [f"wire_length_{layer}_um" for layer in WIRE_LAYERS]
     values["figures"] = {name: figure(side, report, report_path, name) for name in names}
     return values
 
@@ -143,7 +148,7 @@ def unit_order(release, rev_b):
     return first + [unit for unit in LAST_UNITS if unit in named]
 
 
-def rows_of(release, rev_b):
+def rows_of(release, rev_b, layout=False):
     rows = []
 
     def add(label, value):
@@ -188,9 +193,22 @@ def rows_of(release, rev_b):
             for corner, name in CORNERS.items():
                 add(f"{kind} slack, {mode}, {corner} (ns)", number(f"{kind}_slack_{mode}_{name}_ns", "+.3f"))
 
+    # outline
+    if layout:
+        def core(side):
+            return 0.75 * side["figures"]["die_width_um"] * side["figures"]["die_height_um"]
+
+        add("die, bounding box (um2)", number("die_area_um2", ",.0f"))
+        add("L-shaped core (um2)", lambda side: f"{core(side):,.0f}")
+        add("utilization, placed cells and macros over the core (%)",
+            lambda side: f"{100 * (side['figures']['cell_area_um2'] + MACRO_AREA_UM2) / core(side):.1f}")
+
     # grid and wires
     add("IR drop, worst rail (mV)", number("ir_drop_mv", ".2f"))
     add("routed wire length (um)", number("wire_length_um", ",.0f"))
+    if layout:
+        for layer in WIRE_LAYERS:
+            add(f"routed wire length, {layer} (um)", number(f"wire_length_{layer}_um", ",.0f"))
 
     # clock trees
     for corner in CORNERS:
@@ -211,13 +229,14 @@ def main():
     parser.add_argument("--rev-b", nargs=4, required=True, metavar=metavar, help="revision B, as for --release")
     parser.add_argument("--names", nargs=2, default=["release 1.0, ECO'd", "revision B"], metavar=("BEFORE", "AFTER"),
                         help="column names of the two sides (revision C's table takes revision B as --release)")
+    parser.add_argument("--layout", action="store_true", help="add the outline, utilization and wires by layer")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     before_name, after_name = args.names
 
     try:
-        release = read_side(before_name, *args.release)
-        rev_b = read_side(after_name, *args.rev_b)
+        release = read_side(before_name, *args.release, layout=args.layout)
+        rev_b = read_side(after_name, *args.rev_b, layout=args.layout)
     except TableError as error:
         print(f"REV B TABLE FAIL {error}")
         return 1
@@ -233,7 +252,7 @@ def main():
         f"     - {before_name} ({release['run']}, {release['verdict']})",
         f"     - {after_name} ({rev_b['run']}, {rev_b['verdict']})",
     ]
-    for label, before, after in rows_of(release, rev_b):
+    for label, before, after in rows_of(release, rev_b, args.layout):
         lines += [f"   * - {label}", f"     - {before}", f"     - {after}"]
     try:
         with open(args.out, "w") as text:
