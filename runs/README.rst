@@ -130,13 +130,20 @@ elsewhere in the checkout did not enter them.
    * - fill-coupling-2
      - the fill's coupling at fast for hold, extracted with the metal fill grounded, on release 1.3's ECO'd block and revisions B and C
      - fill-coupling-2.rst
+   * - rev-d-1
+     - revision D's first placement in the compact outline: two trial arrangements, L moved to the middle of D2 and the channel AB blockage kept, trial route overflow from 2,020 to 90; routed, every check but the power goal (8.48 mW)
+     - rev-d-1.rst
+   * - rev-d-2
+     - revision D at the placer's target density of 0.75 with clock clusters of up to 300 um, power 7.42 mW, SIGNOFF PASS but the record, fill coupling +0.195 ns setup and +0.049 ns hold with grounded fill
+     - rev-d-2.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
 drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png the ECO'd design of eco-3, drawn by
 ``make runs/routed_eco.png``, and routed_rev_b.png revision B's routed design of rev-b-2, drawn by
 ``make runs/routed_rev_b.png``, and routed_rev_c.png revision C's routed design of rev-c-5, drawn by
-``make runs/routed_rev_c.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b) and rev-c-5 (slc_rev_c), written by
+``make runs/routed_rev_c.png``, and routed_rev_d.png revision D's routed design of rev-d-2, drawn by
+``make runs/routed_rev_d.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b), rev-c-5 (slc_rev_c) and rev-d-2 (slc_rev_d), written by
 the sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 
@@ -147,4 +154,6 @@ netlist, and the same split serves every routed run of revision B.
 rev_b_table.rst sets release 1.0's ECO'd block beside revision B: power total, by part and by unit, gated and
 ungated flip-flops, clock gates and tree cells, cells, area, setup and hold in both modes at slow and fast, IR drop,
 wire length, insertion delay, skew and the SRAM lead. It is written by ``make rev-b-table`` (scripts/rev_b_table.py)
-from the two sign-off reports, their power splits and the project's clock reports of one run.
+from the two sign-off reports, their power splits and the project's clock reports of one run. rev_c_table.rst sets
+revision B beside revision C, and rev_d_table.rst revision B beside revision D with the outline, utilization and
+wire length by layer added (``make rev-c-table``, ``make rev-d-table``).

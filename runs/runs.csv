@@ -47,3 +47,7 @@ release-1.3 slc,a37535d,12,routed and signed off at release (pass),0.741,0.000,0
 release-1.3 slc_eco,a37535d,12,ECO routed with fill and signed off at release (pass; density run open on listed rules),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
 release-1.3 slc_rev_b,a37535d,12,routed with fill and signed off at release (pass; density run open on listed rules),0.532,0.000,0.532,0.075,0,0,566722,26737
 release-1.3 slc_rev_c,a37535d,12,routed with fill and the clock skew ECO and signed off at release (pass; density run open on listed rules),0.466,0.000,0.466,0.070,1,0,572204,26993
+rev-d-1 trial A,uncommitted,12,placement (L on D2's east end; no channel AB blockage),0.661,0.000,0.661,-0.467,2020,not routed,not recorded,not recorded
+rev-d-1 trial B,4f9d471,12,placement,0.615,0.000,0.615,-0.461,90,not routed,not recorded,not recorded
+rev-d-1,4f9d471,12,routed (fails the power goal at 8.478 mW),0.384,0.000,0.384,0.074,30,0,578532,27850
+rev-d-2,8b87aa7,12,routed with fill and signed off but the record (pass; power 7.417 mW),0.521,0.000,0.521,0.053,36,0,575203,27866
