@@ -95,3 +95,27 @@ slc_rev_c,setup_slack_ns,0.466009
 slc_rev_c,synth_cells,18995
 slc_rev_c,timed_endpoints,26898
 slc_rev_c,wire_length_um,2.33341e+06
+slc_rev_d,bench_cycles,103506
+slc_rev_d,bench_hit16_mbps,936
+slc_rev_d,bench_hit1_mbps,707
+slc_rev_d,bench_hit2_mbps,936
+slc_rev_d,bench_hit2_split_mbps,704
+slc_rev_d,bench_hit4_mbps,936
+slc_rev_d,bench_hit8_mbps,936
+slc_rev_d,bench_hit_mbps,936
+slc_rev_d,bench_locked_read_cycles_max,6
+slc_rev_d,bench_locked_read_cycles_min,6
+slc_rev_d,bench_normal_hit_cycles_max,7
+slc_rev_d,cell_area_um2,575203
+slc_rev_d,core_area_um2,2.81636e+06
+slc_rev_d,die_area_um2,2.81636e+06
+slc_rev_d,excepted_endpoints,828
+slc_rev_d,exceptions,14
+slc_rev_d,hold_slack_ns,0.053437
+slc_rev_d,max_delays_ns,8.55
+slc_rev_d,period_ns,8.55
+slc_rev_d,power_mw,7.41701
+slc_rev_d,setup_slack_ns,0.520935
+slc_rev_d,synth_cells,18856
+slc_rev_d,timed_endpoints,26898
+slc_rev_d,wire_length_um,2.44619e+06
