@@ -205,3 +205,43 @@ The plan's section on revision C, the 135 MHz speed grade of release 1.3, and it
      - minor
      - CI keeps the early check on slc, slc_eco and slc_rev_b on the placed DEF, beside revision C's flow through placement and its own early check.
      - the CI log (``make ci``: early, eco-early, rev-b-early and rev-c-early).
+
+Review of revision D
+--------------------
+
+The plan's section on revision D, the compact outline of release 1.4, and its limits were reviewed against the requirements and the whole plan, with release 1.0's measured congestion at row B as facts. Two findings were serious and three minor. The runs named below are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With D2 and D3 side by side, row B covers 1,568.96 of the 1,678.08 um width, so every signal between channel AB and the front end, queue, tag pipeline, L, C0 and C1 passes one gap of 89.12 um between halos, about 92 half-use tracks a layer on Metal2 and Metal4. Release 1.0 overflowed 403 gcell edges at a 222 um spine (place-8) and 16 at 253 um (place-9).
+     - serious
+     - No row north of channel AB holds two data banks. D2 stands alone at the west of row B with C0 and C1 at its east end, about 390 um apart, and D3 stands alone on the north-west arm's north edge with T0 and T1 below it. D3's read bus and the map-to-address path to D3 are in the first placement's table.
+     - the cut table of the specification, section Revision D, and rev-d-1: 611 nets cross row B's gap in the routed layout against 812 half-use tracks, the trial route of the first placement overflowed no gcell edge inside the gap and 22 along channel AB's top at D2's corner, the global route after the tree 30 in the whole block, and D3's read path kept +1.144 ns at placement.
+   * - D2
+     - With channel AB at 200 um, a column of all four banks has D1's top at 784.02 um, so channel CD's east mouth drains through 55 um below the notch line and the 54.56 um strip beside the notch edge, about 244 half-use tracks against 223 signals (256 with the allowance), before anything from the arm.
+     - serious
+     - No channel between macros ends at the notch corner, and each arrangement gets a cut table at every macro wall, the south pin span and the notch corner before its first placement, checked against release 1.0's figures at row B.
+     - the cut table and rev-d-1's congestion map: the corner faces open rows, 500 nets cross x = 839.04 um there on Metal3 and Metal5 against 615 half-use tracks, and neither the trial route nor the global route overflowed at the corner.
+   * - D3
+     - The plan's own rule needs 350 tracks a layer for channel AB's 350 crossing signals, 147 um at 0.42 um and 167 um with halos, and 150 um gives 309. The 41% use at 200 um was an estimate.
+     - minor
+     - Channel AB stays at 200 um (198 um after the snap to rows) and never under 167 um.
+     - the floorplan check of revision D (``make rev-d-check-floorplan``, 198.00 um), whose bad case channel_ab at 163.98 um fails.
+   * - D4
+     - Placed between the halos (89.12 um), Metal2 and Metal4 alternating give at most 186 positions, and the strap skips leave 176 to 181 for 186 pins.
+     - minor
+     - The south pins use the whole span between D0 and D1, 108.8 um after D1 snaps to the site grid, on Metal2 and Metal4 in turn with the skips on both layers, about 216 positions (86%). The rows between the halos take no cells.
+     - the floorplan and routed checks of revision D (pin edges, layers, order and strap skips, with bad cases), and sign-off's routing, DRC and LVS on rev-d-2's routed layout.
+   * - D5
+     - Sign-off feeds the grid with ideal supplies at the feed points, so it measures the block's drop alone, and a limit of 3% would pass a 20 mV block drop on top of the chip's 24 mV.
+     - minor
+     - Revision D's limits hold IR drop to 1% per rail. The released levels keep their limits as released.
+     - sign-off's ir check of slc_rev_d in rev-d-2: 0.80 mV (0.07%) at the 109 VDD and 97 VSS feed points.

@@ -720,3 +720,103 @@ What the chip must change to take revision C in place of revision B:
 - The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_front.write_remaining[6]$_DFF_PP0_/CLK and hclk budgets from u_cfg.u_core_reset_sync.released$_DFF_PP0_/CLK. The clk insertion delay is 44 ps shorter at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
 - Power rises from 7.36 to 8.47 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
 - The GDS fill's coupling is in no extraction, so we measured it once at slow (``make rev-c-fill-coupling``, on rev-c-5). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.466 to +0.219 ns (247 ps), and the wire capacitance rises by 44 pF (11%). The loss falls mostly on the bank read paths into the read buffer. The 20 worst endpoints lose 18 to 334 ps and all stay positive (runs/fill-coupling-1.rst). Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.510 ns, which is too loose to settle anything. At fast the worst hold slack falls with grounded fill from +0.070 to +0.063 ns (6.5 ps) and stays positive. The loss is on normal-queue paths whose capture clock gains more delay than their launch clock, and the ECO'd block and revision B gain hold slack instead (runs/fill-coupling-2.rst). Power was not measured with fill.
+
+Revision D
+----------
+
+Revision D is revision B laid out again for the radar processor's cost-down derivative, which gives the cache an L outline with 15% less area. Its function, RTL, cycle counts, clocks, modes, macros, port list and the order of the pins along each edge are revision B's. The outline, pin positions, macro positions, grid, feed points, clock tree and scan stitching are new, so the chip must plan the block from revision D's own views. The figures below are those of run rev-d-2 (runs/rev-d-2.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_d/handoff and checks them, with the abstract held against revision D's own routed DEF.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Die and core are the L polygon (0, 0), (1,678.08, 0), (1,678.08, 839.16), (839.04, 839.16), (839.04, 1,678.32), (0, 1,678.32) um, a bounding box of 2,816,355 um2. The notch edge faces north at y = 839.16 um from x = 839.04 um east, and the north-west arm's east edge lies at x = 839.04 um.
+
+.. list-table:: Pin positions of revision D (pin centres along the edge, um)
+   :header-rows: 1
+   :widths: 24 30 8 20 18
+
+   * - edge
+     - ports, in revision B's order
+     - pins
+     - span
+     - layer and pitch
+   * - west, x = 0
+     - s_axi_r\*, s_axi_b\*
+     - 81
+     - y = 257.04 to 324.24
+     - Metal3, 0.84 um
+   * - west, x = 0
+     - s_axi_ar\*, s_axi_aw\*, s_axi_w\*
+     - 177
+     - y = 591.36 to 739.20
+     - Metal3, 0.84 um
+   * - south, y = 0
+     - mem\_ fill, clk, rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0], mem\_ requests and writeback
+     - 186
+     - x = 793.44 to 887.04
+     - Metal2 and Metal4 in turn, 0.48 um
+   * - notch, y = 839.16
+     - ahb\_, hclk, hresetn, scan_in[8], scan_out[8], cfg_irq, ahb\_ responses
+     - 87
+     - x = 1,171.20 to 1,345.92
+     - Metal2, 1.92 um
+
+The south pins alternate between Metal2 and Metal4, so the chip's wires reach every second pin on each layer at 0.96 um. They skip 1.2 um on each side of the TopMetal1 straps at x = 831.6 and 882.0 um. The notch pins end 0.3 um inside the core as in revision B. The macros stand as the specification's section Revision D places them, with D0 and D1 on the south edge on each side of the south pins, and they block Metal1 to Metal4 up to their edges, so the chip routes nothing over the block below TopMetal2.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The block's supply pins are its TopMetal1 straps, 14 um wide: VDD centred at x = 25.2 + 100.8 k um and VSS at x = 75.6 + 100.8 k um. In the south part, up to y = 839.16 um, that is 17 VDD straps (to x = 1,638.0 um) and 16 VSS straps (to x = 1,587.6 um). Through the north-west arm run the straps west of x = 781.2 um, 8 VDD and 8 VSS, and over D3's east end a VDD piece at x = 801.6 to 815.6 um and a VSS piece at 817.5 to 831.5 um from y = 1,470 um to the top. The VDD strap at 831.6 um stops at the notch edge.
+
+The chip's TopMetal2 straps keep their pitch of 201.6 um for each net and their positions in the block's coordinates: VDD at y = 50.4 + 201.6 k um (9 straps, to 1,663.2 um) and VSS at y = 151.2 + 201.6 k um (8 straps, to 1,562.4 um). Their crossings with the TopMetal1 straps of the same net are 109 VDD and 97 VSS feed points, listed in signoff/slc_rev_d.power.toml, which ``make rev-d-feed-points`` writes from the routed DEF and compares.
+
+.. list-table:: Supply, clocks and timing of revision D
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - revision B (rev-b-4)
+     - revision D (rev-d-2)
+   * - power on the workload, typical
+     - 7.36 mW
+     - 7.42 mW (goal 7.5 mW)
+   * - current per rail, typical (power / 1.2 V)
+     - 6.1 mA
+     - 6.2 mA
+   * - IR drop, worst rail, at the block's feed points
+     - 0.73 mV
+     - 0.80 mV (0.07%, limit 1%)
+   * - clk insertion delay, slow / fast (own clock report)
+     - 1.646 / 0.726 ns
+     - 1.981 / 0.845 ns
+   * - clk flip-flop skew, slow / fast
+     - 0.200 / 0.083 ns
+     - 0.189 / 0.123 ns
+   * - SRAM lead, slow
+     - 0.656 ns
+     - 0.685 ns
+   * - setup slack, func, slow
+     - +0.532 ns (+0.348 ns with grounded fill)
+     - +0.521 ns (+0.195 ns with grounded fill)
+   * - hold slack, fast
+     - +0.075 ns (+0.086 ns with grounded fill)
+     - +0.053 ns (+0.049 ns with grounded fill)
+   * - setup slack, shift, slow
+     - +3.187 ns
+     - +3.568 ns
+
+The drop is the block's share alone, since sign-off feeds the grid with ideal supplies at the feed points, and revision D's limit is 1% (12 mV) on each rail. The fill's coupling was measured as for revision C (``make rev-d-fill-coupling``, on rev-d-2's sign-off SPEFs): with the metal fill grounded, the worst setup slack at slow falls by 326 ps and the worst hold slack at fast by 4 ps, and both stay positive.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models at slow, typical and fast, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision B's. The port budgets are revision B's. The hand-off SDCs count clk budgets from u_queue.g_entry[11].stored_data[8]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[0].held_base[17]$_DFF_PN0_/CLK. The clk insertion delay is 0.34 ns longer at slow than revision B's, because the tree reaches D3 on the arm's north edge and clusters its leaves more widely, and a chip that balances its clock to the block's pin must take it from the new models.
+
+What differs from revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline, and with it every pin position, the south pins' layers, the macro positions, the TopMetal1 straps and the feed points. The port list and the order of the pins along each edge are revision B's, which sign-off's frozen check holds against revision B's routed DEF.
+- The abstract, GDS, netlist, SPEFs, models and SDCs are new. The hand-off check holds the abstract against revision D's routed DEF, since no earlier abstract fits it.
+- Power rises from 7.36 to 7.42 mW and the insertion delay by 0.34 ns at slow. Hold at fast has 22 ps less margin than revision B's.
+- Three of the TopMetal1 supply straps end outside the outline with their via stacks: the VDD piece at x = 808.6 um by 0.22 um and the VSS piece at 824.5 um by 0.63 um above the north edge, and the VSS strap at 882.0 um by 0.63 um below the south edge. Revision B's grid has four VSS straps that overhang by 0.63 um in the same way. Sign-off's DRC and LVS pass with them, and the hand-off abstract carries them as pin shapes, so the chip's placement must leave 0.63 um beside the block's north and south edges clear of TopMetal1.
+- The scan chains are stitched again by place, eight on clk and one on hclk, with revision B's ports. Their lengths differ from revision B's, and the shift simulation of the routed netlist closes all nine (``make rev-d-scan-shift``).

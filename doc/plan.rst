@@ -1436,3 +1436,10 @@ Long paths
 ~~~~~~~~~~
 
 D3's read register to way select, SEC-DED and the R register kept about 1.5 ns at 8.55 ns in revision B's layout (rev-c-1's +0.45 ns at 7.407 ns plus the 1.105 ns that the faster clock took), and a buffered millimetre at slow costs about 0.9 ns, so this path, the map-to-address path from L to D3 (about 1.5 mm), the grant to the six bank macros and the AR classification are in the first placement's table (``make rev-d-long-paths``). The six cycles leave no stage to add, so these paths are closed by placement and buffering, and RTL changes under rev_d/ come last.
+
+Layout settings and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision D's flow is revision B's with two settings of its own, both from rev-d-2 (runs/rev-d-2.rst). The placer's target density is 0.75, since at revision B's 0.60 the placer spread the cells over nearly all of the free rows and the routed wire grew 12% longer than revision B's. The clock tree's lowest clusters may span 300 um, since the tree builder had kept them within about 60 um and given 44 clock gates a leaf buffer each. Together they took the workload power from 8.48 to 7.42 mW.
+
+Any step runs for revision D as ``make rev-d-STEP``. Its own checks, each with bad cases that must fail, are the floorplan and routed-design checks of its own plan (macros, outline and both utilization figures, channel AB's width, pin edges, layers, strap skips and revision B's order, chains and routing layers), the clocks with the skew bound of 0.20 ns, its own feed points, the scan shift and reset from X on its routed netlist, the routed equivalence proof, the routed timing, power by part, the fill coupling at slow and fast, and the hand-off views with the abstract held against its routed DEF. Revision D's RTL is revision B's, so the bench from random starts is not run for it. Sign-off's mutant draw runs in every full sign-off of slc_rev_d, as it does at every level, and repeats revision B's figures (30 of 30, and 18 of 20 in control logic).

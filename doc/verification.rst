@@ -789,6 +789,11 @@ Open items of revision C:
 - The bench is locked, so the open items below hold for revision C as they stand.
 - The sign-off's rtl check leaves 138 of 19,283 compare points to random cycles, most of them registers under revision B's gates and the SRAM data inputs. ``make rev-c-equivalence-routed`` proves the routed netlist equal to revision C's RTL in full, with scan_en held at 0.
 
+Revision D
+----------
+
+Revision D is revision B's RTL in another outline, so its function checks repeat revision B's. The rev-d-2 sign-off run of slc_rev_d passed the bench (all twelve runs, bench_hit_mbps 936, locked reads in 6 cycles, normal hits in at most 7), coverage (99.1% of lines and 97.7% of branches), the default mutant draw (30 of 30, 18 of 20 in control logic, with revision B's survivors 98 and 103) and gatesim on its synthesized and routed netlists at 8.55 ns. The bench from random starts is not run for revision D, since it would repeat revision B's on the same RTL. The routed netlist is proved equal to the RTL by ``make rev-d-equivalence-routed``, and the scan shift and reset from X run on it.
+
 Open items
 ----------
 
