@@ -151,3 +151,35 @@ The tree is deeper than rev-d-1's, so the insertion delay grows by 0.24 ns and t
 by 21 ps. Sign-off's own clock_skew_ns figure is 0.245 ns against 0.143 ns in rev-d-1; its clocks check passed in
 both, and the bound of 0.20 ns is the project's clock report's. Power stays 0.08 mW under the goal, so a later change
 that touches the clock tree must measure it again.
+
+Fill. The filled GDS (``make rev-d-fill``) passed the window check over the outline (``make
+rev-d-density-windows``, 15 windows, every layer within its limits over the part inside the outline). The fill's
+coupling was measured on this run's sign-off SPEFs (``make rev-d-fill-coupling``), and its bad case without the
+Metal2 fill failed as it must:
+
+.. code-block:: none
+
+   FILL COUPLING PASS: worst setup slack at slow signoff +0.5209 bound -0.5768 grounded +0.1952 ns; worst hold slack
+   at fast signoff +0.0534 bound +0.0292 grounded +0.0494 ns
+
+With the metal fill grounded, setup at slow keeps +0.195 ns and hold at fast +0.049 ns.
+
+Extra rules. The kit's extra DRC rules ran once on the final filled GDS (``make extra-rules
+EXTRA_LEVELS=slc_rev_d``, out folder build/signoff/slc_rev_d.extra, 24 minutes on three threads) and found nothing:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 1414 s
+
+Density run. ``signoff run signoff/slc_rev_d_density.toml --only drc`` (27 minutes) ended open only on the rules
+listed in tb/pending: TM2.c, the chip's TopMetal2, and AFil.g2 and M1Fil.h to M5Fil.h on three to seven of the
+800 um windows that cross the notch. Over their part inside the outline the windows that cross the notch hold 36.9%
+to 40.2% Activ and 31.6% to 58.3% on Metal1 to Metal5, against 25% (``make rev-d-density-windows``).
+
+.. code-block:: none
+
+   OPEN  drc          3 of 10 items passed, 1641 s
+           fail rule/AFil.g2: 7 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]:
+           25.00.' at (800.00, 1200.00) in slc, (800.00, 1278.32) in slc, (1200.00, 1200.00) in slc and 4 more [open
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (839.04, 839.16) in slc
+           [open: ...
