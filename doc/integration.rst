@@ -724,7 +724,7 @@ What the chip must change to take revision C in place of revision B:
 Revision D
 ----------
 
-Revision D is revision B laid out again for the radar processor's cost-down derivative, which gives the cache an L outline with 15% less area. Its function, RTL, cycle counts, clocks, modes, macros, port list and the order of the pins along each edge are revision B's. The outline, pin positions, macro positions, grid, feed points, clock tree and scan stitching are new, so the chip must plan the block from revision D's own views. The figures below are those of run rev-d-2 (runs/rev-d-2.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_d/handoff and checks them, with the abstract held against revision D's own routed DEF.
+Revision D is revision B laid out again for the radar processor's cost-down derivative, which gives the cache an L outline with 15% less area. Its function, RTL, cycle counts, clocks, modes, macros, port list and the order of the pins along each edge are revision B's. The outline, pin positions, macro positions, grid, feed points, clock tree and scan stitching are new, so the chip must plan the block from revision D's own views. The figures below are those of run rev-d-2 (runs/rev-d-2.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_d/handoff and checks them, with the abstract held against revision D's own routed DEF. Release 1.4 hands it off: the release run from a clean checkout of commit 8cfc370 repeated these figures and passed its hand-off check (runs/release-1.4.rst).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

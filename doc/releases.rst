@@ -1,7 +1,7 @@
 Releases of slc
 ===============
 
-slc is handed to chip integration as a flat hard block on IHP SG13G2, at four levels built from one frozen RTL: the frozen design, the ECO'd block that takes the kit update, revision B with clock gating on the updated kit, and revision C, revision B at 135 MHz. We make each release from a clean checkout of one commit with an empty build folder. ``make signoff SIGNOFF_ARGS=--release`` runs every level with its own checks and its sign-off with the release bars, and ``make handoff`` then checks the hand-off views. The run record of each release in runs/ gives its sign-off lines and figures.
+slc is handed to chip integration as a flat hard block on IHP SG13G2, at five levels built from one frozen RTL: the frozen design, the ECO'd block that takes the kit update, revision B with clock gating on the updated kit, revision C, revision B at 135 MHz, and revision D, revision B in the chip's compact outline. We make each release from a clean checkout of one commit with an empty build folder. ``make signoff SIGNOFF_ARGS=--release`` runs every level with its own checks and its sign-off with the release bars, and ``make handoff`` then checks the hand-off views. The run record of each release in runs/ gives its sign-off lines and figures.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,12 @@ slc is handed to chip integration as a flat hard block on IHP SG13G2, at four le
      - the ECO'd block, revisions B and C
      - runs/release-1.3.rst
      - 82 minutes on 15 cores
+   * - 1.4
+     - 8cfc370
+     - slc, slc_eco, slc_rev_b, slc_rev_c, slc_rev_d
+     - the ECO'd block, revisions B, C and D
+     - runs/release-1.4.rst
+     - 150 minutes on 15 cores
 
 Release 1.0
 -----------
@@ -102,3 +108,15 @@ Revision C's RTL is revision B's, since its first run (rev-c-1) left no endpoint
 - The kit's extra rules find nothing on rev-c-5's final GDS.
 
 The release contains revision C's constraints by mode, design description and sign-off configuration (signoff/slc_rev_c.toml, with a frozen check against revision B's routed DEF), its layout with revision B's RTL unchanged and the clock skew ECO, its own checks with their bad cases, power by part, its density run and extra rules, the fill's coupling at slow, its table against revision B (runs/rev_c_table.rst) and its hand-off views. *Specification of slc*, section Revision C, derives its budgets, and *Integration notes for slc*, section Revision C, gives what the chip sees.
+
+Release 1.4
+-----------
+
+Release 1.4 adds revision D, revision B laid out again in the chip's compact L outline of 1,678.08 x 1,678.32 um, 15% less area, for the radar processor's cost-down derivative. Its RTL, clocks, port list and pin order along each edge are revision B's, and its floorplan, pins, grid, feed points, clock tree and scan stitching are new (doc/plan.rst and doc/integration.rst, sections Revision D). The release run from a clean checkout of commit 8cfc370 gave SIGNOFF PASS at all five levels with the record check, every own step passed with its bad cases, and the hand-off checks of the ECO'd block and revisions B, C and D passed (runs/release-1.4.rst). The routed DEFs and netlists of the four released levels and their filled GDS files equal release 1.3's byte for byte.
+
+- Revision D: setup +0.521 ns at slow and hold +0.053 ns at fast at 8.55 ns, 7.42 mW on the workload against the goal of 7.5 mW, IR drop 0.80 mV (0.07%) at its 109 VDD and 97 VSS feed points, clk flop skew 0.189 ns and SRAM lead 0.685 ns at slow (runs rev-d-1 and rev-d-2). With grounded fill it keeps +0.195 ns of setup and +0.049 ns of hold.
+- The fill's coupling is measured at fast for hold too, on every filled block (runs/fill-coupling-2.rst). No block's hold goes negative.
+- The hand-off check holds revision D's abstract against its own routed DEF, since no earlier abstract fits its outline.
+- CI runs the lock, design and bench of every level and revision D's flow through placement with its checks, and leaves mutants, coverage and random starts to make signoff.
+- The README is short, and the release history is in this document.
+

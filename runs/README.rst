@@ -136,6 +136,9 @@ elsewhere in the checkout did not enter them.
    * - rev-d-2
      - revision D at the placer's target density of 0.75 with clock clusters of up to 300 um, power 7.42 mW, SIGNOFF PASS but the record, fill coupling +0.195 ns setup and +0.049 ns hold with grounded fill
      - rev-d-2.rst
+   * - rev-d-2, release-1.4
+     - revision D's record with signoff run --record; the release run of 8cfc370 from a clean checkout, SIGNOFF PASS at all five levels with the record check and the hand-off checks of four blocks
+     - release-1.4.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,

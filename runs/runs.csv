@@ -51,3 +51,8 @@ rev-d-1 trial A,uncommitted,12,placement (L on D2's east end; no channel AB bloc
 rev-d-1 trial B,4f9d471,12,placement,0.615,0.000,0.615,-0.461,90,not routed,not recorded,not recorded
 rev-d-1,4f9d471,12,routed (fails the power goal at 8.478 mW),0.384,0.000,0.384,0.074,30,0,578532,27850
 rev-d-2,8b87aa7,12,routed with fill and signed off but the record (pass; power 7.417 mW),0.521,0.000,0.521,0.053,36,0,575203,27866
+release-1.4 slc,8cfc370,12,routed and signed off at release (pass),0.741,0.000,0.741,0.080,2,0,579481,28969
+release-1.4 slc_eco,8cfc370,12,ECO routed with fill and signed off at release (pass; density run open on listed rules),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+release-1.4 slc_rev_b,8cfc370,12,routed with fill and signed off at release (pass; density run open on listed rules),0.532,0.000,0.532,0.075,0,0,566722,26737
+release-1.4 slc_rev_c,8cfc370,12,routed with fill and the clock skew ECO and signed off at release (pass; density run open on listed rules),0.466,0.000,0.466,0.070,1,0,572204,26993
+release-1.4 slc_rev_d,8cfc370,12,routed with fill and signed off at release (pass; density run open on listed rules),0.521,0.000,0.521,0.053,36,0,575203,27866
