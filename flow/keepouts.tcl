@@ -37,6 +37,11 @@ set site [slc_site]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set halo_dbu [expr {round($halo * $dbu)}]
+# A register takes its row's orientation, so that its rails meet the row's; rows alternate from the core's edge.
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
 dict for {role inst} $macro {
   set box [$inst getBBox]
   set facing_north [expr {[$inst getOrient] eq "MX"}]
@@ -64,7 +69,10 @@ dict for {role inst} $macro {
     set x [expr {($x / $site_width) * $site_width}]
     set step [expr {$bit % 2 ? $row_height : 0}]
     set y [expr {$facing_north ? $first_row + $step : $first_row - $step}]
-    set orient [expr {($y / $row_height) % 2 ? "MX" : "R0"}]
+    if {![dict exists $row_orients $y]} {
+      utl::error FLW 963 "read registers: no row at [expr {double($y) / $dbu}] um for $role/$pin"
+    }
+    set orient [dict get $row_orients $y]
     $register setOrient $orient
     $register setLocation $x $y
     $register setPlacementStatus FIRM

@@ -10,13 +10,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails under the rows and TopMetal1 straps north-south, VDD centred at x = 25.2 + 100.8 k um and VSS at
-# 75.6 + 100.8 k um. The straps are 14 um wide for the layer's minimum density, run to the die's edge and are the
-# block's supply pins. The rails join them through via stacks of at most four cuts across, about 2 um. The cell
+# 75.6 + 100.8 k um. The straps are 14 um wide for the layer's minimum density and are the block's supply pins. They
+# run to the die's edge, or with a placement margin (SLC_MARGIN_ROWS) end at the core's edge, where the margin keeps
+# them from the outline. The rails join them through via stacks of at most four cuts across, about 2 um. The cell
 # area takes no Metal5 straps: they would run beside the rails and add nothing.
+# The offset counts from the core's west edge, so a margin moves it back to keep the straps where they are in the
+# die.
+set margin_rows [expr {[info exists ::env(SLC_MARGIN_ROWS)] ? $::env(SLC_MARGIN_ROWS) : 0}]
+set margin_sites [expr {[info exists ::env(SLC_MARGIN_SITES)] ? $::env(SLC_MARGIN_SITES) : 0}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set strap_offset [expr {25.2 - $margin_sites * $site_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 14.0 -pitch 100.8 -offset 25.2 -spacing 36.4 -starts_with POWER \
-  -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 14.0 -pitch 100.8 -offset $strap_offset -spacing 36.4 \
+  -starts_with POWER {*}[expr {$margin_rows ? {} : {-extend_to_boundary}}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # MACRO GRIDS
@@ -26,8 +35,6 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 # which leaves about three quarters of the Metal5 tracks over each free for signals.
 set strap_width 4.0
 set band {6.4 19.4 32.4}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -122,6 +122,70 @@ set fabric_pins [ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ah
 # inside the core.
 spread $fabric_pins notch [expr {$notch_x + $corner}] [expr {$die_x1 - $corner}] [expr {$notch_y - 1.3}] {Metal2} 1.92 centre
 
+# MARGIN KEEP-OUT
+# With a placement margin the strip between the core and the die's edge is no routing channel: the global router
+# took the 1.44 um strip beside the west macros for vertical wires (rev-e-1), which would also bring wires nearer
+# the edge than their layer's distance. Every signal layer is obstructed along every edge, up to 0.3 um short of
+# the core at the vertical edges and 0.78 um short at the horizontal ones, clear of the edge rails' via stacks. A
+# pin layer stays open over the stretch of its pins on that edge, so that the pins' wires leave them straight into
+# the core.
+set margin_rows [expr {[info exists ::env(SLC_MARGIN_ROWS)] ? $::env(SLC_MARGIN_ROWS) : 0}]
+set margin_sites [expr {[info exists ::env(SLC_MARGIN_SITES)] ? $::env(SLC_MARGIN_SITES) : 0}]
+if {$margin_rows && $margin_sites} {
+  set site [slc_site]
+  set depth_x [expr {$margin_sites * [um [$site getWidth]] - 0.3}]
+  set depth_y [expr {$margin_rows * [um [$site getHeight]] - 0.78}]
+  set die_y1 [um [$die yMax]]
+  set bands [list \
+    south [list $die_x0 $die_y0 $die_x1 [expr {$die_y0 + $depth_y}]] \
+    east [list [expr {$die_x1 - $depth_x}] $die_y0 $die_x1 $notch_y] \
+    notch_north [list $notch_x [expr {$notch_y - $depth_y}] $die_x1 $notch_y] \
+    notch_east [list [expr {$notch_x - $depth_x}] $notch_y $notch_x $die_y1] \
+    north [list $die_x0 [expr {$die_y1 - $depth_y}] $notch_x $die_y1] \
+    west [list $die_x0 $die_y0 [expr {$die_x0 + $depth_x}] $die_y1]]
+  set tech [ord::get_db_tech]
+  set count 0
+  dict for {edge band} $bands {
+    lassign $band x0 y0 x1 y1
+    set along_x [expr {$edge in {south north notch_north}}]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+      # The stretch of this edge's pins on this layer
+      set low {}
+      set high {}
+      foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+          foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $layer} continue
+            lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] px0 py0 px1 py1
+            if {$px1 < $x0 || $px0 > $x1 || $py1 < $y0 || $py0 > $y1} continue
+            set a0 [expr {$along_x ? $px0 : $py0}]
+            set a1 [expr {$along_x ? $px1 : $py1}]
+            set low [expr {$low eq "" ? $a0 : min($low, $a0)}]
+            set high [expr {$high eq "" ? $a1 : max($high, $a1)}]
+          }
+        }
+      }
+      set pieces [list [list $x0 $y0 $x1 $y1]]
+      if {$low ne ""} {
+        set low [expr {$low - 1.0}]
+        set high [expr {$high + 1.0}]
+        set pieces [expr {$along_x
+          ? [list [list $x0 $y0 $low $y1] [list $high $y0 $x1 $y1]]
+          : [list [list $x0 $y0 $x1 $low] [list $x0 $high $x1 $y1]]}]
+      }
+      foreach piece $pieces {
+        lassign $piece bx0 by0 bx1 by1
+        if {$bx1 - $bx0 <= 0 || $by1 - $by0 <= 0} continue
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($bx0 * $dbu)}] \
+          [expr {round($by0 * $dbu)}] [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+        incr count
+      }
+    }
+  }
+  utl::info FLW 945 [format "margin keep-out: %d obstructions on Metal1 to Metal5, %.2f um deep at the vertical edges \
+and %.2f um at the horizontal ones" $count $depth_x $depth_y]
+}
+
 # Every port must have a place now.
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
