@@ -1322,3 +1322,44 @@ runs/routed_rev_d.png: rev-d-picture-routed
 ci-function-rev-d: kit
 	$(MAKE) rev-d-rtl
 	signoff run signoff/slc_rev_d.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_d.ci
+
+# REVISION E
+# Revision E is revision D with every shape inside the outline: its core is the L inset by one row at the horizontal
+# edges and three sites at the vertical ones (flow/config_rev_e.mk). Its RTL is revision B's copy with the patches
+# of rev_e/ applied after rev_b/'s, written to build/rev_e/rtl, which design_rev_e.json names.
+REV_E := $(BUILD)/rev_e
+REV_E_RTL_DIR := $(REV_E)/rtl
+REV_E_RTL := $(patsubst rtl/%,$(REV_E_RTL_DIR)/%,$(wildcard rtl/*.sv))
+REV_E_VARIANT ?= rev_e
+REV_E_RESULTS = $(abspath $(FLOW_DIR))/results/ihp-sg13g2/slc/$(REV_E_VARIANT)
+REV_E_DEF = $(REV_E_RESULTS)/6_final.def
+
+.PHONY: rev-e-rtl
+rev-e-rtl: $(REV_E_RTL)
+
+$(REV_E_RTL_DIR)/%.sv: $(REV_B_RTL_DIR)/%.sv $$(wildcard rev_e/$$*.patch)
+	mkdir -p $(REV_E_RTL_DIR)
+	if [ -f rev_e/$*.patch ]; then patch --quiet --reject-file=- --output=- $< rev_e/$*.patch > $@.new; \
+	  else cp $< $@.new; fi
+	mv $@.new $@
+
+REV_E_CLUSTER_SPAN := $(REV_D_CLUSTER_SPAN)
+
+# Revision E's steps are revision D's with the floorplan of flow/config_rev_e.mk, each in folders of its own.
+REV_E_VARS = VARIANT=$(REV_E_VARIANT) FLOW_CONFIG=flow/config_rev_e.mk DESIGN_JSON=design_rev_e.json SYNTH_DIR=$(REV_E)/synth \
+  SIGNOFF_CONFIG=signoff/slc_rev_e.toml \
+  SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
+  EQUIV_DIR=$(REV_E)/equivalence GATE_DIR=$(REV_E)/gate \
+  ROUTED_CHECKS=$(REV_E)/routed FEED_POINTS=$(REV_E)/feed_points.toml HANDOFF_VARIANT=$(REV_E_VARIANT) \
+  HANDOFF_CONFIG=signoff/slc_rev_e.toml HANDOFF=$(REV_E)/handoff HANDOFF_WORK=$(REV_E)/handoff_work \
+  HANDOFF_ABSTRACT=layout CLOCK_CELL_DIR=$(abspath $(KIT))/lib CLOCK_LEF_DIR=$(abspath $(KIT))/lef \
+  FLOW_VARIANT_VARS="SLC_KIT=$(abspath $(KIT)) RCX_RULES=$(abspath $(KIT))/rcx_patterns.rules" \
+  LEVEL_BEFORE_DEF=$(REV_D_DEF) LEVEL_DIR=$(REV_E) CLOCK_SKEW_BOUND=0.20 CTS_CLUSTER_SPAN=$(REV_E_CLUSTER_SPAN) \
+  FEED_COMMITTED=signoff/slc_rev_e.power.toml FEED_EXPECT="VDD=109 VSS=97" \
+  PIN_ORDER_DEF=$(abspath $(FLOW_DIR))/rev_b_placed.def FLOORPLAN_BAD=$(REV_E)/floorplan_bad \
+  PLAN_FAULTS="$(REV_D_PLAN_FAULTS)" \
+  POWER_RUN=$(BUILD)/signoff/slc_rev_e POWER_NETLIST=$(REV_E_RESULTS)/6_final.v POWER_SPLIT=$(REV_E)/power_split.rst \
+  POWER_BAD=$(REV_E)/power_bad
+
+rev-e-%:
+	$(MAKE) $* $(REV_E_VARS)

@@ -1,0 +1,11 @@
+# Revision E: revision D with a placement margin inside the same outline, so that every shape of the block keeps
+# half the widest spacing of its layer from the outline. The margin is one row at the horizontal edges, which keeps
+# the rows on the die's track grid, and three sites at the vertical edges, where the cells' NWell reaches 0.30 um
+# past their sides. The floorplan, macro, pin, grid and keep-out scripts read it.
+include $(dir $(DESIGN_CONFIG))config_rev_d.mk
+
+# FLOORPLAN
+export SLC_MARGIN_ROWS = 1
+export SLC_MARGIN_SITES = 3
+
+$(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_e.mk
