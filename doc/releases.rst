@@ -43,6 +43,202 @@ slc is handed to chip integration as a flat hard block on IHP SG13G2, at five le
      - runs/release-1.4.rst
      - 150 minutes on 15 cores
 
+Figures of every level
+----------------------
+
+The table gives the figures of all five levels as release 1.4 signs them off. Each level's column is the run whose figures runs/signoff.csv holds for it: route-7, eco-5 and rev-b-4 of release 1.2, rev-c-5 of release 1.3 and rev-d-2 of release 1.4. The record check of the release 1.4 run passed against those rows at every level. The last column names the check or run record that gives each row. The README keeps the frozen design, the ECO'd block and the newest revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 11 11 11 11 14 12
+
+   * - target (the specification's)
+     - required
+     - frozen (route-7)
+     - ECO'd (eco-5)
+     - revision B (rev-b-4)
+     - revision C (rev-c-5)
+     - revision D (rev-d-2)
+     - source
+   * - core clock 117 MHz, setup at slow with 5% OCV (func)
+     - met at 8.55 ns
+     - +0.741 ns
+     - +0.369 ns
+     - +0.532 ns
+     - +0.466 ns at 7.407 ns (135 MHz)
+     - +0.521 ns, +0.195 ns with grounded fill
+     - sign-off
+   * - setup margin on the long-wire paths after the capacitance rise
+     - 0.2 ns
+     - +0.741 ns
+     - +0.369 ns (read bus to SEC-DED)
+     - +0.532 ns
+     - +0.466 ns
+     - +0.521 ns
+     - sign-off, runs/eco-2.rst
+   * - hold at fast (func and shift)
+     - met
+     - +0.080 ns
+     - +0.080 ns
+     - +0.075 ns
+     - +0.070 ns
+     - +0.053 ns, +0.049 ns with grounded fill
+     - sign-off
+   * - scan shift at 25 MHz, setup at slow
+     - met at 40 ns
+     - +4.002 ns
+     - +3.956 ns
+     - +3.187 ns
+     - +2.329 ns
+     - +3.568 ns
+     - sign-off
+   * - fabric clock 50 MHz, port budgets, crossings
+     - met
+     - pass
+     - pass
+     - pass
+     - pass (budgets at 135 MHz)
+     - pass
+     - sign-off
+   * - power at typical on the workload (estimate, no glitches)
+     - revision B: at most 12.1 mW
+     - 15.03 mW
+     - 15.24 mW
+     - 7.36 mW
+     - 8.47 mW (goal 9.3 mW)
+     - 7.42 mW (goal 7.5 mW)
+     - sign-off, make power-split
+   * - hit throughput (bench_hit_mbps)
+     - 936 MB/s
+     - 936
+     - 936
+     - 936
+     - 1,080 at 135 MHz
+     - 936
+     - bench, test=workload
+   * - line-aligned two-beat read hits (bench_hit2_mbps)
+     - one beat a cycle
+     - 936
+     - 936
+     - 936
+     - 1,080
+     - 936
+     - bench, test=line_rate
+   * - locked read, first beat
+     - exactly 6 cycles
+     - 6 / 6
+     - 6 / 6
+     - 6 / 6
+     - 6 / 6
+     - 6 / 6
+     - bench, test=workload
+   * - normal read hit, first beat
+     - at most 7 cycles
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+     - bench, test=workload
+   * - starting utilization of the L-shaped core
+     - 52%
+     - 51.77% (57.85% routed)
+     - 51.77% (58.00% routed)
+     - 50.93% (57.34% routed)
+     - 50.97% (57.56% routed)
+     - 60.03% of the compact L (cells fill 51.35% of the free rows, routed)
+     - make check-routed
+   * - static IR drop per rail, fed at the chip's TopMetal2 crossings
+     - 3%
+     - 0.12% (1.40 mV)
+     - 0.12% (1.40 mV)
+     - 0.06% (0.73 mV)
+     - 0.07% (0.87 mV)
+     - 0.07% (0.80 mV), limit 1%
+     - sign-off
+   * - full scan and clock gating
+     - every flop on a chain
+     - 5,741 flops on 9 chains, shift passes
+     - the same chains, shift passes
+     - the same chains, shift passes
+     - the same chains, shift passes
+     - 5,741 flops on 9 chains, stitched anew, shift passes
+     - make scan-shift
+   * - banned cells in the layout
+     - none after the kit update
+     - 309 (not yet banned)
+     - 0
+     - 0
+     - 0
+     - 0
+     - make check-eco, rev-b-check-cells
+   * - macros, pins, outline
+     - unmoved from release 1.0
+     -
+     - unmoved, clock root too
+     - unmoved, tree new
+     - unmoved from revision B
+     - new outline and macro plan, revision B's ports and pin order
+     - sign-off frozen check, make check-eco, rev-b-check-cells
+   * - SRAM clock lead at slow
+     - 0.6 to 0.8 ns
+     - 0.654 ns
+     - 0.671 ns
+     - 0.656 ns
+     - 0.672 ns
+     - 0.685 ns
+     - make routed-clocks
+   * - clk flop skew at slow
+     - revision C: at most 0.15 ns
+     - 0.16 ns
+     - 0.17 ns
+     - 0.20 ns
+     - 0.132 ns
+     - 0.189 ns (at most 0.20 ns)
+     - make routed-clocks
+   * - DRC (main rules), LVS, antennas, router markers
+     - clean
+     - 0, match, 0, 0
+     - 0, match, 0, 0
+     - 0, match, 0, 0
+     - 0, match, 0, 0
+     - 0, match, 0, 0
+     - sign-off
+   * - line and branch coverage
+     - 90%
+     - 99.1% / 97.6%
+     - 99.1% / 97.6%
+     - 99.1% / 97.7%
+     - 98.9% / 97.4%
+     - 99.1% / 97.7%
+     - sign-off
+   * - mutants caught, all modules / control logic
+     - 26 of 30 / 14 of 20
+     - 30 / 18
+     - 30 / 18
+     - 30 / 18
+     - 30 / 18
+     - 30 / 18
+     - sign-off (default draw, seeds 2 and 3 in doc/verification.rst)
+   * - kit density rules over the L outline
+     - pass
+     - not run
+     - pass but TM2.c and the notch windows
+     - the same
+     - the same
+     - the same
+     - density runs, make density-windows
+   * - kit extra DRC rules
+     - clean
+     - not run
+     - 0 on the final GDS
+     - 0 on the final GDS
+     - 0 on the final GDS
+     - 0 on the final GDS
+     - make extra-rules, runs/extra-rules-1.rst
+
+Other figures, frozen, ECO'd and revisions B, C and D: 28,969, 29,325, 26,737, 26,993 and 27,866 placed cells, 579,481, 583,308, 566,722, 572,204 and 575,203 um2 of cells, and clk insertion delay 1.560, 1.605, 1.646, 1.602 and 1.981 ns at slow (own clock report). Revision D's bounding box is 2,816,355 um2 against 3,319,757 um2, and its routed wire is 2.45 m against revision B's 2.31 m. Power by part is in runs/rev_b_table.rst, runs/rev_c_table.rst and runs/rev_d_table.rst.
+
 Release 1.0
 -----------
 
