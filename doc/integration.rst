@@ -245,6 +245,43 @@ Both handed-off blocks carry their own fill, so that the kit's density rules pas
 
 The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measured it once at slow on both blocks, with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst). The worst setup slack at slow falls from +0.369 to +0.113 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.532 to +0.348 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. Measured the same way at fast (runs/fill-coupling-2.rst), the worst hold slack rises with grounded fill from +0.080 to +0.092 ns on the ECO'd block and from +0.075 to +0.086 ns on revision B, since the added capacitance slows the data paths more than it skews the clocks. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
 
+Revisions C and D were measured the same way (sections Revision C and Revision D). Every filled block keeps positive setup and hold slack with its metal fill grounded. Power was not measured with fill.
+
+.. list-table:: Worst slack with the metal fill grounded
+   :header-rows: 1
+   :widths: 16 17 19 15 15 18
+
+   * - block
+     - setup at slow, signed off
+     - setup, grounded fill
+     - hold at fast, signed off
+     - hold, grounded fill
+     - runs
+   * - ECO'd block
+     - +0.369 ns
+     - +0.113 ns (256 ps less)
+     - +0.080 ns
+     - +0.092 ns
+     - fill-coupling-1, fill-coupling-2
+   * - revision B
+     - +0.532 ns
+     - +0.348 ns (184 ps less)
+     - +0.075 ns
+     - +0.086 ns
+     - fill-coupling-1, fill-coupling-2
+   * - revision C
+     - +0.466 ns
+     - +0.219 ns (247 ps less)
+     - +0.070 ns
+     - +0.063 ns
+     - fill-coupling-1, fill-coupling-2
+   * - revision D
+     - +0.521 ns
+     - +0.195 ns (326 ps less)
+     - +0.053 ns
+     - +0.049 ns
+     - rev-d-2
+
 .. list-table:: Global density over the L outline (kit density deck, release 1.2 run, runs/release-1.2.rst)
    :header-rows: 1
    :widths: 22 16 18 18 14 12
@@ -312,10 +349,10 @@ The fill is floating and is neither in the database nor in the SPEF, so no extra
 
 The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's. In the 800 um windows of the local rules, measured over their part inside the outline, the ECO'd block holds 37.4% to 40.4% Activ and 32.9% to 63.6% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``).
 
-Two rules stay open in both blocks' density runs, and the chip's check must judge them on the chip.
+Two rules stay open in the density runs of every filled block, the ECO'd block and revisions B, C and D, and the chip's check must judge them on the chip.
 
 - TM2.c, global TopMetal2 density. The block draws no TopMetal2 (section What the block leaves to the chip), so the chip's straps over it and the chip's own TopMetal2 fill must reach 25% over the chip.
-- AFil.g2 and MFil.h on the windows that cross the notch. The deck divides the material of such a window by the whole window, the notch included, so the windows whose part inside the outline holds 35% to 62% are flagged. On the chip the safety island fills the notch, and the rule reads the two blocks together.
+- AFil.g2 and MFil.h on the windows that cross the notch. The deck divides the material of such a window by the whole window, the notch included, so the windows whose part inside the outline holds 35% to 62% are flagged. On the chip the safety island fills the notch, and the rule reads the two blocks together. The fault is the deck's on an L outline, so tb/pending lists both rules with 'tool:', and ``make density-windows`` stands in for them by measuring each window over its part inside the outline. Sign-off 1.6d flagged the same windows in the release 1.4 run, on revision D's outline too, whose windows across the notch hold 36.9% to 40.2% Activ and 31.6% to 58.3% on Metal1 to Metal5 over their part inside it (run rev-d-2).
 
 What the chip's fill must leave alone:
 
@@ -559,7 +596,8 @@ The block's sign-off covers its own layout with the main DRC deck (590 rules, no
 - The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The run before the fix of the fill's corner spacing left only filler pairs 0.36 to 0.38 um apart corner to corner. On the final GDS of both blocks the extra rules found nothing. The SRAM macros were checked as black boxes.
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
 - IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
-- Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). The chip's own equivalence run, if it has one, will meet the same points.
+- Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). Of their 19,283 compare points, revision B leaves 166 (run rev-b-2), 158 of them registers that its clock gates newly gate, and revisions C and D leave 138 and 173 in the release 1.4 run, registers of the R buffer, the miss unit and the tag pipeline with a few SRAM data inputs. The project's proofs (``make rev-b-equivalence-routed``, ``make rev-c-equivalence-routed`` and ``make rev-d-equivalence-routed``) prove the routed netlists of revisions B, C and D equal to their RTL in full, with scan_en held at 0. The chip's own equivalence run, if it has one, will meet the same points.
+- Timing across levels. The block is flat and holds no hardened block of its own, so its sign-off has no timing across a hierarchy to check. The chip times the block through its hand-off views and the budgets of Port timing.
 
 Revision B
 ----------

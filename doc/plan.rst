@@ -915,6 +915,8 @@ Two things are designed in from the start.
 
 The ECO runs with its own sign-off configuration and the same locked limits.
 
+The ECO's sign-off found the read-bus path, from a data bank's read register through SEC-DED and way select into the R data register, 0.37 ns slower at slow with maximum RC (run eco-2). That is nearly twice the 0.2 ns that the margin above allows for, because two of its stages are drive-1 cells on long wires (224 fF and 70 fF). The path keeps 0.369 ns, 0.17 ns above the margin, so no fix was made. The ECO's repair works at nominal RC and did not see the loss, so a later change on these stages must be timed at maximum RC.
+
 ECO stage
 ~~~~~~~~~
 
@@ -1110,7 +1112,7 @@ Revision B keeps the following from release 1.0, so that it drops in.
 
 Synthesis, the flow and the sign-off read the updated kit of Kit update views, so no banned cell can be chosen and every stage sees the raised Metal1 to Metal5 capacitance. There is no ECO stage. The flow settings of revision B (flow/config_rev_b.mk) are release 1.0's with the changes below.
 
-- Clock gates at their flip-flops. The placer sees a gate only through its enable and the unbuffered clock net, and leaves it up to 500 um from its flip-flops. Before the tree each gate is moved to the median of its sinks' positions, so that its gated branch is short and the leaf buffers below it sit with its flip-flops. The tree is then built anew by the rules of Clocking. The move costs hold buffers, because the tree builder balances a gated branch against the free ones only coarsely (454 after the tree against 47 without the move, run rev-b-1).
+- Clock gates at their flip-flops. The placer sees a gate only through its enable and the unbuffered clock net, and leaves it up to 500 um from its flip-flops. Before the tree each gate is moved to the median of its sinks' positions, so that its gated branch is short and the leaf buffers below it sit with its flip-flops. The tree is then built anew by the rules of Clocking. The move costs hold buffers, because the tree builder balances a gated branch against the free ones only coarsely (454 after the tree against 47 without the move, run rev-b-1). In the layout that revision B signs off, hold repair after the tree added 443 buffers (run rev-b-2), and the clk flop skew at slow is 0.20 ns against release 1.0's 0.17 ns.
 - SRAM branch. The branch is built 0.7 ns ahead of the flip-flops and must stay at 0.6 to 0.8 ns at slow, a narrower window than that of Macro branch (B4). A path into a macro loses about 0.95 times the lead plus 0.1 ns, which is 0.77 ns at 0.7 ns. At 0.9 ns the loss would be 0.955 ns, more than the 0.95 ns of ideal-clock setup slack into C0 and C1 on the placed release 1.0 design, even before the raised capacitance. At 0.5 ns each of the 704 data and mask pins of D0 to D3, T0 and T1 would need about 0.43 ns of hold padding, three buf_1 at slow and some 2,100 buffers in all.
 - Hold padding. Hold is padded with buffers only, because the delay cells are banned.
 - RC by corner. Every estimate of the flow from the floorplan on uses the RC that the sign-off extracts at each corner, 1.12 times the updated capacitance at slow (maximum RC) and 0.88 times at fast (minimum RC), with resistance unchanged. The stock detailed placement reads the platform's settings again, so they are set once more after it. The ECO's repair worked at nominal RC, and in the ECO's sign-off the read-bus path lost 0.37 ns of setup slack at slow without the repair acting on it (run eco-2).
@@ -1440,6 +1442,6 @@ D3's read register to way select, SEC-DED and the R register kept about 1.5 ns a
 Layout settings and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision D's flow is revision B's with two settings of its own, both from rev-d-2 (runs/rev-d-2.rst). The placer's target density is 0.75, since at revision B's 0.60 the placer spread the cells over nearly all of the free rows and the routed wire grew 12% longer than revision B's. The clock tree's lowest clusters may span 300 um, since the tree builder had kept them within about 60 um and given 44 clock gates a leaf buffer each. Together they took the workload power from 8.48 to 7.42 mW.
+Revision D's flow is revision B's with two settings of its own, both from rev-d-2 (runs/rev-d-2.rst). The placer's target density is 0.75, since at revision B's 0.60 the placer spread the cells over nearly all of the free rows and the routed wire grew 12% longer than revision B's. The clock tree's lowest clusters may span 300 um, since the tree builder had kept them within about 60 um and given 44 clock gates a leaf buffer each. Together they took the workload power from 8.48 to 7.42 mW. That leaves 0.08 mW under the goal of 7.5 mW. The tree builder's result is not monotonic in either setting, and at the target density of 0.75 the cluster span alone moved the power between 7.417 and 8.065 mW, so any later change to revision D's clock tree must measure the power again. The deeper tree also makes the clk insertion delay 0.34 ns longer than revision B's at slow (1.981 against 1.646 ns).
 
 Any step runs for revision D as ``make rev-d-STEP``. Its own checks, each with bad cases that must fail, are the floorplan and routed-design checks of its own plan (macros, outline and both utilization figures, channel AB's width, pin edges, layers, strap skips and revision B's order, chains and routing layers), the clocks with the skew bound of 0.20 ns, its own feed points, the scan shift and reset from X on its routed netlist, the routed equivalence proof, the routed timing, power by part, the fill coupling at slow and fast, and the hand-off views with the abstract held against its routed DEF. Revision D's RTL is revision B's, so the bench from random starts is not run for it. Sign-off's mutant draw runs in every full sign-off of slc_rev_d, as it does at every level, and repeats revision B's figures (30 of 30, and 18 of 20 in control logic).
