@@ -894,8 +894,17 @@ endif
 
 handoff-views: $(HANDOFF_VIEWS) $(ABSTRACT_REFERENCE) $(SLACK_TABLES)
 
-# make handoff builds and checks release 1.0's views and then those of revisions B, C and D.
-handoff: handoff-check $(if $(filter base,$(VARIANT)),rev-b-handoff-check rev-c-handoff-check rev-d-handoff-check)
+# make handoff builds and checks release 1.0's views and then those of revisions B, C and D, and the chip's tools
+# read each block's views after its check. A later level is one more prefix in HANDOFF_LEVELS.
+HANDOFF_LEVELS := rev-b rev-c rev-d
+handoff: handoff-check handoff-read $(if $(filter base,$(VARIANT)),\
+  $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-check $(level)-handoff-read))
+
+# Under make -j too, a block's views are read after their check.
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+handoff-read: | handoff-check
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(level)-handoff-read: | $(level)-handoff-check))
+endif
 
 handoff-check: handoff-views
 	$(call handoff_check,$(HANDOFF),$(HANDOFF_WORK)/slack)
@@ -1021,6 +1030,58 @@ handoff-bad: handoff-views
 	    || { tail -20 $$bad.log; exit 1; }; \
 	  grep -q "HANDOFF CHECK FAIL" $$bad.log || exit 1; \
 	  echo "the hand-off check fails on $$fault, as it must"; \
+	done
+
+# CHIP-LEVEL READ
+# The chip's router and timer read the views as handed off. The router places the abstract as the only macro, fixed
+# in a die of its bounding box widened on each side by the largest clearance of the outline clearance table there,
+# closes the notch to cells and wires, and runs the placement check and a check that no pin reaches into the notch.
+# The timer reads each model with the hand-off SDC of its mode through a wrapper that holds the block as its one
+# instance, and times the worst path of each port group. Logs and summary.txt go to $(READ_WORK).
+OUTLINE_CLEARANCE ?= doc/outline_clearance.csv
+OUTLINE_LEVEL ?= $(HANDOFF_VARIANT)
+READ_WORK = $(HANDOFF_WORK)/read
+READ_TOP := slc_chip
+READ_INSTANCE := u_slc
+READ_SESSIONS := $(foreach corner,$(HANDOFF_CORNERS),func_$(corner)) $(foreach corner,$(SHIFT_CORNERS),shift_$(corner))
+READ_FAULTS := notch_pin model_group clearance_table clearance_level
+
+# $(call read_timing,views folder,read folder,mode,corner)
+read_timing = READ_CELL_LIB=$(HANDOFF_LIB_$(4)) READ_MODEL=$(1)/slc_$(if $(filter shift,$(3)),shift_)$(4).lib \
+  READ_WRAPPER=$(2)/$(READ_TOP).v READ_TOP=$(READ_TOP) READ_INSTANCE=$(READ_INSTANCE) READ_SDC=$(1)/slc_$(3).sdc \
+  READ_BOUND_SDC=$(2)/bound_$(3)_$(4).sdc READ_MODE=$(3) READ_CORNER=$(4) \
+  sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_timing.tcl > $(2)/timing_$(3)_$(4).log 2>&1
+
+# Every session runs, and the summary fails on any that did not complete.
+# $(call handoff_read,views folder,clearance table,read folder)
+handoff_read = mkdir -p $(3) \
+  && python3 scripts/block_wrapper.py --lef $(1)/slc.lef --module $(READ_TOP) --instance $(READ_INSTANCE) \
+    --out $(3)/$(READ_TOP).v \
+  && { READ_TECH_LEF=$(HANDOFF_TECH_LEF) READ_CELL_LEF=$(HANDOFF_CELL_LEF) READ_LEF=$(1)/slc.lef \
+    READ_WRAPPER=$(3)/$(READ_TOP).v READ_TOP=$(READ_TOP) READ_MACRO=slc READ_INSTANCE=$(READ_INSTANCE) \
+    READ_LEVEL=$(OUTLINE_LEVEL) READ_CLEARANCE=$(2) READ_DEF=$(3)/$(READ_TOP).def \
+    openroad -exit -no_init -threads $(THREADS) flow/handoff_place.tcl > $(3)/place.log 2>&1; \
+    $(foreach session,$(READ_SESSIONS),$(call read_timing,$(1),$(3),$(call slack_mode,$(session)),$(call slack_corner,$(session)));) \
+    python3 scripts/handoff_read.py --work $(3) --sessions $(READ_SESSIONS) \
+      --name "slc $(HANDOFF_VARIANT) from $(1), clearance of level $(OUTLINE_LEVEL) from $(2)" \
+      --references $(HANDOFF_WORK)/slack; }
+
+.PHONY: handoff-read handoff-read-bad
+
+handoff-read:
+	$(call handoff_read,$(HANDOFF),$(OUTLINE_CLEARANCE),$(READ_WORK))
+
+# Each bad case is a copy of the views and the clearance table with one fault, and must fail with the line that
+# tests/cases/read_bad.py expects.
+handoff-read-bad:
+	for fault in $(READ_FAULTS); do \
+	  bad=$(READ_WORK)/bad/$$fault; \
+	  python3 tests/cases/read_bad.py $$fault $(HANDOFF) $(OUTLINE_CLEARANCE) $(OUTLINE_LEVEL) $$bad || exit 1; \
+	  ! { $(call handoff_read,$$bad,$$bad/outline_clearance.csv,$$bad); } > $$bad.log 2>&1 || exit 1; \
+	  grep -qF "$$(python3 tests/cases/read_bad.py --expect $$fault $$bad/outline_clearance.csv $(OUTLINE_LEVEL))" \
+	    $$bad.log $$bad/place.log || { tail -20 $$bad.log; exit 1; }; \
+	  grep -q "HANDOFF READ FAIL" $$bad.log || exit 1; \
+	  echo "the chip-level read fails on $$fault, as it must"; \
 	done
 
 # KIT UPDATE
