@@ -79,7 +79,8 @@ dict for {group ports} $groups {
 }
 
 # CLOCK ARRIVALS
-# The arrivals at the block's clock pins, from which the budgets count here.
+# The arrivals at the block's clock pins, from which the budgets count here. They are asked for after the path
+# search, because the timer crashed when asked before any timing was computed.
 foreach {clock port} $sources {
   set pin [get_pins $instance/$port]
   puts "chip read: clock $clock at $instance/$port [get_property $pin arrival_min_rise]\
