@@ -548,7 +548,155 @@ The figures below were read from the ECO'd views of run eco-3 and from the lines
 
 Of 185 outputs with a clk arc, the closest fast arc to its slow one was the early arc of s_axi_rdata[63], at 0.901 ns against 2.227 ns. The sign-off's own extraction of the same layout gives 342.1, 388.7 and 435.4 pF of wire capacitance (run eco-3).
 
-The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 3.5 ps above the sign-off's +0.369 ns. Hold at fast is 19 ps under the sign-off's +0.080 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further. No chip-level tool has read the views yet.
+The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 3.5 ps above the sign-off's +0.369 ns. Hold at fast is 19 ps under the sign-off's +0.080 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further.
+
+Chip-level read
+~~~~~~~~~~~~~~~
+
+``make handoff`` has the chip's router and timer read each handed-off block's views after that block's check (``make handoff-read``, ``make rev-b-handoff-read``, ``make rev-c-handoff-read`` and ``make rev-d-handoff-read``). Each read writes its logs and summary.txt into read/ under the block's hand-off work folder (build/handoff_work/read for the ECO'd block), and ``make handoff-read-bad`` runs its bad cases. Both tools take the block through a wrapper, the module slc_chip, which scripts/block_wrapper.py writes from the abstract's pin list. It holds the block as its one instance, u_slc, with every pin on a port of the same name.
+
+The router reads the technology LEF, the cell LEF for the rows' site, slc.lef and the wrapper, and then:
+
+- creates a die of the abstract's bounding box widened on each side by that side's clearance, with rows over all of it,
+- places u_slc FIXED at the west and south clearances, and the wrapper's ports on the die's edges,
+- closes the notch, the part of the bounding box outside the OVERLAP polygon, with a placement blockage and with routing obstructions on every layer that the abstract obstructs (Metal1 to TopMetal1),
+- runs check_placement, and then its own check that no pin shape of the placed block reaches into the notch. A shape may end on the notch's edge.
+
+The clearance of a side is the largest clearance_um of any layer on that edge in the outline clearance table (doc/outline_clearance.csv), taken from the rows of the block's level. The level is the flow variant (eco, rev_b, rev_c, rev_d) unless OUTLINE_LEVEL names another. The notch's edges face the blocked notch, so their rows widen nothing. The read fails if the table is missing, if it has no row of the level, or if one of the four outer edges has none.
+
+We block the notch rather than cut it out of the die. The router also takes the L as a die polygon and then cuts the rows, but on the chip the notch lies inside the die and belongs to the safety island, whose placement replaces the blockage. check_placement passed the block in both forms, and in both it passed an abstract with a pin moved into the notch. It does not look at a fixed block's pins, hence the read's own check.
+
+The timer reads one model at a time with the hand-off SDC of its mode: the functional models at slow, typical and fast with slc_func.sdc, and the shift models at slow and fast with slc_shift.sdc. The session also reads the kit's cell Liberty of the same corner, which the SDC's driving cell needs. It then times the worst setup and hold path of each port group: the s_axi\_, mem\_ and ahb\_ inputs and outputs, and the other inputs and outputs (rst_n, hresetn, test_mode, scan_en, scan_in, scan_out and cfg_irq). clk and hclk start no data path, since they clock all the others. The read fails on a session that does not complete, on any warning or error of the timer, which includes every model or SDC line that it cannot read, and on a group without a setup or a hold path.
+
+The hand-off SDCs cannot be read with a model as they stand. They count the port budgets from the clock pin of a register inside the block, which the model does not have. With slc_func.sdc of the ECO'd block the timer stops at line 47 (``Warning 363`` for each of the two pins, then ``Error 130``). The read therefore binds each reference pin to the block's pin of the same clock (u_slc/clk, u_slc/hclk), reads every other line as it stands and logs each binding. A chip that times the block from its models must do the same, or read the SDC with the netlist.
+
+Run read-1
+^^^^^^^^^^
+
+Run read-1, on commit 7f4bbe2 with 4 threads, read release 1.4's views of all four blocks, copied from the release build together with the slack tables of their hand-off check. doc/outline_clearance.csv was not yet committed. The run used the stand-in table tests/cases/outline_clearance.csv, whose values are round figures and not measurements, so the die below is the stand-in's and must be read again with the measured table. Each read took about 3 s and each set of bad cases 11 to 15 s. All four reads passed.
+
+.. list-table:: Router read, run read-1 (stand-in clearances: south and north 2.27 um, east 0.18 um, west 0.21 um)
+   :header-rows: 1
+   :widths: 16 22 22 18 22
+
+   * - block
+     - bounding box (um)
+     - die (um)
+     - u_slc at (um)
+     - notch blockage (um)
+   * - ECO'd, B, C
+     - 1,822.08 by 1,821.96
+     - 1,822.47 by 1,826.50
+     - (0.21, 2.27)
+     - (911.25, 913.25) to (1,822.29, 1,824.23)
+   * - revision D
+     - 1,678.08 by 1,678.32
+     - 1,678.47 by 1,682.86
+     - (0.21, 2.27)
+     - (839.25, 841.43) to (1,678.29, 1,680.59)
+
+check_placement found no violation on any block. The own check found all 621 pin shapes of the 533 pins clear of the notch (615 on revision D).
+
+.. list-table:: Warnings of the tools in run read-1
+   :header-rows: 1
+   :widths: 14 18 48 20
+
+   * - tool
+     - message
+     - text
+     - count
+   * - router
+     - ORD-2011
+     - LEF master slc has no liberty cell
+     - once a block, 4 in all
+   * - timer
+     - none
+     -
+     - 0 in 20 sessions
+
+ORD-2011 is expected, since the router session reads no Liberty and times nothing.
+
+The table gives the worst slack of each group as the timer reports it, with the budgets counted from the block's clock pins, as setup / hold in ns. Every group had a setup and a hold path in every session.
+
+.. csv-table:: Worst slack by port group, setup / hold (ns), budgets from the block's clock pins, run read-1
+   :header: block, group, "func, slow", "func, typical", "func, fast", "shift, slow", "shift, fast"
+   :widths: 12 16 14 14 14 15 15
+
+   ECO'd, s_axi\_ inputs, +2.646 / -1.118, +3.195 / -0.715, +3.513 / -0.502, +27.456 / -1.118, +28.323 / -0.502
+   ECO'd, s_axi\_ outputs, -0.380 / +2.100, +1.393 / +1.273, +2.369 / +0.815, +24.430 / +2.100, +27.179 / +0.815
+   ECO'd, mem\_ inputs, +3.304 / -0.867, +3.962 / -0.574, +4.345 / -0.406, +27.214 / -0.867, +28.255 / -0.406
+   ECO'd, mem\_ outputs, +0.326 / +2.526, +2.120 / +1.521, +3.130 / +0.966, +24.236 / +2.526, +27.040 / +0.966
+   ECO'd, ahb\_ inputs, +7.227 / -0.466, +8.543 / -0.318, +9.258 / -0.234, +25.627 / -0.466, +27.658 / -0.234
+   ECO'd, ahb\_ outputs, +5.137 / +1.401, +7.274 / +0.845, +8.461 / +0.530, +23.538 / +1.401, +26.861 / +0.530
+   ECO'd, other inputs, +4.016 / -1.154, +4.066 / -0.739, +4.098 / -0.510, +28.826 / -1.154, +28.879 / -0.510
+   ECO'd, other outputs, +0.668 / +1.382, +1.989 / +0.827, +2.730 / +0.521, +25.478 / +1.382, +27.540 / +0.521
+   B, s_axi\_ inputs, +2.619 / -1.319, +3.178 / -0.828, +3.490 / -0.567, +27.430 / -1.319, +28.300 / -0.567
+   B, s_axi\_ outputs, +0.155 / +2.124, +1.677 / +1.297, +2.527 / +0.831, +24.965 / +2.124, +27.337 / +0.831
+   B, mem\_ inputs, +3.322 / -1.047, +4.015 / -0.678, +4.362 / -0.472, +27.232 / -1.047, +28.272 / -0.472
+   B, mem\_ outputs, +0.630 / +2.391, +2.301 / +1.452, +3.229 / +0.928, +24.540 / +2.391, +27.139 / +0.928
+   B, ahb\_ inputs, +7.649 / -0.219, +8.799 / -0.203, +9.457 / -0.189, +26.048 / -0.219, +27.857 / -0.189
+   B, ahb\_ outputs, +4.673 / +1.956, +7.045 / +1.146, +8.332 / +0.719, +23.073 / +1.956, +26.732 / +0.719
+   B, other inputs, +4.145 / -1.323, +4.148 / -0.836, +4.146 / -0.574, +28.371 / -1.323, +28.727 / -0.574
+   B, other outputs, +0.447 / +1.874, +1.854 / +1.101, +2.640 / +0.693, +25.257 / +1.874, +27.450 / +0.693
+   C, s_axi\_ inputs, +2.291 / -1.284, +2.772 / -0.810, +3.033 / -0.557, +27.636 / -1.284, +28.378 / -0.557
+   C, s_axi\_ outputs, -0.487 / +2.106, +1.053 / +1.276, +1.926 / +0.818, +24.858 / +2.106, +27.271 / +0.818
+   C, mem\_ inputs, +3.006 / -0.847, +3.529 / -0.566, +3.806 / -0.406, +27.572 / -0.847, +28.371 / -0.406
+   C, mem\_ outputs, +0.023 / +2.356, +1.659 / +1.424, +2.581 / +0.909, +24.588 / +2.356, +27.146 / +0.909
+   C, ahb\_ inputs, +7.270 / -0.247, +8.587 / -0.217, +9.323 / -0.193, +25.670 / -0.247, +27.723 / -0.193
+   C, ahb\_ outputs, +4.574 / +1.730, +6.970 / +1.023, +8.254 / +0.644, +22.975 / +1.730, +26.654 / +0.644
+   C, other inputs, +3.009 / -1.161, +3.018 / -0.750, +3.038 / -0.529, +28.440 / -1.161, +28.750 / -0.529
+   C, other outputs, -0.434 / +1.894, +0.882 / +1.111, +1.616 / +0.694, +25.481 / +1.893, +27.531 / +0.694
+   D, s_axi\_ inputs, +2.734 / -1.580, +3.259 / -0.987, +3.505 / -0.639, +27.544 / -1.580, +28.315 / -0.639
+   D, s_axi\_ outputs, -0.669 / +2.512, +1.186 / +1.506, +2.251 / +0.936, +24.141 / +2.512, +27.061 / +0.936
+   D, mem\_ inputs, +3.223 / -1.352, +3.938 / -0.873, +4.290 / -0.578, +27.133 / -1.352, +28.200 / -0.578
+   D, mem\_ outputs, -0.551 / +2.735, +1.566 / +1.653, +2.798 / +1.035, +23.359 / +2.735, +26.708 / +1.035
+   D, ahb\_ inputs, +8.196 / -0.441, +9.084 / -0.304, +9.600 / -0.227, +26.596 / -0.441, +28.000 / -0.227
+   D, ahb\_ outputs, +6.236 / +1.315, +7.899 / +0.792, +8.806 / +0.498, +24.636 / +1.315, +27.206 / +0.497
+   D, other inputs, +4.725 / -1.509, +4.465 / -0.945, +4.294 / -0.620, +28.918 / -1.509, +28.867 / -0.620
+   D, other outputs, +0.542 / +1.320, +1.899 / +0.794, +2.678 / +0.499, +25.352 / +1.320, +27.488 / +0.499
+
+The negative figures are no fault of the views. Counted from the block's clock pin, an input budget starts one clock insertion delay earlier than the signed-off budget, which counts from the reference register, and an output budget one insertion delay later. Inputs therefore lose hold slack and outputs setup slack by the reference register's arrival, 1.58 ns early and 1.74 ns late at slow on the ECO'd block and 1.97 and 2.17 ns on revision D. The summary shifts each slack by the difference between the reference pin's arrival in the hand-off check's timing of the netlist and the arrival at the block's pin in the read. Shifted, every group is positive and agrees with the hand-off check's slack of the same port on the netlist and SPEF.
+
+.. list-table:: Worst slack counted from the reference pins, run read-1 (ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - block
+     - func, slow, setup / hold
+     - func, fast, setup / hold
+     - clk reference pin at slow, early / late
+     - largest difference from the hand-off check
+   * - ECO'd
+     - +0.932 / +0.342
+     - +2.797 / +0.097
+     - 1.578 / 1.744
+     - 20.1 ps
+   * - revision B
+     - +0.869 / +0.261
+     - +2.774 / +0.074
+     - 1.623 / 1.794
+     - 4.2 ps
+   * - revision C
+     - +0.583 / +0.261
+     - +2.317 / +0.077
+     - 1.572 / 1.738
+     - 23.0 ps
+   * - revision D
+     - +0.653 / +0.303
+     - +2.705 / +0.084
+     - 1.968 / 2.175
+     - 16.1 ps
+
+The differences come from the models' tables against the netlist's own timing with its SPEF. The hand-off check has no typical table, so the typical figures are not shifted. A chip that clocks the block's pin at the same time as its own registers meets none of the negative figures, and must balance its clock to the block's insertion delay as the section Clocks describes.
+
+``make handoff-read-bad`` gives each read four bad copies, and each failed on all four blocks in run read-1:
+
+- the abstract with ahb_hsel moved 1 um into the notch. check_placement found no violation, and the own check failed (``FLW-0939`` on ahb_hsel, then ``FLW-0945``).
+- the slow functional model without the timing arcs of every mem\_ pin. The mem\_ input and output groups had no path at func, slow.
+- no clearance table (``FLW-0934``)
+- the clearance table without the rows of the block's level (``FLW-0936``)
+
+The router read places nothing but the block, so no chip wire was routed to its pins and no chip cell was placed beside it. The die rests on the stand-in clearances. ``make handoff`` as a whole was not run, because the views came from the release build and were not built again, so no check and read ran in sequence.
 
 What the block leaves to the chip
 ---------------------------------
