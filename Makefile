@@ -235,7 +235,7 @@ ci-function: kit
 	signoff run signoff/slc.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
 
-ci: ci-function ci-function-rev-b ci-function-rev-c ci-function-rev-d
+ci: ci-function ci-function-rev-b ci-function-rev-c ci-function-rev-d ci-function-rev-e
 	$(MAKE) ci-flow
 
 # CLOCK TREE, ROUTING AND GDS
@@ -1424,3 +1424,19 @@ REV_E_VARS = VARIANT=$(REV_E_VARIANT) FLOW_CONFIG=flow/config_rev_e.mk DESIGN_JS
 
 rev-e-%:
 	$(MAKE) $* $(REV_E_VARS)
+
+# The layout picture of revision E, in 64 colours, as of revision D.
+.PHONY: rev-e-picture-routed
+rev-e-picture-routed: $(REV_E_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DIR=$(FLOW_DIR) PICTURE_DEF=$(REV_E_DEF) PICTURE_NAME=routed_rev_e \
+	  openroad -exit -no_init flow/route_picture.tcl > $(FLOW_DIR)/routed_rev_e_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/routed_rev_e_picture.log; false; }
+
+runs/routed_rev_e.png: rev-e-picture-routed
+	convert $(FLOW_DIR)/routed_rev_e.png -colors 64 $@
+
+# Revision E's function checks on its copy of revision B's RTL: lock, design and bench at 8.55 ns.
+.PHONY: ci-function-rev-e
+ci-function-rev-e: kit
+	$(MAKE) rev-e-rtl
+	signoff run signoff/slc_rev_e.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_e.ci
