@@ -67,7 +67,7 @@
       "+test=backpressure",
       "+test=reorder",
       "+test=full_lock",
-      "+test=errors",
+      "+test=errors,preload_map_parity,preload_dirty_victim",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=random +seed=1",
