@@ -37,7 +37,7 @@ With Verilator, from the repository root::
    verilator --binary --timing --top slc_tb -Mdir build/tb/vl <RTL files> -f tb/slc_tb.f
    build/tb/vl/Vslc_tb +test=locked +period_ns=8.55
 
-The same file lists also run in the four-state simulator. The kit's clock-gating cell needs its simulation model in both. Two plusargs help with debugging. ``+trace_line=ADDRESS`` prints every request, beat, fill and writeback that touches one line, and ``+trace_windows`` prints every window command and WIN_STATUS value.
+A list of tests separated by commas (``+test=errors,preload_map_parity``) runs them one after the other in one simulation. Each failure line names the test that made it, each test ends with a note of its failed checks, and the run passes only when all of them pass. The same file lists also run in the four-state simulator. The kit's clock-gating cell needs its simulation model in both. Two plusargs help with debugging. ``+trace_line=ADDRESS`` prints every request, beat, fill and writeback that touches one line, and ``+trace_windows`` prints every window command and WIN_STATUS value.
 
 Runs
 ----
@@ -74,6 +74,14 @@ Runs
      - correctable and uncorrectable data errors in ways 0, 2 and 3, one bad bit at each of the 72 positions of a beat (64 data and 8 check bits, in ways 0 to 3), each read on its own and counted as exactly one corrected error, two bad bits at eight pairs of positions within the data, within the check byte and across both, each giving SLVERR and one logged error, check-byte errors in an even and an odd way, data errors on locked reads, a tag parity error on a locked way followed by misses to that set and locked reads, tag parity errors in ways 1 and 3 and on a dirty line, a preload into a set with a tag parity error, a lock-map parity error on a locked read, then a normal read miss and a normal write miss into sets whose lock-map entry has a parity error, fill errors on either beat of a read and on a write miss, a preload fill error, a dirty beat with two bad bits and a write of byte 7, a dirty victim with an uncorrectable beat, the same in 20 sets with single-beat locked reads taking every other bank slot from a later start in each set and the next miss of the set evicting way 1, ERR_LOG, ERR_COUNT, IRQ_STATUS, and cfg_irq under each IRQ_ENABLE bit alone
      - R6
      - 6
+   * - ``test=preload_map_parity``
+     - a 256 B preload of window 3 over sets 64 to 79 with the lock-map entry of set 70 upset: the window reads FAILED with BUSY low, PRELOAD_FAIL and MAP_PARITY set and cfg_irq high under those enable bits, ERR_LOG kind 3 for set 70 and exactly one more logged error, the six lines ahead of set 70 filled once and none after it, the line in way 0 of set 64 still locked through five misses of its set, normal hits on two of the locked lines, SLVERR on both beats of a later read of the failed line with one more logged error, a line past set 70 read on the normal path, DISABLED after the disable, and cfg_irq low once both bits are cleared
+     -
+     -
+   * - ``test=preload_dirty_victim``
+     - a 256 B preload of window 3 over sets 96 to 111 where set 99 holds four written lines and its victim, way 0, has two bad bits in beat 0: the window reads FAILED, PRELOAD_FAIL and DATA_ERROR set, ERR_LOG kind 5 with set 99, way 0 and beat 0 and exactly one more logged error, no writeback from set 99, no fill of its window line or of any line after it, the three lines ahead filled once, then a read of the window line that evicts way 1 and not the way left in place, a read of the victim that hits with SLVERR on beat 0 and its written data on beat 1, DISABLED after the disable, and cfg_irq low once both bits are cleared
+     -
+     - 6
    * - ``test=core_reset``
      - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty
      - R8
@@ -95,7 +103,7 @@ Runs
      -
      -
 
-The sign-off configuration should list ``+test=random +seed=1`` and ``+test=random +seed=2`` beside the other ten, which makes twelve runs, the most that sign-off allows. R10 to R13 are layout and timing findings and are not covered here.
+Sign-off allows twelve runs at most, and the design descriptions list ``+test=random +seed=1`` and ``+test=random +seed=2`` beside ten others. The two preload tests therefore run after ``test=errors`` in the same simulation, as the plusargs entry ``+test=errors,preload_map_parity,preload_dirty_victim``, and each can still be run alone by its own name. The two use sets and a window that ``test=errors`` leaves untouched and clear the bits and the log they check before they start. R10 to R13 are layout and timing findings and are not covered here.
 
 Reference model
 ---------------
@@ -501,6 +509,79 @@ Revision B's survivor ``second_window == window`` inverted in the lock map's bus
 
 The survivor stays listed with this reason.
 
+Preload error tests
+~~~~~~~~~~~~~~~~~~~
+
+Two branches of the preload had no test: a preload into a set whose lock-map entry has a parity error, and one into a set whose victim is dirty and holds an uncorrectable beat. ``test=preload_map_parity`` and ``test=preload_dirty_victim`` check them against the interface specification alone (*Interface of slc*), and each quotes the sentences it checks:
+
+- Windows: a preload fails on a parity error, the window then reads FAILED, PRELOAD_FAIL is set, and the lines locked so far stay locked until the window is disabled.
+- Responses: a lock-map parity error gives SLVERR on the request whose miss needed the entry, and an uncorrectable error in a dirty victim leaves the victim in place without a writeback, with SLVERR on the miss. Both are logged.
+- Memory interface: a dirty victim is checked before its writeback and the fill follows the writeback, and the way most recently left in place is not allowed for later misses of its set.
+- Configuration registers: the IRQ_STATUS bits, ERR_LOG kinds 3 and 5 and cfg_irq. The configuration notes (*Configuration unit*, section Error collection) give DATA_ERROR as the bit of kind 5.
+
+We ran sign-off's lock, design and bench checks of every level with the two tests in the errors entry, each with ``-j 4`` into its own output folder (runs tests_slc, tests_slc_eco, tests_slc_rev_b, tests_slc_rev_c and tests_slc_rev_d), after ``make kit``, ``make rev-b-rtl``, ``make rev-c-rtl`` and ``make rev-d-rtl``. Both tests pass at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (configuration)
+     - RTL
+     - test=errors
+     - test=preload_map_parity
+     - test=preload_dirty_victim
+     - bench items
+   * - frozen (slc)
+     - rtl/
+     - pass
+     - pass
+     - pass
+     - 16 of 16
+   * - ECO'd (slc_eco)
+     - rtl/
+     - pass
+     - pass
+     - pass
+     - 16 of 16
+   * - revision B (slc_rev_b)
+     - build/rev_b/rtl
+     - pass
+     - pass
+     - pass
+     - 16 of 16
+   * - revision C (slc_rev_c), 7.407 ns
+     - build/rev_c/rtl
+     - pass
+     - pass
+     - pass
+     - 16 of 16
+   * - revision D (slc_rev_d)
+     - build/rev_d/rtl
+     - pass
+     - pass
+     - pass
+     - 16 of 16
+
+At 8.55 ns the map parity test takes 2,961 core cycles and the dirty victim test 2,791, and the errors entry grows from 23,421 to 29,232 cycles. The design check passes 14 of 14 items with twelve runs, and every bench figure of every level equals the one recorded for it in runs/signoff.csv (bench_cycles 103,506, and 105,228 for revision C). The lock check failed in every run on ``signoff/slc_rev_e.limits.toml``, a locked file that the repository does not hold, and it failed the same way before the change. Each test was also run alone on the RTL of release 1.0 and of revisions B, C and D, and passed (runs iter_a, iter_revb, iter_revc and iter_revd, sign-off's bench check on copies of the design descriptions that list only the two tests).
+
+Each test was seen to fail on a copy of the miss unit, built outside the repository with one change, in sign-off's bench check with only the two tests listed (runs iter_bad_map, iter_bad_victim and iter_bad_kept):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - change
+     - test
+     - failure seen
+   * - a lock-map parity error does not fail the preload step
+     - preload_map_parity
+     - ``window 3 never reached state 4``, IRQ_STATUS 0x08 (MAP_PARITY without PRELOAD_FAIL), the lines of sets 71 to 79 filled, and then no progress for 20,000 cycles (12 failures)
+   * - an uncorrectable dirty victim does not fail the preload step
+     - preload_dirty_victim
+     - ``window 3 never reached state 4``, IRQ_STATUS 0x02 (DATA_ERROR without PRELOAD_FAIL), the lines of sets 100 to 111 filled, and then no progress for 20,000 cycles (15 failures)
+   * - the way left in place is not taken out of the allowed ways
+     - preload_dirty_victim
+     - ``core cycle 663: read ID 6 at 00103630 len 1 beat 0: RRESP 10, expected OKAY`` on both beats of the window's line, and no writeback of way 1 (3 failures)
+
 Gate-level simulations
 ----------------------
 
@@ -692,7 +773,7 @@ Both leave the same 14 lines and 16 branches, which each run lists in coverage/u
 - the default arms of three case statements,
 - the window control arms where a disable reaches a window in PRELOAD_WAIT before its command is presented, and in PRELOADING in the cycle in which the preload ends,
 - the miss unit's abort of a preload between two steps while it is idle,
-- the end of a preload step on a lock-map parity error and on an uncorrectable dirty victim (no run preloads into such a set),
+- the end of a preload step on a lock-map parity error and on an uncorrectable dirty victim (no run preloaded into such a set then, and ``test=preload_map_parity`` and ``test=preload_dirty_victim`` now do, but coverage has not been measured again),
 - the miss unit waiting for the tag port, which it has not needed to do in any run.
 
 Revision B's first run (rtl-2) reached 98.5% of lines (1,499 of 1,522) and 97.3% of branches (676 of 695). The spare burst's promotion, uncovered then, is now reached.
@@ -798,7 +879,8 @@ Open items
 ----------
 
 - The saturation of the ERR_COUNT counters is not reached, since it needs 65,535 errors.
-- No run preloads into a set with a lock-map parity error or with an uncorrectable dirty victim, although the specification fails such a preload (see the uncovered arms under Coverage).
+- The preload tests run inside the ``test=errors`` entry, so a pending row for a miss of either would also hide a failure of ``test=errors`` at that level. Coverage, the mutant draws and sign-off's gatesim check have not been run with them.
+- The preload over a lock-map parity error does not check whether the failed line itself is fetched, because the specification lets a miss that cannot allocate still fill. Whether the window's sweep logs the bad entry of set 70 again is not specified and not checked.
 - The fabric reset case ends its error reads before hresetn is released, because the specification does not say whether an error found in the core cycles just after the release is kept.
 - Sign-off's gatesim check runs the bench on the synthesized and routed netlists at the period of the level's design description only. In the release 1.3 run (runs/release-1.3.rst) it ran the committed testbench, with the checks of New tests for survivors and the figures that follow the period, and passed 24 of 24 items at every level: each of the twelve runs on both netlists, from three random starts and from all ones. It ran at 8.55 ns for slc, slc_eco and slc_rev_b and at 7.407 ns for slc_rev_c, whose routed netlist printed hit_mbps 1080 and hit1_mbps 816 in its runs from seed 1. Other periods (``make bench-period``, 7.0 ns in CI) run on the RTL only.
 - The tag and check-byte bit placement above is an assumption about the design's word layout. The ERR_LOG way checks of ways 1 and 3 confirm it for the current RTL.
