@@ -1445,3 +1445,148 @@ Layout settings and checks
 Revision D's flow is revision B's with two settings of its own, both from rev-d-2 (runs/rev-d-2.rst). The placer's target density is 0.75, since at revision B's 0.60 the placer spread the cells over nearly all of the free rows and the routed wire grew 12% longer than revision B's. The clock tree's lowest clusters may span 300 um, since the tree builder had kept them within about 60 um and given 44 clock gates a leaf buffer each. Together they took the workload power from 8.48 to 7.42 mW. That leaves 0.08 mW under the goal of 7.5 mW. The tree builder's result is not monotonic in either setting, and at the target density of 0.75 the cluster span alone moved the power between 7.417 and 8.065 mW, so any later change to revision D's clock tree must measure the power again. The deeper tree also makes the clk insertion delay 0.34 ns longer than revision B's at slow (1.981 against 1.646 ns).
 
 Any step runs for revision D as ``make rev-d-STEP``. Its own checks, each with bad cases that must fail, are the floorplan and routed-design checks of its own plan (macros, outline and both utilization figures, channel AB's width, pin edges, layers, strap skips and revision B's order, chains and routing layers), the clocks with the skew bound of 0.20 ns, its own feed points, the scan shift and reset from X on its routed netlist, the routed equivalence proof, the routed timing, power by part, the fill coupling at slow and fast, and the hand-off views with the abstract held against its routed DEF. Revision D's RTL is revision B's, so the bench from random starts is not run for it. Sign-off's mutant draw runs in every full sign-off of slc_rev_d, as it does at every level, and repeats revision B's figures (30 of 30, and 18 of 20 in control logic).
+
+Revision E
+----------
+
+Revision E (level slc_rev_e) is revision D with every shape of the block inside its outline by half the widest spacing that a neighbour's shape on that layer must keep. It becomes release 1.5. In revisions B to D the core is the die, so the edge rows' cells, the edge rails' via stacks and the SRAMs on the south edge reach past the outline, and a neighbour that abuts the block, the safety island in the notch among them, would break the well and metal spacings. RTL (revision B's copy with the patches of rev_e/, of which there are none), constraints, limits, macro arrangement, pin edges, layers and order, clock and grid plans are revision D's. design_rev_e.json names the RTL, flow/config_rev_e.mk adds the margin to revision D's settings, and signoff/slc_rev_e.toml holds revision D's ports and pin order against revision D's routed DEF.
+
+Margin
+~~~~~~
+
+Each layer keeps half of the widest spacing that the kit's layout rules (SG13G2 Layout Rules, Rev. 0.4, chapter 5, Physical Layer Design Rules) ask between its shapes and a neighbour's, so that two blocks built to the same margin can abut.
+
+.. list-table:: Distance from the outline by layer
+   :header-rows: 1
+   :widths: 24 40 12 24
+
+   * - layer
+     - widest spacing to a neighbour's shape
+     - distance
+     - reach past a row or macro edge
+   * - NWell
+     - NBL.d, 2.20 um of PWell between nBuLay and NWell of different nets (section 5.3), above NW.b1's 1.80 um (section 5.1)
+     - 1.10 um
+     - cells 0.39 um past the row at the NWell side, 0.30 um past a cell's side; SRAMs 0.225 um past the pin edge, flush elsewhere
+   * - Activ, GatPoly, pSD, nSD
+     - AFil.c and GFil.d, 1.10 um from the neighbour's fill (sections 5.6 and 5.9)
+     - 0.55 um
+     - cells: Activ 0.15 um and pSD 0.18 um past the row, pSD 0.30 um past a side
+   * - Metal1 to Metal5, Via1 to Via4
+     - M1.f and Mn.f, 0.60 um beside a line wider than 10 um (sections 5.16 and 5.17)
+     - 0.30 um
+     - cells: the Metal1 rails, 0.22 um past the row; SRAMs: Metal1 to Metal3 flush with their sides
+   * - TopMetal1, TopVia1
+     - TM1Fil.c, 3.00 um from the neighbour's fill (section 5.23)
+     - 1.50 um
+     - the edge rails' via stacks, 0.63 um past the rail's centre
+   * - signal pins
+     - the chip's wire meets them
+     - none
+     - outer-edge pins touch the die's edge; notch pins end 0.3 um inside the notch line (E1)
+
+The reaches are read from the kit's cell library and SRAM layouts (their boundary layer against each drawn layer). At the horizontal edges the margin is one row, 3.78 um. Half a row (1.89 um) would cover NWell's 1.10 + 0.39 um, but it puts every row 4.5 tracks off the 0.42 um track grid that flow/tracks.tcl lays from the die's origin, and only 165 of the kit's 283 signal pin shapes then keep an on-track Via1 landing (E2). One row leaves the edge rails' via stacks 3.15 um from the edge. At the vertical edges NWell needs 1.10 + 0.30 = 1.40 um, taken as three sites, 1.44 um, which keeps the 0.48 um site grid. Both notch edges take the same margins. The GDS fill already keeps 2 um from the outline.
+
+Nothing routes in the margin but the pins' own wires. The global router took the 1.44 um strip beside the west macros as a vertical channel in the first routed trial (runs/rev-e-1.rst), so flow/pins_rev_d.tcl obstructs Metal1 to Metal5 along every edge, 1.14 um deep at the vertical edges and 3.00 um at the horizontal ones, clear of the edge rails' via stacks, and leaves each pin layer open over the stretch of its pins.
+
+Core and macros
+~~~~~~~~~~~~~~~
+
+The core is the L inset by the margin: (1.44, 3.78), (1,676.64, 3.78), (1,676.64, 835.38), (837.60, 835.38), (837.60, 1,674.54), (1.44, 1,674.54) um, 3,490 sites by 220 rows below the notch line and 1,742 sites by 222 rows above it, 2,094,768 um2 against revision D's 2,112,266 um2. The synthesized cells and macros (407,108 and 860,855 um2) start at 60.53% of it, against 60.03%. The macros stand against the core as revision D's stand against the die, so every macro shape keeps its layer's distance. The west column loses 7.56 um of height, taken from the hub, and channel AB stays at 198.00 um.
+
+.. list-table:: Macro placement of revision E (lower-left corner, um) against revision D
+   :header-rows: 1
+   :widths: 10 8 14 14 54
+
+   * - macro
+     - orient
+     - x
+     - y
+     - change
+   * - D0
+     - MX
+     - 1.44
+     - 3.78
+     - one margin in and up
+   * - D1
+     - MX
+     - 891.84
+     - 3.78
+     - flush with the core's east edge after the site snap (revision D: 893.28), so the south gap is 105.92 um
+   * - D2
+     - R0
+     - 1.44
+     - 393.12
+     - 3.78 um up with D0, so channel AB is unchanged
+   * - C0
+     - R0
+     - 1,192.80
+     - 393.12
+     - 1.44 um west with C1
+   * - C1
+     - R0
+     - 1,439.52
+     - 393.12
+     - flush with the core's east edge
+   * - L
+     - MX
+     - 275.04
+     - 593.46
+     - on the middle of D2, as before
+   * - D3
+     - R0
+     - 1.44
+     - 1,481.76
+     - at the core's top, 3.78 um down
+   * - T0
+     - R0
+     - 1.44
+     - 1,239.84
+     - 3.78 um down with D3
+   * - T1
+     - MX
+     - 1.44
+     - 1,020.60
+     - 3.78 um down with D3, so the hub between D2 and T1 is 7.56 um shorter
+
+Pins
+~~~~
+
+The ports, their edges, layers and order are revision D's, and on the outer edges each pin touches the die's edge and is 1 um long. The notch pins end 0.3 um inside the notch line as in revisions B to D, because the router takes the notch as an obstruction and counts a pin that touches it as a short (E1). The south pins keep revision D's positions, 793.44 to 887.04 um, inside the 105.92 um between D0 and D1, with revision D's skips beside the TopMetal1 straps. The edge rails' via stacks are now 3.15 um from the edge and the pins 1 um long, so the skips are no longer needed there, but keeping them keeps every south pin where the chip's wires meet revision D's. The west pins move 3.78 um up with D0 and D2.
+
+.. list-table:: Pin edges of revision E
+   :header-rows: 1
+   :widths: 22 8 26 44
+
+   * - edge
+     - pins
+     - span used (um)
+     - change against revision D
+   * - west, channel AB
+     - 81
+     - 260.82 to 328.02
+     - 3.78 um up
+   * - west, above D2
+     - 177
+     - 595.14 to 742.98
+     - 3.78 um up
+   * - south, between D0 and D1
+     - 186
+     - 793.44 to 887.04
+     - none
+   * - notch, north-facing
+     - 87
+     - 1,171.20 to 1,345.92
+     - none
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The TopMetal1 straps keep revision D's x positions in die coordinates, VDD at 25.2 + 100.8 k um and VSS at 75.6 + 100.8 k um, so flow/pdn.tcl moves the grid generator's offset back by the west margin. They end at the core's edge, 3.56 um from the die's edge, and the VSS straps' via stacks to the south edge rail at 3.15 um. The Metal1 rails and the macros' Metal5 straps end at the core's edge too. Two kinds of TopMetal1 needed care (E5). The VDD strap at 831.6 um would reach 838.6 um, 0.44 um from the arm's east edge; as in revision D the grid generator stops it at the notch edge, at y = 837.52 um, 1.70 um from the notch corner, and draws none of it in the arm. The VDD piece at 801.58 to 815.58 um and the VSS piece at 817.54 to 831.54 um beside D3 keep their x positions and now run from y = 1,466 um, 3.78 um lower with D3, to the top rail, so they still cross the chip's TopMetal2 straps at y = 1,663.2 um (VDD) and 1,562.4 um (VSS).
+
+The feed points are therefore revision D's 109 VDD and 97 VSS, at the same positions; signoff/slc_rev_e.power.toml, which ``make rev-e-feed-points`` writes from the routed DEF and compares, equals signoff/slc_rev_d.power.toml. No feed point is added, moved or removed.
+
+Layout settings and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision E starts from revision D's settings (target density 0.75, clock clusters up to 300 um) and the power goal of 7.5 mW, so the first routed run compares the clock tree's buffers and the power by part with rev-d-2. The floorplan, macro, pin, grid and keep-out scripts are revision D's, and the margin is a variable of the floorplan (SLC_MARGIN_ROWS and SLC_MARGIN_SITES in flow/config_rev_e.mk), which revision D leaves at zero. The read registers now take their row's orientation from the row itself, because the core's first row is the die's second. Any step runs for revision E as ``make rev-e-STEP``.
