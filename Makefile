@@ -500,6 +500,53 @@ $(EXTRA_DIR)/%.toml: signoff/%.toml signoff/slc_design.toml
 	printf 'include = ["$(EXTRA_DIR)/$*_level.toml"]\nname = "$*"\n\n[decks]\nextra_rules = true\n' > $@
 	signoff validate $@
 
+# OUTLINE CLEARANCE
+# How far each layer's shapes reach past the die's L outline and how near they come to it from inside, by edge, from
+# the level's final GDS (the filled one where it has one) and the die polygon of its routed DEF, with the signal pins
+# apart. A level's rows go to build/clearance/LEVEL.csv: the frozen design's from outline-clearance, the ECO'd
+# block's from outline-clearance-eco and the revisions' from rev-b-outline-clearance and so on. The files are read
+# where they lie, so the target never builds a layout.
+CLEARANCE_GDS ?= $(if $(filter base,$(VARIANT)),$(FINAL_GDS),$(FILLED_GDS))
+CLEARANCE_DEF ?= $(FINAL_DEF)
+CLEARANCE_LEVEL ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
+CLEARANCE_DIR := $(BUILD)/clearance
+CLEARANCE_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+# $(call outline_clearance,mode,GDS)
+outline_clearance = python3 scripts/outline_clearance.py $(1) --gds $(2) --def $(CLEARANCE_DEF) --layers $(CLEARANCE_LAYERS)
+
+.PHONY: outline-clearance outline-clearance-eco outline-clearance-table outline-clearance-require
+
+outline-clearance:
+	mkdir -p $(CLEARANCE_DIR)
+	rm -f $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL).csv
+	$(call outline_clearance,report,$(CLEARANCE_GDS)) --level $(CLEARANCE_LEVEL) \
+	  --out $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL).csv
+
+outline-clearance-eco:
+	$(MAKE) outline-clearance CLEARANCE_GDS=$(ECO_RESULTS)/6_filled.gds CLEARANCE_DEF=$(ECO_DEF) CLEARANCE_LEVEL=slc_eco
+
+# The committed table of every level in CLEARANCE_LEVELS, each from its own target. A new level is added to the list
+# with its target.
+CLEARANCE_TABLE := doc/outline_clearance.csv
+CLEARANCE_LEVELS ?= slc slc_eco slc_rev_b slc_rev_c slc_rev_d
+CLEARANCE_TARGET_slc := outline-clearance
+CLEARANCE_TARGET_slc_eco := outline-clearance-eco
+CLEARANCE_TARGET_slc_rev_b := rev-b-outline-clearance
+CLEARANCE_TARGET_slc_rev_c := rev-c-outline-clearance
+CLEARANCE_TARGET_slc_rev_d := rev-d-outline-clearance
+
+outline-clearance-table:
+	mkdir -p $(CLEARANCE_DIR)
+	$(foreach level,$(CLEARANCE_LEVELS),$(MAKE) $(or $(CLEARANCE_TARGET_$(level)),no-clearance-target-for-$(level)) \
+	  > $(CLEARANCE_DIR)/$(level).log 2>&1 || { tail -5 $(CLEARANCE_DIR)/$(level).log; exit 1; }; \
+	  grep "^OUTLINE CLEARANCE" $(CLEARANCE_DIR)/$(level).log;)
+	python3 scripts/outline_clearance.py table --target outline-clearance-table --out $(CLEARANCE_TABLE) \
+	  $(foreach level,$(CLEARANCE_LEVELS),$(CLEARANCE_DIR)/$(level).csv)
+
+# The requirement of a level drawn to keep every shape inside its outline by the layer's margin, the pins apart.
+outline-clearance-require:
+	$(call outline_clearance,require,$(CLEARANCE_GDS))
+
 # ROUTED DEF AGAINST AN EARLIER RELEASE
 # A change of fill alone leaves every other line of a routed DEF as it was. DEF_BEFORE is the earlier release's
 # DEF of the same level, DEF_AFTER this build's; the bad case moves one flip-flop.
