@@ -514,7 +514,8 @@ CLEARANCE_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 # $(call outline_clearance,mode,GDS)
 outline_clearance = python3 scripts/outline_clearance.py $(1) --gds $(2) --def $(CLEARANCE_DEF) --layers $(CLEARANCE_LAYERS)
 
-.PHONY: outline-clearance outline-clearance-eco outline-clearance-table outline-clearance-require
+.PHONY: outline-clearance outline-clearance-eco outline-clearance-table outline-clearance-require \
+  outline-clearance-bad outline-clearance-clean
 
 outline-clearance:
 	mkdir -p $(CLEARANCE_DIR)
@@ -546,6 +547,40 @@ outline-clearance-table:
 # The requirement of a level drawn to keep every shape inside its outline by the layer's margin, the pins apart.
 outline-clearance-require:
 	$(call outline_clearance,require,$(CLEARANCE_GDS))
+
+# Each bad case is a copy of CLEARANCE_GOOD_GDS with one shape added, and must fail the requirement with a line for
+# the layer and edge that tests/cases/clearance_bad.py expects, which the good GDS does not give.
+CLEARANCE_GOOD_GDS ?= $(CLEARANCE_GDS)
+CLEARANCE_FAULTS := metal1_west topmetal1_notch_east
+CLEARANCE_BAD = $(CLEARANCE_DIR)/bad/$(CLEARANCE_LEVEL)
+
+outline-clearance-bad:
+	mkdir -p $(CLEARANCE_BAD)
+	$(call outline_clearance,require,$(CLEARANCE_GOOD_GDS)) > $(CLEARANCE_BAD)/good.log 2>&1; \
+	  grep "^OUTLINE CLEARANCE \(PASS\|FAIL: [0-9]\)" $(CLEARANCE_BAD)/good.log \
+	  || { tail -5 $(CLEARANCE_BAD)/good.log; exit 1; }
+	for fault in $(CLEARANCE_FAULTS); do \
+	  python3 tests/cases/clearance_bad.py $$fault $(CLEARANCE_DEF) $(CLEARANCE_LAYERS) $(CLEARANCE_GOOD_GDS) \
+	    $(CLEARANCE_BAD)/$$fault.gds || exit 1; \
+	  ! $(call outline_clearance,require,$(CLEARANCE_BAD)/$$fault.gds) > $(CLEARANCE_BAD)/$$fault.log 2>&1 || exit 1; \
+	  grep -F "$$(python3 tests/cases/clearance_bad.py --expect $$fault)" $(CLEARANCE_BAD)/$$fault.log \
+	    | grep -vxF -f $(CLEARANCE_BAD)/good.log || { tail -5 $(CLEARANCE_BAD)/$$fault.log; exit 1; }; \
+	  grep -q "^OUTLINE CLEARANCE FAIL: [0-9]" $(CLEARANCE_BAD)/$$fault.log || exit 1; \
+	  rm -f $(CLEARANCE_BAD)/$$fault.gds; \
+	  echo "the outline requirement fails on $$fault, as it must"; \
+	done
+
+# A small GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins,
+# which must pass the requirement, and the bad cases made from it.
+outline-clearance-clean:
+	mkdir -p $(CLEARANCE_DIR)
+	python3 tests/cases/clearance_bad.py clean $(CLEARANCE_DEF) $(CLEARANCE_LAYERS) \
+	  $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.gds
+	$(call outline_clearance,require,$(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.gds) \
+	  > $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.log 2>&1; grep "^OUTLINE CLEARANCE" $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.log
+	grep -q "^OUTLINE CLEARANCE PASS" $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.log
+	$(MAKE) outline-clearance-bad CLEARANCE_GOOD_GDS=$(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.gds \
+	  CLEARANCE_LEVEL=$(CLEARANCE_LEVEL)_clean
 
 # ROUTED DEF AGAINST AN EARLIER RELEASE
 # A change of fill alone leaves every other line of a routed DEF as it was. DEF_BEFORE is the earlier release's
