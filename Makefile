@@ -958,7 +958,7 @@ SLACK_CORNERS := slow fast
 slack_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SLACK_CORNERS),$(1)_$(mode)_$(corner).tsv))
 SLACK_TABLES := $(addprefix $(HANDOFF_WORK)/slack/,$(call slack_names,constraints) $(call slack_names,handoff))
 HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast abstract_pin sdc_source shift_arc sdc_budget sdc_offset \
-  slack_reference
+  slack_reference pin_in_notch
 ifeq ($(HANDOFF_ABSTRACT),layout)
 HANDOFF_FAULTS += pin_layer obstruction_over_pin obstruction_gap
 endif
@@ -1078,10 +1078,11 @@ $(HANDOFF_WORK)/slack/handoff_%.tsv: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/
 
 # CHECK
 # Ports, size, supply pins and obstructions of the abstract and its match with the frozen one or with the routed DEF,
-# the arcs of each model and their order by corner, the scan arcs of the shift models, and each SDC with its slack.
+# its shapes against the block's rows of the outline clearance table, the arcs of each model and their order by
+# corner, the scan arcs of the shift models, and each SDC with its slack.
 # $(call handoff_check,views folder,slack folder)
 handoff_check = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --config $(HANDOFF_CONFIG) --netlist $(1)/slc.v \
-  --lef $(1)/slc.lef $(ABSTRACT_AGAINST) \
+  --lef $(1)/slc.lef $(ABSTRACT_AGAINST) --clearance $(CLEARANCE_TABLE) --level $(basename $(notdir $(HANDOFF_CONFIG))) \
   $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/slc_$(corner).lib) \
   $(foreach corner,$(SHIFT_CORNERS),--shift-lib $(corner)=$(1)/slc_shift_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(SDC_PREFIX)$(mode).sdc,$(1)/slc_$(mode).sdc \

@@ -725,6 +725,69 @@ def compare_layout(check, path, def_path, tech_path):
           f"({', '.join(f'{layer} {spacings[layer]:.2f}' for layer in expected)} um)")
 
 
+# ABSTRACT AGAINST THE OUTLINE CLEARANCE
+# Every pin port and obstruction shape must lie inside the SIZE and outside the notch that the OVERLAP polygon
+# leaves, or pass the outline by no more than the clearance that the outline clearance table gives the block on that
+# edge and layer (LAYER.pin for a signal pin).
+CLEARANCE_TOLERANCE_UM = 0.0005
+
+
+def check_clearance(check, path, table_path, level):
+    # Imported here, since outline_clearance imports this module for the DEF's pins.
+    import klayout.db as db
+    import outline_clearance
+
+    label = os.path.basename(path)
+    macro = read_lef(path).get("slc")
+    if not check.expect(macro is not None, f"{label}: no macro slc"):
+        return
+    allowed = {(row["layer"], row["edge"]): float(row["clearance_um"])
+               for row in outline_clearance.read_rows(table_path) if row["level"] == level}
+    if not check.expect(allowed, f"{label}: {table_path} has no rows of {level}"):
+        return
+    polygons = [values for kind, values in macro["obstructions"].get("OVERLAP", []) if kind == "POLYGON"]
+    if not check.expect(len(polygons) == 1, f"{label}: {len(polygons)} OVERLAP polygons, not one"):
+        return
+    points = [(round(polygons[0][i] * 1000), round(polygons[0][i + 1] * 1000)) for i in range(0, len(polygons[0]), 2)]
+    width, height = (round(value * 1000) for value in macro["size"] or (0.0, 0.0))
+    check.expect(min(points) == (0, 0) and max(x for x, _ in points) == width and max(y for _, y in points) == height,
+                 f"{label}: the OVERLAP polygon does not fill the SIZE")
+    edges = outline_clearance.outline_edges(points)
+    die = db.Region(db.Polygon([db.Point(x, y) for x, y in points]))
+    zones = {name: outline_clearance.reach_zone(edge, die) for name, edge in edges.items()}
+
+    shapes = [(f"pin {name}", f"{layer}.pin" if pin["use"] == "SIGNAL" else layer, layer, values)
+              for name, pin in macro["pins"].items() for layer, values in pin["shapes"]]
+    shapes += [("an obstruction", layer, layer, values) for layer, found in macro["obstructions"].items()
+               if layer != "OVERLAP" for _, values in found]
+    passing, furthest = 0, 0.0
+    for owner, key, layer, values in shapes:
+        corners = [db.Point(round(x * 1000), round(y * 1000)) for x, y in zip(values[0::2], values[1::2])]
+        drawn = db.Box(*corners) if len(corners) == 2 else db.Polygon(corners)
+        outside = db.Region(drawn) - die
+        if outside.is_empty():
+            continue
+        passing += 1
+        placed = False
+        for name, zone in zones.items():
+            part = outside & zone
+            if part.is_empty():
+                continue
+            placed = True
+            reach = outline_clearance.beyond(edges[name], part.bbox()) / 1000
+            furthest = max(furthest, reach)
+            limit = allowed.get((key, name))
+            if not check.expect(limit is not None, f"{label}: {owner} on {layer} passes {name}, for which "
+                                                   f"{table_path} gives {level} no clearance of {key}"):
+                continue
+            check.expect(reach <= limit + CLEARANCE_TOLERANCE_UM,
+                         f"{label}: {owner} on {layer} passes {name} by {reach:.3f} um, more than the {limit:.3f} um "
+                         f"clearance of {key} that {table_path} gives {level}")
+        check.expect(placed, f"{label}: {owner} on {layer} lies past the outline away from every edge")
+    print(f"{label} against the outline clearance of {level} in {table_path}: {len(shapes)} pin and obstruction "
+          f"shapes, {passing} of them past the outline by up to {furthest:.3f} um")
+
+
 # SHIFT MODELS
 def scan_clock(name):
     return "hclk" if int(re.search(r"\[(\d+)\]", name).group(1)) == FABRIC_CHAIN else CLOCK
@@ -999,6 +1062,8 @@ def main():
     parser.add_argument("--shift-lib", action="append", required=True)
     parser.add_argument("--sdc", action="append", required=True, help="MODE=SIGNED_SDC,HANDOFF_SDC")
     parser.add_argument("--slack", action="append", required=True, help="MODE_CORNER=SIGNED_TABLE,HANDOFF_TABLE")
+    parser.add_argument("--clearance", required=True, help="the outline clearance table")
+    parser.add_argument("--level", required=True, help="the block's level in that table")
     arguments = parser.parse_args()
 
     check = Check()
@@ -1065,6 +1130,7 @@ def main():
         run(compare_abstracts, arguments.lef, arguments.frozen_lef)
     else:
         run(compare_layout, arguments.lef, arguments.def_path, arguments.tech_lef)
+    run(check_clearance, arguments.lef, arguments.clearance, arguments.level)
     sdcs = pairs(arguments.sdc)
     tables = pairs(arguments.slack)
     sessions = [f"{mode}_{corner}" for mode in HELD for corner in SLACK_CORNERS]

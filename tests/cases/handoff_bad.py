@@ -27,6 +27,8 @@ FAULTS = {
                              "FAIL slc.lef: obstructions on Metal3 cover the access of pin s_axi_arvalid"),
     "obstruction_gap": ("the abstract without its smallest obstruction on Metal2",
                         "FAIL slc.lef: obstructions on Metal2 leave"),
+    "pin_in_notch": ("the abstract with the notch pin cfg_irq moved 2 um north, 1.7 um into the notch",
+                     "FAIL slc.lef: pin cfg_irq on Metal2 passes notch_north by 1.700 um"),
 }
 # The lines that a fault gives where the abstract is held against the routed DEF in place of the frozen abstract.
 AGAINST_LAYOUT = {"abstract_pin": "FAIL slc.lef: pin s_axi_arvalid shapes differ from the routed DEF's"}
@@ -192,6 +194,8 @@ def main():
                                 1.32, -40.0)
     elif fault == "abstract_pin":
         name, changed = "slc.lef", move_lef_pin(read("slc.lef"), "s_axi_arvalid", 0.42)
+    elif fault == "pin_in_notch":
+        name, changed = "slc.lef", move_lef_pin(read("slc.lef"), "cfg_irq", 2.0)
     elif fault == "pin_layer":
         name, changed = "slc.lef", change_pin_layer(read("slc.lef"), "s_axi_arvalid", "Metal3", "Metal2")
     elif fault == "obstruction_over_pin":
