@@ -446,6 +446,7 @@ The check (scripts/check_handoff.py) reads the database's DEF and the sign-off c
 - The LEF's size and OVERLAP polygon match the routed die, the supply pins are on TopMetal1 alone, and the obstructed layers are as above.
 - The abstract has the same size, pins (name, direction, layer and every shape) and obstructions on every layer as the frozen design's, which the target builds from the frozen database into build/handoff_work/frozen/.
 - Revision D has an outline of its own, and no frozen abstract fits it. Its abstract is held against its routed DEF instead (``HANDOFF_ABSTRACT=layout``, which the rev-d- targets set). Every pin must have the DEF's direction, use, layers and shapes. Each layer from Metal1 up to the supply pins' layer must cover exactly the L less a cut round each pin on it and round the pin's way to the nearest edge, widened by the layer's minimum spacing in the technology LEF. The areas are compared, not the rectangles. ``make handoff`` builds and checks revision D's views in build/rev_d/handoff after those of revisions B and C.
+- Every pin port and obstruction shape of the abstract lies inside its SIZE and outside the notch that the OVERLAP polygon leaves, or passes the outline by no more than the clearance that doc/outline_clearance.csv gives the block on that edge and layer (section Outline clearance). A signal pin is held to its layer's pin row (Metal2.pin and so on), a supply pin or an obstruction to the layer's own row. A block without rows in the table fails.
 - Each functional model has setup and hold arcs against clk on every s_axi\_ input that the design reads (the six unread address bits are left out), a clk arc on every s_axi\_ output (the two constant response bits are left out), and a setup arc on rst_n. Every clock-to-output arc is shorter at fast than at typical, and at typical than at slow, both late and early. A fast model that carries the slow corner's clock-to-output, as OpenROAD writes it with several corners loaded, fails there.
 - Each shift model has setup and hold arcs on every scan input and a clock-to-output arc on every scan output, against the chain's clock, and no arc on rst_n or hresetn. Every scan output is faster at fast than at slow.
 - Both SDCs are present and source nothing, every port delay names its clock and a reference pin, scan_en and test_mode are held as in the mode, and every exception has a comment above it and stands in the signed-off SDC.
@@ -495,7 +496,7 @@ The check prints the pins and their arrivals for each mode and corner. The figur
 
 The differences left are the rounding of the tables, which give times to 1 fs. Without the shift, the setup slacks of revision B's clk ports differ by 11.43 ps at fast.
 
-``make handoff-bad`` gives the check nine copies of the views with one fault each, and each must fail:
+``make handoff-bad`` gives the check ten copies of the views with one fault each, and each must fail:
 
 - the LEF without the pin s_axi_arvalid
 - the fast model without the pin s_axi_rvalid
@@ -506,10 +507,11 @@ The differences left are the rounding of the tables, which give times to 1 fs. W
 - the functional SDC with cfg_irq's output budget at 4.5 ns in place of 4.3 ns (timed again)
 - the functional SDC with the memory group's input budget at 3.396 ns in place of 3.4 ns (timed again), a 4 ps shift that no reference pin explains
 - the signed-off fast functional slack table without its reference lines
+- the abstract with the notch pin cfg_irq moved 2 um north, 1.7 um into the notch, where the clearance table allows the Metal2 pins 0.025 um
 
-All nine failed as they must, on the ECO'd views and on revision B's. On the ECO'd block the 4 ps case leaves mem_fill_valid's setup slack at fast only 2.6 ps from the signed-off figure, because the reference pins move it by -6.60 ps.
+All nine failed as they must, on the ECO'd views and on revision B's. The tenth came with the clearance table, and all ten failed as they must on release 1.4's views of the ECO'd block and of revision D, copied into our working build. Revisions B and C were not run with it. On the ECO'd block the 4 ps case leaves mem_fill_valid's setup slack at fast only 2.6 ps from the signed-off figure, because the reference pins move it by -6.60 ps.
 
-``make rev-d-handoff-bad`` gives revision D's views the same nine, where the moved pin fails against the routed DEF, and three more that the comparison with the DEF must catch:
+``make rev-d-handoff-bad`` gives revision D's views the same ten, where the moved pin fails against the routed DEF, and three more that the comparison with the DEF must catch:
 
 - the abstract with s_axi_arvalid on Metal2 in place of Metal3
 - the abstract with an obstruction over s_axi_arvalid on its layer
@@ -550,6 +552,95 @@ Of 185 outputs with a clk arc, the closest fast arc to its slow one was the earl
 
 The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 3.5 ps above the sign-off's +0.369 ns. Hold at fast is 19 ps under the sign-off's +0.080 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further. No chip-level tool has read the views yet.
 
+Outline clearance
+-----------------
+
+Every level's core equals its die, so the cells of the edge rows, the grid's edge rails with their via stacks and the TopMetal1 straps that end on an edge draw shapes on the outline and past it. The block's DRC sees the block alone and passes with them, so the chip's placement must keep a gap between the block's outline and its neighbours'. We give that gap by layer and edge for a neighbour whose own shapes stay inside its outline by the margins below, each half the widest spacing that the kit's rules ask of another shape on the layer.
+
+.. list-table:: Margins from the kit's SG13G2 Layout Rules, Rev. 0.4
+   :header-rows: 1
+   :widths: 26 14 30 30
+
+   * - layer
+     - margin (um)
+     - rule
+     - section
+   * - NWell
+     - 1.1
+     - NBL.d 2.2 um, above NW.b1 1.8 um
+     - 5.3 nBuLay, 5.1 NWell
+   * - Activ, Cont
+     - 0.55
+     - AFil.c 1.1 um
+     - 5.6 Activ:filler
+   * - GatPoly, pSD
+     - 0.55
+     - GFil.d 1.1 um
+     - 5.9 GatPoly:filler
+   * - Metal1
+     - 0.3
+     - M1.f 0.6 um
+     - 5.16 Metal1
+   * - Metal2 to Metal5
+     - 0.3
+     - Mn.f 0.6 um
+     - 5.17 Metal(n=2-5)
+   * - Via1 to Via4, TopVia1
+     - 0.3
+     - their metal's, since V1.b1 and Vn.b1 (0.29 um) and TV1.b (0.42 um) ask for less
+     - 5.19 Via1, 5.20 Via(n=2-4), 5.21 TopVia1
+   * - TopMetal1
+     - 1.5
+     - TM1Fil.c 3.0 um
+     - 5.23 TopMetal1:filler
+
+M1.f and Mn.f hold only between lines wider than 10 um with a parallel run of more than 10 um, and the plain spacings M1.b (0.18 um) and Mn.b (0.21 um) ask for less, so the metal margins are on the safe side. pSD is the only implant that the layouts draw. A drawn layer without a margin, such as nSD or nBuLay, stops the script until it is given one.
+
+For each layer and edge the table gives:
+
+- reach_um, the furthest that a shape passes the edge, 0 where none does
+- inside_um, the smallest distance from the edge to a shape inside the outline, 0 for a shape that touches or crosses it
+- clearance_um, the gap between the block's outline and the neighbour's that the chip keeps on that edge for that layer: reach + margin where a shape passes the outline, and max(0, margin - inside) otherwise
+
+``make outline-clearance-table`` runs scripts/outline_clearance.py on each level of CLEARANCE_LEVELS and writes doc/outline_clearance.csv. The script reads the level's final GDS, the filled one for the handed-off blocks, and the die polygon of its routed DEF, and finds the six edges from the polygon: south, east, notch_north (the notch's north-facing edge), notch_east (its east-facing edge), north and west. A layer counts its drawn and fill datatypes. Text, the pin and resistor markers over drawn metal, the boundary layer (189) and the markers of the digital area, the SRAMs and the diodes are left out. A shape in the notch counts for the notch edge that it lies nearer to, and a shape past a convex corner for both edges of the corner. The signal pins, that is the DEF's PINS rectangles and the drawn shapes on their layer that overlap them, have rows of their own on the edge they lie on (Metal2.pin, Metal3.pin and Metal4.pin).
+
+The figures are those of release 1.4's layouts. We ran the table target on copies of release 1.4's results in our working build, and it took 2.5 minutes for the five levels. The frozen design's rows are in the table as well, although it is not handed off. On each edge the chip keeps the largest clearance of any layer:
+
+.. list-table:: Clearance that the chip keeps from the block's outline (um, binding layer), release 1.4
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - edge
+     - ECO'd block, revisions B and C
+     - revision D
+   * - south
+     - 2.13 (TopMetal1)
+     - 2.13 (TopMetal1)
+   * - east
+     - 1.34 (NWell)
+     - 1.34 (NWell)
+   * - notch_north
+     - 1.34 (NWell)
+     - 0.62 (pSD)
+   * - notch_east
+     - 1.34 (NWell)
+     - 1.34 (NWell)
+   * - north
+     - 2.13 (TopMetal1)
+     - 2.13 (TopMetal1)
+   * - west
+     - 1.34 (NWell)
+     - 1.39 (NWell)
+
+- On the north and south edges the TopMetal1 of the grid's straps and their via stacks passes the outline by up to 0.63 um, which binds at 2.13 um. The same stacks take Metal1 to Metal5 and their vias 0.095 to 0.31 um past these edges.
+- On the other edges the NWell of the cells in the edge rows passes the outline by 0.24 um, and by 0.29 um on revision D's west edge. No NWell passes revision D's notch_north edge, where pSD, 0.07 um past, binds.
+- pSD passes every edge but notch_north by 0.07 to 0.24 um. Activ and Cont pass the north and south edges by 0.15 and 0.08 um, and on revision D the north edge alone.
+- The signal pins touch the outer edges, which gives 0.3 um on their layer. In the notch they end 0.3 um inside the notch line, and the drawn wires on them end 0.275 um inside, which gives 0.025 um.
+
+The hand-off check holds every abstract to these rows (section Check). The only abstract shapes outside the L are TopMetal1 supply pin shapes, up to 0.63 um past the north and south edges, four in the ECO'd block's abstract and three in revision D's.
+
+A level that is drawn to keep every shape inside its outline by the margins is checked with ``make outline-clearance-require`` through its prefix. It fails unless no shape passes the outline and every shape but the signal pins stays at least its layer's margin inside. Revision D fails it on 59 of its 100 layer edges, as it must, since it was not drawn to it. ``make outline-clearance-bad`` adds one Metal1 shape 0.1 um past the west edge and one TopMetal1 shape 1.0 um inside the notch_east edge to the GDS of CLEARANCE_GOOD_GDS, and each copy must fail on its layer and edge with a line that the good GDS does not give. ``make outline-clearance-clean`` writes a GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins, which passes, and runs the same two cases on it. On revision D both cases failed as they must, on its filled GDS and on the clean GDS in its outline.
+
 What the block leaves to the chip
 ---------------------------------
 
@@ -557,6 +648,7 @@ The block's sign-off covers its own layout with the main DRC deck (590 rules, no
 
 - Density. The kit's density rules pass over the block, apart from TopMetal2 and the windows that cross the notch (section Density and fill), which the chip's density check must judge.
 - The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The run before the fix of the fill's corner spacing left only filler pairs 0.36 to 0.38 um apart corner to corner. On the final GDS of both blocks the extra rules found nothing. The SRAM macros were checked as black boxes.
+- Outline clearance. Shapes of the edge rows and of the grid pass the outline by up to 0.63 um, so the chip keeps the gaps of section Outline clearance between the block's outline and its neighbours'.
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
 - IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
 - Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). The chip's own equivalence run, if it has one, will meet the same points.
@@ -818,5 +910,5 @@ What differs from revision B
 - The outline, and with it every pin position, the south pins' layers, the macro positions, the TopMetal1 straps and the feed points. The port list and the order of the pins along each edge are revision B's, which sign-off's frozen check holds against revision B's routed DEF.
 - The abstract, GDS, netlist, SPEFs, models and SDCs are new. The hand-off check holds the abstract against revision D's routed DEF, since no earlier abstract fits it.
 - Power rises from 7.36 to 7.42 mW and the insertion delay by 0.34 ns at slow. Hold at fast has 22 ps less margin than revision B's.
-- Three of the TopMetal1 supply straps end outside the outline with their via stacks: the VDD piece at x = 808.6 um by 0.22 um and the VSS piece at 824.5 um by 0.63 um above the north edge, and the VSS strap at 882.0 um by 0.63 um below the south edge. Revision B's grid has four VSS straps that overhang by 0.63 um in the same way. Sign-off's DRC and LVS pass with them, and the hand-off abstract carries them as pin shapes, so the chip's placement must leave 0.63 um beside the block's north and south edges clear of TopMetal1.
+- The clearance round the outline, which section Outline clearance gives by edge. It is revision B's on the north, south and east edges, 1.39 um in place of 1.34 um on the west edge, and 0.62 um in place of 1.34 um on the notch_north edge.
 - The scan chains are stitched again by place, eight on clk and one on hclk, with revision B's ports. Their lengths differ from revision B's, and the shift simulation of the routed netlist closes all nine (``make rev-d-scan-shift``).
