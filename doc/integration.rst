@@ -639,7 +639,7 @@ The figures are those of release 1.4's layouts. We ran the table target on copie
 
 The hand-off check holds every abstract to these rows (section Check). The only abstract shapes outside the L are TopMetal1 supply pin shapes, up to 0.63 um past the north and south edges, four in the ECO'd block's abstract and three in revision D's.
 
-A level that is drawn to keep every shape inside its outline by the margins is checked with ``make outline-clearance-require`` through its prefix. It fails unless no shape passes the outline and every shape but the signal pins stays at least its layer's margin inside. Revision D fails it on 59 of its 100 layer edges, as it must, since it was not drawn to it. ``make outline-clearance-bad`` adds one Metal1 shape 0.1 um past the west edge and one TopMetal1 shape 1.0 um inside the notch_east edge to the GDS of CLEARANCE_GOOD_GDS, and each copy must fail on its layer and edge with a line that the good GDS does not give. ``make outline-clearance-clean`` writes a GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins, which passes, and runs the same two cases on it. On revision D both cases failed as they must, on its filled GDS and on the clean GDS in its outline.
+A level that is drawn to keep every shape inside its outline by the margins is checked with ``make outline-clearance-require`` through its prefix. It fails unless no shape passes the outline and every shape but the signal pins stays at least its layer's margin inside. Revision D fails it on 59 of its 100 layer edges, which is expected, since it was not drawn to keep the margins. ``make outline-clearance-bad`` adds one Metal1 shape 0.1 um past the west edge and one TopMetal1 shape 1.0 um inside the notch_east edge to the GDS of CLEARANCE_GOOD_GDS, and each copy must fail on its layer and edge with a line that the good GDS does not give. ``make outline-clearance-clean`` writes a GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins, which passes, and runs the same two cases on it. Both cases failed as they must on revision D's filled GDS, where the TopMetal1 case turns the notch_east edge from a pass into a fail, and on the clean GDS in revision D's outline and in the ECO'd block's, which passed.
 
 What the block leaves to the chip
 ---------------------------------
