@@ -500,6 +500,88 @@ $(EXTRA_DIR)/%.toml: signoff/%.toml signoff/slc_design.toml
 	printf 'include = ["$(EXTRA_DIR)/$*_level.toml"]\nname = "$*"\n\n[decks]\nextra_rules = true\n' > $@
 	signoff validate $@
 
+# OUTLINE CLEARANCE
+# How far each layer's shapes reach past the die's L outline and how near they come to it from inside, by edge, from
+# the level's final GDS (the filled one where it has one) and the die polygon of its routed DEF, with the signal pins
+# apart. A level's rows go to build/clearance/LEVEL.csv: the frozen design's from outline-clearance, the ECO'd
+# block's from outline-clearance-eco and the revisions' from rev-b-outline-clearance and so on. The files are read
+# where they lie, so the target never builds a layout.
+CLEARANCE_GDS ?= $(if $(filter base,$(VARIANT)),$(FINAL_GDS),$(FILLED_GDS))
+CLEARANCE_DEF ?= $(FINAL_DEF)
+CLEARANCE_LEVEL ?= $(basename $(notdir $(SIGNOFF_CONFIG)))
+CLEARANCE_DIR := $(BUILD)/clearance
+CLEARANCE_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+# $(call outline_clearance,mode,GDS)
+outline_clearance = python3 scripts/outline_clearance.py $(1) --gds $(2) --def $(CLEARANCE_DEF) --layers $(CLEARANCE_LAYERS)
+
+.PHONY: outline-clearance outline-clearance-eco outline-clearance-table outline-clearance-require \
+  outline-clearance-bad outline-clearance-clean
+
+outline-clearance:
+	mkdir -p $(CLEARANCE_DIR)
+	rm -f $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL).csv
+	$(call outline_clearance,report,$(CLEARANCE_GDS)) --level $(CLEARANCE_LEVEL) \
+	  --out $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL).csv
+
+outline-clearance-eco:
+	$(MAKE) outline-clearance CLEARANCE_GDS=$(ECO_RESULTS)/6_filled.gds CLEARANCE_DEF=$(ECO_DEF) CLEARANCE_LEVEL=slc_eco
+
+# The committed table of every level in CLEARANCE_LEVELS, each from its own target. A new level is added to the list
+# with its target.
+CLEARANCE_TABLE := doc/outline_clearance.csv
+CLEARANCE_LEVELS ?= slc slc_eco slc_rev_b slc_rev_c slc_rev_d
+CLEARANCE_TARGET_slc := outline-clearance
+CLEARANCE_TARGET_slc_eco := outline-clearance-eco
+CLEARANCE_TARGET_slc_rev_b := rev-b-outline-clearance
+CLEARANCE_TARGET_slc_rev_c := rev-c-outline-clearance
+CLEARANCE_TARGET_slc_rev_d := rev-d-outline-clearance
+
+outline-clearance-table:
+	mkdir -p $(CLEARANCE_DIR)
+	$(foreach level,$(CLEARANCE_LEVELS),$(MAKE) $(or $(CLEARANCE_TARGET_$(level)),no-clearance-target-for-$(level)) \
+	  > $(CLEARANCE_DIR)/$(level).log 2>&1 || { tail -5 $(CLEARANCE_DIR)/$(level).log; exit 1; }; \
+	  grep "^OUTLINE CLEARANCE" $(CLEARANCE_DIR)/$(level).log;)
+	python3 scripts/outline_clearance.py table --target outline-clearance-table --out $(CLEARANCE_TABLE) \
+	  $(foreach level,$(CLEARANCE_LEVELS),$(CLEARANCE_DIR)/$(level).csv)
+
+# The requirement of a level drawn to keep every shape inside its outline by the layer's margin, the pins apart.
+outline-clearance-require:
+	$(call outline_clearance,require,$(CLEARANCE_GDS))
+
+# Each bad case is a copy of CLEARANCE_GOOD_GDS with one shape added, and must fail the requirement with a line for
+# the layer and edge that tests/cases/clearance_bad.py expects, which the good GDS does not give.
+CLEARANCE_GOOD_GDS ?= $(CLEARANCE_GDS)
+CLEARANCE_FAULTS := metal1_west topmetal1_notch_east
+CLEARANCE_BAD = $(CLEARANCE_DIR)/bad/$(CLEARANCE_LEVEL)
+
+outline-clearance-bad:
+	mkdir -p $(CLEARANCE_BAD)
+	$(call outline_clearance,require,$(CLEARANCE_GOOD_GDS)) > $(CLEARANCE_BAD)/good.log 2>&1; \
+	  grep "^OUTLINE CLEARANCE \(PASS\|FAIL: [0-9]\)" $(CLEARANCE_BAD)/good.log \
+	  || { tail -5 $(CLEARANCE_BAD)/good.log; exit 1; }
+	for fault in $(CLEARANCE_FAULTS); do \
+	  python3 tests/cases/clearance_bad.py $$fault $(CLEARANCE_DEF) $(CLEARANCE_LAYERS) $(CLEARANCE_GOOD_GDS) \
+	    $(CLEARANCE_BAD)/$$fault.gds || exit 1; \
+	  ! $(call outline_clearance,require,$(CLEARANCE_BAD)/$$fault.gds) > $(CLEARANCE_BAD)/$$fault.log 2>&1 || exit 1; \
+	  grep -F "$$(python3 tests/cases/clearance_bad.py --expect $$fault)" $(CLEARANCE_BAD)/$$fault.log \
+	    | grep -vxF -f $(CLEARANCE_BAD)/good.log || { tail -5 $(CLEARANCE_BAD)/$$fault.log; exit 1; }; \
+	  grep -q "^OUTLINE CLEARANCE FAIL: [0-9]" $(CLEARANCE_BAD)/$$fault.log || exit 1; \
+	  rm -f $(CLEARANCE_BAD)/$$fault.gds; \
+	  echo "the outline requirement fails on $$fault, as it must"; \
+	done
+
+# A small GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins,
+# which must pass the requirement, and the bad cases made from it.
+outline-clearance-clean:
+	mkdir -p $(CLEARANCE_DIR)
+	python3 tests/cases/clearance_bad.py clean $(CLEARANCE_DEF) $(CLEARANCE_LAYERS) \
+	  $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.gds
+	$(call outline_clearance,require,$(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.gds) \
+	  > $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.log 2>&1; grep "^OUTLINE CLEARANCE" $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.log
+	grep -q "^OUTLINE CLEARANCE PASS" $(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.log
+	$(MAKE) outline-clearance-bad CLEARANCE_GOOD_GDS=$(CLEARANCE_DIR)/$(CLEARANCE_LEVEL)_clean.gds \
+	  CLEARANCE_LEVEL=$(CLEARANCE_LEVEL)_clean
+
 # ROUTED DEF AGAINST AN EARLIER RELEASE
 # A change of fill alone leaves every other line of a routed DEF as it was. DEF_BEFORE is the earlier release's
 # DEF of the same level, DEF_AFTER this build's; the bad case moves one flip-flop.
@@ -876,7 +958,7 @@ SLACK_CORNERS := slow fast
 slack_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(SLACK_CORNERS),$(1)_$(mode)_$(corner).tsv))
 SLACK_TABLES := $(addprefix $(HANDOFF_WORK)/slack/,$(call slack_names,constraints) $(call slack_names,handoff))
 HANDOFF_FAULTS := lef_pin lib_pin slow_as_fast abstract_pin sdc_source shift_arc sdc_budget sdc_offset \
-  slack_reference
+  slack_reference pin_in_notch
 ifeq ($(HANDOFF_ABSTRACT),layout)
 HANDOFF_FAULTS += pin_layer obstruction_over_pin obstruction_gap
 endif
@@ -1005,10 +1087,11 @@ $(HANDOFF_WORK)/slack/handoff_%.tsv: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/
 
 # CHECK
 # Ports, size, supply pins and obstructions of the abstract and its match with the frozen one or with the routed DEF,
-# the arcs of each model and their order by corner, the scan arcs of the shift models, and each SDC with its slack.
+# its shapes against the block's rows of the outline clearance table, the arcs of each model and their order by
+# corner, the scan arcs of the shift models, and each SDC with its slack.
 # $(call handoff_check,views folder,slack folder)
 handoff_check = python3 scripts/check_handoff.py --def $(HANDOFF_DEF) --config $(HANDOFF_CONFIG) --netlist $(1)/slc.v \
-  --lef $(1)/slc.lef $(ABSTRACT_AGAINST) \
+  --lef $(1)/slc.lef $(ABSTRACT_AGAINST) --clearance $(CLEARANCE_TABLE) --level $(basename $(notdir $(HANDOFF_CONFIG))) \
   $(foreach corner,$(HANDOFF_CORNERS),--lib $(corner)=$(1)/slc_$(corner).lib) \
   $(foreach corner,$(SHIFT_CORNERS),--shift-lib $(corner)=$(1)/slc_shift_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(SDC_PREFIX)$(mode).sdc,$(1)/slc_$(mode).sdc \
