@@ -102,6 +102,14 @@ congestion: $(ORFS_RESULTS)/3_place.odb
 	  || { tail -20 $(FLOW_DIR)/congestion.log; false; }
 	grep -A9 "Final congestion report" $(FLOW_DIR)/congestion.log | tail -8
 
+# The router's access points for the placed design's pins; it leaves the database as it was.
+.PHONY: pin-access
+pin-access: $(ORFS_RESULTS)/3_place.odb
+	mkdir -p $(ENDPOINT_DIR)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/pin_access.tcl) > $(ENDPOINT_DIR)/pin_access.log 2>&1 \
+	  || { tail -20 $(ENDPOINT_DIR)/pin_access.log; false; }
+	grep -i "access\|pins without" $(ENDPOINT_DIR)/pin_access.log | grep -v "^source\|^\[INFO FLW"
+
 # Setup at slow of one stage, with the endpoints below ENDPOINT_MARGIN counted by group: into a macro, out of a
 # macro, into a clock gate enable, register to register and ports. A routed stage takes ENDPOINT_SPEF, the
 # sign-off's extraction at slow.
@@ -529,12 +537,13 @@ outline-clearance-eco:
 # The committed table of every level in CLEARANCE_LEVELS, each from its own target. A new level is added to the list
 # with its target.
 CLEARANCE_TABLE := doc/outline_clearance.csv
-CLEARANCE_LEVELS ?= slc slc_eco slc_rev_b slc_rev_c slc_rev_d
+CLEARANCE_LEVELS ?= slc slc_eco slc_rev_b slc_rev_c slc_rev_d slc_rev_e
 CLEARANCE_TARGET_slc := outline-clearance
 CLEARANCE_TARGET_slc_eco := outline-clearance-eco
 CLEARANCE_TARGET_slc_rev_b := rev-b-outline-clearance
 CLEARANCE_TARGET_slc_rev_c := rev-c-outline-clearance
 CLEARANCE_TARGET_slc_rev_d := rev-d-outline-clearance
+CLEARANCE_TARGET_slc_rev_e := rev-e-outline-clearance
 
 outline-clearance-table:
 	mkdir -p $(CLEARANCE_DIR)
@@ -1122,7 +1131,7 @@ handoff-bad: handoff-views
 # The timer reads each model with the hand-off SDC of its mode through a wrapper that holds the block as its one
 # instance, and times the worst path of each port group. Logs and summary.txt go to $(READ_WORK).
 OUTLINE_CLEARANCE ?= doc/outline_clearance.csv
-OUTLINE_LEVEL ?= $(HANDOFF_VARIANT)
+OUTLINE_LEVEL ?= $(basename $(notdir $(HANDOFF_CONFIG)))
 READ_WORK = $(HANDOFF_WORK)/read
 READ_TOP := slc_chip
 READ_INSTANCE := u_slc
