@@ -42,6 +42,10 @@ REV_D_FILL = (0.40, 0.60)
 REV_D_EDGE_LAYERS = {"west": ["Metal3"], "south": ["Metal2", "Metal4"], "notch": ["Metal2"]}
 SOUTH_PITCH_UM = 0.48
 STRAP_CLEARANCE_UM = 1.2
+SITE_UM = 0.48
+ROW_UM = 3.78
+MARGIN_SETTINGS = {"rows": "SLC_MARGIN_ROWS", "sites": "SLC_MARGIN_SITES"}
+MARGIN_READERS = ("PRE_FLOORPLAN_TCL", "PDN_TCL", "PRE_IO_PLACEMENT_TCL")
 
 
 class Check:
@@ -133,7 +137,39 @@ def um(value, dbu):
     return value / dbu
 
 
-def check_outline(check, block, dbu):
+def margin_of(settings):
+    """The placement margin of the configuration as whole rows and sites, none where it sets none."""
+    margin = {}
+    for unit, name in MARGIN_SETTINGS.items():
+        value = settings.get(name, "0")
+        if not re.fullmatch(r"\d+", value):
+            raise ValueError(f"{name} is {value}, not a whole number of {unit}")
+        margin[unit] = int(value)
+    return margin
+
+
+class Core:
+    """The core's L in database units: the die's L inset by the margin at each of its six edges."""
+
+    def __init__(self, width, height, dbu, margin):
+        self.rows, self.sites = margin["rows"], margin["sites"]
+        self.dx, self.dy = self.sites * round(SITE_UM * dbu), self.rows * round(ROW_UM * dbu)
+        self.x0, self.y0 = self.dx, self.dy
+        self.x1, self.y1 = width - self.dx, height - self.dy
+        self.notch_x, self.notch_y = width // 2 - self.dx, height // 2 - self.dy
+
+    def area(self, dbu):
+        return (um(self.x1 - self.x0, dbu) * um(self.notch_y - self.y0, dbu)
+                + um(self.notch_x - self.x0, dbu) * um(self.y1 - self.notch_y, dbu))
+
+    def contains(self, box):
+        inside = box.xMin() >= self.x0 and box.yMin() >= self.y0 and box.xMax() <= self.x1 and box.yMax() <= self.y1
+        if box.xMax() > self.notch_x:
+            inside = inside and box.yMax() <= self.notch_y
+        return inside
+
+
+def check_outline(check, block, dbu, margin=None):
     points = [(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()]
     if points and points[0] == points[-1]:
         points = points[:-1]
@@ -144,17 +180,18 @@ def check_outline(check, block, dbu):
                  f"outline: die is not a square without its north-east quarter: {points}")
     check.expect(abs(width - height) <= 0.48 * dbu + 1,
                  f"outline: die is {um(width, dbu):.2f} x {um(height, dbu):.2f} um, not square within a site")
+    core = Core(width, height, dbu, margin or {"rows": 0, "sites": 0})
     rows = [row.getBBox() for row in block.getRows()]
     if check.expect(rows, "outline: no rows"):
-        south = [row for row in rows if row.yMax() <= height // 2]
-        north = [row for row in rows if row.yMin() >= height // 2]
+        south = [row for row in rows if row.yMax() <= core.notch_y]
+        north = [row for row in rows if row.yMin() >= core.notch_y]
         check.expect(len(south) + len(north) == len(rows), "outline: a row crosses the notch's edge")
-        check.expect(min(row.xMin() for row in rows) == 0 and min(row.yMin() for row in rows) == 0
-                     and max(row.yMax() for row in rows) == height and max(row.xMax() for row in south) == width
-                     and all(row.xMax() <= width // 2 for row in north),
+        check.expect(min(row.xMin() for row in rows) == core.x0 and min(row.yMin() for row in rows) == core.y0
+                     and max(row.yMax() for row in rows) == core.y1 and max(row.xMax() for row in south) == core.x1
+                     and all(row.xMax() <= core.notch_x for row in north),
+                     "outline: the rows do not fill the core's L" if core.rows or core.sites else
                      "outline: the rows do not fill the die's L (the grid has no ring, so the core is the die)")
-    area = 0.75 * um(width, dbu) * um(height, dbu)
-    return width, height, area
+    return width, height, core
 
 
 def cell_area(tech, netlist):
@@ -201,7 +238,7 @@ def macro_roles(check, block):
     return roles
 
 
-def check_macro_places(check, dbu, width, height, roles, orientation):
+def check_macro_places(check, dbu, width, height, roles, orientation, core=None):
     box = {role: inst.getBBox() for role, inst in roles.items()}
     row = 3.78 * dbu
     site = 0.48 * dbu
@@ -218,6 +255,9 @@ def check_macro_places(check, dbu, width, height, roles, orientation):
         if b.xMax() > width // 2:
             inside = inside and b.yMax() <= height // 2
         check.expect(inside, f"macros: {role} lies outside the L")
+        if inside and core is not None:
+            check.expect(core.contains(b),
+                         f"macros: {role} reaches into the margin between the core and the die's edge")
     names = list(roles)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
@@ -564,17 +604,62 @@ def check_rev_d_settings(check, settings, folder):
         check.expect(name in planned and float(planned[name]) == value,
                      f"settings: {os.path.basename(script)} sets {name} to {planned.get(name)}, the check has {value}")
 
+    # Scripts that lay out the margin
+    margin = margin_of(settings)
+    if margin["rows"] or margin["sites"]:
+        for name in MARGIN_READERS:
+            script = expand(settings.get(name, ""), settings, folder)
+            with open(script) as text:
+                source = text.read()
+            for variable in MARGIN_SETTINGS.values():
+                check.expect(f"::env({variable})" in source,
+                             f"settings: {os.path.basename(script)} ({name}) does not read {variable}")
 
-def check_rev_d_outline(check, block, dbu):
-    site, row = round(0.48 * dbu), round(3.78 * dbu)
+
+def check_rev_d_outline(check, block, dbu, core):
+    site, row = round(SITE_UM * dbu), round(ROW_UM * dbu)
     width, height = REV_D_SITES * site, REV_D_ROWS * row
     corner = {(0, 0), (width, 0), (width, height // 2), (width // 2, height // 2), (width // 2, height), (0, height)}
     points = {(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()}
     check.expect(points == corner, f"outline: die is not the L of {REV_D_SITES} sites by {REV_D_ROWS} rows with its "
                                    f"notch corner at site {REV_D_SITES // 2} and row {REV_D_ROWS // 2}")
-    heights = {row_box.getBBox().yMin() for row_box in block.getRows()}
-    check.expect(len(heights) == REV_D_ROWS and all(y % row == 0 for y in heights),
-                 f"outline: the core has {len(heights)} rows, not {REV_D_ROWS}")
+    rows = [row_box.getBBox() for row_box in block.getRows()]
+    heights = {box.yMin() for box in rows}
+    count = REV_D_ROWS - 2 * core.rows
+    check.expect(len(heights) == count, f"outline: the core has {len(heights)} rows, not {count}")
+    off_rows = sorted(y for y in heights if y % row)
+    check.expect(not off_rows, f"outline: {len(off_rows)} rows are off the die's row grid, such as "
+                               f"y = {um(off_rows[0], dbu) if off_rows else 0:.2f} um")
+    off_sites = sorted(box.xMin() for box in rows if box.xMin() % site)
+    check.expect(not off_sites, f"outline: {len(off_sites)} rows start off the die's site grid, such as "
+                                f"x = {um(off_sites[0], dbu) if off_sites else 0:.2f} um")
+
+    # Margin by edge, as the rows give it
+    arm = [box for box in rows if box.yMin() >= height // 2]
+    east = [box for box in rows if box.xMax() > width // 2]
+    if not check.expect(rows and arm and east, "outline: the rows leave the north-west arm or the part east of the "
+                                               "notch empty"):
+        return
+    west_x, east_x = min(box.xMin() for box in rows), max(box.xMax() for box in rows)
+    south_y, north_y = min(box.yMin() for box in rows), max(box.yMax() for box in rows)
+    notch_x, notch_y = max(box.xMax() for box in arm), max(box.yMax() for box in east)
+    # Without a margin the floorplan cuts the south part's top row back to the arm, since no Metal1 rail runs along
+    # the notch's edge, so the rows there always stop at least one row short of it.
+    edges = [("south", south_y, core.dy), ("north", height - north_y, core.dy),
+             ("notch's north-facing", height // 2 - notch_y, max(core.dy, row)), ("west", west_x, core.dx),
+             ("east", width - east_x, core.dx), ("notch's east-facing", width // 2 - notch_x, core.dx)]
+    for edge, found, wanted in edges:
+        check.expect(found == wanted, f"outline: the margin at the {edge} edge is {um(found, dbu):.2f} um, "
+                                      f"not {um(wanted, dbu):.2f} um")
+    corners = [(west_x, south_y), (east_x, south_y), (east_x, notch_y), (notch_x, notch_y), (notch_x, north_y),
+               (west_x, north_y)]
+    off = [f"({um(x, dbu):.2f}, {um(y, dbu):.2f})" for x, y in corners if x % site or y % row]
+    check.expect(not off, f"outline: {len(off)} of the core's 6 corners are off the die's site and row grid, such as "
+                          f"{off[0] if off else ''} um")
+    check.note(f"outline: rows from ({um(west_x, dbu):.2f}, {um(south_y, dbu):.2f}) to ({um(east_x, dbu):.2f}, "
+               f"{um(north_y, dbu):.2f}) um with their notch corner at ({um(notch_x, dbu):.2f}, "
+               f"{um(notch_y, dbu):.2f}) um, core of {core.area(dbu):.0f} um2 with SLC_MARGIN_ROWS = {core.rows} and "
+               f"SLC_MARGIN_SITES = {core.sites}")
 
 
 def free_rows(block):
@@ -613,18 +698,18 @@ def check_rev_d_utilization(check, tech, block, dbu, core_area, netlist):
     return rows
 
 
-def check_rev_d_macros(check, block, dbu, width, height, roles):
+def check_rev_d_macros(check, block, dbu, width, height, roles, core):
     if len(roles) != 9:
         return
-    box = check_macro_places(check, dbu, width, height, roles, REV_D_ORIENTATION)
-    row = 3.78 * dbu
-    site = 0.48 * dbu
+    box = check_macro_places(check, dbu, width, height, roles, REV_D_ORIENTATION, core)
+    row = ROW_UM * dbu
+    site = SITE_UM * dbu
     halo = HALO_UM * dbu
-    check.expect(box["D0"].xMin() == 0 and box["D0"].yMin() == 0 and box["D1"].yMin() == 0
-                 and near(box["D1"].xMax(), width, site), "macros: row A (D0 west, D1 east) is not on the south edge")
-    check.expect(box["D2"].xMin() == 0 and box["C0"].yMin() == box["D2"].yMin() and box["C1"].yMin() == box["D2"].yMin(),
-                 "macros: row B (D2 west, C0 and C1 east) is not one row")
-    check.expect(near(box["C1"].xMax(), width, site) and 0 < box["C1"].xMin() - box["C0"].xMax() <= halo + site,
+    check.expect(box["D0"].xMin() == core.x0 and box["D0"].yMin() == core.y0 and box["D1"].yMin() == core.y0
+                 and near(box["D1"].xMax(), core.x1, site), "macros: row A (D0 west, D1 east) is not on the south edge")
+    check.expect(box["D2"].xMin() == core.x0 and box["C0"].yMin() == box["D2"].yMin()
+                 and box["C1"].yMin() == box["D2"].yMin(), "macros: row B (D2 west, C0 and C1 east) is not one row")
+    check.expect(near(box["C1"].xMax(), core.x1, site) and 0 < box["C1"].xMin() - box["C0"].xMax() <= halo + site,
                  "macros: C0 and C1 are not side by side at the east end of row B")
     channel = um(box["D2"].yMin() - max(box["D0"].yMax(), box["D1"].yMax()), dbu)
     check.expect(channel >= REV_D_CHANNEL_AB_MIN_UM,
@@ -639,15 +724,15 @@ def check_rev_d_macros(check, block, dbu, width, height, roles):
     middle = box["D2"].xMin() + box["D2"].xMax() - box["L"].xMin() - box["L"].xMax()
     check.expect(abs(middle) <= 2 * site and 0 <= box["L"].yMin() - box["D2"].yMax() <= halo + row,
                  "macros: L is not on the middle of D2")
-    check.expect(box["D3"].xMin() == 0 and near(box["D3"].yMax(), height, row) and box["D3"].xMax() <= width // 2,
-                 "macros: D3 is not on the north-west arm's north edge")
+    check.expect(box["D3"].xMin() == core.x0 and near(box["D3"].yMax(), core.y1, row)
+                 and box["D3"].xMax() <= core.notch_x, "macros: D3 is not on the north-west arm's north edge")
     below = um(box["D3"].yMin() - box["T0"].yMax(), dbu)
     check.expect(near(below, REV_D_PLAN["channel_d3"], 3.78),
                  f"macros: D3's channel is {below:.2f} um, the plan has {REV_D_PLAN['channel_d3']}")
-    check.expect(box["T0"].xMin() == 0 and box["T1"].xMin() == 0, "macros: T0 and T1 are not flush west")
+    check.expect(box["T0"].xMin() == core.x0 and box["T1"].xMin() == core.x0, "macros: T0 and T1 are not flush west")
     tag = um(box["T0"].yMin() - box["T1"].yMax(), dbu)
     check.expect(near(tag, TAG_CHANNEL_UM, 3.78), f"macros: the tag channel is {tag:.2f} um, the plan has {TAG_CHANNEL_UM}")
-    check.expect(box["T1"].yMin() > height // 2, "macros: T1 is not in the NW arm")
+    check.expect(box["T1"].yMin() > core.notch_y, "macros: T1 is not in the NW arm")
     check.note(f"macros: channel AB {channel:.2f} um, D3's channel {below:.2f} um, the tag channel {tag:.2f} um")
 
 
@@ -693,7 +778,7 @@ def reference_order(path):
     return {edge: [name for _, name, _ in pins] for edge, pins in edge_pins(block).items()}
 
 
-def check_rev_d_pins(check, block, dbu, width, height, roles, reference, reference_name):
+def check_rev_d_pins(check, block, dbu, width, height, roles, reference, reference_name, core):
     if len(roles) != 9:
         return
     box = {role: inst.getBBox() for role, inst in roles.items()}
@@ -740,7 +825,7 @@ def check_rev_d_pins(check, block, dbu, width, height, roles, reference, referen
               if b.getTechLayer().getName() != layers[index % len(layers)]]
     check.expect(not broken, f"pins: {len(broken)} south pins break the alternation of {' and '.join(layers)} "
                              f"from the west, such as {broken[:1]}")
-    straps = strap_centres(block, 0)
+    straps = strap_centres(block, core.y0)
     if check.expect(straps, f"pins: no {SUPPLY_PIN_LAYER} straps to hold the south pins' skips against"):
         pitch = round(SOUTH_PITCH_UM * dbu)
         clearance = round(STRAP_CLEARANCE_UM * dbu)
@@ -795,15 +880,15 @@ def main():
             check_rev_d_settings(check, settings, folder)
         tech, block = load(def_path)
         dbu = block.getDbUnitsPerMicron()
-        width, height, core_area = check_outline(check, block, dbu)
+        width, height, core = check_outline(check, block, dbu, margin_of(settings))
         if plan == "rev_d":
-            check_rev_d_outline(check, block, dbu)
-            check_rev_d_utilization(check, tech, block, dbu, core_area, netlist)
+            check_rev_d_outline(check, block, dbu, core)
+            check_rev_d_utilization(check, tech, block, dbu, core.area(dbu), netlist)
         else:
-            check_utilization(check, tech, block, dbu, core_area, netlist)
+            check_utilization(check, tech, block, dbu, core.area(dbu), netlist)
         roles = macro_roles(check, block)
         if plan == "rev_d":
-            check_rev_d_macros(check, block, dbu, width, height, roles)
+            check_rev_d_macros(check, block, dbu, width, height, roles, core)
         else:
             check_macros(check, block, dbu, width, height, roles)
         check_keepouts(check, block, dbu, roles)
@@ -812,7 +897,7 @@ def main():
         check_read_registers(check, block, dbu, roles)
         if plan == "rev_d":
             order = reference_order(reference) if reference else None
-            check_rev_d_pins(check, block, dbu, width, height, roles, order, reference)
+            check_rev_d_pins(check, block, dbu, width, height, roles, order, reference, core)
         else:
             check_pins(check, block, dbu, width, height, roles)
         check_chains(check, block)

@@ -127,24 +127,25 @@ def main():
     reference = options.get("--pin-order")
     check = Check()
     try:
-        plan = floorplan.plan_of(floorplan.read_settings(options["--config"])) if "--config" in options else "release"
+        settings = floorplan.read_settings(options["--config"]) if "--config" in options else None
+        plan = "release" if settings is None else floorplan.plan_of(settings)
         tech, block = floorplan.load(def_path)
         dbu = block.getDbUnitsPerMicron()
-        width, height, core_area = floorplan.check_outline(check, block, dbu)
+        width, height, core = floorplan.check_outline(check, block, dbu, floorplan.margin_of(settings or {}))
         if plan == "rev_d":
-            floorplan.check_rev_d_outline(check, block, dbu)
-            check_rev_d_utilization(check, tech, block, dbu, core_area, netlist)
+            floorplan.check_rev_d_outline(check, block, dbu, core)
+            check_rev_d_utilization(check, tech, block, dbu, core.area(dbu), netlist)
         else:
-            check_utilization(check, tech, block, dbu, core_area, netlist)
+            check_utilization(check, tech, block, dbu, core.area(dbu), netlist)
         roles = floorplan.macro_roles(check, block)
         check.expect(len(roles) == 9, "pins: the edges are not checked without the nine macros")
         if plan == "rev_d":
             # Revision D's pin edges follow its own macro plan, so the routed macros and the south pin span are
             # held to that plan too.
-            floorplan.check_rev_d_macros(check, block, dbu, width, height, roles)
+            floorplan.check_rev_d_macros(check, block, dbu, width, height, roles, core)
             floorplan.check_rev_d_span(check, block, dbu, roles)
             order = floorplan.reference_order(reference) if reference else None
-            floorplan.check_rev_d_pins(check, block, dbu, width, height, roles, order, reference)
+            floorplan.check_rev_d_pins(check, block, dbu, width, height, roles, order, reference, core)
         else:
             floorplan.check_pins(check, block, dbu, width, height, roles)
             check_pin_layers(check, block)
