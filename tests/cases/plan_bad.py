@@ -1,8 +1,9 @@
 import re
 import sys
 
-# Each fault of revision D's plan with what it changes and the failure line that it must give, in the floorplan
-# check on the placed DEF and in the routed check on the routed DEF alike.
+# Each fault of the compact outline's plan with what it changes and the failure line that it must give, in the
+# floorplan check on the placed DEF and in the routed check on the routed DEF alike. The faults of the placement
+# margin need a core inside the die, as revision E has.
 FAULTS = {
     "channel_ab": ("D2, C0 and C1 moved 9 rows south, which leaves channel AB 163.98 um",
                    "FAIL macros: channel AB is 163.98 um, under 167 um"),
@@ -23,6 +24,16 @@ FAULTS = {
     "outline": ("the north-west arm widened by one site", "FAIL outline: die is not the L of 3496 sites by 444 rows"),
     "blocked_rows": ("a placement blockage over the south half of the L, which leaves the cells too few free rows",
                      "FAIL utilization: the cells fill"),
+    "macro_on_edge": ("D0 moved onto the die's south-west corner, into the margin",
+                      "FAIL macros: D0 reaches into the margin between the core and the die's edge"),
+    "core_is_die": ("the rows laid over the whole die's L, as in revision D, so that no margin is left",
+                    "FAIL outline: the margin at the south edge is 0.00 um, not"),
+    "core_off_grid": ("every row moved half a row north, so that the core's edges are off the die's row grid",
+                      "FAIL outline: 6 of the core's 6 corners are off the die's site and row grid"),
+    "notch_pin_core": ("ahb_hsel moved one row south, so that it ends 0.3 um inside the core's notch edge",
+                       "FAIL pins: ahb_hsel is not on the notch's north-facing edge, 0.3 um inside"),
+    "west_pin_core": ("s_axi_arvalid moved east by the margin, so that it touches the core's west edge, not the die's",
+                      "FAIL pins: s_axi_arvalid is not on the west edge above row B"),
 }
 ROW = 3780
 SRAM = {
@@ -32,6 +43,7 @@ SRAM = {
 CHECK_WIDTH = 236800  # the 512x16 macro of C0 and C1
 HALO = 10000
 SITE = 480
+ROW_LINE = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0 ;\n", re.M)
 
 
 def natural(name):
@@ -90,6 +102,19 @@ def pin_block(text, name):
 
 def replace_block(text, match, block):
     return text[:match.start()] + block + text[match.end():]
+
+
+def move_pin(text, name, dx, dy):
+    pin = pin_block(text, name)
+    return replace_block(text, pin, re.sub(r"\+ FIXED \( (-?\d+) (-?\d+) ",
+                                           lambda m: f"+ FIXED ( {int(m.group(1)) + dx} {int(m.group(2)) + dy} ",
+                                           pin.group(0), count=1))
+
+
+def die_size(text):
+    area = re.search(r"^DIEAREA (.*) ;$", text, re.M)
+    points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", area.group(1))]
+    return max(x for x, _ in points), max(y for _, y in points)
 
 
 def south_pins(text):
@@ -151,12 +176,33 @@ def main():
         text = replace_block(text, pin, re.sub(r"\+ FIXED \( (-?\d+) (-?\d+) ",
                                                   lambda m: f"+ FIXED ( {m.group(1)} {int(m.group(2)) + 300} ",
                                                   pin.group(0), count=1))
+    elif fault == "notch_pin_core":
+        text = move_pin(text, "ahb_hsel", 0, -ROW)
+    elif fault == "west_pin_core":
+        margin = min(int(row.group(3)) for row in ROW_LINE.finditer(text))
+        if margin <= 0:
+            raise ValueError("the rows start at the die's west edge, so there is no margin to move the pin across")
+        text = move_pin(text, "s_axi_arvalid", margin, 0)
+    elif fault == "macro_on_edge":
+        text = place(text, roles["D0"], x=0, y=0)
+    elif fault == "core_is_die":
+        width, height = die_size(text)
+        rows = "".join(f"ROW ROW_{index} CoreSite 0 {index * ROW} {'FS' if index % 2 else 'N'} "
+                       f"DO {(width if index * ROW < height // 2 else width // 2) // SITE} BY 1 STEP {SITE} 0 ;\n"
+                       for index in range(height // ROW))
+        first = ROW_LINE.search(text)
+        text = text[:first.start()] + rows + ROW_LINE.sub("", text[first.start():])
+    elif fault == "core_off_grid":
+        text = ROW_LINE.sub(lambda row: f"ROW {row.group(1)} {row.group(2)} {row.group(3)} "
+                                        f"{int(row.group(4)) + ROW // 2} {row.group(5)} DO {row.group(6)} BY 1 "
+                                        f"STEP {row.group(7)} 0 ;\n", text)
     elif fault == "span_cell":
         start, end = section(text, "COMPONENTS")
         cell = re.compile(r"^(    - \S+ sg13g2_\w+ \+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)$", re.M).search(text, start, end)
         # 30 um west of D1 is past D1's halo and inside the span.
         x = (location(text, roles["D1"])[0] - 30000) // SITE * SITE
-        text = text[:cell.start()] + cell.group(1) + f"{x} 0" + cell.group(4) + text[cell.end():]
+        y = location(text, roles["D0"])[1]
+        text = text[:cell.start()] + cell.group(1) + f"{x} {y}" + cell.group(4) + text[cell.end():]
     elif fault == "outline":
         area = re.search(r"^DIEAREA (.*) ;$", text, re.M)
         points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", area.group(1))]
