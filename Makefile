@@ -1489,7 +1489,12 @@ $(REV_E_RTL_DIR)/%.sv: $(REV_B_RTL_DIR)/%.sv $$(wildcard rev_e/$$*.patch)
 
 REV_E_CLUSTER_SPAN := $(REV_D_CLUSTER_SPAN)
 
-# Revision E's steps are revision D's with the floorplan of flow/config_rev_e.mk, each in folders of its own.
+# Bad cases of its plan: revision D's, and a macro, the rows and pins that leave the margin
+REV_E_PLAN_FAULTS := $(REV_D_PLAN_FAULTS) macro_on_edge core_is_die core_off_grid notch_pin_core west_pin_core
+
+# Revision E's steps are revision D's with the floorplan of flow/config_rev_e.mk, each in folders of its own, so
+# that make rev-e-long-paths reports the long paths at placement. Its floorplan and routed checks take the margin
+# from that file and hold the rows and macros to the core, and the pins to the die's edges and revision B's order.
 REV_E_VARS = VARIANT=$(REV_E_VARIANT) FLOW_CONFIG=flow/config_rev_e.mk DESIGN_JSON=design_rev_e.json SYNTH_DIR=$(REV_E)/synth \
   SIGNOFF_CONFIG=signoff/slc_rev_e.toml \
   SYNTH_KIT=$(abspath $(KIT)) SYNTH_KIT_STAMP="$(addprefix $(KIT)/,$(REV_B_SYNTH_VIEWS))" \
@@ -1501,12 +1506,20 @@ REV_E_VARS = VARIANT=$(REV_E_VARIANT) FLOW_CONFIG=flow/config_rev_e.mk DESIGN_JS
   LEVEL_BEFORE_DEF=$(REV_D_DEF) LEVEL_DIR=$(REV_E) CLOCK_SKEW_BOUND=0.20 CTS_CLUSTER_SPAN=$(REV_E_CLUSTER_SPAN) \
   FEED_COMMITTED=signoff/slc_rev_e.power.toml FEED_EXPECT="VDD=109 VSS=97" \
   PIN_ORDER_DEF=$(abspath $(FLOW_DIR))/rev_b_placed.def FLOORPLAN_BAD=$(REV_E)/floorplan_bad \
-  PLAN_FAULTS="$(REV_D_PLAN_FAULTS)" \
+  PLAN_FAULTS="$(REV_E_PLAN_FAULTS)" \
   POWER_RUN=$(BUILD)/signoff/slc_rev_e POWER_NETLIST=$(REV_E_RESULTS)/6_final.v POWER_SPLIT=$(REV_E)/power_split.rst \
   POWER_BAD=$(REV_E)/power_bad
 
 rev-e-%:
 	$(MAKE) $* $(REV_E_VARS)
+
+# Revision E's own checks, revision D's with its bad cases and those of the margin.
+REV_E_CHECKS := rev-e-check-floorplan rev-e-check-floorplan-bad rev-e-check-routed rev-e-check-routed-bad \
+  rev-e-routed-clocks rev-e-routed-clocks-bad rev-e-feed-points rev-e-feed-points-bad rev-e-scan-shift \
+  rev-e-scan-shift-bad rev-e-reset-x rev-e-reset-x-bad rev-e-equivalence-routed rev-e-routed-timing \
+  rev-e-handoff-check rev-e-handoff-bad
+# Power by part and the fill coupling need the level's sign-off run, so they run after it.
+REV_E_POWER_CHECKS := rev-e-power-split rev-e-power-split-bad rev-e-fill-coupling rev-e-fill-coupling-bad
 
 # The layout picture of revision E, in 64 colours, as of revision D.
 .PHONY: rev-e-picture-routed
