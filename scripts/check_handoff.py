@@ -585,9 +585,10 @@ def outline_boxes(points):
     return boxes
 
 
-# A box stretched to the nearest outline edge that faces one of its sides. Two edges at the same distance that give
-# different ways stop the check, because the writer's choice between them depends on its own order of the edges.
-def way_to_edge(box, points):
+# The box stretched to each nearest outline edge that faces one of its sides. Where two edges are equally near, as
+# for a supply strap that ends one margin short of both the north and the south edge, the writer takes one of them by
+# its own order of the edges, so either way is accepted.
+def ways_to_edge(box, points):
     x0, y0, x1, y1 = box
     found = []
     for (ax, ay), (bx, by) in edges(points):
@@ -603,10 +604,7 @@ def way_to_edge(box, points):
                 found.append((x0 - ax, (ax, y0, x1, y1)))
     if not found:
         raise ValueError(f"no outline edge faces the pin box {box}")
-    nearest = {way for distance, way in found if distance == min(distance for distance, _ in found)}
-    if len(nearest) > 1:
-        raise ValueError(f"the pin box {box} is as near to two edges of the outline")
-    return nearest.pop()
+    return sorted({way for distance, way in found if distance == min(distance for distance, _ in found)})
 
 
 def merged(spans):
@@ -698,12 +696,15 @@ def compare_layout(check, path, def_path, tech_path):
     for layer in expected:
         space = round(spacings[layer] * units)
         holes = []
+        cut_ways = []
         for name, routed in pins.items():
             for pin_layer, box in routed["shapes"]:
                 if pin_layer == layer:
-                    for part in (box, way_to_edge(box, outline)):
-                        holes.append((name, (part[0] - space, part[1] - space, part[2] + space, part[3] + space)))
-        cuts += len(holes)
+                    grown = [(part[0] - space, part[1] - space, part[2] + space, part[3] + space)
+                             for part in [box] + ways_to_edge(box, outline)]
+                    holes += [(name, hole) for hole in grown]
+                    cut_ways.append((name, grown[0], grown[1:]))
+        cuts += len(cut_ways) * 2
         boxes = []
         for kind, values in macro["obstructions"].get(layer, []):
             if not check.expect(kind == "RECT" and len(values) == 4, f"{label}: a {kind} on {layer}, not a RECT"):
@@ -712,7 +713,9 @@ def compare_layout(check, path, def_path, tech_path):
         outside, first = area_left(boxes, shell)
         check.expect(outside == 0, f"{label}: obstructions on {layer} reach {outside / units ** 2:.3f} um2 outside "
                                    f"the outline, first at ({microns(first or ())}) um")
-        covered = sorted({name for name, hole in holes if any(overlaps(box, hole) for box in boxes)}, key=natural)
+        covered = sorted({name for name, pin_hole, way_holes in cut_ways
+                          if any(overlaps(box, pin_hole) for box in boxes)
+                          or all(any(overlaps(box, way) for box in boxes) for way in way_holes)}, key=natural)
         more = f" and {len(covered) - 3} more" if len(covered) > 3 else ""
         check.expect(not covered, f"{label}: obstructions on {layer} cover the access of pin "
                                   f"{', '.join(covered[:3])}{more}")
