@@ -108,7 +108,7 @@ pin-access: $(ORFS_RESULTS)/3_place.odb
 	mkdir -p $(ENDPOINT_DIR)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/pin_access.tcl) > $(ENDPOINT_DIR)/pin_access.log 2>&1 \
 	  || { tail -20 $(ENDPOINT_DIR)/pin_access.log; false; }
-	grep -i "access\|pins without" $(ENDPOINT_DIR)/pin_access.log | grep -v "^source\|^\[INFO FLW"
+	grep "^#\(scanned\|unique\|access\|stdCellPinNoAp\)" $(ENDPOINT_DIR)/pin_access.log
 
 # Setup at slow of one stage, with the endpoints below ENDPOINT_MARGIN counted by group: into a macro, out of a
 # macro, into a clock gate enable, register to register and ports. A routed stage takes ENDPOINT_SPEF, the
@@ -211,12 +211,13 @@ check-supplies-bad: $(ORFS_RESULTS)/2_floorplan.def
 	@echo "the supply check fails on a floorplan with a macro supply pin off its net, as it must"
 
 # The CI flow: the kit update's check, synthesis, the layout through placement, then the checks on its results, in
-# this order; then the same through placement for revisions B, C and D on the updated kit, with revision D's floorplan
-# check and its bad cases.
+# this order; then the same through placement for revisions B, C, D and E on the updated kit, with the floorplan
+# checks of revisions D and E and their bad cases.
 CI_STEPS := check-kit check-kit-bad synth placed equivalence equivalence-bad early eco-early check-floorplan \
   check-floorplan-bad check-supplies-bad rev-b-synth rev-b-placed rev-b-equivalence rev-b-early rev-b-check-floorplan \
   rev-c-synth rev-c-placed rev-c-equivalence rev-c-early rev-c-check-floorplan \
-  rev-d-synth rev-d-placed rev-d-equivalence rev-d-early rev-d-check-floorplan rev-d-check-floorplan-bad
+  rev-d-synth rev-d-placed rev-d-equivalence rev-d-early rev-d-check-floorplan rev-d-check-floorplan-bad \
+  rev-e-synth rev-e-placed rev-e-equivalence rev-e-early rev-e-check-floorplan rev-e-check-floorplan-bad
 ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
@@ -1545,3 +1546,24 @@ runs/routed_rev_e.png: rev-e-picture-routed
 ci-function-rev-e: kit
 	$(MAKE) rev-e-rtl
 	signoff run signoff/slc_rev_e.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_e.ci
+
+# Revision D against revision E from their sign-off runs, power splits and clock reports. The table is committed as
+# runs/rev_e_table.rst by make rev-e-table-record.
+REV_E_TABLE_WORK = $(REV_E)/table
+REV_E_TABLE ?= $(REV_E)/rev_e_table.rst
+TABLE_REV_E_RUN ?= $(BUILD)/signoff/slc_rev_e
+TABLE_REV_E_NAME ?= $(notdir $(TABLE_REV_E_RUN))
+TABLE_REV_E_CLOCKS ?= $(REV_E)/routed
+
+.PHONY: rev-e-table rev-e-table-record
+rev-e-table:
+	mkdir -p $(REV_E_TABLE_WORK)
+	$(call table_split,$(TABLE_REV_D_RUN),$(REV_D_DEF:.def=.v),$(REV_E_TABLE_WORK)/rev_d.tsv)
+	$(call table_split,$(TABLE_REV_E_RUN),$(REV_E_DEF:.def=.v),$(REV_E_TABLE_WORK)/rev_e.tsv)
+	python3 scripts/rev_b_table.py --names "revision D" "revision E" --layout \
+	  --release $(TABLE_REV_D_NAME) $(TABLE_REV_D_RUN)/report.json $(REV_E_TABLE_WORK)/rev_d.tsv $(TABLE_REV_D_CLOCKS) \
+	  --rev-b $(TABLE_REV_E_NAME) $(TABLE_REV_E_RUN)/report.json $(REV_E_TABLE_WORK)/rev_e.tsv $(TABLE_REV_E_CLOCKS) \
+	  --out $(REV_E_TABLE)
+
+rev-e-table-record: rev-e-table
+	cp $(REV_E_TABLE) runs/rev_e_table.rst
