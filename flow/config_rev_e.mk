@@ -8,4 +8,10 @@ include $(dir $(DESIGN_CONFIG))config_rev_d.mk
 export SLC_MARGIN_ROWS = 1
 export SLC_MARGIN_SITES = 3
 
+# PLACEMENT
+# At revision D's target density of 0.75 the clk flop skew at slow came out at 0.317 ns, over the 0.20 ns bound: the
+# 64 read registers of D2, behind one clock gate, arrived 0.19 ns after the mean. At 0.72 the tree keeps 0.183 ns
+# (rev-e-2).
+export PLACE_DENSITY = 0.72
+
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_e.mk

@@ -119,3 +119,27 @@ slc_rev_d,setup_slack_ns,0.520935
 slc_rev_d,synth_cells,18856
 slc_rev_d,timed_endpoints,26898
 slc_rev_d,wire_length_um,2.44619e+06
+slc_rev_e,bench_cycles,103506
+slc_rev_e,bench_hit16_mbps,936
+slc_rev_e,bench_hit1_mbps,707
+slc_rev_e,bench_hit2_mbps,936
+slc_rev_e,bench_hit2_split_mbps,704
+slc_rev_e,bench_hit4_mbps,936
+slc_rev_e,bench_hit8_mbps,936
+slc_rev_e,bench_hit_mbps,936
+slc_rev_e,bench_locked_read_cycles_max,6
+slc_rev_e,bench_locked_read_cycles_min,6
+slc_rev_e,bench_normal_hit_cycles_max,7
+slc_rev_e,cell_area_um2,568054
+slc_rev_e,core_area_um2,2.79886e+06
+slc_rev_e,die_area_um2,2.81636e+06
+slc_rev_e,excepted_endpoints,828
+slc_rev_e,exceptions,14
+slc_rev_e,hold_slack_ns,0.033849
+slc_rev_e,max_delays_ns,8.55
+slc_rev_e,period_ns,8.55
+slc_rev_e,power_mw,7.6804
+slc_rev_e,setup_slack_ns,0.532702
+slc_rev_e,synth_cells,18856
+slc_rev_e,timed_endpoints,26898
+slc_rev_e,wire_length_um,2.44826e+06
