@@ -474,23 +474,28 @@ signoff:
 	$(call run_density,slc_rev_b) & rev_b_density=$$!; \
 	wait $$rev_b_run; \
 	$(call run_signoff,slc_rev_d) & rev_d_run=$$!; \
+	$(call steps,rev-e-synth rev-e-final rev-e-fill $(REV_E_CHECKS) rev-e-density-windows outline-clearance-check); \
 	wait $$rev_b_density; \
 	$(call run_density,slc_rev_c) & rev_c_density=$$!; \
 	wait $$rev_c_run; \
+	$(call run_signoff,slc_rev_e) & rev_e_run=$$!; \
 	$(call run_density,slc_rev_d); \
 	wait $$rev_c_density $$rev_d_run; \
+	$(call run_density,slc_rev_e); \
+	wait $$rev_e_run; \
 	$(call show_signoff,slc); $(call show_signoff,slc_eco); $(call show_signoff,slc_rev_b); \
-	$(call show_signoff,slc_rev_c); $(call show_signoff,slc_rev_d); \
+	$(call show_signoff,slc_rev_c); $(call show_signoff,slc_rev_d); $(call show_signoff,slc_rev_e); \
 	$(call show_density,slc_eco); $(call show_density,slc_rev_b); $(call show_density,slc_rev_c); \
-	$(call show_density,slc_rev_d); \
-	$(call steps,rev-b-table $(REV_C_POWER_CHECKS) rev-c-table $(REV_D_POWER_CHECKS) rev-d-table); \
+	$(call show_density,slc_rev_d); $(call show_density,slc_rev_e); \
+	$(call steps,rev-b-table $(REV_C_POWER_CHECKS) rev-c-table $(REV_D_POWER_CHECKS) rev-d-table \
+	  $(REV_E_POWER_CHECKS) rev-e-table); \
 	exit $$status
 
 # EXTRA DRC RULES
 # The kit's extra rules, which a block of this size leaves out of its sign-off, run once on each handed-off block's
 # filled GDS. Each configuration is the level's own with those rules switched on, written from the committed files.
 EXTRA_DIR = $(BUILD)/extra
-EXTRA_LEVELS ?= slc_eco slc_rev_b slc_rev_c slc_rev_d
+EXTRA_LEVELS ?= slc_eco slc_rev_b slc_rev_c slc_rev_d slc_rev_e
 
 .PHONY: extra-rules
 extra-rules: $(foreach level,$(EXTRA_LEVELS),$(EXTRA_DIR)/$(level).toml)
@@ -553,6 +558,13 @@ outline-clearance-table:
 	  grep "^OUTLINE CLEARANCE" $(CLEARANCE_DIR)/$(level).log;)
 	python3 scripts/outline_clearance.py table --target outline-clearance-table --out $(CLEARANCE_TABLE) \
 	  $(foreach level,$(CLEARANCE_LEVELS),$(CLEARANCE_DIR)/$(level).csv)
+
+# The committed table must be what the layouts give: the table is written again into the build folder and compared.
+.PHONY: outline-clearance-check
+outline-clearance-check:
+	$(MAKE) outline-clearance-table CLEARANCE_TABLE=$(CLEARANCE_DIR)/table.csv
+	cmp $(CLEARANCE_DIR)/table.csv doc/outline_clearance.csv \
+	  || { echo "doc/outline_clearance.csv differs from the layouts' clearance"; false; }
 
 # The requirement of a level drawn to keep every shape inside its outline by the layer's margin, the pins apart.
 outline-clearance-require:
@@ -986,9 +998,9 @@ endif
 
 handoff-views: $(HANDOFF_VIEWS) $(ABSTRACT_REFERENCE) $(SLACK_TABLES)
 
-# make handoff builds and checks release 1.0's views and then those of revisions B, C and D, and the chip's tools
+# make handoff builds and checks release 1.0's views and then those of revisions B, C, D and E, and the chip's tools
 # read each block's views after its check. A later level is one more prefix in HANDOFF_LEVELS.
-HANDOFF_LEVELS := rev-b rev-c rev-d
+HANDOFF_LEVELS := rev-b rev-c rev-d rev-e
 handoff: handoff-check handoff-read $(if $(filter base,$(VARIANT)),\
   $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff-check $(level)-handoff-read))
 
@@ -1527,7 +1539,7 @@ rev-e-%:
 REV_E_CHECKS := rev-e-check-floorplan rev-e-check-floorplan-bad rev-e-check-routed rev-e-check-routed-bad \
   rev-e-routed-clocks rev-e-routed-clocks-bad rev-e-feed-points rev-e-feed-points-bad rev-e-scan-shift \
   rev-e-scan-shift-bad rev-e-reset-x rev-e-reset-x-bad rev-e-equivalence-routed rev-e-routed-timing \
-  rev-e-handoff-check rev-e-handoff-bad
+  rev-e-handoff-check rev-e-handoff-bad rev-e-outline-clearance-require rev-e-outline-clearance-bad
 # Power by part and the fill coupling need the level's sign-off run, so they run after it.
 REV_E_POWER_CHECKS := rev-e-power-split rev-e-power-split-bad rev-e-fill-coupling rev-e-fill-coupling-bad
 
