@@ -245,3 +245,43 @@ The plan's section on revision D, the compact outline of release 1.4, and its li
      - minor
      - Revision D's limits hold IR drop to 1% per rail. The released levels keep their limits as released.
      - sign-off's ir check of slc_rev_d in rev-d-2: 0.80 mV (0.07%) at the 109 VDD and 97 VSS feed points.
+
+Review of revision E
+--------------------
+
+The plan's section on revision E, every shape inside the outline for release 1.5, was reviewed against the requirements and the whole plan, with the kit's layout rules and its cell and SRAM layouts as facts. Three findings were serious and two minor. The runs named below are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With every pin on the die's edge, the 87 notch pins stand at y = 838.16 to 839.16 um and touch the notch line, which the router takes as an obstruction and counts as a short (route-1).
+     - serious
+     - Outer-edge pins touch the die's edge, and the notch pins end 0.3 um inside the notch line as in revisions B to D.
+     - the floorplan and routed checks of revision E (pin edges, with the bad cases notch_pin and notch_pin_core), and sign-off's routing, DRC and LVS of slc_rev_e on the routed layout of rev-e-1.
+   * - E2
+     - A half-row margin (1.89 um) puts every row 4.5 tracks off the 0.42 um track grid that the track script lays from the die's origin, and only 165 of the kit's 283 signal pin shapes keep an on-track Via1 landing, the scan flip-flop's D among them.
+     - serious
+     - The margin at the horizontal edges is one row, 3.78 um, which keeps the rows on the track grid and the notch line on the row grid.
+     - the floorplan check of revision E, which holds the core's corners to whole rows and sites (bad case core_off_grid), and the pin-access and global-route comparison of rev-e-1 with revision D: no cell pin without an access point in either, 2.27 and 2.33 access points a pin.
+   * - E3
+     - 0.9 um is not half the widest spacing on every layer: TM1Fil.c keeps TopMetal1 fill 3.0 um from TopMetal1, and NBL.d keeps 2.2 um between nBuLay and NWell of other nets.
+     - serious
+     - The margin is stated by layer: NWell 1.1 um, Activ, GatPoly and the implants 0.55 um, Metal1 to Metal5 and their vias 0.3 um, TopMetal1 1.5 um. One row at the horizontal edges leaves the edge rails' via stacks 3.15 um from the edge, and three sites at the vertical edges leave the cells' NWell inside.
+     - the outline-clearance script on revision E's filled GDS (``make rev-e-outline-clearance-require``): every layer at its distance on all six edges, TopMetal1 at 1.64 um or more, NWell at 1.20 um; and its bad cases, a Metal1 shape 0.1 um past the west edge and a TopMetal1 shape 1.0 um inside the notch's east-facing edge, which fail.
+   * - E4
+     - Read literally, "no via stack lies in the margin" removes the stacks of the notch rail and of the south rail between D0 and D1, and the grid's own supply check would fail.
+     - minor
+     - No via stack comes nearer the die's edge than its layers' distances.
+     - the grid's connectivity check in the flow, sign-off's grid and ir checks of slc_rev_e, and the outline-clearance script (TopVia1 at 3.57 um or more, Via1 to Via4 at 0.504 um or more).
+   * - E5
+     - Two of revision D's feed points lie on pieces beside D3 that move with D3, and the VDD strap at 831.6 um reaches 838.6 um, 0.44 um from the arm's east edge.
+     - minor
+     - The strap at 831.6 um stops at the notch edge as in revision D and has no part in the arm; the pieces beside D3 keep their x positions and reach the same TopMetal2 crossings. The feed-point list is written from revision E's routed DEF and committed.
+     - ``make rev-e-feed-points`` (109 VDD and 97 VSS, signoff/slc_rev_e.power.toml equal to revision D's list), its bad case, and sign-off's ir check of slc_rev_e.

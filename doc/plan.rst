@@ -1589,4 +1589,4 @@ The feed points are therefore revision D's 109 VDD and 97 VSS, at the same posit
 Layout settings and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision E starts from revision D's settings (target density 0.75, clock clusters up to 300 um) and the power goal of 7.5 mW, so the first routed run compares the clock tree's buffers and the power by part with rev-d-2. The floorplan, macro, pin, grid and keep-out scripts are revision D's, and the margin is a variable of the floorplan (SLC_MARGIN_ROWS and SLC_MARGIN_SITES in flow/config_rev_e.mk), which revision D leaves at zero. The read registers now take their row's orientation from the row itself, because the core's first row is the die's second. Any step runs for revision E as ``make rev-e-STEP``.
+Revision E started from revision D's settings (target density 0.75, clock clusters up to 300 um) and the power goal of 7.5 mW, so the first routed run compared the clock tree's buffers and the power by part with rev-d-2 (runs/rev-e-1.rst). At 0.75 the clk flop skew at slow was 0.317 ns, and revision E takes a target density of 0.72, at which it is 0.183 ns. The power stays 0.18 mW over the goal at 7.680 mW, because the tree builder puts 0.26 mW more into the clk tree above the clock gates than in revision D, and none of the builder's or the placer's settings tried in rev-e-2 (runs/rev-e-2.rst) brought it under. The floorplan, macro, pin, grid and keep-out scripts are revision D's, and the margin is a variable of the floorplan (SLC_MARGIN_ROWS and SLC_MARGIN_SITES in flow/config_rev_e.mk), which revision D leaves at zero. The read registers now take their row's orientation from the row itself, because the core's first row is the die's second. Any step runs for revision E as ``make rev-e-STEP``.

@@ -875,6 +875,11 @@ Revision D
 
 Revision D is revision B's RTL in another outline, so its function checks repeat revision B's. The rev-d-2 sign-off run of slc_rev_d passed the bench (all twelve runs, bench_hit_mbps 936, locked reads in 6 cycles, normal hits in at most 7), coverage (99.1% of lines and 97.7% of branches), the default mutant draw (30 of 30, 18 of 20 in control logic, with revision B's survivors 98 and 103) and gatesim on its synthesized and routed netlists at 8.55 ns. The bench from random starts is not run for revision D, since it would repeat revision B's on the same RTL. The routed netlist is proved equal to the RTL by ``make rev-d-equivalence-routed``, and the scan shift and reset from X run on it.
 
+Revision E
+----------
+
+Revision E is revision D with a placement margin, on the same RTL, so its function checks repeat revision B's too. The rev-e-2 sign-off run of slc_rev_e passed the bench (all twelve runs with the two preload tests in the errors run, bench_hit_mbps 936, locked reads in 6 cycles, normal hits in at most 7), coverage, the default mutant draw and gatesim on its synthesized and routed netlists at 8.55 ns. The bench from random starts is not run for revision E, as for revision D. The routed netlist is proved equal to the RTL by ``make rev-e-equivalence-routed``, and the scan shift and reset from X run on it (``make rev-e-scan-shift``, ``make rev-e-reset-x``).
+
 Open items
 ----------
 

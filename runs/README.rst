@@ -139,6 +139,12 @@ elsewhere in the checkout did not enter them.
    * - rev-d-2, release-1.4
      - revision D's record with signoff run --record; the release run of 8cfc370 from a clean checkout, SIGNOFF PASS at all five levels with the record check and the hand-off checks of four blocks
      - release-1.4.rst
+   * - rev-e-1
+     - revision E's first placement and routed run with the placement margin: the read registers' row orientation and the straps' offset mended, the margin obstructed to wires after the router used the west strip as a channel; routed, every check but the power goal (7.66 mW), clk skew 0.317 ns at slow
+     - rev-e-1.rst
+   * - rev-e-2
+     - revision E's clock skew and power: eleven trials of the tree builder's and the placer's settings; target density 0.72 gives 0.183 ns of skew, and power stays at 7.680 mW, over the goal, listed as open; recorded with signoff run --record
+     - rev-e-2.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
@@ -146,7 +152,8 @@ drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png th
 ``make runs/routed_eco.png``, and routed_rev_b.png revision B's routed design of rev-b-2, drawn by
 ``make runs/routed_rev_b.png``, and routed_rev_c.png revision C's routed design of rev-c-5, drawn by
 ``make runs/routed_rev_c.png``, and routed_rev_d.png revision D's routed design of rev-d-2, drawn by
-``make runs/routed_rev_d.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b), rev-c-5 (slc_rev_c) and rev-d-2 (slc_rev_d), written by
+``make runs/routed_rev_d.png``, and routed_rev_e.png revision E's routed design of rev-e-2, drawn by
+``make runs/routed_rev_e.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b), rev-c-5 (slc_rev_c), rev-d-2 (slc_rev_d) and rev-e-2 (slc_rev_e), written by
 the sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 
@@ -158,5 +165,6 @@ rev_b_table.rst sets release 1.0's ECO'd block beside revision B: power total, b
 ungated flip-flops, clock gates and tree cells, cells, area, setup and hold in both modes at slow and fast, IR drop,
 wire length, insertion delay, skew and the SRAM lead. It is written by ``make rev-b-table`` (scripts/rev_b_table.py)
 from the two sign-off reports, their power splits and the project's clock reports of one run. rev_c_table.rst sets
-revision B beside revision C, and rev_d_table.rst revision B beside revision D with the outline, utilization and
-wire length by layer added (``make rev-c-table``, ``make rev-d-table``).
+revision B beside revision C, rev_d_table.rst revision B beside revision D with the outline, utilization and
+wire length by layer added, and rev_e_table.rst revision D beside revision E in the same form (``make rev-c-table``,
+``make rev-d-table``, ``make rev-e-table``).

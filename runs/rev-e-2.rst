@@ -99,8 +99,77 @@ not counted. A trial with another placement seed gave the same layout too, for t
 No trial brought the power under 7.5 mW. Every tree above the gates costs 2.37 to 2.81 mW against rev-d-2's 2.156
 mW, whatever the setting, and the builder's result is not monotonic in any of them, as rev-d-2 found for revision
 D. rev-d-2's 7.417 mW was the lowest of its nine trials, and revision E's lowest is 7.632 mW, with a skew of 0.310
-ns. Revision E takes a target density of 0.72 (commit of flow/config_rev_e.mk with this record), which meets the
+ns. Revision E takes a target density of 0.72 (commit d3a71e1, flow/config_rev_e.mk), which meets the
 skew bound and keeps the power 0.180 mW over the goal. The power goal stays open with that figure and this cause,
 and the release goes on with it listed.
 
-The rebuilt layout of the committed setting is the d72 trial's, byte for byte (routed DEF and netlist).
+The rebuilt layout of the committed setting is the d72 trial's, byte for byte (routed DEF and netlist). Its
+sign-off run (``signoff run signoff/slc_rev_e.toml --record``, 17 minutes on 8 threads) passed 29 checks and left
+the power goal open on its tb/pending row, and wrote revision E's 24 figures to runs/signoff.csv:
+
+.. code-block:: none
+
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail power_mw: 7.6804 (at most 7.5) [open: 0.18 mW over the 7.5 mW goal (7.680 mW): ...]
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN slc_rev_e (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+.. list-table:: rev-e-2 against rev-d-2 (sign-off's figures unless named; runs/rev_e_table.rst has the rest)
+   :header-rows: 1
+
+   * - figure
+     - rev-d-2
+     - rev-e-2
+   * - setup at slow, func / shift
+     - +0.521 / +3.568 ns
+     - +0.533 / +3.681 ns
+   * - hold at fast
+     - +0.053 ns
+     - +0.034 ns
+   * - with the metal fill grounded (``make rev-e-fill-coupling``): setup at slow, hold at fast
+     - +0.195 / +0.049 ns
+     - +0.269 / +0.051 ns
+   * - power on the workload, typical
+     - 7.417 mW
+     - 7.680 mW (goal 7.5 mW, open)
+   * - clock-tree buffers and inverters
+     - 2.538 mW
+     - 2.844 mW
+   * - IR drop, worst rail, at the 109 VDD and 97 VSS feed points
+     - 0.80 mV (0.07%)
+     - 1.43 mV (0.12%, VDD, limit 1%)
+   * - clk flop skew at slow / fast (own clock report)
+     - 0.189 / 0.123 ns
+     - 0.183 / 0.133 ns
+   * - clk insertion delay at slow / fast
+     - 1.981 / 0.845 ns
+     - 1.773 / 0.769 ns
+   * - SRAM lead at slow
+     - 0.685 ns
+     - 0.711 ns
+   * - routed wire
+     - 2,446,188 um
+     - 2,448,300 um
+   * - DRC (main rules), LVS, antennas, router markers
+     - 0, match, 0, 0
+     - 0, match, 0, 0
+   * - outline clearance by layer and edge
+     - 59 of 100 layer edges past or near the outline
+     - all 100 inside by their distances
+
+Hold at fast keeps 19 ps less than rev-d-2 and is positive, and the fill's coupling leaves both slacks positive.
+IR drop is higher than revision D's and within its limit: the worst point is a clock leaf buffer in the arm's east
+strip at (831.6, 989.9) um, about 100 um from the nearest VDD strap (730.8 um), since the VDD strap at 831.6 um has
+no part in the arm, as in revision D. The drop map was not compared point by point with rev-d-2's.
+
+The rest of revision E's checks ran on this layout with their bad cases and passed: the floorplan and routed checks
+of its plan with the margin, the clocks, the feed points, the scan shift through nine chains, the reset from X, the
+routed equivalence proof, the routed timing, power by part, the fill coupling, the outline-clearance requirement
+(all 100 layer edges; the nearest TopMetal1 1.64 um inside, NWell 1.20 um, Metal1 to Metal5 0.380 um, vias 0.504
+um) and its two bad cases, and the hand-off check, its 13 bad cases and the chip-level read with its 4 bad cases
+(``make rev-e-handoff-check``, ``make rev-e-handoff-bad``, ``make rev-e-handoff-read``, ``make
+rev-e-handoff-read-bad``). The window check over the outline passed (``make rev-e-density-windows``: 30.2% to 58.2%
+over the part of each window inside the outline). The density run (``signoff run signoff/slc_rev_e_density.toml
+--only drc``, 30 minutes) was open only on the rows of tb/pending, TM2.c and the window rules AFil.g2 and M1Fil.h to
+M5Fil.h, whose 'tool:' reason still holds: they flag the windows that cross the notch. The kit's extra rules (``make
+extra-rules EXTRA_LEVELS=slc_rev_e``, 24 minutes) found nothing on the final GDS.

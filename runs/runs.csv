@@ -56,3 +56,6 @@ release-1.4 slc_eco,8cfc370,12,ECO routed with fill and signed off at release (p
 release-1.4 slc_rev_b,8cfc370,12,routed with fill and signed off at release (pass; density run open on listed rules),0.532,0.000,0.532,0.075,0,0,566722,26737
 release-1.4 slc_rev_c,8cfc370,12,routed with fill and the clock skew ECO and signed off at release (pass; density run open on listed rules),0.466,0.000,0.466,0.070,1,0,572204,26993
 release-1.4 slc_rev_d,8cfc370,12,routed with fill and signed off at release (pass; density run open on listed rules),0.521,0.000,0.521,0.053,36,0,575203,27866
+rev-e-1 trial A,uncommitted,12,routed (margin without the keep-out; the router used the west strip as a channel),-0.035,0.000,-0.035,0.094,224,0,not recorded,not recorded
+rev-e-1 trial B,32e3324,12,routed (fails the power goal at 7.659 mW; clk skew 0.317 ns at slow),0.517,0.000,0.517,0.021,224,0,568930,not recorded
+rev-e-2,d3a71e1,12,routed with fill; SIGNOFF OPEN on the power goal (7.680 mW) alone,0.533,0.000,0.533,0.034,not recorded,0,568054,not recorded
