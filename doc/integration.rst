@@ -612,7 +612,7 @@ The hand-off SDCs cannot be read with a model as they stand. They count the port
 Run read-1
 ^^^^^^^^^^
 
-Run read-1, on commit 7f4bbe2 with 4 threads, read release 1.4's views of all four blocks, copied from the release build together with the slack tables of their hand-off check. doc/outline_clearance.csv was not yet committed. The run used the stand-in table tests/cases/outline_clearance.csv, whose values are round figures and not measurements, so the die below is the stand-in's and must be read again with the measured table. Each read took about 3 s and each set of bad cases 11 to 15 s. All four reads passed.
+Run read-1, on commit 7f4bbe2 with 4 threads, read release 1.4's views of all four blocks, copied from the release build together with the slack tables of their hand-off check. doc/outline_clearance.csv was not yet committed, and the run used a stand-in table of round figures. The reads were repeated on the same views with the measured table (run read-2, ``make handoff-read`` with the release build's views, on the commit that added revision E's level): all four passed, the die of the ECO'd block and revisions B and C is 1,824.76 by 1,826.22 um with the block at (1.34, 2.13) um, and revision D's 1,680.81 by 1,682.58 um at (1.39, 2.13) um. The slacks below are read-1's; the models and SDCs are the same in both runs. Revision E's views read the same way (``make rev-e-handoff-read``, with its bad cases) on its rev-e-2 layout. Each read took about 3 s and each set of bad cases 11 to 15 s. All four reads passed.
 
 .. list-table:: Router read, run read-1 (stand-in clearances: south and north 2.27 um, east 0.18 um, west 0.21 um)
    :header-rows: 1
@@ -998,6 +998,11 @@ What the chip must change to take revision C in place of revision B:
 - The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_front.write_remaining[6]$_DFF_PP0_/CLK and hclk budgets from u_cfg.u_core_reset_sync.released$_DFF_PP0_/CLK. The clk insertion delay is 44 ps shorter at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
 - Power rises from 7.36 to 8.47 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
 - The GDS fill's coupling is in no extraction, so we measured it once at slow (``make rev-c-fill-coupling``, on rev-c-5). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.466 to +0.219 ns (247 ps), and the wire capacitance rises by 44 pF (11%). The loss falls mostly on the bank read paths into the read buffer. The 20 worst endpoints lose 18 to 334 ps and all stay positive (runs/fill-coupling-1.rst). Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.510 ns, which is too loose to settle anything. At fast the worst hold slack falls with grounded fill from +0.070 to +0.063 ns (6.5 ps) and stays positive. The loss is on normal-queue paths whose capture clock gains more delay than their launch clock, and the ECO'd block and revision B gain hold slack instead (runs/fill-coupling-2.rst). Power was not measured with fill.
+
+Revision E
+----------
+
+Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline, and the chip can abut it with no clearance beyond its own margins: the outline-clearance table gives revision E 0 um on every layer and edge, and 0.3 um for the signal pins on the outer edges, which touch the edge. Its ports, pin edges, layers and order, the south and notch pin positions, the TopMetal1 straps and the 109 VDD and 97 VSS feed points are revision D's. The west pins stand 3.78 um higher, the macros one margin in, and the core is 2,094,768 um2 (the specification, section Revision E). The figures of run rev-e-2 (runs/rev-e-2.rst): setup +0.533 ns at slow, hold +0.034 ns at fast (+0.269 and +0.051 ns with grounded fill), power 7.680 mW on the workload at typical (6.4 mA per rail), over its 7.5 mW goal and open, IR drop 1.43 mV (0.12%), clk insertion delay 1.773 ns at slow and 0.769 ns at fast, skew 0.183 and 0.133 ns, SRAM lead 0.711 ns. ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's routed DEF and the clearance table, and reads them with the router and the timer. The hand-off SDCs count clk budgets from u_bank.u_data0.read_data[44]$_DFF_P_/CLK. Revision E has not yet been released.
 
 Revision D
 ----------
