@@ -789,42 +789,50 @@ For each layer and edge the table gives:
 
 ``make outline-clearance-table`` runs scripts/outline_clearance.py on each level of CLEARANCE_LEVELS and writes doc/outline_clearance.csv. The script reads the level's final GDS, the filled one for the handed-off blocks, and the die polygon of its routed DEF, and finds the six edges from the polygon: south, east, notch_north (the notch's north-facing edge), notch_east (its east-facing edge), north and west. A layer counts its drawn and fill datatypes. Text, the pin and resistor markers over drawn metal, the boundary layer (189) and the markers of the digital area, the SRAMs and the diodes are left out. A shape in the notch counts for the notch edge that it lies nearer to, and a shape past a convex corner for both edges of the corner. The signal pins, that is the DEF's PINS rectangles and the drawn shapes on their layer that overlap them, have rows of their own on the edge they lie on (Metal2.pin, Metal3.pin and Metal4.pin).
 
-The figures are those of release 1.4's layouts. We ran the table target on copies of release 1.4's results in our working build, and it took 2.5 minutes for the five levels. The frozen design's rows are in the table as well, although it is not handed off. On each edge the chip keeps the largest clearance of any layer:
+The figures are those of release 1.4's layouts. We ran the table target on copies of release 1.4's results in our working build, and it took 2.5 minutes for the five levels. The frozen design's rows are in the table as well, although it is not handed off. Revision E's rows come from its rev-e-2 layout, and the committed table is checked against a fresh run in every ``make signoff`` (``make outline-clearance-check``). On each edge the chip keeps the largest clearance of any layer:
 
-.. list-table:: Clearance that the chip keeps from the block's outline (um, binding layer), release 1.4
+.. list-table:: Clearance that the chip keeps from the block's outline (um, binding layer), release 1.4's blocks and revision E (rev-e-2)
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 19 29 29 23
 
    * - edge
      - ECO'd block, revisions B and C
      - revision D
+     - revision E
    * - south
      - 2.13 (TopMetal1)
      - 2.13 (TopMetal1)
+     - 0.30 (Metal2 and Metal4 pins)
    * - east
      - 1.34 (NWell)
      - 1.34 (NWell)
+     - 0
    * - notch_north
      - 1.34 (NWell)
      - 0.62 (pSD)
+     - 0
    * - notch_east
      - 1.34 (NWell)
      - 1.34 (NWell)
+     - 0
    * - north
      - 2.13 (TopMetal1)
      - 2.13 (TopMetal1)
+     - 0
    * - west
      - 1.34 (NWell)
      - 1.39 (NWell)
+     - 0.30 (Metal3 pins)
 
 - On the north and south edges the TopMetal1 of the grid's straps and their via stacks passes the outline by up to 0.63 um, which binds at 2.13 um. The same stacks take Metal1 to Metal5 and their vias 0.095 to 0.31 um past these edges.
 - On the other edges the NWell of the cells in the edge rows passes the outline by 0.24 um, and by 0.29 um on revision D's west edge. No NWell passes revision D's notch_north edge, where pSD, 0.07 um past, binds.
 - pSD passes every edge but notch_north by 0.07 to 0.24 um. Activ and Cont pass the north and south edges by 0.15 and 0.08 um, and on revision D the north edge alone.
 - The signal pins touch the outer edges, which gives 0.3 um on their layer. In the notch they end 0.3 um inside the notch line, and the drawn wires on them end 0.275 um inside, which gives 0.025 um.
+- Revision E keeps every layer at least its margin inside every edge, so it needs no clearance beyond the neighbour's own margin; only its signal pins on the outer edges touch the outline, which gives 0.3 um on their layer there, as for the other blocks. Its notch pins end 0.3 um inside the notch line, at the metal margin, which gives 0 um.
 
 The hand-off check holds every abstract to these rows (section Check). The only abstract shapes outside the L are TopMetal1 supply pin shapes, up to 0.63 um past the north and south edges, four in the ECO'd block's abstract and three in revision D's.
 
-A level that is drawn to keep every shape inside its outline by the margins is checked with ``make outline-clearance-require`` through its prefix. It fails unless no shape passes the outline and every shape but the signal pins stays at least its layer's margin inside. Revision D fails it on 59 of its 100 layer edges, which is expected, since it was not drawn to keep the margins. ``make outline-clearance-bad`` adds one Metal1 shape 0.1 um past the west edge and one TopMetal1 shape 1.0 um inside the notch_east edge to the GDS of CLEARANCE_GOOD_GDS, and each copy must fail on its layer and edge with a line that the good GDS does not give. ``make outline-clearance-clean`` writes a GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins, which passes, and runs the same two cases on it. Both cases failed as they must on revision D's filled GDS, where the TopMetal1 case turns the notch_east edge from a pass into a fail, and on the clean GDS in revision D's outline and in the ECO'd block's, which passed.
+A level that is drawn to keep every shape inside its outline by the margins is checked with ``make outline-clearance-require`` through its prefix. It fails unless no shape passes the outline and every shape but the signal pins stays at least its layer's margin inside. Revision D fails it on 59 of its 100 layer edges, which is expected, since it was not drawn to keep the margins. Revision E, drawn to keep them, passes it on all 100 (``make rev-e-outline-clearance-require``, in its checks of every ``make signoff``), and its bad cases (``make rev-e-outline-clearance-bad``) fail as they must on its filled GDS. ``make outline-clearance-bad`` adds one Metal1 shape 0.1 um past the west edge and one TopMetal1 shape 1.0 um inside the notch_east edge to the GDS of CLEARANCE_GOOD_GDS, and each copy must fail on its layer and edge with a line that the good GDS does not give. ``make outline-clearance-clean`` writes a GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins, which passes, and runs the same two cases on it. Both cases failed as they must on revision D's filled GDS, where the TopMetal1 case turns the notch_east edge from a pass into a fail, and on the clean GDS in revision D's outline and in the ECO'd block's, which passed.
 
 What the block leaves to the chip
 ---------------------------------
@@ -999,11 +1007,6 @@ What the chip must change to take revision C in place of revision B:
 - Power rises from 7.36 to 8.47 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
 - The GDS fill's coupling is in no extraction, so we measured it once at slow (``make rev-c-fill-coupling``, on rev-c-5). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.466 to +0.219 ns (247 ps), and the wire capacitance rises by 44 pF (11%). The loss falls mostly on the bank read paths into the read buffer. The 20 worst endpoints lose 18 to 334 ps and all stay positive (runs/fill-coupling-1.rst). Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.510 ns, which is too loose to settle anything. At fast the worst hold slack falls with grounded fill from +0.070 to +0.063 ns (6.5 ps) and stays positive. The loss is on normal-queue paths whose capture clock gains more delay than their launch clock, and the ECO'd block and revision B gain hold slack instead (runs/fill-coupling-2.rst). Power was not measured with fill.
 
-Revision E
-----------
-
-Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline, and the chip can abut it with no clearance beyond its own margins: the outline-clearance table gives revision E 0 um on every layer and edge, and 0.3 um for the signal pins on the outer edges, which touch the edge. Its ports, pin edges, layers and order, the south and notch pin positions, the TopMetal1 straps and the 109 VDD and 97 VSS feed points are revision D's. The west pins stand 3.78 um higher, the macros one margin in, and the core is 2,094,768 um2 (the specification, section Revision E). The figures of run rev-e-2 (runs/rev-e-2.rst): setup +0.533 ns at slow, hold +0.034 ns at fast (+0.269 and +0.051 ns with grounded fill), power 7.680 mW on the workload at typical (6.4 mA per rail), over its 7.5 mW goal and open, IR drop 1.43 mV (0.12%), clk insertion delay 1.773 ns at slow and 0.769 ns at fast, skew 0.183 and 0.133 ns, SRAM lead 0.711 ns. ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's routed DEF and the clearance table, and reads them with the router and the timer. The hand-off SDCs count clk budgets from u_bank.u_data0.read_data[44]$_DFF_P_/CLK. Revision E has not yet been released.
-
 Revision D
 ----------
 
@@ -1103,3 +1106,118 @@ What differs from revision B
 - Power rises from 7.36 to 7.42 mW and the insertion delay by 0.34 ns at slow. Hold at fast has 22 ps less margin than revision B's.
 - The clearance round the outline, which section Outline clearance gives by edge. It is revision B's on the north, south and east edges, 1.39 um in place of 1.34 um on the west edge, and 0.62 um in place of 1.34 um on the notch_north edge.
 - The scan chains are stitched again by place, eight on clk and one on hclk, with revision B's ports. Their lengths differ from revision B's, and the shift simulation of the routed netlist closes all nine (``make rev-d-scan-shift``).
+
+Revision E
+----------
+
+Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline and the chip can abut it, the safety island in the notch included, with no clearance beyond the neighbour's own margin. Its function, RTL, clocks, modes, macros, port list, pin edges, layers and order, and its TopMetal1 straps and feed points are revision D's. The figures below are those of run rev-e-2 (runs/rev-e-2.rst, runs/rev_e_table.rst), sign-off's own where no other source is named; power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's own routed DEF and the clearance table, and reads them with the router and the timer (section Chip-level read). Revision E's power is 0.18 mW over its 7.5 mW goal, so its sign-off reads SIGNOFF OPEN on that goal alone; the release record (runs/release-1.5.rst) says how the release run treats it.
+
+Outline, margin and pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is revision D's L, (0, 0), (1,678.08, 0), (1,678.08, 839.16), (839.04, 839.16), (839.04, 1,678.32), (0, 1,678.32) um, a bounding box of 2,816,355 um2. The core is the L inset by one row (3.78 um) at the horizontal edges and three sites (1.44 um) at the vertical edges, both notch edges included: (1.44, 3.78), (1,676.64, 3.78), (1,676.64, 835.38), (837.60, 835.38), (837.60, 1,674.54), (1.44, 1,674.54) um, 2,094,768 um2. The margins by layer and their rules are the project plan's, section Revision E, Margin; the distances that the layout keeps are section Outline clearance's, every layer inside its margin on every edge:
+
+.. list-table:: Distance from the outline by layer that revision E keeps (the margin), and the nearest shape in rev-e-2's filled GDS
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - layer
+     - margin (um)
+     - nearest shape inside the outline, any edge (um)
+   * - NWell
+     - 1.10
+     - 1.20 (east, west and both notch edges)
+   * - Activ, GatPoly, Cont, pSD
+     - 0.55
+     - 1.28 (pSD, west)
+   * - Metal1 to Metal5 and their vias, signal pins apart
+     - 0.30
+     - 0.38 (Metal3, west, beside the pins)
+   * - TopMetal1, TopVia1
+     - 1.50
+     - 1.64 (TopMetal1, notch_north: the VDD strap at x = 831.6 um, which stops 1.64 um short of the notch line)
+
+The ports, their edges, layers and order are revision D's. On the outer edges each pin touches the die's edge and is 1 um long; the notch pins end 0.3 um inside the notch line as in revisions B to D. The south and notch pins keep revision D's positions; the west pins stand 3.78 um higher, with the macros D0 and D2:
+
+.. list-table:: Pin positions of revision E (pin centres along the edge, um)
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - edge
+     - pins
+     - span
+     - layer and pitch
+   * - west, x = 0, channel AB
+     - 81
+     - y = 260.82 to 328.02
+     - Metal3, 0.84 um
+   * - west, x = 0, above D2
+     - 177
+     - y = 595.14 to 742.98
+     - Metal3, 0.84 um
+   * - south, y = 0
+     - 186
+     - x = 793.44 to 887.04
+     - Metal2 and Metal4 in turn, 0.48 um
+   * - notch, y = 839.16
+     - 87
+     - x = 1,171.20 to 1,345.92
+     - Metal2, 1.92 um
+
+Nothing of the block routes in the margin but the pins' own wires: Metal1 to Metal5 are obstructed along every edge, and each pin layer is open over the stretch of its pins. The macros stand against the core, one margin in from revision D's places (the project plan, section Revision E, Core and macros).
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The TopMetal1 straps keep revision D's x positions in die coordinates, VDD at x = 25.2 + 100.8 k um and VSS at 75.6 + 100.8 k um, and end at the core's edge. The VDD strap at 831.6 um stops at the notch edge, and the VDD and VSS pieces beside D3 keep their x positions and run from y = 1,466 um to the top rail. The chip's TopMetal2 straps cross them at revision D's 109 VDD and 97 VSS feed points, at the same positions: signoff/slc_rev_e.power.toml, which ``make rev-e-feed-points`` writes from the routed DEF and compares, equals signoff/slc_rev_d.power.toml.
+
+.. list-table:: Supply, clocks and timing of revision E
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - revision D (rev-d-2)
+     - revision E (rev-e-2)
+   * - power on the workload, typical
+     - 7.42 mW
+     - 7.68 mW (goal 7.5 mW, open)
+   * - current per rail, typical (power / 1.2 V)
+     - 6.2 mA
+     - 6.4 mA
+   * - IR drop, worst rail, at the block's feed points
+     - 0.80 mV
+     - 1.43 mV (0.12%, VDD, limit 1%)
+   * - clk insertion delay, slow / fast (own clock report)
+     - 1.981 / 0.845 ns
+     - 1.773 / 0.769 ns
+   * - clk flip-flop skew, slow / fast
+     - 0.189 / 0.123 ns
+     - 0.183 / 0.133 ns
+   * - SRAM lead, slow
+     - 0.685 ns
+     - 0.711 ns
+   * - setup slack, func, slow
+     - +0.521 ns (+0.195 ns with grounded fill)
+     - +0.533 ns (+0.269 ns with grounded fill)
+   * - hold slack, fast
+     - +0.053 ns (+0.049 ns with grounded fill)
+     - +0.034 ns (+0.051 ns with grounded fill)
+   * - setup slack, shift, slow
+     - +3.568 ns
+     - +3.681 ns
+
+The drop is the block's share alone, with ideal supplies at the feed points, against a limit of 1% (12 mV) on each rail. The worst drop rises from 0.80 to 1.43 mV. Sign-off names the worst VDD node of each: revision D's at clkbuf_leaf_61_clk, (766.5, 896.3) um, and revision E's at clkbuf_leaf_25_clk, (831.6, 989.9) um, both clock buffers in the arm's east strip just above the notch line, where the VDD strap at x = 831.6 um stops at the notch edge and the nearest VDD strap in the arm is the one at x = 730.8 um. The drop maps were not compared point by point, so the rise is not traced further than that. The fill's coupling was measured as for revision D (``make rev-e-fill-coupling``): with the metal fill grounded, both slacks stay positive.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models at slow, typical and fast, each written in a session of its own, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision D's, with revision D's port budgets. The hand-off SDCs count clk budgets from u_bank.u_data0.read_data[44]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[3].base_q[0]$_DFF_PN0_/CLK. The clk insertion delay at slow is 0.21 ns shorter than revision D's, so a chip that balances its clock to the block's pin must take it from revision E's models.
+
+What differs from revision D
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every shape but the signal pins keeps its layer's margin inside the outline, so the clearance that the chip keeps falls from revision D's 0.62 to 2.13 um by edge to 0 um, and 0.3 um on the pin layers along the outer edges with pins (section Outline clearance).
+- The core, 2,094,768 um2 against 2,112,266 um2, the macro positions, one margin in, and the west pins, 3.78 um up. The outline, the south and notch pin positions, the straps and the feed points are revision D's; sign-off's frozen check holds the port list and pin order against revision D's routed DEF.
+- The abstract, GDS, netlist, SPEFs, models and SDCs are new, and the hand-off check holds the abstract against revision E's own routed DEF.
+- Power rises from 7.42 to 7.68 mW, over the 7.5 mW goal, almost all of it in the clk tree above the clock gates (runs/rev-e-2.rst); IR drop from 0.80 to 1.43 mV. Hold at fast keeps 19 ps less margin, and the clk insertion delay is 0.21 ns shorter at slow.
+- The scan chains are stitched again by place, eight on clk and one on hclk, with revision D's ports, and the shift simulation of the routed netlist closes all nine (``make rev-e-scan-shift``).
