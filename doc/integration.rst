@@ -1110,7 +1110,7 @@ What differs from revision B
 Revision E
 ----------
 
-Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline and the chip can abut it, the safety island in the notch included, with no clearance beyond the neighbour's own margin. Its function, RTL, clocks, modes, macros, port list, pin edges, layers and order, and its TopMetal1 straps and feed points are revision D's. The figures below are those of run rev-e-2 (runs/rev-e-2.rst, runs/rev_e_table.rst), sign-off's own where no other source is named; power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's own routed DEF and the clearance table, and reads them with the router and the timer (section Chip-level read). Revision E's power is 0.18 mW over its 7.5 mW goal, so its sign-off reads SIGNOFF OPEN on that goal alone; the release record (runs/release-1.5.rst) says how the release run treats it.
+Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline and the chip can abut it, the safety island in the notch included, with no clearance beyond the neighbour's own margin. Its function, RTL, clocks, modes, macros, port list, pin edges, layers and order, and its TopMetal1 straps and feed points are revision D's. The figures below are those of run rev-e-2 (runs/rev-e-2.rst, runs/rev_e_table.rst), sign-off's own where no other source is named; power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's own routed DEF and the clearance table, and reads them with the router and the timer (section Chip-level read). Revision E's power is 0.18 mW over its 7.5 mW goal, so its sign-off reads SIGNOFF OPEN on that goal alone. Release 1.5 hands it off with the goal open: under the release bars its sign-off read SIGNOFF FAIL on that goal alone, every other check passing, and its hand-off check and read passed (runs/release-1.5.rst).
 
 Outline, margin and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~

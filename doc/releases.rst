@@ -1,7 +1,7 @@
 Releases of slc
 ===============
 
-slc is handed to chip integration as a flat hard block on IHP SG13G2, at five levels built from one frozen RTL: the frozen design, the ECO'd block that takes the kit update, revision B with clock gating on the updated kit, revision C, revision B at 135 MHz, and revision D, revision B in the chip's compact outline. We make each release from a clean checkout of one commit with an empty build folder. ``make signoff SIGNOFF_ARGS=--release`` runs every level with its own checks and its sign-off with the release bars, and ``make handoff`` then checks the hand-off views. The run record of each release in runs/ gives its sign-off lines and figures.
+slc is handed to chip integration as a flat hard block on IHP SG13G2, at six levels built from one frozen RTL: the frozen design, the ECO'd block that takes the kit update, revision B with clock gating on the updated kit, revision C, revision B at 135 MHz, revision D, revision B in the chip's compact outline, and revision E, revision D with every shape inside that outline. We make each release from a clean checkout of one commit with an empty build folder. ``make signoff SIGNOFF_ARGS=--release`` runs every level with its own checks and its sign-off with the release bars, and ``make handoff`` then checks the hand-off views. The run record of each release in runs/ gives its sign-off lines and figures.
 
 .. list-table::
    :header-rows: 1
@@ -42,15 +42,21 @@ slc is handed to chip integration as a flat hard block on IHP SG13G2, at five le
      - the ECO'd block, revisions B, C and D
      - runs/release-1.4.rst
      - 150 minutes on 15 cores
+   * - 1.5
+     - e40068f
+     - slc, slc_eco, slc_rev_b, slc_rev_c, slc_rev_d; slc_rev_e built and checked, its power goal open
+     - the ECO'd block, revisions B, C, D and E (E with its power goal open)
+     - runs/release-1.5.rst
+     - 203 minutes on 15 cores
 
 Figures of every level
 ----------------------
 
-The table gives the figures of all five levels as release 1.4 signs them off. Each level's column is the run whose figures runs/signoff.csv holds for it: route-7, eco-5 and rev-b-4 of release 1.2, rev-c-5 of release 1.3 and rev-d-2 of release 1.4. The record check of the release 1.4 run passed against those rows at every level. The last column names the check or run record that gives each row. The README keeps the frozen design, the ECO'd block and the newest revision.
+The table gives the figures of all six levels as the release 1.5 run gives them. Each level's column is the run whose figures runs/signoff.csv holds for it: route-7, eco-5 and rev-b-4 of release 1.2, rev-c-5 of release 1.3, rev-d-2 of release 1.4 and rev-e-2 of release 1.5. The record check of the release 1.5 run passed against those rows at every level. Coverage is the release 1.5 run's, with the two preload tests that it added to the bench; revision E's power is over its goal and open, so revision E is not signed off. The last column names the check or run record that gives each row. The README keeps the frozen design, the ECO'd block and the newest revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 11 11 11 11 14 12
+   :widths: 17 9 10 10 10 10 12 12 10
 
    * - target (the specification's)
      - required
@@ -59,6 +65,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - revision B (rev-b-4)
      - revision C (rev-c-5)
      - revision D (rev-d-2)
+     - revision E (rev-e-2)
      - source
    * - core clock 117 MHz, setup at slow with 5% OCV (func)
      - met at 8.55 ns
@@ -67,6 +74,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - +0.532 ns
      - +0.466 ns at 7.407 ns (135 MHz)
      - +0.521 ns, +0.195 ns with grounded fill
+     - +0.533 ns, +0.269 ns with grounded fill
      - sign-off
    * - setup margin on the long-wire paths after the capacitance rise
      - 0.2 ns
@@ -75,6 +83,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - +0.532 ns
      - +0.466 ns
      - +0.521 ns
+     - +0.533 ns
      - sign-off, runs/eco-2.rst
    * - hold at fast (func and shift)
      - met
@@ -83,6 +92,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - +0.075 ns
      - +0.070 ns
      - +0.053 ns, +0.049 ns with grounded fill
+     - +0.034 ns, +0.051 ns with grounded fill
      - sign-off
    * - scan shift at 25 MHz, setup at slow
      - met at 40 ns
@@ -91,6 +101,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - +3.187 ns
      - +2.329 ns
      - +3.568 ns
+     - +3.681 ns
      - sign-off
    * - fabric clock 50 MHz, port budgets, crossings
      - met
@@ -98,6 +109,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - pass
      - pass
      - pass (budgets at 135 MHz)
+     - pass
      - pass
      - sign-off
    * - power at typical on the workload (estimate, no glitches)
@@ -107,6 +119,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 7.36 mW
      - 8.47 mW (goal 9.3 mW)
      - 7.42 mW (goal 7.5 mW)
+     - 7.68 mW (goal 7.5 mW, open)
      - sign-off, make power-split
    * - hit throughput (bench_hit_mbps)
      - 936 MB/s
@@ -114,6 +127,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 936
      - 936
      - 1,080 at 135 MHz
+     - 936
      - 936
      - bench, test=workload
    * - line-aligned two-beat read hits (bench_hit2_mbps)
@@ -123,9 +137,11 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 936
      - 1,080
      - 936
+     - 936
      - bench, test=line_rate
    * - locked read, first beat
      - exactly 6 cycles
+     - 6 / 6
      - 6 / 6
      - 6 / 6
      - 6 / 6
@@ -139,6 +155,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 7
      - 7
      - 7
+     - 7
      - bench, test=workload
    * - starting utilization of the L-shaped core
      - 52%
@@ -147,6 +164,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 50.93% (57.34% routed)
      - 50.97% (57.56% routed)
      - 60.03% of the compact L (cells fill 51.35% of the free rows, routed)
+     - 60.53% of the inset L core (cells fill 51.34% of the free rows, routed)
      - make check-routed
    * - static IR drop per rail, fed at the chip's TopMetal2 crossings
      - 3%
@@ -155,6 +173,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 0.06% (0.73 mV)
      - 0.07% (0.87 mV)
      - 0.07% (0.80 mV), limit 1%
+     - 0.12% (1.43 mV), limit 1%
      - sign-off
    * - full scan and clock gating
      - every flop on a chain
@@ -163,10 +182,12 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - the same chains, shift passes
      - the same chains, shift passes
      - 5,741 flops on 9 chains, stitched anew, shift passes
+     - 5,741 flops on 9 chains, stitched anew, shift passes
      - make scan-shift
    * - banned cells in the layout
      - none after the kit update
      - 309 (not yet banned)
+     - 0
      - 0
      - 0
      - 0
@@ -179,6 +200,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - unmoved, tree new
      - unmoved from revision B
      - new outline and macro plan, revision B's ports and pin order
+     - revision D's outline, ports, pin order and straps; core, macros and west pins one margin in
      - sign-off frozen check, make check-eco, rev-b-check-cells
    * - SRAM clock lead at slow
      - 0.6 to 0.8 ns
@@ -187,6 +209,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 0.656 ns
      - 0.672 ns
      - 0.685 ns
+     - 0.711 ns
      - make routed-clocks
    * - clk flop skew at slow
      - revision C: at most 0.15 ns
@@ -195,6 +218,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 0.20 ns
      - 0.132 ns
      - 0.189 ns (at most 0.20 ns)
+     - 0.183 ns (at most 0.20 ns)
      - make routed-clocks
    * - DRC (main rules), LVS, antennas, router markers
      - clean
@@ -203,17 +227,20 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 0, match, 0, 0
      - 0, match, 0, 0
      - 0, match, 0, 0
+     - 0, match, 0, 0
      - sign-off
    * - line and branch coverage
      - 90%
-     - 99.1% / 97.6%
-     - 99.1% / 97.6%
-     - 99.1% / 97.7%
-     - 98.9% / 97.4%
-     - 99.1% / 97.7%
+     - 99.1% / 97.9%
+     - 99.1% / 97.9%
+     - 99.1% / 98.0%
+     - 98.9% / 97.7%
+     - 99.1% / 98.0%
+     - 99.1% / 98.0%
      - sign-off
    * - mutants caught, all modules / control logic
      - 26 of 30 / 14 of 20
+     - 30 / 18
      - 30 / 18
      - 30 / 18
      - 30 / 18
@@ -227,6 +254,7 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - the same
      - the same
      - the same
+     - the same
      - density runs, make density-windows
    * - kit extra DRC rules
      - clean
@@ -235,9 +263,10 @@ The table gives the figures of all five levels as release 1.4 signs them off. Ea
      - 0 on the final GDS
      - 0 on the final GDS
      - 0 on the final GDS
+     - 0 on the final GDS
      - make extra-rules, runs/extra-rules-1.rst
 
-Other figures, frozen, ECO'd and revisions B, C and D: 28,969, 29,325, 26,737, 26,993 and 27,866 placed cells, 579,481, 583,308, 566,722, 572,204 and 575,203 um2 of cells, and clk insertion delay 1.560, 1.605, 1.646, 1.602 and 1.981 ns at slow (own clock report). Revision D's bounding box is 2,816,355 um2 against 3,319,757 um2, and its routed wire is 2.45 m against revision B's 2.31 m. Power by part is in runs/rev_b_table.rst, runs/rev_c_table.rst and runs/rev_d_table.rst.
+Other figures, frozen, ECO'd and revisions B, C, D and E: 28,969, 29,325, 26,737, 26,993, 27,866 and 27,084 placed cells, 579,481, 583,308, 566,722, 572,204, 575,203 and 568,054 um2 of cells, and clk insertion delay 1.560, 1.605, 1.646, 1.602, 1.981 and 1.773 ns at slow (own clock report). Revision D's bounding box is 2,816,355 um2 against 3,319,757 um2, and its routed wire is 2.45 m against revision B's 2.31 m. Power by part is in runs/rev_b_table.rst, runs/rev_c_table.rst, runs/rev_d_table.rst and runs/rev_e_table.rst.
 
 Release 1.0
 -----------
@@ -316,3 +345,15 @@ Release 1.4 adds revision D, revision B laid out again in the chip's compact L o
 - CI runs the lock, design and bench of every level and revision D's flow through placement with its checks, and leaves mutants, coverage and random starts to make signoff.
 - The README is short, and the release history is in this document.
 
+
+Release 1.5
+-----------
+
+Release 1.5 adds revision E, revision D laid out again with a placement margin of one row (3.78 um) at the horizontal edges and three sites (1.44 um) at the vertical edges inside the same outline, so that every shape of the block keeps half its layer's widest spacing inside the outline and the chip can abut it. It also measures and states the clearance that the chip keeps round each earlier block, and reads every handed-off block's views in the router and the timer as the chip's tools would. The release run from a clean checkout of commit e40068f gave SIGNOFF PASS for slc (30 checks), slc_eco, slc_rev_b, slc_rev_c and slc_rev_d (31 each) with the release bars and the record check, and their routed DEFs, netlists and filled GDS files equal release 1.4's byte for byte. Revision E passed 30 checks and its record, and failed the release bars on its power goal alone, which stands open in tb/pending, so revision E is handed off with its power open and is not signed off (runs/release-1.5.rst). All 127 own steps passed with their bad cases, and ``make handoff`` checked and read the views of all five handed-off blocks.
+
+- Revision E: setup +0.533 ns at slow and hold +0.034 ns at fast at 8.55 ns, 7.68 mW on the workload against the goal of 7.5 mW, IR drop 1.43 mV (0.12%) at revision D's 109 VDD and 97 VSS feed points, clk flop skew 0.183 ns and SRAM lead 0.711 ns at slow (runs rev-e-1 and rev-e-2). With grounded fill it keeps +0.269 ns of setup and +0.051 ns of hold. The outline-clearance requirement passes on all 100 layer edges: no shape passes the outline and each layer keeps its margin inside, the signal pins apart.
+- Revision E's power misses its goal by 0.18 mW: the clk tree above the clock gates costs 0.26 mW more than revision D's, and eleven trials of the tree builder's and the placer's settings gave 7.63 to 8.00 mW (runs/rev-e-2.rst).
+- Clearance of the released blocks: scripts/outline_clearance.py measures, by layer and edge, each level's reach past its outline and its nearest shape inside, and doc/outline_clearance.csv, checked against a fresh run in every make signoff, gives the chip's clearance: 0.62 to 2.13 um by edge for the ECO'd block and revisions B to D, and 0 um for revision E but 0.3 um on the pin layers of its outer edges (*Integration notes for slc*, section Outline clearance). The hand-off check holds each abstract to that table.
+- Chip-level read: ``make handoff`` places each abstract alone in a die of its bounding box plus the clearance with the notch blocked and runs the placement check, and times each port group at each corner through a one-instance wrapper (*Integration notes for slc*, section Chip-level read).
+- Two preload tests, into a set with a lock-map parity error and into a set with an uncorrectable dirty victim, run inside the bench's errors entry at every level; coverage rises to 97.9% to 98.0% of branches (revision C 97.7%).
+- CI adds revision E's flow through placement, its equivalence check, ``signoff run --early`` on its placed DEF and its floorplan check with bad cases.

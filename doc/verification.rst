@@ -884,10 +884,10 @@ Open items
 ----------
 
 - The saturation of the ERR_COUNT counters is not reached, since it needs 65,535 errors.
-- The preload tests run inside the ``test=errors`` entry, so a pending row for a miss of either would also hide a failure of ``test=errors`` at that level. Coverage, the mutant draws and sign-off's gatesim check have not been run with them.
+- The preload tests run inside the ``test=errors`` entry, so a pending row for a miss of either would also hide a failure of ``test=errors`` at that level. The release 1.5 run (runs/release-1.5.rst) ran coverage, the default mutant draws and sign-off's gatesim check with them at all six levels: coverage rose to 99.1% of lines and 97.9% of branches for slc and slc_eco, 99.1% and 98.0% for revisions B, D and E and 98.9% and 97.7% for revision C, each draw caught 30 of 30 and 18 of 20 in control logic, and gatesim passed 24 of 24 items at every level. The draws at seeds 2 and 3 have not been run with them.
 - The preload over a lock-map parity error does not check whether the failed line itself is fetched, because the specification lets a miss that cannot allocate still fill. Whether the window's sweep logs the bad entry of set 70 again is not specified and not checked.
 - The fabric reset case ends its error reads before hresetn is released, because the specification does not say whether an error found in the core cycles just after the release is kept.
-- Sign-off's gatesim check runs the bench on the synthesized and routed netlists at the period of the level's design description only. In the release 1.3 run (runs/release-1.3.rst) it ran the committed testbench, with the checks of New tests for survivors and the figures that follow the period, and passed 24 of 24 items at every level: each of the twelve runs on both netlists, from three random starts and from all ones. It ran at 8.55 ns for slc, slc_eco and slc_rev_b and at 7.407 ns for slc_rev_c, whose routed netlist printed hit_mbps 1080 and hit1_mbps 816 in its runs from seed 1. Other periods (``make bench-period``, 7.0 ns in CI) run on the RTL only.
+- Sign-off's gatesim check runs the bench on the synthesized and routed netlists at the period of the level's design description only. In the release 1.5 run it passed 24 of 24 items at every level, revisions D and E at 8.55 ns among them. In the release 1.3 run (runs/release-1.3.rst) it ran the committed testbench, with the checks of New tests for survivors and the figures that follow the period, and passed 24 of 24 items at every level: each of the twelve runs on both netlists, from three random starts and from all ones. It ran at 8.55 ns for slc, slc_eco and slc_rev_b and at 7.407 ns for slc_rev_c, whose routed netlist printed hit_mbps 1080 and hit1_mbps 816 in its runs from seed 1. Other periods (``make bench-period``, 7.0 ns in CI) run on the RTL only.
 - The tag and check-byte bit placement above is an assumption about the design's word layout. The ERR_LOG way checks of ways 1 and 3 confirm it for the current RTL.
 - The locked latency is owed only when RREADY was high from the acceptance of the oldest open locked read. A stall that lands on an older locked read after the younger one was accepted is not counted against the design.
 - Corrected-error counts are checked exactly only in the directed cases of ``test=errors``. Fill-error reads accept either response on the beat forwarded before the bad beat.

@@ -145,6 +145,9 @@ elsewhere in the checkout did not enter them.
    * - rev-e-2
      - revision E's clock skew and power: eleven trials of the tree builder's and the placer's settings; target density 0.72 gives 0.183 ns of skew, and power stays at 7.680 mW, over the goal, listed as open; recorded with signoff run --record
      - rev-e-2.rst
+   * - release-1.5
+     - the release run of e40068f from a clean checkout: SIGNOFF PASS at the five released levels with the record check and their layouts byte-equal to release 1.4's; revision E fails the release bars on its open power goal alone, passes every other check and its record, and its views are checked and read with the four other blocks'
+     - release-1.5.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,

@@ -59,3 +59,9 @@ release-1.4 slc_rev_d,8cfc370,12,routed with fill and signed off at release (pas
 rev-e-1 trial A,uncommitted,12,routed (margin without the keep-out; the router used the west strip as a channel),-0.035,0.000,-0.035,0.094,224,0,not recorded,not recorded
 rev-e-1 trial B,32e3324,12,routed (fails the power goal at 7.659 mW; clk skew 0.317 ns at slow),0.517,0.000,0.517,0.021,224,0,568930,not recorded
 rev-e-2,d3a71e1,12,routed with fill; SIGNOFF OPEN on the power goal (7.680 mW) alone,0.533,0.000,0.533,0.034,not recorded,0,568054,not recorded
+release-1.5 slc,e40068f,12,routed and signed off at release (pass),0.741,0.000,0.741,0.080,not recorded,0,579481,28969
+release-1.5 slc_eco,e40068f,12,ECO routed with fill and signed off at release (pass; density run open on listed rules),0.369,0.000,0.369,0.080,not recorded,0,583308,29325
+release-1.5 slc_rev_b,e40068f,12,routed with fill and signed off at release (pass; density run open on listed rules),0.532,0.000,0.532,0.075,not recorded,0,566722,26737
+release-1.5 slc_rev_c,e40068f,12,routed with fill and the clock skew ECO and signed off at release (pass; density run open on listed rules),0.466,0.000,0.466,0.070,not recorded,0,572204,26993
+release-1.5 slc_rev_d,e40068f,12,routed with fill and signed off at release (pass; density run open on listed rules),0.521,0.000,0.521,0.053,not recorded,0,575203,27866
+release-1.5 slc_rev_e,e40068f,12,routed with fill; fails the release bars on the open power goal (7.680 mW) alone; density run open on listed rules,0.533,0.000,0.533,0.034,not recorded,0,568054,27084
