@@ -169,7 +169,7 @@ AXI4 slave
    * - response order
      - B in AW order and normal R in AR order, for every ID. Locked R beats may fall between the beats of another ID's normal read.
    * - locked reads
-     - first beat exactly six cycles after the AR handshake when RREADY is high from E5 on
+     - first beat exactly six cycles after the AR handshake when RREADY is high from E0 to E6 and since every older locked read still returning beats was accepted
 
 The interconnect must tolerate ARREADY low for the cycles that the interface specification states, for example N - 1 cycles after a locked read of N beats.
 

@@ -157,7 +157,7 @@ Normal path
 
 Every write, and every read that is not locked, takes the normal path.
 
-- The cache is write-back and write-allocate. A normal read hit returns its first beat at most seven cycles after acceptance when no locked read and no older request is in progress, and then one beat a cycle.
+- The cache is write-back and write-allocate. A normal read hit returns its first beat at most seven cycles after acceptance when no locked read, no preload or sweep step and no older request is in progress, and then one beat a cycle.
 - Normal requests are served one line at a time in acceptance order, reads and writes on their own channels. A miss blocks the normal path until its line is filled.
 - A write's B response is sent only once its last beat is in the cache, or in memory when it did not allocate. A read accepted after a write's B returns that write's data.
 - B responses leave in the order of AW acceptance, for every ID.
@@ -188,7 +188,7 @@ Back-to-back normal reads that hit return their beats at the rates below while R
      - one beat a cycle
      - N beats in N + 1 cycles (749 MB/s for 4, 832 for 8, 881 for 16)
 
-The tag lookup sets these rates, not the AR channel. The front end accepts an AR of one line in every cycle while the normal queue has room. A line's lookup starts only while fewer than three lines are between their own lookup and their last bank slot, and a line takes its first bank slot three cycles after its lookup starts, so lines of one beat follow each other at three in four cycles. A line of two beats holds the bank for two cycles, which leaves time for the next lookup. A single-beat line between two-beat lines therefore costs no cycle, but two single-beat lines in a row, at the end of one read and the start of the next, cost one.
+The tag lookup sets these rates, not the AR channel. While the normal queue has room the front end accepts an AR of one line in every cycle, but ARREADY is low in the cycle after every AR of two or more beats, locked or not. A line's lookup starts only while fewer than three lines are between their own lookup and their last bank slot, and a line takes its first bank slot three cycles after its lookup starts, so lines of one beat follow each other at three in four cycles. A line of two beats holds the bank for two cycles, which leaves time for the next lookup. A single-beat line between two-beat lines therefore costs no cycle, but two single-beat lines in a row, at the end of one read and the start of the next, cost one.
 
 Locked path
 ~~~~~~~~~~~
@@ -196,12 +196,12 @@ Locked path
 A read is locked when its ID is in the locked-ID set (LOCK_IDS) and its whole burst lies in one ACTIVE window, from the first beat's address to the last beat's. The test uses the AR's values in the cycle of its acceptance.
 
 - A locked read returns its first beat exactly six cycles after acceptance (AR handshake at edge E0, first R handshake at E6) when RREADY is high from E0 to E6 and has been high since every older locked read still returning beats was accepted. The following beats leave one a cycle while RREADY stays high.
-- A locked read never waits for normal traffic. Its beats take the R channel ahead of any buffered normal beat, so they may fall between the beats of a normal read of another ID.
+- Once accepted, a locked read never waits for normal traffic. Its beats take the R channel ahead of any buffered normal beat, so they may fall between the beats of a normal read of another ID.
 - After a locked read of N beats is accepted, ARREADY stays low for at least N - 1 cycles. Once RREADY back-pressure has held a locked beat, ARREADY stays low until every locked read in flight has had its last beat taken, so a younger locked read never passes an older one.
 - While a normal read from an ID in LOCK_IDS is outstanding (accepted and its last beat not yet transferred), ARREADY stays low. Normal reads from other IDs are not held.
 - Writes to window lines take the normal path and update the locked line in place.
 
-ARREADY, AWREADY and WREADY are also low while the normal queue is full, during a locked-ID set update (see LOCK_IDS) and during reset and the reset sweep.
+ARREADY, AWREADY and WREADY are also low while the normal queue is full, during a locked-ID set update (see LOCK_IDS) and during reset and the reset sweep. Behind a miss that blocks the normal path the block takes QUEUE_DEPTH - 1 line requests into the queue, and one read line and up to three single-line writes in the front end. With QUEUE_DEPTH 12 that is 12 single-line reads, 14 single-line writes or 14 of a mix.
 
 Responses
 ~~~~~~~~~
@@ -270,13 +270,13 @@ The block has at most one fill outstanding, and mem_fill_ready is high only whil
 
 The memory controller must serve requests to one line in the order they were sent. It may reorder requests to different lines.
 
-A read miss forwards its fill beats to R as they arrive. A miss in a set whose four ways are all locked, or excluded by parity errors, does not allocate. A read then forwards the fill beats. A write fills the line, merges its beats, writes the line back and returns B once the writeback data have been taken.
+A read miss forwards its fill beats to R once both have arrived. A miss in a set whose four ways are all locked, or excluded by parity errors, does not allocate. A read then forwards the fill beats. A write fills the line, merges its beats, writes the line back and returns B once the writeback data have been taken.
 
 A write that hits a line, or allocates one, leaves it dirty, also when all of its strobes are low.
 
 Victims are chosen among the ways that are unlocked in both the tag and the lock map and have good tag parity. An invalid way is taken first, the lowest-numbered one. Otherwise the tree pseudo-LRU of the set chooses among the allowed ways. A dirty victim is read from the banks, checked, written back and then the fill is requested.
 
-The pseudo-LRU has three bits a set, all 0 after reset: the root (b0), the bit of ways 0 and 1 (b1) and the bit of ways 2 and 3 (b2). Each bit points at the half or the way to replace (b0 = 1 the upper half, b1 = 1 way 1, b2 = 1 way 3). A hit and an allocation of way w point b0 and the pair bit of w away from w. A hit is a read or write on the normal path that finds its line. A read served on the locked path leaves the bits as they are. With no invalid allowed way, the choice follows the bits and turns to the other half, or to the other way of the pair, where the one pointed at has no allowed way. The way most recently left in place after an uncorrectable dirty victim is not allowed for later misses of its set. Only one such way is remembered.
+The pseudo-LRU has three bits a set, all 0 after reset: the root (b0), the bit of ways 0 and 1 (b1) and the bit of ways 2 and 3 (b2). Each bit points at the half or the way to replace (b0 = 1 the upper half, b1 = 1 way 1, b2 = 1 way 3). A hit and an allocation of way w point b0 and the pair bit of w away from w. A hit is a read or write on the normal path that finds its line. A preload step that finds its line moves the bits as a hit does. A read served on the locked path leaves the bits as they are. With no invalid allowed way, the choice follows the bits and turns to the other half, or to the other way of the pair, where the one pointed at has no allowed way. The way most recently left in place after an uncorrectable dirty victim is not allowed for later misses of its set. Only one such way is remembered.
 
 Configuration registers
 -----------------------
@@ -326,7 +326,7 @@ Registers are 32 bits wide and accessed as words (HSIZE = 2). The slave has no w
    * - 0x28 + 0x10 w
      - WIN_CTRL(w)
      - RW
-     - [0] ENABLE. Writing 1 starts the window's preload. Writing 0 disables it.
+     - [0] ENABLE. Changing ENABLE from 0 to 1 starts the window's preload, and from 1 to 0 disables it. Writing the value it holds changes nothing, so a FAILED window is retried by writing 0 and then 1.
    * - 0x2C + 0x10 w
      - WIN_STATUS(w)
      - RO
@@ -382,6 +382,7 @@ Fabric reset alone (hresetn low, rst_n high):
 
 - Every register returns to its reset value, and the core's error log and counters are cleared.
 - The core sees every window disabled. Locked service ends, the windows are swept as after a disable, and LOCK_IDS becomes empty in the core.
+- Until the core's first status arrives after release, every WIN_STATUS reads DISABLED with BUSY 0, and then shows the sweeps still running.
 - Normal traffic goes on, and the cache content stays.
 - The first AHB transfer after release is taken, because hresetn is used without a synchronizer.
 
