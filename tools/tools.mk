@@ -61,3 +61,10 @@ gate_sim = { $(SIM_EXE) sim -nospecify --timescale 1ns/10ps --threads $(TOOL_THR
 # starts at a random two-state value.
 BENCH_RANDOM_COMMAND = $(SIM_EXE) sim --threads 1 --build-threads 1 --two-state=random:{seed} --two-state-module slc \
   --top slc_tb {rtl} $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v -f tb/slc_tb.f {plusargs} > {log} 2>&1
+
+# RESET EDGES
+# $(call reset_edges,RTL files,log) runs the RTL bench of resets between clock edges, prints the log and keeps the
+# simulator's exit status.
+reset_edges = { $(SIM_EXE) sim --threads 1 --build-threads 1 --timescale 1ns/1ps --top reset_edge_tb tb/reset_edge_tb.sv \
+  $(1) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v -f tb/gate/gate.f > $(2) 2>&1; \
+  status=$$?; cat $(2); test $$status -eq 0; }
