@@ -243,9 +243,39 @@ bench-period:
 ci-function: kit
 	signoff run signoff/slc.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
+	$(MAKE) reset-edges reset-edges-bad
 
 ci: ci-function ci-function-rev-b ci-function-rev-c ci-function-rev-d ci-function-rev-e
 	$(MAKE) ci-flow
+
+# RESET EDGES
+# A reset of one domain alone reaches the other domain's registers only at that domain's own rising clock edge. The
+# RTL bench probes both ends of the crossings and the fabric outputs through resets asserted at several offsets
+# between edges, on the shared RTL and on revision B's copy.
+RESET_EDGES_DIR := $(BUILD)/reset_edges
+
+.PHONY: reset-edges
+reset-edges:
+	$(MAKE) rev-b-rtl
+	mkdir -p $(RESET_EDGES_DIR)
+	$(call reset_edges,$(RTL_FILES),$(RESET_EDGES_DIR)/base.log)
+	grep -q "^RESET EDGES PASS" $(RESET_EDGES_DIR)/base.log
+	$(call reset_edges,$(patsubst rtl/%,$(REV_B_RTL_DIR)/%,$(RTL_FILES)),$(RESET_EDGES_DIR)/rev_b.log)
+	grep -q "^RESET EDGES PASS" $(RESET_EDGES_DIR)/rev_b.log
+
+# A copy of the configuration unit whose link resets follow the other domain's reset level at once must fail in
+# both directions.
+RESET_EDGES_CFG = $(filter %/slc_cfg.sv,$(RTL_FILES))
+
+.PHONY: reset-edges-bad
+reset-edges-bad:
+	mkdir -p $(RESET_EDGES_DIR)/bad
+	python3 tests/cases/async_link_reset.py $(RESET_EDGES_CFG) $(RESET_EDGES_DIR)/bad/slc_cfg.sv
+	! $(call reset_edges,$(subst $(RESET_EDGES_CFG),$(RESET_EDGES_DIR)/bad/slc_cfg.sv,$(RTL_FILES)),$(RESET_EDGES_DIR)/bad.log) > /dev/null
+	grep -q "RESET EDGES FAIL" $(RESET_EDGES_DIR)/bad.log
+	grep -q "RESET EDGE FAULT fabric reset" $(RESET_EDGES_DIR)/bad.log
+	grep -q "RESET EDGE FAULT core reset" $(RESET_EDGES_DIR)/bad.log
+	@echo "the reset-edge bench fails on link resets that follow the other domain at once, as it must"
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage goes on from the last one's database; the routed design goes out as DEF for sign-off and pictures.
@@ -438,7 +468,7 @@ feed-points-bad: $(FINAL_DEF)
 # at once, since each holds its GDS in memory (about 10 GB). Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := feed-points feed-points-bad check-routed check-routed-bad routed-clocks routed-clocks-bad \
-  scan-shift scan-shift-bad reset-x reset-x-bad random-starts random-starts-bad
+  scan-shift scan-shift-bad reset-x reset-x-bad random-starts random-starts-bad reset-edges reset-edges-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 5
 SIGNOFF_LOGS := $(BUILD)/signoff_logs

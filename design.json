@@ -63,13 +63,13 @@
     "plusargs": [
       "+test=workload",
       "+test=basic",
-      "+test=locked",
+      "+test=locked,locked_single_beats",
       "+test=backpressure",
       "+test=reorder",
       "+test=full_lock",
       "+test=errors,preload_map_parity,preload_dirty_victim",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,fabric_reset_lock_id",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=line_rate"

@@ -29,7 +29,7 @@ Register storage
      - hresetn
    * - STATUS
      - CORE_READY is the synchronized ``core_ready`` level. IDS_PENDING is set by a LOCK_IDS write, and also while the core's copy may differ from a set that is not empty, until the core acknowledges
-     - rst_core_n (CORE_READY)
+     - rst_core_n as sampled on hclk (CORE_READY)
    * - IRQ_STATUS, IRQ_ENABLE
      - 7 bits each. Events from the core are ORed in once for each snapshot, LOCK_LOST on the fabric side. A new event wins over a clear in the same cycle
      - hresetn
@@ -94,7 +94,7 @@ Core state machine
      - 3 SWEEPING
      - ``win_done_valid``: PRELOAD_WAIT with a fresh copy if the enable is high, else DISABLED
 
-``win_active[w]`` is the AND of the ACTIVE state and the synchronized enable, so locked service ends in the cycle that the enable falls. A fabric reset clears the enable synchronizer asynchronously, which ends locked service at once. ``win_cmd_abort`` is high while any window is ABORTING. Only the window whose preload is outstanding can be in that state.
+``win_active[w]`` is the AND of the ACTIVE state and the synchronized enable, so locked service ends in the cycle that the enable falls. A fabric reset clears the enable synchronizer through the core's link reset at the second clk edge after hresetn falls, and locked service ends at that edge. ``win_cmd_abort`` is high while any window is ABORTING. Only the window whose preload is outstanding can be in that state.
 
 The core copy of the base is stored with the bits below the window's size cleared, so ``win_base`` and ``win_cmd_base`` are always aligned to the size.
 
@@ -147,7 +147,9 @@ Error collection
 Resets
 ------
 
-Each reset enters the other domain through ``slc_reset_sync``, asserted asynchronously and released after two flip-flops. Each side ANDs its own reset with the other's synchronized one into a link reset, which clears both ends of every handshake and the state that depends on them. Both ends of a handshake are therefore cleared together by either reset, and both toggles restart from zero.
+Each reset reaches the other domain as a level, sampled there by a two-flip-flop ``slc_sync`` that no reset clears. The fabric side sends ``fabric_rst_held_n``, an hclk register that hresetn clears. It stays low for at least one hclk cycle, because the fabric releases hresetn synchronously. The core side sends ``core_rst_held_n``, which rst_core_n clears and which rises two core cycles after rst_core_n, so that even the shortest pulse on rst_n lasts longer than an hclk cycle. Each side ANDs its own reset with the other's sampled level into a link reset, which clears both ends of every handshake and the state that depends on them. Both ends of a handshake are therefore cleared by either reset, and both toggles restart from zero.
+
+A reset of the other domain reaches the link registers only through the sampler's output, so it clears them at the second edge of their own clock after it was asserted, and never between edges. Registers that take their next values from the link registers therefore see a consistent state at every edge. The samplers hold no reset, and they settle within two edges of power-up while the side's own reset still holds its link reset low.
 
 .. list-table::
    :header-rows: 1
@@ -156,15 +158,15 @@ Each reset enters the other domain through ``slc_reset_sync``, asserted asynchro
      - fabric side (hclk)
      - core side (clk)
    * - hresetn alone
-     - Every register returns to its reset value. The slave takes a transfer in the first cycle after release, because hresetn is used directly. The CORE_READY synchronizer is reset only by the core reset, so it is valid in that first cycle.
-     - The link reset clears the enable synchronizers, the window copies, ``lock_ids``, the ID handshake, the error accumulators and the snapshot. The window state machines and the command issue keep running, see every window disabled and sweep each one once its locked reads have retired.
+     - Every register returns to its reset value. The slave takes a transfer in the first cycle after release, because hresetn is used directly. The CORE_READY synchronizer is reset only by the core reset as sampled on hclk, so it is valid in that first cycle.
+     - At the second clk edge after hresetn falls, the link reset clears the enable synchronizers, the window copies, ``lock_ids``, the ID handshake, the error accumulators and the snapshot. The window state machines and the command issue keep running, see every window disabled and sweep each one once its locked reads have retired.
    * - rst_core_n alone
-     - The link reset clears ENABLE, the enable levels, the state and echo copies and both handshakes, so every window reads DISABLED. LOCK_LOST is set on the first hclk edge of the reset if any window was not DISABLED or had ENABLE, level or echo high in the cycle before. The software registers keep their values. Commands get ERROR while CORE_READY is 0.
+     - At the second hclk edge after rst_n falls, the link reset clears ENABLE, the enable levels, the state and echo copies, both handshakes and the CORE_READY synchronizer, so every window reads DISABLED. Until then the fabric side runs as before, and a command gets OKAY or ERROR as CORE_READY reads in its cycle. LOCK_LOST is set on the first hclk edge of the link reset if any window was not DISABLED or had ENABLE, level or echo high in the cycle before. The software registers keep their values. Commands get ERROR while CORE_READY is 0.
      - Everything is cleared.
 
 After a fabric reset the windows read DISABLED until the first snapshot arrives, and then show the sweeps that are still running.
 
-In test mode (``test_mode`` = 1) both reset synchronizers pass their reset port straight through, so in the shift mode the other domain's raw reset reaches the link resets.
+In test mode (``test_mode`` = 1) each link reset takes the other domain's reset port in place of the sampled level, so in the shift mode the other domain's raw reset reaches the link resets.
 
 Clock gates
 -----------
@@ -223,13 +225,13 @@ Every signal that crosses between hclk and clk is listed here with its scheme, b
      - direction
      - scheme
      - first stage or qualifier
-   * - ``hresetn``
+   * - ``fabric_rst_held_n``
      - hclk to clk
-     - reset
+     - synchroniser, level
      - ``u_fabric_reset_sync``
-   * - ``rst_core_n``
+   * - ``core_rst_held_n``
      - clk to hclk
-     - reset
+     - synchroniser, level
      - ``u_core_reset_sync``
    * - ``u_regs.window_enable[3:0]``
      - hclk to clk
@@ -269,10 +271,10 @@ With names relative to ``slc_cfg``, the entries read:
 .. code-block:: toml
 
    [[crossing]]
-   scheme = "reset"
-   from = ["hresetn", "rst_core_n"]
-   to = ["u_fabric_reset_sync.*", "u_core_reset_sync.*"]
-   reason = "each reset enters the other domain through a reset synchronizer"
+   scheme = "synchroniser"
+   from = ["fabric_rst_held_n", "core_rst_held_n"]
+   to = ["u_fabric_reset_sync.meta", "u_core_reset_sync.meta"]
+   reason = "each reset is sampled as a level in the other domain, so it clears the link registers only at a clock edge"
 
    [[crossing]]
    scheme = "synchroniser"

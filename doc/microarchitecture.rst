@@ -173,9 +173,9 @@ AR side. The front end has two registers behind ARREADY: the locked burst regist
 - fewer than 60 reads are outstanding,
 - no locked read is behind its six cycles (see ARREADY after a locked read).
 
-A normal read of an ID in lock_ids holds ARREADY low from its acceptance until its last beat is taken on R. Only one such read can be outstanding, so one flag is enough. reads_idle is high while ids_hold is high, ARREADY is low and no read is outstanding (a counter of accepted reads less last beats taken).
+A normal read of an ID in lock_ids holds ARREADY low from its acceptance until its last beat is taken on R. Only one such read can be outstanding, so one flag is enough. The flag keeps the read's ID and ends when a normal read of that ID takes its last beat, not when lock_ids still holds the ID, because a fabric reset can empty lock_ids while the read is outstanding. reads_idle is high while ids_hold is high, ARREADY is low and no read is outstanding (a counter of accepted reads less last beats taken).
 
-The burst registers load their data fields whenever ARREADY is high, because ARREADY rises only when both are free at the next edge. Only their valid bits wait for the handshake and the classification. ARREADY itself does not wait for the classification either: an AR accepted in this cycle is counted as a locked read of its length, and an AR of an ID in lock_ids as a normal read of a locked ID. Both are pessimistic and can only lower ARREADY for a cycle.
+The burst registers load their data fields whenever ARREADY is high, because ARREADY rises only when both are free at the next edge. Only their valid bits wait for the handshake and the classification. The locked-burst count behind ARREADY does not wait for the classification: an AR accepted in this cycle is counted as a locked read of its length, which can only lower ARREADY for a cycle after a normal read of two or more beats. The flag of a normal read of a locked ID does wait for it, so a locked read of one beat leaves ARREADY high and such reads stream at one a cycle. That puts ARREADY among the endpoints of the classification's acceptance-cycle path.
 
 AW and W side. An AW stage of one entry feeds the write split, which takes W beats for the current burst only. Each beat goes into the line buffer at its beat slot. The line is pushed when it is complete: its second beat, the last beat of the burst, or a burst that starts on beat 1. The normal read split has priority at the queue's single push port. WREADY for the next cycle needs a burst in the write split and room in the line buffer, so a full line costs one idle W cycle. An unsupported write takes all its W beats until WLAST, drops them, and pushes one entry that only returns SLVERR on B. W beats are never taken before their AW.
 

@@ -373,7 +373,7 @@ The window is 0.5 to 1.0 ns at slow, and the model's best point is 0.9 ns. The p
 Resets
 ------
 
-rst_n is asserted asynchronously and released through slc_reset_sync, two flip-flops on clk. hresetn is asserted asynchronously and released by the fabric synchronously to hclk. It is used without a synchronizer, so the first AHB transfer after release is taken. With test_mode = 1 both internal resets follow their ports directly. Each reset is synchronized into the other domain and clears both sides of every handshake between them.
+rst_n is asserted asynchronously and released through slc_reset_sync, two flip-flops on clk. hresetn is asserted asynchronously and released by the fabric synchronously to hclk. It is used without a synchronizer, so the first AHB transfer after release is taken. With test_mode = 1 both internal resets follow their ports directly. Each reset is sampled as a level by a two-flop synchronizer in the other domain and clears both sides of every handshake between them, so it reaches the other domain's registers only at that domain's clock edge.
 
 A core reset alone drops AXI transfers in flight, loses the cache content, and runs the 256-cycle sweep with every AXI channel not ready. On the fabric side it clears every window enable, sets LOCK_LOST with cfg_irq where a window was not disabled, and answers commands with ERROR until the core is ready. A fabric reset alone returns the registers to their reset values, and the core sees every window disabled, sweeps them and empties its locked-ID set while normal traffic goes on. The interface specification, section Resets, gives what each port shows.
 
@@ -439,7 +439,7 @@ Timing budgets
 The column "left in the cycle" is the period less the delay outside and the setup uncertainty, for example 8.55 - 4.3 - 0.26 = 3.99 ns. An input path also loses the register's setup (0.39 ns) and the 5% early derate on a capture clock of about 1.6 ns (0.08 ns), and its own delay carries the 5% late derate, so s_axi\_ inputs get (3.99 - 0.39 - 0.08) / 1.05 = 3.35 ns of slow-corner delay. An output path loses the clock to Q (0.41 ns) and the late derate on the launch clock (0.08 ns). Minimum port delays are 0 ns against the mean clock arrival at the port registers, and the ports are driven by sg13g2_buf_4 and load 10 fF.
 
 - AXI. The input and output budgets add up to 4.3 + 4.3 = 8.6 ns, more than the 8.55 ns period before any logic or uncertainty. No AXI input can reach an AXI output in one cycle, so every ready and valid, and all R and B payload, is a flip-flop output.
-- Classification. The locked decision is made in the acceptance cycle from the raw AR inputs: four masked compares of s_axi_araddr against the window bases, a short add for the burst's last beat, a 16-to-1 select of LOCK_IDS by s_axi_arid, and their combination into the AR register. That logic has the 3.35 ns derived above, and 3.99 ns is the raw figure.
+- Classification. The locked decision is made in the acceptance cycle from the raw AR inputs: four masked compares of s_axi_araddr against the window bases, a short add for the burst's last beat, a 16-to-1 select of LOCK_IDS by s_axi_arid, and their combination into the AR register and into ARREADY, which waits for it only to leave a locked read of one beat unheld. That logic has the 3.35 ns derived above, and 3.99 ns is the raw figure.
 - mem\_. Inputs and outputs keep 4.2 ns each. A combinational path could fit in 1.49 ns, but every mem\_ ready and valid is a flip-flop output as well, as the interface specification requires.
 - ahb\_. The slave has no wait states, and hrdata, hreadyout and hresp come from registers in the data phase. A WIN_SIZE code above 4, which the slave sees only in the data phase, is dropped with OKAY rather than refused, so no AHB input reaches an AHB output and the 1.40 ns input-to-output budget stays unused.
 - cfg_irq and hresetn fall under the specification's general port entry of 4.3 ns on hclk. We give hresetn the AHB input budget of 9.0 ns because the fabric releases it like an AHB input.

@@ -42,23 +42,21 @@ module slc_cfg (
 );
 
   // RESETS ACROSS
-
+  // Each domain samples the other's reset level through two flip-flops that no
+  // reset clears, so a reset from the other side reaches the link registers
+  // only at this side's own clock edge. The samplers settle within two edges
+  // of power-up, while their own domain's reset still holds the link reset.
   logic core_rst_fabric_n;        // rst_core_n on hclk
   logic fabric_rst_core_n;        // hresetn on clk
   logic fabric_link_rst_n;
   logic core_link_rst_n;
 
-  slc_reset_sync u_core_reset_sync (
-    .clk        (hclk),
-    .rst_n      (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_fabric_n)
-  );
-
   // hresetn is an AHB input with 9 ns of its cycle spent outside, so the core
   // domain takes it from an hclk register that it clears, never from the port.
+  // The fabric releases it synchronously, so this register stays low for at
+  // least one hclk cycle, longer than two core cycles.
   logic fabric_rst_held_n;
-  logic fabric_rst_cross_n;
+  logic fabric_rst_sampled_n;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -68,14 +66,39 @@ module slc_cfg (
     end
   end
 
-  assign fabric_rst_cross_n = test_mode ? hresetn : fabric_rst_held_n;
-
-  slc_reset_sync u_fabric_reset_sync (
-    .clk        (clk),
-    .rst_n      (fabric_rst_cross_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (fabric_rst_core_n)
+  slc_sync u_fabric_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (fabric_rst_held_n),
+    .q     (fabric_rst_sampled_n)
   );
+
+  // rst_n has no minimum width, so the core reset is held for two more core
+  // cycles, which makes it longer than one hclk cycle before hclk samples it.
+  logic core_rst_stretch_n;
+  logic core_rst_held_n;
+  logic core_rst_sampled_n;
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_rst_stretch_n <= 1'b0;
+      core_rst_held_n <= 1'b0;
+    end else begin
+      core_rst_stretch_n <= 1'b1;
+      core_rst_held_n <= core_rst_stretch_n;
+    end
+  end
+
+  slc_sync u_core_reset_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_rst_held_n),
+    .q     (core_rst_sampled_n)
+  );
+
+  // Scan controls both resets directly from their ports
+  assign fabric_rst_core_n = test_mode ? hresetn : fabric_rst_sampled_n;
+  assign core_rst_fabric_n = test_mode ? rst_core_n : core_rst_sampled_n;
 
   // Either reset clears both ends of every handshake
   assign fabric_link_rst_n = hresetn & core_rst_fabric_n;

@@ -444,6 +444,8 @@ module slc_front
   // READ ORDER AND LOCKED-ID SET UPDATES
   // ---------------------------------------------------------------------------
   logic       lock_id_read;                   // a normal read of a locked ID is outstanding
+  logic [3:0] lock_id_read_id;
+  logic       lock_id_read_start;
   logic       lock_id_read_after;
   logic [5:0] reads_outstanding;
   logic       reads_full;
@@ -451,18 +453,23 @@ module slc_front
   logic lock_id_read_kept;
   logic lock_id_read_hold;
 
-  assign lock_id_read_kept = lock_id_read & ~(read_done & read_done_normal & lock_ids[read_done_id]);
-  assign lock_id_read_after = lock_id_read_kept | (ar_accept & ar_normal & ar_lock_id);
-
-  // ARREADY drops after any AR of a locked ID, so it does not wait for the classification
-  assign lock_id_read_hold = lock_id_read_kept | (ar_accept & ar_lock_id);
+  // The flag ends with the read that set it. Its ID is kept, because a fabric
+  // reset can empty lock_ids while that read is outstanding.
+  assign lock_id_read_start = ar_accept & ar_normal & ar_lock_id;
+  assign lock_id_read_kept = lock_id_read & ~(read_done & read_done_normal & (read_done_id == lock_id_read_id));
+  assign lock_id_read_after = lock_id_read_kept | lock_id_read_start;
+  assign lock_id_read_hold = lock_id_read_after;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_id_read <= 1'b0;
+      lock_id_read_id <= '0;
       reads_outstanding <= '0;
     end else begin
       lock_id_read <= lock_id_read_after;
+      if (lock_id_read_start) begin
+        lock_id_read_id <= s_axi_arid;
+      end
       reads_outstanding <= reads_outstanding + {5'h00, ar_accept} - {5'h00, read_done};
     end
   end

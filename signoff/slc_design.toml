@@ -60,17 +60,18 @@ to = ["u_reset_sync.meta", "u_reset_sync.released"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer u_reset_sync"
 
 [[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["u_reset_sync.released"]
-reason = "the core reset enters the fabric domain through its own reset synchronizer u_cfg.u_core_reset_sync"
-
-[[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes = ["func"]
 from = ["u_cfg.fabric_rst_held_n"]
-to = ["u_cfg.u_fabric_reset_sync.meta", "u_cfg.u_fabric_reset_sync.released"]
-reason = "the fabric reset, held in an hclk register that hresetn clears, enters the core domain through the reset synchronizer u_cfg.u_fabric_reset_sync"
+to = ["u_cfg.u_fabric_reset_sync.meta"]
+reason = "the fabric reset, held in an hclk register that hresetn clears, is sampled on clk by the two-flop u_cfg.u_fabric_reset_sync, so it clears the core's link registers only at a clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cfg.core_rst_held_n"]
+to = ["u_cfg.u_core_reset_sync.meta"]
+reason = "the core reset, held on clk for two more core cycles, is sampled on hclk by the two-flop u_cfg.u_core_reset_sync, so it clears the fabric's link registers only at an hclk edge"
 
 # STRUCTURE
 [[allow]]
