@@ -236,12 +236,12 @@ bench-period:
 
 # CI
 # The function checks run from the sources and the updated kit, which the later levels' configurations name for
-# their corners. Revision C's bench runs at its own period, 7.407 ns. No level's RTL changes any more, so mutants,
-# coverage and random starts run in make signoff only. The flow then runs through global placement with its own
-# checks.
+# their corners. Revision C's bench runs at its own period, 7.407 ns. Coverage and mutants run on the two RTLs that
+# differ, the shared one here and revision B's, which revisions C to E use unchanged. Random starts run in make
+# signoff only. The flow then runs through global placement with its own checks.
 .PHONY: ci ci-function
 ci-function: kit
-	signoff run signoff/slc.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc.ci
+	signoff run signoff/slc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/slc.ci
 	signoff run signoff/slc_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_eco.ci
 	$(MAKE) reset-edges reset-edges-bad
 
@@ -1359,7 +1359,7 @@ REV_B_CHECKS := rev-b-check-cells rev-b-check-cells-bad rev-b-check-routed rev-b
 # Revision B's function checks on the patched copy.
 ci-function-rev-b: kit
 	$(MAKE) rev-b-rtl
-	signoff run signoff/slc_rev_b.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/slc_rev_b.ci
+	signoff run signoff/slc_rev_b.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/slc_rev_b.ci
 
 # REVISION C
 # Revision C's RTL is revision B's copy with one patch a unit from rev_c/, applied to a copy in build/rev_c/rtl, which
