@@ -816,6 +816,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_START)/6_final.odb eco/eco.tcl eco/settings.t
 	  ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_BANNED=$(ECO_KIT)/banned.txt ECO_SDC=constraints/slc_func.sdc \
 	  ECO_SET_RC=$(ECO_KIT)/setRC.tcl ECO_FLOW=flow ECO_REPORT=$(ECO_REPORTS)/eco.rpt \
 	  ECO_DRC_REPORT=$(ECO_REPORTS)/eco_drc.rpt ECO_ODB=$@ \
+	  ECO_RCX_MAX=$(ECO_KIT)/rcx_max.rules ECO_RCX_MIN=$(ECO_KIT)/rcx_min.rules ECO_WORK=$(ECO_RESULTS) \
 	  $(call pnr_script,eco/eco.tcl,$(ECO_LOGS)/eco.log)
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cat $(ECO_REPORTS)/eco.rpt

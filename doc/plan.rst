@@ -927,7 +927,10 @@ ECO stage
 3. Each banned cell is replaced. The two-input multiplexer and the four-input NOR take the drive-2 cell of the same function. The four-input NAND becomes an AND3 into a NAND2, and the input with the least setup slack goes to the NAND2, so that the path that sets the cell's timing still passes one gate. The delay cells are taken out, and their loads move to their inputs.
 4. repair_design, setup repair and hold repair run at both corners with global-route parasitics. The banned cells are not in the updated Liberty, so no repair can use them. Hold keeps a margin of 0.05 ns.
 5. Every cell that is where and what it was is locked, detailed placement places only new and resized cells, and the lock is taken off again. Macros, pins, outline and the clock tree are not moved.
-6. Each net whose pins changed (cell, pin or place) loses its wires, the incremental global route is closed, and detailed routing and antenna repair run. Then fill and the supply connections.
+6. Each net whose pins changed (cell, pin or place) loses its wires, the incremental global route is closed, and detailed routing and antenna repair run.
+7. The routed design is extracted at the slow corner's maximum and the fast corner's minimum RC, as sign-off does, and repair_design, setup repair with a margin of 0.05 ns and hold repair run once more, with every cell kept in place and every buffer kept. Cells that changed are legalised with the others locked, and only the nets whose pins changed are routed again. Then fill and the supply connections.
+
+Step 7 was added when the frozen design was laid out again after the reset repair. The global route's estimate at the kit's own RC then read the read bus into SEC-DED at +0.63 ns, where sign-off's extraction at maximum RC found -0.10 ns. On the extracted wires the ECO sees -0.15 ns and ends at +0.08 ns, with 19 nets routed again.
 
 ``make check-eco`` holds the result to the requirements' own terms: no banned instance (counted by kind in the frozen and the ECO'd layouts), every macro at its frozen origin and orientation, and the clock ports and the cells that they drive (the roots of the trees) where they were. ``make check-eco-bad`` runs it on three copies of the ECO'd DEF with one fault each. The sign-off configuration signoff/slc_eco.toml adds a frozen check against the frozen routed DEF that holds ports, pins, pin order, outline and the clock tree.
 
@@ -1223,7 +1226,7 @@ signoff/slc_rev_c.toml takes the updated kit as slc_rev_b.toml does, revision C'
 
 Revision C's flow adds two steps to revision B's. The first evens out the clk tree on the routed design. The tree builder balances the gated branches against the free ones only roughly, and the routed clock wires add about 0.07 ns that its estimates don't see, so rev-c-1 ended at 0.168 ns of flop skew and no tree setting reached 0.15 ns (runs/rev-c-2.rst). flow/clock_skew.tcl runs after the fill cells: it extracts the design, and resizes tree buffers and inverters near the latest and earliest flops one at a time, within the buf_1 to buf_16 and inv_1 to inv_16 families, until the late arrivals at slow fit a window of 0.14 ns (0.133 ns nominal). No cell on the SRAM branch is touched. The resized cells are legalised with every other cell locked and their nets routed again. In rev-c-5 it resized 17 cells and routed 33 nets again, and the skew fell to 0.132 ns with the SRAM lead at 0.672 ns (runs/rev-c-5.rst).
 
-The second keeps the detailed router off a rail end. The floorplan cuts the half row below the notch at the north arm's edge, where the Metal1 rail between it and the arm ends, and the detailed router put a Metal1 jog beside that rail end in revision C's first layout (M1.b). flow/route_notch.tcl keeps Metal1 out of the first 2 um of the empty half row, just before detailed routing so that the global route is not changed (runs/rev-c-3.rst).
+The second keeps the detailed router off a rail end. The floorplan cuts the half row below the notch at the north arm's edge, where the Metal1 rail between it and the arm ends, and the detailed router put a Metal1 jog beside that rail end in revision C's first layout (M1.b). flow/route_notch.tcl keeps Metal1 out of the first 2 um of the empty half row, just before detailed routing so that the global route is not changed (runs/rev-c-3.rst). The frozen design met the same marker when it was laid out again after the reset repair, so flow/config.mk now runs the script for the frozen design and revision B as well (runs/repair-2.rst).
 
 Any step runs for revision C as ``make rev-c-STEP``. Revision C's own checks are revision B's targets with the level's folders and files as variables: cells and macros against revision B (``make rev-c-check-cells``), the routed-design check, the clocks with the skew bound of 0.15 ns, the feed points, the fill coupling for setup at slow and hold at fast (``make rev-c-fill-coupling``), the scan shift and reset from X on its routed netlist, random starts on its RTL at 7.407 ns, the routed equivalence proof, the routed timing, power by part and the hand-off views, each with its bad cases. ``make rev-c-endpoint-groups`` counts the failing endpoints of a stage by group. ``make signoff`` builds the four levels, and ``make handoff`` builds the views of the ECO'd block and of revisions B and C.
 
@@ -1442,7 +1445,16 @@ D3's read register to way select, SEC-DED and the R register kept about 1.5 ns a
 Layout settings and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision D's flow is revision B's with two settings of its own, both from rev-d-2 (runs/rev-d-2.rst). The placer's target density is 0.75, since at revision B's 0.60 the placer spread the cells over nearly all of the free rows and the routed wire grew 12% longer than revision B's. The clock tree's lowest clusters may span 300 um, since the tree builder had kept them within about 60 um and given 44 clock gates a leaf buffer each. Together they took the workload power from 8.48 to 7.42 mW. That leaves 0.08 mW under the goal of 7.5 mW. The tree builder's result is not monotonic in either setting, and at the target density of 0.75 the cluster span alone moved the power between 7.417 and 8.065 mW, so any later change to revision D's clock tree must measure the power again. The deeper tree also makes the clk insertion delay 0.34 ns longer than revision B's at slow (1.981 against 1.646 ns).
+Revision D's flow is revision B's with two settings of its own, both from rev-d-2 (runs/rev-d-2.rst). The placer's target density is 0.75, since at revision B's 0.60 the placer spread the cells over nearly all of the free rows and the routed wire grew 12% longer than revision B's. The clock tree's lowest clusters may span 300 um, since the tree builder had kept them within about 60 um and given 44 clock gates a leaf buffer each. Together they took the workload power from 8.48 to 7.42 mW. The tree builder's result is not monotonic in either setting, and at the target density of 0.75 the cluster span alone moved the power between 7.417 and 8.065 mW.
+
+When the reset repair changed the RTL, the same settings gave a tree 0.15 mW dearer, 7.61 mW in all, and a clk flop skew of 0.26 ns at slow, with D2's read registers behind one clock gate arriving last (runs/repair-1.rst). Five steps now follow the tree builder and the router (runs/repair-2.rst):
+
+- After the tree is built, flow/clock_power.tcl tries each tree cell one size smaller, the largest first, and keeps it there while the clk and hclk flops' spread stays within the builder's, the macro lead within 0.62 to 0.78 ns and the cell's output slew under 0.15 ns. About half of the cells take the smaller size.
+- flow/port_buffers.tcl keeps the nets between the ports and their buffers from the repairs from detailed placement on, and flow/route_rev_d.tcl releases them before detailed routing, so that the antenna repair can put diodes on them.
+- Revision C's skew ECO (flow/clock_skew.tcl) runs on the routed design with a window of 0.19 ns at the late arrivals at slow.
+- flow/routed_repair.tcl then extracts the routed design at each corner's RC, repairs slew with a fifth of each limit in hand, setup with a margin of 0.05 ns and hold once more, and routes the changed nets again.
+
+With these the power is 7.38 mW and the clk flop skew 0.181 ns in the trials. The figures of the committed layout are in runs/repair-3.rst.
 
 Any step runs for revision D as ``make rev-d-STEP``. Its own checks, each with bad cases that must fail, are the floorplan and routed-design checks of its own plan (macros, outline and both utilization figures, channel AB's width, pin edges, layers, strap skips and revision B's order, chains and routing layers), the clocks with the skew bound of 0.20 ns, its own feed points, the scan shift and reset from X on its routed netlist, the routed equivalence proof, the routed timing, power by part, the fill coupling at slow and fast, and the hand-off views with the abstract held against its routed DEF. Revision D's RTL is revision B's, so the bench from random starts is not run for it. Sign-off's mutant draw runs in every full sign-off of slc_rev_d, as it does at every level, and repeats revision B's figures (30 of 30, and 18 of 20 in control logic).
 
@@ -1589,4 +1601,4 @@ The feed points are therefore revision D's 109 VDD and 97 VSS, at the same posit
 Layout settings and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision E started from revision D's settings (target density 0.75, clock clusters up to 300 um) and the power goal of 7.5 mW, so the first routed run compared the clock tree's buffers and the power by part with rev-d-2 (runs/rev-e-1.rst). At 0.75 the clk flop skew at slow was 0.317 ns, and revision E takes a target density of 0.72, at which it is 0.183 ns. The power stays 0.18 mW over the goal at 7.680 mW, because the tree builder puts 0.26 mW more into the clk tree above the clock gates than in revision D, and none of the builder's or the placer's settings tried in rev-e-2 (runs/rev-e-2.rst) brought it under. The floorplan, macro, pin, grid and keep-out scripts are revision D's, and the margin is a variable of the floorplan (SLC_MARGIN_ROWS and SLC_MARGIN_SITES in flow/config_rev_e.mk), which revision D leaves at zero. The read registers now take their row's orientation from the row itself, because the core's first row is the die's second. Any step runs for revision E as ``make rev-e-STEP``.
+Revision E started from revision D's settings (target density 0.75, clock clusters up to 300 um) and the power goal of 7.5 mW, so the first routed run compared the clock tree's buffers and the power by part with rev-d-2 (runs/rev-e-1.rst). At 0.75 the clk flop skew at slow was 0.317 ns, and revision E takes a target density of 0.72, at which it is 0.183 ns. The power stayed 0.18 mW over the goal at 7.680 mW, because the tree builder put 0.26 mW more into the clk tree above the clock gates than in revision D, and none of the builder's or the placer's settings tried in rev-e-2 (runs/rev-e-2.rst) brought it under. After the reset repair revision E takes revision D's clock sizes, skew ECO, routed repair and port nets, and its clock sizes may widen the clk flops' spread by 0.02 ns beyond the builder's (SLC_CLOCK_SPREAD_ALLOWANCE), because held to the builder's spread it stayed at 7.525 mW. The trial came to 7.41 mW with a routed skew of 0.186 ns (runs/repair-2.rst). The floorplan, macro, pin, grid and keep-out scripts are revision D's, and the margin is a variable of the floorplan (SLC_MARGIN_ROWS and SLC_MARGIN_SITES in flow/config_rev_e.mk), which revision D leaves at zero. The read registers now take their row's orientation from the row itself, because the core's first row is the die's second. Any step runs for revision E as ``make rev-e-STEP``.

@@ -223,6 +223,86 @@ while {[check_antennas] && $round < $::eco_antenna_rounds} {
 }
 puts $report "antenna rounds: $round, nets still over: [check_antennas]"
 
+# REPAIR ON THE ROUTED WIRES
+# The repair above works from the global route's wires at the kit's own RC. On the read bus into SEC-DED that
+# estimate read more than half a nanosecond better than sign-off's extraction at maximum RC. So the routed design is
+# extracted at each corner's RC, as sign-off does, the paths still short of the margin are repaired once more, and
+# only the nets whose pins change lose their wires and are routed again. The repair keeps every cell in place and
+# every buffer, so that the port buffers and the clock tree stay as they are.
+set corner_spef {}
+foreach {corner rules} [list slow $::env(ECO_RCX_MAX) fast $::env(ECO_RCX_MIN)] {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $::env(ECO_WORK)/routed_$corner.spef
+  lappend corner_spef $corner $::env(ECO_WORK)/routed_$corner.spef
+}
+foreach {corner spef} $corner_spef {
+  read_spef -corner $corner $spef
+}
+puts $report "routed: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns (extracted)"
+
+set routed_pins [dict create]
+foreach net [signal_nets $block] {
+  dict set routed_pins [$net getName] [net_pins $net]
+}
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin $::eco_routed_slew_margin
+
+# The repair only warns where a weak gate drives an SRAM input over a long wire, and sign-off found one such input
+# 0.01 ns over the macros' slew limit of 0.595 ns. Each macro input still slower than the bound gets a buffer of its
+# own near the pin.
+set macro_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "direction == input"] {
+  if {[sta::is_clock $pin] || [get_property $pin slew_max] <= $::eco_macro_slew} continue
+  insert_buffer -buffer_cell $::eco_macro_buffer -load_pins [get_full_name $pin]
+  incr macro_buffers
+}
+puts $report "routed repair: SRAM inputs given a buffer: $macro_buffers"
+repair_timing -setup -setup_margin $::eco_routed_setup_margin -skip_last_gasp -skip_buffer_removal -skip_cell_moves
+repair_timing -hold -hold_margin $::eco_hold_margin
+puts $report "routed repair: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns, hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns (extracted, changed nets estimated)"
+
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $routed_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set rerouted 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts $report "routed repair: nets with changed pins: $rerouted"
+global_route -end_incremental
+repair_antennas
+detailed_route {*}$route_options
+set round 1
+while {[check_antennas] && $round < $::eco_antenna_rounds} {
+  repair_antennas
+  detailed_route {*}$route_options
+  incr round
+}
+puts $report "routed repair: antenna rounds: $round, nets still over: [check_antennas]"
+
 # FILL
 filler_placement $::eco_fill_cells
 source [file join $::env(ECO_FLOW) decap_fill.tcl]
