@@ -928,7 +928,7 @@ ECO stage
 4. repair_design, setup repair and hold repair run at both corners with global-route parasitics. The banned cells are not in the updated Liberty, so no repair can use them. Hold keeps a margin of 0.05 ns.
 5. Every cell that is where and what it was is locked, detailed placement places only new and resized cells, and the lock is taken off again. Macros, pins, outline and the clock tree are not moved.
 6. Each net whose pins changed (cell, pin or place) loses its wires, the incremental global route is closed, and detailed routing and antenna repair run.
-7. The routed design is extracted at the slow corner's maximum and the fast corner's minimum RC, as sign-off does, and repair_design, setup repair with a margin of 0.05 ns and hold repair run once more, with every cell kept in place and every buffer kept. Cells that changed are legalised with the others locked, and only the nets whose pins changed are routed again. Then fill and the supply connections.
+7. The routed design is extracted at the slow corner's maximum and the fast corner's minimum RC, as sign-off does, and repair_design, setup repair with a margin of 0.25 ns, which keeps the long-wire paths' 0.2 ns, and hold repair run once more, with every cell kept in place and every buffer kept. Cells that changed are legalised with the others locked, and only the nets whose pins changed are routed again. Then fill and the supply connections.
 
 Step 7 was added when the frozen design was laid out again after the reset repair. The global route's estimate at the kit's own RC then read the read bus into SEC-DED at +0.63 ns, where sign-off's extraction at maximum RC found -0.10 ns. On the extracted wires the ECO sees -0.15 ns and ends at +0.08 ns, with 19 nets routed again.
 

@@ -24,8 +24,9 @@ set ::eco_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # estimate from the global route read 0.02 ns optimistic against sign-off on the frozen design.
 set ::eco_setup_margin 0.0
 set ::eco_hold_margin 0.05
-# On the extracted wires the estimate is close to sign-off's, so a small margin covers the rerouted nets.
-set ::eco_routed_setup_margin 0.05
+# The long-wire paths keep 0.2 ns of setup slack at slow, and the read bus into SEC-DED is one of them, so the repair
+# on the extracted wires keeps that with 0.05 ns more for the rerouted nets.
+set ::eco_routed_setup_margin 0.25
 # The repair's slew at the SRAM inputs read 0.54 ns where sign-off found 0.60 ns against the macros' 0.595 ns, so the
 # repair on the extracted wires keeps a fifth of each slew limit in hand.
 set ::eco_routed_slew_margin 20
