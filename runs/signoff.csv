@@ -1,5 +1,5 @@
 name,figure,value
-slc,bench_cycles,103506
+slc,bench_cycles,107732
 slc,bench_hit16_mbps,936
 slc,bench_hit1_mbps,707
 slc,bench_hit2_mbps,936
@@ -10,20 +10,20 @@ slc,bench_hit_mbps,936
 slc,bench_locked_read_cycles_max,6
 slc,bench_locked_read_cycles_min,6
 slc,bench_normal_hit_cycles_max,7
-slc,cell_area_um2,579481
+slc,cell_area_um2,577634
 slc,core_area_um2,3.31976e+06
 slc,die_area_um2,3.31976e+06
 slc,excepted_endpoints,828
 slc,exceptions,14
-slc,hold_slack_ns,0.080126
+slc,hold_slack_ns,0.087003
 slc,max_delays_ns,8.55
 slc,period_ns,8.55
-slc,power_mw,15.0318
-slc,setup_slack_ns,0.7406
-slc,synth_cells,21450
-slc,timed_endpoints,26848
-slc,wire_length_um,2.37352e+06
-slc_eco,bench_cycles,103506
+slc,power_mw,15.1112
+slc,setup_slack_ns,0.238248
+slc,synth_cells,21506
+slc,timed_endpoints,26876
+slc,wire_length_um,2.44449e+06
+slc_eco,bench_cycles,107732
 slc_eco,bench_hit16_mbps,936
 slc_eco,bench_hit1_mbps,707
 slc_eco,bench_hit2_mbps,936
@@ -34,20 +34,20 @@ slc_eco,bench_hit_mbps,936
 slc_eco,bench_locked_read_cycles_max,6
 slc_eco,bench_locked_read_cycles_min,6
 slc_eco,bench_normal_hit_cycles_max,7
-slc_eco,cell_area_um2,583308
+slc_eco,cell_area_um2,583068
 slc_eco,core_area_um2,3.31976e+06
 slc_eco,die_area_um2,3.31976e+06
 slc_eco,excepted_endpoints,828
 slc_eco,exceptions,14
-slc_eco,hold_slack_ns,0.079803
+slc_eco,hold_slack_ns,0.084961
 slc_eco,max_delays_ns,8.55
 slc_eco,period_ns,8.55
-slc_eco,power_mw,15.241
-slc_eco,setup_slack_ns,0.369092
-slc_eco,synth_cells,21450
-slc_eco,timed_endpoints,26848
-slc_eco,wire_length_um,2.37993e+06
-slc_rev_b,bench_cycles,103506
+slc_eco,power_mw,15.3099
+slc_eco,setup_slack_ns,0.278214
+slc_eco,synth_cells,21506
+slc_eco,timed_endpoints,26876
+slc_eco,wire_length_um,2.45183e+06
+slc_rev_b,bench_cycles,107732
 slc_rev_b,bench_hit16_mbps,936
 slc_rev_b,bench_hit1_mbps,707
 slc_rev_b,bench_hit2_mbps,936
@@ -58,19 +58,19 @@ slc_rev_b,bench_hit_mbps,936
 slc_rev_b,bench_locked_read_cycles_max,6
 slc_rev_b,bench_locked_read_cycles_min,6
 slc_rev_b,bench_normal_hit_cycles_max,7
-slc_rev_b,cell_area_um2,566722
+slc_rev_b,cell_area_um2,573180
 slc_rev_b,core_area_um2,3.31976e+06
 slc_rev_b,die_area_um2,3.31976e+06
 slc_rev_b,excepted_endpoints,828
 slc_rev_b,exceptions,14
-slc_rev_b,hold_slack_ns,0.074973
+slc_rev_b,hold_slack_ns,0.027473
 slc_rev_b,max_delays_ns,8.55
 slc_rev_b,period_ns,8.55
-slc_rev_b,power_mw,7.36484
-slc_rev_b,setup_slack_ns,0.532269
-slc_rev_b,synth_cells,18856
-slc_rev_b,timed_endpoints,26898
-slc_rev_b,wire_length_um,2.30787e+06
+slc_rev_b,power_mw,7.67894
+slc_rev_b,setup_slack_ns,0.554143
+slc_rev_b,synth_cells,18997
+slc_rev_b,timed_endpoints,26926
+slc_rev_b,wire_length_um,2.33398e+06
 slc_rev_c,bench_cycles,105228
 slc_rev_c,bench_hit16_mbps,1080
 slc_rev_c,bench_hit1_mbps,816
@@ -82,20 +82,20 @@ slc_rev_c,bench_hit_mbps,1080
 slc_rev_c,bench_locked_read_cycles_max,6
 slc_rev_c,bench_locked_read_cycles_min,6
 slc_rev_c,bench_normal_hit_cycles_max,7
-slc_rev_c,cell_area_um2,572204
+slc_rev_c,cell_area_um2,578280
 slc_rev_c,core_area_um2,3.31976e+06
 slc_rev_c,die_area_um2,3.31976e+06
 slc_rev_c,excepted_endpoints,828
 slc_rev_c,exceptions,14
-slc_rev_c,hold_slack_ns,0.069751
+slc_rev_c,hold_slack_ns,0.051372
 slc_rev_c,max_delays_ns,7.407
 slc_rev_c,period_ns,7.407
-slc_rev_c,power_mw,8.46774
-slc_rev_c,setup_slack_ns,0.466009
-slc_rev_c,synth_cells,18995
-slc_rev_c,timed_endpoints,26898
-slc_rev_c,wire_length_um,2.33341e+06
-slc_rev_d,bench_cycles,103506
+slc_rev_c,power_mw,8.4317
+slc_rev_c,setup_slack_ns,0.247063
+slc_rev_c,synth_cells,19198
+slc_rev_c,timed_endpoints,26926
+slc_rev_c,wire_length_um,2.30977e+06
+slc_rev_d,bench_cycles,107732
 slc_rev_d,bench_hit16_mbps,936
 slc_rev_d,bench_hit1_mbps,707
 slc_rev_d,bench_hit2_mbps,936
@@ -106,20 +106,20 @@ slc_rev_d,bench_hit_mbps,936
 slc_rev_d,bench_locked_read_cycles_max,6
 slc_rev_d,bench_locked_read_cycles_min,6
 slc_rev_d,bench_normal_hit_cycles_max,7
-slc_rev_d,cell_area_um2,575203
+slc_rev_d,cell_area_um2,581991
 slc_rev_d,core_area_um2,2.81636e+06
 slc_rev_d,die_area_um2,2.81636e+06
 slc_rev_d,excepted_endpoints,828
 slc_rev_d,exceptions,14
-slc_rev_d,hold_slack_ns,0.053437
+slc_rev_d,hold_slack_ns,0.068716
 slc_rev_d,max_delays_ns,8.55
 slc_rev_d,period_ns,8.55
-slc_rev_d,power_mw,7.41701
-slc_rev_d,setup_slack_ns,0.520935
-slc_rev_d,synth_cells,18856
-slc_rev_d,timed_endpoints,26898
-slc_rev_d,wire_length_um,2.44619e+06
-slc_rev_e,bench_cycles,103506
+slc_rev_d,power_mw,7.38404
+slc_rev_d,setup_slack_ns,0.162442
+slc_rev_d,synth_cells,18997
+slc_rev_d,timed_endpoints,26926
+slc_rev_d,wire_length_um,2.45359e+06
+slc_rev_e,bench_cycles,107732
 slc_rev_e,bench_hit16_mbps,936
 slc_rev_e,bench_hit1_mbps,707
 slc_rev_e,bench_hit2_mbps,936
@@ -130,16 +130,16 @@ slc_rev_e,bench_hit_mbps,936
 slc_rev_e,bench_locked_read_cycles_max,6
 slc_rev_e,bench_locked_read_cycles_min,6
 slc_rev_e,bench_normal_hit_cycles_max,7
-slc_rev_e,cell_area_um2,568054
+slc_rev_e,cell_area_um2,572548
 slc_rev_e,core_area_um2,2.79886e+06
 slc_rev_e,die_area_um2,2.81636e+06
 slc_rev_e,excepted_endpoints,828
 slc_rev_e,exceptions,14
-slc_rev_e,hold_slack_ns,0.033849
+slc_rev_e,hold_slack_ns,0.069611
 slc_rev_e,max_delays_ns,8.55
 slc_rev_e,period_ns,8.55
-slc_rev_e,power_mw,7.6804
-slc_rev_e,setup_slack_ns,0.532702
-slc_rev_e,synth_cells,18856
-slc_rev_e,timed_endpoints,26898
-slc_rev_e,wire_length_um,2.44826e+06
+slc_rev_e,power_mw,7.41155
+slc_rev_e,setup_slack_ns,0.132053
+slc_rev_e,synth_cells,18997
+slc_rev_e,timed_endpoints,26926
+slc_rev_e,wire_length_um,2.48251e+06
