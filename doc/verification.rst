@@ -55,7 +55,7 @@ Runs
      -
      -
    * - ``test=locked``
-     - preload of a 1 KB and a 256 B window, every line read locked, base bits below the window size ignored, back-to-back locked bursts of one ID and of two IDs, bursts that start before, end after and lie inside a window, writes to window lines seen by later locked reads, window lines read from IDs outside the set, a locked read of the window's way in set 40 before each of three misses that show whether it moved the pseudo-LRU, a locked read behind a normal miss of its ID and of another ID, a 16-beat locked read held by RREADY for 40 cycles followed by a normal hit of the same ID, single-beat locked reads one a cycle while fill beats arrive, LOCK_IDS changed with a read outstanding, a window disabled and enabled again under mixed traffic
+     - preload of a 1 KB and a 256 B window, every line read locked, base bits below the window size ignored, back-to-back locked bursts of one ID and of two IDs, bursts that start before, end after and lie inside a window, writes to window lines seen by later locked reads, window lines read from IDs outside the set, a locked read of the window's way in set 40 before each of three misses that show whether it moved the pseudo-LRU, a locked read behind a normal miss of its ID and of another ID, a 16-beat locked read held by RREADY for 40 cycles followed by a normal hit of the same ID, single-beat locked reads one a cycle while fill beats arrive, LOCK_IDS changed with a read outstanding, a window disabled and enabled again under mixed traffic. In the same run ``test=locked_single_beats`` holds ARVALID with trains of locked reads of IDs 1 and 9 in a 4 KB window and RREADY high: 24 single-beat reads must be taken in 24 cycles with their beats in 24, bursts of 2, 4 and 8 beats and a mixed train must keep ARREADY low for exactly N - 1 cycles after each
      - R1, R2, R3, R4
      - 3, 4, 5
    * - ``test=backpressure``
@@ -83,11 +83,11 @@ Runs
      -
      - 6
    * - ``test=core_reset``
-     - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty
+     - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty. In the same run ``test=reset_edges_ports`` drops rst_n at four offsets inside the data phase of reads of WIN_STATUS(0), WIN_CTRL(0) and STATUS, whose data at the end of the phase must be those from before the reset, and then drops hresetn at five offsets between clk edges with a locked AR presented, which must still be served as a locked read (first beat six cycles after acceptance)
      - R8
      -
    * - ``test=fabric_reset``
-     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset
+     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset. In the same run ``test=fabric_reset_lock_id`` takes a normal read of a locked ID that misses, asserts hresetn for 2 to 21 core cycles while it is outstanding, also with a LOCK_IDS write that removes the ID still pending, and then holds ARVALID with reads of several IDs: ARREADY must rise within three cycles of the read's last beat
      - R9
      -
    * - ``test=random``
@@ -103,7 +103,12 @@ Runs
      -
      -
 
-Sign-off allows twelve runs at most, and the design descriptions list ``+test=random +seed=1`` and ``+test=random +seed=2`` beside ten others. The two preload tests therefore run after ``test=errors`` in the same simulation, as the plusargs entry ``+test=errors,preload_map_parity,preload_dirty_victim``, and each can still be run alone by its own name. The two use sets and a window that ``test=errors`` leaves untouched and clear the bits and the log they check before they start. R10 to R13 are layout and timing findings and are not covered here.
+Sign-off allows twelve runs at most, and the design descriptions list ``+test=random +seed=1`` and ``+test=random +seed=2`` beside ten others. The two preload tests therefore run after ``test=errors`` in the same simulation, as the plusargs entry ``+test=errors,preload_map_parity,preload_dirty_victim``, and each can still be run alone by its own name. The tests of the reset and locked-read repairs run the same way, after ``test=locked``, ``test=core_reset`` and ``test=fabric_reset``.
+
+Resets between clock edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zero-delay simulator can't show a reset of one domain racing the other domain's clock edge, so tb/reset_edge_tb.sv checks the rule that prevents it on the RTL. It records every rising edge of clk and hclk and probes the registers at both ends of the crossings (the enable synchronizer, window copies, ``ids_hold`` and ``lock_ids`` of the core side, ARREADY, AWREADY and WREADY, and on the fabric side ENABLE, the enable levels, state and echo copies, ``link_alive``, the handshakes and the CORE_READY synchronizer) together with HRDATA, HREADYOUT, HRESP and cfg_irq. A clk probe may change only at a clk edge or as rst_n falls, an hclk probe only at an hclk edge or as hresetn falls. The cases are five fabric resets at 0.5 to 8.0 ns after a clk edge with a window ACTIVE, one PRELOADING and LOCK_IDS set, two with a LOCK_IDS update pending, five core resets during the data phase of reads of WIN_STATUS, WIN_CTRL and STATUS, and one during a pending update. ``make reset-edges`` runs it on the shared RTL and revision B's, in CI and in make signoff, and ``make reset-edges-bad`` runs it on a copy whose link resets follow the other domain at once, which must fail in both directions (83 faults). The two use sets and a window that ``test=errors`` leaves untouched and clear the bits and the log they check before they start. R10 to R13 are layout and timing findings and are not covered here.
 
 Reference model
 ---------------
@@ -425,6 +430,8 @@ We drew mutants at the three seeds used so far (sign-off's default, 2 and 3) on 
      - 19 of 20
      - 28 of 30, 1 set aside
      - 19 of 20
+
+The table is of commit e6ece60. After the repairs of the resets and of single-beat locked reads (commit 2e15e5a) the default draws were run again, in CI and in the sign-off of every level (runs/repair-3.rst). Both RTLs give 30 of 30 and 18 of 20 in control logic, with the two control survivors of the table below (``response_error`` and ``wdata_sent``). Before ``test=reset_edges_ports`` was added the shared RTL's draw also left ``test_mode`` inverted in the choice of the fabric side's link reset (number 14), which makes the core reset reach the fabric's registers at once again. That test now catches it. The draws at seeds 2 and 3 have not been run on the repaired RTL, so the reasons below that mention the reset synchronizers describe the RTL before the repair.
 
 Release 1.0's draw at seed 3 is new. Before the checks of New tests for survivors it left ``u_front.spare_window[0]`` stuck at 1 (number 5) as a fifth survivor, and revision B's draw at seed 3 left three more, the first three of that section. All four are now caught. Earlier, the second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
 
@@ -837,7 +844,7 @@ The CI target ``make ci-function-rev-b`` runs ``make rev-b-rtl``, the same sign-
 Revision C
 ----------
 
-Revision C is the 135 MHz grade of revision B. rev_c/ holds no patch, so its RTL (build/rev_c/rtl, ``make rev-c-rtl``) is revision B's, and design_rev_c.json differs from design_rev_b.json only in the copy it names and in clk at 7.407 ns. The testbench is release 1.2's, locked for this job, so no check was added or changed. It runs at the period of the design description, and its MB/s figures count 8 bytes a beat at 135 MHz, 1,080 MB/s for one beat a cycle.
+Revision C is the 135 MHz grade of revision B. rev_c/ holds no patch, so its RTL (build/rev_c/rtl, ``make rev-c-rtl``) is revision B's, and design_rev_c.json differs from design_rev_b.json only in the copy it names and in clk at 7.407 ns. For revision C's own job the testbench was release 1.2's, locked, so no check was added or changed then. The tests of the reset repair came later and run at 7.407 ns as well. The bench runs at the period of the design description, and its MB/s figures count 8 bytes a beat at 135 MHz, 1,080 MB/s for one beat a cycle.
 
 In sign-off on revision C's RTL and netlists at 7.407 ns all sixteen bench items pass: bench_hit_mbps 1,080, locked reads in exactly 6 cycles, normal hits in at most 7, line-aligned hits of two to sixteen beats at 1,080 MB/s, and single-beat hits and two-beat hits that span two lines at 816 and 813 MB/s, the same share of the clock as revision B's 707 and 704 MB/s. The gatesim check passes all 24 items on the synthesized and routed netlists. ``make rev-c-random-starts`` passes every run from eight random starts with ``+period_ns=7.407`` (random_starts.py passes the description's period), and its bad case fails. The clock skew ECO of rev-c-5 resizes 17 clock tree cells on the routed design, and the gatesim check, the scan shift, reset from X and ``make rev-c-equivalence-routed`` pass on its routed netlist.
 
@@ -867,8 +874,8 @@ The draws take the same mutants as revision B's, because the code is the same, a
 
 Open items of revision C:
 
-- The bench is locked, so the open items below hold for revision C as they stand.
-- The sign-off's rtl check leaves 138 of 19,283 compare points to random cycles, most of them registers under revision B's gates and the SRAM data inputs. ``make rev-c-equivalence-routed`` proves the routed netlist equal to revision C's RTL in full, with scan_en held at 0.
+- The open items below hold for revision C as they stand.
+- The sign-off's rtl check leaves 152 of 19,301 compare points to random cycles in repair-3, most of them registers under revision B's gates and the SRAM data inputs. ``make rev-c-equivalence-routed`` proves the routed netlist equal to revision C's RTL in full, with scan_en held at 0.
 
 Revision D
 ----------
@@ -879,6 +886,11 @@ Revision E
 ----------
 
 Revision E is revision D with a placement margin, on the same RTL, so its function checks repeat revision B's too. The rev-e-2 sign-off run of slc_rev_e passed the bench (all twelve runs with the two preload tests in the errors run, bench_hit_mbps 936, locked reads in 6 cycles, normal hits in at most 7), coverage, the default mutant draw and gatesim on its synthesized and routed netlists at 8.55 ns. The bench from random starts is not run for revision E, as for revision D. The routed netlist is proved equal to the RTL by ``make rev-e-equivalence-routed``, and the scan shift and reset from X run on it (``make rev-e-scan-shift``, ``make rev-e-reset-x``).
+
+Sign-off of the repaired RTL
+----------------------------
+
+After the repairs of the resets and of single-beat locked reads every level was signed off again on its new layout (run repair-3, runs/repair-3.rst). At every level the bench passed all twelve runs with the new tests, at 7.407 ns for revision C, and so did gatesim on the synthesized and routed netlists (24 of 24 items). Coverage came to 99.1% of lines and 97.8% of branches for slc and slc_eco, 97.9% for revisions B, D and E, and 99.0% and 97.6% for revision C. Each default mutant draw caught 30 of 30 and 18 of 20 in control logic, with the survivors ``response_error`` and ``wdata_sent`` of Mutant draws. The random starts of the shared RTL, revision B's and revision C's passed with their bad cases, as did ``make reset-edges`` and ``make reset-edges-bad``, the routed equivalence proofs passed at revisions B to E, and the scan shift and reset from X passed on the routed netlists of every level. CI runs coverage and mutants on the shared RTL and revision B's, which revisions C to E use unchanged.
 
 Open items
 ----------

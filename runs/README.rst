@@ -10,8 +10,9 @@ parasitics over both modes, clk_wns_ns from the functional mode at slow, overflo
 repair and the DRC count from the sign-off's router markers and DRC deck. Cell area and cells are the standard cells
 of the placed or routed netlist, without fill.
 
-The runs used the RTL as committed at the run's commit, unpacked into the build folder, so that edits in progress
-elsewhere in the checkout did not enter them.
+The runs up to release-1.5 used the RTL as committed at the run's commit, unpacked into the build folder, so that edits
+in progress elsewhere in the checkout did not enter them. The trials of repair-2 ran in the working checkout with the
+settings that each row of its tables names, and repair-3's layouts were built from the files of its commit.
 
 .. list-table::
    :header-rows: 1
@@ -148,16 +149,22 @@ elsewhere in the checkout did not enter them.
    * - release-1.5
      - the release run of e40068f from a clean checkout: SIGNOFF PASS at the five released levels with the record check and their layouts byte-equal to release 1.4's; revision E fails the release bars on its open power goal alone, passes every other check and its record, and its views are checked and read with the four other blocks'
      - release-1.5.rst
+   * - repair-1
+     - every level laid out again after the RTL repairs of the resets and of single-beat locked reads: the frozen design fails on one M1.b marker at the notch corner, the ECO'd block on setup (-0.102 ns) and one SRAM input's slew, revisions D and E on power (7.61 and 7.89 mW) and clk skew (0.262 and 0.226 ns); revisions B and C pass
+     - repair-1.rst
+   * - repair-2
+     - the fixes: the notch box for release 1.0's outline, a repair on the extracted wires in the ECO with buffers at slow SRAM inputs, and for revisions D and E clock sizes after the tree, the skew ECO, a routed repair and held port nets; revision D at 7.38 mW, revision E at 7.41 mW with a spread allowance of 0.02 ns
+     - repair-2.rst
+   * - repair-3
+     - the sign-off of all six levels on the committed layouts, each level's configuration run whole with --record, with the project's own checks and the density runs
+     - repair-3.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
-reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed design of route-3 without the grid,
-drawn by ``make route-picture`` and reduced to 64 colours, and routed_eco.png the ECO'd design of eco-3, drawn by
-``make runs/routed_eco.png``, and routed_rev_b.png revision B's routed design of rev-b-2, drawn by
-``make runs/routed_rev_b.png``, and routed_rev_c.png revision C's routed design of rev-c-5, drawn by
-``make runs/routed_rev_c.png``, and routed_rev_d.png revision D's routed design of rev-d-2, drawn by
-``make runs/routed_rev_d.png``, and routed_rev_e.png revision E's routed design of rev-e-2, drawn by
-``make runs/routed_rev_e.png``. signoff.csv holds the figures of route-7 (slc), eco-5 (slc_eco), rev-b-4 (slc_rev_b), rev-c-5 (slc_rev_c), rev-d-2 (slc_rev_d) and rev-e-2 (slc_rev_e), written by
-the sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
+reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed frozen design without the grid, drawn by
+``make route-picture`` and reduced to 64 colours, and routed_eco.png, routed_rev_b.png, routed_rev_c.png,
+routed_rev_d.png and routed_rev_e.png the ECO'd design and revisions B to E, drawn by ``make runs/routed_eco.png`` and
+so on. All six are the layouts of repair-3. signoff.csv holds the figures of repair-3 at every level, written by the
+sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 
 power-1.0.rst splits the power of the release 1.0 run's ECO'd block by part, by unit and by toggle rate. It is written

@@ -65,3 +65,13 @@ release-1.5 slc_rev_b,e40068f,12,routed with fill and signed off at release (pas
 release-1.5 slc_rev_c,e40068f,12,routed with fill and the clock skew ECO and signed off at release (pass; density run open on listed rules),0.466,0.000,0.466,0.070,not recorded,0,572204,26993
 release-1.5 slc_rev_d,e40068f,12,routed with fill and signed off at release (pass; density run open on listed rules),0.521,0.000,0.521,0.053,not recorded,0,575203,27866
 release-1.5 slc_rev_e,e40068f,12,routed with fill; fails the release bars on the open power goal (7.680 mW) alone; density run open on listed rules,0.533,0.000,0.533,0.034,not recorded,0,568054,27084
+repair-1 slc,b268821,12,routed; sign-off fails on one M1.b marker at the notch corner,0.264,0.000,0.264,0.087,not recorded,1,577634,28578
+repair-1 slc_eco,b268821,12,ECO routed with fill; sign-off fails setup on the read bus and one SRAM input's slew,-0.102,-0.116,-0.102,not recorded,not recorded,not recorded,not recorded,not recorded
+repair-1 slc_rev_d,b268821,12,routed with fill; power 7.606 mW over the goal and clk skew 0.262 ns at slow,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded
+repair-1 slc_rev_e,b268821,12,routed with fill; power 7.894 mW over the goal and clk skew 0.226 ns at slow,0.101,0.000,0.101,0.052,not recorded,not recorded,not recorded,not recorded
+repair-3 slc,7af8b53,12,routed and signed off (pass),0.238,0.000,0.238,0.087,not recorded,0,577634,28578
+repair-3 slc_eco,7af8b53,12,ECO routed with fill and signed off (pass; density run open on listed rules),0.278,0.000,0.278,0.085,not recorded,0,583068,29217
+repair-3 slc_rev_b,7af8b53,12,routed with fill and signed off (pass; density run open on listed rules),0.554,0.000,0.554,0.027,not recorded,0,573180,27267
+repair-3 slc_rev_c,7af8b53,12,routed with fill and the clock skew ECO and signed off (pass; density run open on listed rules),0.247,0.000,0.247,0.051,not recorded,0,578280,27891
+repair-3 slc_rev_d,7af8b53,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.162,0.000,0.162,0.069,not recorded,0,581991,29024
+repair-3 slc_rev_e,7af8b53,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.132,0.000,0.132,0.070,not recorded,0,572548,28054
