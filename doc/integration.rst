@@ -7,6 +7,8 @@ The chip connects three interfaces, the interrupt and the test ports to the bloc
 
 These notes describe release 1.0's ECO'd block. Revision B (release 1.1) is a power revision of the same block that replaces it in place, and the section Revision B at the end lists its figures and every difference that the chip sees. Release 1.2 adds density fill to both blocks and changes nothing else in their layouts (section Density and fill).
 
+After release 1.5 the RTL of the resets and of single-beat locked reads was repaired, and every level was laid out again with it. The figures in these notes are those of the new layouts and their sign-off, run repair-3 (runs/repair-3.rst), unless a figure names another run. A figure that names an earlier run was not measured again on the new layouts. The ECO now ends with a timing repair on the extracted wires (the project plan, section ECO stage), and the new steps of revisions D and E are given in their sections.
+
 .. list-table:: Pin edges
    :header-rows: 1
    :widths: 30 70
@@ -43,24 +45,26 @@ The block has one supply net, VDD, and one ground net, VSS, at 1.20 V nominal (1
 
 The positions count from the block's origin and hold for the final S, with k running to the last strap that fits inside the outline.
 
-The ECO'd block draws 15.20 mW at typical on the testbench's workload run, which is about 12.7 mA on each net (sign-off, run eco-3), and 15.24 mW with the decap fill of release 1.2 (run eco-5). The figures are estimates, because they count no glitches and rest on the typical corner only. The planning estimate from the Liberty was 62 mW.
+The ECO'd block draws 15.31 mW at typical on the testbench's workload run, decap fill included, which is about 12.8 mA on each net (sign-off, run repair-3). The figures are estimates, because they count no glitches and rest on the typical corner only. The planning estimate from the Liberty was 62 mW.
 
 .. list-table:: Power on the workload at typical (estimate)
    :header-rows: 1
    :widths: 40 30 30
 
    * - part
-     - ECO'd block (eco-3)
-     - frozen design (route-5)
+     - ECO'd block (repair-3)
+     - frozen design (repair-3)
    * - total
-     - 15.20 mW
-     - 15.03 mW
+     - 15.31 mW
+     - 15.11 mW
    * - clock
      - 5.00 mW
      - 4.88 mW
    * - SRAMs
      - 1.03 mW
      - 1.03 mW
+
+The frozen design carries no fill, so its figure has none of the decaps' leakage (about 0.04 mW).
 
 TopMetal2 feed
 ~~~~~~~~~~~~~~
@@ -86,7 +90,7 @@ A feed point is every crossing of a TopMetal2 strap with a TopMetal1 strap of th
 The drop limit of 3% (36 mV at 1.20 V) is shared between the levels because their drops add.
 
 - The chip's grid, from its supply to the feed points, may drop at most 24 mV (2%).
-- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The sign-off of the ECO'd block measured 1.44 mV (0.12%) on VDD, the worse rail, fed at these points (run eco-3). The frozen design measured 1.40 mV (run route-5).
+- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The sign-off of the ECO'd block measured 1.15 mV (0.10%) on VSS, the worse rail, fed at these points, and 1.01 mV on VDD (run repair-3). The frozen design measured 1.22 mV, also on VSS.
 
 Clocks
 ------
@@ -114,32 +118,32 @@ The clock report of the ECO'd layout times the trees with the flow's own extract
    :widths: 40 30 30
 
    * - figure
-     - ECO'd block (eco-3)
-     - frozen design (route-5)
+     - ECO'd block (repair-3)
+     - frozen design (repair-3)
    * - clk insertion delay, slow
-     - 1.604 ns
-     - 1.560 ns
+     - 1.509 ns
+     - 1.466 ns
    * - clk flip-flop skew, slow
-     - 0.170 ns
-     - 0.163 ns
+     - 0.128 ns
+     - 0.128 ns
    * - SRAM lead, slow
-     - 0.670 ns
-     - 0.654 ns
+     - 0.688 ns
+     - 0.673 ns
    * - SRAM lead, fast
-     - 0.294 ns
-     - 0.291 ns
+     - 0.299 ns
+     - 0.296 ns
    * - hclk insertion delay, slow
-     - 0.907 ns
-     - 0.893 ns
+     - 1.067 ns
+     - 1.040 ns
 
-The sign-off, which extracts at maximum RC for the slow corner, gives a clk latency of 1.728 ns at slow for the ECO'd block (run eco-3) and 1.678 ns for the frozen design (run route-5).
+The sign-off, which extracts at maximum RC for the slow corner, gives a clk latency of 1.614 ns at slow for the ECO'd block and 1.568 ns for the frozen design (run repair-3).
 
 Resets
 ------
 
 - rst_n may be asserted and released at any time, with no relation to clk. The block synchronizes its release.
 - hresetn must be asserted asynchronously and released synchronously to hclk by the fabric, within the AHB-Lite input budget (at most 9.0 ns after the rising hclk edge and no sooner than 0 ns). The block uses it without a synchronizer so that it sees the first AHB transfer after release, and it times the release as an AHB input.
-- Either reset may be asserted alone. The interface specification, section Resets, gives what the ports show.
+- Either reset may be asserted alone. The interface specification, section Resets, gives what the ports show. A reset of one domain reaches the other domain's registers only at the second edge of that domain's clock after it is asserted, so both clocks must run while a reset of the other domain is taken. rst_n needs no minimum width, because the block holds the core reset for two more core cycles before hclk samples it.
 - The AXI master must be reset with the core, because a core reset drops every AXI transfer in flight without a response.
 - The memory controller must also be reset with the core. After a core reset the block expects no fill beat and owes no writeback beat for requests sent before it.
 
@@ -232,20 +236,22 @@ Every ready and valid output of the block is a flip-flop output, and no input re
 Scan
 ----
 
-The block has nine chains. Chains 0 to 7 are on clk, with 672 or 673 flip-flops each, and chain 8 is on hclk with 361. The ECO kept them as they were, and the shift simulation of the ECO'd netlist closed all nine with these lengths (run eco-3). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
+The block has nine chains. Chains 0 to 7 are on clk, with 673 or 674 flip-flops each, and chain 8 is on hclk with 361. The ECO kept them as they were, and the shift simulation of the ECO'd netlist closed all nine with these lengths (run repair-3). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
 
 Density and fill
 ----------------
 
 Both handed-off blocks carry their own fill, so that the kit's density rules pass over the block's area. The fill changes no cell position, wire or via of release 1.1's layouts: every line of both routed DEFs other than the fill and decap cells equals release 1.1's (``make def-compare``, runs/release-1.2.rst).
 
-- In the rows, the flow places the widest plain fill cells first (sg13g2_fill_8 and sg13g2_fill_4, then _2 and _1). Each four-site fill cell becomes an sg13g2_decap_4, and each eight-site one two of them, where no signal wire on Metal1 comes within 0.3 um. The ECO'd block has 99,836 decap cells and revision B 102,047. At typical they add about 40 uW of leakage (396 pW each in the Liberty, an estimate).
+- In the rows, the flow places the widest plain fill cells first (sg13g2_fill_8 and sg13g2_fill_4, then _2 and _1). Each four-site fill cell becomes an sg13g2_decap_4, and each eight-site one two of them, where no signal wire on Metal1 comes within 0.3 um. The ECO'd block has 100,208 decap cells and revision B 103,269. At typical they add about 40 uW of leakage (396 pW each in the Liberty, an estimate).
 - In the GDS alone, ``scripts/fill_gds.py`` adds Activ fill where no cell stands and Metal1 to Metal5 fill on the kit's filler rules, squares and bars of 1 to 3 um, at least 0.45 um from any metal of the layer, 0.6 um from each other and 2 um inside the outline. Activ and Metal1 to Metal4 fill keep 1 um off the SRAMs, whose layouts draw those layers. Metal5 fill crosses the SRAMs, which draw no Metal5.
 - The GDS also carries the L outline on the boundary layer (189/0), so that density is measured over the block's area and not over its bounding box.
 
-The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measured it once at slow on both blocks, with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst). The worst setup slack at slow falls from +0.369 to +0.113 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.532 to +0.348 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. Measured the same way at fast (runs/fill-coupling-2.rst), the worst hold slack rises with grounded fill from +0.080 to +0.092 ns on the ECO'd block and from +0.075 to +0.086 ns on revision B, since the added capacitance slows the data paths more than it skews the clocks. The decaps' leakage raises the workload power to 15.24 mW for the ECO'd block and 7.36 mW for revision B, and the worst static drop reads 1.40 mV and 0.73 mV (runs eco-5 and rev-b-4). Slack, clocks and every other figure in these notes are as release 1.1 had them.
+The sign-off of repair-3 reads the routed DEFs with their decap cells, so its power and static drop include the decaps' leakage. They are 15.31 mW and 1.15 mV for the ECO'd block and 7.68 mW and 0.85 mV for revision B.
 
-Revisions C and D were measured the same way (sections Revision C and Revision D). Every filled block keeps positive setup and hold slack with its metal fill grounded. Power was not measured with fill.
+The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measure it at slow and at fast with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst and runs/fill-coupling-2.rst give the method). On the layouts of repair-3 the worst setup slack at slow falls from +0.278 to +0.036 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.554 to +0.229 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. The worst hold slack at fast rises with grounded fill from +0.085 to +0.086 ns on the ECO'd block and from +0.027 to +0.031 ns on revision B, since the added capacitance slows the data paths more than it skews the clocks.
+
+Revisions C, D and E were measured the same way on the layouts and sign-off SPEFs of repair-3 (sections Revision C, Revision D and Revision E). With the metal fill grounded, none of the three keeps positive setup slack at slow. The worst falls to -0.0002 ns on revision C, -0.131 ns on revision D and -0.067 ns on revision E, mostly on paths into SRAM data inputs, those of the SEC-DED check SRAMs above all. Hold at fast gains slack on all three. Grounded fill overstates what floating fill does, so these are upper estimates, and the fill's real effect on their setup slack is not settled. Power was not measured with fill.
 
 .. list-table:: Worst slack with the metal fill grounded
    :header-rows: 1
@@ -258,31 +264,37 @@ Revisions C and D were measured the same way (sections Revision C and Revision D
      - hold, grounded fill
      - runs
    * - ECO'd block
-     - +0.369 ns
-     - +0.113 ns (256 ps less)
-     - +0.080 ns
-     - +0.092 ns
-     - fill-coupling-1, fill-coupling-2
-   * - revision B
-     - +0.532 ns
-     - +0.348 ns (184 ps less)
-     - +0.075 ns
+     - +0.278 ns
+     - +0.036 ns (242 ps less)
+     - +0.085 ns
      - +0.086 ns
-     - fill-coupling-1, fill-coupling-2
+     - repair-3
+   * - revision B
+     - +0.554 ns
+     - +0.229 ns (325 ps less)
+     - +0.027 ns
+     - +0.031 ns
+     - repair-3
    * - revision C
-     - +0.466 ns
-     - +0.219 ns (247 ps less)
-     - +0.070 ns
-     - +0.063 ns
-     - fill-coupling-1, fill-coupling-2
+     - +0.247 ns
+     - -0.0002 ns (247 ps less)
+     - +0.051 ns
+     - +0.065 ns
+     - repair-3
    * - revision D
-     - +0.521 ns
-     - +0.195 ns (326 ps less)
-     - +0.053 ns
-     - +0.049 ns
-     - rev-d-2
+     - +0.162 ns
+     - -0.131 ns (293 ps less)
+     - +0.069 ns
+     - +0.074 ns
+     - repair-3
+   * - revision E
+     - +0.132 ns
+     - -0.067 ns (199 ps less)
+     - +0.070 ns
+     - +0.071 ns
+     - repair-3
 
-.. list-table:: Global density over the L outline (kit density deck, release 1.2 run, runs/release-1.2.rst)
+.. list-table:: Global density over the L outline (kit density deck on release 1.2's layouts, runs/release-1.2.rst, not measured again on those of repair-3)
    :header-rows: 1
    :widths: 22 16 18 18 14 12
 
@@ -347,12 +359,12 @@ Revisions C and D were measured the same way (sections Revision C and Revision D
      - 25 to 70%
      - none, the chip's
 
-The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's. In the 800 um windows of the local rules, measured over their part inside the outline, the ECO'd block holds 37.4% to 40.4% Activ and 32.9% to 63.6% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``).
+The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's. In the 800 um windows of the local rules, measured over their part inside the outline, release 1.2's ECO'd block held 37.4% to 40.4% Activ and 32.9% to 63.6% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``). ``make density-windows`` passed again on every filled block of repair-3, but its window figures were not recorded there, so these are release 1.2's.
 
-Two rules stay open in the density runs of every filled block, the ECO'd block and revisions B, C and D, and the chip's check must judge them on the chip.
+Two rules stay open in the density runs of every filled block, the ECO'd block and revisions B to E, and the chip's check must judge them on the chip. The density runs of repair-3 flagged these two and no other rule on every filled block.
 
 - TM2.c, global TopMetal2 density. The block draws no TopMetal2 (section What the block leaves to the chip), so the chip's straps over it and the chip's own TopMetal2 fill must reach 25% over the chip.
-- AFil.g2 and MFil.h on the windows that cross the notch. The deck divides the material of such a window by the whole window, the notch included, so the windows whose part inside the outline holds 35% to 62% are flagged. On the chip the safety island fills the notch, and the rule reads the two blocks together. The fault is the deck's on an L outline, so tb/pending lists both rules with 'tool:', and ``make density-windows`` stands in for them by measuring each window over its part inside the outline. Sign-off 1.6d flagged the same windows in the release 1.4 run, on revision D's outline too, whose windows across the notch hold 36.9% to 40.2% Activ and 31.6% to 58.3% on Metal1 to Metal5 over their part inside it (run rev-d-2).
+- AFil.g2 and MFil.h on the windows that cross the notch. The deck divides the material of such a window by the whole window, the notch included, so the windows whose part inside the outline holds 35% to 62% are flagged. On the chip the safety island fills the notch, and the rule reads the two blocks together. The fault is the deck's on an L outline, so tb/pending lists both rules with 'tool:', and ``make density-windows`` stands in for them by measuring each window over its part inside the outline. Sign-off 1.6d flagged the same windows in the release 1.4 run, on revision D's outline too, whose windows across the notch hold 36.9% to 40.2% Activ and 31.6% to 58.3% on Metal1 to Metal5 over their part inside it (run rev-d-2, not measured again).
 
 What the chip's fill must leave alone:
 
@@ -427,26 +439,25 @@ The budgets count from these pins in both modes. The build prints the pins it ch
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 90
 
    * - clock
-     - ECO'd block (eco-3), in the hand-off SDCs
-     - frozen design (route-4's layout)
+     - ECO'd block (repair-3), in the hand-off SDCs
    * - clk
-     - ``u_queue.g_entry[11].stored_data[85]$_DFF_P_/CLK``
-     - ``u_queue.g_entry[9].stored_data[66]$_DFF_P_/CLK``
+     - ``u_queue.g_entry[5].stored_data[96]$_DFF_P_/CLK``
    * - hclk
-     - ``u_cfg.u_regs.window_enable[3]$_DFFE_PN0P_/CLK``
-     - ``u_cfg.u_regs.g_window[2].held_base[17]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.g_window[0].held_base[2]$_DFF_PN0_/CLK``
 
-Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so there its budgets count from another clock arrival than those of the hand-off SDC, and every port's slack moves by the difference (see Check below). On the ECO'd block the hand-off SDC's clk pin arrives 6.60 ps later at fast than the helper's, which moves the setup slack of every clk input by -6.60 ps. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
+The frozen design's views were not built from its repair-3 layout, so its pins are not given.
+
+Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so there its budgets count from another clock arrival than those of the hand-off SDC, and every port's slack moves by the difference (see Check below). On the ECO'd block the hand-off SDC's clk pin arrives 5.18 ps earlier at fast than the helper's, which moves the setup slack of every clk input by +5.18 ps. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
 
 Shift mode
 ~~~~~~~~~~
 
 The chip stitches its own scan chains through scan_in and scan_out at 25 MHz, so the hand-off has shift-mode models at slow and fast. They are written from slc_shift.sdc without its set_driving_cell line. test_mode, scan_en, rst_n and hresetn are held at 1 there, so these four ports have no arcs. Chains 0 to 7 are timed against clk and chain 8 against hclk. The kit's scan flops check D whatever SCE holds, so the functional inputs keep setup and hold arcs in these models. No shift path uses them, and the chip can leave them out in shift mode.
 
-.. list-table:: Scan ports in the shift models (ECO'd block, run eco-3)
+.. list-table:: Scan ports in the shift models (ECO'd block, run repair-3)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -454,22 +465,22 @@ The chip stitches its own scan chains through scan_in and scan_out at 25 MHz, so
      - fast
      - slow
    * - longest setup on a scan input (ns)
-     - -0.072 (scan_in[8])
-     - -0.064 (scan_in[1])
+     - 0.057 (scan_in[8])
+     - 0.339 (scan_in[8])
    * - longest hold on a scan input (ns)
-     - 0.528 (scan_in[0])
-     - 1.323 (scan_in[0])
+     - 0.493 (scan_in[7])
+     - 1.223 (scan_in[0])
    * - longest clock to scan output (ns)
-     - 1.149 (scan_out[0])
-     - 3.018 (scan_out[0])
+     - 1.225 (scan_out[1])
+     - 3.269 (scan_out[1])
 
 Notes on the views
 ~~~~~~~~~~~~~~~~~~
 
 - The notch is not obstructed on any layer, since it belongs to the safety island. A placer that reads the OVERLAP polygon can place the island inside the block's bounding box. TopMetal2 carries no obstruction.
 - Each pin is cut out of its layer's obstruction with the layer's minimum spacing round it. The notch pins end 0.3 um inside the notch edge, so the cut also runs from each of them to the edge. The TopMetal1 straps are cut out the same way, and the chip's TopVia2 arrays land on them.
-- The kit's extraction rules hold one corner, hence the scaling of the slow and fast SPEF. The typical SPEF has the same total wire capacitance as the flow's own extraction of the ECO'd layout (395.66 pF).
-- The SPEF names the 48 antenna diodes, which slc.v leaves out. A timer that reads the two warns of their pins and leaves out their 1.1 fF each.
+- The kit's extraction rules hold one corner, hence the scaling of the slow and fast SPEF. The typical SPEF has the same total wire capacitance as the flow's own extraction of the ECO'd layout (415.92 pF).
+- The SPEF names the 53 antenna diodes, which slc.v leaves out. A timer that reads the two warns of their pins and leaves out their 1.1 fF each.
 - The models are written from each mode's hand-off SDC without the set_driving_cell line, so that the chip's own drivers are counted once.
 - Clock-to-output arcs carry no derate, so the chip's own derates apply to them. Setup and hold arcs include the block's 5% derates. The groups with an sdf_cond hold the early delays and the others the late ones.
 - The writer leaves out exceptions given with -to, which here are the bounds between clk and hclk. They cover paths inside the block only, and no arc of the models crosses between the clocks.
@@ -497,7 +508,7 @@ A port delay counts from the late arrival of its reference pin for ``-max`` and 
 - At slow both sessions must count from the same pins, because the hand-off SDC names the helper's choice there.
 - A slack table without reference pins, or with a reference line that cannot be read, fails the check.
 
-The check prints the pins and their arrivals for each mode and corner. The figures below come from the check on release 1.0's ECO'd views (which repeat run eco-3) and on revision B's views from its routed layout. Both modes give the same pins.
+The check prints the pins and their arrivals for each mode and corner. The figures below come from the check on the views of the ECO'd block and of revision B built from their repair-3 layouts. Both modes give the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -507,31 +518,31 @@ The check prints the pins and their arrivals for each mode and corner. The figur
      - ECO'd block
      - revision B
    * - clk pin of the hand-off SDC (the helper's at slow)
-     - ``u_queue.g_entry[11].stored_data[85]$_DFF_P_/CLK``
-     - ``u_bank.u_data1.read_data[56]$_DFF_P_/CLK``
+     - ``u_queue.g_entry[5].stored_data[96]$_DFF_P_/CLK``
+     - ``u_queue.g_entry[6].stored_data[15]$_DFF_P_/CLK``
    * - clk pin of the helper at fast
-     - ``u_cfg.u_core.snapshot_logged[15]$_DFF_PN0_/CLK``
-     - ``u_arb.second_side$_DFFE_PP_/CLK``
+     - ``u_queue.g_entry[11].stored_mask[0]$_DFF_P_/CLK``
+     - ``u_tagpipe.u_plru.g_group[15].rows[9]$_DFFE_PP0P_/CLK``
    * - clk, hand-off pin against the helper's at fast, early / late (ps)
-     - +5.97 / +6.60
-     - +10.34 / +11.43
+     - -4.69 / -5.18
+     - -3.21 / -3.55
    * - hclk pin of the hand-off SDC (the helper's at slow)
-     - ``u_cfg.u_regs.window_enable[3]$_DFFE_PN0P_/CLK``
-     - ``u_cfg.u_regs.g_window[3].held_base[6]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.g_window[0].held_base[2]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.lock_ids[0]$_DFF_PN0_/CLK``
    * - hclk pin of the helper at fast
-     - ``u_cfg.u_regs.g_window[3].held_base[18]$_DFF_PN0_/CLK``
-     - ``u_cfg.u_regs.g_window[2].held_base[8]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.g_window[2].held_base[6]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.lock_ids[5]$_DFF_PN0_/CLK``
    * - hclk, hand-off pin against the helper's at fast, early / late (ps)
-     - -3.27 / -3.61
-     - +1.17 / +1.30
+     - -9.85 / -10.89
+     - +1.85 / +2.04
    * - largest difference left after the shift at fast, func / shift (ps)
-     - 0.002 / 0.004
-     - 0.002 / 0.002
+     - 0.002 / 0.005
+     - 0.001 / 0.003
    * - largest difference at slow, func / shift (ps)
      - 0 / 0
      - 0 / 0
 
-The differences left are the rounding of the tables, which give times to 1 fs. Without the shift, the setup slacks of revision B's clk ports differ by 11.43 ps at fast.
+The differences left are the rounding of the tables, which give times to 1 fs. Without the shift, the setup slacks of the ECO'd block's clk ports differ by 5.18 ps at fast and its hclk ports by 10.89 ps.
 
 ``make handoff-bad`` gives the check ten copies of the views with one fault each, and each must fail:
 
@@ -546,7 +557,7 @@ The differences left are the rounding of the tables, which give times to 1 fs. W
 - the signed-off fast functional slack table without its reference lines
 - the abstract with the notch pin cfg_irq moved 2 um north, 1.7 um into the notch, where the clearance table allows the Metal2 pins 0.025 um
 
-All nine failed as they must, on the ECO'd views and on revision B's. The tenth came with the clearance table, and all ten failed as they must on release 1.4's views of the ECO'd block and of revision D, copied into our working build. Revisions B and C were not run with it. On the ECO'd block the 4 ps case leaves mem_fill_valid's setup slack at fast only 2.6 ps from the signed-off figure, because the reference pins move it by -6.60 ps.
+All ten failed as they must on the repair-3 views of the ECO'd block and of revisions B and C. On the ECO'd block the 4 ps case leaves mem_fill_valid's setup slack at fast 9.2 ps from the signed-off figure, of which the reference pins explain 5.18 ps.
 
 ``make rev-d-handoff-bad`` gives revision D's views the same ten, where the moved pin fails against the routed DEF, and three more that the comparison with the DEF must catch:
 
@@ -554,7 +565,9 @@ All nine failed as they must, on the ECO'd views and on revision B's. The tenth 
 - the abstract with an obstruction over s_axi_arvalid on its layer
 - the abstract without its smallest obstruction on Metal2
 
-The figures below were read from the ECO'd views of run eco-3 and from the lines that the hand-off check printed on them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
+``make rev-e-handoff-bad`` gives revision E's views the same thirteen. All thirteen failed as they must on the repair-3 views of revisions D and E.
+
+The figures below were read from the ECO'd views of run repair-3 and from the lines that the hand-off check printed on them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -565,29 +578,29 @@ The figures below were read from the ECO'd views of run eco-3 and from the lines
      - typical
      - slow
    * - clk to s_axi_rvalid (ns)
-     - 1.089
-     - 1.690
-     - 2.777
+     - 0.986
+     - 1.526
+     - 2.500
    * - longest setup on an s_axi\_ input (ns)
-     - 0.465 (s_axi_araddr[24])
-     - 0.771 (s_axi_araddr[15])
-     - 1.322 (s_axi_araddr[15])
+     - 0.650 (s_axi_araddr[3])
+     - 1.040 (s_axi_araddr[3])
+     - 1.794 (s_axi_rready)
    * - longest hold on an s_axi\_ input (ns)
-     - 0.463 (s_axi_wdata[44])
-     - 0.715 (s_axi_wdata[44])
-     - 1.175 (s_axi_wdata[44])
+     - 0.441 (s_axi_wdata[38])
+     - 0.664 (s_axi_wdata[38])
+     - 1.091 (s_axi_wdata[38])
    * - wire capacitance in the SPEF (pF)
-     - 348.18
-     - 395.66
-     - 443.14
+     - 366.01
+     - 415.92
+     - 465.83
    * - worst setup and hold slack of slc.v, the SPEF and slc_func.sdc in the check (ns)
-     - +2.811, +0.061
+     - +2.685, +0.096
      - not timed
-     - +0.373, +0.203
+     - +0.250, +0.318
 
-Of 185 outputs with a clk arc, the closest fast arc to its slow one was the early arc of s_axi_rdata[63], at 0.901 ns against 2.227 ns. The sign-off's own extraction of the same layout gives 342.1, 388.7 and 435.4 pF of wire capacitance (run eco-3).
+Of 185 outputs with a clk arc, the closest fast arc to its slow one was the late arc of s_axi_rdata[50], at 0.871 ns against 2.148 ns. The sign-off's own extraction of the same layout gives 358.0, 406.8 and 455.7 pF of wire capacitance (run repair-3).
 
-The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 3.5 ps above the sign-off's +0.369 ns. Hold at fast is 19 ps under the sign-off's +0.080 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further.
+The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 28 ps under the sign-off's +0.278 ns. Hold at fast is 11 ps above the sign-off's +0.085 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further.
 
 Chip-level read
 ~~~~~~~~~~~~~~~
@@ -612,7 +625,7 @@ The hand-off SDCs cannot be read with a model as they stand. They count the port
 Run read-1
 ^^^^^^^^^^
 
-Run read-1, on commit 7f4bbe2 with 4 threads, read release 1.4's views of all four blocks, copied from the release build together with the slack tables of their hand-off check. doc/outline_clearance.csv was not yet committed, and the run used a stand-in table of round figures. The reads were repeated on the same views with the measured table (run read-2, ``make handoff-read`` with the release build's views, on the commit that added revision E's level): all four passed, the die of the ECO'd block and revisions B and C is 1,824.76 by 1,826.22 um with the block at (1.34, 2.13) um, and revision D's 1,680.81 by 1,682.58 um at (1.39, 2.13) um. The slacks below are read-1's; the models and SDCs are the same in both runs. Revision E's views read the same way (``make rev-e-handoff-read``, with its bad cases) on its rev-e-2 layout. Each read took about 3 s and each set of bad cases 11 to 15 s. All four reads passed.
+Run read-1, on commit 7f4bbe2 with 4 threads, read release 1.4's views of all four blocks, copied from the release build together with the slack tables of their hand-off check. doc/outline_clearance.csv was not yet committed, and the run used a stand-in table of round figures. The reads were repeated on the same views with the measured table (run read-2, ``make handoff-read`` with the release build's views, on the commit that added revision E's level): all four passed, the die of the ECO'd block and revisions B and C is 1,824.76 by 1,826.22 um with the block at (1.34, 2.13) um, and revision D's 1,680.81 by 1,682.58 um at (1.39, 2.13) um. The slacks below are read-1's; the models and SDCs are the same in both runs. Revision E's views read the same way (``make rev-e-handoff-read``, with its bad cases) on its rev-e-2 layout. Each read took about 3 s and each set of bad cases 11 to 15 s. All four reads passed. The reads have not been run on the views of repair-3, whose clearance table gives revision D 1.34 um on the west edge in place of 1.39 um.
 
 .. list-table:: Router read, run read-1 (stand-in clearances: south and north 2.27 um, east 0.18 um, west 0.21 um)
    :header-rows: 1
@@ -789,9 +802,9 @@ For each layer and edge the table gives:
 
 ``make outline-clearance-table`` runs scripts/outline_clearance.py on each level of CLEARANCE_LEVELS and writes doc/outline_clearance.csv. The script reads the level's final GDS, the filled one for the handed-off blocks, and the die polygon of its routed DEF, and finds the six edges from the polygon: south, east, notch_north (the notch's north-facing edge), notch_east (its east-facing edge), north and west. A layer counts its drawn and fill datatypes. Text, the pin and resistor markers over drawn metal, the boundary layer (189) and the markers of the digital area, the SRAMs and the diodes are left out. A shape in the notch counts for the notch edge that it lies nearer to, and a shape past a convex corner for both edges of the corner. The signal pins, that is the DEF's PINS rectangles and the drawn shapes on their layer that overlap them, have rows of their own on the edge they lie on (Metal2.pin, Metal3.pin and Metal4.pin).
 
-The figures are those of release 1.4's layouts. We ran the table target on copies of release 1.4's results in our working build, and it took 2.5 minutes for the five levels. The frozen design's rows are in the table as well, although it is not handed off. Revision E's rows come from its rev-e-2 layout, and the committed table is checked against a fresh run in every ``make signoff`` (``make outline-clearance-check``). On each edge the chip keeps the largest clearance of any layer:
+The figures are those of the six levels' repair-3 layouts. The frozen design's rows are in the table as well, although it is not handed off. The committed table is checked against a fresh run in every ``make signoff`` (``make outline-clearance-check``). On each edge the chip keeps the largest clearance of any layer:
 
-.. list-table:: Clearance that the chip keeps from the block's outline (um, binding layer), release 1.4's blocks and revision E (rev-e-2)
+.. list-table:: Clearance that the chip keeps from the block's outline (um, binding layer), run repair-3
    :header-rows: 1
    :widths: 19 29 29 23
 
@@ -821,12 +834,12 @@ The figures are those of release 1.4's layouts. We ran the table target on copie
      - 0
    * - west
      - 1.34 (NWell)
-     - 1.39 (NWell)
+     - 1.34 (NWell)
      - 0.30 (Metal3 pins)
 
 - On the north and south edges the TopMetal1 of the grid's straps and their via stacks passes the outline by up to 0.63 um, which binds at 2.13 um. The same stacks take Metal1 to Metal5 and their vias 0.095 to 0.31 um past these edges.
-- On the other edges the NWell of the cells in the edge rows passes the outline by 0.24 um, and by 0.29 um on revision D's west edge. No NWell passes revision D's notch_north edge, where pSD, 0.07 um past, binds.
-- pSD passes every edge but notch_north by 0.07 to 0.24 um. Activ and Cont pass the north and south edges by 0.15 and 0.08 um, and on revision D the north edge alone.
+- On the other edges the NWell of the cells in the edge rows passes the outline by 0.24 um. No NWell passes revision D's notch_north edge, where pSD, 0.07 um past, binds.
+- pSD passes every edge but notch_north by 0.07 to 0.24 um, and on revision D every edge but south. Activ and Cont pass the north and south edges by 0.15 and 0.08 um, and on revision D the north edge alone.
 - The signal pins touch the outer edges, which gives 0.3 um on their layer. In the notch they end 0.3 um inside the notch line, and the drawn wires on them end 0.275 um inside, which gives 0.025 um.
 - Revision E keeps every layer at least its margin inside every edge, so it needs no clearance beyond the neighbour's own margin; only its signal pins on the outer edges touch the outline, which gives 0.3 um on their layer there, as for the other blocks. Its notch pins end 0.3 um inside the notch line, at the metal margin, which gives 0 um.
 
@@ -837,34 +850,34 @@ A level that is drawn to keep every shape inside its outline by the margins is c
 What the block leaves to the chip
 ---------------------------------
 
-The block's sign-off covers its own layout with the main DRC deck (590 rules, no violation, run eco-3). These items are left to the chip's checks.
+The block's sign-off covers its own layout with the main DRC deck (590 rules, no violation, run repair-3). These items are left to the chip's checks.
 
 - Density. The kit's density rules pass over the block, apart from TopMetal2 and the windows that cross the notch (section Density and fill), which the chip's density check must judge.
-- The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The run before the fix of the fill's corner spacing left only filler pairs 0.36 to 0.38 um apart corner to corner. On the final GDS of both blocks the extra rules found nothing. The SRAM macros were checked as black boxes.
+- The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The run before the fix of the fill's corner spacing left only filler pairs 0.36 to 0.38 um apart corner to corner. On the final GDS of both blocks the extra rules found nothing. The SRAM macros were checked as black boxes. The extra rules have not been run on the layouts of repair-3.
 - Outline clearance. Shapes of the edge rows and of the grid pass the outline by up to 0.63 um, so the chip keeps the gaps of section Outline clearance between the block's outline and its neighbours'.
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
-- IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.44 mV (run eco-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
-- Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. The sign-off's proof left 54 compare points of the frozen design and 80 of the ECO'd block, all on SRAM data inputs, to random simulation, which passed (runs/route-5.rst). Of their 19,283 compare points, revision B leaves 166 (run rev-b-2), 158 of them registers that its clock gates newly gate, and revisions C and D leave 138 and 173 in the release 1.4 run, registers of the R buffer, the miss unit and the tag pipeline with a few SRAM data inputs. The project's proofs (``make rev-b-equivalence-routed``, ``make rev-c-equivalence-routed`` and ``make rev-d-equivalence-routed``) prove the routed netlists of revisions B, C and D equal to their RTL in full, with scan_en held at 0. The chip's own equivalence run, if it has one, will meet the same points.
+- IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.15 mV (run repair-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
+- Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. Of the 19,301 compare points of each level, the sign-off's proof left 39 of the frozen design and 35 of the ECO'd block to 20,000 random cycles, which passed (run repair-3). In both they are 12 data inputs of the SEC-DED check SRAMs and registers of the miss unit and the arbiter. Revision B leaves 37 (the same 12 SRAM inputs and 25 R buffer registers), revision C 152 (registers of the R buffer, the miss unit, the tag pipeline and the arbiter), revision D 20 and revision E 39 (the 12 SRAM inputs and registers of the R buffer and the miss unit). The project's proofs (``make rev-b-equivalence-routed``, ``make rev-c-equivalence-routed``, ``make rev-d-equivalence-routed`` and ``make rev-e-equivalence-routed``) prove the routed netlists of revisions B to E equal to their RTL in full, with scan_en held at 0. The chip's own equivalence run, if it has one, will meet the same points.
 - Timing across levels. The block is flat and holds no hardened block of its own, so its sign-off has no timing across a hierarchy to check. The chip times the block through its hand-off views and the budgets of Port timing.
 
 Revision B
 ----------
 
-Revision B gates the clocks of the register groups that hold their value on most cycles, 34 new clock gates over 1,383 flip-flops, and is built on the updated kit from synthesis on. Its function, cycle counts, ports and test structure are release 1.0's. The figures below come from run rev-b-2 against release 1.0's release run, and the release 1.1 run repeated them exactly (runs/release-1.1.rst). Its hand-off views are in build/rev_b/handoff, made and checked by ``make handoff`` as release 1.0's are. Power figures are estimates at the typical corner on the testbench's workload, without glitches.
+Revision B gates the clocks of the register groups that hold their value on most cycles, 34 new clock gates over 1,383 flip-flops, and is built on the updated kit from synthesis on. Its function, cycle counts, ports and test structure are release 1.0's. The figures below are those of run repair-3, revision B against the ECO'd block of the same run. Release 1.1 handed off the earlier layout of run rev-b-2 (runs/release-1.1.rst). Its hand-off views are in build/rev_b/handoff, made and checked by ``make handoff`` as release 1.0's are. Power figures are estimates at the typical corner on the testbench's workload, without glitches.
 
 .. list-table:: Power by part (mW)
    :header-rows: 1
    :widths: 50 25 25
 
    * - part
-     - release 1.0, ECO'd
+     - ECO'd block
      - revision B
    * - flip-flops, clk, ungated
-     - 7.72 (1,700)
-     - 1.55 (320)
+     - 7.74 (1,706)
+     - 1.58 (326)
    * - flip-flops, clk, gated
-     - 0.35 (3,680)
-     - 0.80 (5,060)
+     - 0.34 (3,680)
+     - 0.78 (5,060)
    * - flip-flops, hclk
      - 0.27
      - 0.27
@@ -873,68 +886,71 @@ Revision B gates the clocks of the register groups that hold their value on most
      - 0.16 (88)
    * - clock-tree buffers and inverters
      - 4.91
-     - 2.72
+     - 2.96
    * - SRAMs
-     - 1.04
-     - 1.04
+     - 1.03
+     - 1.03
    * - other logic
-     - 0.83
-     - 0.79
+     - 0.89
+     - 0.86
+   * - fill, decap and antenna cells
+     - 0.04
+     - 0.04
    * - total
-     - 15.20
-     - 7.32
+     - 15.31
+     - 7.68
 
 .. list-table:: Supply, clocks and timing
    :header-rows: 1
    :widths: 50 25 25
 
    * - figure
-     - release 1.0, ECO'd
+     - ECO'd block
      - revision B
    * - IR drop, worst rail, at the 126 VDD and 117 VSS feed points
-     - 1.44 mV
-     - 0.68 mV
+     - 1.15 mV (VSS)
+     - 0.85 mV (VDD)
    * - clk insertion delay, slow (own clock report)
-     - 1.604 ns
-     - 1.645 ns
+     - 1.509 ns
+     - 1.590 ns
    * - clk insertion delay, fast (own clock report)
-     - 0.707 ns
-     - 0.726 ns
+     - 0.663 ns
+     - 0.713 ns
    * - clk flip-flop skew, slow
-     - 0.170 ns
-     - 0.200 ns
+     - 0.128 ns
+     - 0.180 ns
    * - SRAM lead, slow
-     - 0.670 ns
-     - 0.656 ns
+     - 0.688 ns
+     - 0.647 ns
    * - hclk insertion delay, slow
-     - 0.907 ns
-     - 0.898 ns
+     - 1.067 ns
+     - 0.841 ns
    * - clk latency, slow, sign-off
-     - 1.728 ns
-     - 1.774 ns
+     - 1.614 ns
+     - 1.736 ns
    * - setup slack, func, slow / fast
-     - +0.369 / +2.807 ns
-     - +0.532 / +2.727 ns
+     - +0.278 / +2.661 ns
+     - +0.554 / +2.628 ns
    * - hold slack, func, slow / fast
-     - +0.227 / +0.080 ns
-     - +0.276 / +0.075 ns
+     - +0.308 / +0.085 ns
+     - +0.237 / +0.027 ns
    * - setup slack, shift, slow / fast
-     - +3.956 / +6.676 ns
-     - +3.187 / +6.374 ns
+     - +3.185 / +6.374 ns
+     - +3.690 / +6.565 ns
 
 What the chip must change to take revision B in place of release 1.0's block:
 
 - Nothing at the boundary. The outline, the ports, their pins, layers and order, the macros, the grid with its TopMetal1 straps and the TopMetal2 feed points are release 1.0's. Sign-off's frozen check holds ports, pins, pin order and outline against the ECO'd layout, the hand-off check holds the abstract against release 1.0's, and the project's own checks hold the macros and the feed points.
-- The port budgets and the exceptions of both SDCs are unchanged, but the hand-off SDCs name other reference pins: clk budgets count from u_tagpipe.u_plru.g_group[14].rows[26]$_DFFE_PP0P_/CLK (release 1.0: u_queue.g_entry[11].stored_data[85]$_DFF_P_/CLK) and hclk budgets from u_cfg.u_regs.g_window[0].base_q[8]$_DFF_PN0_/CLK (release 1.0: u_cfg.u_regs.window_enable[3]$_DFFE_PN0P_/CLK). The chip reads the new SDCs with the new netlist.
-- The timing views, netlist, SPEF and GDS are new. The clk insertion delay is 41 ps longer at slow (46 ps in sign-off's latency) and 19 ps longer at fast, which a chip that balances its clock to the block's pin must take from the new Liberty models.
+- The port budgets and the exceptions of both SDCs are unchanged, but the hand-off SDCs name other reference pins: clk budgets count from u_queue.g_entry[6].stored_data[15]$_DFF_P_/CLK (ECO'd block: u_queue.g_entry[5].stored_data[96]$_DFF_P_/CLK) and hclk budgets from u_cfg.u_regs.lock_ids[0]$_DFF_PN0_/CLK (ECO'd block: u_cfg.u_regs.g_window[0].held_base[2]$_DFF_PN0_/CLK). The chip reads the new SDCs with the new netlist.
+- The timing views, netlist, SPEF and GDS are new. The clk insertion delay is 81 ps longer at slow (121 ps in sign-off's latency) and 50 ps longer at fast, which a chip that balances its clock to the block's pin must take from the new Liberty models. The hclk insertion delay is 226 ps shorter at slow.
 - The block draws half the power, so the chip's grid and its share of the IR budget have more room. Nothing there must change.
 - Scan is unchanged: nine chains (eight clk, one hclk) of the same lengths through the same ports, and every new clock gate takes scan_en on its test enable, so shift and capture clock every flip-flop as before.
-- The sign-off's own comparison of revision B's routed netlist with its RTL leaves 166 of 19,283 compare points to 20,000 random cycles (run rev-b-2): 8 SRAM data inputs and 158 registers, most of them in the newly gated R buffer entries, R data register, tag pipeline merge data and miss line buffer. The project's equivalence proof (``make rev-b-equivalence-routed``) proves the same routed netlist equal to revision B's RTL in full, with scan_en held at 0.
+- The sign-off's own comparison of revision B's routed netlist with its RTL leaves 37 of 19,301 compare points to 20,000 random cycles: 12 data inputs of the SEC-DED check SRAMs and 25 registers of the R buffer's entries. The project's equivalence proof (``make rev-b-equivalence-routed``) proves the same routed netlist equal to revision B's RTL in full, with scan_en held at 0.
 
 Revision C
 ----------
 
-Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run rev-c-5 (runs/rev-c-5.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (31 checks) and meets the project's own clock bounds. Release 1.3 hands it off: the release run from a clean checkout of commit a37535d repeated these figures and passed its hand-off check (runs/release-1.3.rst).
+Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run repair-3, sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (30 checks) and meets the project's own clock bounds. Release 1.3 handed off the earlier layout of run rev-c-5, which the release run from a clean checkout of commit a37535d repeated (runs/release-1.3.rst).
 
 .. list-table:: What the chip's interconnect and memory controller must meet at 135 MHz
    :header-rows: 1
@@ -972,45 +988,45 @@ The budgets count from the mean arrival of the block's clk flip-flops as before.
    :widths: 50 25 25
 
    * - figure
-     - revision B (rev-b-4)
-     - revision C (rev-c-5)
+     - revision B (repair-3)
+     - revision C (repair-3)
    * - power on the workload, typical
-     - 7.36 mW at 117 MHz
-     - 8.47 mW at 135 MHz
+     - 7.68 mW at 117 MHz
+     - 8.43 mW at 135 MHz
    * - current per rail, typical (power / 1.2 V)
-     - 6.1 mA
-     - 7.1 mA
+     - 6.4 mA
+     - 7.0 mA
    * - IR drop, worst rail, at the 126 VDD and 117 VSS feed points
-     - 0.73 mV
-     - 0.87 mV
+     - 0.85 mV
+     - 0.74 mV
    * - clk insertion delay, slow / fast (own clock report)
-     - 1.646 / 0.726 ns
-     - 1.602 / 0.705 ns
+     - 1.590 / 0.713 ns
+     - 1.640 / 0.729 ns
    * - clk flip-flop skew, slow / fast
-     - 0.200 / 0.083 ns
-     - 0.132 / 0.064 ns
+     - 0.180 / 0.085 ns
+     - 0.125 / 0.087 ns
    * - SRAM lead, slow
-     - 0.656 ns
-     - 0.672 ns
+     - 0.647 ns
+     - 0.714 ns
    * - setup slack, func, slow
-     - +0.532 ns
-     - +0.466 ns (+0.219 ns with the fill's coupling, see below)
+     - +0.554 ns
+     - +0.247 ns (-0.0002 ns with the fill's coupling, see below)
    * - hold slack, fast
-     - +0.075 ns
-     - +0.070 ns (+0.063 ns with the fill's coupling, see below)
+     - +0.027 ns
+     - +0.051 ns (+0.065 ns with the fill's coupling, see below)
 
 What the chip must change to take revision C in place of revision B:
 
 - The clock. clk runs at 7.407 ns, and the chip's interconnect and memory controller must meet the budgets of the first table. The fabric clock and the shift clock are unchanged.
 - Nothing at the boundary. Sign-off's frozen check holds ports, pins, pin order and outline against revision B's routed DEF, the project's own check holds the macros against revision B's, and the feed points and the grid are revision B's.
-- The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_front.write_remaining[6]$_DFF_PP0_/CLK and hclk budgets from u_cfg.u_core_reset_sync.released$_DFF_PP0_/CLK. The clk insertion delay is 44 ps shorter at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
-- Power rises from 7.36 to 8.47 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
-- The GDS fill's coupling is in no extraction, so we measured it once at slow (``make rev-c-fill-coupling``, on rev-c-5). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.466 to +0.219 ns (247 ps), and the wire capacitance rises by 44 pF (11%). The loss falls mostly on the bank read paths into the read buffer. The 20 worst endpoints lose 18 to 334 ps and all stay positive (runs/fill-coupling-1.rst). Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.510 ns, which is too loose to settle anything. At fast the worst hold slack falls with grounded fill from +0.070 to +0.063 ns (6.5 ps) and stays positive. The loss is on normal-queue paths whose capture clock gains more delay than their launch clock, and the ECO'd block and revision B gain hold slack instead (runs/fill-coupling-2.rst). Power was not measured with fill.
+- The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_queue.g_entry[7].stored_mask[1]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.logged_count[14]$_DFF_PN0_/CLK. The clk insertion delay is 50 ps longer at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
+- Power rises from 7.68 to 8.43 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
+- The GDS fill's coupling is in no extraction, so we measure it at slow and at fast (``make rev-c-fill-coupling``, on repair-3's sign-off SPEFs). The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.247 to -0.0002 ns (247 ps), and the wire capacitance rises by 45 pF (11%). The loss falls mostly on the paths from the queue's head select into the data inputs of the SEC-DED check SRAMs. The 20 worst endpoints lose 147 to 295 ps, and one of them, u_bank.u_check1.u_sram/A_DIN[9], goes 0.2 ps negative. Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 143 pF and gives -0.718 ns, which is too loose to settle anything. At fast the worst hold slack rises with grounded fill from +0.051 to +0.065 ns (13.5 ps), as it does at every level of repair-3. Power was not measured with fill.
 
 Revision D
 ----------
 
-Revision D is revision B laid out again for the radar processor's cost-down derivative, which gives the cache an L outline with 15% less area. Its function, RTL, cycle counts, clocks, modes, macros, port list and the order of the pins along each edge are revision B's. The outline, pin positions, macro positions, grid, feed points, clock tree and scan stitching are new, so the chip must plan the block from revision D's own views. The figures below are those of run rev-d-2 (runs/rev-d-2.rst), sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_d/handoff and checks them, with the abstract held against revision D's own routed DEF. Release 1.4 hands it off: the release run from a clean checkout of commit 8cfc370 repeated these figures and passed its hand-off check (runs/release-1.4.rst).
+Revision D is revision B laid out again for the radar processor's cost-down derivative, which gives the cache an L outline with 15% less area. Its function, RTL, cycle counts, clocks, modes, macros, port list and the order of the pins along each edge are revision B's. The outline, pin positions, macro positions, grid, feed points, clock tree and scan stitching are new, so the chip must plan the block from revision D's own views. The figures below are those of run repair-3, sign-off's own where no other source is named. Its layout now sizes the clock tree down after it is built, runs revision C's skew ECO on the routed design, repairs timing once more on the extracted wires and keeps the port nets from the repairs until detailed routing (the project plan, section Revision D, Layout settings and checks). Power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_d/handoff and checks them, with the abstract held against revision D's own routed DEF. Release 1.4 handed off the earlier layout of run rev-d-2, which the release run from a clean checkout of commit 8cfc370 repeated (runs/release-1.4.rst).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1061,63 +1077,63 @@ The chip's TopMetal2 straps keep their pitch of 201.6 um for each net and their 
    :widths: 50 25 25
 
    * - figure
-     - revision B (rev-b-4)
-     - revision D (rev-d-2)
+     - revision B (repair-3)
+     - revision D (repair-3)
    * - power on the workload, typical
-     - 7.36 mW
-     - 7.42 mW (goal 7.5 mW)
+     - 7.68 mW
+     - 7.38 mW (goal 7.5 mW)
    * - current per rail, typical (power / 1.2 V)
-     - 6.1 mA
+     - 6.4 mA
      - 6.2 mA
    * - IR drop, worst rail, at the block's feed points
-     - 0.73 mV
-     - 0.80 mV (0.07%, limit 1%)
+     - 0.85 mV
+     - 1.44 mV (0.12%, limit 1%)
    * - clk insertion delay, slow / fast (own clock report)
-     - 1.646 / 0.726 ns
-     - 1.981 / 0.845 ns
+     - 1.590 / 0.713 ns
+     - 1.649 / 0.726 ns
    * - clk flip-flop skew, slow / fast
-     - 0.200 / 0.083 ns
-     - 0.189 / 0.123 ns
+     - 0.180 / 0.085 ns
+     - 0.181 / 0.145 ns
    * - SRAM lead, slow
-     - 0.656 ns
-     - 0.685 ns
+     - 0.647 ns
+     - 0.725 ns
    * - setup slack, func, slow
-     - +0.532 ns (+0.348 ns with grounded fill)
-     - +0.521 ns (+0.195 ns with grounded fill)
+     - +0.554 ns (+0.229 ns with grounded fill)
+     - +0.162 ns (-0.131 ns with grounded fill)
    * - hold slack, fast
-     - +0.075 ns (+0.086 ns with grounded fill)
-     - +0.053 ns (+0.049 ns with grounded fill)
+     - +0.027 ns (+0.031 ns with grounded fill)
+     - +0.069 ns (+0.074 ns with grounded fill)
    * - setup slack, shift, slow
-     - +3.187 ns
-     - +3.568 ns
+     - +3.690 ns
+     - +3.661 ns
 
-The drop is the block's share alone, since sign-off feeds the grid with ideal supplies at the feed points, and revision D's limit is 1% (12 mV) on each rail. The fill's coupling was measured as for revision C (``make rev-d-fill-coupling``, on rev-d-2's sign-off SPEFs): with the metal fill grounded, the worst setup slack at slow falls by 326 ps and the worst hold slack at fast by 4 ps, and both stay positive.
+The drop is the block's share alone, since sign-off feeds the grid with ideal supplies at the feed points, and revision D's limit is 1% (12 mV) on each rail. The fill's coupling was measured as for revision C (``make rev-d-fill-coupling``, on repair-3's sign-off SPEFs). With the metal fill grounded, the worst setup slack at slow falls by 293 ps to -0.131 ns, and three of the 20 worst endpoints go negative, all data inputs of the SEC-DED check SRAMs on paths from the queue's head select. The worst hold slack at fast rises by 5.5 ps. Grounded fill overstates what floating fill does, so the setup loss is an upper estimate that has not been settled.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty models at slow, typical and fast, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision B's. The port budgets are revision B's. The hand-off SDCs count clk budgets from u_queue.g_entry[11].stored_data[8]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[0].held_base[17]$_DFF_PN0_/CLK. The clk insertion delay is 0.34 ns longer at slow than revision B's, because the tree reaches D3 on the arm's north edge and clusters its leaves more widely, and a chip that balances its clock to the block's pin must take it from the new models.
+The Liberty models at slow, typical and fast, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision B's. The port budgets are revision B's. The hand-off SDCs count clk budgets from u_front.line_data[60]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[1].held_base[11]$_DFF_PN0_/CLK. The clk insertion delay is 59 ps longer at slow than revision B's (73 ps in sign-off's latency), and a chip that balances its clock to the block's pin must take it from the new models.
 
 What differs from revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The outline, and with it every pin position, the south pins' layers, the macro positions, the TopMetal1 straps and the feed points. The port list and the order of the pins along each edge are revision B's, which sign-off's frozen check holds against revision B's routed DEF.
 - The abstract, GDS, netlist, SPEFs, models and SDCs are new. The hand-off check holds the abstract against revision D's routed DEF, since no earlier abstract fits it.
-- Power rises from 7.36 to 7.42 mW and the insertion delay by 0.34 ns at slow. Hold at fast has 22 ps less margin than revision B's.
-- The clearance round the outline, which section Outline clearance gives by edge. It is revision B's on the north, south and east edges, 1.39 um in place of 1.34 um on the west edge, and 0.62 um in place of 1.34 um on the notch_north edge.
-- The scan chains are stitched again by place, eight on clk and one on hclk, with revision B's ports. Their lengths differ from revision B's, and the shift simulation of the routed netlist closes all nine (``make rev-d-scan-shift``).
+- Power falls from 7.68 to 7.38 mW and the insertion delay rises by 59 ps at slow. Hold at fast has 41 ps more margin than revision B's, and setup at slow 392 ps less.
+- The clearance round the outline, which section Outline clearance gives by edge. It is revision B's on every edge but notch_north, where it is 0.62 um in place of 1.34 um.
+- The scan chains are stitched again by place, eight on clk and one on hclk, with revision B's ports and chain lengths, and the shift simulation of the routed netlist closes all nine (``make rev-d-scan-shift``).
 
 Revision E
 ----------
 
-Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline and the chip can abut it, the safety island in the notch included, with no clearance beyond the neighbour's own margin. Its function, RTL, clocks, modes, macros, port list, pin edges, layers and order, and its TopMetal1 straps and feed points are revision D's. The figures below are those of run rev-e-2 (runs/rev-e-2.rst, runs/rev_e_table.rst), sign-off's own where no other source is named; power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's own routed DEF and the clearance table, and reads them with the router and the timer (section Chip-level read). Revision E's power is 0.18 mW over its 7.5 mW goal, so its sign-off reads SIGNOFF OPEN on that goal alone. Release 1.5 hands it off with the goal open: under the release bars its sign-off read SIGNOFF FAIL on that goal alone, every other check passing, and its hand-off check and read passed (runs/release-1.5.rst).
+Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline and the chip can abut it, the safety island in the notch included, with no clearance beyond the neighbour's own margin. Its function, RTL, clocks, modes, macros, port list, pin edges, layers and order, and its TopMetal1 straps and feed points are revision D's. The figures below are those of run repair-3, sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its layout takes revision D's new clock sizes, skew ECO, routed repair and held port nets, and its clock sizes may widen the clk flops' spread by 0.02 ns (the project plan, section Revision E, Layout settings and checks). ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's own routed DEF and the clearance table, and reads them with the router and the timer (section Chip-level read). Revision E's power is now 7.41 mW, under its 7.5 mW goal, and its sign-off reads SIGNOFF PASS (30 checks). Release 1.5 handed off the earlier layout of run rev-e-2, whose power was 0.18 mW over the goal. Under the release bars that sign-off read SIGNOFF FAIL on the goal alone, every other check passing, and its hand-off check and read passed (runs/release-1.5.rst).
 
 Outline, margin and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The die is revision D's L, (0, 0), (1,678.08, 0), (1,678.08, 839.16), (839.04, 839.16), (839.04, 1,678.32), (0, 1,678.32) um, a bounding box of 2,816,355 um2. The core is the L inset by one row (3.78 um) at the horizontal edges and three sites (1.44 um) at the vertical edges, both notch edges included: (1.44, 3.78), (1,676.64, 3.78), (1,676.64, 835.38), (837.60, 835.38), (837.60, 1,674.54), (1.44, 1,674.54) um, 2,094,768 um2. The margins by layer and their rules are the project plan's, section Revision E, Margin; the distances that the layout keeps are section Outline clearance's, every layer inside its margin on every edge:
 
-.. list-table:: Distance from the outline by layer that revision E keeps (the margin), and the nearest shape in rev-e-2's filled GDS
+.. list-table:: Distance from the outline by layer that revision E keeps (the margin), and the nearest shape in repair-3's filled GDS
    :header-rows: 1
    :widths: 30 16 54
 
@@ -1132,7 +1148,7 @@ The die is revision D's L, (0, 0), (1,678.08, 0), (1,678.08, 839.16), (839.04, 8
      - 1.28 (pSD, west)
    * - Metal1 to Metal5 and their vias, signal pins apart
      - 0.30
-     - 0.38 (Metal3, west, beside the pins)
+     - 0.74 (Metal2 on the south and notch_north edges, Metal4 on the south edge)
    * - TopMetal1, TopVia1
      - 1.50
      - 1.64 (TopMetal1, notch_north: the VDD strap at x = 831.6 um, which stops 1.64 um short of the notch line)
@@ -1176,42 +1192,42 @@ The TopMetal1 straps keep revision D's x positions in die coordinates, VDD at x 
    :widths: 50 25 25
 
    * - figure
-     - revision D (rev-d-2)
-     - revision E (rev-e-2)
+     - revision D (repair-3)
+     - revision E (repair-3)
    * - power on the workload, typical
-     - 7.42 mW
-     - 7.68 mW (goal 7.5 mW, open)
+     - 7.38 mW
+     - 7.41 mW (goal 7.5 mW)
    * - current per rail, typical (power / 1.2 V)
      - 6.2 mA
-     - 6.4 mA
+     - 6.2 mA
    * - IR drop, worst rail, at the block's feed points
-     - 0.80 mV
-     - 1.43 mV (0.12%, VDD, limit 1%)
+     - 1.44 mV (0.12%, VDD)
+     - 0.95 mV (0.08%, VDD, limit 1%)
    * - clk insertion delay, slow / fast (own clock report)
-     - 1.981 / 0.845 ns
-     - 1.773 / 0.769 ns
+     - 1.649 / 0.726 ns
+     - 1.672 / 0.723 ns
    * - clk flip-flop skew, slow / fast
-     - 0.189 / 0.123 ns
-     - 0.183 / 0.133 ns
+     - 0.181 / 0.145 ns
+     - 0.186 / 0.111 ns
    * - SRAM lead, slow
-     - 0.685 ns
-     - 0.711 ns
+     - 0.725 ns
+     - 0.663 ns
    * - setup slack, func, slow
-     - +0.521 ns (+0.195 ns with grounded fill)
-     - +0.533 ns (+0.269 ns with grounded fill)
+     - +0.162 ns (-0.131 ns with grounded fill)
+     - +0.132 ns (-0.067 ns with grounded fill)
    * - hold slack, fast
-     - +0.053 ns (+0.049 ns with grounded fill)
-     - +0.034 ns (+0.051 ns with grounded fill)
+     - +0.069 ns (+0.074 ns with grounded fill)
+     - +0.070 ns (+0.071 ns with grounded fill)
    * - setup slack, shift, slow
-     - +3.568 ns
-     - +3.681 ns
+     - +3.661 ns
+     - +3.787 ns
 
-The drop is the block's share alone, with ideal supplies at the feed points, against a limit of 1% (12 mV) on each rail. The worst drop rises from 0.80 to 1.43 mV. Sign-off names the worst VDD node of each: revision D's at clkbuf_leaf_61_clk, (766.5, 896.3) um, and revision E's at clkbuf_leaf_25_clk, (831.6, 989.9) um, both clock buffers in the arm's east strip just above the notch line, where the VDD strap at x = 831.6 um stops at the notch edge and the nearest VDD strap in the arm is the one at x = 730.8 um. The drop maps were not compared point by point, so the rise is not traced further than that. The fill's coupling was measured as for revision D (``make rev-e-fill-coupling``): with the metal fill grounded, both slacks stay positive.
+The drop is the block's share alone, with ideal supplies at the feed points, against a limit of 1% (12 mV) on each rail. The worst drop falls from 1.44 to 0.95 mV. Sign-off names the worst VDD node of each: revision D's at clkbuf_leaf_33_clk, (541.2, 594.0) um, a clock buffer in the south part, and revision E's at the cell _21745_, (834.5, 930.2) um, in the arm's east strip just above the notch line, where the VDD strap at x = 831.6 um stops at the notch edge. The drop maps were not compared point by point, so the difference is not traced further than that. The fill's coupling was measured as for revision D (``make rev-e-fill-coupling``, on repair-3's sign-off SPEFs). With the metal fill grounded, the worst setup slack at slow falls by 199 ps to -0.067 ns, at a data input of the SRAM u_bank.u_data3, and 9 of the 20 worst endpoints go negative. Six of them are data inputs of the SEC-DED check SRAMs, and three (a memory request address register, the miss unit's request clock gate and a read data register) are fed from u_bank.way_late. The worst hold slack at fast rises by 1.9 ps. As for revisions C and D, the setup loss is an upper estimate that has not been settled.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty models at slow, typical and fast, each written in a session of its own, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision D's, with revision D's port budgets. The hand-off SDCs count clk budgets from u_bank.u_data0.read_data[44]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[3].base_q[0]$_DFF_PN0_/CLK. The clk insertion delay at slow is 0.21 ns shorter than revision D's, so a chip that balances its clock to the block's pin must take it from revision E's models.
+The Liberty models at slow, typical and fast, each written in a session of its own, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision D's, with revision D's port budgets. The hand-off SDCs count clk budgets from u_queue.g_entry[6].stored_length[1]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[0].held_base[17]$_DFF_PN0_/CLK. The clk insertion delay at slow is 23 ps longer than revision D's in the project's clock report and 3 ps shorter in sign-off's latency, and a chip that balances its clock to the block's pin must take it from revision E's models.
 
 What differs from revision D
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1219,5 +1235,5 @@ What differs from revision D
 - Every shape but the signal pins keeps its layer's margin inside the outline, so the clearance that the chip keeps falls from revision D's 0.62 to 2.13 um by edge to 0 um, and 0.3 um on the pin layers along the outer edges with pins (section Outline clearance).
 - The core, 2,094,768 um2 against 2,112,266 um2, the macro positions, one margin in, and the west pins, 3.78 um up. The outline, the south and notch pin positions, the straps and the feed points are revision D's; sign-off's frozen check holds the port list and pin order against revision D's routed DEF.
 - The abstract, GDS, netlist, SPEFs, models and SDCs are new, and the hand-off check holds the abstract against revision E's own routed DEF.
-- Power rises from 7.42 to 7.68 mW, over the 7.5 mW goal, almost all of it in the clk tree above the clock gates (runs/rev-e-2.rst); IR drop from 0.80 to 1.43 mV. Hold at fast keeps 19 ps less margin, and the clk insertion delay is 0.21 ns shorter at slow.
+- Power rises from 7.38 to 7.41 mW, within the 7.5 mW goal, 0.05 mW of it in the clock-tree buffers and inverters. The IR drop falls from 1.44 to 0.95 mV. Setup at slow keeps 30 ps less margin and hold at fast 1 ps more, and the clk insertion delay is 23 ps longer at slow.
 - The scan chains are stitched again by place, eight on clk and one on hclk, with revision D's ports, and the shift simulation of the routed netlist closes all nine (``make rev-e-scan-shift``).

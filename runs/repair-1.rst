@@ -1,5 +1,5 @@
 repair-1: every level laid out again after the reset and locked-read repairs
-===========================================================================
+============================================================================
 
 The RTL repairs of the resets and of single-beat locked reads (commit 2e15e5a, with the bench of b268821) change the
 RTL that every level shares, so each level was synthesized and laid out again from its own settings, without any

@@ -16,7 +16,7 @@ Sign-off
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12
+   :widths: 22 13 13 13 13 13 13
 
    * - figure
      - frozen
@@ -182,7 +182,7 @@ times the worst paths again with the metal fill grounded, an upper estimate of i
      - +0.069 / +0.074
    * - revision E
      - +0.132 / -0.067
-     - +0.070 / +0.072
+     - +0.070 / +0.071
 
 Revisions C, D and E now keep less setup margin than their grounded-fill loss, where the layouts before the repair
 kept +0.219, +0.195 and +0.269 ns. Sign-off's timing does not see fill, so this stays an open item and no fix was
