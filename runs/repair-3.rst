@@ -8,7 +8,9 @@ Each level was built in the working build (``make final``, ``make eco``, ``make 
 eight threads), and each level's configuration was then run whole with ``signoff run signoff/LEVEL.toml -j 5
 --record``, at most three at a time, followed by the project's own steps of ``make signoff`` for that level, the
 density runs of the five filled blocks, and the power splits, fill coupling and tables. ``make signoff`` itself was
-not called as one piece, so its exit status is not recorded. A rebuild of the frozen design and of revision D in a
+not called as one piece, so its exit status is not recorded. Revisions B and C were run again at the end, because
+their frozen checks compare with the ECO'd and revision B layouts, which were rebuilt while their first runs were
+going on. Both passed again with the same figures. A rebuild of the frozen design and of revision D in a
 fresh clone of d16b929 gave routed DEFs equal to these byte for byte.
 
 Sign-off
