@@ -147,9 +147,13 @@ Error collection
 Resets
 ------
 
-Each reset reaches the other domain as a level, sampled there by a two-flip-flop ``slc_sync`` that no reset clears. The fabric side sends ``fabric_rst_held_n``, an hclk register that hresetn clears. It stays low for at least one hclk cycle, because the fabric releases hresetn synchronously. The core side sends ``core_rst_held_n``, which rst_core_n clears and which rises two core cycles after rst_core_n, so that even the shortest pulse on rst_n lasts longer than an hclk cycle. Each side ANDs its own reset with the other's sampled level into a link reset, which clears both ends of every handshake and the state that depends on them. Both ends of a handshake are therefore cleared by either reset, and both toggles restart from zero.
+Each reset reaches the other domain as a level, sampled there by a two-flip-flop ``slc_sync`` that no reset clears. The fabric side sends ``fabric_rst_held_n``, an hclk register that hresetn clears, and the core side sends ``core_rst_held_n``, a clk register that rst_core_n clears. Each side ANDs its own reset with the other's sampled level into a link reset, which clears both ends of every handshake and the state that depends on them. Both ends of a handshake are therefore cleared by either reset, and both toggles restart from zero.
 
-A reset of the other domain reaches the link registers only through the sampler's output, so it clears them at the second edge of their own clock after it was asserted, and never between edges. Registers that take their next values from the link registers therefore see a consistent state at every edge. The samplers hold no reset, and they settle within two edges of power-up while the side's own reset still holds its link reset low.
+A side keeps its held level low, and its own end of the links in reset, until it sees on its own clock that the other side has sampled the level low. The sampled level goes back through a second two-flop sampler (``u_fabric_reset_echo`` on hclk, ``u_core_reset_echo`` on clk), which the side's own reset clears to "not seen", so only a sample taken after the release counts. When it arrives, the other end has been cleared for this reset, so neither end leaves a reset before the other end is cleared, whatever the width of the pulse on rst_n or hresetn and the phase of the clocks. The held level then rises, and the other side releases its end at the second edge of its clock after that. With the other side already clear, a side's end leaves reset at the third edge of its own clock after its reset synchronizer releases (after hresetn rises, for the fabric).
+
+The fabric's software registers, ENABLE among them, are cleared by ``fabric_clear_n``, which is hresetn and the sampled core reset without the wait, so the first AHB transfer after hresetn is kept. An ENABLE written before the link is up reads BUSY until the level reaches the core. Snapshots and ID launches start at the hclk edge after the fabric's link reset ends (``link_alive``), so none is taken from, or lost in, an end that is still held.
+
+A reset of the other domain reaches the link registers only through the sampler's output, so it clears them at the second edge of their own clock after it was asserted, and never between edges. Registers that take their next values from the link registers therefore see a consistent state at every edge. The samplers of the levels hold no reset, and they settle within two edges of power-up while the side's own reset still holds its link reset low.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +162,11 @@ A reset of the other domain reaches the link registers only through the sampler'
      - fabric side (hclk)
      - core side (clk)
    * - hresetn alone
-     - Every register returns to its reset value. The slave takes a transfer in the first cycle after release, because hresetn is used directly. The CORE_READY synchronizer is reset only by the core reset as sampled on hclk, so it is valid in that first cycle.
+     - Every register returns to its reset value. The slave takes a transfer in the first cycle after release, because hresetn is used directly. The CORE_READY synchronizer is reset only by the core reset as sampled on hclk, so it is valid in that first cycle. The link registers stay cleared until the core's clear has been seen, the third hclk edge after release at the earliest.
      - At the second clk edge after hresetn falls, the link reset clears the enable synchronizers, the window copies, ``lock_ids``, the ID handshake, the error accumulators and the snapshot. The window state machines and the command issue keep running, see every window disabled and sweep each one once its locked reads have retired.
    * - rst_core_n alone
-     - At the second hclk edge after rst_n falls, the link reset clears ENABLE, the enable levels, the state and echo copies, both handshakes and the CORE_READY synchronizer, so every window reads DISABLED. Until then the fabric side runs as before, and a command gets OKAY or ERROR as CORE_READY reads in its cycle. LOCK_LOST is set on the first hclk edge of the link reset if any window was not DISABLED or had ENABLE, level or echo high in the cycle before. The software registers keep their values. Commands get ERROR while CORE_READY is 0.
-     - Everything is cleared.
+     - At the second hclk edge after rst_n falls, the link reset clears ENABLE, the enable levels, the state and echo copies, both handshakes and the CORE_READY synchronizer, so every window reads DISABLED. Until then the fabric side runs as before, and a command gets OKAY or ERROR as CORE_READY reads in its cycle. LOCK_LOST is set on the first hclk edge of the link reset if any window was not DISABLED or had ENABLE, level or echo high in the cycle before. The software registers keep their values. Commands get ERROR while CORE_READY is 0. The link reset ends at the second hclk edge after the core has seen it.
+     - Everything is cleared. The link registers stay cleared until the fabric's clear has been seen, the third clk edge after rst_core_n rises at the earliest.
 
 After a fabric reset the windows read DISABLED until the first snapshot arrives, and then show the sweeps that are still running.
 
@@ -233,6 +237,14 @@ Every signal that crosses between hclk and clk is listed here with its scheme, b
      - clk to hclk
      - synchroniser, level
      - ``u_core_reset_sync``
+   * - ``u_fabric_reset_sync.q``
+     - clk to hclk
+     - synchroniser, level
+     - ``u_fabric_reset_echo``
+   * - ``u_core_reset_sync.q``
+     - hclk to clk
+     - synchroniser, level
+     - ``u_core_reset_echo``
    * - ``u_regs.window_enable[3:0]``
      - hclk to clk
      - synchroniser, levels
@@ -275,6 +287,12 @@ With names relative to ``slc_cfg``, the entries read:
    from = ["fabric_rst_held_n", "core_rst_held_n"]
    to = ["u_fabric_reset_sync.meta", "u_core_reset_sync.meta"]
    reason = "each reset is sampled as a level in the other domain, so it clears the link registers only at a clock edge"
+
+   [[crossing]]
+   scheme = "synchroniser"
+   from = ["u_fabric_reset_sync.q", "u_core_reset_sync.q"]
+   to = ["u_fabric_reset_echo.meta", "u_core_reset_echo.meta"]
+   reason = "each sampled reset returns to its own domain, which leaves the reset only once the other end is cleared"
 
    [[crossing]]
    scheme = "synchroniser"

@@ -143,7 +143,7 @@ Resets
 
 - rst_n may be asserted and released at any time, with no relation to clk. The block synchronizes its release.
 - hresetn must be asserted asynchronously and released synchronously to hclk by the fabric, within the AHB-Lite input budget (at most 9.0 ns after the rising hclk edge and no sooner than 0 ns). The block uses it without a synchronizer so that it sees the first AHB transfer after release, and it times the release as an AHB input.
-- Either reset may be asserted alone. The interface specification, section Resets, gives what the ports show. A reset of one domain reaches the other domain's registers only at the second edge of that domain's clock after it is asserted, so both clocks must run while a reset of the other domain is taken. rst_n needs no minimum width, because the block holds the core reset for two more core cycles before hclk samples it.
+- Either reset may be asserted alone. The interface specification, section Resets, gives what the ports show. A reset of one domain reaches the other domain's registers only at the second edge of that domain's clock after it is asserted, so both clocks must run while a reset of the other domain is taken. Neither reset needs a minimum width, because each side holds its reset toward the other until the other side has sampled it, and leaves it only then.
 - The AXI master must be reset with the core, because a core reset drops every AXI transfer in flight without a response.
 - The memory controller must also be reset with the core. After a core reset the block expects no fill beat and owes no writeback beat for requests sent before it.
 

@@ -348,7 +348,7 @@ A window is a power of two from 256 B to 4 KB, aligned to its size, so its lines
 Resets
 ------
 
-The two resets are independent. Each is synchronized into the other domain, and clears both sides of every handshake between the domains.
+The two resets are independent. Each is synchronized into the other domain, and clears both sides of every handshake between the domains. The other domain sees a reset at the second edge of its own clock after the reset is asserted. Neither domain leaves a reset before the other has seen it, so neither reset needs a minimum width.
 
 .. list-table::
    :header-rows: 1
@@ -376,12 +376,12 @@ Core reset alone (rst_n low, hresetn high):
 
 - Every AXI transfer in flight is dropped without a response, and the cache content, dirty lines included, is lost. The AXI master must be reset with the core.
 - After release the core clears every tag and lock-map entry in 256 cycles. No AXI channel is ready until that sweep ends. An AR, AW or W presented in the first cycle after release is taken once the sweep ends.
-- On the fabric side every ENABLE is cleared and every window reads DISABLED. If any window was not DISABLED, LOCK_LOST is set in IRQ_STATUS. LOCK_IDS keeps its value, and the core takes it again after the sweep.
+- On the fabric side every ENABLE is cleared and every window reads DISABLED from the second hclk edge after rst_n falls. If any window was not DISABLED, LOCK_LOST is set in IRQ_STATUS. LOCK_IDS keeps its value, and the core takes it again after the sweep.
 
 Fabric reset alone (hresetn low, rst_n high):
 
 - Every register returns to its reset value, and the core's error log and counters are cleared.
-- The core sees every window disabled. Locked service ends, the windows are swept as after a disable, and LOCK_IDS becomes empty in the core.
+- The core sees every window disabled from the second clk edge after hresetn falls. Locked service ends at that edge, the windows are swept as after a disable, and LOCK_IDS becomes empty in the core. Settings written after release reach the core from the third hclk edge after release at the earliest.
 - Until the core's first status arrives after release, every WIN_STATUS reads DISABLED with BUSY 0, and then shows the sweeps still running.
 - Normal traffic goes on, and the cache content stays.
 - The first AHB transfer after release is taken, because hresetn is used without a synchronizer.

@@ -46,25 +46,25 @@ module slc_cfg (
   // reset clears, so a reset from the other side reaches the link registers
   // only at this side's own clock edge. The samplers settle within two edges
   // of power-up, while their own domain's reset still holds the link reset.
+  //
+  // Each side holds its reset level low, and its own end of the links in
+  // reset, until it sees on its own clock that the other side has sampled that
+  // level low. That sampled level clears the other side's end, so neither end
+  // leaves a reset before the other end has been cleared for it, whatever the
+  // width of the reset pulse and the phase of the two clocks. The echo
+  // samplers are cleared to 'not seen' by their own side's reset, so only a
+  // sample taken after that reset's release lets the side go on.
   logic core_rst_fabric_n;        // rst_core_n on hclk
   logic fabric_rst_core_n;        // hresetn on clk
+  logic fabric_clear_n;
   logic fabric_link_rst_n;
   logic core_link_rst_n;
 
   // hresetn is an AHB input with 9 ns of its cycle spent outside, so the core
   // domain takes it from an hclk register that it clears, never from the port.
-  // The fabric releases it synchronously, so this register stays low for at
-  // least one hclk cycle, longer than two core cycles.
-  logic fabric_rst_held_n;
-  logic fabric_rst_sampled_n;
-
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      fabric_rst_held_n <= 1'b0;
-    end else begin
-      fabric_rst_held_n <= 1'b1;
-    end
-  end
+  logic fabric_rst_held_n;        // low from hresetn until the core's end is seen cleared
+  logic fabric_rst_sampled_n;     // fabric_rst_held_n on clk
+  logic fabric_rst_echo_n;        // fabric_rst_sampled_n back on hclk
 
   slc_sync u_fabric_reset_sync (
     .clk   (clk),
@@ -73,21 +73,26 @@ module slc_cfg (
     .q     (fabric_rst_sampled_n)
   );
 
-  // rst_n has no minimum width, so the core reset is held for two more core
-  // cycles, which makes it longer than one hclk cycle before hclk samples it.
-  logic core_rst_stretch_n;
-  logic core_rst_held_n;
-  logic core_rst_sampled_n;
+  slc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_fabric_reset_echo (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (fabric_rst_sampled_n),
+    .q     (fabric_rst_echo_n)
+  );
 
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      core_rst_stretch_n <= 1'b0;
-      core_rst_held_n <= 1'b0;
-    end else begin
-      core_rst_stretch_n <= 1'b1;
-      core_rst_held_n <= core_rst_stretch_n;
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_rst_held_n <= 1'b0;
+    end else if (!fabric_rst_echo_n) begin
+      fabric_rst_held_n <= 1'b1;
     end
   end
+
+  // rst_n has no minimum width: the core's level stays low until hclk has
+  // sampled it, however short the pulse on rst_n.
+  logic core_rst_held_n;          // low from rst_core_n until the fabric's end is seen cleared
+  logic core_rst_sampled_n;       // core_rst_held_n on hclk
+  logic core_rst_echo_n;          // core_rst_sampled_n back on clk
 
   slc_sync u_core_reset_sync (
     .clk   (hclk),
@@ -96,13 +101,32 @@ module slc_cfg (
     .q     (core_rst_sampled_n)
   );
 
+  slc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_reset_echo (
+    .clk   (clk),
+    .rst_n (rst_core_n),
+    .d     (core_rst_sampled_n),
+    .q     (core_rst_echo_n)
+  );
+
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_rst_held_n <= 1'b0;
+    end else if (!core_rst_echo_n) begin
+      core_rst_held_n <= 1'b1;
+    end
+  end
+
   // Scan controls both resets directly from their ports
   assign fabric_rst_core_n = test_mode ? hresetn : fabric_rst_sampled_n;
   assign core_rst_fabric_n = test_mode ? rst_core_n : core_rst_sampled_n;
 
-  // Either reset clears both ends of every handshake
-  assign fabric_link_rst_n = hresetn & core_rst_fabric_n;
-  assign core_link_rst_n = rst_core_n & fabric_rst_core_n;
+  // Either reset clears both ends of every handshake. The fabric's software
+  // registers follow the two resets alone, so that the first AHB transfer
+  // after hresetn is kept; each end of the links also waits for its own held
+  // level to rise.
+  assign fabric_clear_n = hresetn & core_rst_fabric_n;
+  assign fabric_link_rst_n = fabric_clear_n & (test_mode | fabric_rst_held_n);
+  assign core_link_rst_n = rst_core_n & fabric_rst_core_n & (test_mode | core_rst_held_n);
 
   // CROSSING SIGNALS
 
@@ -129,6 +153,7 @@ module slc_cfg (
   slc_cfg_regs u_regs (
     .hclk                 (hclk),
     .hresetn              (hresetn),
+    .clear_n              (fabric_clear_n),
     .link_rst_n           (fabric_link_rst_n),
     .core_rst_n           (core_rst_fabric_n),
     .scan_en              (scan_en),

@@ -2,7 +2,8 @@
 module slc_cfg_regs (
   input  logic              hclk,
   input  logic              hresetn,
-  input  logic              link_rst_n,        // hresetn and the core reset seen on hclk
+  input  logic              clear_n,           // hresetn and the core reset seen on hclk
+  input  logic              link_rst_n,        // clear_n, held after hresetn until the core's end is cleared
   input  logic              core_rst_n,        // core reset seen on hclk
   input  logic              scan_en,
 
@@ -69,8 +70,12 @@ module slc_cfg_regs (
     .q     (core_ready)
   );
 
+  // The link is up from the first hclk edge after its reset ends. Snapshots
+  // and ID launches wait for it, so none is taken from the core's end or
+  // lost in the fabric's end while either is still held.
+  logic link_alive;
   logic snapshot_done;
-  assign snapshot_done = (snapshot_request == snapshot_acknowledge_sync);
+  assign snapshot_done = link_alive & (snapshot_request == snapshot_acknowledge_sync);
 
   // ADDRESS PHASE
 
@@ -249,15 +254,21 @@ module slc_cfg_regs (
     assign settled[w] = (window_enable[w] == echo[w]);
     assign take_settings[w] = settled[w] & enable[w] & ~window_enable[w];
 
-    always_ff @(posedge hclk or negedge link_rst_n) begin
-      if (!link_rst_n) begin
+    // ENABLE itself follows the two resets alone, so a write in the first
+    // cycle after hresetn is kept while the level to the core is still held.
+    always_ff @(posedge hclk or negedge clear_n) begin
+      if (!clear_n) begin
         enable[w] <= 1'b0;
-        window_enable[w] <= 1'b0;
       end else begin
         enable[w] <= enable_next[w];
-        if (settled[w]) begin
-          window_enable[w] <= enable[w];
-        end
+      end
+    end
+
+    always_ff @(posedge hclk or negedge link_rst_n) begin
+      if (!link_rst_n) begin
+        window_enable[w] <= 1'b0;
+      end else if (settled[w]) begin
+        window_enable[w] <= enable[w];
       end
     end
 
@@ -309,7 +320,7 @@ module slc_cfg_regs (
 
   // Either reset empties the core's set, so a set that is not empty is sent again
   assign ids_needed = ids_dirty | (~ids_current & (lock_ids != 16'd0));
-  assign ids_launch = ids_needed & (ids_request == ids_acknowledge_sync) & core_ready;
+  assign ids_launch = link_alive & ids_needed & (ids_request == ids_acknowledge_sync) & core_ready;
   assign ids_pending = ids_needed | (ids_request != ids_acknowledge_sync);
 
   slc_clock_gate u_lock_ids_gate (
@@ -413,7 +424,6 @@ module slc_cfg_regs (
   logic [6:0] irq_enable_next;
   logic [6:0] irq_set;
   logic       windows_live;
-  logic       link_alive;
   logic       link_alive_q;
   logic       lock_lost;
 

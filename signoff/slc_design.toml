@@ -64,14 +64,28 @@ scheme = "synchroniser"
 modes = ["func"]
 from = ["u_cfg.fabric_rst_held_n"]
 to = ["u_cfg.u_fabric_reset_sync.meta"]
-reason = "the fabric reset, held in an hclk register that hresetn clears, is sampled on clk by the two-flop u_cfg.u_fabric_reset_sync, so it clears the core's link registers only at a clk edge"
+reason = "the fabric reset, held in an hclk register that hresetn clears until the core's end is seen cleared, is sampled on clk by the two-flop u_cfg.u_fabric_reset_sync, so it clears the core's link registers only at a clk edge"
 
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
 from = ["u_cfg.core_rst_held_n"]
 to = ["u_cfg.u_core_reset_sync.meta"]
-reason = "the core reset, held on clk for two more core cycles, is sampled on hclk by the two-flop u_cfg.u_core_reset_sync, so it clears the fabric's link registers only at an hclk edge"
+reason = "the core reset, held on clk until the fabric's end is seen cleared, is sampled on hclk by the two-flop u_cfg.u_core_reset_sync, so it clears the fabric's link registers only at an hclk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cfg.u_fabric_reset_sync.q"]
+to = ["u_cfg.u_fabric_reset_echo.meta"]
+reason = "the core's sampled fabric reset returns to hclk through the two-flop u_cfg.u_fabric_reset_echo, which tells the fabric that the core's end of the links has been cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_cfg.u_core_reset_sync.q"]
+to = ["u_cfg.u_core_reset_echo.meta"]
+reason = "the fabric's sampled core reset returns to clk through the two-flop u_cfg.u_core_reset_echo, which tells the core that the fabric's end of the links has been cleared"
 
 # STRUCTURE
 [[allow]]
