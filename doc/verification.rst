@@ -28,7 +28,7 @@ The SRAM models are also the macros' models in the sign-off configuration. The b
 Running
 -------
 
-Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns, the fabric clock of the specification, whatever the core clock. Both resets start released and are asserted together once every reset synchronizer has been clocked (two clk edges, then two hclk edges, at 34 ns with the default periods). hresetn is released after the next rising edge of hclk (at 54 ns), and rst_n about two core cycles later (at 72 ns). A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
+Each run is selected by a plusarg, and the clock period is taken from ``+period_ns`` (8.55 ns if it is absent). hclk runs at 20 ns, the fabric clock of the specification, whatever the core clock. Both resets start released and are asserted together once every reset synchronizer and the link handshake between the domains have settled from any start (three rounds of three clk edges and three hclk edges, at 234 ns with the default periods). hresetn is released after the next rising edge of hclk (at 254 ns), and rst_n about two core cycles later (at 268 ns). A run prints ``BENCH PASS`` as its last line, or a ``BENCH FAIL`` line for each failed check with the run, the time and core cycle, what was expected and what was seen. Runs are reproducible from ``+seed`` because the testbench uses its own random generator.
 
 Every MB/s figure and throughput check follows the core clock of the run. One beat a cycle is 8 bytes at the clock's frequency, rounded to the nearest MB/s (936 at 8.55 ns, 1,143 at 7.0 ns), and a phase of B beats in C cycles shows that rate times B / C, rounded down. The throughput checks ask for one beat a cycle, or for the rates of the interface specification in beats and cycles, so they do not depend on the period. Every wait and limit of the testbench is counted in core or fabric cycles, or is a fraction of one of the two periods, with two exceptions that hold for any core period above 2 ns: inputs change 1 ns after their clock edge, and hclk starts 3.123 ns after clk.
 
@@ -83,7 +83,7 @@ Runs
      -
      - 6
    * - ``test=core_reset``
-     - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty. In the same run ``test=reset_edges_ports`` drops rst_n at four offsets inside the data phase of reads of WIN_STATUS(0), WIN_CTRL(0) and STATUS, whose data at the end of the phase must be those from before the reset, and then drops hresetn at five offsets between clk edges with a locked AR presented, which must still be served as a locked read (first beat six cycles after acceptance)
+     - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty. In the same run ``test=reset_edges_ports`` drops rst_n at four offsets inside the data phase of reads of WIN_STATUS(0), WIN_CTRL(0) and STATUS, whose data at the end of the phase must be those from before the reset, and then drops hresetn at five offsets between clk edges with a locked AR presented, which must still be served as a locked read (first beat six cycles after acceptance). Then ``test=short_core_reset`` pulses rst_n low for 0.2 to 5.0 ns between two clk edges, ten times at hclk phases 2 ns apart, with the 4 KB window 3 ACTIVE in five of them and PRELOADING behind a held fill in the other five (LOCK_IDS 0x0040). No line of the window may be requested after the pulse, the window must read DISABLED with BUSY 0 from the second hclk edge after the pulse until 3 us after CORE_READY returns, and LOCK_IDS writes at CORE_READY and 3 us later must get OKAY
      - R8
      -
    * - ``test=fabric_reset``
