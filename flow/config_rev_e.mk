@@ -15,9 +15,8 @@ export SLC_MARGIN_SITES = 3
 export PLACE_DENSITY = 0.72
 
 # CLOCK TREE
-# With the clock sizes held to the clk flop spread that the tree builder left, revision E stayed at 7.525 mW. The skew
-# ECO on the routed design brings the spread back into its window, so the sizes may widen it by 0.02 ns here, which
-# took the power to 7.41 mW with the routed skew at 0.186 ns (runs/repair-2.rst).
-export SLC_CLOCK_SPREAD_ALLOWANCE = 0.02
+# Revision E's tree starts inside a macro lead of 0.78 ns and meets its power goal with the sizes held there, so it
+# keeps that bound.
+export SLC_MACRO_LEAD_MAX = 0.78
 
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_e.mk
