@@ -149,11 +149,11 @@ Resets
 
 Each reset reaches the other domain as a level, sampled there by a two-flip-flop ``slc_sync`` that no reset clears. The fabric side sends ``fabric_rst_held_n``, an hclk register that hresetn clears, and the core side sends ``core_rst_held_n``, a clk register that rst_core_n clears. Each side ANDs its own reset with the other's sampled level into a link reset, which clears both ends of every handshake and the state that depends on them. Both ends of a handshake are therefore cleared by either reset, and both toggles restart from zero.
 
-A side keeps its held level low, and its own end of the links in reset, until it sees on its own clock that the other side has sampled the level low. The sampled level goes back through a second two-flop sampler (``u_fabric_reset_echo`` on hclk, ``u_core_reset_echo`` on clk), which the side's own reset clears to "not seen", so only a sample taken after the release counts. When it arrives, the other end has been cleared for this reset, so neither end leaves a reset before the other end is cleared, whatever the width of the pulse on rst_n or hresetn and the phase of the clocks. The held level then rises, and the other side releases its end at the second edge of its clock after that. With the other side already clear, a side's end leaves reset at the third edge of its own clock after its reset synchronizer releases (after hresetn rises, for the fabric).
+A side keeps its held level low, and its own end of the links in reset, until it sees on its own clock that the other side has sampled the level low. The sampled level goes back through a second two-flop sampler without reset (``u_fabric_reset_echo`` on hclk, ``u_core_reset_echo`` on clk). Two flip-flops that the side's own reset clears (``fabric_rst_fresh``, ``core_rst_fresh``) let the side take the echo only from the third edge after its reset lets go, when both of the sampler's flip-flops hold samples taken since the reset fell. When the echo shows the level low, the other end has been cleared for this reset, so neither end leaves a reset before the other end is cleared, whatever the width of the pulse on rst_n or hresetn and the phase of the clocks. The held level then rises, and the other side releases its end at the second edge of its clock after that. With the other side already clear, a side's end leaves reset at the third edge of its own clock after its reset synchronizer releases (after hresetn rises, for the fabric).
 
 The fabric's software registers, ENABLE among them, are cleared by ``fabric_clear_n``, which is hresetn and the sampled core reset without the wait, so the first AHB transfer after hresetn is kept. An ENABLE written before the link is up reads BUSY until the level reaches the core. Snapshots and ID launches start at the hclk edge after the fabric's link reset ends (``link_alive``), so none is taken from, or lost in, an end that is still held.
 
-A reset of the other domain reaches the link registers only through the sampler's output, so it clears them at the second edge of their own clock after it was asserted, and never between edges. Registers that take their next values from the link registers therefore see a consistent state at every edge. The samplers of the levels hold no reset, and they settle within two edges of power-up while the side's own reset still holds its link reset low.
+A reset of the other domain reaches the link registers only through the sampler's output, so it clears them at the second edge of their own clock after it was asserted, and never between edges. Registers that take their next values from the link registers therefore see a consistent state at every edge. The samplers and the echo samplers hold no reset, and they settle within two edges of power-up while the side's own reset still holds its link reset low.
 
 .. list-table::
    :header-rows: 1

@@ -51,9 +51,9 @@ module slc_cfg (
   // reset, until it sees on its own clock that the other side has sampled that
   // level low. That sampled level clears the other side's end, so neither end
   // leaves a reset before the other end has been cleared for it, whatever the
-  // width of the reset pulse and the phase of the two clocks. The echo
-  // samplers are cleared to 'not seen' by their own side's reset, so only a
-  // sample taken after that reset's release lets the side go on.
+  // width of the reset pulse and the phase of the two clocks. A side takes its
+  // echo only from the third edge after its own reset lets go, when both echo
+  // flip-flops hold samples taken since that reset fell.
   logic core_rst_fabric_n;        // rst_core_n on hclk
   logic fabric_rst_core_n;        // hresetn on clk
   logic fabric_clear_n;
@@ -65,6 +65,7 @@ module slc_cfg (
   logic fabric_rst_held_n;        // low from hresetn until the core's end is seen cleared
   logic fabric_rst_sampled_n;     // fabric_rst_held_n on clk
   logic fabric_rst_echo_n;        // fabric_rst_sampled_n back on hclk
+  logic [1:0] fabric_rst_fresh;   // the echo holds samples from after hresetn fell
 
   slc_sync u_fabric_reset_sync (
     .clk   (clk),
@@ -73,18 +74,22 @@ module slc_cfg (
     .q     (fabric_rst_sampled_n)
   );
 
-  slc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_fabric_reset_echo (
+  slc_sync u_fabric_reset_echo (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (1'b1),
     .d     (fabric_rst_sampled_n),
     .q     (fabric_rst_echo_n)
   );
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      fabric_rst_fresh <= '0;
       fabric_rst_held_n <= 1'b0;
-    end else if (!fabric_rst_echo_n) begin
-      fabric_rst_held_n <= 1'b1;
+    end else begin
+      fabric_rst_fresh <= {fabric_rst_fresh[0], 1'b1};
+      if (fabric_rst_fresh[1] && !fabric_rst_echo_n) begin
+        fabric_rst_held_n <= 1'b1;
+      end
     end
   end
 
@@ -93,6 +98,7 @@ module slc_cfg (
   logic core_rst_held_n;          // low from rst_core_n until the fabric's end is seen cleared
   logic core_rst_sampled_n;       // core_rst_held_n on hclk
   logic core_rst_echo_n;          // core_rst_sampled_n back on clk
+  logic [1:0] core_rst_fresh;     // the echo holds samples from after rst_core_n fell
 
   slc_sync u_core_reset_sync (
     .clk   (hclk),
@@ -101,18 +107,22 @@ module slc_cfg (
     .q     (core_rst_sampled_n)
   );
 
-  slc_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_core_reset_echo (
+  slc_sync u_core_reset_echo (
     .clk   (clk),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (core_rst_sampled_n),
     .q     (core_rst_echo_n)
   );
 
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      core_rst_fresh <= '0;
       core_rst_held_n <= 1'b0;
-    end else if (!core_rst_echo_n) begin
-      core_rst_held_n <= 1'b1;
+    end else begin
+      core_rst_fresh <= {core_rst_fresh[0], 1'b1};
+      if (core_rst_fresh[1] && !core_rst_echo_n) begin
+        core_rst_held_n <= 1'b1;
+      end
     end
   end
 
