@@ -50,6 +50,14 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLC_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(SLC_FLOW)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair.tcl
+
+# PLACEMENT REPAIR
+# A long net on a size-1 flip-flop reads far faster in the placement and global-route estimates than in sign-off's
+# extraction. With the RTL of the reset handshake, a read register of D2 drove its 1 mm wire to SEC-DED unbuffered,
+# and the read bus kept 0.105 ns at sign-off against the 1.03 ns that the global route estimated, short of the 0.2 ns
+# that the long-wire paths keep. Nets longer than 600 um are buffered before the setup repair, which took it to
+# 0.635 ns.
+export SLC_MAX_WIRE_LENGTH ?= 600
 export SKIP_REPORT_METRICS = 1
 
 # STAGE INPUTS

@@ -16,6 +16,11 @@ export SLC_SET_RC = $(SLC_KIT)/setRC.tcl
 export LAYER_PARASITICS_FILE = $(SLC_FLOW)/corner_rc.tcl
 export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair_rev_b.tcl
 
+# PLACEMENT REPAIR
+# Revisions B, D and E keep their read buses' margins without the frozen design's wire limit, and their power goals
+# were closed on layouts made without it, so the limit is left off here. Revision C sets it again.
+export SLC_MAX_WIRE_LENGTH =
+
 # FILL
 # Plain fill cells, the widest first, since they carry more Activ per micron of row for the kit's density rules.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -6,6 +6,11 @@ export SDC_FILE = $(SLC_ROOT)/constraints/slc_rev_c_func.sdc
 
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_c.mk
 
+# PLACEMENT REPAIR
+# At 7.407 ns the read bus from D2's read registers to SEC-DED fell 0.213 ns short at sign-off without the frozen
+# design's wire limit, so revision C buffers nets longer than 600 um as the frozen design does.
+export SLC_MAX_WIRE_LENGTH = 600
+
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_notch.tcl
 

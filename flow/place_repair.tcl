@@ -2,6 +2,9 @@
 # Placement without timing leaves long nets on small drivers. Setup is repaired here, on the placement's wires,
 # and hold waits for the clock tree, where the macro branch sets the hold at the macro inputs.
 estimate_parasitics -placement
+if {[info exists ::env(SLC_MAX_WIRE_LENGTH)] && $::env(SLC_MAX_WIRE_LENGTH) ne ""} {
+  repair_design -max_wire_length $::env(SLC_MAX_WIRE_LENGTH)
+}
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
