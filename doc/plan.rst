@@ -1449,7 +1449,7 @@ Revision D's flow is revision B's with two settings of its own, both from rev-d-
 
 When the reset repair changed the RTL, the same settings gave a tree 0.15 mW dearer, 7.61 mW in all, and a clk flop skew of 0.26 ns at slow, with D2's read registers behind one clock gate arriving last (runs/repair-1.rst). Five steps now follow the tree builder and the router (runs/repair-2.rst):
 
-- After the tree is built, flow/clock_power.tcl tries each tree cell one size smaller, the largest first, and keeps it there while the clk and hclk flops' spread stays within the builder's, the macro lead within 0.62 to 0.78 ns and the cell's output slew under 0.15 ns. About half of the cells take the smaller size.
+- After the tree is built, flow/clock_power.tcl tries each tree cell one size smaller, the largest first, and keeps it there while the clk flops' spread stays within 0.02 ns of the builder's, the hclk flops' within the builder's, the macro lead within 0.62 to 0.80 ns (0.78 ns for revision E) and the cell's output slew under 0.15 ns. A tree whose latest macro lead starts at the upper bound lets no cell on the flops' side shrink, since each one makes the flops later, so revision D's bound is the specification's 0.80 ns.
 - flow/port_buffers.tcl keeps the nets between the ports and their buffers from the repairs from detailed placement on, and flow/route_rev_d.tcl releases them before detailed routing, so that the antenna repair can put diodes on them.
 - Revision C's skew ECO (flow/clock_skew.tcl) runs on the routed design with a window of 0.19 ns at the late arrivals at slow.
 - flow/routed_repair.tcl then extracts the routed design at each corner's RC, repairs slew with a fifth of each limit in hand, setup with a margin of 0.05 ns and hold once more, and routes the changed nets again.

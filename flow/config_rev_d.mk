@@ -23,10 +23,8 @@ export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair_rev_d.tcl
 # The tree above the clock gates costs revision D its power goal, so each of its cells is tried one size smaller
 # after the tree is built, within the macro lead's bounds. The skew ECO on the routed design brings the clk flop
 # spread back into its window, so the sizes may widen it by 0.02 ns. A tree that starts with its latest macro lead
-# at the bound leaves no cell on the flops' side free to shrink, since each one makes the flops later: after the
-# reset handshake went into the RTL, revision D's tree started at 0.786 ns against 0.78 ns, kept 188 of 792 cells
-# smaller and came to 7.61 mW. Its sizes now keep the lead within the specification's 0.80 ns, which the routed
-# clock report checks.
+# at the bound leaves no cell on the flops' side free to shrink, since each one makes the flops later, so the lead
+# may reach the specification's 0.80 ns, which the routed clock report checks.
 export POST_CTS_TCL = $(SLC_FLOW)/clock_power.tcl
 export SLC_CLOCK_SLEW_MAX ?= 0.15
 export SLC_CLOCK_SPREAD_ALLOWANCE ?= 0.02
