@@ -910,7 +910,7 @@ After first closure the foundry bans three kinds of cells, and the process retar
 
 Two things are designed in from the start.
 
-- The frozen layout keeps at least 0.2 ns of setup slack at slow on the long-wire paths: map to address, grant to the six bank macros, read buses to SEC-DED, and R to the west edge. On these paths nearly all the load is wire (43 fF of wire against 5 fF of pin on a 250 um stage), so 10% more capacitance adds up to 10% of their load-dependent delay, and 0.2 ns covers 2 ns of it. The longest of them, map to address, has about 1.4 ns. The macro branch has the longer wires, so it slows by a few hundredths of a nanosecond more than the register tree and Δ shrinks by as much, which the window of the lead absorbs.
+- The frozen layout keeps at least 0.2 ns of setup slack at slow on the long-wire paths: map to address, grant to the six bank macros, read buses to SEC-DED, and R to the west edge. The placement and global-route estimates read a long net on a size-1 flip-flop far faster than sign-off's extraction (1.03 ns against 0.105 ns on a read bus of D2 in runs/handshake-1.rst), so the placement repair of the frozen design and of revision C buffers every net longer than 600 um before its setup repair. On these paths nearly all the load is wire (43 fF of wire against 5 fF of pin on a 250 um stage), so 10% more capacitance adds up to 10% of their load-dependent delay, and 0.2 ns covers 2 ns of it. The longest of them, map to address, has about 1.4 ns. The macro branch has the longer wires, so it slows by a few hundredths of a nanosecond more than the register tree and Δ shrinks by as much, which the window of the lead absorbs.
 - The area beside each macro input cluster has room for buffer chains. Rebuilding an sd3 from four buf_1 needs 1.8 times its area. Channel AB's rows are 11% full with the frozen design's estimated cells, and the tag channel and the areas at C0, C1 and L are kept under 30%.
 
 The ECO runs with its own sign-off configuration and the same locked limits.
@@ -1450,11 +1450,11 @@ Revision D's flow is revision B's with two settings of its own, both from rev-d-
 When the reset repair changed the RTL, the same settings gave a tree 0.15 mW dearer, 7.61 mW in all, and a clk flop skew of 0.26 ns at slow, with D2's read registers behind one clock gate arriving last (runs/repair-1.rst). Five steps now follow the tree builder and the router (runs/repair-2.rst):
 
 - After the tree is built, flow/clock_power.tcl tries each tree cell one size smaller, the largest first, and keeps it there while the clk flops' spread stays within 0.02 ns of the builder's, the hclk flops' within the builder's, the macro lead within 0.62 to 0.80 ns (0.78 ns for revision E) and the cell's output slew under 0.15 ns. A tree whose latest macro lead starts at the upper bound lets no cell on the flops' side shrink, since each one makes the flops later, so revision D's bound is the specification's 0.80 ns.
-- flow/port_buffers.tcl keeps the nets between the ports and their buffers from the repairs from detailed placement on, and flow/route_rev_d.tcl releases them before detailed routing, so that the antenna repair can put diodes on them.
+- flow/port_buffers.tcl keeps the nets between the ports and their buffers from the repairs from detailed placement on, and flow/route_ports.tcl releases them before detailed routing, so that the antenna repair can put diodes on them.
 - Revision C's skew ECO (flow/clock_skew.tcl) runs on the routed design with a window of 0.19 ns at the late arrivals at slow.
 - flow/routed_repair.tcl then extracts the routed design at each corner's RC, repairs slew with a fifth of each limit in hand, setup with a margin of 0.05 ns and hold once more, and routes the changed nets again.
 
-With these the power is 7.38 mW and the clk flop skew 0.181 ns in the trials. The figures of the committed layout are in runs/repair-3.rst.
+The figures of the committed layout are in runs/handshake-2.rst.
 
 Any step runs for revision D as ``make rev-d-STEP``. Its own checks, each with bad cases that must fail, are the floorplan and routed-design checks of its own plan (macros, outline and both utilization figures, channel AB's width, pin edges, layers, strap skips and revision B's order, chains and routing layers), the clocks with the skew bound of 0.20 ns, its own feed points, the scan shift and reset from X on its routed netlist, the routed equivalence proof, the routed timing, power by part, the fill coupling at slow and fast, and the hand-off views with the abstract held against its routed DEF. Revision D's RTL is revision B's, so the bench from random starts is not run for it. Sign-off's mutant draw runs in every full sign-off of slc_rev_d, as it does at every level, and repeats revision B's figures (30 of 30, and 18 of 20 in control logic).
 

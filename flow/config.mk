@@ -98,8 +98,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # DETAILED ROUTE
 # The Metal1 rail of the half row below the notch ends at the north arm's edge, and a router jog beside its end
 # broke Metal1 spacing there (revision C's first sign-off, and this outline's frozen design after the reset repair).
+# The port nets that the placement repair kept are released first.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_notch.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_ports.tcl
 
 # FINISH
 # Fill cells only: the decap cells break Metal1 spacing on this kit.
@@ -107,4 +108,4 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 $(SLC_RESULTS)/4_1_cts.odb: $(SLC_FLOW)/clock_tree.tcl $(SLC_FLOW)/cts_repair.tcl $(SLC_FLOW)/report_clock.tcl $(SLC_FLOW)/report_timing.tcl
 $(SLC_RESULTS)/5_1_grt.odb: $(SLC_FLOW)/route_spine.tcl $(SLC_FLOW)/route_report.tcl $(SLC_FLOW)/report_clock.tcl $(SLC_FLOW)/report_timing.tcl
-$(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_notch.tcl
+$(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_ports.tcl $(SLC_FLOW)/route_notch.tcl

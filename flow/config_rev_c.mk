@@ -12,9 +12,9 @@ $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_c.mk
 export SLC_MAX_WIRE_LENGTH = 600
 
 # DETAILED ROUTE
-export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_notch.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_ports.tcl
 
-$(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_notch.tcl
+$(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_ports.tcl $(SLC_FLOW)/route_notch.tcl
 
 # CLOCK SKEW
 # The window is for the late arrivals at slow, 1.05 times the nominal ones, so 0.14 ns holds the flops to 0.133 ns.

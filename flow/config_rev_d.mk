@@ -47,7 +47,7 @@ export SLC_ROUTED_SLEW_MARGIN = 20
 # DETAILED ROUTE
 # The half row below the notch is cut at the north arm's edge as in revision C, and the port nets are released from
 # the placement repair's hold.
-export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_rev_d.tcl
+export PRE_DETAIL_ROUTE_TCL = $(SLC_FLOW)/route_ports.tcl
 
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/floorplan_rev_d.tcl $(SLC_FLOW)/config_rev_d.mk
 $(SLC_RESULTS)/2_2_floorplan_macro.odb: $(SLC_FLOW)/macros_rev_d.tcl
@@ -55,6 +55,6 @@ $(SLC_RESULTS)/2_3_floorplan_tapcell.odb: $(SLC_FLOW)/keepouts_rev_d.tcl
 $(SLC_RESULTS)/3_2_place_iop.odb: $(SLC_FLOW)/pins_rev_d.tcl
 $(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair_rev_d.tcl $(SLC_FLOW)/port_buffers.tcl
 $(SLC_RESULTS)/4_1_cts.odb: $(SLC_FLOW)/clock_power.tcl
-$(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_rev_d.tcl $(SLC_FLOW)/route_notch.tcl
+$(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_ports.tcl $(SLC_FLOW)/route_notch.tcl
 $(SLC_RESULTS)/6_1_fill.odb: $(SLC_FLOW)/post_fill_rev_d.tcl $(SLC_FLOW)/clock_skew.tcl $(SLC_FLOW)/routed_repair.tcl \
   $(SLC_FLOW)/decap_fill.tcl $(SLC_FLOW)/routing_layers.tcl

@@ -11,8 +11,9 @@ repair and the DRC count from the sign-off's router markers and DRC deck. Cell a
 of the placed or routed netlist, without fill.
 
 The runs up to release-1.5 used the RTL as committed at the run's commit, unpacked into the build folder, so that edits
-in progress elsewhere in the checkout did not enter them. The trials of repair-2 ran in the working checkout with the
-settings that each row of its tables names, and repair-3's layouts were built from the files of its commit.
+in progress elsewhere in the checkout did not enter them. The trials of repair-2 and handshake-1 ran in the working
+checkout with the settings that each row of their tables names, repair-3's layouts were built from the files of its
+commit, and handshake-2 built every level in a fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +159,12 @@ settings that each row of its tables names, and repair-3's layouts were built fr
    * - repair-3
      - the sign-off of all six levels on the committed layouts, each level's configuration run whole with --record, with the project's own checks and the density runs
      - repair-3.rst
+   * - handshake-1
+     - every level laid out again with the reset handshake's RTL: the echo samplers rebuilt for the scan stitcher, the bench's first reset after the handshake has settled, revision D's clock sizes within a 0.80 ns lead and 0.02 ns of added spread, nets over 600 um buffered at placement in the frozen design and revision C for the read bus into SEC-DED
+     - handshake-1.rst
+   * - handshake-2
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build folder over all six levels
+     - handshake-2.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed frozen design without the grid, drawn by
