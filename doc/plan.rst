@@ -373,7 +373,7 @@ The window is 0.5 to 1.0 ns at slow, and the model's best point is 0.9 ns. The p
 Resets
 ------
 
-rst_n is asserted asynchronously and released through slc_reset_sync, two flip-flops on clk. hresetn is asserted asynchronously and released by the fabric synchronously to hclk. It is used without a synchronizer, so the first AHB transfer after release is taken. With test_mode = 1 both internal resets follow their ports directly. Each reset is sampled as a level by a two-flop synchronizer in the other domain and clears both sides of every handshake between them, so it reaches the other domain's registers only at that domain's clock edge.
+rst_n is asserted asynchronously and released through slc_reset_sync, two flip-flops on clk. hresetn is asserted asynchronously and released by the fabric synchronously to hclk. It is used without a synchronizer, so the first AHB transfer after release is taken. With test_mode = 1 both internal resets follow their ports directly. Each reset is sampled as a level by a two-flop synchronizer in the other domain and clears both sides of every handshake between them, so it reaches the other domain's registers only at that domain's clock edge. Each side keeps its end of the handshakes in reset until the level that it sends has come back from the other domain low, so neither end leaves a reset before the other end has been cleared, whatever the width of the pulse (the configuration notes, section Resets).
 
 A core reset alone drops AXI transfers in flight, loses the cache content, and runs the 256-cycle sweep with every AXI channel not ready. On the fabric side it clears every window enable, sets LOCK_LOST with cfg_irq where a window was not disabled, and answers commands with ERROR until the core is ready. A fabric reset alone returns the registers to their reset values, and the core sees every window disabled, sweeps them and empties its locked-ID set while normal traffic goes on. The interface specification, section Resets, gives what each port shows.
 

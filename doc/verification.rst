@@ -431,7 +431,7 @@ We drew mutants at the three seeds used so far (sign-off's default, 2 and 3) on 
      - 28 of 30, 1 set aside
      - 19 of 20
 
-The table is of commit e6ece60. After the repairs of the resets and of single-beat locked reads (commit 2e15e5a) the default draws were run again, in CI and in the sign-off of every level (runs/repair-3.rst). Both RTLs give 30 of 30 and 18 of 20 in control logic, with the two control survivors of the table below (``response_error`` and ``wdata_sent``). Before ``test=reset_edges_ports`` was added the shared RTL's draw also left ``test_mode`` inverted in the choice of the fabric side's link reset (number 14), which makes the core reset reach the fabric's registers at once again. That test now catches it. The draws at seeds 2 and 3 have not been run on the repaired RTL, so the reasons below that mention the reset synchronizers describe the RTL before the repair.
+The table is of commit e6ece60. After the repairs of the resets and of single-beat locked reads (commit 2e15e5a) and the reset handshake (0faf191) the default draws were run again, in CI and in the sign-off of every level (runs/handshake-2.rst). Both RTLs give 30 of 30 and 18 of 20 in control logic, with the two control survivors of the table below (``response_error`` and ``wdata_sent``). Before ``test=reset_edges_ports`` was added the shared RTL's draw also left ``test_mode`` inverted in the choice of the fabric side's link reset (number 14), which makes the core reset reach the fabric's registers at once again. That test now catches it. The draws at seeds 2 and 3 have not been run on the repaired RTL, so the reasons below that mention the reset synchronizers describe the RTL before the repair.
 
 Release 1.0's draw at seed 3 is new. Before the checks of New tests for survivors it left ``u_front.spare_window[0]`` stuck at 1 (number 5) as a fifth survivor, and revision B's draw at seed 3 left three more, the first three of that section. All four are now caught. Earlier, the second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
 
@@ -890,7 +890,9 @@ Revision E is revision D with a placement margin, on the same RTL, so its functi
 Sign-off of the repaired RTL
 ----------------------------
 
-After the repairs of the resets and of single-beat locked reads every level was signed off again on its new layout (run repair-3, runs/repair-3.rst). At every level the bench passed all twelve runs with the new tests, at 7.407 ns for revision C, and so did gatesim on the synthesized and routed netlists (24 of 24 items). Coverage came to 99.1% of lines and 97.8% of branches for slc and slc_eco, 97.9% for revisions B, D and E, and 99.0% and 97.6% for revision C. Each default mutant draw caught 30 of 30 and 18 of 20 in control logic, with the survivors ``response_error`` and ``wdata_sent`` of Mutant draws. The random starts of the shared RTL, revision B's and revision C's passed with their bad cases, as did ``make reset-edges`` and ``make reset-edges-bad``, the routed equivalence proofs passed at revisions B to E, and the scan shift and reset from X passed on the routed netlists of every level. CI runs coverage and mutants on the shared RTL and revision B's, which revisions C to E use unchanged.
+The RTL of the reset handshake (commits 1f32281 and 0faf191, on top of the repairs of 2e15e5a) was signed off at every level by one ``make signoff`` from a fresh clone (run handshake-2, runs/handshake-2.rst). At every level the bench passed all twelve runs with ``test=short_core_reset`` in the core reset entry, at 7.407 ns for revision C, and so did gatesim on the synthesized and routed netlists (24 of 24 items). Coverage came to 99.1% of lines and 97.8% of branches for slc and slc_eco and 97.9% for revisions B to E. Each default mutant draw caught 30 of 30 and 18 of 20 in control logic, with the survivors ``response_error`` and ``wdata_sent`` of Mutant draws (numbers 98 and 102 in this draw). The random starts of the shared RTL, revision B's and revision C's passed with their bad cases, as did ``make reset-edges`` and ``make reset-edges-bad``, the routed equivalence proofs passed at revisions B to E, and the scan shift and reset from X passed on the routed netlists of every level. CI runs coverage and mutants on the shared RTL and revision B's, which revisions C to E use unchanged.
+
+``test=short_core_reset`` failed on the RTL of 2e15e5a with 32 checks (a fill of line 0x1B030000 266 cycles after a 1.5 ns pulse, WIN_STATUS PRELOADING and then SWEEPING with BUSY, LOCK_IDS writes answered ERROR) and passes on the RTL of 1f32281 and 0faf191. The old RTL's runs are not part of the repository. The test catches the fault at some hclk phases only: on the old RTL, pulses that fall 1 to 9 ns after an hclk edge nearly always show it, and those at 11 to 19 ns show at most one early PRELOADING read or nothing, so its ten pulses are spread over the whole hclk cycle. A fault that shows only more than 3 us after CORE_READY returns would not be caught.
 
 Open items
 ----------
