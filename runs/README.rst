@@ -170,7 +170,7 @@ placed.png shows the cells of place-12, with the macros, the pins and no grid. I
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed frozen design without the grid, drawn by
 ``make route-picture`` and reduced to 64 colours, and routed_eco.png, routed_rev_b.png, routed_rev_c.png,
 routed_rev_d.png and routed_rev_e.png the ECO'd design and revisions B to E, drawn by ``make runs/routed_eco.png`` and
-so on. All six are the layouts of repair-3. signoff.csv holds the figures of repair-3 at every level, written by the
+so on. All six are the layouts of handshake-2. signoff.csv holds the figures of handshake-2 at every level, written by the
 sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 

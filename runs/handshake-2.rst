@@ -6,7 +6,7 @@ a folder beside the specification's lock so that the lock is compared, on 15 cor
 threads and five sign-off threads. It rebuilt every level from synthesis to GDS, the kit update and the ECO
 included, ran the project's own steps with their bad cases, signed off the six levels, ran the density runs of the
 five filled blocks, and ended with the power splits, fill coupling and tables. It started at 10:44 and ended at
-@END@ UTC (@MINUTES@ minutes), and make exited with status @STATUS@. Later commits change documents and records only.
+13:37 UTC (172 minutes), and make exited with status 0. Later commits change documents and records only.
 
 Two earlier calls of the same target, in fresh clones of 821eb4e and 0d6c2ff, were stopped at their first failure
 and are described in runs/handshake-1.rst. Their builds are not part of this record.
@@ -30,7 +30,16 @@ Verdicts
 
 The record check is not applicable while recording, and ``--record`` wrote runs/signoff.csv, which this commit
 holds. The density runs are open only on the rules of tb/pending (AFil.g2 and M*Fil.h on the windows that cross the
-notch, listed with 'tool:', and TM2.c, the chip's TopMetal2). @OWN@
+notch, listed with 'tool:', and TM2.c, the chip's TopMetal2).
+
+All 129 of the project's own steps that ``make signoff`` runs passed, each bad case among them failing as it must:
+the checks of the frozen design, the kit update, the ECO and its checks, the builds and checks of revisions B, C, D
+and E with their equivalence proofs, routed timing and hand-off checks, the density windows, revision E's outline
+requirement, the check of the committed clearance table against the six layouts, and the power splits, fill
+coupling and tables after the sign-offs. With the metal fill grounded, which overstates what floating fill does, the
+worst setup slack at slow is -0.285 ns in revision C, +0.101 ns in revision D and -0.050 ns in revision E (``make
+rev-X-fill-coupling``), and hold at fast stays positive (+0.059, +0.073 and +0.092 ns). The fill coupling of the
+ECO'd block and revision B is not part of ``make signoff`` and was not measured on these layouts.
 
 Figures
 -------

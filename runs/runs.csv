@@ -75,3 +75,9 @@ repair-3 slc_rev_b,7af8b53,12,routed with fill and signed off (pass; density run
 repair-3 slc_rev_c,7af8b53,12,routed with fill and the clock skew ECO and signed off (pass; density run open on listed rules),0.247,0.000,0.247,0.051,not recorded,0,578280,27891
 repair-3 slc_rev_d,7af8b53,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.162,0.000,0.162,0.069,not recorded,0,581991,29024
 repair-3 slc_rev_e,7af8b53,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.132,0.000,0.132,0.070,not recorded,0,572548,28054
+handshake-2 slc,491933d,12,routed and signed off (pass),0.771,0.000,0.771,0.081,not recorded,0,584649,29074
+handshake-2 slc_eco,491933d,12,ECO routed with fill and signed off (pass; density run open on listed rules),0.352,0.000,0.352,0.083,not recorded,0,592242,29873
+handshake-2 slc_rev_b,491933d,12,routed with fill and signed off (pass; density run open on listed rules),0.968,0.000,0.968,0.055,not recorded,0,574927,27335
+handshake-2 slc_rev_c,491933d,12,routed with fill and the clock skew ECO and signed off (pass; density run open on listed rules),0.020,0.000,0.020,0.049,not recorded,0,576976,27547
+handshake-2 slc_rev_d,491933d,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.305,0.000,0.305,0.078,not recorded,0,573178,27494
+handshake-2 slc_rev_e,491933d,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.086,0.000,0.086,0.073,not recorded,0,566619,27113
