@@ -875,7 +875,7 @@ The draws take the same mutants as revision B's, because the code is the same, a
 Open items of revision C:
 
 - The open items below hold for revision C as they stand.
-- The sign-off's rtl check leaves 152 of 19,301 compare points to random cycles in repair-3, most of them registers under revision B's gates and the SRAM data inputs. ``make rev-c-equivalence-routed`` proves the routed netlist equal to revision C's RTL in full, with scan_en held at 0.
+- The sign-off's rtl check leaves 111 of 19,322 compare points to random cycles in handshake-2, most of them registers under revision B's gates and the SRAM data inputs. ``make rev-c-equivalence-routed`` proves the routed netlist equal to revision C's RTL in full, with scan_en held at 0.
 
 Revision D
 ----------

@@ -38,8 +38,10 @@ and E with their equivalence proofs, routed timing and hand-off checks, the dens
 requirement, the check of the committed clearance table against the six layouts, and the power splits, fill
 coupling and tables after the sign-offs. With the metal fill grounded, which overstates what floating fill does, the
 worst setup slack at slow is -0.285 ns in revision C, +0.101 ns in revision D and -0.050 ns in revision E (``make
-rev-X-fill-coupling``), and hold at fast stays positive (+0.059, +0.073 and +0.092 ns). The fill coupling of the
-ECO'd block and revision B is not part of ``make signoff`` and was not measured on these layouts.
+rev-X-fill-coupling``), and hold at fast stays positive (+0.058, +0.073 and +0.092 ns). The fill coupling of the
+ECO'd block and revision B is not part of ``make signoff``. ``make eco-fill-coupling`` and ``make rev-b-fill-coupling``,
+run once in the run's build after it ended, gave +0.005 and +0.834 ns of setup at slow and +0.074 and +0.062 ns of
+hold at fast with grounded fill.
 
 Figures
 -------
