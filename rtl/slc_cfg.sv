@@ -138,6 +138,15 @@ module slc_cfg (
   assign fabric_link_rst_n = fabric_clear_n & (test_mode | fabric_rst_held_n);
   assign core_link_rst_n = rst_core_n & fabric_rst_core_n & (test_mode | core_rst_held_n);
 
+  // Data that the other side loads under a qualifier keeps its value through
+  // a reset of its own side until the other side has seen that reset, and is
+  // cleared then.
+  logic fabric_sent_rst_n;
+  logic core_sent_rst_n;
+
+  assign fabric_sent_rst_n = test_mode ? hresetn : fabric_rst_echo_n;
+  assign core_sent_rst_n = fabric_rst_core_n & (test_mode ? rst_core_n : core_rst_echo_n);
+
   // CROSSING SIGNALS
 
   logic [3:0]       window_enable;
@@ -165,6 +174,7 @@ module slc_cfg (
     .hresetn              (hresetn),
     .clear_n              (fabric_clear_n),
     .link_rst_n           (fabric_link_rst_n),
+    .sent_rst_n           (fabric_sent_rst_n),
     .core_rst_n           (core_rst_fabric_n),
     .scan_en              (scan_en),
     .ahb_hsel             (ahb_hsel),
@@ -203,6 +213,7 @@ module slc_cfg (
     .clk                  (clk),
     .rst_core_n           (rst_core_n),
     .link_rst_n           (core_link_rst_n),
+    .sent_rst_n           (core_sent_rst_n),
     .scan_en              (scan_en),
     .window_enable        (window_enable),
     .window_base          (window_base),

@@ -3,6 +3,7 @@ module slc_cfg_core (
   input  logic              clk,
   input  logic              rst_core_n,
   input  logic              link_rst_n,        // rst_core_n and hresetn seen on clk
+  input  logic              sent_rst_n,        // hresetn seen on clk, or rst_core_n once the fabric has seen it
   input  logic              scan_en,
 
   // from the fabric side
@@ -315,7 +316,6 @@ module slc_cfg_core (
     if (!link_rst_n) begin
       ids_state <= IDS_IDLE;
       ids_hold <= 1'b0;
-      ids_acknowledge <= 1'b0;
     end else begin
       case (ids_state)
         IDS_IDLE: begin
@@ -331,7 +331,6 @@ module slc_cfg_core (
           if (reads_idle) begin
             ids_state <= IDS_IDLE;
             ids_hold <= 1'b0;
-            ids_acknowledge <= ids_request_sync;
           end
         end
         default: begin
@@ -339,6 +338,16 @@ module slc_cfg_core (
           ids_hold <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // The acknowledge keeps its value through a core reset until the fabric
+  // has seen that reset, so the fabric never takes its fall as a handshake.
+  always_ff @(posedge clk or negedge sent_rst_n) begin
+    if (!sent_rst_n) begin
+      ids_acknowledge <= 1'b0;
+    end else if (ids_take) begin
+      ids_acknowledge <= ids_request_sync;
     end
   end
 
@@ -385,7 +394,19 @@ module slc_cfg_core (
   logic [2:0]  log_kind_next;
   logic [10:0] log_where_next;
 
-  assign capture = (snapshot_request_sync != snapshot_acknowledge);
+  logic        link_alive;
+
+  // A capture waits for the link, because the acknowledge and the snapshot
+  // outlast the link reset.
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_alive <= 1'b0;
+    end else begin
+      link_alive <= 1'b1;
+    end
+  end
+
+  assign capture = link_alive & (snapshot_request_sync != snapshot_acknowledge);
 
   // Lowest kind wins a tie
   always_comb begin
@@ -485,8 +506,10 @@ module slc_cfg_core (
     end
   end
 
-  always_ff @(posedge clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // The fabric may load the snapshot until it has seen a core reset, so the
+  // acknowledge and the snapshot are cleared only once it has.
+  always_ff @(posedge clk or negedge sent_rst_n) begin
+    if (!sent_rst_n) begin
       snapshot_acknowledge <= 1'b0;
     end else if (capture) begin
       snapshot_acknowledge <= snapshot_request_sync;
@@ -500,8 +523,8 @@ module slc_cfg_core (
     .gated_clk   (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge snapshot_clk or negedge sent_rst_n) begin
+    if (!sent_rst_n) begin
       snapshot_state <= '0;
       snapshot_enable <= '0;
       snapshot_events <= '0;

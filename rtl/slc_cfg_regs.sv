@@ -4,6 +4,7 @@ module slc_cfg_regs (
   input  logic              hresetn,
   input  logic              clear_n,           // hresetn and the core reset seen on hclk
   input  logic              link_rst_n,        // clear_n, held after hresetn until the core's end is cleared
+  input  logic              sent_rst_n,        // hresetn, once the core's end is seen cleared
   input  logic              core_rst_n,        // core reset seen on hclk
   input  logic              scan_en,
 
@@ -279,8 +280,10 @@ module slc_cfg_regs (
       .gated_clk   (held_clk)
     );
 
-    always_ff @(posedge held_clk or negedge hresetn) begin
-      if (!hresetn) begin
+    // The core may still load the held settings until it has seen hresetn,
+    // so they are cleared only once its end is seen cleared.
+    always_ff @(posedge held_clk or negedge sent_rst_n) begin
+      if (!sent_rst_n) begin
         held_base <= '0;
         held_size <= '0;
       end else begin
@@ -365,8 +368,8 @@ module slc_cfg_regs (
     .gated_clk   (ids_value_clk)
   );
 
-  always_ff @(posedge ids_value_clk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge ids_value_clk or negedge sent_rst_n) begin
+    if (!sent_rst_n) begin
       ids_value <= '0;
     end else begin
       ids_value <= lock_ids;
