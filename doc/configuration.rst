@@ -115,7 +115,7 @@ Either reset empties the core's set. After a core reset alone the fabric side se
 Status snapshot
 ---------------
 
-Everything the core reports crosses in one snapshot, exchanged continuously by a toggle handshake. The fabric side toggles ``snapshot_request``. The core captures the snapshot registers on the synchronized toggle and toggles ``snapshot_acknowledge``. The fabric side loads the snapshot when the acknowledge equals its request and toggles again in the same cycle. The core does not change the snapshot between its capture and the next request, so each snapshot is loaded once and whole. A round takes about three clk and three hclk cycles.
+Everything the core reports crosses in one snapshot, exchanged continuously by a toggle handshake. The fabric side toggles ``snapshot_request``. The core captures the snapshot registers on the synchronized toggle, once its end of the link is up, and toggles ``snapshot_acknowledge``. The fabric side loads the snapshot when the acknowledge equals its request and toggles again in the same cycle. The core does not change the snapshot between its capture and the next request, so each snapshot is loaded once and whole. A round takes about three clk and three hclk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +151,16 @@ Each reset reaches the other domain as a level, sampled there by a two-flip-flop
 
 A side keeps its held level low, and its own end of the links in reset, until it sees on its own clock that the other side has sampled the level low. The sampled level goes back through a second two-flop sampler without reset (``u_fabric_reset_echo`` on hclk, ``u_core_reset_echo`` on clk). Two flip-flops that the side's own reset clears (``fabric_rst_fresh``, ``core_rst_fresh``) let the side take the echo only from the third edge after its reset lets go, when both of the sampler's flip-flops hold samples taken since the reset fell. When the echo shows the level low, the other end has been cleared for this reset, so neither end leaves a reset before the other end is cleared, whatever the width of the pulse on rst_n or hresetn and the phase of the clocks. The held level then rises, and the other side releases its end at the second edge of its clock after that. With the other side already clear, a side's end leaves reset at the third edge of its own clock after its reset synchronizer releases (after hresetn rises, for the fabric).
 
-The fabric's software registers, ENABLE among them, are cleared by ``fabric_clear_n``, which is hresetn and the sampled core reset without the wait, so the first AHB transfer after hresetn is kept. An ENABLE written before the link is up reads BUSY until the level reaches the core. Snapshots and ID launches start at the hclk edge after the fabric's link reset ends (``link_alive``), so none is taken from, or lost in, an end that is still held.
+ENABLE is the one register on ``fabric_clear_n``, which is hresetn and the sampled core reset without the wait. A core reset therefore clears it, and the first AHB transfer after hresetn is kept. The other software registers follow hresetn alone. An ENABLE written before the link is up reads BUSY until the level reaches the core. Snapshots and ID launches start at the hclk edge after the fabric's link reset ends (``link_alive``), so none is taken from, or lost in, an end that is still held.
 
 A reset of the other domain reaches the link registers only through the sampler's output, so it clears them at the second edge of their own clock after it was asserted, and never between edges. Registers that take their next values from the link registers therefore see a consistent state at every edge. The samplers and the echo samplers hold no reset, and they settle within two edges of power-up while the side's own reset still holds its link reset low.
+
+Data that the other side loads under a qualifier must not change while that side may still load it, and the other side loads it until it has seen the reset. These registers therefore keep their values through a reset of their own side and are cleared only once the echo shows that the other side has seen it:
+
+- ``held_base``, ``held_size`` and ``ids_value`` are cleared by ``fabric_sent_rst_n``, which is the fabric's echo (``u_fabric_reset_echo``). Until then the core may still take a window's settings or the ID set, and it takes them as they were written.
+- The snapshot registers, ``snapshot_acknowledge`` and ``ids_acknowledge`` are cleared by ``core_sent_rst_n``, which is hresetn as sampled on clk, or the core's echo (``u_core_reset_echo``). The acknowledges are held too, because the fabric would take a fall of either as the end of a handshake.
+
+A capture waits for the core's own ``link_alive``, which the core's link reset clears at once, so the snapshot stays as it was from the fall of rst_n until the fabric's link reset. Both clears come before the side's own link reset ends, so after a reset the first snapshot is that of a cleared core and each count is added once.
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +169,11 @@ A reset of the other domain reaches the link registers only through the sampler'
      - fabric side (hclk)
      - core side (clk)
    * - hresetn alone
-     - Every register returns to its reset value. The slave takes a transfer in the first cycle after release, because hresetn is used directly. The CORE_READY synchronizer is reset only by the core reset as sampled on hclk, so it is valid in that first cycle. The link registers stay cleared until the core's clear has been seen, the third hclk edge after release at the earliest.
+     - Every register returns to its reset value, the held settings and ``ids_value`` once the core has seen the reset. The slave takes a transfer in the first cycle after release, because hresetn is used directly. The CORE_READY synchronizer is reset only by the core reset as sampled on hclk, so it is valid in that first cycle. The link registers stay cleared until the core's clear has been seen, the third hclk edge after release at the earliest.
      - At the second clk edge after hresetn falls, the link reset clears the enable synchronizers, the window copies, ``lock_ids``, the ID handshake, the error accumulators and the snapshot. The window state machines and the command issue keep running, see every window disabled and sweep each one once its locked reads have retired.
    * - rst_core_n alone
      - At the second hclk edge after rst_n falls, the link reset clears ENABLE, the enable levels, the state and echo copies, both handshakes and the CORE_READY synchronizer, so every window reads DISABLED. Until then the fabric side runs as before, and a command gets OKAY or ERROR as CORE_READY reads in its cycle. LOCK_LOST is set on the first hclk edge of the link reset if any window was not DISABLED or had ENABLE, level or echo high in the cycle before. The software registers keep their values. Commands get ERROR while CORE_READY is 0. The link reset ends at the second hclk edge after the core has seen it.
-     - Everything is cleared. The link registers stay cleared until the fabric's clear has been seen, the third clk edge after rst_core_n rises at the earliest.
+     - Everything is cleared, the snapshot and both acknowledges once the fabric has seen the reset. The link registers stay cleared until the fabric's clear has been seen, the third clk edge after rst_core_n rises at the earliest.
 
 After a fabric reset the windows read DISABLED until the first snapshot arrives, and then show the sweeps that are still running.
 
@@ -264,15 +271,15 @@ Every signal that crosses between hclk and clk is listed here with its scheme, b
    * - ``u_regs.g_window[w].held_base``, ``u_regs.g_window[w].held_size``
      - hclk to clk
      - qualified
-     - the clock gate ``u_core.g_window[w].u_copy_gate``, enabled from ``u_core.u_enable_sync``
+     - the clock gate ``u_core.g_window[w].u_copy_gate``, enabled from ``u_core.u_enable_sync``. Stable from a rise of the level to the next rise, and through hresetn until the fabric's echo shows the core cleared.
    * - ``u_regs.ids_value``
      - hclk to clk
      - qualified
-     - the clock gate ``u_core.u_lock_ids_gate``, enabled from the ID request synchronizer
+     - the clock gate ``u_core.u_lock_ids_gate``, enabled from the ID request synchronizer. Stable from a launch to the next, which waits for the acknowledge, and through hresetn until the fabric's echo shows the core cleared.
    * - ``u_core.snapshot_*``
      - clk to hclk
      - qualified
-     - the load of the snapshot copy, enabled from the acknowledge synchronizer
+     - the load of the snapshot copy, enabled from the acknowledge synchronizer. Stable from a capture to the next, which waits for the next request, and through rst_n until the core's echo shows the fabric cleared.
    * - ``test_mode``, ``scan_en``
      - both
      - static

@@ -83,11 +83,11 @@ Runs
      -
      - 6
    * - ``test=core_reset``
-     - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty. In the same run ``test=reset_edges_ports`` drops rst_n at four offsets inside the data phase of reads of WIN_STATUS(0), WIN_CTRL(0) and STATUS, whose data at the end of the phase must be those from before the reset, and then drops hresetn at five offsets between clk edges with a locked AR presented, which must still be served as a locked read (first beat six cycles after acceptance). Then ``test=short_core_reset`` pulses rst_n low for 0.2 to 5.0 ns between two clk edges, ten times at hclk phases 2 ns apart, with the 4 KB window 3 ACTIVE in five of them and PRELOADING behind a held fill in the other five (LOCK_IDS 0x0040). No line of the window may be requested after the pulse, the window must read DISABLED with BUSY 0 from the second hclk edge after the pulse until 3 us after CORE_READY returns, and LOCK_IDS writes at CORE_READY and 3 us later must get OKAY
+     - rst_n alone, twice, in mid-traffic with a window enabled and then with none, commands refused and other writes taken during the reset and the sweep, AR, AW and W presented in the first cycle after release, LOCK_LOST, LOCK_IDS kept and taken again, the cache found empty. In the same run ``test=reset_edges_ports`` drops rst_n at four offsets inside the data phase of reads of WIN_STATUS(0), WIN_CTRL(0) and STATUS, whose data at the end of the phase must be those from before the reset, and then drops hresetn at five offsets between clk edges with a locked AR presented, which must still be served as a locked read (first beat six cycles after acceptance). Then ``test=short_core_reset`` pulses rst_n low for 0.2 to 5.0 ns between two clk edges, ten times at hclk phases 2 ns apart, with the 4 KB window 3 ACTIVE in five of them and PRELOADING behind a held fill in the other five (LOCK_IDS 0x0040). No line of the window may be requested after the pulse, the window must read DISABLED with BUSY 0 from the second hclk edge after the pulse until 3 us after CORE_READY returns, and LOCK_IDS writes at CORE_READY and 3 us later must get OKAY. Last, ``test=core_reset_reads`` drops rst_n during back-to-back reads of WIN_STATUS, WIN_CTRL and STATUS (see Resets and qualified data)
      - R8
      -
    * - ``test=fabric_reset``
-     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset. In the same run ``test=fabric_reset_lock_id`` takes a normal read of a locked ID that misses, asserts hresetn for 2 to 21 core cycles while it is outstanding, also with a LOCK_IDS write that removes the ID still pending, and then holds ARVALID with reads of several IDs: ARREADY must rise within three cycles of the read's last beat
+     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset. In the same run ``test=fabric_reset_lock_id`` takes a normal read of a locked ID that misses, asserts hresetn for 2 to 21 core cycles while it is outstanding, also with a LOCK_IDS write that removes the ID still pending, and then holds ARVALID with reads of several IDs: ARREADY must rise within three cycles of the read's last beat. Last, ``test=fabric_reset_enable`` asserts hresetn just after an ENABLE write (see Resets and qualified data)
      - R9
      -
    * - ``test=random``
@@ -109,6 +109,15 @@ Resets between clock edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A zero-delay simulator can't show a reset of one domain racing the other domain's clock edge, so tb/reset_edge_tb.sv checks the rule that prevents it on the RTL. It records every rising edge of clk and hclk and probes the registers at both ends of the crossings (the enable synchronizer, window copies, ``ids_hold`` and ``lock_ids`` of the core side, ARREADY, AWREADY and WREADY, and on the fabric side ENABLE, the enable levels, state and echo copies, ``link_alive``, the handshakes and the CORE_READY synchronizer) together with HRDATA, HREADYOUT, HRESP and cfg_irq. A clk probe may change only at a clk edge or as rst_n falls, an hclk probe only at an hclk edge or as hresetn falls. The cases are five fabric resets at 0.5 to 8.0 ns after a clk edge with a window ACTIVE, one PRELOADING and LOCK_IDS set, two with a LOCK_IDS update pending, five core resets during the data phase of reads of WIN_STATUS, WIN_CTRL and STATUS, and one during a pending update. ``make reset-edges`` runs it on the shared RTL and revision B's, in CI and in make signoff, and ``make reset-edges-bad`` runs it on a copy whose link resets follow the other domain at once, which must fail in both directions (83 faults). The two use sets and a window that ``test=errors`` leaves untouched and clear the bits and the log they check before they start. R10 to R13 are layout and timing findings and are not covered here.
+
+Resets and qualified data
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two tests check that a reset of one domain alone does not change the data that the other domain loads under a qualifier before that domain has seen the reset (*Interface of slc*, Resets). Both were written from the interface specification and were seen to fail on the RTL of commit a5231a9, which cleared that data with its own domain's reset at once. They pass on the RTL of commit 6b9b643 at every level. The old RTL's runs are not part of the repository.
+
+``test=fabric_reset_enable`` runs after ``test=fabric_reset_lock_id`` in the same simulation. Each of its 71 cases writes LOCK_IDS 0x0020, sets window 1 to 1 KB at 0x1B500000, enables it with OKAY and then asserts hresetn alone at an offset after the end of that write's data phase, held low over one, two or three hclk edges. The offsets are 0.5 to 27.5 ns and 43.5 to 79.5 ns in steps of 3 ns with the holds in turn, and every 1 ns from 28 to 42 ns and 36.8 ns with each of the three holds. From the enable on, every fill request must be for a line of the window, because the core may still preload the window as written until the second clk edge after hresetn falls. Once the sweep is over, WIN_STATUS(1) must read DISABLED with BUSY 0 and WIN_CTRL(1), WIN_BASE(1) and LOCK_IDS their reset values, and a normal read follows. A case that sees a fill of another line ends with a core reset, because that line would stay cached and a later fault would lock it in place without a fill. On the RTL of commit a5231a9 the block requested line 0x00000000 98 to 107 ns after hresetn fell, and the run stopped at the testbench's limit of 40 failed checks after 13 such cases (offsets 31 to 37 ns, every hold). With the limit raised, 22 of the 71 cases failed, at offsets from 31 to 41 ns. The repaired RTL passes. The fault can only show once the core has taken the enable, which on the repaired RTL happens from offsets of 30 to 34 ns on, depending on the clk phase, and about half of the cases from 30 to 42 ns showed it. From the second case on the window's first line is already cached, so a copy of the window with the right base and a wrong size would lock lines in place without a fill and would not be seen.
+
+``test=core_reset_reads`` runs after ``test=short_core_reset``. A fill error in set 232 and a corrected beat in set 233 first leave ERR_LOG, ERR_COUNT and IRQ_STATUS (FILL_ERROR and CORRECTED) set, with LOCK_IDS 0x0002 and window 1 ACTIVE (1 KB at 0x1F0C0000). Twelve reads of WIN_STATUS(1), WIN_CTRL(1) and STATUS then follow each other in every hclk cycle, and rst_n falls during the fifth and stays low to the end. The fall is placed 0.5 to 19.5 ns after the hclk edge, 1 ns apart, and each point is run three times so that each register in turn is read with its data phase ending at the second hclk edge after the fall, 60 core resets in all. A read whose data phase ends at or before that edge must return 0x2, 0x1 and 0x1, and a read whose address phase ends after it must return DISABLED with BUSY 0, ENABLE 0 and CORE_READY 0. The one read between may return either. During the reset and after CORE_READY returns, ERR_LOG and ERR_COUNT must keep their values, IRQ_STATUS must have gained LOCK_LOST and nothing else, and WIN_BASE(1), WIN_SIZE(1) and LOCK_IDS must be kept. On the RTL of commit a5231a9 the read of WIN_STATUS(1) that ends at the second edge returned 0x8 (DISABLED with BUSY) at 5 of the 20 points in the core reset entry (0.5, 3.5, 6.5, 9.5 and 13.5 ns) and at 4 when the test runs alone. WIN_CTRL(1) and STATUS never failed there. The repaired RTL passes, and it returns the cleared values in the read between as well. The fault needs a status transfer from the core to be under way when rst_n falls, which the testbench can't aim at from the ports, so the points that show it change with the timing of the earlier tests. STATUS.IDS_PENDING reads 1 during the reset, and the test does not judge it because the specification does not say what it reads then.
 
 Reference model
 ---------------
