@@ -2,7 +2,8 @@
 # The tree builder sizes each buffer for its slew aim at the registers, which leaves 16x and 8x cells driving one to
 # five pins over short wires, and these cells carry most of the tree's power. Each buffer and inverter of the tree is
 # tried one size smaller and kept there when the clk flops' spread, the macro branch's lead and the slew that the
-# cell drives stay within their bounds. The repair after the tree then runs as for every level.
+# cell drives stay within their bounds. The flops' spread may grow by its allowance, or up to its floor where the tree
+# starts tighter than that. The repair after the tree then runs as for every level.
 set ::clock_tree_built 1
 source $::env(SLC_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -49,7 +50,7 @@ proc slc_clock_shape {flop_pins macro_pins fabric_pins} {
 }
 
 lassign [slc_clock_shape $flop_pins $macro_pins $fabric_pins] spread_start lead_start late_lead_start fabric_start
-set spread_limit [expr {$spread_start + $::env(SLC_CLOCK_SPREAD_ALLOWANCE)}]
+set spread_limit [expr {max($spread_start + $::env(SLC_CLOCK_SPREAD_ALLOWANCE), $::env(SLC_CLOCK_SPREAD_FLOOR))}]
 set lead_low [expr {min($lead_low, $lead_start)}]
 set lead_high [expr {max($lead_high, $late_lead_start)}]
 utl::info FLW 972 [format "clock sizes: clk flop spread %.3f ns, macro lead %.3f to %.3f ns before" \

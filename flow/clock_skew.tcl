@@ -69,6 +69,21 @@ proc slc_tree_path {pin depth families} {
   return $cells
 }
 
+# A level that sets a clock slew limit at slow (SLC_CLOCK_SLEW_MAX) keeps every size change within it: a leaf driver
+# taken down to the smallest size for its arrival can leave its eight flops with more slew than sign-off allows.
+set slew_limit ""
+if {[info exists ::env(SLC_CLOCK_SLEW_MAX)]} {
+  set slew_limit $::env(SLC_CLOCK_SLEW_MAX)
+}
+
+proc slc_cell_slew {cell} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_cells $cell]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
 set fixed {}
 foreach pin $macro_pins {
   lappend fixed {*}[slc_tree_path $pin 100 $families]
@@ -153,10 +168,18 @@ for {set round 1} {$round <= $::env(SLC_SKEW_ROUNDS)} {incr round} {
     set master [get_property [get_cells $cell] ref_name]
     set family [slc_tree_family [get_cells $cell] $families]
     set index [lsearch -exact $family $master]
+    set slew_before [slc_cell_slew $cell]
     foreach step {-2 -1 1 2} {
       set size [expr {$index + $step}]
       if {$size < 0 || $size >= [llength $family]} continue
       replace_cell $cell [lindex $family $size]
+      if {$slew_limit ne ""} {
+        set slew [slc_cell_slew $cell]
+        if {$slew > $slew_limit && $slew > $slew_before} {
+          replace_cell $cell $master
+          continue
+        }
+      }
       set trial [slc_window_cost [slc_late_arrivals $flops] $low $high]
       if {$trial < $best_cost - 1e-7} {
         set best_cost $trial

@@ -24,10 +24,13 @@ export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair_rev_d.tcl
 # after the tree is built, within the macro lead's bounds. The skew ECO on the routed design brings the clk flop
 # spread back into its window, so the sizes may widen it by 0.02 ns. A tree that starts with its latest macro lead
 # at the bound leaves no cell on the flops' side free to shrink, since each one makes the flops later, so the lead
-# may reach the specification's 0.80 ns, which the routed clock report checks.
+# may reach the specification's 0.80 ns, which the routed clock report checks. The skew ECO holds the flops to its
+# 0.19 ns window whatever spread the tree leaves, so a tree that starts tighter than 0.16 ns may still widen to 0.18 ns.
+# The same slew limit holds the skew ECO's sizes.
 export POST_CTS_TCL = $(SLC_FLOW)/clock_power.tcl
 export SLC_CLOCK_SLEW_MAX ?= 0.15
 export SLC_CLOCK_SPREAD_ALLOWANCE ?= 0.02
+export SLC_CLOCK_SPREAD_FLOOR ?= 0.18
 export SLC_MACRO_LEAD_MIN = 0.62
 export SLC_MACRO_LEAD_MAX ?= 0.80
 

@@ -9,14 +9,12 @@ export SLC_MARGIN_ROWS = 1
 export SLC_MARGIN_SITES = 3
 
 # PLACEMENT
-# At revision D's target density of 0.75 the clk flop skew at slow came out at 0.317 ns, over the 0.20 ns bound: the
-# 64 read registers of D2, behind one clock gate, arrived 0.19 ns after the mean. At 0.72 the tree keeps 0.183 ns
-# (rev-e-2).
-export PLACE_DENSITY = 0.72
+# Revision D's target density of 0.75. The lower 0.72 of rev-e-2 kept the clk flop skew under its bound before the
+# skew ECO existed, and with the ECO it costs the clock tree about 0.45 mW (qualified-1).
 
 # CLOCK TREE
-# Revision E's tree starts inside a macro lead of 0.78 ns and meets its power goal with the sizes held there, so it
-# keeps that bound.
+# A macro lead bound of 0.78 ns keeps the latest SRAM branch nearer the 0.70 ns aim than revision D's 0.80 ns, which
+# left 0.095 ns less setup slack at slow for 0.02 mW (qualified-1).
 export SLC_MACRO_LEAD_MAX = 0.78
 
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_e.mk
