@@ -130,10 +130,9 @@ module slc_cfg (
   assign fabric_rst_core_n = test_mode ? hresetn : fabric_rst_sampled_n;
   assign core_rst_fabric_n = test_mode ? rst_core_n : core_rst_sampled_n;
 
-  // Either reset clears both ends of every handshake. The fabric's software
-  // registers follow the two resets alone, so that the first AHB transfer
-  // after hresetn is kept; each end of the links also waits for its own held
-  // level to rise.
+  // Either reset clears both ends of every handshake. ENABLE follows the two
+  // resets alone, so that the first AHB transfer after hresetn is kept; each
+  // end of the links also waits for its own held level to rise.
   assign fabric_clear_n = hresetn & core_rst_fabric_n;
   assign fabric_link_rst_n = fabric_clear_n & (test_mode | fabric_rst_held_n);
   assign core_link_rst_n = rst_core_n & fabric_rst_core_n & (test_mode | core_rst_held_n);
