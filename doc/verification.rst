@@ -440,7 +440,9 @@ We drew mutants at the three seeds used so far (sign-off's default, 2 and 3) on 
      - 28 of 30, 1 set aside
      - 19 of 20
 
-The table is of commit e6ece60. After the repairs of the resets and of single-beat locked reads (commit 2e15e5a) and the reset handshake (0faf191) the default draws were run again, in CI and in the sign-off of every level (runs/handshake-2.rst). Both RTLs give 30 of 30 and 18 of 20 in control logic, with the two control survivors of the table below (``response_error`` and ``wdata_sent``). Before ``test=reset_edges_ports`` was added the shared RTL's draw also left ``test_mode`` inverted in the choice of the fabric side's link reset (number 14), which makes the core reset reach the fabric's registers at once again. That test now catches it. The draws at seeds 2 and 3 have not been run on the repaired RTL, so the reasons below that mention the reset synchronizers describe the RTL before the repair.
+The table is of commit e6ece60. After the repairs of the resets and of single-beat locked reads (commit 2e15e5a) and the reset handshake (0faf191) the default draws were run again, in CI and in the sign-off of every level (runs/handshake-2.rst). Both RTLs give 30 of 30 and 18 of 20 in control logic, with the two control survivors of the table below (``response_error`` and ``wdata_sent``). Before ``test=reset_edges_ports`` was added the shared RTL's draw also left ``test_mode`` inverted in the choice of the fabric side's link reset (number 14), which makes the core reset reach the fabric's registers at once again. That test now catches it. The default draws of the RTL of 6b9b643, which holds the qualified data through a reset, gave the same 30 of 30 and 18 of 20 with the same two survivors.
+
+The draws at seeds 2 and 3 were run again on the RTL of 6b9b643, each with ``--only mutants -j 2`` into its own output folder in the working build (runs s14_slc_m2, s14_slc_m3, s14_slc_rev_b_m2 and s14_slc_rev_b_m3). The shared RTL gives 29 of 30 and 18 of 20 at seed 2 and 28 of 30 and 19 of 20 at seed 3, and revision B's 28 of 30 and 18 of 20 at seed 2 and 28 of 30 and 19 of 20 at seed 3. All survivors are in the table below. The draw at seed 3 no longer takes ``test_mode`` stuck at 0 in the bypass of the fabric reset synchronizer and takes ``u_reset_sync.meta`` stuck at 1 (number 13 in both) instead, which is new. The reasons for the synchronizers' mutants describe the RTL of 6b9b643.
 
 Release 1.0's draw at seed 3 is new. Before the checks of New tests for survivors it left ``u_front.spare_window[0]`` stuck at 1 (number 5) as a fifth survivor, and revision B's draw at seed 3 left three more, the first three of that section. All four are now caught. Earlier, the second draw's ``queue_room_next`` stuck at 0 in the front end and mem_fill_ready held one cycle after the last fill beat also survived until the interface specification gave the read hit rates and the fill ready rule. ``test=line_rate`` now catches the first, and the fill ready check catches the second (sign-off names ``test=core_reset`` as the run that failed).
 
@@ -482,6 +484,10 @@ Each survivor below changes no value at the ports under any input sequence that 
      - seed 3, 10
      - seed 3, 10
      - It changes the reset only with test_mode high, which no functional run sets. The bypass serves the shift, and the scan shift of the routed netlist (``make scan-shift``) depends on it.
+   * - ``u_reset_sync.meta`` stuck at 1
+     - seed 3, 13 (6b9b643)
+     - seed 3, 13 (6b9b643)
+     - The core then leaves reset at the first clk edge after rst_n rises instead of the second. The specification gives the two-flop synchronizer and the 256 cycles of the sweep but no edge for the first ready after it. By that count the sweep ends at edge 258 at the earliest, ARREADY and AWREADY first show high at edge 261 on the RTL and at edge 260 on the mutant, so both are inside what the specification leaves free. A check of the readies against edge 258, written from the specification in a copy of the testbench, passed on the mutant and on the RTL and failed on a copy of the RTL whose sweep ends three cycles early. It is not part of the testbench, and only a specified edge for the first ready would catch this mutant.
    * - ``macro_write`` read as 0 in ``read_issued`` of the tag pipeline
      - seed 3, 28
      - seed 3, 29
