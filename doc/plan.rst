@@ -924,7 +924,7 @@ ECO stage
 
 1. The database's layer capacitance is set from the updated technology LEF, the updated Liberty of the slow and fast corners and the updated layer RC settings are read, and so are the flow's constraints with the tree built.
 2. The fill is removed and an incremental global route is opened.
-3. Each banned cell is replaced. The two-input multiplexer and the four-input NOR take the drive-2 cell of the same function. The four-input NAND becomes an AND3 into a NAND2, and the input with the least setup slack goes to the NAND2, so that the path that sets the cell's timing still passes one gate. The delay cells are taken out, and their loads move to their inputs.
+3. Each banned cell is replaced. The two-input multiplexer and the four-input NOR take the drive-2 cell of the same function. The four-input NAND becomes an AND3 into a NAND2, and the input with the least setup slack goes to the NAND2, so that the path that sets the cell's timing still passes one gate. The delay cells are taken out, and their loads move to their inputs, except where a delay cell is a port's input buffer. That one becomes a drive-1 buffer, so that the port still meets a buffer first.
 4. repair_design, setup repair and hold repair run at both corners with global-route parasitics. The banned cells are not in the updated Liberty, so no repair can use them. Hold keeps a margin of 0.05 ns.
 5. Every cell that is where and what it was is locked, detailed placement places only new and resized cells, and the lock is taken off again. Macros, pins, outline and the clock tree are not moved.
 6. Each net whose pins changed (cell, pin or place) loses its wires, the incremental global route is closed, and detailed routing and antenna repair run.

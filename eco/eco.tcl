@@ -114,6 +114,7 @@ puts $report "before: setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd
 # BANNED CELLS
 set swapped 0
 set split 0
+set port_buffers 0
 set removed {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -151,6 +152,10 @@ foreach inst [$block getInsts] {
       $new setPlacementStatus PLACED
     }
     incr split
+  } elseif {[get_ports -quiet -of_objects [get_nets -of_objects [get_pins $name/A]]] ne ""} {
+    # A delay cell that is a port's input buffer becomes a buffer, so that the port still meets a buffer first.
+    replace_cell $name $::eco_port_buffer
+    incr port_buffers
   } else {
     lappend removed $name
   }
@@ -171,7 +176,7 @@ foreach name $removed {
   }
   delete_net $output_name
 }
-puts $report "swapped $swapped, split $split, removed [llength $removed]"
+puts $report "swapped $swapped, split $split, removed [llength $removed], port delay cells made buffers $port_buffers"
 puts $report "banned instances after: [count_banned $block $banned]"
 
 # REPAIR

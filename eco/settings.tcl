@@ -14,6 +14,9 @@ set ::eco_splits {
 
 # Delay cells are banned as a kind. They are taken out, and hold repair pads their paths with buffers again.
 set ::eco_removals {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# The hold repair of the frozen layout made some input buffers delay cells. Taking those out would leave their ports
+# on logic, so each becomes this buffer, and the hold repair pads its paths again.
+set ::eco_port_buffer sg13g2_buf_1
 
 # CELLS NOT TO USE
 # As in the layout flow: the platform's list, which keeps the clock gates to the RTL's wrapper.
