@@ -907,6 +907,8 @@ Sign-off of the repaired RTL
 
 The RTL of the reset handshake (commits 1f32281 and 0faf191, on top of the repairs of 2e15e5a) was signed off at every level by one ``make signoff`` from a fresh clone (run handshake-2, runs/handshake-2.rst). At every level the bench passed all twelve runs with ``test=short_core_reset`` in the core reset entry, at 7.407 ns for revision C, and so did gatesim on the synthesized and routed netlists (24 of 24 items). Coverage came to 99.1% of lines and 97.8% of branches for slc and slc_eco and 97.9% for revisions B to E. Each default mutant draw caught 30 of 30 and 18 of 20 in control logic, with the survivors ``response_error`` and ``wdata_sent`` of Mutant draws (numbers 98 and 102 in this draw). The random starts of the shared RTL, revision B's and revision C's passed with their bad cases, as did ``make reset-edges`` and ``make reset-edges-bad``, the routed equivalence proofs passed at revisions B to E, and the scan shift and reset from X passed on the routed netlists of every level. CI runs coverage and mutants on the shared RTL and revision B's, which revisions C to E use unchanged.
 
+The RTL of 6b9b643, which holds the qualified data through a reset, was signed off at every level by one ``make signoff`` from a fresh clone of 203a407 (run qualified-2, runs/qualified-2.rst). At every level the bench passed all twelve runs with ``test=core_reset_reads`` and ``test=fabric_reset_enable`` in their entries, at 7.407 ns for revision C, and so did gatesim on the synthesized and routed netlists (24 of 24 items). Coverage came to 99.2% of lines and 97.8% of branches for slc and slc_eco and 97.9% for revisions B to E, and each default mutant draw caught 30 of 30 and 18 of 20 in control logic with the same two survivors. The random starts, ``make reset-edges`` and ``make reset-edges-bad``, the routed equivalence proofs of revisions B to E, and the scan shift and reset from X on the routed netlists of every level passed.
+
 ``test=short_core_reset`` failed on the RTL of 2e15e5a with 32 checks (a fill of line 0x1B030000 266 cycles after a 1.5 ns pulse, WIN_STATUS PRELOADING and then SWEEPING with BUSY, LOCK_IDS writes answered ERROR) and passes on the RTL of 1f32281 and 0faf191. The old RTL's runs are not part of the repository. The test catches the fault at some hclk phases only: on the old RTL, pulses that fall 1 to 9 ns after an hclk edge nearly always show it, and those at 11 to 19 ns show at most one early PRELOADING read or nothing, so its ten pulses are spread over the whole hclk cycle. A fault that shows only more than 3 us after CORE_READY returns would not be caught.
 
 Open items

@@ -81,3 +81,9 @@ handshake-2 slc_rev_b,491933d,12,routed with fill and signed off (pass; density 
 handshake-2 slc_rev_c,491933d,12,routed with fill and the clock skew ECO and signed off (pass; density run open on listed rules),0.020,0.000,0.020,0.049,not recorded,0,576976,27547
 handshake-2 slc_rev_d,491933d,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.305,0.000,0.305,0.078,not recorded,0,573178,27494
 handshake-2 slc_rev_e,491933d,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.086,0.000,0.086,0.073,not recorded,0,566619,27113
+qualified-2 slc,203a407,12,routed and signed off (pass),0.554,0.000,0.554,0.080,not recorded,0,588065,29495
+qualified-2 slc_eco,203a407,12,ECO routed with fill and signed off (pass; density run open on listed rules),0.258,0.000,0.258,0.088,not recorded,0,592008,29891
+qualified-2 slc_rev_b,203a407,12,routed with fill and signed off (pass; density run open on listed rules),0.768,0.000,0.768,0.050,not recorded,0,569745,26801
+qualified-2 slc_rev_c,203a407,12,routed with fill and the clock skew ECO and signed off (pass; density run open on listed rules),0.485,0.000,0.485,0.042,not recorded,0,583709,27843
+qualified-2 slc_rev_d,203a407,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.248,0.000,0.248,0.076,not recorded,0,569809,27630
+qualified-2 slc_rev_e,203a407,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.179,0.000,0.179,0.085,not recorded,0,570836,27690
