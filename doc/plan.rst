@@ -1449,7 +1449,7 @@ Revision D's flow is revision B's with two settings of its own, both from rev-d-
 
 When the reset repair changed the RTL, the same settings gave a tree 0.15 mW dearer, 7.61 mW in all, and a clk flop skew of 0.26 ns at slow, with D2's read registers behind one clock gate arriving last (runs/repair-1.rst). Five steps now follow the tree builder and the router (runs/repair-2.rst):
 
-- After the tree is built, flow/clock_power.tcl tries each tree cell one size smaller, the largest first, and keeps it there while the clk flops' spread stays within 0.02 ns of the builder's, the hclk flops' within the builder's, the macro lead within 0.62 to 0.80 ns (0.78 ns for revision E) and the cell's output slew under 0.15 ns. A tree whose latest macro lead starts at the upper bound lets no cell on the flops' side shrink, since each one makes the flops later, so revision D's bound is the specification's 0.80 ns.
+- After the tree is built, flow/clock_power.tcl tries each tree cell one size smaller, the largest first, and keeps it there while the clk flops' spread stays within 0.02 ns of the builder's, or within 0.18 ns where the builder's is tighter than 0.16 ns (the skew ECO holds the flops to 0.19 ns afterwards), the hclk flops' within the builder's, the macro lead within 0.62 to 0.80 ns (0.78 ns for revision E) and the cell's output slew under 0.15 ns. A tree whose latest macro lead starts at the upper bound lets no cell on the flops' side shrink, since each one makes the flops later, so revision D's bound is the specification's 0.80 ns. The skew ECO on the routed design takes no size that leaves a cell's pins over the same 0.15 ns of slew at slow, unless it lowers their slew.
 - flow/port_buffers.tcl keeps the nets between the ports and their buffers from the repairs from detailed placement on, and flow/route_ports.tcl releases them before detailed routing, so that the antenna repair can put diodes on them.
 - Revision C's skew ECO (flow/clock_skew.tcl) runs on the routed design with a window of 0.19 ns at the late arrivals at slow.
 - flow/routed_repair.tcl then extracts the routed design at each corner's RC, repairs slew with a fifth of each limit in hand, setup with a margin of 0.05 ns and hold once more, and routes the changed nets again.
@@ -1601,4 +1601,4 @@ The feed points are therefore revision D's 109 VDD and 97 VSS, at the same posit
 Layout settings and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision E started from revision D's settings (target density 0.75, clock clusters up to 300 um) and the power goal of 7.5 mW, so the first routed run compared the clock tree's buffers and the power by part with rev-d-2 (runs/rev-e-1.rst). At 0.75 the clk flop skew at slow was 0.317 ns, and revision E takes a target density of 0.72, at which it is 0.183 ns. The power stayed 0.18 mW over the goal at 7.680 mW, because the tree builder put 0.26 mW more into the clk tree above the clock gates than in revision D, and none of the builder's or the placer's settings tried in rev-e-2 (runs/rev-e-2.rst) brought it under. After the reset repair revision E takes revision D's clock sizes, skew ECO, routed repair and port nets, and its clock sizes may widen the clk flops' spread by 0.02 ns beyond the builder's (SLC_CLOCK_SPREAD_ALLOWANCE), because held to the builder's spread it stayed at 7.525 mW. The trial came to 7.41 mW with a routed skew of 0.186 ns (runs/repair-2.rst). The floorplan, macro, pin, grid and keep-out scripts are revision D's, and the margin is a variable of the floorplan (SLC_MARGIN_ROWS and SLC_MARGIN_SITES in flow/config_rev_e.mk), which revision D leaves at zero. The read registers now take their row's orientation from the row itself, because the core's first row is the die's second. Any step runs for revision E as ``make rev-e-STEP``.
+Revision E started from revision D's settings (target density 0.75, clock clusters up to 300 um) and the power goal of 7.5 mW, so the first routed run compared the clock tree's buffers and the power by part with rev-d-2 (runs/rev-e-1.rst). At 0.75 the clk flop skew at slow was 0.317 ns, and revision E took a target density of 0.72, at which it was 0.183 ns. Since the skew ECO holds the skew, revision E is back at revision D's 0.75, which saved about 0.45 mW on the RTL of 6b9b643 (runs/qualified-1.rst). The power stayed 0.18 mW over the goal at 7.680 mW, because the tree builder put 0.26 mW more into the clk tree above the clock gates than in revision D, and none of the builder's or the placer's settings tried in rev-e-2 (runs/rev-e-2.rst) brought it under. After the reset repair revision E takes revision D's clock sizes, skew ECO, routed repair and port nets, and its clock sizes may widen the clk flops' spread by 0.02 ns beyond the builder's (SLC_CLOCK_SPREAD_ALLOWANCE), because held to the builder's spread it stayed at 7.525 mW. The trial came to 7.41 mW with a routed skew of 0.186 ns (runs/repair-2.rst). The floorplan, macro, pin, grid and keep-out scripts are revision D's, and the margin is a variable of the floorplan (SLC_MARGIN_ROWS and SLC_MARGIN_SITES in flow/config_rev_e.mk), which revision D leaves at zero. The read registers now take their row's orientation from the row itself, because the core's first row is the die's second. Any step runs for revision E as ``make rev-e-STEP``.
