@@ -251,7 +251,7 @@ The sign-off of qualified-2 reads the routed DEFs with their decap cells, so its
 
 The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measure it at slow and at fast with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst and runs/fill-coupling-2.rst give the method). On the layouts of qualified-2 the worst setup slack at slow falls from +0.258 to +0.039 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.768 to +0.616 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. The worst hold slack at fast goes with grounded fill from +0.088 to +0.084 ns on the ECO'd block and from +0.050 to +0.060 ns on revision B. ``make signoff`` does not run these two measurements. The ECO'd block's was run once in qualified-2's build after its sign-off of the block. Revision B's was run in the build of an earlier call of the same target on commit 426c8e3, whose revision B has the same routed DEF, filled GDS and sign-off SPEFs as qualified-2's.
 
-Revisions C, D and E were measured the same way on the layouts and sign-off SPEFs of handshake-2 (sections Revision C, Revision D and Revision E), and not on those of qualified-2. With the metal fill grounded, revision D keeps +0.101 ns of setup slack at slow, and revisions C and E keep none. The worst falls to -0.285 ns on revision C, on the read bus from D2 into the R data register, and to -0.050 ns on revision E, at a victim tag register of the miss unit. Hold at fast gains slack on revisions C and E and loses 5.2 ps on revision D. Grounded fill overstates what floating fill does, so these are upper estimates, and the fill's real effect on the setup slack of revisions C and E is not settled. Power was not measured with fill.
+Revisions C, D and E were measured the same way by ``make signoff`` itself on the layouts and sign-off SPEFs of qualified-2. With the metal fill grounded, revision C keeps +0.104 ns of setup slack at slow, and revisions D and E keep none: the worst falls to -0.033 ns on revision D and to -0.098 ns on revision E. Hold at fast gains slack on revision C and loses 4 and 5 ps on revisions D and E. Grounded fill overstates what floating fill does, so these are upper estimates, and the fill's real effect on the setup slack of revisions D and E is not settled. The worst endpoints of each are given in the sections Revision C, Revision D and Revision E for handshake-2's layouts only. Power was not measured with fill.
 
 .. list-table:: Worst slack with the metal fill grounded
    :header-rows: 1
@@ -276,23 +276,23 @@ Revisions C, D and E were measured the same way on the layouts and sign-off SPEF
      - +0.060 ns
      - qualified-2
    * - revision C
-     - +0.020 ns
-     - -0.285 ns (305 ps less)
-     - +0.049 ns
-     - +0.058 ns
-     - handshake-2
+     - +0.485 ns
+     - +0.104 ns (381 ps less)
+     - +0.042 ns
+     - +0.054 ns
+     - qualified-2
    * - revision D
-     - +0.305 ns
-     - +0.101 ns (203 ps less)
-     - +0.078 ns
-     - +0.073 ns
-     - handshake-2
+     - +0.248 ns
+     - -0.033 ns (281 ps less)
+     - +0.076 ns
+     - +0.072 ns
+     - qualified-2
    * - revision E
-     - +0.086 ns
-     - -0.050 ns (136 ps less)
-     - +0.073 ns
-     - +0.092 ns
-     - handshake-2
+     - +0.179 ns
+     - -0.098 ns (277 ps less)
+     - +0.085 ns
+     - +0.080 ns
+     - qualified-2
 
 .. list-table:: Global density over the L outline (kit density deck on release 1.2's layouts, runs/release-1.2.rst, not measured again on those of qualified-2), and the ECO'd block's fill in the GDS of qualified-2
    :header-rows: 1
