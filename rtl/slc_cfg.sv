@@ -139,12 +139,15 @@ module slc_cfg (
 
   // Data that the other side loads under a qualifier keeps its value through
   // a reset of its own side until the other side has seen that reset, and is
-  // cleared then.
+  // cleared then. It leaves that reset with its side's held level, so no later
+  // than its side's end of the links: the echo returns only after the links
+  // are up, and data loaded before it would be lost. The held level rises
+  // only once the echo is low, so the data are always cleared before.
   logic fabric_sent_rst_n;
   logic core_sent_rst_n;
 
-  assign fabric_sent_rst_n = test_mode ? hresetn : fabric_rst_echo_n;
-  assign core_sent_rst_n = fabric_rst_core_n & (test_mode ? rst_core_n : core_rst_echo_n);
+  assign fabric_sent_rst_n = test_mode ? hresetn : (fabric_rst_echo_n | fabric_rst_held_n);
+  assign core_sent_rst_n = fabric_rst_core_n & (test_mode ? rst_core_n : (core_rst_echo_n | core_rst_held_n));
 
   // CROSSING SIGNALS
 

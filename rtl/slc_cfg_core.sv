@@ -3,7 +3,7 @@ module slc_cfg_core (
   input  logic              clk,
   input  logic              rst_core_n,
   input  logic              link_rst_n,        // rst_core_n and hresetn seen on clk
-  input  logic              sent_rst_n,        // hresetn seen on clk, or rst_core_n once the fabric has seen it
+  input  logic              sent_rst_n,        // hresetn seen on clk, or rst_core_n from the fabric having seen it until link_rst_n's held level rises
   input  logic              scan_en,
 
   // from the fabric side

@@ -4,7 +4,7 @@ module slc_cfg_regs (
   input  logic              hresetn,
   input  logic              clear_n,           // hresetn and the core reset seen on hclk
   input  logic              link_rst_n,        // clear_n, held after hresetn until the core's end is cleared
-  input  logic              sent_rst_n,        // hresetn, once the core's end is seen cleared
+  input  logic              sent_rst_n,        // hresetn, from the core's end seen cleared until link_rst_n's held level rises
   input  logic              core_rst_n,        // core reset seen on hclk
   input  logic              scan_en,
 
