@@ -69,7 +69,7 @@
       "+test=full_lock",
       "+test=errors,preload_map_parity,preload_dirty_victim",
       "+test=core_reset,reset_edges_ports,short_core_reset,core_reset_reads",
-      "+test=fabric_reset,fabric_reset_lock_id,fabric_reset_enable",
+      "+test=fabric_reset,fabric_reset_lock_id,fabric_reset_enable,fabric_reset_settings",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=line_rate"
