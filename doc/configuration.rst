@@ -155,10 +155,10 @@ ENABLE is the one register on ``fabric_clear_n``, which is hresetn and the sampl
 
 A reset of the other domain reaches the link registers only through the sampler's output, so it clears them at the second edge of their own clock after it was asserted, and never between edges. Registers that take their next values from the link registers therefore see a consistent state at every edge. The samplers and the echo samplers hold no reset, and they settle within two edges of power-up while the side's own reset still holds its link reset low.
 
-The other side may load the data of a qualified crossing until it has seen the reset, so these registers keep their values through a reset of their own side and are cleared only once the echo shows that the other side has seen it. The crossing table gives how long each one is stable.
+The other side may load the data of a qualified crossing until it has seen the reset, so these registers keep their values through a reset of their own side and are cleared only once the echo shows that the other side has seen it. They leave that reset when the side's held level rises, together with the side's end of the links. The echo itself returns two edges of each clock later, and a window setting or LOCK_IDS written in the first AHB transfers after hresetn is loaded before then. The held level rises only while the echo is low, so the clear always comes first. The crossing table gives how long each one is stable.
 
-- ``held_base``, ``held_size`` and ``ids_value`` are cleared by ``fabric_sent_rst_n``, which is the fabric's echo (``u_fabric_reset_echo``).
-- The snapshot registers, ``snapshot_acknowledge`` and ``ids_acknowledge`` are cleared by ``core_sent_rst_n``, which is hresetn as sampled on clk, or the core's echo (``u_core_reset_echo``). The acknowledges are held too, because the fabric would take a fall of either as the end of a handshake.
+- ``held_base``, ``held_size`` and ``ids_value`` are cleared by ``fabric_sent_rst_n``, which is low while both the fabric's echo (``u_fabric_reset_echo``) and ``fabric_rst_held_n`` are low.
+- The snapshot registers, ``snapshot_acknowledge`` and ``ids_acknowledge`` are cleared by ``core_sent_rst_n``, which is hresetn as sampled on clk, or low while both the core's echo (``u_core_reset_echo``) and ``core_rst_held_n`` are low. The acknowledges are held too, because the fabric would take a fall of either as the end of a handshake.
 
 A capture waits for the core's own ``link_alive``, which the core's link reset clears at once, so the snapshot stays as it was from the fall of rst_n until the fabric's link reset. Both clears come before the side's own link reset ends, so after a reset the first snapshot is that of a cleared core and each count is added once.
 

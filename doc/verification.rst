@@ -87,7 +87,7 @@ Runs
      - R8
      -
    * - ``test=fabric_reset``
-     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset. In the same run ``test=fabric_reset_lock_id`` takes a normal read of a locked ID that misses, asserts hresetn for 2 to 21 core cycles while it is outstanding, also with a LOCK_IDS write that removes the ID still pending, and then holds ARVALID with reads of several IDs: ARREADY must rise within three cycles of the read's last beat. Last, ``test=fabric_reset_enable`` asserts hresetn just after an ENABLE write (see Resets and qualified data)
+     - hresetn alone, twice, in mid-traffic with locked reads running and reads of a corrected and an uncorrectable beat streaming until hresetn falls, an AHB write in the first cycle after release, every register back to its reset value, the error log and counts cleared, windows swept and the locked-ID set emptied in the core, normal traffic and the cache content kept, a locked burst held by RREADY across a fabric reset. In the same run ``test=fabric_reset_lock_id`` takes a normal read of a locked ID that misses, asserts hresetn for 2 to 21 core cycles while it is outstanding, also with a LOCK_IDS write that removes the ID still pending, and then holds ARVALID with reads of several IDs: ARREADY must rise within three cycles of the read's last beat. Then ``test=fabric_reset_enable`` asserts hresetn just after an ENABLE write, and last ``test=fabric_reset_settings`` writes LOCK_IDS and a window's settings in the first AHB transfers after a release (see Resets and qualified data)
      - R9
      -
    * - ``test=random``
@@ -116,6 +116,28 @@ Resets and qualified data
 Two tests check that a reset of one domain alone does not change the data that the other domain loads under a qualifier before that domain has seen the reset (*Interface of slc*, Resets). Both were written from the interface specification and were seen to fail on the RTL of commit a5231a9, which cleared that data with its own domain's reset at once. They pass on the RTL of commit 6b9b643 at every level. The old RTL's runs are not part of the repository.
 
 ``test=fabric_reset_enable`` runs after ``test=fabric_reset_lock_id`` in the same simulation. Each of its 71 cases writes LOCK_IDS 0x0020, sets window 1 to 1 KB at 0x1B500000, enables it with OKAY and then asserts hresetn alone at an offset after the end of that write's data phase, held low over one, two or three hclk edges. The offsets are 0.5 to 27.5 ns and 43.5 to 79.5 ns in steps of 3 ns with the holds in turn, and every 1 ns from 28 to 42 ns and 36.8 ns with each of the three holds. From the enable on, every fill request must be for a line of the window, because the core may still preload the window as written until the second clk edge after hresetn falls. Once the sweep is over, WIN_STATUS(1) must read DISABLED with BUSY 0 and WIN_CTRL(1), WIN_BASE(1) and LOCK_IDS their reset values, and a normal read follows. A case that sees a fill of another line ends with a core reset, because that line would stay cached and a later fault would lock it in place without a fill. On the RTL of commit a5231a9 the block requested line 0x00000000 98 to 107 ns after hresetn fell, and the run stopped at the testbench's limit of 40 failed checks after 13 such cases (offsets 31 to 37 ns, every hold). With the limit raised, 22 of the 71 cases failed, at offsets from 31 to 41 ns. The repaired RTL passes. The fault can only show once the core has taken the enable, which on the repaired RTL happens from offsets of 30 to 34 ns on, depending on the clk phase, and about half of the cases from 30 to 42 ns showed it. From the second case on the window's first line is already cached, so a copy of the window with the right base and a wrong size would lock lines in place without a fill and would not be seen.
+
+``test=fabric_reset_settings`` runs last in the fabric reset entry and checks the release of the same data. The first AHB transfer after hresetn is taken, and settings reach the core from the third hclk edge after the release, so every setting written from the first transfer on must take effect in the core. Each of the 20 cases asserts hresetn alone 0.3 of an hclk period after a falling hclk edge, holds it low over one, two or three hclk edges in turn, and releases it 1 ns after an hclk edge. That edge is the one of the next 64 that falls nearest a planned phase against clk, and the plan steps by a twentieth of the clk period, so at 8.55 ns the releases follow edges that lie 0.15 to 8.40 ns after a clk edge, each within 0.1 ns of the plan. Back-to-back writes start with an address phase in the first hclk cycle after the release. Each must end with OKAY and no wait state and read back as written. Case n uses window n mod 4, of 512 B or 1 KB at 0x1C400000 + 0x1000 n, whose lines no earlier case has cached. The writes come in five orders, each at four phases a quarter of the clk period apart:
+
+- LOCK_IDS 0x0204 in the first, second or third transfer, with WIN_BASE and WIN_SIZE around it and ENABLE in the fourth.
+- WIN_BASE, WIN_SIZE and ENABLE, or WIN_SIZE, WIN_BASE and ENABLE, in the first three transfers.
+
+From the fall of hresetn until the window reads ACTIVE, every fill request must be for a line of the window, and each line of the window must be filled exactly once. Where LOCK_IDS was written, the test waits for STATUS.IDS_PENDING to clear and then holds a two-beat normal miss of ID 3 for 40 cycles at the memory. A four-beat read of ID 2 or 9 in the window, accepted after the miss, must return its first beat exactly six cycles after acceptance and its last beat before the miss returns any, and ARREADY must stay low for three cycles after it. A two-beat read of ID 4 in the window must wait for the miss. The window is then disabled. A case with a failed check ends with a core reset, so that no line of a wrong window stays cached for the next case.
+
+On the RTL of commit c5ffc66 all 20 cases failed, on the shared RTL and on revision B's alike. In sign-off's bench check with the test alone, the run stopped at the testbench's limit of 40 failed checks in case 3, the first with ENABLE in the third transfer, after the three cases before it had failed three checks each. The counts below come from a copy of the testbench with the limit raised, kept outside the repository, which gave the same log on both RTLs (565 failed checks). In the 12 cases with LOCK_IDS, the read of ID 2 or 9 was served on the normal path behind the miss, with its first beat 66 cycles after acceptance. Each of them failed the six-cycle check, the ARREADY rule (``AR ID 4 at 1c400040 accepted 2 cycles after a locked read of 4 beats``) and the test's own check (``read of ID 2 in ACTIVE window 0 with LOCK_IDS 0204 not served as locked``). In the 8 cases with ENABLE in the third transfer, the core preloaded the 16 lines from 0x00000000, a window of base 0 and size code 0, with the first fill 215 to 222 ns after the release, and no line of the window was filled. ENABLE in the fourth transfer brought the window's settings to the core intact at all 20 phases. The three earlier tests of the entry pass on that RTL, so only this test sees the fault. With the limit raised, revision B's copy of that RTL also failed all 20 cases at 7.407 ns. The repaired RTL of commit 32e1669 passes, and with revision B's RTL it also passes at 7.0, 7.407 and 12.0 ns.
+
+At 8.55 ns the 20 cases take about 71,700 core cycles (0.61 ms), two thirds of them in the sweeps after the disables, and about 0.8 s when run alone. The fabric reset entry now takes 248,727 core cycles and 2.4 s. Sign-off's bench check of all twelve entries on the repaired RTL passed for slc and revision B (``--only design,bench -j 4``). The twelve runs took 16.4 s together for slc and 24.7 s for revision B on a shared machine, against the 40 s of the design description, and every bench figure equals the one recorded in runs/signoff.csv.
+
+The test has these gaps:
+
+- LOCK_IDS gets ERROR once a window is enabled, and the locked-ID set is empty after a fabric reset, so the orders with ENABLE in the third transfer can't check locked service. The orders with LOCK_IDS put ENABLE in the fourth transfer, where the old RTL kept the window's settings, so a lost window copy is seen in 8 cases only.
+- Every window is DISABLED when hresetn falls. Settings written while the sweep that the reset starts is still running are not covered, nor is a LOCK_IDS write after the first status shows that sweep.
+- WIN_STATUS is read only from 12 hclk cycles after the writes have been read back. It reads DISABLED with BUSY 0 until the core's first status after the release, and the specification gives no bound for that status.
+- The checks look at what the settings do in the core. A setting that reaches the core late, but before the preload or the read that shows it, passes. The read of ID 4 passed on the old RTL as well, because an empty set holds no wrong ID.
+- One locked-ID set (IDs 2 and 9) is used, one ID of it is read in each case, and ID 4 is the only ID outside it that is read. A core set with a wrong bit elsewhere is not seen.
+- The windows are 512 B and 1 KB. A core copy with the right base and a smaller size shows only in the count of fills, and one with a larger size only in fills beyond the window.
+- hresetn is always released 1 ns after an hclk edge, and the phases are those of that edge against clk. Other core periods give fewer distinct phases (7 at 7.0 ns, 3 at 12.0 ns), and the plan assumes the nominal period, so at 7.407 ns the edges fell up to 0.5 ns from it. The log gives the measured phase of each case.
+- Only fabric resets alone are covered, and only writes of LOCK_IDS and window settings. Other commands in the first transfers after the release are not checked here, and IRQ_ENABLE is covered by ``test=fabric_reset``.
 
 ``test=core_reset_reads`` runs after ``test=short_core_reset``. A fill error in set 232 and a corrected beat in set 233 first leave ERR_LOG, ERR_COUNT and IRQ_STATUS (FILL_ERROR and CORRECTED) set, with LOCK_IDS 0x0002 and window 1 ACTIVE (1 KB at 0x1F0C0000). Twelve reads of WIN_STATUS(1), WIN_CTRL(1) and STATUS then follow each other in every hclk cycle, and rst_n falls during the fifth and stays low to the end. The fall is placed 0.5 to 19.5 ns after the hclk edge, 1 ns apart, and each point is run three times so that each register in turn is read with its data phase ending at the second hclk edge after the fall, 60 core resets in all. A read whose data phase ends at or before that edge must return 0x2, 0x1 and 0x1, and a read whose address phase ends after it must return DISABLED with BUSY 0, ENABLE 0 and CORE_READY 0. The one read between may return either. During the reset and after CORE_READY returns, ERR_LOG and ERR_COUNT must keep their values, IRQ_STATUS must have gained LOCK_LOST and nothing else, and WIN_BASE(1), WIN_SIZE(1) and LOCK_IDS must be kept. On the RTL of commit a5231a9 the read of WIN_STATUS(1) that ends at the second edge returned 0x8 (DISABLED with BUSY) at 5 of the 20 points in the core reset entry (0.5, 3.5, 6.5, 9.5 and 13.5 ns) and at 4 when the test runs alone. WIN_CTRL(1) and STATUS never failed there. The repaired RTL passes, and it returns the cleared values in the read between as well. The fault needs a status transfer from the core to be under way when rst_n falls, which the testbench can't aim at from the ports, so the points that show it change with the timing of the earlier tests. STATUS.IDS_PENDING reads 1 during the reset, and the test does not judge it because the specification does not say what it reads then.
 
