@@ -1120,6 +1120,8 @@ Synthesis, the flow and the sign-off read the updated kit of Kit update views, s
 - Hold padding. Hold is padded with buffers only, because the delay cells are banned.
 - RC by corner. Every estimate of the flow from the floorplan on uses the RC that the sign-off extracts at each corner, 1.12 times the updated capacitance at slow (maximum RC) and 0.88 times at fast (minimum RC), with resistance unchanged. The stock detailed placement reads the platform's settings again, so they are set once more after it. The ECO's repair worked at nominal RC, and in the ECO's sign-off the read-bus path lost 0.37 ns of setup slack at slow without the repair acting on it (run eco-2).
 - The long-wire paths of Kit update keep 0.2 ns of setup slack at slow.
+- Port nets. The nets between the ports and their buffers are kept from the repairs from detailed placement to detailed routing, as at every level. Without the wire limit's buffers the setup repair had mapped the buffer of s_axi_bready into a nor2b (run settings-1).
+- Routed repair. After the density fill, flow/routed_repair.tcl extracts the routed design at each corner's RC and repairs slew with a fifth of each limit in hand, setup with a margin of 0.05 ns and hold once more, as in revision D. The setup repair at placement had left an a221oi_1 on 363 um of routed wire, 116 fF, whose slew at slow was 2.64 ns against the 2.51 ns limit (run settings-1). Revision C runs its skew ECO in this step instead.
 
 Sign-off of revision B
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1450,9 +1452,9 @@ Revision D's flow is revision B's with two settings of its own, both from rev-d-
 When the reset repair changed the RTL, the same settings gave a tree 0.15 mW dearer, 7.61 mW in all, and a clk flop skew of 0.26 ns at slow, with D2's read registers behind one clock gate arriving last (runs/repair-1.rst). Five steps now follow the tree builder and the router (runs/repair-2.rst):
 
 - After the tree is built, flow/clock_power.tcl tries each tree cell one size smaller, the largest first, and keeps it there while the clk flops' spread stays within 0.02 ns of the builder's, or within 0.18 ns where the builder's is tighter than 0.16 ns (the skew ECO holds the flops to 0.19 ns afterwards), the hclk flops' within the builder's, the macro lead within 0.62 to 0.80 ns (0.78 ns for revision E) and the cell's output slew under 0.15 ns. A tree whose latest macro lead starts at the upper bound lets no cell on the flops' side shrink, since each one makes the flops later, so revision D's bound is the specification's 0.80 ns. The skew ECO on the routed design takes no size that leaves a cell's pins over the same 0.15 ns of slew at slow, unless it lowers their slew.
-- flow/port_buffers.tcl keeps the nets between the ports and their buffers from the repairs from detailed placement on, and flow/route_ports.tcl releases them before detailed routing, so that the antenna repair can put diodes on them.
+- flow/port_buffers.tcl keeps the nets between the ports and their buffers from the repairs from detailed placement on, and flow/route_ports.tcl releases them before detailed routing, so that the antenna repair can put diodes on them. Every level now does the same (run settings-1).
 - Revision C's skew ECO (flow/clock_skew.tcl) runs on the routed design with a window of 0.19 ns at the late arrivals at slow.
-- flow/routed_repair.tcl then extracts the routed design at each corner's RC, repairs slew with a fifth of each limit in hand, setup with a margin of 0.05 ns and hold once more, and routes the changed nets again.
+- flow/routed_repair.tcl then extracts the routed design at each corner's RC, repairs slew with a fifth of each limit in hand, setup with a margin of 0.05 ns and hold once more, and routes the changed nets again. The repair judges the nets it changes on estimated wires, which read 0.08 to 0.09 ns faster than the extraction after routing on the worst paths of revisions D and E (run settings-1), so revision E repairs setup to 0.15 ns.
 
 The figures of the committed layout are in runs/handshake-2.rst.
 

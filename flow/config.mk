@@ -69,7 +69,7 @@ $(SLC_RESULTS)/2_4_floorplan_pdn.odb: $(SLC_FLOW)/supplies.tcl
 $(SLC_RESULTS)/3_1_place_gp_skip_io.odb: $(SLC_FLOW)/scan_stitch.tcl
 $(SLC_RESULTS)/2_2_floorplan_macro.odb: $(SLC_FLOW)/plan.tcl
 $(SLC_RESULTS)/3_2_place_iop.odb: $(SLC_FLOW)/pins.tcl $(SLC_FLOW)/plan.tcl
-$(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair.tcl $(SLC_FLOW)/report_placed.tcl
+$(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair.tcl $(SLC_FLOW)/port_buffers.tcl $(SLC_FLOW)/report_placed.tcl
 
 # CLOCK TREE
 # Leaves drive at most 8 pins, the fanout limit of the kit's Liberty. The SRAM clock pins lead the flops by 0.7 ns:

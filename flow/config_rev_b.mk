@@ -29,7 +29,20 @@ export POST_FILLCELL_TCL = $(SLC_FLOW)/fillcell_rev_b.tcl
 # CLOCK TREE
 export PRE_CTS_TCL = $(SLC_FLOW)/clock_tree_rev_b.tcl
 
+# ROUTED REPAIR
+# The setup repair at placement can leave a small gate on a long net. An a221oi_1 drove 363 um and 116 fF of routed
+# wire at a 2.64 ns slew against the 2.51 ns limit at slow (settings-1), so the slews and timing are repaired once on
+# the wires extracted at each corner's RC after the density fill, as sign-off extracts them.
+export POST_DENSITY_FILL_TCL = $(SLC_FLOW)/routed_repair.tcl
+export SLC_FILL_CELLS = $(FILL_CELLS)
+export SLC_RCX_MAX = $(SLC_KIT)/rcx_max.rules
+export SLC_RCX_MIN = $(SLC_KIT)/rcx_min.rules
+export SLC_ROUTED_SETUP_MARGIN = 0.05
+export SLC_ROUTED_HOLD_MARGIN = 0.05
+export SLC_ROUTED_SLEW_MARGIN = 20
+
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/corner_rc.tcl $(SLC_FLOW)/config_rev_b.mk
 $(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair_rev_b.tcl
 $(SLC_RESULTS)/4_1_cts.odb: $(SLC_FLOW)/clock_tree_rev_b.tcl $(SLC_FLOW)/gate_placement.tcl
 $(SLC_RESULTS)/5_3_fillcell.odb: $(SLC_FLOW)/fillcell_rev_b.tcl $(SLC_FLOW)/decap_fill.tcl
+$(SLC_RESULTS)/6_1_fill.odb: $(SLC_FLOW)/routed_repair.tcl $(SLC_FLOW)/decap_fill.tcl $(SLC_FLOW)/routing_layers.tcl

@@ -15,10 +15,6 @@ export TAPCELL_TCL = $(SLC_FLOW)/keepouts_rev_d.tcl
 # At 0.75 the logic packs as in revision B (rev-d-2).
 export PLACE_DENSITY = 0.75
 
-# PLACEMENT REPAIR
-# As revision B's, with the nets between the ports and their buffers kept from the repairs.
-export POST_DETAIL_PLACE_TCL = $(SLC_FLOW)/place_repair_rev_d.tcl
-
 # CLOCK TREE
 # The tree above the clock gates costs revision D its power goal, so each of its cells is tried one size smaller
 # after the tree is built, within the macro lead's bounds. The skew ECO on the routed design brings the clk flop
@@ -36,16 +32,11 @@ export SLC_MACRO_LEAD_MAX ?= 0.80
 
 # CLOCK SKEW AND ROUTED REPAIR
 # As for revision C, on the routed design: the window is for the late arrivals at slow, 1.05 times the nominal ones,
-# so 0.19 ns holds the flops to 0.181 ns against the 0.20 ns bound. The timing repair on the extracted wires follows.
+# so 0.19 ns holds the flops to 0.181 ns against the 0.20 ns bound. Revision B's timing repair on the extracted wires
+# follows.
 export POST_DENSITY_FILL_TCL = $(SLC_FLOW)/post_fill_rev_d.tcl
 export SLC_SKEW_WINDOW = 0.19
 export SLC_SKEW_ROUNDS = 60
-export SLC_FILL_CELLS = $(FILL_CELLS)
-export SLC_RCX_MAX = $(SLC_KIT)/rcx_max.rules
-export SLC_RCX_MIN = $(SLC_KIT)/rcx_min.rules
-export SLC_ROUTED_SETUP_MARGIN = 0.05
-export SLC_ROUTED_HOLD_MARGIN = 0.05
-export SLC_ROUTED_SLEW_MARGIN = 20
 
 # DETAILED ROUTE
 # The half row below the notch is cut at the north arm's edge as in revision C, and the port nets are released from
@@ -56,8 +47,6 @@ $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/floorplan_rev_d.tcl $(SLC_FLOW)/co
 $(SLC_RESULTS)/2_2_floorplan_macro.odb: $(SLC_FLOW)/macros_rev_d.tcl
 $(SLC_RESULTS)/2_3_floorplan_tapcell.odb: $(SLC_FLOW)/keepouts_rev_d.tcl
 $(SLC_RESULTS)/3_2_place_iop.odb: $(SLC_FLOW)/pins_rev_d.tcl
-$(SLC_RESULTS)/3_5_place_dp.odb: $(SLC_FLOW)/place_repair_rev_d.tcl $(SLC_FLOW)/port_buffers.tcl
 $(SLC_RESULTS)/4_1_cts.odb: $(SLC_FLOW)/clock_power.tcl
 $(SLC_RESULTS)/5_2_route.odb: $(SLC_FLOW)/route_ports.tcl $(SLC_FLOW)/route_notch.tcl
-$(SLC_RESULTS)/6_1_fill.odb: $(SLC_FLOW)/post_fill_rev_d.tcl $(SLC_FLOW)/clock_skew.tcl $(SLC_FLOW)/routed_repair.tcl \
-  $(SLC_FLOW)/decap_fill.tcl $(SLC_FLOW)/routing_layers.tcl
+$(SLC_RESULTS)/6_1_fill.odb: $(SLC_FLOW)/post_fill_rev_d.tcl $(SLC_FLOW)/clock_skew.tcl

@@ -17,4 +17,11 @@ export SLC_MARGIN_SITES = 3
 # left 0.095 ns less setup slack at slow for 0.02 mW (qualified-1).
 export SLC_MACRO_LEAD_MAX = 0.78
 
+# ROUTED REPAIR
+# The repair judges the nets it changes on estimated wires until they are routed again. On the path from the queue's
+# head select to D3's read enable those read 0.076 ns better than the extraction after routing (settings-1: +0.063 ns
+# repaired, -0.013 ns at sign-off), so revision E repairs to 0.15 ns. Revision D's worst path lost 0.086 ns the same
+# way and kept +0.107 ns at sign-off with revision D's margin.
+export SLC_ROUTED_SETUP_MARGIN = 0.15
+
 $(SLC_RESULTS)/2_1_floorplan.odb: $(SLC_FLOW)/config_rev_e.mk
