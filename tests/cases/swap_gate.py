@@ -1,22 +1,19 @@
 #!/usr/bin/env python3
-# Deliberately bad input for the equivalence check: a copy of the netlist in which the first and2_1 that drives a
-# flip-flop's D pin is made an or2_1, so that the change reaches a compare point in the same cycle. Only the D pins of
-# flip-flops count, since other cells (and4, a22oi) have pins named D as well.
+# Deliberately bad input for the equivalence check: a copy of the netlist in which the buffer that drives the output
+# port ahb_hreadyout is made an inverter. HREADYOUT is high from reset on, so the change shows at a port in the first
+# cycle. A gate inside the logic can need a long sequence from reset to show: an and2 made an or2 in front of a bank
+# register ran the proof search past its budget without a verdict.
 import re
 import sys
 
+PORT = "ahb_hreadyout"
+
 source, copy = sys.argv[1], sys.argv[2]
 text = open(source).read()
-flop_data = set()
-for flop in re.finditer(r"^\s*sg13g2_s?df\w+\s+\S+\s*\(([^;]*?)\);", text, flags=re.M):
-    flop_data.update(re.findall(r"\.D\(([^)]+?)\s*\)", flop.group(1)))
-if not flop_data:
-    sys.exit(f"{source}: no flip-flop with a D pin found")
-gates = re.finditer(r"^(\s*)sg13g2_and2_1(\s+\S+\s*\([^;]*?\.X\(([^)]+?)\s*\)[^;]*;)", text, flags=re.M)
-for gate in gates:
-    if gate.group(3) in flop_data:
-        start = gate.start()
-        changed = text[:start] + gate.group(1) + "sg13g2_or2_1" + gate.group(2) + text[gate.end():]
-        open(copy, "w").write(changed)
-        sys.exit(0)
-sys.exit(f"{source}: no sg13g2_and2_1 drives a flip-flop's D pin")
+driver = re.compile(r"^(\s*)sg13g2_buf_(\d+)(\s+\S+\s*\([^;]*?)\.X\(" + PORT + r"\)([^;]*;)", flags=re.M)
+found = list(driver.finditer(text))
+if len(found) != 1:
+    sys.exit(f"{source}: {len(found)} buffers drive {PORT}, expected one")
+gate = found[0]
+inverter = f"{gate.group(1)}sg13g2_inv_{gate.group(2)}{gate.group(3)}.Y({PORT}){gate.group(4)}"
+open(copy, "w").write(text[:gate.start()] + inverter + text[gate.end():])
