@@ -13,7 +13,7 @@ of the placed or routed netlist, without fill.
 The runs up to release-1.5 used the RTL as committed at the run's commit, unpacked into the build folder, so that edits
 in progress elsewhere in the checkout did not enter them. The trials of repair-2 and handshake-1 ran in the working
 checkout with the settings that each row of their tables names, repair-3's layouts were built from the files of its
-commit, and handshake-2 and qualified-2 built every level in a fresh clone. The trials of qualified-1 ran in the working checkout with the settings on the command line.
+commit, and handshake-2, qualified-2 and settings-3 built every level in a fresh clone. The trials of qualified-1 ran in the working checkout with the settings on the command line, and those of settings-1 and settings-2 in the working checkout at their commits.
 
 .. list-table::
    :header-rows: 1
@@ -171,12 +171,18 @@ commit, and handshake-2 and qualified-2 built every level in a fresh clone. The 
    * - qualified-2
      - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build folder over all six levels, with the kit-update ECO keeping a buffer on ports whose input buffer was a delay cell
      - qualified-2.rst
+   * - settings-1, settings-2
+     - every level laid out again with the RTL that releases the qualified data with the held level, then the port nets held from the repairs at every level, revision B's routed repair and revision E's routed setup margin of 0.15 ns
+     - settings-1.rst
+   * - settings-3
+     - one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone with an empty build folder over all six levels, on the RTL of 32e1669 and the flow of 1065ae0
+     - settings-3.rst
 
 placed.png shows the cells of place-12, with the macros, the pins and no grid. It is drawn by ``make picture`` and
 reduced to 16 colours by ``make runs/placed.png``. routed.png shows the routed frozen design without the grid, drawn by
 ``make route-picture`` and reduced to 64 colours, and routed_eco.png, routed_rev_b.png, routed_rev_c.png,
 routed_rev_d.png and routed_rev_e.png the ECO'd design and revisions B to E, drawn by ``make runs/routed_eco.png`` and
-so on. All six are the layouts of qualified-2. signoff.csv holds the figures of qualified-2 at every level, written by the
+so on. All six are the layouts of settings-3, drawn from the working build of settings-2, whose routed DEFs are settings-3's. signoff.csv holds the figures of settings-3 at every level, written by the
 sign-off command's ``--record``. The ECO runs record no overflow, as their global route is incremental, over the changed
 nets only, and the ECO does not report it.
 

@@ -87,3 +87,11 @@ qualified-2 slc_rev_b,203a407,12,routed with fill and signed off (pass; density 
 qualified-2 slc_rev_c,203a407,12,routed with fill and the clock skew ECO and signed off (pass; density run open on listed rules),0.485,0.000,0.485,0.042,not recorded,0,583709,27843
 qualified-2 slc_rev_d,203a407,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.248,0.000,0.248,0.076,not recorded,0,569809,27630
 qualified-2 slc_rev_e,203a407,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.179,0.000,0.179,0.085,not recorded,0,570836,27690
+settings-1 slc_rev_b,32e1669,12,routed with fill; electrical failed (a 2.64 ns slew and s_axi_bready without a port buffer),0.548,0.000,0.548,0.061,not recorded,not run,not recorded,not recorded
+settings-1 slc_rev_e,32e1669,12,routed with fill and the clock sizes and skew ECO and routed repair; slack failed,-0.013,-0.013,-0.013,0.070,not recorded,not run,not recorded,not recorded
+settings-3 slc,1065ae0,12,routed and signed off (pass),0.512,0.000,0.512,0.082,not recorded,0,583324,29104
+settings-3 slc_eco,1065ae0,12,ECO routed with fill and signed off (pass; density run open on listed rules),0.392,0.000,0.392,0.081,not recorded,0,586989,29437
+settings-3 slc_rev_b,1065ae0,12,routed with fill and routed repair and signed off (pass; density run open on listed rules),0.784,0.000,0.784,0.056,not recorded,0,573196,27105
+settings-3 slc_rev_c,1065ae0,12,routed with fill and the clock skew ECO and signed off (pass; density run open on listed rules),0.072,0.000,0.072,0.069,not recorded,0,584999,28459
+settings-3 slc_rev_d,1065ae0,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.107,0.000,0.107,0.057,not recorded,0,576575,28158
+settings-3 slc_rev_e,1065ae0,12,routed with fill and the clock sizes and skew ECO and routed repair and signed off (pass; density run open on listed rules),0.100,0.000,0.100,0.070,not recorded,0,578572,28749
