@@ -7,7 +7,7 @@ The chip connects three interfaces, the interrupt and the test ports to the bloc
 
 These notes describe release 1.0's ECO'd block. Revision B (release 1.1) is a power revision of the same block that replaces it in place, and the section Revision B at the end lists its figures and every difference that the chip sees. Release 1.2 adds density fill to both blocks and changes nothing else in their layouts (section Density and fill).
 
-After release 1.5 the RTL of the resets and of single-beat locked reads was repaired, and a reset handshake between the two clock domains was added after that. Every level was laid out again with that RTL and signed off in run handshake-2 (runs/handshake-2.rst). The RTL was then changed to hold the qualified data that one clock domain loads from the other through a reset (commit 6b9b643), and every level was laid out again (run qualified-1, runs/qualified-1.rst) and signed off in one run, qualified-2 (runs/qualified-2.rst). The figures in these notes are those of these layouts and their sign-off, run qualified-2, unless a figure names another run. A figure that names an earlier run was not measured again on the new layouts. The ECO now ends with a timing repair on the extracted wires (the project plan, section ECO stage). The placement of the frozen design and of revision C buffers every net longer than 600 um before its setup repair (the project plan, section Kit update) and keeps the port nets from the repairs as revision D's does, and the new steps of revisions D and E are given in their sections.
+After release 1.5 the RTL of the resets and of single-beat locked reads was repaired, and a reset handshake between the two clock domains was added after that. Every level was laid out again with that RTL and signed off in run handshake-2 (runs/handshake-2.rst). The RTL was then changed to hold the qualified data that one clock domain loads from the other through a reset (commit 6b9b643), and every level was laid out again (run qualified-1, runs/qualified-1.rst) and signed off in one run, qualified-2 (runs/qualified-2.rst). The data are now released from that reset with their side's end of the links (commit 32e1669), so that settings written in the first AHB transfers after hresetn reach the core, and every level was laid out again (runs settings-1 and settings-2, runs/settings-1.rst) and signed off in one run, settings-3 (runs/settings-3.rst). The figures in these notes are those of these layouts and their sign-off, run settings-3, unless a figure names another run. A figure that names an earlier run was not measured again on the new layouts. The ECO now ends with a timing repair on the extracted wires (the project plan, section ECO stage). The placement of the frozen design and of revision C buffers every net longer than 600 um before its setup repair (the project plan, section Kit update). Every level keeps the port nets from the repairs until detailed routing, revision B now repairs slew and timing once on its extracted wires as revisions D and E do (the project plan, section Revision B, Layout), and the new steps of revisions D and E are given in their sections.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -45,21 +45,21 @@ The block has one supply net, VDD, and one ground net, VSS, at 1.20 V nominal (1
 
 The positions count from the block's origin and hold for the final S, with k running to the last strap that fits inside the outline.
 
-The ECO'd block draws 15.74 mW at typical on the testbench's workload run, decap fill included, which is about 13.1 mA on each net (sign-off, run qualified-2). The figures are estimates, because they count no glitches and rest on the typical corner only. The planning estimate from the Liberty was 62 mW.
+The ECO'd block draws 15.53 mW at typical on the testbench's workload run, decap fill included, which is about 12.9 mA on each net (sign-off, run settings-3). The figures are estimates, because they count no glitches and rest on the typical corner only. The planning estimate from the Liberty was 62 mW.
 
 .. list-table:: Power on the workload at typical (estimate)
    :header-rows: 1
    :widths: 40 30 30
 
    * - part
-     - ECO'd block (qualified-2)
-     - frozen design (qualified-2)
+     - ECO'd block (settings-3)
+     - frozen design (settings-3)
    * - total
-     - 15.74 mW
-     - 15.52 mW
+     - 15.53 mW
+     - 15.32 mW
    * - clock
-     - 5.36 mW
-     - 5.23 mW
+     - 5.20 mW
+     - 5.08 mW
    * - SRAMs
      - 1.02 mW
      - 1.02 mW
@@ -90,7 +90,7 @@ A feed point is every crossing of a TopMetal2 strap with a TopMetal1 strap of th
 The drop limit of 3% (36 mV at 1.20 V) is shared between the levels because their drops add.
 
 - The chip's grid, from its supply to the feed points, may drop at most 24 mV (2%).
-- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The sign-off of the ECO'd block measured 1.04 mV (0.09%) on VDD, the worse rail, fed at these points, and 0.97 mV on VSS (run qualified-2). The frozen design measured 1.02 mV, also on VDD.
+- The block, from the feed points to every cell and macro pin, is held to 12 mV (1%). The sign-off of the ECO'd block measured 1.54 mV (0.13%) on VDD, the worse rail, fed at these points, and 0.87 mV on VSS (run settings-3). The frozen design measured 1.06 mV, also on VDD.
 
 Clocks
 ------
@@ -118,25 +118,25 @@ The clock report of the ECO'd layout times the trees with the flow's own extract
    :widths: 40 30 30
 
    * - figure
-     - ECO'd block (qualified-2)
-     - frozen design (qualified-2)
+     - ECO'd block (settings-3)
+     - frozen design (settings-3)
    * - clk insertion delay, slow
-     - 1.697 ns
-     - 1.650 ns
+     - 1.759 ns
+     - 1.710 ns
    * - clk flip-flop skew, slow
-     - 0.120 ns
-     - 0.126 ns
+     - 0.142 ns
+     - 0.137 ns
    * - SRAM lead, slow
-     - 0.690 ns
-     - 0.678 ns
+     - 0.688 ns
+     - 0.672 ns
    * - SRAM lead, fast
      - 0.294 ns
-     - 0.294 ns
+     - 0.291 ns
    * - hclk insertion delay, slow
-     - 0.921 ns
-     - 0.903 ns
+     - 1.131 ns
+     - 1.113 ns
 
-The sign-off, which extracts at maximum RC for the slow corner, gives a clk latency of 1.817 ns at slow for the ECO'd block and 1.768 ns for the frozen design (run qualified-2).
+The sign-off, which extracts at maximum RC for the slow corner, gives a clk latency of 1.885 ns at slow for the ECO'd block and 1.831 ns for the frozen design (run settings-3).
 
 Resets
 ------
@@ -236,22 +236,22 @@ Every ready and valid output of the block is a flip-flop output, and no input re
 Scan
 ----
 
-The block has nine chains. Chains 0 to 7 are on clk, with 673 or 674 flip-flops each, and chain 8 is on hclk with 365. The ECO kept them as they were, and the shift simulation of the ECO'd netlist closed all nine with these lengths (run qualified-2). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
+The block has nine chains. Chains 0 to 7 are on clk, with 673 or 674 flip-flops each, and chain 8 is on hclk with 365. The ECO kept them as they were, and the shift simulation of the ECO'd netlist closed all nine with these lengths (run settings-3). In shift mode the chip drives test_mode = 1 and scan_en = 1, runs both clocks at 25 MHz, and holds rst_n and hresetn released through the shift. With test_mode = 1 both resets follow their ports, so the tester can clear every flip-flop from them with the clocks stopped. Capture keeps test_mode = 1 with scan_en = 0. In functional use test_mode and scan_en are tied to 0.
 
 Density and fill
 ----------------
 
 Both handed-off blocks carry their own fill, so that the kit's density rules pass over the block's area. The fill changes no cell position, wire or via of release 1.1's layouts: every line of both routed DEFs other than the fill and decap cells equals release 1.1's (``make def-compare``, runs/release-1.2.rst).
 
-- In the rows, the flow places the widest plain fill cells first (sg13g2_fill_8 and sg13g2_fill_4, then _2 and _1). Each four-site fill cell becomes an sg13g2_decap_4, and each eight-site one two of them, where no signal wire on Metal1 comes within 0.3 um. The ECO'd block has 95,426 decap cells and revision B 101,916. At typical they add about 40 uW of leakage (396 pW each in the Liberty, an estimate).
+- In the rows, the flow places the widest plain fill cells first (sg13g2_fill_8 and sg13g2_fill_4, then _2 and _1). Each four-site fill cell becomes an sg13g2_decap_4, and each eight-site one two of them, where no signal wire on Metal1 comes within 0.3 um. The ECO'd block has 99,410 decap cells and revision B 99,933. At typical they add about 40 uW of leakage (396 pW each in the Liberty, an estimate).
 - In the GDS alone, ``scripts/fill_gds.py`` adds Activ fill where no cell stands and Metal1 to Metal5 fill on the kit's filler rules, squares and bars of 1 to 3 um, at least 0.45 um from any metal of the layer, 0.6 um from each other and 2 um inside the outline. Activ and Metal1 to Metal4 fill keep 1 um off the SRAMs, whose layouts draw those layers. Metal5 fill crosses the SRAMs, which draw no Metal5.
 - The GDS also carries the L outline on the boundary layer (189/0), so that density is measured over the block's area and not over its bounding box.
 
-The sign-off of qualified-2 reads the routed DEFs with their decap cells, so its power and static drop include the decaps' leakage. They are 15.74 mW and 1.04 mV for the ECO'd block and 7.91 mW and 0.88 mV for revision B.
+The sign-off of settings-3 reads the routed DEFs with their decap cells, so its power and static drop include the decaps' leakage. They are 15.53 mW and 1.54 mV for the ECO'd block and 7.47 mW and 0.79 mV for revision B.
 
-The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measure it at slow and at fast with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst and runs/fill-coupling-2.rst give the method). On the layouts of qualified-2 the worst setup slack at slow falls from +0.258 to +0.039 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.768 to +0.616 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. The worst hold slack at fast goes with grounded fill from +0.088 to +0.084 ns on the ECO'd block and from +0.050 to +0.060 ns on revision B. ``make signoff`` does not run these two measurements. The ECO'd block's was run once in qualified-2's build after its sign-off of the block. Revision B's was run in the build of an earlier call of the same target on commit 426c8e3, whose revision B has the same routed DEF, filled GDS and sign-off SPEFs as qualified-2's.
+The fill is floating and is neither in the database nor in the SPEF, so no extraction saw its coupling and the sign-off's slack has none of it either. We measure it at slow and at fast with the sign-off extraction repeated and then run again with the metal fill tied to ground, which overstates what floating fill does (runs/fill-coupling-1.rst and runs/fill-coupling-2.rst give the method). On the layouts of settings-3 the worst setup slack at slow falls from +0.392 to +0.166 ns on the ECO'd block (``make eco-fill-coupling``) and from +0.784 to +0.497 ns on revision B (``make rev-b-fill-coupling``), so both keep positive slack. The worst hold slack at fast goes with grounded fill from +0.081 to +0.070 ns on the ECO'd block and from +0.056 to +0.069 ns on revision B. ``make signoff`` does not run these two measurements, and both were run once in settings-3's build after the sign-offs of their blocks.
 
-Revisions C, D and E were measured the same way by ``make signoff`` itself on the layouts and sign-off SPEFs of qualified-2. With the metal fill grounded, revision C keeps +0.104 ns of setup slack at slow, and revisions D and E keep none: the worst falls to -0.033 ns on revision D and to -0.098 ns on revision E. Hold at fast gains slack on revision C and loses 4 and 5 ps on revisions D and E. Grounded fill overstates what floating fill does, so these are upper estimates, and the fill's real effect on the setup slack of revisions D and E is not settled. The worst endpoints of each are given in the sections Revision C, Revision D and Revision E for handshake-2's layouts only. Power was not measured with fill.
+Revisions C, D and E were measured the same way by ``make signoff`` itself on the layouts and sign-off SPEFs of settings-3. With the metal fill grounded, none of the three keeps setup slack at slow: the worst falls to -0.119 ns on revision C, to -0.152 ns on revision D and to -0.118 ns on revision E. Hold at fast gains 8 and 10 ps on revisions C and D and loses 2 ps on revision E. Grounded fill overstates what floating fill does, so these are upper estimates, and the fill's real effect on the setup slack of revisions C, D and E is not settled. The worst endpoints of each are given in the sections Revision C, Revision D and Revision E for handshake-2's layouts only. Power was not measured with fill.
 
 .. list-table:: Worst slack with the metal fill grounded
    :header-rows: 1
@@ -264,37 +264,37 @@ Revisions C, D and E were measured the same way by ``make signoff`` itself on th
      - hold, grounded fill
      - runs
    * - ECO'd block
-     - +0.258 ns
-     - +0.039 ns (219 ps less)
-     - +0.088 ns
-     - +0.084 ns
-     - qualified-2
+     - +0.392 ns
+     - +0.166 ns (226 ps less)
+     - +0.081 ns
+     - +0.070 ns
+     - settings-3
    * - revision B
-     - +0.768 ns
-     - +0.616 ns (151 ps less)
-     - +0.050 ns
-     - +0.060 ns
-     - qualified-2
+     - +0.784 ns
+     - +0.497 ns (287 ps less)
+     - +0.056 ns
+     - +0.069 ns
+     - settings-3
    * - revision C
-     - +0.485 ns
-     - +0.104 ns (381 ps less)
-     - +0.042 ns
-     - +0.054 ns
-     - qualified-2
-   * - revision D
-     - +0.248 ns
-     - -0.033 ns (281 ps less)
-     - +0.076 ns
      - +0.072 ns
-     - qualified-2
+     - -0.119 ns (191 ps less)
+     - +0.069 ns
+     - +0.077 ns
+     - settings-3
+   * - revision D
+     - +0.107 ns
+     - -0.152 ns (258 ps less)
+     - +0.057 ns
+     - +0.067 ns
+     - settings-3
    * - revision E
-     - +0.179 ns
-     - -0.098 ns (277 ps less)
-     - +0.085 ns
-     - +0.080 ns
-     - qualified-2
+     - +0.100 ns
+     - -0.118 ns (218 ps less)
+     - +0.070 ns
+     - +0.068 ns
+     - settings-3
 
-.. list-table:: Global density over the L outline (kit density deck on release 1.2's layouts, runs/release-1.2.rst, not measured again on those of qualified-2), and the ECO'd block's fill in the GDS of qualified-2
+.. list-table:: Global density over the L outline (kit density deck on release 1.2's layouts, runs/release-1.2.rst, not measured again on those of qualified-2 or settings-3), and the ECO'd block's fill in the GDS of settings-3
    :header-rows: 1
    :widths: 22 16 18 18 14 12
 
@@ -309,7 +309,7 @@ Revisions C, D and E were measured the same way by ``make signoff`` itself on th
      - 38.6%
      - 38.6%
      - 35 to 55%
-     - 2.0%
+     - 2.1%
    * - GatPoly
      - 19.4%
      - 23.7%
@@ -327,25 +327,25 @@ Revisions C, D and E were measured the same way by ``make signoff`` itself on th
      - 40.2%
      - 40.5%
      - 35 to 60%
-     - 21.9%
+     - 22.6%
    * - Metal3
      - 20.7%
      - 40.5%
      - 40.7%
      - 35 to 60%
-     - 19.0%
+     - 19.2%
    * - Metal4
      - 20.7%
      - 46.9%
      - 46.6%
      - 35 to 60%
-     - 24.4%
+     - 25.9%
    * - Metal5
      - 11.4%
      - 54.6%
      - 54.8%
      - 35 to 60%
-     - 42.7%
+     - 42.5%
    * - TopMetal1
      - 27.6%
      - 27.7%
@@ -359,12 +359,12 @@ Revisions C, D and E were measured the same way by ``make signoff`` itself on th
      - 25 to 70%
      - none, the chip's
 
-The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's, as the fill script reports it for the GDS of qualified-2. In the 800 um windows of the local rules, measured over their part inside the outline, the ECO'd block holds 37.4% to 40.4% Activ and 31.2% to 62.9% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``, run qualified-2).
+The release 1.1 column is the deck's figure over the bounding box scaled to the outline (the bounding box is 4/3 of the L). The fill column is the ECO'd block's, as the fill script reports it for the GDS of settings-3. In the 800 um windows of the local rules, measured over their part inside the outline, the ECO'd block holds 37.5% to 39.8% Activ and 30.1% to 63.2% on Metal1 to Metal5, against 25% to 65% and 25% to 75% (``make density-windows``, run settings-3).
 
-Two rules stay open in the density runs of every filled block, the ECO'd block and revisions B to E, and the chip's check must judge them on the chip. The density runs of qualified-2 flagged these two and no other rule on the ECO'd block and revisions B and C. Those of revisions D and E are not in these notes, and handshake-2's flagged the same two alone on both.
+Two rules stay open in the density runs of every filled block, the ECO'd block and revisions B to E, and the chip's check must judge them on the chip. The density runs of settings-3 flagged these two and no other rule on the ECO'd block and revisions B to E, and handshake-2's flagged the same two alone on revisions D and E.
 
 - TM2.c, global TopMetal2 density. The block draws no TopMetal2 (section What the block leaves to the chip), so the chip's straps over it and the chip's own TopMetal2 fill must reach 25% over the chip.
-- AFil.g2 and MFil.h on the windows that cross the notch. The deck divides the material of such a window by the whole window, the notch included, so the windows whose part inside the outline holds 30% to 63% are flagged (density runs of qualified-2 on the ECO'd block and revisions B and C). On the chip the safety island fills the notch, and the rule reads the two blocks together. The fault is the deck's on an L outline, so tb/pending lists both rules with 'tool:', and ``make density-windows`` stands in for them by measuring each window over its part inside the outline. Sign-off 1.6d flags the same windows on revision D's outline too (run handshake-2), whose windows across the notch hold 36.3% to 40.3% Activ and 30.5% to 57.7% on Metal1 to Metal5 over their part inside it (``make rev-d-density-windows``, run qualified-2).
+- AFil.g2 and MFil.h on the windows that cross the notch. The deck divides the material of such a window by the whole window, the notch included, so the windows whose part inside the outline holds 30% to 63% are flagged (density runs of settings-3 on the ECO'd block and revisions B to E). On the chip the safety island fills the notch, and the rule reads the two blocks together. The fault is the deck's on an L outline, so tb/pending lists both rules with 'tool:', and ``make density-windows`` stands in for them by measuring each window over its part inside the outline. Sign-off 1.6d flags the same windows on revision D's outline too (run handshake-2), whose windows across the notch hold 36.9% to 40.0% Activ and 30.1% to 55.5% on Metal1 to Metal5 over their part inside it (``make rev-d-density-windows``, run settings-3).
 
 What the chip's fill must leave alone:
 
@@ -442,22 +442,22 @@ The budgets count from these pins in both modes. The build prints the pins it ch
    :widths: 10 90
 
    * - clock
-     - ECO'd block (qualified-2), in the hand-off SDCs
+     - ECO'd block (settings-3), in the hand-off SDCs
    * - clk
-     - ``u_queue.g_entry[0].stored_data[45]$_DFF_P_/CLK``
+     - ``u_queue.g_entry[2].stored_data[8]$_DFF_P_/CLK``
    * - hclk
-     - ``u_cfg.u_regs.echo[1]$_DFFE_PN0P_/CLK``
+     - ``u_cfg.u_regs.g_window[1].base_q[9]$_DFF_PN0_/CLK``
 
-The frozen design's views were not built from its qualified-2 layout, so its pins are not given.
+The frozen design's views were not built from its settings-3 layout, so its pins are not given.
 
-Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so there its budgets count from another clock arrival than those of the hand-off SDC, and every port's slack moves by the difference (see Check below). On the ECO'd block the hand-off SDC's clk pin arrives 2.92 ps later at fast than the helper's, which moves the setup slack of every clk input by -2.92 ps. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
+Sign-off reads every corner in a session of its own and picks its register at each corner anew. At fast it picks another register near the mean, so there its budgets count from another clock arrival than those of the hand-off SDC, and every port's slack moves by the difference (see Check below). On the ECO'd block the hand-off SDC's clk pin arrives 3.92 ps earlier at fast than the helper's, which moves the setup slack of every clk input by +3.92 ps. Typical is not compared. The setup budgets bind at slow, where the two agree exactly. In the router the helper measures the arrivals its own way and picks yet another clk register at slow on the same layout, so the generator runs in openroad as sign-off does.
 
 Shift mode
 ~~~~~~~~~~
 
 The chip stitches its own scan chains through scan_in and scan_out at 25 MHz, so the hand-off has shift-mode models at slow and fast. They are written from slc_shift.sdc without its set_driving_cell line. test_mode, scan_en, rst_n and hresetn are held at 1 there, so these four ports have no arcs. Chains 0 to 7 are timed against clk and chain 8 against hclk. The kit's scan flops check D whatever SCE holds, so the functional inputs keep setup and hold arcs in these models. No shift path uses them, and the chip can leave them out in shift mode.
 
-.. list-table:: Scan ports in the shift models (ECO'd block, run qualified-2)
+.. list-table:: Scan ports in the shift models (ECO'd block, run settings-3)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -465,22 +465,22 @@ The chip stitches its own scan chains through scan_in and scan_out at 25 MHz, so
      - fast
      - slow
    * - longest setup on a scan input (ns)
-     - 0.239 (scan_in[8])
-     - 0.934 (scan_in[8])
+     - -0.128 (scan_in[8])
+     - -0.070 (scan_in[0])
    * - longest hold on a scan input (ns)
-     - 0.576 (scan_in[6])
-     - 1.426 (scan_in[6])
+     - 0.517 (scan_in[7])
+     - 1.290 (scan_in[7])
    * - longest clock to scan output (ns)
-     - 1.290 (scan_out[7])
-     - 3.405 (scan_out[7])
+     - 1.368 (scan_out[7])
+     - 3.644 (scan_out[7])
 
 Notes on the views
 ~~~~~~~~~~~~~~~~~~
 
 - The notch is not obstructed on any layer, since it belongs to the safety island. A placer that reads the OVERLAP polygon can place the island inside the block's bounding box. TopMetal2 carries no obstruction.
 - Each pin is cut out of its layer's obstruction with the layer's minimum spacing round it. The notch pins end 0.3 um inside the notch edge, so the cut also runs from each of them to the edge. The TopMetal1 straps are cut out the same way, and the chip's TopVia2 arrays land on them.
-- The kit's extraction rules hold one corner, hence the scaling of the slow and fast SPEF. The typical SPEF has the same total wire capacitance as the flow's own extraction of the ECO'd layout (441.67 pF).
-- The SPEF names the 53 antenna diodes, which slc.v leaves out. A timer that reads the two warns of their pins and leaves out their 1.1 fF each.
+- The kit's extraction rules hold one corner, hence the scaling of the slow and fast SPEF. The typical SPEF has the same total wire capacitance as the flow's own extraction of the ECO'd layout (427.07 pF).
+- The SPEF names the 40 antenna diodes, which slc.v leaves out. A timer that reads the two warns of their pins and leaves out their 1.1 fF each.
 - The models are written from each mode's hand-off SDC without the set_driving_cell line, so that the chip's own drivers are counted once.
 - Clock-to-output arcs carry no derate, so the chip's own derates apply to them. Setup and hold arcs include the block's 5% derates. The groups with an sdf_cond hold the early delays and the others the late ones.
 - The writer leaves out exceptions given with -to, which here are the bounds between clk and hclk. They cover paths inside the block only, and no arc of the models crosses between the clocks.
@@ -508,7 +508,7 @@ A port delay counts from the late arrival of its reference pin for ``-max`` and 
 - At slow both sessions must count from the same pins, because the hand-off SDC names the helper's choice there.
 - A slack table without reference pins, or with a reference line that cannot be read, fails the check.
 
-The check prints the pins and their arrivals for each mode and corner. The figures below come from the check on the views of the ECO'd block and of revision B built from their qualified-2 layouts. Both modes give the same pins.
+The check prints the pins and their arrivals for each mode and corner. The figures below come from the check on the views of the ECO'd block and of revision B built from their settings-3 layouts. Both modes give the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -518,31 +518,31 @@ The check prints the pins and their arrivals for each mode and corner. The figur
      - ECO'd block
      - revision B
    * - clk pin of the hand-off SDC (the helper's at slow)
-     - ``u_queue.g_entry[0].stored_data[45]$_DFF_P_/CLK``
-     - ``u_queue.g_entry[11].stored_data[65]$_DFF_P_/CLK``
+     - ``u_queue.g_entry[2].stored_data[8]$_DFF_P_/CLK``
+     - ``u_queue.g_entry[1].stored_mask[0]$_DFF_P_/CLK``
    * - clk pin of the helper at fast
-     - ``u_queue.g_entry[4].stored_data[23]$_DFF_P_/CLK``
-     - ``u_tagpipe.u_plru.g_group[15].rows[27]$_DFFE_PP0P_/CLK``
+     - ``u_queue.g_entry[2].stored_strobe[4]$_DFF_P_/CLK``
+     - ``u_queue.g_entry[7].stored_line[3]$_DFF_P_/CLK``
    * - clk, hand-off pin against the helper's at fast, early / late (ps)
-     - +2.64 / +2.92
-     - +1.62 / +1.79
+     - -3.55 / -3.92
+     - +9.34 / +10.32
    * - hclk pin of the hand-off SDC (the helper's at slow)
-     - ``u_cfg.u_regs.echo[1]$_DFFE_PN0P_/CLK``
-     - ``u_cfg.u_regs.irq_status[3]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.g_window[1].base_q[9]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.echo[2]$_DFFE_PN0P_/CLK``
    * - hclk pin of the helper at fast
-     - ``u_cfg.u_regs.g_window[3].held_base[17]$_DFF_PP0_/CLK``
-     - ``u_cfg.u_regs.lock_ids[10]$_DFF_PN0_/CLK``
+     - ``u_cfg.u_regs.g_window[0].held_base[14]$_DFF_PP0_/CLK``
+     - ``u_cfg.u_regs.size_check$_DFF_PN0_/CLK``
    * - hclk, hand-off pin against the helper's at fast, early / late (ps)
-     - -2.06 / -2.27
-     - -4.62 / -5.10
+     - +2.26 / +2.50
+     - -7.04 / -7.78
    * - largest difference left after the shift at fast, func / shift (ps)
-     - 0.001 / 0.004
-     - 0.002 / 0.002
+     - 0.002 / 0.004
+     - 0.002 / 0.003
    * - largest difference at slow, func / shift (ps)
      - 0 / 0
      - 0 / 0
 
-The differences left are the rounding of the tables, which give times to 1 fs. Without the shift, the setup slacks of the ECO'd block's clk ports differ by 2.92 ps at fast and its hclk ports by 2.27 ps.
+The differences left are the rounding of the tables, which give times to 1 fs. Without the shift, the setup slacks of the ECO'd block's clk ports differ by 3.92 ps at fast and its hclk ports by 2.50 ps.
 
 ``make handoff-bad`` gives the check ten copies of the views with one fault each, and each must fail:
 
@@ -557,7 +557,7 @@ The differences left are the rounding of the tables, which give times to 1 fs. W
 - the signed-off fast functional slack table without its reference lines
 - the abstract with the notch pin cfg_irq moved 2 um north, 1.7 um into the notch, where the clearance table allows the Metal2 pins 0.025 um
 
-All ten failed as they must on the qualified-2 views of the ECO'd block and of revisions B and C. On the ECO'd block the 4 ps case leaves mem_fill_valid's setup slack at fast 1.1 ps from the signed-off figure, because the reference pins move it by -2.92 ps, and the check still finds the 4 ps that they do not explain.
+All ten failed as they must on the settings-3 views of the ECO'd block and of revisions B and C. On the ECO'd block the 4 ps case leaves mem_fill_valid's setup slack at fast 7.9 ps from the signed-off figure, because the reference pins move it by +3.92 ps as well, and the check still finds the 4 ps that they do not explain.
 
 ``make rev-d-handoff-bad`` gives revision D's views the same ten, where the moved pin fails against the routed DEF, and three more that the comparison with the DEF must catch:
 
@@ -565,9 +565,9 @@ All ten failed as they must on the qualified-2 views of the ECO'd block and of r
 - the abstract with an obstruction over s_axi_arvalid on its layer
 - the abstract without its smallest obstruction on Metal2
 
-``make rev-e-handoff-bad`` gives revision E's views the same thirteen. All thirteen failed as they must on the qualified-2 views of revisions D and E.
+``make rev-e-handoff-bad`` gives revision E's views the same thirteen. All thirteen failed as they must on the settings-3 views of revisions D and E.
 
-The figures below were read from the ECO'd views of run qualified-2 and from the lines that the hand-off check printed on them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
+The figures below were read from the ECO'd views of run settings-3 and from the lines that the hand-off check printed on them. Times are for ideal clock and data edges and, for outputs, the 10 fF load of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -578,29 +578,29 @@ The figures below were read from the ECO'd views of run qualified-2 and from the
      - typical
      - slow
    * - clk to s_axi_rvalid (ns)
-     - 1.095
-     - 1.702
-     - 2.807
+     - 1.089
+     - 1.679
+     - 2.746
    * - longest setup on an s_axi\_ input (ns)
-     - 0.502 (s_axi_araddr[11])
-     - 0.850 (s_axi_araddr[11])
-     - 1.457 (s_axi_araddr[11])
+     - 0.551 (s_axi_araddr[9])
+     - 0.927 (s_axi_araddr[9])
+     - 1.549 (s_axi_araddr[9])
    * - longest hold on an s_axi\_ input (ns)
-     - 0.518 (s_axi_wdata[61])
-     - 0.761 (s_axi_wdata[61])
-     - 1.226 (s_axi_wdata[61])
+     - 0.518 (s_axi_wdata[24])
+     - 0.782 (s_axi_wdata[24])
+     - 1.289 (s_axi_wstrb[6])
    * - wire capacitance in the SPEF (pF)
-     - 388.67
-     - 441.67
-     - 494.68
+     - 375.82
+     - 427.07
+     - 478.32
    * - worst setup and hold slack of slc.v, the SPEF and slc_func.sdc in the check (ns)
-     - +2.740, +0.086
+     - +2.678, +0.113
      - not timed
-     - +0.213, +0.303
+     - +0.358, +0.319
 
-Of 185 outputs with a clk arc, the closest fast arc to its slow one was the late arc of mem_req_addr[4], at 0.963 ns against 2.349 ns. The sign-off's own extraction of the same layout gives 380.8, 432.8 and 484.7 pF of wire capacitance (run qualified-2).
+Of 185 outputs with a clk arc, the closest fast arc to its slow one was the late arc of mem_req_addr[4], at 1.003 ns against 2.480 ns. The sign-off's own extraction of the same layout gives 368.0, 418.2 and 468.4 pF of wire capacitance (run settings-3).
 
-The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 45 ps under the sign-off's +0.258 ns. Hold at fast is 1 ps under the sign-off's +0.088 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further.
+The worst slacks of the sessions that wrote the models are in neither the views nor the check's output, so the table leaves them out and gives the check's own timing of the views in their place. The check times slow and fast only. Setup at slow is 34 ps under the sign-off's +0.392 ns. Hold at fast is 32 ps above the sign-off's +0.081 ns. The check reads the hand-off SPEF and not the sign-off's own extraction, and the gap was not traced further.
 
 Chip-level read
 ~~~~~~~~~~~~~~~
@@ -625,7 +625,7 @@ The hand-off SDCs cannot be read with a model as they stand. They count the port
 Run read-1
 ^^^^^^^^^^
 
-Run read-1, on commit 7f4bbe2 with 4 threads, read release 1.4's views of all four blocks, copied from the release build together with the slack tables of their hand-off check. doc/outline_clearance.csv was not yet committed, and the run used a stand-in table of round figures. The reads were repeated on the same views with the measured table (run read-2, ``make handoff-read`` with the release build's views, on the commit that added revision E's level): all four passed, the die of the ECO'd block and revisions B and C is 1,824.76 by 1,826.22 um with the block at (1.34, 2.13) um, and revision D's 1,680.81 by 1,682.58 um at (1.39, 2.13) um. The slacks below are read-1's; the models and SDCs are the same in both runs. Revision E's views read the same way (``make rev-e-handoff-read``, with its bad cases) on its rev-e-2 layout. Each read took about 3 s and each set of bad cases 11 to 15 s. All four reads passed. The reads have not been run on the views of handshake-2 or qualified-2, whose clearance table gives revision D 1.34 um on the west edge in place of 1.39 um.
+Run read-1, on commit 7f4bbe2 with 4 threads, read release 1.4's views of all four blocks, copied from the release build together with the slack tables of their hand-off check. doc/outline_clearance.csv was not yet committed, and the run used a stand-in table of round figures. The reads were repeated on the same views with the measured table (run read-2, ``make handoff-read`` with the release build's views, on the commit that added revision E's level): all four passed, the die of the ECO'd block and revisions B and C is 1,824.76 by 1,826.22 um with the block at (1.34, 2.13) um, and revision D's 1,680.81 by 1,682.58 um at (1.39, 2.13) um. The slacks below are read-1's; the models and SDCs are the same in both runs. Revision E's views read the same way (``make rev-e-handoff-read``, with its bad cases) on its rev-e-2 layout. Each read took about 3 s and each set of bad cases 11 to 15 s. All four reads passed. The reads have not been run on the views of handshake-2, qualified-2 or settings-3, whose clearance tables give revision D 1.34 um on the west edge in place of 1.39 um.
 
 .. list-table:: Router read, run read-1 (stand-in clearances: south and north 2.27 um, east 0.18 um, west 0.21 um)
    :header-rows: 1
@@ -802,9 +802,9 @@ For each layer and edge the table gives:
 
 ``make outline-clearance-table`` runs scripts/outline_clearance.py on each level of CLEARANCE_LEVELS and writes doc/outline_clearance.csv. The script reads the level's final GDS, the filled one for the handed-off blocks, and the die polygon of its routed DEF, and finds the six edges from the polygon: south, east, notch_north (the notch's north-facing edge), notch_east (its east-facing edge), north and west. A layer counts its drawn and fill datatypes. Text, the pin and resistor markers over drawn metal, the boundary layer (189) and the markers of the digital area, the SRAMs and the diodes are left out. A shape in the notch counts for the notch edge that it lies nearer to, and a shape past a convex corner for both edges of the corner. The signal pins, that is the DEF's PINS rectangles and the drawn shapes on their layer that overlap them, have rows of their own on the edge they lie on (Metal2.pin, Metal3.pin and Metal4.pin).
 
-The figures are those of the six levels' qualified-2 layouts. The frozen design's rows are in the table as well, although it is not handed off. The committed table is checked against a fresh run in every ``make signoff`` (``make outline-clearance-check``). On each edge the chip keeps the largest clearance of any layer:
+The figures are those of the six levels' settings-3 layouts, which give the same binding clearance on every edge as those of qualified-2. The frozen design's rows are in the table as well, although it is not handed off. The committed table is checked against a fresh run in every ``make signoff`` (``make outline-clearance-check``). On each edge the chip keeps the largest clearance of any layer:
 
-.. list-table:: Clearance that the chip keeps from the block's outline (um, binding layer), run qualified-2
+.. list-table:: Clearance that the chip keeps from the block's outline (um, binding layer), run settings-3
    :header-rows: 1
    :widths: 19 29 29 23
 
@@ -845,25 +845,25 @@ The figures are those of the six levels' qualified-2 layouts. The frozen design'
 
 The hand-off check holds every abstract to these rows (section Check). The only abstract shapes outside the L are TopMetal1 supply pin shapes, up to 0.63 um past the north and south edges, four in the ECO'd block's abstract and three in revision D's.
 
-A level that is drawn to keep every shape inside its outline by the margins is checked with ``make outline-clearance-require`` through its prefix. It fails unless no shape passes the outline and every shape but the signal pins stays at least its layer's margin inside. Revision D's layout of release 1.4 failed it on 59 of its 100 layer edges (run rev-e-1), which is expected, since it was not drawn to keep the margins. Revision E, drawn to keep them, passes it on all 100 (``make rev-e-outline-clearance-require``, in its checks of every ``make signoff``), and its bad cases (``make rev-e-outline-clearance-bad``) fail as they must on its filled GDS. ``make outline-clearance-bad`` adds one Metal1 shape 0.1 um past the west edge and one TopMetal1 shape 1.0 um inside the notch_east edge to the GDS of CLEARANCE_GOOD_GDS, and each copy must fail on its layer and edge with a line that the good GDS does not give. ``make outline-clearance-clean`` writes a GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins, which passes, and runs the same two cases on it. Both cases failed as they must on that layout's filled GDS, where the TopMetal1 case turns the notch_east edge from a pass into a fail, and on the clean GDS in revision D's outline and in the ECO'd block's, which passed. ``make signoff`` runs neither on revision D, so neither was repeated on the layouts of handshake-2 or qualified-2.
+A level that is drawn to keep every shape inside its outline by the margins is checked with ``make outline-clearance-require`` through its prefix. It fails unless no shape passes the outline and every shape but the signal pins stays at least its layer's margin inside. Revision D's layout of release 1.4 failed it on 59 of its 100 layer edges (run rev-e-1), which is expected, since it was not drawn to keep the margins. Revision E, drawn to keep them, passes it on all 100 (``make rev-e-outline-clearance-require``, in its checks of every ``make signoff``), and its bad cases (``make rev-e-outline-clearance-bad``) fail as they must on its filled GDS. ``make outline-clearance-bad`` adds one Metal1 shape 0.1 um past the west edge and one TopMetal1 shape 1.0 um inside the notch_east edge to the GDS of CLEARANCE_GOOD_GDS, and each copy must fail on its layer and edge with a line that the good GDS does not give. ``make outline-clearance-clean`` writes a GDS in the level's outline with one square a layer exactly its margin inside each edge and the signal pins, which passes, and runs the same two cases on it. Both cases failed as they must on that layout's filled GDS, where the TopMetal1 case turns the notch_east edge from a pass into a fail, and on the clean GDS in revision D's outline and in the ECO'd block's, which passed. ``make signoff`` runs neither on revision D, so neither was repeated on the layouts of handshake-2, qualified-2 or settings-3.
 
 What the block leaves to the chip
 ---------------------------------
 
-The block's sign-off covers its own layout with the main DRC deck (590 rules, no violation, run qualified-2). These items are left to the chip's checks.
+The block's sign-off covers its own layout with the main DRC deck (590 rules, no violation, run settings-3). These items are left to the chip's checks.
 
 - Density. The kit's density rules pass over the block, apart from TopMetal2 and the windows that cross the notch (section Density and fill), which the chip's density check must judge.
-- The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The run before the fix of the fill's corner spacing left only filler pairs 0.36 to 0.38 um apart corner to corner. On the final GDS of both blocks the extra rules found nothing. The SRAM macros were checked as black boxes. The extra rules have not been run on the layouts of handshake-2 or qualified-2.
+- The kit's extra DRC rules. The block's sign-off leaves them out, as it does for a block of over 10,000 cells. They were run on each handed-off block (runs/extra-rules-1.rst). Release 1.1's GDS broke none of them. The filled GDS broke the filler spacing rules (AFil.b, MnFil.b) and, while decaps left row gaps, pSD.b and pSD.k, and the fill was fixed for each. The run before the fix of the fill's corner spacing left only filler pairs 0.36 to 0.38 um apart corner to corner. On the final GDS of both blocks the extra rules found nothing. The SRAM macros were checked as black boxes. The extra rules have not been run on the layouts of handshake-2, qualified-2 or settings-3.
 - Outline clearance. Shapes of the edge rows and of the grid pass the outline by up to 0.63 um, so the chip keeps the gaps of section Outline clearance between the block's outline and its neighbours'.
 - TopMetal2. The layer is the chip's. The block has no shape on TopMetal2 or TopVia2 and no obstruction on TopMetal2 in its LEF. Its grid is fed only from the chip's TopMetal2 straps through TopVia2 arrays at the crossings listed under TopMetal2 feed, and the chip draws both.
-- IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.04 mV (run qualified-2) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
-- Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. Of the 19,325 compare points of each level, the sign-off's proof left 144 of the frozen design and 139 of the ECO'd block to 20,000 random cycles, which passed (run qualified-2). In both they are 8 data inputs of the SEC-DED check SRAMs and registers of the R buffer, the miss unit, the tag pipeline and the arbiter. Revision B leaves 85, revision C 247, revision D 140 and revision E 114, in each of them data inputs of the same SRAMs (12 in revision C, 16 in the others) and registers of the same units, none of the tag pipeline's in revision B. The project's proofs (``make rev-b-equivalence-routed``, ``make rev-c-equivalence-routed``, ``make rev-d-equivalence-routed`` and ``make rev-e-equivalence-routed``) prove the routed netlists of revisions B to E equal to their RTL in full, with scan_en held at 0. The chip's own equivalence run, if it has one, will meet the same points.
+- IR drop. The chip's grid must keep its drop to the feed points within its 24 mV share. The block's 1.54 mV (run settings-3) was measured with ideal supplies at the 126 VDD and 117 VSS feed points, so it holds only with the chip's straps at the listed positions.
+- Equivalence. The routed netlist's equivalence with the RTL rests partly on simulation. Of the 19,325 compare points of each level, the sign-off's proof left 742 of the frozen design and 742 of the ECO'd block to 20,000 random cycles, which passed (run settings-3). In both they are 32 data inputs of the SEC-DED check SRAMs, 4 of the tag SRAMs and registers of the R buffer, the miss unit, the tag pipeline and the arbiter. Revision B leaves 186, revision C 206, revision D 21 and revision E 45, in each of them data inputs of the SEC-DED check SRAMs (12 in revisions B and C, 16 in revisions D and E) and registers of the miss unit, with registers of the R buffer in revisions B, C and E and of the tag pipeline and the arbiter in revisions B and C. The project's proofs (``make rev-b-equivalence-routed``, ``make rev-c-equivalence-routed``, ``make rev-d-equivalence-routed`` and ``make rev-e-equivalence-routed``) prove the routed netlists of revisions B to E equal to their RTL in full, with scan_en held at 0. The chip's own equivalence run, if it has one, will meet the same points.
 - Timing across levels. The block is flat and holds no hardened block of its own, so its sign-off has no timing across a hierarchy to check. The chip times the block through its hand-off views and the budgets of Port timing.
 
 Revision B
 ----------
 
-Revision B gates the clocks of the register groups that hold their value on most cycles, 34 new clock gates over 1,383 flip-flops, and is built on the updated kit from synthesis on. Its function, cycle counts, ports and test structure are release 1.0's. The figures below are those of run qualified-2, revision B against the ECO'd block of the same run, except the power by part, which was not split again on the layouts of qualified-2 and is handshake-2's. Release 1.1 handed off the earlier layout of run rev-b-2 (runs/release-1.1.rst). Its hand-off views are in build/rev_b/handoff, made and checked by ``make handoff`` as release 1.0's are. Power figures are estimates at the typical corner on the testbench's workload, without glitches.
+Revision B gates the clocks of the register groups that hold their value on most cycles, 34 new clock gates over 1,383 flip-flops, and is built on the updated kit from synthesis on. Its function, cycle counts, ports and test structure are release 1.0's. The figures below are those of run settings-3, revision B against the ECO'd block of the same run, except the power by part, which is handshake-2's. Release 1.1 handed off the earlier layout of run rev-b-2 (runs/release-1.1.rst). Its hand-off views are in build/rev_b/handoff, made and checked by ``make handoff`` as release 1.0's are. Power figures are estimates at the typical corner on the testbench's workload, without glitches.
 
 .. list-table:: Power by part (mW), run handshake-2
    :header-rows: 1
@@ -908,49 +908,49 @@ Revision B gates the clocks of the register groups that hold their value on most
      - ECO'd block
      - revision B
    * - IR drop, worst rail, at the 126 VDD and 117 VSS feed points
-     - 1.04 mV (VDD)
-     - 0.88 mV (VDD)
+     - 1.54 mV (VDD)
+     - 0.79 mV (VDD)
    * - clk insertion delay, slow (own clock report)
-     - 1.697 ns
-     - 1.720 ns
+     - 1.759 ns
+     - 1.568 ns
    * - clk insertion delay, fast (own clock report)
-     - 0.746 ns
-     - 0.763 ns
-   * - clk flip-flop skew, slow
-     - 0.120 ns
-     - 0.137 ns
-   * - SRAM lead, slow
+     - 0.766 ns
      - 0.690 ns
-     - 0.671 ns
+   * - clk flip-flop skew, slow
+     - 0.142 ns
+     - 0.164 ns
+   * - SRAM lead, slow
+     - 0.688 ns
+     - 0.662 ns
    * - hclk insertion delay, slow
-     - 0.921 ns
-     - 0.987 ns
+     - 1.131 ns
+     - 0.948 ns
    * - clk latency, slow, sign-off
-     - 1.817 ns
-     - 1.858 ns
+     - 1.885 ns
+     - 1.680 ns
    * - setup slack, func, slow / fast
-     - +0.258 / +2.699 ns
-     - +0.768 / +2.723 ns
+     - +0.392 / +2.651 ns
+     - +0.784 / +2.771 ns
    * - hold slack, func, slow / fast
-     - +0.307 / +0.088 ns
-     - +0.242 / +0.050 ns
+     - +0.308 / +0.081 ns
+     - +0.280 / +0.056 ns
    * - setup slack, shift, slow / fast
-     - +3.305 / +6.433 ns
-     - +3.997 / +6.696 ns
+     - +3.751 / +6.584 ns
+     - +3.553 / +6.562 ns
 
 What the chip must change to take revision B in place of release 1.0's block:
 
 - Nothing at the boundary. The outline, the ports, their pins, layers and order, the macros, the grid with its TopMetal1 straps and the TopMetal2 feed points are release 1.0's. Sign-off's frozen check holds ports, pins, pin order and outline against the ECO'd layout, the hand-off check holds the abstract against release 1.0's, and the project's own checks hold the macros and the feed points.
-- The port budgets and the exceptions of both SDCs are unchanged, but the hand-off SDCs name other reference pins: clk budgets count from u_queue.g_entry[11].stored_data[65]$_DFF_P_/CLK (ECO'd block: u_queue.g_entry[0].stored_data[45]$_DFF_P_/CLK) and hclk budgets from u_cfg.u_regs.irq_status[3]$_DFF_PN0_/CLK (ECO'd block: u_cfg.u_regs.echo[1]$_DFFE_PN0P_/CLK). The chip reads the new SDCs with the new netlist.
-- The timing views, netlist, SPEF and GDS are new. The clk insertion delay is 23 ps longer at slow (41 ps in sign-off's latency) and 17 ps longer at fast, which a chip that balances its clock to the block's pin must take from the new Liberty models. The hclk insertion delay is 66 ps longer at slow.
+- The port budgets and the exceptions of both SDCs are unchanged, but the hand-off SDCs name other reference pins: clk budgets count from u_queue.g_entry[1].stored_mask[0]$_DFF_P_/CLK (ECO'd block: u_queue.g_entry[2].stored_data[8]$_DFF_P_/CLK) and hclk budgets from u_cfg.u_regs.echo[2]$_DFFE_PN0P_/CLK (ECO'd block: u_cfg.u_regs.g_window[1].base_q[9]$_DFF_PN0_/CLK). The chip reads the new SDCs with the new netlist.
+- The timing views, netlist, SPEF and GDS are new. The clk insertion delay is 191 ps shorter at slow (205 ps in sign-off's latency) and 76 ps shorter at fast, which a chip that balances its clock to the block's pin must take from the new Liberty models. The hclk insertion delay is 183 ps shorter at slow.
 - The block draws half the power, so the chip's grid and its share of the IR budget have more room. Nothing there must change.
 - Scan is unchanged: nine chains (eight clk, one hclk) of the same lengths through the same ports, and every new clock gate takes scan_en on its test enable, so shift and capture clock every flip-flop as before.
-- The sign-off's own comparison of revision B's routed netlist with its RTL leaves 85 of 19,325 compare points to 20,000 random cycles: 16 data inputs of the SEC-DED check SRAMs and 69 registers, most of them in the miss unit and the R buffer. The project's equivalence proof (``make rev-b-equivalence-routed``) proves the same routed netlist equal to revision B's RTL in full, with scan_en held at 0.
+- The sign-off's own comparison of revision B's routed netlist with its RTL leaves 186 of 19,325 compare points to 20,000 random cycles: 12 data inputs of the SEC-DED check SRAMs and 174 registers, most of them in the R buffer and the miss unit. The project's equivalence proof (``make rev-b-equivalence-routed``) proves the same routed netlist equal to revision B's RTL in full, with scan_en held at 0.
 
 Revision C
 ----------
 
-Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run qualified-2, sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (30 checks) and meets the project's own clock bounds. Release 1.3 handed off the earlier layout of run rev-c-5, which the release run from a clean checkout of commit a37535d repeated (runs/release-1.3.rst).
+Revision C is the 135 MHz speed grade of revision B, for a front end whose ADCs sample at 45 MS/s. Its function, cycle counts, ports, pins, macros, grid and scan chains are revision B's, and only the core clock and the budgets that follow it change. The figures below are those of run settings-3, sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its hand-off views are built into build/rev_c/handoff by ``make handoff``, as revision B's are. Revision C gives SIGNOFF PASS at its level (30 checks) and meets the project's own clock bounds. Release 1.3 handed off the earlier layout of run rev-c-5, which the release run from a clean checkout of commit a37535d repeated (runs/release-1.3.rst).
 
 .. list-table:: What the chip's interconnect and memory controller must meet at 135 MHz
    :header-rows: 1
@@ -988,45 +988,45 @@ The budgets count from the mean arrival of the block's clk flip-flops as before.
    :widths: 50 25 25
 
    * - figure
-     - revision B (qualified-2)
-     - revision C (qualified-2)
+     - revision B (settings-3)
+     - revision C (settings-3)
    * - power on the workload, typical
-     - 7.91 mW at 117 MHz
-     - 8.64 mW at 135 MHz
+     - 7.47 mW at 117 MHz
+     - 8.83 mW at 135 MHz
    * - current per rail, typical (power / 1.2 V)
-     - 6.6 mA
-     - 7.2 mA
+     - 6.2 mA
+     - 7.4 mA
    * - IR drop, worst rail, at the 126 VDD and 117 VSS feed points
-     - 0.88 mV
-     - 1.19 mV
+     - 0.79 mV
+     - 0.83 mV
    * - clk insertion delay, slow / fast (own clock report)
-     - 1.720 / 0.763 ns
-     - 1.837 / 0.795 ns
+     - 1.568 / 0.690 ns
+     - 1.753 / 0.767 ns
    * - clk flip-flop skew, slow / fast
-     - 0.137 / 0.062 ns
-     - 0.146 / 0.061 ns
+     - 0.164 / 0.067 ns
+     - 0.128 / 0.067 ns
    * - SRAM lead, slow
-     - 0.671 ns
-     - 0.688 ns
+     - 0.662 ns
+     - 0.680 ns
    * - setup slack, func, slow
-     - +0.768 ns
-     - +0.485 ns (fill's coupling not measured, see below)
+     - +0.784 ns
+     - +0.072 ns (-0.119 ns with grounded fill)
    * - hold slack, fast
-     - +0.050 ns
-     - +0.042 ns (fill's coupling not measured, see below)
+     - +0.056 ns
+     - +0.069 ns (+0.077 ns with grounded fill)
 
 What the chip must change to take revision C in place of revision B:
 
 - The clock. clk runs at 7.407 ns, and the chip's interconnect and memory controller must meet the budgets of the first table. The fabric clock and the shift clock are unchanged.
 - Nothing at the boundary. Sign-off's frozen check holds ports, pins, pin order and outline against revision B's routed DEF, the project's own check holds the macros against revision B's, and the feed points and the grid are revision B's.
-- The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_queue.g_entry[11].stored_data[18]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[0].held_base[22]$_DFF_PP0_/CLK. The clk insertion delay is 117 ps longer at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
-- Power rises from 7.91 to 8.64 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
-- The GDS fill's coupling is in no extraction, so we measure it at slow and at fast (``make rev-c-fill-coupling``). The figures in this item are of handshake-2's layout and sign-off SPEFs, and the measurement was not repeated on the layout of qualified-2. The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.020 to -0.285 ns (305 ps), and the wire capacitance rises by 43 pF (10%). The loss falls mostly on the paths from D2's read register u_bank.u_data2.read_data[28] into the R data register. The 20 worst endpoints lose 73 to 305 ps, and two of them go negative, u_rbuf.s_axi_rdata[52]$_DFF_P_/D to -0.285 ns and u_rbuf.s_axi_rdata[10]$_DFF_P_/D to -0.054 ns. Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 137 pF and gives -0.952 ns, which is too loose to settle anything. At fast the worst hold slack rises with grounded fill from +0.049 to +0.058 ns (9.2 ps), as it does on revision E, while revision D's falls by 5.2 ps. Power was not measured with fill.
+- The timing views, netlist, SPEF, SDCs and GDS are new. The hand-off SDCs count clk budgets from u_queue.g_entry[5].stored_line[5]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[1].base_q[12]$_DFF_PN0_/CLK. The clk insertion delay is 185 ps longer at slow than revision B's, which a chip that balances its clock to the block's pin must take from the new Liberty models.
+- Power rises from 7.47 to 8.83 mW with the clock, and the static drop stays under 0.1% of the supply on each rail, so the grid needs no change.
+- The GDS fill's coupling is in no extraction, so we measure it at slow and at fast (``make rev-c-fill-coupling``). The figures in this item are of handshake-2's layout and sign-off SPEFs, and those of settings-3's layout are in section Density and fill. The sign-off extraction is run again and must reproduce the sign-off SPEF, then the design is extracted once more with the metal fill tied to ground, and both are timed as sign-off times them. The worst setup slack falls from +0.020 to -0.285 ns (305 ps), and the wire capacitance rises by 43 pF (10%). The loss falls mostly on the paths from D2's read register u_bank.u_data2.read_data[28] into the R data register. The 20 worst endpoints lose 73 to 305 ps, and two of them go negative, u_rbuf.s_axi_rdata[52]$_DFF_P_/D to -0.285 ns and u_rbuf.s_axi_rdata[10]$_DFF_P_/D to -0.054 ns. Grounded fill overstates what floating fill does, so this is an upper estimate of the real effect. A geometric bound from the kit's process figures alone (fill on every side at its spacing, no shielding) adds 137 pF and gives -0.952 ns, which is too loose to settle anything. At fast the worst hold slack rises with grounded fill from +0.049 to +0.058 ns (9.2 ps), as it does on revision E, while revision D's falls by 5.2 ps. Power was not measured with fill.
 
 Revision D
 ----------
 
-Revision D is revision B laid out again for the radar processor's cost-down derivative, which gives the cache an L outline with 15% less area. Its function, RTL, cycle counts, clocks, modes, macros, port list and the order of the pins along each edge are revision B's. The outline, pin positions, macro positions, grid, feed points, clock tree and scan stitching are new, so the chip must plan the block from revision D's own views. The figures below are those of run qualified-2, sign-off's own where no other source is named. Its layout now sizes the clock tree down after it is built, letting the latest macro lead reach 0.80 ns and the clk flops' spread widen by 0.02 ns beyond the builder's, or to 0.18 ns where the builder's is tighter, runs revision C's skew ECO on the routed design, repairs timing once more on the extracted wires and keeps the port nets from the repairs until detailed routing (the project plan, section Revision D, Layout settings and checks). Power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_d/handoff and checks them, with the abstract held against revision D's own routed DEF. Release 1.4 handed off the earlier layout of run rev-d-2, which the release run from a clean checkout of commit 8cfc370 repeated (runs/release-1.4.rst).
+Revision D is revision B laid out again for the radar processor's cost-down derivative, which gives the cache an L outline with 15% less area. Its function, RTL, cycle counts, clocks, modes, macros, port list and the order of the pins along each edge are revision B's. The outline, pin positions, macro positions, grid, feed points, clock tree and scan stitching are new, so the chip must plan the block from revision D's own views. The figures below are those of run settings-3, sign-off's own where no other source is named. Its layout now sizes the clock tree down after it is built, letting the latest macro lead reach 0.80 ns and the clk flops' spread widen by 0.02 ns beyond the builder's, or to 0.18 ns where the builder's is tighter, runs revision C's skew ECO on the routed design, repairs timing once more on the extracted wires and keeps the port nets from the repairs until detailed routing (the project plan, section Revision D, Layout settings and checks). Power figures are estimates at the typical corner on the testbench's workload, without glitches. ``make handoff`` builds its views into build/rev_d/handoff and checks them, with the abstract held against revision D's own routed DEF. Release 1.4 handed off the earlier layout of run rev-d-2, which the release run from a clean checkout of commit 8cfc370 repeated (runs/release-1.4.rst).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1077,63 +1077,63 @@ The chip's TopMetal2 straps keep their pitch of 201.6 um for each net and their 
    :widths: 50 25 25
 
    * - figure
-     - revision B (qualified-2)
-     - revision D (qualified-2)
+     - revision B (settings-3)
+     - revision D (settings-3)
    * - power on the workload, typical
-     - 7.91 mW
-     - 7.43 mW (goal 7.5 mW)
+     - 7.47 mW
+     - 7.35 mW (goal 7.5 mW)
    * - current per rail, typical (power / 1.2 V)
-     - 6.6 mA
      - 6.2 mA
+     - 6.1 mA
    * - IR drop, worst rail, at the block's feed points
-     - 0.88 mV
-     - 1.12 mV (0.09%, limit 1%)
+     - 0.79 mV
+     - 0.97 mV (0.08%, limit 1%)
    * - clk insertion delay, slow / fast (own clock report)
-     - 1.720 / 0.763 ns
-     - 1.752 / 0.751 ns
+     - 1.568 / 0.690 ns
+     - 1.782 / 0.769 ns
    * - clk flip-flop skew, slow / fast
-     - 0.137 / 0.062 ns
-     - 0.173 / 0.074 ns
+     - 0.164 / 0.067 ns
+     - 0.176 / 0.102 ns
    * - SRAM lead, slow
-     - 0.671 ns
-     - 0.661 ns
+     - 0.662 ns
+     - 0.733 ns
    * - setup slack, func, slow
-     - +0.768 ns (+0.616 ns with grounded fill)
-     - +0.248 ns (not measured with grounded fill)
+     - +0.784 ns (+0.497 ns with grounded fill)
+     - +0.107 ns (-0.152 ns with grounded fill)
    * - hold slack, fast
-     - +0.050 ns (+0.060 ns with grounded fill)
-     - +0.076 ns (not measured with grounded fill)
+     - +0.056 ns (+0.069 ns with grounded fill)
+     - +0.057 ns (+0.067 ns with grounded fill)
    * - setup slack, shift, slow
-     - +3.997 ns
-     - +3.900 ns
+     - +3.553 ns
+     - +3.701 ns
 
-The drop is the block's share alone, since sign-off feeds the grid with ideal supplies at the feed points, and revision D's limit is 1% (12 mV) on each rail. The fill's coupling was measured as for revision C (``make rev-d-fill-coupling``) on handshake-2's layout and sign-off SPEFs, where the signed-off slacks were +0.305 ns of setup at slow and +0.078 ns of hold at fast, and not on the layout of qualified-2. With the metal fill grounded, the worst setup slack at slow falls by 203 ps to +0.101 ns, at the miss unit's victim tag register u_miss.victim_tag[0], and none of the 20 worst endpoints goes negative. Most of them are data inputs of the SEC-DED check SRAMs on paths from the arbiter's u_arb.second_valid, and victim tag registers fed from the read registers of the tag SRAM T0. The worst hold slack at fast falls by 5.2 ps to +0.073 ns. Grounded fill overstates what floating fill does, so the setup loss is an upper estimate.
+The drop is the block's share alone, since sign-off feeds the grid with ideal supplies at the feed points, and revision D's limit is 1% (12 mV) on each rail. The fill's coupling was measured as for revision C (``make rev-d-fill-coupling``), and the table above gives it for the layout of settings-3. The figures that follow are of handshake-2's layout and sign-off SPEFs, where the signed-off slacks were +0.305 ns of setup at slow and +0.078 ns of hold at fast. With the metal fill grounded, the worst setup slack at slow falls by 203 ps to +0.101 ns, at the miss unit's victim tag register u_miss.victim_tag[0], and none of the 20 worst endpoints goes negative. Most of them are data inputs of the SEC-DED check SRAMs on paths from the arbiter's u_arb.second_valid, and victim tag registers fed from the read registers of the tag SRAM T0. The worst hold slack at fast falls by 5.2 ps to +0.073 ns. Grounded fill overstates what floating fill does, so the setup loss is an upper estimate.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty models at slow, typical and fast, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision B's. The port budgets are revision B's. The hand-off SDCs count clk budgets from u_miss.line_buffer[9]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.size[8]$_DFFE_PN0P_/CLK. The clk insertion delay is 32 ps longer at slow than revision B's (20 ps in sign-off's latency), and a chip that balances its clock to the block's pin must take it from the new models.
+The Liberty models at slow, typical and fast, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision B's. The port budgets are revision B's. The hand-off SDCs count clk budgets from u_queue.g_entry[9].stored_data[11]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[1].base_q[18]$_DFF_PN0_/CLK. The clk insertion delay is 214 ps longer at slow than revision B's (234 ps in sign-off's latency), and a chip that balances its clock to the block's pin must take it from the new models.
 
 What differs from revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The outline, and with it every pin position, the south pins' layers, the macro positions, the TopMetal1 straps and the feed points. The port list and the order of the pins along each edge are revision B's, which sign-off's frozen check holds against revision B's routed DEF.
 - The abstract, GDS, netlist, SPEFs, models and SDCs are new. The hand-off check holds the abstract against revision D's routed DEF, since no earlier abstract fits it.
-- Power falls from 7.91 to 7.43 mW and the insertion delay rises by 32 ps at slow. Hold at fast has 25 ps more margin than revision B's, and setup at slow 520 ps less.
+- Power falls from 7.47 to 7.35 mW and the insertion delay rises by 214 ps at slow. Hold at fast has 1 ps more margin than revision B's, and setup at slow 677 ps less.
 - The clearance round the outline, which section Outline clearance gives by edge. It is revision B's on every edge but notch_north, where it is 0.62 um in place of 1.34 um.
 - The scan chains are stitched again by place, eight on clk and one on hclk, with revision B's ports and chain lengths, and the shift simulation of the routed netlist closes all nine (``make rev-d-scan-shift``).
 
 Revision E
 ----------
 
-Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline and the chip can abut it, the safety island in the notch included, with no clearance beyond the neighbour's own margin. Its function, RTL, clocks, modes, macros, port list, pin edges, layers and order, and its TopMetal1 straps and feed points are revision D's. The figures below are those of run qualified-2, sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its layout takes revision D's new clock sizes, skew ECO, routed repair and held port nets, and its clock sizes may widen the clk flops' spread by 0.02 ns, or to 0.18 ns where the tree starts tighter (the project plan, section Revision E, Layout settings and checks). ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's own routed DEF and the clearance table, and reads them with the router and the timer (section Chip-level read). Revision E's power is now 7.28 mW, under its 7.5 mW goal, and its sign-off reads SIGNOFF PASS (30 checks). Release 1.5 handed off the earlier layout of run rev-e-2, whose power was 0.18 mW over the goal. Under the release bars that sign-off read SIGNOFF FAIL on the goal alone, every other check passing, and its hand-off check and read passed (runs/release-1.5.rst).
+Revision E is revision D laid out again with a placement margin inside the same outline, so that every shape of the block keeps half its layer's widest spacing from the outline and the chip can abut it, the safety island in the notch included, with no clearance beyond the neighbour's own margin. Its function, RTL, clocks, modes, macros, port list, pin edges, layers and order, and its TopMetal1 straps and feed points are revision D's. The figures below are those of run settings-3, sign-off's own where no other source is named. Power figures are estimates at the typical corner on the testbench's workload, without glitches. Its layout takes revision D's new clock sizes, skew ECO, routed repair and held port nets, and its clock sizes may widen the clk flops' spread by 0.02 ns, or to 0.18 ns where the tree starts tighter (the project plan, section Revision E, Layout settings and checks). ``make handoff`` builds its views into build/rev_e/handoff, holds the abstract against revision E's own routed DEF and the clearance table, and reads them with the router and the timer (section Chip-level read). Revision E's power is now 7.35 mW, under its 7.5 mW goal, and its sign-off reads SIGNOFF PASS (30 checks). Release 1.5 handed off the earlier layout of run rev-e-2, whose power was 0.18 mW over the goal. Under the release bars that sign-off read SIGNOFF FAIL on the goal alone, every other check passing, and its hand-off check and read passed (runs/release-1.5.rst).
 
 Outline, margin and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The die is revision D's L, (0, 0), (1,678.08, 0), (1,678.08, 839.16), (839.04, 839.16), (839.04, 1,678.32), (0, 1,678.32) um, a bounding box of 2,816,355 um2. The core is the L inset by one row (3.78 um) at the horizontal edges and three sites (1.44 um) at the vertical edges, both notch edges included: (1.44, 3.78), (1,676.64, 3.78), (1,676.64, 835.38), (837.60, 835.38), (837.60, 1,674.54), (1.44, 1,674.54) um, 2,094,768 um2. The margins by layer and their rules are the project plan's, section Revision E, Margin; the distances that the layout keeps are section Outline clearance's, every layer inside its margin on every edge:
 
-.. list-table:: Distance from the outline by layer that revision E keeps (the margin), and the nearest shape in qualified-2's filled GDS
+.. list-table:: Distance from the outline by layer that revision E keeps (the margin), and the nearest shape in settings-3's filled GDS
    :header-rows: 1
    :widths: 30 16 54
 
@@ -1148,7 +1148,7 @@ The die is revision D's L, (0, 0), (1,678.08, 0), (1,678.08, 839.16), (839.04, 8
      - 1.20 (pSD, west)
    * - Metal1 to Metal5 and their vias, signal pins apart
      - 0.30
-     - 0.74 (Metal2 on the south and notch_north edges, Metal4 on the south edge)
+     - 0.46 (Metal3 on the notch_north and notch_east edges)
    * - TopMetal1, TopVia1
      - 1.50
      - 1.64 (TopMetal1, notch_north: the VDD strap at x = 831.6 um, which stops 1.64 um short of the notch line)
@@ -1192,42 +1192,42 @@ The TopMetal1 straps keep revision D's x positions in die coordinates, VDD at x 
    :widths: 50 25 25
 
    * - figure
-     - revision D (qualified-2)
-     - revision E (qualified-2)
+     - revision D (settings-3)
+     - revision E (settings-3)
    * - power on the workload, typical
-     - 7.43 mW
-     - 7.28 mW (goal 7.5 mW)
+     - 7.35 mW
+     - 7.35 mW (goal 7.5 mW)
    * - current per rail, typical (power / 1.2 V)
-     - 6.2 mA
+     - 6.1 mA
      - 6.1 mA
    * - IR drop, worst rail, at the block's feed points
-     - 1.12 mV (0.09%, VSS)
-     - 1.13 mV (0.09%, VDD, limit 1%)
+     - 0.97 mV (0.08%, VDD)
+     - 0.98 mV (0.08%, VSS, limit 1%)
    * - clk insertion delay, slow / fast (own clock report)
-     - 1.752 / 0.751 ns
-     - 1.772 / 0.761 ns
+     - 1.782 / 0.769 ns
+     - 1.918 / 0.810 ns
    * - clk flip-flop skew, slow / fast
-     - 0.173 / 0.074 ns
-     - 0.170 / 0.096 ns
+     - 0.176 / 0.102 ns
+     - 0.182 / 0.134 ns
    * - SRAM lead, slow
-     - 0.661 ns
-     - 0.720 ns
+     - 0.733 ns
+     - 0.738 ns
    * - setup slack, func, slow
-     - +0.248 ns (not measured with grounded fill)
-     - +0.179 ns (not measured with grounded fill)
+     - +0.107 ns (-0.152 ns with grounded fill)
+     - +0.100 ns (-0.118 ns with grounded fill)
    * - hold slack, fast
-     - +0.076 ns (not measured with grounded fill)
-     - +0.085 ns (not measured with grounded fill)
+     - +0.057 ns (+0.067 ns with grounded fill)
+     - +0.070 ns (+0.068 ns with grounded fill)
    * - setup slack, shift, slow
-     - +3.900 ns
-     - +3.697 ns
+     - +3.701 ns
+     - +3.680 ns
 
-The drop is the block's share alone, with ideal supplies at the feed points, against a limit of 1% (12 mV) on each rail. The worst drop rises from 1.12 mV on VSS to 1.13 mV on VDD. Sign-off names the worst node of each: revision D's on VSS at the cell rebuffer12121, (799.1, 393.5) um, and revision E's on VDD at the cell _16727_, (867.3, 355.7) um, both in the south part. The drop maps were not compared point by point, so the difference is not traced further than that. The fill's coupling was measured as for revision D (``make rev-e-fill-coupling``) on handshake-2's layout and sign-off SPEFs, where the signed-off slacks were +0.086 ns of setup at slow and +0.073 ns of hold at fast, and not on the layout of qualified-2. With the metal fill grounded, the worst setup slack at slow falls by 136 ps to -0.050 ns, at the miss unit's victim tag register u_miss.victim_tag[8], the only one of the 20 worst endpoints that goes negative. Twelve of the 20 paths start at the read registers of the tag SRAM T1, most of them ending at the miss unit's victim tag and state registers. The worst hold slack at fast rises by 18.7 ps. As for revision C, the setup loss is an upper estimate that has not been settled.
+The drop is the block's share alone, with ideal supplies at the feed points, against a limit of 1% (12 mV) on each rail. The worst drop rises from 0.97 mV on VDD to 0.98 mV on VSS. Sign-off names the worst node of each: revision D's on VDD at the clock buffer clkbuf_leaf_76_clk, (769.4, 1,017.3) um, in the north-west arm, and revision E's on VSS at the cell _18538_, (802.9, 510.5) um, in the south part. The drop maps were not compared point by point, so the difference is not traced further than that. The fill's coupling was measured as for revision D (``make rev-e-fill-coupling``), and the table above gives it for the layout of settings-3. The figures that follow are of handshake-2's layout and sign-off SPEFs, where the signed-off slacks were +0.086 ns of setup at slow and +0.073 ns of hold at fast. With the metal fill grounded, the worst setup slack at slow falls by 136 ps to -0.050 ns, at the miss unit's victim tag register u_miss.victim_tag[8], the only one of the 20 worst endpoints that goes negative. Twelve of the 20 paths start at the read registers of the tag SRAM T1, most of them ending at the miss unit's victim tag and state registers. The worst hold slack at fast rises by 18.7 ps. As for revision C, the setup loss is an upper estimate that has not been settled.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty models at slow, typical and fast, each written in a session of its own, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision D's, with revision D's port budgets. The hand-off SDCs count clk budgets from u_tagpipe.u_plru.g_group[13].rows[1]$_DFFE_PP0P_/CLK and hclk budgets from u_cfg.u_regs.g_window[1].held_size[2]$_DFF_PP0_/CLK. The clk insertion delay at slow is 20 ps longer than revision D's in the project's clock report and 43 ps longer in sign-off's latency, and a chip that balances its clock to the block's pin must take it from revision E's models.
+The Liberty models at slow, typical and fast, each written in a session of its own, the shift models at slow and fast, the SPEFs and the standalone SDCs of both modes are built as revision D's, with revision D's port budgets. The hand-off SDCs count clk budgets from u_queue.g_entry[8].stored_data[75]$_DFF_P_/CLK and hclk budgets from u_cfg.u_regs.g_window[1].held_base[5]$_DFF_PP0_/CLK. The clk insertion delay at slow is 136 ps longer than revision D's in the project's clock report and 134 ps longer in sign-off's latency, and a chip that balances its clock to the block's pin must take it from revision E's models.
 
 What differs from revision D
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1235,5 +1235,5 @@ What differs from revision D
 - Every shape but the signal pins keeps its layer's margin inside the outline, so the clearance that the chip keeps falls from revision D's 0.62 to 2.13 um by edge to 0 um, and 0.3 um on the pin layers along the outer edges with pins (section Outline clearance).
 - The core, 2,094,768 um2 against 2,112,266 um2, the macro positions, one margin in, and the west pins, 3.78 um up. The outline, the south and notch pin positions, the straps and the feed points are revision D's; sign-off's frozen check holds the port list and pin order against revision D's routed DEF.
 - The abstract, GDS, netlist, SPEFs, models and SDCs are new, and the hand-off check holds the abstract against revision E's own routed DEF.
-- Power falls from 7.43 to 7.28 mW, within the 7.5 mW goal. The worst IR drop rises from 1.12 to 1.13 mV. Setup at slow keeps 69 ps less margin and hold at fast 9 ps more, and the clk insertion delay is 20 ps longer at slow.
+- Power stays at 7.35 mW, within the 7.5 mW goal. The worst IR drop rises from 0.97 to 0.98 mV. Setup at slow keeps 7 ps less margin and hold at fast 13 ps more, and the clk insertion delay is 136 ps longer at slow.
 - The scan chains are stitched again by place, eight on clk and one on hclk, with revision D's ports, and the shift simulation of the routed netlist closes all nine (``make rev-e-scan-shift``).

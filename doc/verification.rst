@@ -931,6 +931,10 @@ The RTL of the reset handshake (commits 1f32281 and 0faf191, on top of the repai
 
 The RTL of 6b9b643, which holds the qualified data through a reset, was signed off at every level by one ``make signoff`` from a fresh clone of 203a407 (run qualified-2, runs/qualified-2.rst). At every level the bench passed all twelve runs with ``test=core_reset_reads`` and ``test=fabric_reset_enable`` in their entries, at 7.407 ns for revision C, and so did gatesim on the synthesized and routed netlists (24 of 24 items). Coverage came to 99.2% of lines and 97.8% of branches for slc and slc_eco and 97.9% for revisions B to E, and each default mutant draw caught 30 of 30 and 18 of 20 in control logic with the same two survivors. The random starts, ``make reset-edges`` and ``make reset-edges-bad``, the routed equivalence proofs of revisions B to E, and the scan shift and reset from X on the routed netlists of every level passed.
 
+The RTL of 32e1669, which releases the qualified data with their side's held level, was signed off at every level by one ``make signoff`` from a fresh clone of 1065ae0 (run settings-3, runs/settings-3.rst). At every level the bench passed all twelve runs with ``test=fabric_reset_settings`` at the end of the fabric reset entry, at 7.407 ns for revision C, and so did gatesim on the synthesized and routed netlists (24 of 24 items). Coverage came to 99.2% of lines and 97.8% of branches for slc and slc_eco and 97.9% for revisions B to E, and each default mutant draw caught 30 of 30 and 18 of 20 in control logic with the same two survivors. The random starts, ``make reset-edges`` and ``make reset-edges-bad``, the routed equivalence proofs of revisions B to E, and the scan shift and reset from X on the routed netlists of every level passed. The mutant draws at seeds 2 and 3 were not run again on this RTL.
+
+The release of the core side's data (the snapshot and both acknowledges on ``core_sent_rst_n``) moved in the same commit as the fabric side's, for the same cause, but no test shows a loss there on the RTL of c5ffc66. After a core reset a capture needs a new snapshot request from the fabric, which the fabric can send only once its end of the links is up, and the core's echo of that same level returns on clk before the request can arrive. This rests on the reasoning above and on the passing tests, not on a test that fails without the change.
+
 ``test=short_core_reset`` failed on the RTL of 2e15e5a with 32 checks (a fill of line 0x1B030000 266 cycles after a 1.5 ns pulse, WIN_STATUS PRELOADING and then SWEEPING with BUSY, LOCK_IDS writes answered ERROR) and passes on the RTL of 1f32281 and 0faf191. The old RTL's runs are not part of the repository. The test catches the fault at some hclk phases only: on the old RTL, pulses that fall 1 to 9 ns after an hclk edge nearly always show it, and those at 11 to 19 ns show at most one early PRELOADING read or nothing, so its ten pulses are spread over the whole hclk cycle. A fault that shows only more than 3 us after CORE_READY returns would not be caught.
 
 Open items
